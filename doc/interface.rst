@@ -1,0 +1,327 @@
+Aquarius-DUC interface
+======================
+
+The block has one clock, one asynchronous reset, an input stream, a response
+stream, the DAC and feedback ports and the scan ports. Every output comes from
+a register and every input lands in a register. Cycle numbers refer to the
+schedule in the specification (Aquarius-DUC specification, Schedule).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - east
+     - 1228.8 MHz converter clock
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - asynchronous reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - west
+     - input word offered
+   * - ``in_ready``
+     - out
+     - 1
+     - west
+     - high whenever the block is out of reset and its memory sweep is done
+   * - ``in_data``
+     - in
+     - 32
+     - west
+     - input word
+   * - ``in_tag``
+     - in
+     - 4
+     - west
+     - 0 to 5 SC-QAM channel, 8 and 9 OFDMA channel, 15 configuration
+   * - ``rsp_valid``
+     - out
+     - 1
+     - west
+     - response word offered
+   * - ``rsp_ready``
+     - in
+     - 1
+     - west
+     - response word taken
+   * - ``rsp_data``
+     - out
+     - 32
+     - west
+     - response word
+   * - ``dac_data``
+     - out
+     - 14
+     - east
+     - DAC sample, one per clock
+   * - ``fb_data``
+     - in
+     - 12
+     - east
+     - feedback ADC sample, one per clock
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in``
+     - in
+     - 12
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 12
+     - west
+     - scan chain outputs (driven after stitching)
+
+A word is accepted in a cycle in which ``in_valid`` and ``in_ready`` are both
+high at the rising edge that ends it. ``in_ready`` is low only in reset and
+during the memory sweep, so the stream never stalls. A response word moves
+when ``rsp_valid`` and ``rsp_ready`` are both high. ``rsp_valid`` and
+``rsp_data`` hold until the word moves.
+
+Stream words
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag
+     - Word
+     - Fields
+   * - 0 to 5
+     - SC-QAM symbol
+     - I ``[11:0]``, Q ``[27:16]``, other bits ignored
+   * - 8, 9
+     - OFDMA sample
+     - I ``[13:0]``, Q ``[29:16]``, other bits ignored
+   * - 15
+     - configuration
+     - packet header or packet data
+
+A data word goes into its channel's FIFO. It is dropped, and ``DROP_COUNT``
+counts it, when the tag is 6, 7 or 10 to 14, when the channel is not in the
+build (tag ``c >= S``), when the channel is disabled or muted, or when its FIFO
+is full.
+
+Configuration packets
+---------------------
+
+A packet is a header word followed, for a write, by its data words. Other
+tags may come between the words of a packet.
+
+.. list-table:: Header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:28
+     - opcode: 1 write, 2 read
+   * - 27:24
+     - ignored
+   * - 23:16
+     - length: data words of a write, or words to return for a read
+   * - 15:0
+     - first word address; the address increments by one for each word
+
+A write carries 1 to 16 data words. A read returns ``min(length, 16)``
+words, one per address, in address order, on the response stream. Responses
+carry data only, and reads are answered in the order of their headers.
+
+A packet is dropped whole, with ``PKT_DROP`` set and every word counted in
+``DROP_COUNT``, when its opcode is neither 1 nor 2 (the header and ``length``
+more words), when a write's length is 0 or over 16, when a read's length is 0,
+or when the configuration FIFO (32 words) lacks room for the header and all of
+its data words at the header's arrival.
+
+A read starts only when the response FIFO (16 words) has room for its whole
+answer. ``rsp_ready`` held low therefore stalls configuration alone: data
+words keep flowing, and configuration words wait in their FIFO until it is
+full, after which further packets are dropped.
+
+Register map
+------------
+
+Addresses are word addresses. ``S`` is the build's SC-QAM channel count.
+Unmapped addresses read as 0 and set ``BAD_ADDR``. Writes to them and to
+read-only registers are ignored and set ``BAD_ADDR``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+   * - ``0x0000``
+     - ``ID``
+     - R
+     - ``0x44550001``
+   * - ``0x0001``
+     - ``BUILD``
+     - R
+     - ``[2:0]`` ``S``
+   * - ``0x0002``
+     - ``FLAGS``
+     - R, write 1 to clear
+     - ``[0]`` ``PKT_DROP``, ``[1]`` ``TAP_ODD``, ``[2]`` ``TAP_BUSY``,
+       ``[3]`` ``CAP_READ``, ``[4]`` ``RATE_REFUSED``, ``[5]`` ``BAD_ADDR``
+   * - ``0x0003``
+     - ``DROP_COUNT``
+     - R, any write clears
+     - ``[15:0]`` dropped stream words, saturating
+   * - ``0x0004``
+     - ``TAP_COMMIT``
+     - W, R
+     - write: ``[2:0]`` channel. read: ``[0]`` commit pending
+   * - ``0x0010`` to ``0x0015``
+     - ``PD_COEF``
+     - R/W
+     - ``[17:0]`` ``c2[0]``, ``c2[1]``, ``c2[2]``, ``c3[0]``, ``c3[1]``,
+       ``c3[2]`` (staged set; reads sign-extended)
+   * - ``0x0016``
+     - ``PD_APPLY``
+     - W, R
+     - write: apply the staged set. read: ``[0]`` apply pending
+   * - ``0x0020``
+     - ``CAP_CTRL``
+     - W, R
+     - ``[0]`` arm (write 1), ``[25:16]`` ``FB_OFFSET``
+   * - ``0x0021``
+     - ``CAP_STATUS``
+     - R
+     - ``[0]`` busy, ``[1]`` done
+   * - ``0x0100 + 16k``
+     - ``CTRL``
+     - R/W
+     - ``[0]`` enable, ``[2:1]`` rate code (SC-QAM only)
+   * - ``0x0101 + 16k``
+     - ``FCW``
+     - R/W
+     - ``[31:0]`` NCO frequency word
+   * - ``0x0102 + 16k``
+     - ``GAIN``
+     - R/W
+     - ``[15:0]`` unsigned, 1.0 at ``0x4000`` (reset value)
+   * - ``0x0103 + 16k``
+     - ``STATUS``
+     - R
+     - ``[0]`` muted after an underflow
+   * - ``0x1000`` to ``0x1017``
+     - ``TAP``
+     - R/W
+     - tap ``k`` of the spare bank: I ``[15:0]``, Q ``[31:16]``
+   * - ``0x1400 + 32c + k``
+     - ``ACTIVE_TAP``
+     - R
+     - tap ``k`` (0 to 23) of channel ``c``'s active bank
+   * - ``0x8000 + i``
+     - ``CAP_DAC``
+     - R
+     - DAC samples ``2i`` ``[15:0]`` and ``2i+1`` ``[31:16]``, ``i`` 0 to 2047
+   * - ``0x8800 + i``
+     - ``CAP_FB``
+     - R
+     - feedback samples ``2i`` and ``2i+1``
+
+The channel registers exist for ``k`` = 0 to ``S-1`` (SC-QAM) and ``k`` = 8
+and 9 (OFDMA). Reads of ``CTRL``, ``FCW``, ``GAIN`` and ``PD_COEF`` return
+the staged values. A rate code of 3 is refused like a rate change.
+
+Channel control
+~~~~~~~~~~~~~~~
+
+A ``CTRL`` write with the enable bit set starts a run, or restarts a running
+or muted channel, at the channel's first read slot ``Tb >= ta + 12``. When the
+parser executes it (cycle ``ta + 3``) the channel's FIFO is emptied and its
+mute flag cleared. Words for the channel accepted up to cycle ``ta + 1`` are
+discarded, words accepted from ``ta + 4`` on are kept, and the two cycles
+between may go either way. A ``CTRL`` write with the enable bit clear ends the
+run at ``Tb``, where the FIFO is emptied. A write that changes the rate while
+the channel is enabled, or gives rate code 3, is refused whole and sets
+``RATE_REFUSED``.
+
+Tap banks
+~~~~~~~~~
+
+Taps are written into the spare bank and committed. A write packet carries
+taps in aligned pairs: a tap ``2j`` followed in the same packet by tap
+``2j+1`` becomes one RAM word. A tap ``2j`` that ends the packet, or a tap
+``2j+1`` that is not preceded in the same packet by tap ``2j``, is refused
+and sets ``TAP_ODD``. Tap writes made while a commit is pending are refused
+and set ``TAP_BUSY``.
+
+``TAP_COMMIT`` names a channel. The commit waits until every earlier tap write
+is in the RAM, then swaps the channel's active bank with the spare bank at the
+channel's first read slot ``Tb >= ta + 12``. The symbol read at ``Tb`` is the
+first to use the new taps, so a tap set never changes within a symbol. A
+commit while another is pending, or for a channel not in the build, is refused
+and sets ``TAP_BUSY`` or ``BAD_ADDR``.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - tap RAM accessed by firmware while the MAC reads it
+     - firmware reads and writes use one reserved cycle in each 39-cycle
+       window, so they never meet a MAC read; a firmware access waits at most
+       39 cycles
+   * - tap write while a commit is pending
+     - refused, ``TAP_BUSY``
+   * - commit while a commit is pending
+     - refused, ``TAP_BUSY``
+   * - lone odd tap, or a tap ``2j`` that ends its packet
+     - refused, ``TAP_ODD``; the other taps of the packet are written
+   * - read of ``TAP`` or ``ACTIVE_TAP`` before a commit lands
+     - returns the bank's contents at the cycle of the read; the order between
+       a read and a swap in the same slot is free
+   * - read of capture memory while a capture is armed or running
+     - returns zeros, sets ``CAP_READ``
+   * - arm while a capture is armed or running
+     - ignored
+   * - ``rsp_ready`` held low
+     - the response FIFO fills, reads wait, configuration words queue and
+       later packets that do not fit are dropped with ``PKT_DROP``; data
+       channels are not affected
+   * - word for a full FIFO, a disabled or muted channel, a channel not in the
+       build, or an unknown tag
+     - dropped and counted in ``DROP_COUNT``
+   * - write packet longer than the free configuration FIFO space, or over 16
+       words
+     - dropped whole, ``PKT_DROP``
+   * - read packet of more than 16 words
+     - answered with 16 words
+   * - ``CTRL`` rate change on an enabled channel
+     - refused whole, ``RATE_REFUSED``
+   * - write to ``FLAGS`` and a new flag event in the same cycle
+     - the new event wins
+   * - two settings of one channel written before the same boundary
+     - both apply together at that boundary
+
+Reset
+-----
+
+The cycle-by-cycle reset sequence is given in the specification (Aquarius-DUC
+specification, Reset). While the internal reset is asserted ``in_ready`` and
+``rsp_valid`` are low and ``dac_data`` is zero. ``in_ready`` rises at the
+260th edge after the edge that first samples ``rst_n`` high, and the cycle
+that follows that edge is count 0. A word offered in that first cycle is
+accepted like any other.

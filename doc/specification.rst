@@ -1,0 +1,628 @@
+Aquarius-DUC specification
+==========================
+
+Aquarius-DUC is the upstream transmit datapath of a DOCSIS 3.1 cable modem.
+It takes SC-QAM symbols, OFDMA samples and configuration packets on one
+input stream and delivers one 14-bit real sample per clock to the DAC at
+1228.8 MS/s, covering the 5 to 204 MHz high-split band. A memory-polynomial
+predistorter sits in front of the DAC, and a capture buffer records what was
+sent and what the feedback ADC saw, so that firmware can fit the
+predistorter.
+
+The block is one flat level, ``aquarius_duc``, in ASAP7. It holds about
+50,000 standard cells and six SRAM macros. Ports, the register map and the
+packet formats are given in the interface description (Aquarius-DUC
+interface, all sections). This document fixes rates, schedule, arithmetic,
+latency, reset, the unit structure, the floorplan and the clocking.
+
+Clock and rates
+---------------
+
+There is one clock, ``clk``, at 1228.8 MHz (period 813.8 ps). Every lower
+rate is a clock enable derived from a counter. Clocks are never divided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rate
+     - Cycles per sample
+     - Used by
+   * - 1228.8 MS/s
+     - 1
+     - composite interpolator output, predistorter, DAC, feedback ADC, capture
+   * - 409.6 MS/s
+     - 3 (one frame)
+     - CIC output, half-band output, mixer, combiner (the composite frame)
+   * - 204.8 MS/s
+     - 6
+     - OFDMA input samples
+   * - 20.48, 10.24, 5.12 MS/s
+     - 60, 120, 240
+     - shaper output at 5.12, 2.56 and 1.28 Msym/s
+   * - 5.12, 2.56, 1.28 Msym/s
+     - 240, 480, 960
+     - SC-QAM symbols (CIC ratio 20, 40, 80)
+
+Schedule
+~~~~~~~~
+
+The cycle index ``t`` counts cycles from count 0, the first cycle in which
+``in_ready`` is high after reset. The schedule count is ``s = t mod 960``.
+Frame ``F`` is the three cycles ``3F``, ``3F+1`` and ``3F+2``. Every slot,
+read time and start time in the design is a fixed function of ``s``, the
+channel index and the symbol rate. Each unit keeps its own copy of the
+counter, started by the same reset.
+
+The build has ``S = SCQAM_CHANNELS`` SC-QAM channels (2 to 6, planned at
+4) and two OFDMA channels. SC-QAM channel ``c`` uses stream tag ``c``, and
+OFDMA channel ``o`` uses tag ``8 + o``.
+
+.. list-table:: Read slots and due cycles
+   :header-rows: 1
+
+   * - Channel
+     - Period ``P`` (cycles)
+     - Read slots
+     - Due cycle
+   * - SC-QAM ``c``, rate code 0 (5.12 Msym/s)
+     - 240
+     - ``s mod 240 = 39c``
+     - read slot minus 2
+   * - SC-QAM ``c``, rate code 1 (2.56 Msym/s)
+     - 480
+     - ``s mod 480 = 39c``
+     - read slot minus 2
+   * - SC-QAM ``c``, rate code 2 (1.28 Msym/s)
+     - 960
+     - ``s mod 960 = 39c``
+     - read slot minus 2
+   * - OFDMA ``o``
+     - 6
+     - ``s mod 6 = 1 + 3o``
+     - read slot minus 2
+
+A word accepted at or before its due cycle is read at that slot. A word
+accepted earlier waits in its FIFO, so its DAC timing depends only on the
+schedule. The due cycles of all channels differ from each other, so an
+upstream modulator can send every word on its due cycle. The modulator keeps
+every enabled channel fed continuously, with zero symbols or samples between
+bursts. At the peak (six SC-QAM channels at 5.12 Msym/s and both OFDMA
+channels) the stream carries 0.36 data words per cycle.
+
+A read slot that finds the FIFO empty gives a zero, sets the channel's
+underflow flag and mutes the channel. A muted channel reads zeros at every
+later slot and drops its words until it is restarted, so a late word can
+never shift the channel by a period.
+
+Channel runs
+~~~~~~~~~~~~
+
+A channel run starts at a read slot ``T0`` (the start boundary) after a
+``CTRL`` write with the enable bit set, and ends at the read slot at which a
+later ``CTRL`` write disables or restarts the channel. Symbol or sample
+``n`` of the run is read at ``T0 + nP``. The start boundary follows the rate
+given in the same write. Every filter state, the symbol
+count and the NCO phase of the channel are zero at the start of a run. Terms
+with a negative index in the formulas below are zero.
+
+Configuration timing
+~~~~~~~~~~~~~~~~~~~~
+
+A configuration word is executed in the parser three cycles after it is
+accepted, provided no earlier configuration word is waiting. The rules below
+use ``ta``, the cycle in which the data word that carries the setting was
+accepted. Each unit applies a setting at its own boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Applied at
+   * - ``CTRL``, a channel's enable, restart and rate
+     - the channel's first read slot ``Tb >= ta + 12``
+   * - ``FCW`` and ``GAIN``
+     - the first frame ``F`` with ``3F >= ta + 24``
+   * - tap bank commit for channel ``c``
+     - channel ``c``'s first read slot ``Tb >= ta + 12``, once every earlier
+       tap write is in the RAM
+   * - predistorter coefficient set (``PD_APPLY``)
+     - samples that enter the predistorter input register in cycles
+       ``t >= Tb``, where ``Tb`` is the first cycle ``>= ta + 12`` with
+       ``s mod 120 = 0``
+   * - capture arm (``CAP_CTRL``)
+     - ``Tarm``, the first cycle ``>= ta + 12`` with ``s mod 8 = 0``
+
+A write that changes the rate of an enabled channel is refused whole and
+flagged. The rate can therefore change only while the channel is disabled,
+and the next enable starts it from a cleared state.
+
+Formats and arithmetic
+----------------------
+
+All values are two's complement integers. Three operators are used:
+
+- ``RND(x, k)`` drops ``k`` LSBs and rounds to nearest with ties away from
+  zero. In hardware it is ``(x + 2^(k-1) - (x < 0)) >>> k``.
+- ``SAT(x, w)`` clamps ``x`` to ``[-2^(w-1), 2^(w-1) - 1]``.
+- ``Q(x, k, w) = SAT(RND(x, k), w)``.
+
+Sums are exact before rounding. Complex values are pairs (I, Q), and a
+complex product is ``(aI bI - aQ bQ, aI bQ + aQ bI)``, each part rounded on
+its own.
+
+SC-QAM input
+~~~~~~~~~~~~
+
+A symbol ``x(n)`` is 12-bit I and Q (``in_data[11:0]`` and
+``in_data[27:16]``). A zero is read for an empty FIFO and while the channel is
+muted.
+
+Pre-equalizer
+~~~~~~~~~~~~~
+
+Taps ``h(k)``, ``k = 0..23``, are 16-bit complex with 1.0 at ``2^14``,
+taken from the channel's active bank at the read slot of symbol ``n``:
+
+``y(n) = Q( sum over k=0..23 of h(k) x(n-k), 12, 16 )``
+
+A unit tap gives ``y = 4x``. Terms with ``n - k < 0`` are zero, which is the
+symbol count since the start of the run. The exact sum needs 34 bits.
+
+Shaper
+~~~~~~
+
+A 4x polyphase root-raised-cosine interpolator, roll-off 0.25, span eight
+symbols, 32 fixed coefficients ``g[i]`` in 16 bits with 1.0 at ``2^14``:
+
+``u[4n+p] = Q( sum over j=0..7 of g[4j+p] y(n-j), 14, 16 )``, ``p = 0..3``
+
+.. list-table:: Shaper coefficients ``g[0..31]``
+   :header-rows: 0
+
+   * - 0-7
+     - 302, -50, -539, -741, -328, 598, 1426, 1375
+   * - 8-15
+     - 81, -1933, -3315, -2541, 1140, 7050, 13175, 17068
+   * - 16-23
+     - 17068, 13175, 7050, 1140, -2541, -3315, -1933, 81
+   * - 24-31
+     - 1375, 1426, 598, -328, -741, -539, -50, 302
+
+The coefficients are the impulse response sampled at ``(i - 15.5)/4``
+symbols, scaled to a sum of ``4 * 2^14`` and rounded.
+
+CIC interpolator
+~~~~~~~~~~~~~~~~
+
+Three comb stages at the shaper rate, zero insertion by ``R`` (20, 40 or 80
+for rate code 0, 1, 2), three integrators at 409.6 MS/s, differential delay
+one:
+
+- ``d1[m] = u[m] - u[m-1]``, ``d2[m] = d1[m] - d1[m-1]``,
+  ``d3[m] = d2[m] - d2[m-1]`` (exact, 19 bits)
+- ``z[i] = d3[i/R]`` where ``R`` divides ``i``, else 0
+- ``a1[i] = a1[i-1] + z[i]``, ``a2[i] = a2[i-1] + a1[i]``,
+  ``a3[i] = a3[i-1] + a2[i]``, each modulo ``2^30``
+- ``v[i] = Q(a3[i], k, 16)`` with ``k`` = 8, 10, 12 for rate code 0, 1, 2,
+  ``a3`` read as a signed 30-bit value
+
+The integrators wrap and never saturate, which keeps the CIC exact. Its gain
+is ``R^2`` (400, 1600, 6400), so after the shift every rate has the same gain
+of 1.5625. The true value of ``a3`` stays inside 29 bits for any input.
+
+OFDMA half-band
+~~~~~~~~~~~~~~~
+
+A sample ``x[n]`` is 14-bit I and Q (``in_data[13:0]`` and
+``in_data[29:16]``). A 23-tap half-band filter interpolates by 2 with a
+gain of 2 to the frame rate:
+
+- ``o[2n] = Q( sum over k=0..5 of b[k] (x[n-k] + x[n-11+k]), 14, 16 )``
+- ``o[2n+1] = 2 x[n-5]``
+
+with ``b = -28, 244, -868, 2302, -5653, 20393`` (1.0 at ``2^15``; the centre
+tap is exactly 1.0). These are a Kaiser-windowed (beta 6) ideal half-band
+response, normalized to a centre tap of 1.0 and rounded. Pass-band ripple is
+below 0.01 dB up to 51.2 MHz and rejection above 65 dB from 153.6 MHz.
+
+Mixer and NCO
+~~~~~~~~~~~~~
+
+Each channel ``k`` has a 32-bit phase ``phi[F]``: ``phi = 0`` in the first
+frame of a run and ``phi[F+1] = phi[F] + FCW(F)`` modulo ``2^32``, where
+``FCW(F)`` is the value in effect for frame ``F``. The channel frequency is
+``FCW / 2^32 * 409.6 MHz``.
+
+The angle is ``theta = phi[31:22]``, with quadrant ``qd = theta[9:8]`` and
+index ``i = theta[7:0]``. A quarter-wave table of 256 entries holds
+``T[i] = round(32767 sin(2 pi (i + 0.5) / 1024))`` (no entry is a tie). The
+NCO output is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``qd``
+     - cos
+     - sin
+   * - 0
+     - ``T[255-i]``
+     - ``T[i]``
+   * - 1
+     - ``-T[i]``
+     - ``T[255-i]``
+   * - 2
+     - ``-T[255-i]``
+     - ``-T[i]``
+   * - 3
+     - ``T[i]``
+     - ``-T[255-i]``
+
+``GAIN`` is unsigned 16-bit with 1.0 at ``2^14``. For channel sample ``w``:
+
+- ``a = Q(GAIN wI, 14, 16)``, ``b = Q(GAIN wQ, 14, 16)``
+- ``mI = Q(a cos - b sin, 15, 16)``, ``mQ = Q(a sin + b cos, 15, 16)``
+
+A channel outside a run contributes ``m = 0``.
+
+Combiner
+~~~~~~~~
+
+``C[F] = SAT( sum over channels of m[F], 18 )`` for I and Q. This is the
+analytic composite at 409.6 MS/s.
+
+Composite interpolator
+~~~~~~~~~~~~~~~~~~~~~~
+
+A 21-tap complex filter ``h[i] = hr[i] + j hi[i]`` (1.0 at ``2^14``)
+interpolates by 3 and keeps the real part:
+
+``r[3F+p] = Q( sum over j=0..6 of hr[3j+p] CI[F-j] - hi[3j+p] CQ[F-j], 16, 16 )``,
+``p = 0, 1, 2``
+
+.. list-table:: Composite interpolator coefficients ``h[0..20]``
+   :header-rows: 1
+
+   * - ``i``
+     - 0-6
+     - 7-13
+     - 14-20
+   * - ``hr``
+     - -25, 0, -152, -482, 0, 1297, 1169
+     - 0, 3095, 11474, 16384, 11474, 3095, 0
+     - 1169, 1297, 0, -482, -152, 0, -25
+   * - ``hi``
+     - -43, 0, 263, 278, 0, 749, 2025
+     - 0, -5361, -6625, 0, 6625, 5361, 0
+     - -2025, -749, 0, -278, -263, 0, 43
+
+The prototype is a Kaiser-windowed (beta 5) low-pass with cut-off at
+204.8 MHz and a gain of 3, moved to 102.4 MHz by
+``exp(j 2 pi (i - 10) / 12)``. It passes 5 to 204 MHz within 0.02 dB and
+rejects the images at 414.6 to 613.6 MHz and -404.6 to -205.6 MHz by 55 dB.
+Its zeros fall on every third tap, so phase 1 is a pure delay
+(``r[3F+1] = Q(16384 CI[F-3], 16, 16)``).
+
+Predistorter
+~~~~~~~~~~~~
+
+For each sample ``x(t) = r[t]``:
+
+- ``x2(t) = Q(x(t) x(t), 15, 16)``, ``x3(t) = Q(x2(t) x(t), 15, 16)``
+- ``acc(t) = sum over m=0..2 of c2[m] x2(t-m) + c3[m] x3(t-m)``
+- ``e(t) = Q(acc(t), 16, 16)``, ``p(t) = SAT(x(t) + e(t), 16)``
+- ``dac(t) = Q(p(t), 2, 14)``
+
+The six coefficients are 18-bit signed with 1.0 at ``2^16``. All six change
+together (see configuration timing). They are zero after reset, which makes
+the predistorter transparent.
+
+Latency
+-------
+
+The DAC port register holds ``dac(t)`` in cycle ``t + 40``. Before the
+first sample of any run it holds zero. Each channel's sample reaches the
+mixer in a fixed frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Mixer frame of the channel sample
+   * - SC-QAM, symbol ``n`` read at ``tr``
+     - ``v[i]`` of the run is the mixer input in frame ``tr0 / 3 + 32 + i``,
+       where ``tr0 = T0`` is the run's first read slot; ``v[4nR]`` falls in
+       frame ``tr / 3 + 32``
+   * - OFDMA, sample ``n`` read at ``tr``
+     - ``o[2n]`` is the mixer input in frame ``(tr - 1) / 3 + 6``, ``o[2n+1]``
+       in the next frame
+
+A channel's latency is the number of cycles from a word's due cycle to the
+DAC cycle that carries the output in which that word is the newest term of
+every filter. It is the model's structural delay and does not depend on the
+configuration, the rate or the reset phase.
+
+.. list-table:: Latency from due cycle to DAC
+   :header-rows: 1
+
+   * - Channel type and rate
+     - Latency (cycles)
+   * - SC-QAM, 5.12 Msym/s
+     - 138
+   * - SC-QAM, 2.56 Msym/s
+     - 138
+   * - SC-QAM, 1.28 Msym/s
+     - 138
+   * - OFDMA, 204.8 MS/s
+     - 59
+
+The SC-QAM figure is 2 (due cycle to read slot) + 96 (read slot to mixer
+frame) + 40 (mixer frame to DAC). The OFDMA figure is 2 + 17 + 40. The
+predistorter takes 12 of the 40 cycles, from its input register (``x(t)`` in
+cycle ``t + 28``) to the DAC port register.
+
+Reset
+-----
+
+``rst_n`` is asserted and released asynchronously. A two-flop synchronizer
+(``reset_sync``) and one register stage in each unit drive synchronous
+resets. Edges below are counted from the rising edge of ``clk`` that first
+samples the new level of ``rst_n`` (edge 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Edge
+   * - ``rst_n`` sampled low: ``in_ready`` and ``rsp_valid`` low, ``dac_data`` zero
+     - from edge 3 on, while reset lasts
+   * - ``rst_n`` sampled high: internal reset released
+     - edge 3 (the first edge at which registers leave reset)
+   * - memory sweep writes zero to every word of all six SRAMs
+     - edges 4 to 259 (256 words, all SRAMs in parallel)
+   * - ``in_ready`` rises; count 0 is the cycle after this edge
+     - edge 260
+
+Reset returns every register to its reset value: all channels disabled,
+``FCW`` 0, ``GAIN`` 1.0, predistorter coefficients 0, no capture, flags and
+counters clear, tap banks as after power-up (channel ``c`` on bank ``c``, the
+spare on bank ``S``). Every clock gate is open while the internal reset is
+asserted. Words offered while ``in_ready`` is low are not accepted.
+
+Stage budget
+------------
+
+One pipeline stage at SS, 0.63 V, 100 C has about 615 ps for logic and wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period
+     - 813.8
+   * - setup uncertainty
+     - -25
+   * - setup of a scan flop (SDFHx1, LVT, SS)
+     - -28
+   * - clock to output of a scan flop, 5% late derate
+     - -90
+   * - clock OCV on the uncommon part of the tree
+     - -8 to -25
+   * - 5% late derate on the remaining logic and wire
+     - -33
+   * - left for logic and wire
+     - about 615
+
+Every multiplier of 16 bits or more has registered operands and two stages,
+with its reduction tree split so that the first stage holds at most four
+carry-save levels. The NCO accumulators and CIC integrators are the only
+recurrences. Each closes in one cycle.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Contents
+   * - Input and configuration decoder
+     - ``u_input``, ``u_config``
+     - input register, tag demultiplexer, a FIFO per channel (SC-QAM 4 words,
+       OFDMA 8 words) and a 32-word configuration FIFO, read slots and mute,
+       packet parser, register file, tap and capture read paths, 16-word
+       response FIFO
+   * - SC-QAM engine
+     - ``u_scqam``
+     - pre-equalizer with one complex MAC, tap and history SRAMs, shaper with
+       one complex-by-real MAC, CIC combs and ``ceil(S/3)`` integrator lanes
+   * - OFDMA interpolator
+     - ``u_ofdma``
+     - two half-band filters, one pair of multipliers each
+   * - Mixer and combiner
+     - ``u_mixer``
+     - ``ceil((S+2)/3)`` lanes of three channel slots, each with NCO phase
+       registers, a quarter-wave table and one gain and complex multiplier;
+       the combiner
+   * - Composite interpolator
+     - ``u_comp``
+     - seven-frame delay line, 14 multipliers, adder tree
+   * - Predistorter
+     - ``u_pd``
+     - square and cube multipliers, delay taps, six coefficient multipliers,
+       DAC port register, feedback input register
+   * - Capture
+     - ``u_capture``
+     - DAC and feedback packers, start offset, four 256x128 SRAMs
+
+Channel slots
+~~~~~~~~~~~~~
+
+Mixer slot ``q`` is ``c`` for SC-QAM channel ``c`` and ``S + o`` for OFDMA
+channel ``o``. Slot ``q`` is served by lane ``q div 3`` in cycle ``q mod 3``
+of each frame. CIC lane ``l`` serves SC-QAM channels ``3l`` to ``3l+2`` in
+the same cycles. Slots do not depend on which channels are enabled.
+
+Pre-equalizer slot table
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Channel ``c`` owns the window ``s mod 240`` in ``[39c, 39c + 39)`` in every
+240-cycle block in which it reads a symbol. With offset ``o`` from the read
+slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Action
+   * - 0
+     - read slot (``u_input`` pops the FIFO)
+   * - 2
+     - symbol arrives; history write of the symbol's word
+   * - 3 to 26
+     - one tap word and one history word read per cycle, ``k = 0..23``
+   * - 36
+     - configuration access to the tap RAM (read or write of one word)
+
+The tap RAM holds ``S + 1`` banks of 12 words. Word ``j`` of a bank holds
+taps ``2j`` (bits 31:0) and ``2j+1`` (bits 63:32), each with I in the low
+half. The history RAM holds 13 words a channel (a circle of 26 symbols, two
+24-bit symbols a word). Symbol ``n`` goes to position ``n mod 26``: an even
+``n`` writes the word with a zero partner (both halves are dead), an odd
+``n`` writes it with ``x(n-1)``, kept in a register per channel. The MAC
+reads position ``(n - k) mod 26`` and masks terms with ``k > n``.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+Cycles are given for the data of frame ``F`` or read slot ``tr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Content
+     - Timing
+   * - ``u_input`` to ``u_scqam``, ``u_ofdma``
+     - a record at every read slot of every channel in the build: channel,
+       symbol or sample (zero when empty or muted), ``active`` (in a run),
+       ``start`` (first slot of a run), rate code
+     - register output in cycle ``tr + 2``
+   * - ``u_scqam`` lane ``l`` to ``u_mixer``
+     - ``w`` of channel ``3l + p`` with ``active`` and ``start``
+     - register output in cycle ``3F + p``
+   * - ``u_ofdma`` to ``u_mixer``
+     - ``w`` of OFDMA channel ``o`` with ``active`` and ``start``
+     - register output held through cycles ``3F`` to ``3F + 2``
+   * - ``u_mixer`` to ``u_comp``
+     - ``C[F]``
+     - register output held through cycles ``3F + 15`` to ``3F + 17``
+   * - ``u_comp`` to ``u_pd``
+     - ``r[t]``
+     - predistorter input register in cycle ``t + 28``
+   * - ``u_pd`` to DAC
+     - ``dac(t)``
+     - DAC port register in cycle ``t + 40``
+   * - ``u_config`` to every unit
+     - staged settings and event toggles
+     - register output from cycle ``ta + 4``; each unit adds its own transport
+       stages and applies the setting at the boundary in the table above
+
+Coefficient words and selects travel through at least one register stage per
+100 um. Control that crosses the strip never travels as a decoded select.
+
+Capture
+-------
+
+An arm sets ``Tarm``. DAC sample ``k`` is ``dac_data`` in cycle
+``Tarm + k`` and feedback sample ``k`` is ``fb_data`` in cycle
+``Tarm + FB_OFFSET + k``, for ``k = 0..4095``. With a loop delay ``D`` from
+``dac_data`` to ``fb_data``, ``FB_OFFSET = D`` pairs feedback sample ``k``
+with DAC sample ``k``. Samples are stored sign-extended to 16 bits, eight to a
+word (sample ``8w + i`` in bits ``16i+15:16i``): RAM 0 holds DAC samples 0 to
+2047, RAM 1 DAC 2048 to 4095, RAM 2 feedback 0 to 2047 and RAM 3 feedback 2048
+to 4095. Each active RAM takes one word every eight cycles. The capture clock
+gate is open only while a capture runs, during firmware reads of capture
+memory and in reset.
+
+Floorplan
+---------
+
+The block is a strip between the downstream receive datapath (north) and the
+supply controller (south). The outline is a 5:1 rectangle, long edges
+east-west, sized for 52% utilization of standard cells, taps and macros over
+the core. The first estimate was 8,000 um2 of cells and 6,340 um2 of macros
+(four 16.72 x 84.0 um and two 16.72 x 21.6 um), a core of about 27,600 um2,
+near 372 x 74 um. The flow recomputes the outline from the scanned netlist,
+and it is frozen at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x range (um, from west)
+     - Contents
+   * - 0 to 50
+     - input register, tag demultiplexer, FIFOs, configuration decoder,
+       response path
+   * - 50 to 150
+     - SC-QAM engine with the two 128x64 SRAMs against the north and south
+       edges, pins facing west; OFDMA half-band filters
+   * - 150 to 330
+     - the four 256x128 SRAMs turned by 90 degrees, two on each long edge,
+       pins facing the centre channel; in the channel, west to east, the CIC
+       lanes, mixer lanes and combiner, composite interpolator, capture packer
+   * - 330 to 372
+     - predistorter, DAC port register, feedback input register
+
+Input, response, scan and reset pins are on the west edge. ``clk``,
+``dac_data`` and ``fb_data`` are on the east edge. The north and south edges
+carry no pins.
+
+The 256x128 SRAMs are 84 um tall, taller than the core, so they are turned.
+Their pins then lie on M5 tracks only at offsets that the placement script
+computes. Their M4 supply stripes run north-south and every fourth one lines
+up with a pin, so the macro grid joins them with M6 straps that cross them at
+least 1 um from the pin edge, and no M5 supply shape comes near a pin. One
+turned macro is routed on its own at the floorplan stage to prove pin access.
+
+Clock, test and power
+---------------------
+
+The clock tree starts at the east pin and runs as one tree along the strip.
+The SRAM clock pins are on the register tree. Clock gates (``clock_gate``,
+test enable from ``scan_en``) serve the capture path and each channel lane.
+A lane's gate is open while any of its channels is in a run and while the
+internal reset is asserted.
+
+Full scan uses twelve chains balanced within 5%, stitched by location after
+global placement, each from ``scan_in[i]`` to ``scan_out[i]`` on the west
+edge. The scan ports are declared in the RTL with the outputs tied low.
+
+The grid has M1 rails, straps on M5 to M7, and M8 and M9 straps that continue
+the chip's grid. Signals use M1 to M7. Static IR drop is at most 3% per rail,
+with 3.0 mW per 256x128 and 1.2 mW per 128x64 SRAM (estimates).
+
+Timing targets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - ``func``
+     - 813.8 ps, 25 ps setup and 8 ps hold uncertainty, 5% OCV (10% on the
+       SRAMs, whose Liberty is typical only), SS, TT and FF
+   * - ``shift``
+     - 5.0 ns on ``clk``, ``scan_en`` high, every port at 2.0 ns
+   * - input stream and response stream
+     - 370 ps in and out
+   * - ``dac_data``, ``fb_data``
+     - 325 ps
+   * - hold
+     - met at every corner in both modes
+   * - SLVT share
+     - at most 28% of cells
+   * - predistorter
+     - at most 12 cycles from its input register to the DAC port register
