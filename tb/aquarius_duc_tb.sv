@@ -1,0 +1,523 @@
+module aquarius_duc_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int SWEEP_EDGE = 260;
+  localparam int RESET_EDGE = 3;
+  localparam int LAT_SEARCH = 3;
+  localparam int REPORT_LIMIT = 12;
+
+  bit          clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        in_valid = 1'b0;
+  logic        in_ready;
+  logic [31:0] in_data = '0;
+  logic [3:0]  in_tag = '0;
+  logic        rsp_valid;
+  logic        rsp_ready = 1'b1;
+  logic [31:0] rsp_data;
+  logic        scan_en = 1'b0;
+  logic [11:0] scan_in = '0;
+  logic [11:0] scan_out;
+  logic [13:0] dac_data;
+  logic [11:0] fb_data = '0;
+
+  aquarius_duc dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (in_valid),
+    .in_ready  (in_ready),
+    .in_data   (in_data),
+    .in_tag    (in_tag),
+    .rsp_valid (rsp_valid),
+    .rsp_ready (rsp_ready),
+    .rsp_data  (rsp_data),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out),
+    .dac_data  (dac_data),
+    .fb_data   (fb_data)
+  );
+
+  // clock, started once the period is known
+  realtime period_ns = 0.8138;
+  bit      clock_on = 1'b0;
+
+  initial begin
+    wait (clock_on);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // segment table
+  int seg_reset[$];
+  int seg_fb_delay[$];
+  int seg_length[$];
+  int seg_dac_first[$];
+  int seg_rsp_first[$];
+  int seg_rsp_count[$];
+
+  // stimulus, each entry tagged with its segment
+  int        word_seg[$];
+  int        word_cycle[$];
+  bit [3:0]  word_tag[$];
+  bit [31:0] word_data[$];
+  int        ready_seg[$];
+  int        ready_cycle[$];
+  bit        ready_level[$];
+  int        lat_seg[$];
+  string     lat_label[$];
+  int        lat_value[$];
+  int        lat_start[$];
+  int        lat_end[$];
+  int        fig_seg = -1;
+  int        fig_start;
+  int        fig_end;
+
+  // expected streams
+  bit [13:0] dac_expected[$];
+  bit [31:0] rsp_expected[$];
+
+  string test_name;
+  string case_dir = "tests/cases";
+  int    watchdog_cycles = 0;
+
+  // results
+  bit    failed = 1'b0;
+  int    error_count = 0;
+  int    seg_errors = 0;
+  string first_error = "";
+  bit    check_unknown = 1'b0;
+  int    current_seg = -1;
+  string current_phase = "load";
+  int    current_cycle = 0;
+
+  // stop the caller here, because Verilator lets a process run on after $finish until it waits
+  task automatic bench_fail(input string reason);
+    if (!failed) $display("BENCH FAIL %s", reason);
+    failed = 1'b1;
+    $finish;
+    wait (!failed);
+  endtask
+
+  function automatic void report(input string message);
+    error_count++;
+    seg_errors++;
+    if (first_error == "")
+      first_error = $sformatf("seg %0d %s cycle %0d: %s", current_seg, current_phase,
+                              current_cycle, message);
+    if (seg_errors <= REPORT_LIMIT)
+      $display("check failed: seg %0d %s cycle %0d: %s", current_seg, current_phase,
+               current_cycle, message);
+    else if (seg_errors == REPORT_LIMIT + 1)
+      $display("check failed: seg %0d: further failures in this segment not listed", current_seg);
+  endfunction
+
+  // file parsing
+  function automatic bit is_hex(input string token, input int digits);
+    if (token.len() != digits) return 1'b0;
+    for (int i = 0; i < token.len(); i++) begin
+      byte c = token[i];
+      if (!((c >= "0" && c <= "9") || (c >= "a" && c <= "f") || (c >= "A" && c <= "F")))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit skip_line(input string line);
+    string token;
+    if ($sscanf(line, "%s", token) != 1) return 1'b1;
+    return token[0] == "#";
+  endfunction
+
+  function automatic string first_token(input string line);
+    string token;
+    void'($sscanf(line, "%s", token));
+    return token;
+  endfunction
+
+  task automatic open_case(input string suffix, output int fd, output string path);
+    path = {case_dir, "/", test_name, ".", suffix};
+    fd = $fopen(path, "r");
+    if (fd == 0) bench_fail({"cannot open ", path});
+  endtask
+
+  task automatic load_stim();
+    int    fd;
+    string path;
+    string line;
+    string keyword;
+    string label;
+    string token;
+    int    line_number = 0;
+    int    fields;
+    int    a, b, c, d;
+    int    last_cycle = -1;
+
+    open_case("stim", fd, path);
+    while ($fgets(line, fd) > 0) begin
+      line_number++;
+      if (skip_line(line)) continue;
+      keyword = first_token(line);
+      case (keyword)
+        "seg": begin
+          fields = $sscanf(line, "%s %d %d %d %d", keyword, a, b, c, d);
+          if (fields != 5 || a != seg_length.size() || b < 8 || c < 0 || d < 1)
+            bench_fail($sformatf("%s line %0d: bad seg line", path, line_number));
+          seg_reset.push_back(b);
+          seg_fb_delay.push_back(c);
+          seg_length.push_back(d);
+          last_cycle = -1;
+        end
+        "w": begin
+          fields = $sscanf(line, "%s %d %d %s", keyword, a, b, token);
+          if (fields != 4 || seg_length.size() == 0 || a <= last_cycle
+              || a >= seg_length[$] || b < 0 || b > 15 || !is_hex(token, 8))
+            bench_fail($sformatf("%s line %0d: bad w line", path, line_number));
+          word_seg.push_back(seg_length.size() - 1);
+          word_cycle.push_back(a);
+          word_tag.push_back(4'(b));
+          word_data.push_back(token.atohex());
+          last_cycle = a;
+        end
+        "k": begin
+          fields = $sscanf(line, "%s %d %d", keyword, a, b);
+          if (fields != 3 || seg_length.size() == 0 || a < 0 || a >= seg_length[$]
+              || (b != 0 && b != 1)
+              || (ready_seg.size() > 0 && ready_seg[$] == seg_length.size() - 1
+                  && ready_cycle[$] >= a))
+            bench_fail($sformatf("%s line %0d: bad k line", path, line_number));
+          ready_seg.push_back(seg_length.size() - 1);
+          ready_cycle.push_back(a);
+          ready_level.push_back(b[0]);
+        end
+        "lat": begin
+          fields = $sscanf(line, "%s %s %d %d %d", keyword, label, a, b, c);
+          // the window must leave room for the offset search on both sides
+          if (fields != 5 || seg_length.size() == 0 || b < LAT_SEARCH || c <= b
+              || c > seg_length[$] - LAT_SEARCH)
+            bench_fail($sformatf("%s line %0d: bad lat line", path, line_number));
+          lat_seg.push_back(seg_length.size() - 1);
+          lat_label.push_back(label);
+          lat_value.push_back(a);
+          lat_start.push_back(b);
+          lat_end.push_back(c);
+        end
+        "fig": begin
+          fields = $sscanf(line, "%s %d %d", keyword, a, b);
+          if (fields != 3 || seg_length.size() == 0 || fig_seg >= 0 || a < 0
+              || b - a < 30720 || b > seg_length[$])
+            bench_fail($sformatf("%s line %0d: bad fig line", path, line_number));
+          fig_seg = seg_length.size() - 1;
+          fig_start = a;
+          fig_end = b;
+        end
+        default:
+          bench_fail($sformatf("%s line %0d: unknown line '%s'", path, line_number, keyword));
+      endcase
+    end
+    $fclose(fd);
+    if (seg_length.size() == 0) bench_fail({path, ": no segment"});
+  endtask
+
+  task automatic load_dac();
+    int    fd;
+    string path;
+    string line;
+    string token;
+    int    line_number = 0;
+    int    segment = -1;
+    int    index;
+
+    open_case("dac", fd, path);
+    while ($fgets(line, fd) > 0) begin
+      line_number++;
+      if (skip_line(line)) continue;
+      token = first_token(line);
+      if (token == "seg") begin
+        if (segment >= 0 && dac_expected.size() - seg_dac_first[segment] != seg_length[segment])
+          bench_fail($sformatf("%s: segment %0d has %0d values for %0d cycles", path, segment,
+                               dac_expected.size() - seg_dac_first[segment], seg_length[segment]));
+        if ($sscanf(line, "%s %d", token, index) != 2 || index != segment + 1
+            || index >= seg_length.size())
+          bench_fail($sformatf("%s line %0d: bad seg line", path, line_number));
+        segment = index;
+        seg_dac_first.push_back(dac_expected.size());
+      end else begin
+        if (segment < 0 || !is_hex(token, 4) || token.atohex() > 'h3fff)
+          bench_fail($sformatf("%s line %0d: bad value '%s'", path, line_number, token));
+        dac_expected.push_back(14'(token.atohex()));
+      end
+    end
+    $fclose(fd);
+    if (segment != seg_length.size() - 1)
+      bench_fail($sformatf("%s: %0d segments for %0d in the stimulus", path, segment + 1,
+                           seg_length.size()));
+    if (dac_expected.size() - seg_dac_first[segment] != seg_length[segment])
+      bench_fail($sformatf("%s: segment %0d has %0d values for %0d cycles", path, segment,
+                           dac_expected.size() - seg_dac_first[segment], seg_length[segment]));
+  endtask
+
+  task automatic load_rsp();
+    int    fd;
+    string path;
+    string line;
+    string token;
+    int    line_number = 0;
+    int    segment = -1;
+    int    index;
+
+    open_case("rsp", fd, path);
+    while ($fgets(line, fd) > 0) begin
+      line_number++;
+      if (skip_line(line)) continue;
+      token = first_token(line);
+      if (token == "seg") begin
+        if ($sscanf(line, "%s %d", token, index) != 2 || index != segment + 1
+            || index >= seg_length.size())
+          bench_fail($sformatf("%s line %0d: bad seg line", path, line_number));
+        segment = index;
+        seg_rsp_first.push_back(rsp_expected.size());
+        seg_rsp_count.push_back(0);
+      end else begin
+        if (segment < 0 || !is_hex(token, 8))
+          bench_fail($sformatf("%s line %0d: bad word '%s'", path, line_number, token));
+        rsp_expected.push_back(token.atohex());
+        seg_rsp_count[segment]++;
+      end
+    end
+    $fclose(fd);
+    if (segment != seg_length.size() - 1)
+      bench_fail($sformatf("%s: %0d segments for %0d in the stimulus", path, segment + 1,
+                           seg_length.size()));
+  endtask
+
+  // watchdog
+  initial begin
+    wait (watchdog_cycles > 0);
+    #(watchdog_cycles * period_ns);
+    bench_fail($sformatf("watchdog after %0d cycles", watchdog_cycles));
+  end
+
+  // in_tag and in_data carry a changing pattern while in_valid is low, so that a block that
+  // takes them without a valid word fails the run
+  bit [31:0] idle_pattern = 32'h1;
+
+  task automatic drive_idle();
+    idle_pattern = {idle_pattern[30:0], idle_pattern[31] ^ idle_pattern[21] ^ idle_pattern[1]
+                    ^ idle_pattern[0]};
+    in_valid = 1'b0;
+    in_tag = idle_pattern[31:28];
+    in_data = idle_pattern;
+  endtask
+
+  function automatic void check_known();
+    if (!check_unknown) return;
+    if ($isunknown(in_ready)) report("in_ready unknown");
+    if ($isunknown(rsp_valid)) report("rsp_valid unknown");
+    if ($isunknown(rsp_data)) report($sformatf("rsp_data unknown (%h)", rsp_data));
+    if ($isunknown(dac_data)) report($sformatf("dac_data unknown (%h)", dac_data));
+  endfunction
+
+  function automatic void check_quiet(input string what);
+    if (in_ready !== 1'b0) report($sformatf("in_ready %b %s", in_ready, what));
+    if (rsp_valid !== 1'b0) report($sformatf("rsp_valid %b %s", rsp_valid, what));
+    if (dac_data !== '0) report($sformatf("dac_data %h %s", dac_data, what));
+  endfunction
+
+  // reset, with rst_n changed half a period away from the rising edge
+  task automatic run_reset(input int s);
+    if (s > 0) @(negedge clk);
+    current_phase = "reset";
+    rst_n = 1'b0;
+    rsp_ready = 1'b1;
+    fb_data = '0;
+    drive_idle();
+
+    // edge k after rst_n is sampled low
+    for (int k = 0; k < seg_reset[s]; k++) begin
+      @(negedge clk);
+      current_cycle = k;
+      if (k >= RESET_EDGE) begin
+        check_unknown = 1'b1;
+        check_known();
+        check_quiet("in reset");
+      end
+      drive_idle();
+    end
+    rst_n = 1'b1;
+
+    // edge j after rst_n is sampled high, internal reset held up to edge 2
+    current_phase = "release";
+    for (int j = 0; j < SWEEP_EDGE; j++) begin
+      @(negedge clk);
+      current_cycle = j;
+      check_known();
+      check_quiet(j < RESET_EDGE ? "in reset" : "during the memory sweep");
+      drive_idle();
+    end
+  endtask
+
+  task automatic run_segment(input int s, inout int word_index, inout int ready_index);
+    int        length = seg_length[s];
+    int        delay = seg_fb_delay[s];
+    int        dac_first = seg_dac_first[s];
+    int        rsp_first = seg_rsp_first[s];
+    int        rsp_count = seg_rsp_count[s];
+    int        rsp_taken = 0;
+    int        words = 0;
+    int        dac_mismatches = 0;
+    int        fig_matches = 0;
+    bit        in_fig;
+    bit        stalled = 1'b0;
+    logic [31:0] stalled_data;
+    logic [13:0] expected;
+    logic [13:0] dac_seen[];
+
+    dac_seen = new[length];
+    current_phase = "run";
+
+    for (int t = 0; t < length; t++) begin
+      @(negedge clk);
+      current_cycle = t;
+      check_known();
+      dac_seen[t] = dac_data;
+
+      // count 0 is the cycle after the 260th edge, and in_ready stays high from then on
+      if (in_ready !== 1'b1)
+        report(t == 0 ? $sformatf("in_ready %b after edge %0d of the release", in_ready,
+                                  SWEEP_EDGE)
+                      : $sformatf("in_ready %b", in_ready));
+
+      // dac stream
+      expected = dac_expected[dac_first + t];
+      in_fig = s == fig_seg && t >= fig_start && t < fig_end;
+      if (in_fig) begin
+        if (dac_data === expected) fig_matches++;
+      end else if (dac_data !== expected) begin
+        dac_mismatches++;
+        report($sformatf("dac_data %h expected %h", dac_data, expected));
+      end
+
+      // response stream holds while stalled
+      if (stalled && (rsp_valid !== 1'b1 || rsp_data !== stalled_data))
+        report($sformatf("response changed while rsp_ready low: valid %b data %h, was %h",
+                         rsp_valid, rsp_data, stalled_data));
+
+      while (ready_index < ready_seg.size() && ready_seg[ready_index] == s
+             && ready_cycle[ready_index] == t) begin
+        rsp_ready = ready_level[ready_index];
+        ready_index++;
+      end
+
+      if (rsp_valid === 1'b1 && rsp_ready) begin
+        if (rsp_taken >= rsp_count)
+          report($sformatf("extra response %h", rsp_data));
+        else if (rsp_data !== rsp_expected[rsp_first + rsp_taken])
+          report($sformatf("response %0d is %h, expected %h", rsp_taken, rsp_data,
+                           rsp_expected[rsp_first + rsp_taken]));
+        rsp_taken++;
+      end
+      stalled = rsp_valid === 1'b1 && !rsp_ready;
+      stalled_data = rsp_data;
+
+      // input word for this cycle
+      if (word_index < word_seg.size() && word_seg[word_index] == s
+          && word_cycle[word_index] == t) begin
+        if (in_ready !== 1'b1)
+          report($sformatf("word offered while in_ready is %b", in_ready));
+        in_valid = 1'b1;
+        in_tag = word_tag[word_index];
+        in_data = word_data[word_index];
+        word_index++;
+        words++;
+      end else begin
+        drive_idle();
+      end
+
+      // feedback loop from the dac port
+      if (delay > 0 && t >= delay) fb_data = dac_seen[t - delay][13:2];
+      else fb_data = '0;
+    end
+
+    current_phase = "end";
+    current_cycle = length;
+    if (rsp_taken < rsp_count)
+      report($sformatf("%0d of %0d responses received", rsp_taken, rsp_count));
+
+    // latency windows
+    for (int i = 0; i < lat_seg.size(); i++) begin
+      bit matched[2 * LAT_SEARCH + 1];
+      int found = 0;
+      bit any = 1'b0;
+      if (lat_seg[i] != s) continue;
+      for (int offset = -LAT_SEARCH; offset <= LAT_SEARCH; offset++) begin
+        matched[offset + LAT_SEARCH] = 1'b1;
+        for (int t = lat_start[i]; t < lat_end[i]; t++)
+          if (dac_seen[t] !== dac_expected[dac_first + t + offset]) begin
+            matched[offset + LAT_SEARCH] = 1'b0;
+            break;
+          end
+      end
+      // report the match nearest to offset 0
+      for (int distance = 0; distance <= LAT_SEARCH && !any; distance++)
+        for (int sign = -1; sign <= 1; sign += 2)
+          if (!any && matched[sign * distance + LAT_SEARCH]) begin
+            any = 1'b1;
+            found = sign * distance;
+          end
+      // dac_data matching the expected stream at +offset came offset cycles early
+      if (any) $display("latency %s %0d", lat_label[i], lat_value[i] - found);
+      else $display("latency %s none", lat_label[i]);
+      if (!any || found != 0)
+        report($sformatf("latency %s does not match %0d within +-%0d cycles", lat_label[i],
+                         lat_value[i], LAT_SEARCH));
+      else if (matched[LAT_SEARCH - 1] || matched[LAT_SEARCH + 1])
+        report($sformatf("latency %s window also matches at offset %s", lat_label[i],
+                         matched[LAT_SEARCH - 1] ? "-1" : "+1"));
+    end
+
+    // figure
+    if (s == fig_seg) begin
+      real share = real'(fig_matches) / real'(fig_end - fig_start);
+      $display("FIGURE dac_samples_per_cycle %0.6f", share);
+      if (fig_matches != fig_end - fig_start)
+        report($sformatf("dac_samples_per_cycle %0.6f, %0d of %0d cycles wrong", share,
+                         fig_end - fig_start - fig_matches, fig_end - fig_start));
+    end
+
+    $display("seg %0d: reset %0d, %0d cycles, %0d words, %0d/%0d responses, %0d dac mismatches, %0d failures",
+             s, seg_reset[s], length, words, rsp_taken, rsp_count, dac_mismatches, seg_errors);
+  endtask
+
+  // main sequence
+  initial begin
+    automatic int word_index = 0;
+    automatic int ready_index = 0;
+    automatic int total = 0;
+
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      $display("no +period_ns given, using %0.4f ns", period_ns);
+    clock_on = 1'b1;
+    if (!$value$plusargs("test=%s", test_name)) bench_fail("no +test given");
+    void'($value$plusargs("case_dir=%s", case_dir));
+    load_stim();
+    load_dac();
+    load_rsp();
+    foreach (seg_length[s]) total += seg_reset[s] + SWEEP_EDGE + seg_length[s] + 1;
+    watchdog_cycles = total + 1000;
+    $display("test %s: %0d segments, %0d cycles", test_name, seg_length.size(), total);
+
+    for (int s = 0; s < seg_length.size(); s++) begin
+      current_seg = s;
+      seg_errors = 0;
+      run_reset(s);
+      run_segment(s, word_index, ready_index);
+      if (error_count > 0) bench_fail(first_error);
+    end
+
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
