@@ -1,0 +1,90 @@
+# Included by the Makefile, which runs $(SYNTH_RECIPE) and $(EQCHECK_RECIPE), or called alone as
+#   $(MAKE) -f tools/tools.mk synth RTL_FILES="..." SCQAM_CHANNELS=4
+#   $(MAKE) -f tools/tools.mk eqcheck NETLIST=build/synth/aquarius_duc.v RTL_FILES="..." SCQAM_CHANNELS=4
+
+# synthesis, place and route, simulation, equivalence
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+TOP ?= aquarius_duc
+SCQAM_CHANNELS ?= 4
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+BUILD_DIR ?= build
+
+# slow corner, LVT and SLVT; the SRAM views go last because the first file sets the units
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIBS = $(foreach vt,LVT SLVT,\
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(ASAP7_LIB_DIR)/fakeram7_128x64.lib \
+  $(ASAP7_LIB_DIR)/fakeram_256x128.lib
+
+# synthesis
+SYNTH_DIR = $(BUILD_DIR)/synth
+
+define SYNTH_RECIPE
+rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/counts.txt
+mkdir -p $(SYNTH_DIR)
+SYNTH_LIBS="$(strip $(SYNTH_LIBS))" $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(TOP) $(SCQAM_CHANNELS) $(RTL_FILES) \
+  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+grep -E 'FLOW-04[02]' $(SYNTH_DIR)/synth.log
+head -n 7 $(SYNTH_DIR)/counts.txt
+endef
+
+# equivalence of a netlist with the RTL, in functional mode
+# The checker refuses paths through the build link and inputs in its own folder, so it runs in the real
+# folder with its inputs in in/. Scan outputs are taken off both sides because the RTL ties them low.
+NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+EQCHECK_DIR = $(BUILD_DIR)/eqcheck
+EQCHECK_REMOVED_PORTS = scan_out
+EQCHECK_WALL_S ?= 3600
+
+define EQCHECK_RECIPE
+rm -rf $(EQCHECK_DIR)
+mkdir -p $(EQCHECK_DIR)/in
+$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) -G SCQAM_CHANNELS=$(SCQAM_CHANNELS) \
+  $(addprefix --remove-port ,$(EQCHECK_REMOVED_PORTS)) --findings $(EQCHECK_DIR)/in/ref.found \
+  -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -n 20 $(EQCHECK_DIR)/ref.log; exit 1; }
+perl -0pe 'for my $$port (qw($(EQCHECK_REMOVED_PORTS))) { \
+    s{^(module\s+$(TOP)\s*\()(.*?)(\);)}{my ($$head, $$list, $$tail) = ($$1, $$2, $$3); \
+      $$list =~ s/\s*\b\Q$$port\E\b\s*,|,?\s*\b\Q$$port\E\b//; "$$head$$list$$tail"}mse \
+      or die "no header\n"; \
+    s{^(\s*)output(\s[^;]*\b\Q$$port\E;)}{$$1wire$$2}m or die "no output $$port\n"; }' \
+  $(NETLIST) > $(EQCHECK_DIR)/in/net.v
+cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
+{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(TOP)'"; \
+  echo "verilog_design2_top: '$(TOP)'"; \
+  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(strip $(SYNTH_LIBS)),'$(lib)'))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: ['clk']"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "hints: ['in/stages']"; \
+  echo "threads: 8"; \
+  echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
+  echo "report_json: 'report.json'"; \
+} > $(EQCHECK_DIR)/job.yaml
+cd $$(realpath $(EQCHECK_DIR)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; \
+  status=$$?; tail -n 5 eqcheck.log; \
+  if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved equivalent"; exit 1; fi
+endef
+
+comma := ,
+space := $(subst x, ,x)
+
+ifeq ($(notdir $(firstword $(MAKEFILE_LIST))),tools.mk)
+.PHONY: synth eqcheck
+synth:
+	$(SYNTH_RECIPE)
+eqcheck:
+	$(EQCHECK_RECIPE)
+endif
