@@ -1,0 +1,28 @@
+module sram_256x128 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  logic [127:0] macro_rdata;
+  logic         read_pending;
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (macro_rdata)
+  );
+
+  // rd_out is only defined in the cycle after a read, so it is sampled only then
+  always_ff @(posedge clk) begin
+    read_pending <= ce & ~we;
+    if (read_pending) rdata <= macro_rdata;
+  end
+
+endmodule
