@@ -18,12 +18,12 @@ module duc_round #(
     logic signed [WI:0] bias;
     logic signed [WI:0] biased;
 
-    assign extended = value;
+    assign extended = {value[WI-1], value};
     assign bias = value[WI-1] ? HALF - 1 : HALF;
     assign biased = extended + bias;
     assign rounded = biased[WI:SHIFT];
   end else begin : g_plain
-    assign rounded = value;
+    assign rounded = {value[WI-1], value};
   end
 
   // saturate
@@ -41,7 +41,7 @@ module duc_round #(
       end
     end
   end else begin : g_extend
-    assign result = rounded;
+    assign result = WO'(rounded);
   end
 
 endmodule
