@@ -204,7 +204,8 @@ read-only registers are ignored and set ``BAD_ADDR``.
    * - ``0x0021``
      - ``CAP_STATUS``
      - R
-     - ``[0]`` busy, ``[1]`` done
+     - ``[0]`` busy from the arm's execution until the last feedback word
+       is written, ``[1]`` done from then until the next arm
    * - ``0x0100 + 16k``
      - ``CTRL``
      - R/W
@@ -250,8 +251,13 @@ or muted channel, at the channel's first read slot ``Tb >= ta + 12``. When the
 parser executes it (cycle ``ta + 3``) the channel's FIFO is emptied and its
 mute flag cleared. Words for the channel accepted up to cycle ``ta + 1`` are
 discarded, words accepted from ``ta + 4`` on are kept, and the two cycles
-between may go either way. A ``CTRL`` write with the enable bit clear ends the
-run at ``Tb``, where the FIFO is emptied. A write that changes the rate while
+between may go either way. From the execution until ``Tb`` the channel's
+read slots give zero without reading the FIFO and without muting, so the
+words sent for the new run wait for it. A ``CTRL`` write with the enable bit
+clear ends the run at ``Tb``. The channel takes words until then, and the FIFO
+is emptied at ``Tb``. A disabled channel still has read slots, at the rate of
+its staged ``CTRL`` value. They carry no data, but a tap commit waits for
+them. A write that changes the rate while
 the channel is enabled, or gives rate code 3, is refused whole and sets
 ``RATE_REFUSED``.
 
@@ -296,7 +302,7 @@ Where requests meet
    * - read of capture memory while a capture is armed or running
      - returns zeros, sets ``CAP_READ``
    * - arm while a capture is armed or running
-     - ignored
+     - ignored; ``FB_OFFSET`` is still written
    * - ``rsp_ready`` held low
      - the response FIFO fills, reads wait, configuration words queue and
        later packets that do not fit are dropped with ``PKT_DROP``; data

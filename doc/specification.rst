@@ -121,7 +121,7 @@ accepted. Each unit applies a setting at its own boundary.
    * - ``CTRL``, a channel's enable, restart and rate
      - the channel's first read slot ``Tb >= ta + 12``
    * - ``FCW`` and ``GAIN``
-     - the first frame ``F`` with ``3F >= ta + 24``
+     - the first frame ``F`` with ``3F >= ta + 12``
    * - tap bank commit for channel ``c``
      - channel ``c``'s first read slot ``Tb >= ta + 12``, once every earlier
        tap write is in the RAM
@@ -387,6 +387,8 @@ Reset returns every register to its reset value: all channels disabled,
 counters clear, tap banks as after power-up (channel ``c`` on bank ``c``, the
 spare on bank ``S``). Every clock gate is open while the internal reset is
 asserted. Words offered while ``in_ready`` is low are not accepted.
+``dac_data`` stays zero from edge 3 until count 0, however short the reset,
+because the DAC port register is held at zero through the memory sweep.
 
 Stage budget
 ------------
@@ -413,9 +415,9 @@ One pipeline stage at SS, 0.63 V, 100 C has about 615 ps for logic and wire:
    * - left for logic and wire
      - about 615
 
-Every multiplier of 16 bits or more has registered operands and two stages,
-with its reduction tree split so that the first stage holds at most four
-carry-save levels. The NCO accumulators and CIC integrators are the only
+Every multiplier of 16 bits or more has registered operands and two stages.
+The second operand is split in two halves: the first stage forms the two
+half products, the second adds them. The NCO accumulators and CIC integrators are the only
 recurrences. Each closes in one cycle.
 
 Units
@@ -479,11 +481,18 @@ slot:
    * - 0
      - read slot (``u_input`` pops the FIFO)
    * - 2
-     - symbol arrives; history write of the symbol's word
-   * - 3 to 26
+     - the symbol's record arrives; a pending bank commit is taken
+   * - 3
+     - history write of the symbol's word
+   * - 4 to 27
      - one tap word and one history word read per cycle, ``k = 0..23``
    * - 36
      - configuration access to the tap RAM (read or write of one word)
+
+Offsets are the cycles in which the access is presented to the RAM. The
+configuration slots are therefore at ``s mod 240`` = 36, 75, 114, 153, 192,
+231 and 237 for every build, the last one closing the gap across the block
+boundary.
 
 The tap RAM holds ``S + 1`` banks of 12 words. Word ``j`` of a bank holds
 taps ``2j`` (bits 31:0) and ``2j+1`` (bits 63:32), each with I in the low

@@ -1,0 +1,108 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. Each finding below has its failing case, its
+severity, the fix that the specification now carries, and the test or run
+that covers it. Bench runs are named by their ``+test`` value. Runs in
+``runs/`` are named by their record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Latency was counted from an internal read slot. The schedule restarts
+       at reset, so an OFDMA word sent at a fixed phase waited 0 to 5 cycles
+       depending on the reset cycle, and an SC-QAM word at 1.28 Msym/s up to
+       959 cycles.
+     - blocker
+     - Count 0 is the first cycle with ``in_ready`` high. Read slots and due
+       cycles are tabulated, and latency runs from the due cycle to the DAC.
+     - bench ``latency``: each segment follows a reset of a different length
+       and measures one channel type and rate
+   * - R2
+     - One registered ``in_ready`` served every FIFO. With ``rsp_ready`` low
+       through a capture readout the configuration FIFO filled, ``in_ready``
+       fell and both OFDMA FIFOs ran dry. Words for a disabled channel
+       stalled the stream for good.
+     - blocker
+     - ``in_ready`` is low only in reset. Words for a full FIFO or a disabled
+       or muted channel are dropped and counted. Oversized packets are
+       dropped whole. A read starts only when its whole answer fits.
+     - bench ``backpressure`` (all channels at top rate, ``rsp_ready`` low
+       through a capture readout); bench ``channels`` and ``config`` (traffic
+       to disabled and absent channels, drop counts)
+   * - R3
+     - Latency by the first visible effect at the DAC moved with amplitude
+       and taps, because the first output of a symbol is below one LSB.
+     - major
+     - Latency is the model's structural delay, found as the offset at which
+       the DAC stream equals the model, with the offsets one cycle either
+       side failing.
+     - bench ``latency`` (offset search per channel type and rate)
+   * - R4
+     - A gated lane missed the synchronous reset, and an integrator that
+       started from a random state never decayed.
+     - blocker
+     - Every clock gate is open while the internal reset is asserted, and a
+       run starts from a cleared state with the clock running.
+     - bench ``reset`` (reset in mid-traffic with an idle lane, then enabling
+       it); sign-off gate simulation from random and all-ones starts
+   * - R5
+     - SRAM contents were never initialized, so the first symbols after an
+       enable used random or stale history.
+     - blocker
+     - A sweep writes zero to all six SRAMs before ``in_ready`` rises.
+       History terms older than the run are zero.
+     - sign-off gate simulation from random starts; bench ``channels``
+       (re-enable after a burst)
+   * - R6
+     - A rate change on a running channel kept the CIC state, which then
+       ramped without end and saturated the combiner.
+     - major
+     - The rate changes only while the channel is disabled, and a run starts
+       cleared.
+     - bench ``channels`` (rate change through disable and enable, refused
+       rate write to an enabled channel)
+   * - R7
+     - Tap writes could change a tap set within a symbol, and a single tap
+       write overwrote its partner in the unmasked RAM word.
+     - major
+     - ``S + 1`` banks of 12 words, pairs written to the spare bank and
+       committed at a symbol boundary. A lone odd tap is refused.
+     - bench ``taps`` (rewrite in mid-traffic with bit-exact output, lone odd
+       tap)
+   * - R8
+     - The capture alignment delay was on the feedback path, which cannot
+       align feedback sample ``k`` with DAC sample ``k``.
+     - minor
+     - The feedback capture starts ``FB_OFFSET`` cycles after the DAC capture.
+     - bench ``capture`` (``dac_data`` looped to ``fb_data`` through a known
+       delay)
+   * - R9
+     - The turned 256x128 SRAMs' M4 stripes line up with every fourth pin, so
+       M5 straps would cover pins and block their neighbours.
+     - major
+     - M6 straps cross the turned macros at least 1 um from the pin edge, and
+       no M5 supply shape is near a pin. One turned macro is routed alone at
+       the floorplan stage.
+     - run record ``trial_route`` (one turned macro routed alone)
+   * - R10
+     - The stage budget ignored scan-flop clock-to-output and clock OCV, and
+       a first multiplier stage with six full-adder levels missed by 16 to
+       33 ps.
+     - major
+     - The budget is 615 ps, derived in the specification, and every wide
+       multiplier is split over two stages.
+     - run record ``trial_placement`` (placed timing at SS)
+
+One proposal was not adopted: that the project drop its own clock skew and
+insertion-delay measurement in favour of the sign-off command's figures.
+Those figures count registers and not the SRAM clock pins, which sit on the
+same tree here, so the project's own measurement stays.

@@ -1,0 +1,210 @@
+#!/usr/bin/env python3
+import math
+import os
+import random
+import sys
+from fractions import Fraction
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import duc_model as model
+import scenarios
+from scenarios import Builder, channel_address, fcw_for, random_taps
+
+failures = []
+
+
+def check(name, condition, detail=''):
+    if not condition:
+        failures.append(name)
+        print(f'FAIL {name} {detail}')
+
+
+def reference_rnd(x, k):
+    magnitude = math.floor(Fraction(abs(x), 1 << k) + Fraction(1, 2))
+    return magnitude if x >= 0 else -magnitude
+
+
+def test_arithmetic():
+    for k in range(1, 7):
+        for x in range(-400, 401):
+            if model.rnd(x, k) != reference_rnd(x, k):
+                check('rnd', False, f'x={x} k={k}')
+                return
+    check('rnd tie', model.rnd(-3, 1) == -2 and model.rnd(3, 1) == 2 and model.rnd(-1, 1) == -1)
+    check('sat', model.sat(40000, 16) == 32767 and model.sat(-40000, 16) == -32768 and model.sat(5, 16) == 5)
+    check('quant', model.quant(3 << 20, 4, 16) == 32767 and model.quant(-(3 << 20), 4, 16) == -32768)
+
+
+def test_tables():
+    for i in range(256):
+        exact = 32767 * math.sin(2 * math.pi * (i + 0.5) / 1024)
+        check('nco tie', abs(exact - math.floor(exact) - 0.5) > 1e-6, f'entry {i}')
+    quarter = 1 << 30
+    for theta in range(1024):
+        phase = theta << 22
+        cos, sin = model.nco(phase)
+        turned = model.nco((phase + quarter) & 0xFFFFFFFF)
+        if turned != (-sin, cos):
+            check('nco quadrants', False, f'theta {theta}')
+            break
+    check('shaper sum', sum(model.SHAPER) == 4 << 14)
+    check('shaper symmetry', all(model.SHAPER[i] == model.SHAPER[31 - i] for i in range(32)))
+    check('half-band gain', abs(2 * sum(model.HALFBAND) - (1 << 15)) < 16)
+    check('cic gain', all(r * r / (1 << k) == 1.5625 for r, k in zip(model.CIC_RATIO, model.CIC_SHIFT)))
+    real, imag = model.COMPOSITE_REAL, model.COMPOSITE_IMAG
+    check('composite phase 1', [real[3 * j + 1] for j in range(7)] == [0, 0, 0, 16384, 0, 0, 0]
+          and all(imag[3 * j + 1] == 0 for j in range(7)))
+    check('composite symmetry', all(real[i] == real[20 - i] and imag[i] == -imag[20 - i] for i in range(21)))
+
+
+def test_unit_tap():
+    run = model.Run(0, 0, 0)
+    rng = random.Random(5)
+    run.symbols = [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(30)]
+    unit = ((16384, 0),) + ((0, 0),) * 23
+    run.taps = [unit] * 30
+    y = model.preequalizer(run, 30)
+    check('unit tap', all(y[n] == (4 * run.symbols[n][0], 4 * run.symbols[n][1]) for n in range(30)))
+
+
+def test_cic_range():
+    # worst case for the comb output, then held at full scale
+    for rate in range(3):
+        u = [(32767 if m % 2 else -32768, 0) for m in range(40)] + [(32767, 0)] * 40
+        count = len(u) * model.CIC_RATIO[rate]
+        _, exact = model.cic(u, rate, count, model.ExactArithmetic)
+        largest = max(abs(v[0]) for v in exact) * (1 << model.CIC_SHIFT[rate])
+        check(f'cic range rate {rate}', largest < 1 << 28, f'{largest}')
+        _, wrapped = model.cic(u, rate, count)
+        rounded = [model.quant(int(v[0] * (1 << model.CIC_SHIFT[rate])), model.CIC_SHIFT[rate], 16) for v in exact]
+        check(f'cic wrap rate {rate}', [v[0] for v in wrapped] == rounded)
+
+
+def impulse_segment(ch, rate, seed, reset_cycles=9):
+    case = Builder(reset_cycles=reset_cycles, seed=seed)
+    t = 3
+    if not model.is_ofdma(ch):
+        t = case.load_taps(ch, random_taps(case.rng, range(24), main=(15000, 1000), spread=1200), t)
+    case.frame_setting(ch, fcw_for(30.0 + seed), 0x5000, after=t)
+    _, start = case.ctrl(ch, 1, rate, case.last_config + 6)
+    length = start + 6 * model.period(ch, rate) + 200
+    case.finish(length)
+    return case, case.segment(0), start
+
+
+def first_difference(segment, cycle):
+    base = model.simulate_segment(segment, scenarios.SCQAM_CHANNELS, arith=model.ExactArithmetic).dac_data
+    changed = model.Segment(0, segment.reset_cycles, 0, segment.length)
+    changed.words = dict(segment.words)
+    tag, data = changed.words[cycle]
+    changed.words[cycle] = (tag, data ^ 0x00010001)
+    other = model.simulate_segment(changed, scenarios.SCQAM_CHANNELS, arith=model.ExactArithmetic).dac_data
+    return next((t for t in range(len(base)) if base[t] != other[t]), None)
+
+
+def test_latency():
+    cases = [(0, 0), (1, 1), (3, 2), (2, 0), (8, 0), (9, 0)]
+    for seed, (ch, rate) in enumerate(cases):
+        _, segment, start = impulse_segment(ch, rate, seed + 1)
+        expected = model.OFDMA_LATENCY if model.is_ofdma(ch) else model.SCQAM_LATENCY
+        for n in (0, 1, 5):
+            due = start + n * model.period(ch, rate) - 2
+            found = first_difference(segment, due)
+            check(f'latency channel {ch} rate {rate} word {n}', found is not None and found - due == expected,
+                  f'{None if found is None else found - due}')
+
+
+def tone_power(samples, mhz):
+    step = 2 * math.pi * mhz / 1228.8
+    re = sum(v * math.cos(step * n) for n, v in enumerate(samples))
+    im = sum(v * math.sin(step * n) for n, v in enumerate(samples))
+    return (re * re + im * im) / len(samples) ** 2
+
+
+def test_frequency_plan():
+    # a constant OFDMA sample mixed to 50 MHz, its images at 359.6 and 459.6 MHz are rejected
+    case = Builder(reset_cycles=9, seed=7)
+    case.frame_setting(8, fcw_for(50.0), 0x4000, after=3)
+    _, start = case.ctrl(8, 1, 0, case.last_config + 6)
+    case.plans[8][-1]['data'] = lambda n: 4000
+    case.finish(start + 2400)
+    dac = model.simulate_segment(case.segment(0), scenarios.SCQAM_CHANNELS).dac_data[start + 400:start + 2380]
+    wanted = tone_power(dac, 50.0)
+    images = max(tone_power(dac, 409.6 - 50.0), tone_power(dac, 409.6 + 50.0))
+    check('images of a 50 MHz tone', wanted > 1e5 * images, f'{wanted} {images}')
+
+
+def expect_error(name, segment):
+    try:
+        model.simulate_segment(segment, scenarios.SCQAM_CHANNELS)
+    except model.ScenarioError:
+        return
+    check(f'rejects {name}', False)
+
+
+def test_rejects():
+    _, segment, start = impulse_segment(8, 0, 3)
+
+    # a word one cycle after its due cycle
+    late = model.Segment(0, 9, 0, segment.length)
+    late.words = dict(segment.words)
+    slot = start + 60
+    late.words[slot - 1] = late.words.pop(slot - 2)
+    expect_error('late word', late)
+
+    # a word in the cycle of its channel's enable
+    early = model.Segment(0, 9, 0, segment.length)
+    early.words = dict(segment.words)
+    ctrl = next(t for t, (tag, data) in sorted(segment.words.items())
+                if tag == model.CONFIG_TAG and data == scenarios.header_word(1, 1, channel_address(8, 0)))
+    early.words[ctrl + 1 + 3 + 1] = (8, 0x00010001)
+    expect_error('word at enable', early)
+
+    # a setting while the parser still answers a read
+    busy = Builder(reset_cycles=9)
+    busy.read(scenarios.ADDR_ID, 16, after=3)
+    busy.parser_hi = 0
+    busy.ctrl(8, 1, 0, busy.last_config + 4)
+    busy.finish(200)
+    expect_error('setting while busy', busy.segment(0))
+
+    # a FLAGS read right behind a dropped packet
+    near = Builder(reset_cycles=9)
+    near.send(3, 0, length=0, after=3, dropped=True)
+    near.place(7, model.CONFIG_TAG, scenarios.header_word(2, 1, scenarios.ADDR_FLAGS))
+    near.finish(100)
+    expect_error('flag read at a drop', near.segment(0))
+
+
+def test_vectors():
+    for name in scenarios.RUNS:
+        stim = os.path.join(scenarios.CASES, name + '.stim')
+        if not os.path.exists(stim):
+            check(f'vectors {name} present', False)
+            continue
+        segments, results = model.simulate_file(stim)
+        expected = (('.dac', model.format_dac(segments, results)), ('.rsp', model.format_rsp(segments, results)))
+        for suffix, lines in expected:
+            with open(stim[:-5] + suffix) as handle:
+                first = handle.readline().rstrip('\n')
+                written = [line.strip() for line in handle if line.strip() and not line.startswith('#')]
+            check(f'vectors {name}{suffix} header', first == scenarios.HEADER)
+            check(f'vectors {name}{suffix}', written == lines)
+
+
+def main():
+    tests = [test_arithmetic, test_tables, test_unit_tap, test_cic_range, test_frequency_plan, test_latency,
+             test_rejects]
+    if '--quick' not in sys.argv:
+        tests.append(test_vectors)
+    for test in tests:
+        before = len(failures)
+        test()
+        print(f"{'ok  ' if len(failures) == before else 'FAIL'} {test.__name__}")
+    print(f'{len(failures)} failures')
+    return 1 if failures else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
