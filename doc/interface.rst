@@ -196,7 +196,8 @@ read-only registers are ignored and set ``BAD_ADDR``.
    * - ``0x0016``
      - ``PD_APPLY``
      - W, R
-     - write: apply the staged set. read: ``[0]`` apply pending
+     - write: copy the staged set, which applies at the boundary. read:
+       ``[0]`` apply pending
    * - ``0x0020``
      - ``CAP_CTRL``
      - W, R
@@ -247,11 +248,12 @@ Channel control
 ~~~~~~~~~~~~~~~
 
 A ``CTRL`` write with the enable bit set starts a run, or restarts a running
-or muted channel, at the channel's first read slot ``Tb >= ta + 12``. When the
-parser executes it (cycle ``ta + 3``) the channel's FIFO is emptied and its
-mute flag cleared. Words for the channel accepted up to cycle ``ta + 1`` are
-discarded, words accepted from ``ta + 4`` on are kept, and the two cycles
-between may go either way. From the execution until ``Tb`` the channel's
+or muted channel, at the channel's first read slot ``Tb >= te + 9``, where
+``te`` is the cycle in which the parser executes it (``ta + 3`` when the
+parser is idle). At ``te`` the channel's FIFO is emptied and its mute flag
+cleared. Words for the channel accepted up to cycle ``te - 2`` are discarded,
+words accepted from ``te + 1`` on are kept, and the two cycles between may go
+either way. From the execution until ``Tb`` the channel's
 read slots give zero without reading the FIFO and without muting, so the
 words sent for the new run wait for it. A ``CTRL`` write with the enable bit
 clear ends the run at ``Tb``. The channel takes words until then, and the FIFO
@@ -273,7 +275,7 @@ and set ``TAP_BUSY``.
 
 ``TAP_COMMIT`` names a channel. The commit waits until every earlier tap write
 is in the RAM, then swaps the channel's active bank with the spare bank at the
-channel's first read slot ``Tb >= ta + 12``. The symbol read at ``Tb`` is the
+channel's first read slot ``Tb >= te + 9``. The symbol read at ``Tb`` is the
 first to use the new taps, so a tap set never changes within a symbol. A
 commit while another is pending, or for a channel not in the build, is refused
 and sets ``TAP_BUSY`` or ``BAD_ADDR``.

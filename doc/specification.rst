@@ -108,10 +108,14 @@ with a negative index in the formulas below are zero.
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
 
-A configuration word is executed in the parser three cycles after it is
-accepted, provided no earlier configuration word is waiting. The rules below
-use ``ta``, the cycle in which the data word that carries the setting was
-accepted. Each unit applies a setting at its own boundary.
+Configuration words execute in order. A word accepted in cycle ``ta`` that
+finds no earlier configuration word waiting executes in cycle ``te = ta + 3``.
+A word behind a waiting one (a read that waits for room in the response FIFO,
+a tap access that waits for its slot, a capture read) executes later, and
+this specification does not fix how much later. Firmware that needs a setting
+at a known boundary therefore sends it while the parser is idle. The rules
+below use ``te`` of the data word that carries the setting. Each unit applies
+a setting at its own boundary.
 
 .. list-table::
    :header-rows: 1
@@ -119,18 +123,21 @@ accepted. Each unit applies a setting at its own boundary.
    * - Setting
      - Applied at
    * - ``CTRL``, a channel's enable, restart and rate
-     - the channel's first read slot ``Tb >= ta + 12``
+     - the channel's first read slot ``Tb >= te + 9``
    * - ``FCW`` and ``GAIN``
-     - the first frame ``F`` with ``3F >= ta + 12``
+     - the first frame ``F`` with ``3F >= te + 9``
    * - tap bank commit for channel ``c``
-     - channel ``c``'s first read slot ``Tb >= ta + 12``, once every earlier
+     - channel ``c``'s first read slot ``Tb >= te + 9``, once every earlier
        tap write is in the RAM
    * - predistorter coefficient set (``PD_APPLY``)
      - samples that enter the predistorter input register in cycles
-       ``t >= Tb``, where ``Tb`` is the first cycle ``>= ta + 12`` with
+       ``t >= Tb``, where ``Tb`` is the first cycle ``>= te + 9`` with
        ``s mod 120 = 0``
    * - capture arm (``CAP_CTRL``)
-     - ``Tarm``, the first cycle ``>= ta + 12`` with ``s mod 8 = 0``
+     - ``Tarm``, the first cycle ``>= te + 9`` with ``s mod 8 = 0``
+
+With an idle parser ``te + 9`` is ``ta + 12``, which is how the testbench
+states it.
 
 A write that changes the rate of an enabled channel is refused whole and
 flagged. The rate can therefore change only while the channel is disabled,
@@ -535,7 +542,7 @@ Cycles are given for the data of frame ``F`` or read slot ``tr``.
      - DAC port register in cycle ``t + 40``
    * - ``u_config`` to every unit
      - staged settings and event toggles
-     - register output from cycle ``ta + 4``; each unit adds its own transport
+     - register output from cycle ``te + 1``; each unit adds its own transport
        stages and applies the setting at the boundary in the table above
 
 Coefficient words and selects travel through at least one register stage per
@@ -563,37 +570,44 @@ supply controller (south). The outline is a 5:1 rectangle, long edges
 east-west, sized for 52% utilization of standard cells, taps and macros over
 the core. The first estimate was 8,000 um2 of cells and 6,340 um2 of macros
 (four 16.72 x 84.0 um and two 16.72 x 21.6 um), a core of about 27,600 um2,
-near 372 x 74 um. The flow recomputes the outline from the scanned netlist,
-and it is frozen at RTL freeze.
+near 372 x 74 um. The first synthesis gave about 10,700 um2 of cells with two
+SC-QAM channels, so the flow computes the outline from the scanned netlist.
+The outline is frozen at RTL freeze.
+
+The data flows west to east. From west to east the strip holds:
 
 .. list-table::
    :header-rows: 1
 
-   * - x range (um, from west)
+   * - Region
      - Contents
-   * - 0 to 50
+   * - west end
      - input register, tag demultiplexer, FIFOs, configuration decoder,
        response path
-   * - 50 to 150
-     - SC-QAM engine with the two 128x64 SRAMs against the north and south
-       edges, pins facing west; OFDMA half-band filters
-   * - 150 to 330
-     - the four 256x128 SRAMs turned by 90 degrees, two on each long edge,
-       pins facing the centre channel; in the channel, west to east, the CIC
-       lanes, mixer lanes and combiner, composite interpolator, capture packer
-   * - 330 to 372
+   * - SC-QAM engine
+     - the two 128x64 SRAMs against the north and south edges, pins facing
+       west, with the pre-equalizer, shaper and CIC between them; the OFDMA
+       half-band filters
+   * - centre
+     - mixer lanes and combiner, composite interpolator
+   * - capture
+     - the four 256x128 SRAMs standing upright in two back-to-back pairs, with
+       the capture packers in the pin channels beside them
+   * - east end
      - predistorter, DAC port register, feedback input register
 
 Input, response, scan and reset pins are on the west edge. ``clk``,
 ``dac_data`` and ``fb_data`` are on the east edge. The north and south edges
 carry no pins.
 
-The 256x128 SRAMs are 84 um tall, taller than the core, so they are turned.
-Their pins then lie on M5 tracks only at offsets that the placement script
-computes. Their M4 supply stripes run north-south and every fourth one lines
-up with a pin, so the macro grid joins them with M6 straps that cross them at
-least 1 um from the pin edge, and no M5 supply shape comes near a pin. One
-turned macro is routed on its own at the floorplan stage to prove pin access.
+The 256x128 SRAMs are 84 um tall, about the height of the core, so they stand
+across the strip. A turned placement was tried first and failed: turned, each
+pin is a 24 x 24 nm M4 square inside the macro's M4 obstruction, and no legal
+access exists. Upright, their pins face a channel on M4 in the preferred
+direction. Their obstructions cover M1 to M4 only, so signals cross them on M5
+to M7, and the macro grid joins their horizontal M4 supply stripes with M5
+straps. One macro is routed on its own at the floorplan stage to prove pin
+access.
 
 Clock, test and power
 ---------------------

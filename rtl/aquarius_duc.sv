@@ -1,5 +1,5 @@
 module aquarius_duc #(
-  parameter int SCQAM_CHANNELS = 4
+  parameter int SCQAM_CHANNELS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

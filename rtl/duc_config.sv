@@ -274,35 +274,35 @@ module duc_config #(
   assign read_channel = channel_index(read_address[7:4]);
 
   // execution of the word in the exec register
-  logic       exec_header;
-  logic       exec_data;
-  logic       header_read;
-  logic       write_last;
-  logic       tap_pair_write;
-  logic       tap_odd_event;
-  logic       tap_busy_event;
-  logic       bad_address_event;
-  logic       rate_refused_event;
-  logic       capture_read_event;
-  logic       read_finish;
-  logic       read_immediate;
-  logic [31:0] read_value;
-  logic [2:0]  channel_ctrl;
-  logic [31:0] channel_fcw;
-  logic [15:0] channel_gain;
-  logic        channel_status;
-  logic [17:0] coef_value;
-  logic       room_ok;
-  logic [4:0] room_need;
-  logic [3:0] room_index;
-  logic [15:0] rsp_filled;
-  logic       rsp_stage_valid;
-  logic [31:0] rsp_stage_data;
-  logic [2:0] commit_target;
-  logic       ctrl_refused;
-  logic [1:0] new_rate;
-  logic [7:0] apply_distance;
-  logic [4:0] arm_distance;
+  logic         exec_header;
+  logic         exec_data;
+  logic         header_read;
+  logic         write_last;
+  logic         tap_pair_write;
+  logic         tap_odd_event;
+  logic         tap_busy_event;
+  logic         bad_address_event;
+  logic         rate_refused_event;
+  logic         capture_read_event;
+  logic         read_finish;
+  logic         read_immediate;
+  logic [31:0]  read_value;
+  logic [2:0]   channel_ctrl;
+  logic [31:0]  channel_fcw;
+  logic [15:0]  channel_gain;
+  logic         channel_status;
+  logic [17:0]  coef_value;
+  logic         room_ok;
+  logic [4:0]   room_need;
+  logic [3:0]   room_index;
+  logic [15:0]  rsp_filled;
+  logic         rsp_stage_valid;
+  logic [31:0]  rsp_stage_data;
+  logic [2:0]   commit_target;
+  logic         ctrl_refused;
+  logic [1:0]   new_rate;
+  logic [7:0]   apply_distance;
+  logic [4:0]   arm_distance;
 
   always_comb begin
     exec_header = exec_valid && state == PARSE && write_left == 5'd0;
@@ -385,7 +385,7 @@ module duc_config #(
       REG_PD_COEF: read_value = 32'(signed'(coef_value));
       REG_PD_APPLY: read_value = 32'(apply_countdown != 8'd0);
       REG_CAP_CTRL: read_value = {6'd0, fb_offset_staged, 16'd0};
-      REG_CAP_STATUS: read_value = {30'd0, cap_done, capture_busy};
+      REG_CAP_STATUS: read_value = {30'd0, cap_done && !armed, capture_busy};
       REG_CTRL: read_value = 32'(channel_ctrl);
       REG_FCW: read_value = channel_fcw;
       REG_GAIN: read_value = 32'(channel_gain);
@@ -601,8 +601,9 @@ module duc_config #(
   logic arm_write;
   logic offset_write;
 
+  // an arm during a capture is ignored, but its offset is still staged
   assign arm_write = write_strobe && write_region == REG_CAP_CTRL && exec_word[0] && !capture_busy;
-  assign offset_write = write_strobe && write_region == REG_CAP_CTRL && !(exec_word[0] && capture_busy);
+  assign offset_write = write_strobe && write_region == REG_CAP_CTRL;
 
   always_ff @(posedge clk) begin
     if (reset_local) begin

@@ -15,37 +15,50 @@ module duc_fifo #(
 
   // entry 0 is the head and words move down on a pop, which keeps filled a thermometer code
   logic [DEPTH-1:0][WIDTH-1:0] entries;
-  logic [DEPTH-1:0][WIDTH-1:0] shifted;
-  logic [DEPTH:0]              filled_padded;
-  logic [DEPTH-1:0]            shifted_filled;
-  logic [DEPTH-1:0]            write_here;
 
-  assign filled_padded = {1'b0, filled};
+  // next state with and without a pop, so that pop only steers the last multiplexer
+  logic [1:0][DEPTH-1:0]             next_filled;
+  logic [1:0][DEPTH-1:0][WIDTH-1:0]  next_entries;
+  logic [1:0][DEPTH-1:0]             shifted_filled;
+  logic [1:0][DEPTH-1:0]             write_here;
+  logic [DEPTH-1:0][WIDTH-1:0]       shifted_entries;
 
   always_comb begin
     for (int i = 0; i < DEPTH - 1; i++) begin
-      shifted[i] = pop ? entries[i+1] : entries[i];
+      shifted_entries[i] = entries[i+1];
     end
-    shifted[DEPTH-1] = entries[DEPTH-1];
+    shifted_entries[DEPTH-1] = entries[DEPTH-1];
 
-    for (int i = 0; i < DEPTH; i++) begin
-      if (flush) begin
-        shifted_filled[i] = 1'b0;
-      end else if (pop) begin
-        shifted_filled[i] = filled_padded[i+1];
-      end else begin
-        shifted_filled[i] = filled[i];
+    if (flush) begin
+      shifted_filled[0] = '0;
+      shifted_filled[1] = '0;
+    end else begin
+      shifted_filled[0] = filled;
+      shifted_filled[1] = {1'b0, filled[DEPTH-1:1]};
+    end
+
+    for (int p = 0; p < 2; p++) begin
+      write_here[p] = {DEPTH{push}} & ~shifted_filled[p] & {shifted_filled[p][DEPTH-2:0], 1'b1};
+      next_filled[p] = shifted_filled[p] | write_here[p];
+      for (int i = 0; i < DEPTH; i++) begin
+        if (write_here[p][i]) begin
+          next_entries[p][i] = push_data;
+        end else if (p == 1) begin
+          next_entries[p][i] = shifted_entries[i];
+        end else begin
+          next_entries[p][i] = entries[i];
+        end
       end
     end
-
-    write_here = {DEPTH{push}} & ~shifted_filled & {shifted_filled[DEPTH-2:0], 1'b1};
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       filled <= '0;
+    end else if (pop) begin
+      filled <= next_filled[1];
     end else begin
-      filled <= shifted_filled | write_here;
+      filled <= next_filled[0];
     end
   end
 
@@ -53,14 +66,10 @@ module duc_fifo #(
   always_ff @(posedge clk) begin
     if (reset && RESET_DATA) begin
       entries <= '0;
+    end else if (pop) begin
+      entries <= next_entries[1];
     end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (write_here[i]) begin
-          entries[i] <= push_data;
-        end else begin
-          entries[i] <= shifted[i];
-        end
-      end
+      entries <= next_entries[0];
     end
   end
 

@@ -100,17 +100,17 @@ module duc_input_channel #(
   );
 
   // slot decisions
-  logic pending_now;
-  logic run_slot;
-  logic new_slot;
-  logic end_now;
-  logic restart_waiting;
+  logic       pending_now;
+  logic       run_slot;
+  logic       new_slot;
+  logic       end_now;
+  logic       restart_waiting;
+  logic       hold_zero;
+  logic       underflow;
   logic [3:0] rate_slot;
 
-  // rate code 3 never reaches a channel, so its slot never comes
+  // rate code 3 is refused before it reaches a channel, so its slot never comes
   assign rate_slot = {1'b0, slot};
-  logic hold_zero;
-  logic underflow;
 
   always_comb begin
     pending_now = delayed_enable && (restart_pending || delayed_restart);
