@@ -84,6 +84,9 @@ RESPONSE_WAIT_SLACK = 8
 WATCH_MARGIN = 3
 ZERO_BANK = tuple((0, 0) for _ in range(TAPS))
 
+# cycles (s mod 240) in which a configuration access is presented to the tap RAM
+TAP_PORT_SLOTS = (36, 75, 114, 153, 192, 231, 237)
+
 
 class ScenarioError(Exception):
     pass
@@ -184,6 +187,15 @@ def ctrl_boundary(channel, rate, ta):
     return first_slot(channel, rate, ta + SETTING_DELAY)
 
 
+def tap_port_slot(t):
+    block = t - t % 240
+    while True:
+        for offset in TAP_PORT_SLOTS:
+            if block + offset >= t:
+                return block + offset
+        block += 240
+
+
 def frame_boundary(ta):
     return -(-(ta + FRAME_SETTING_DELAY) // 3)
 
@@ -271,23 +283,28 @@ class Watch:
         self.accesses = defaultdict(list)
 
     # a change caused by a parser step cannot come before the steps ahead of it
-    def change(self, key, lo, hi, what, exempt=None, order=None):
-        for first, last, step, kind, description in self.accesses[key]:
+    # same(word) tells that the change leaves that word as it was, so that a read of it may come at any time
+    def change(self, key, lo, hi, what, exempt=None, order=None, same=None):
+        for first, last, step, kind, description, word in self.accesses[key]:
             if exempt is not None and exempt(step, kind):
                 continue
             if order is not None and step < order:
                 continue
+            if word is not None and same is not None and same(word):
+                continue
             if lo - WATCH_MARGIN <= last and first <= hi + WATCH_MARGIN:
                 raise ScenarioError(f'{what} ({lo}..{hi}) is too close to {description} ({first}..{last})')
-        self.changes[key].append((lo, hi, what, order))
+        self.changes[key].append((lo, hi, what, order, same))
 
-    def access(self, key, lo, hi, step, kind, description):
-        for first, last, what, order in self.changes[key]:
+    def access(self, key, lo, hi, step, kind, description, word=None):
+        for first, last, what, order, same in self.changes[key]:
             if order is not None and step < order:
+                continue
+            if word is not None and same is not None and same(word):
                 continue
             if first - WATCH_MARGIN <= hi and lo <= last + WATCH_MARGIN:
                 raise ScenarioError(f'{description} ({lo}..{hi}) is too close to {what} ({first}..{last})')
-        self.accesses[key].append((lo, hi, step, kind, description))
+        self.accesses[key].append((lo, hi, step, kind, description, word))
 
 
 # control
@@ -355,6 +372,19 @@ class Capture:
         self.fb = None
 
 
+class TapRead:
+    def __init__(self, control, channel, index):
+        self.control = control
+        self.channel = channel
+        self.index = index
+        self.value = None
+
+    def resolve(self, when=None):
+        control = self.control
+        bank = control.spare_bank if self.channel is None else control.active_bank[self.channel]
+        self.value = control.tap_word(control.banks[bank][self.index])
+
+
 class CaptureRead:
     def __init__(self, capture, region, index):
         self.capture = capture
@@ -403,6 +433,8 @@ class Control:
         self.reads = []
         self.log = []
         self.ready_changes = sorted(segment.ready)
+        self.now = 0
+        self.late_reads = []
 
     # helpers
 
@@ -440,6 +472,7 @@ class Control:
 
     def simulate(self):
         for t in range(self.length):
+            self.now = t
             for _, action in sorted(self.events.pop(t, []), key=lambda item: item[0]):
                 action(t)
             for channel in self.channels.values():
@@ -455,6 +488,8 @@ class Control:
                     self.data_arrival(t, tag, data)
             if self.response_fifo and self.response_fifo[0] <= t and self.ready(t):
                 self.response_fifo.popleft()
+        for read in self.late_reads:
+            read.resolve()
         for channel in self.channels.values():
             if channel.run is not None:
                 channel.run.end = None
@@ -642,8 +677,6 @@ class Control:
         elif address == ADDR_TAP_COMMIT:
             self.tap_commit(value & 7, entry, t, lo, hi, description)
         elif ADDR_PD_COEF <= address < ADDR_PD_COEF + 6:
-            if self.pd_pending is not None:
-                raise ScenarioError(f'{description} changes the staged set while an apply is pending')
             self.pd_staged[address - ADDR_PD_COEF] = signed(value, 18)
         elif address == ADDR_PD_APPLY:
             self.pd_apply(entry, t, lo, hi, description)
@@ -825,8 +858,13 @@ class Control:
         def earlier_write(step, kind):
             return kind == 'write' and step < order
 
-        self.watch.change('taps_spare', lo - 1, hi + 1, f'swap of channel {ch}', earlier_write)
-        self.watch.change(f'taps_active{ch}', lo - 1, hi + 1, f'swap of channel {ch}')
+        old_active, old_spare = self.banks[self.spare_bank], self.banks[self.active_bank[ch]]
+
+        def same(word):
+            return old_active[word] == old_spare[word]
+
+        self.watch.change('taps_spare', lo - 1, hi + 1, f'swap of channel {ch}', earlier_write, same=same)
+        self.watch.change(f'taps_active{ch}', lo - 1, hi + 1, f'swap of channel {ch}', same=same)
         self.note(t, f'swap channel {ch}')
 
     # predistorter and capture settings
@@ -853,12 +891,11 @@ class Control:
     def capture_control(self, value, entry, t, lo, hi, description):
         offset = (value >> 16) & 0x3FF
         self.watch.access('capture', lo, hi, self.order, 'write', description)
-        if self.capture_busy:
-            if offset != self.fb_offset:
-                raise ScenarioError(f'{description} changes FB_OFFSET while a capture is armed')
-            self.note(t, 'arm ignored')
-            return
         self.fb_offset = offset
+        if self.capture_busy:
+            if value & 1:
+                self.note(t, 'arm ignored')
+            return
         if not value & 1:
             return
         self.require_exact(entry, lo, hi, description)
@@ -883,17 +920,42 @@ class Control:
         count = min(packet.length, MAX_PACKET_WORDS)
         self.reads.append((t, entry.ta, packet.address, count))
         busy_hi = 0
+        busy_lo = count
+        port_lo = lo
         for j in range(count):
             address = (packet.address + j) & 0xFFFF
             wait = self.read_wait(address)
             word_lo = lo + j
             word_hi = hi + busy_hi + wait
             busy_hi += wait
+            if self.tap_address(address) is not None:
+                # each access takes a later slot of the tap port than the one before it
+                port_lo = tap_port_slot(max(port_lo, word_lo) + 1)
+                word_lo = port_lo
+                busy_lo = max(busy_lo, port_lo - t + 1)
             self.order = (self.step, j)
             value = self.read_register(address, t, word_lo, word_hi, f'read {address:#06x} accepted at {entry.ta}')
             self.responses.append(value)
             self.response_fifo.append(t + j + 1)
-        return count, busy_hi + 2
+        return busy_lo, busy_hi + 2
+
+    def tap_address(self, address):
+        if ADDR_TAP <= address < ADDR_TAP + TAPS:
+            return None, address - ADDR_TAP
+        if ADDR_ACTIVE_TAP <= address < ADDR_ACTIVE_TAP + 32 * self.S and (address - ADDR_ACTIVE_TAP) % 32 < TAPS:
+            return divmod(address - ADDR_ACTIVE_TAP, 32)
+        return None
+
+    def tap_read(self, channel, index, lo):
+        # the value is the bank's word in the cycle of the access, so it is taken at the access's earliest cycle
+        read = TapRead(self, channel, index)
+        if lo <= self.now:
+            read.resolve()
+        elif lo < self.length:
+            self.schedule(lo, 9, read.resolve)
+        else:
+            self.late_reads.append(read)
+        return read
 
     def read_wait(self, address):
         if ADDR_TAP <= address < ADDR_TAP + TAPS or ADDR_ACTIVE_TAP <= address < ADDR_ACTIVE_TAP + 32 * self.S:
@@ -941,17 +1003,14 @@ class Control:
                 return channel.gain
             watch.access(f'mute{ch}', lo, hi, step, 'read', description)
             return 1 if channel.muted else 0
-        if ADDR_TAP <= address < ADDR_TAP + TAPS:
+        located = self.tap_address(address)
+        if located is not None:
+            ch, k = located
             port_hi = max(self.tap_port_hi, hi) + TAP_ACCESS_WAIT
             self.tap_port_hi = port_hi
-            watch.access('taps_spare', lo, port_hi, step, 'read', description)
-            return self.tap_word(self.banks[self.spare_bank][address - ADDR_TAP])
-        if ADDR_ACTIVE_TAP <= address < ADDR_ACTIVE_TAP + 32 * self.S and (address - ADDR_ACTIVE_TAP) % 32 < TAPS:
-            ch, k = divmod(address - ADDR_ACTIVE_TAP, 32)
-            port_hi = max(self.tap_port_hi, hi) + TAP_ACCESS_WAIT
-            self.tap_port_hi = port_hi
-            watch.access(f'taps_active{ch}', lo, port_hi, step, 'read', description)
-            return self.tap_word(self.banks[self.active_bank[ch]][k])
+            key = 'taps_spare' if ch is None else f'taps_active{ch}'
+            watch.access(key, lo, port_hi, step, 'read', description, word=k)
+            return self.tap_read(ch, k, lo)
         if ADDR_CAP_DAC <= address < ADDR_CAP_FB + CAPTURE_RAM_SAMPLES:
             watch.access('capture', lo, hi, step, 'read', description)
             if self.capture_busy:
@@ -1131,6 +1190,8 @@ def simulate_segment(segment, scqam_channels, dump=None, arith=Arithmetic):
     set_starts = [b - PD_INPUT_DELAY for b, _ in control.pd_sets]
     x2 = []
     x3 = []
+    e_values = []
+    p_values = []
     pd_rows = []
     dac = []
     for t in range(samples):
@@ -1145,6 +1206,8 @@ def simulate_segment(segment, scqam_channels, dump=None, arith=Arithmetic):
             acc += coefficients[m] * x2[t - m] + coefficients[3 + m] * x3[t - m]
         e = arith.quant(acc, 16, 16)
         p = arith.sat(x + e, 16)
+        e_values.append(e)
+        p_values.append(p)
         value = arith.quant(p, 2, 14)
         dac.append(value)
         if dump is not None:
@@ -1165,6 +1228,8 @@ def simulate_segment(segment, scqam_channels, dump=None, arith=Arithmetic):
             capture.fb = [feedback(capture.arm_cycle + capture.offset + k) for k in range(CAPTURE_SAMPLES)]
     responses = []
     for value in control.responses:
+        if isinstance(value, TapRead):
+            value = value.value
         if isinstance(value, CaptureRead):
             if value.capture is None:
                 value = 0
@@ -1181,6 +1246,8 @@ def simulate_segment(segment, scqam_channels, dump=None, arith=Arithmetic):
     result.combined = (combined_i, combined_q)
     result.x2 = x2
     result.x3 = x3
+    result.e = e_values
+    result.p = p_values
     if dump is not None:
         write_dump(dump, segment, control, result, channel_dump, pd_rows, feedback)
     return result

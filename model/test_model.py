@@ -104,7 +104,8 @@ def first_difference(segment, cycle):
 
 
 def test_latency():
-    cases = [(0, 0), (1, 1), (3, 2), (2, 0), (8, 0), (9, 0)]
+    last = scenarios.SCQAM_CHANNELS - 1
+    cases = [(0, 0), (1, 1), (last, 2), (last, 0), (8, 0), (9, 0)]
     for seed, (ch, rate) in enumerate(cases):
         _, segment, start = impulse_segment(ch, rate, seed + 1)
         expected = model.OFDMA_LATENCY if model.is_ofdma(ch) else model.SCQAM_LATENCY

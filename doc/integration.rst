@@ -1,0 +1,101 @@
+Integration notes
+=================
+
+``aquarius_duc`` is delivered as one hard block for the modem chip's
+upstream path. These notes cover what the chip team needs to place it,
+clock it, reset it and program it. Ports, registers and packet formats are
+in the interface description (Aquarius-DUC interface). Figures measured on
+the layout are in the README, with the run that made each one.
+
+Views
+-----
+
+The Makefile builds the hand-off views from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Target
+     - State
+   * - GDS
+     - ``make final``
+     - not built yet: the flow ends at placement
+   * - LEF abstract
+     - ``make views``
+     - not built yet
+   * - Liberty per corner (SS, TT, FF)
+     - ``make views``
+     - not built yet
+   * - netlist
+     - ``make place`` (placed), ``make final`` (routed)
+     - placed netlist only
+   * - SDC per mode
+     - ``constraints/aquarius_duc.func.sdc``, ``constraints/aquarius_duc.shift.sdc``
+     - committed
+   * - SPEF per corner
+     - ``make final``
+     - not built yet
+
+Placement in the chip
+---------------------
+
+The block fills the gap between the downstream receive datapath (north) and
+the supply controller (south). The stream, response, scan and reset pins are
+on the west edge, facing the upstream modulator. ``clk``, ``dac_data`` and
+``fb_data`` are on the east edge, at the analog front end. The north and
+south edges carry no pins, and routing over the block uses M8 and M9 only,
+which carry the chip's supply grid.
+
+Supply
+------
+
+The block's grid has M1 rails, straps on M5 to M7, and M8 and M9 straps that
+continue the chip's grid. The chip grid connects on M9. The static IR drop
+limit of 3% of the supply is the block's own share. The chip's grid down to
+M9 must stay within what is left of the chip-level budget, because the drops
+add.
+
+Clock and reset
+---------------
+
+``clk`` is the converter clock at 1228.8 MHz and must arrive at the east pin
+with the port budgets of the specification measured from the mean clock
+arrival at the block's port registers. In scan shift the same pin runs at
+200 MHz with ``scan_en`` high.
+
+``rst_n`` is asynchronous and synchronized inside. Hold it low for at least
+three clock cycles. ``in_ready`` rises 260 cycles after the release and the
+modulator's schedule starts at that cycle (count 0). The modulator must align
+its words to count 0, not to its own reset.
+
+Firmware sequence
+-----------------
+
+A channel is brought up in this order, with the parser idle for each timed
+setting:
+
+1. Write the channel's 24 pre-equalizer taps to the spare bank in aligned
+   pairs (``TAP``), then name the channel in ``TAP_COMMIT`` and wait until
+   ``TAP_COMMIT`` reads 0.
+2. Write ``FCW`` and ``GAIN``.
+3. Write ``CTRL`` with the enable bit and the rate. The run starts at the
+   channel's first read slot nine or more cycles after the write executes,
+   and the modulator sends the first word on that slot's due cycle.
+
+The rate of a running channel cannot change: disable it, wait for its
+boundary, then enable it at the new rate. A channel that has underflowed is
+muted until ``CTRL`` is written again with the enable bit.
+
+The predistorter is programmed by writing the six ``PD_COEF`` registers and
+then ``PD_APPLY``. A capture is armed through ``CAP_CTRL`` with
+``FB_OFFSET`` equal to the loop delay from ``dac_data`` to ``fb_data``.
+Capture memory reads are valid once ``CAP_STATUS`` shows done.
+
+Latency
+-------
+
+Each channel's latency, from a word's due cycle to the DAC cycle that
+carries it, is fixed by the schedule. It is 138 cycles for SC-QAM at every
+rate and 59 cycles for OFDMA, as measured by the testbench (README, results
+table).

@@ -1,0 +1,41 @@
+include = "signoff/aquarius_duc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/aquarius_duc.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aquarius_duc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aquarius_duc.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the chip's reset controller asserts and releases rst_n asynchronously; reset_sync takes it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan shift the synchronizer flops are chain members and rst_n is held inactive by the tester"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
