@@ -1,6 +1,6 @@
 # Included by the Makefile, which runs $(SYNTH_RECIPE) and $(EQCHECK_RECIPE), or called alone as
-#   $(MAKE) -f tools/tools.mk synth RTL_FILES="..." SCQAM_CHANNELS=4
-#   $(MAKE) -f tools/tools.mk eqcheck NETLIST=build/synth/aquarius_duc.v RTL_FILES="..." SCQAM_CHANNELS=4
+#   $(MAKE) -f tools/tools.mk synth RTL_FILES="..." SCQAM_CHANNELS=2
+#   $(MAKE) -f tools/tools.mk eqcheck NETLIST=build/synth/aquarius_duc.v RTL_FILES="..." SCQAM_CHANNELS=2
 
 # synthesis, place and route, simulation, equivalence
 SYNTH ?= gatesyn
@@ -9,7 +9,7 @@ SIM ?= poppy
 EQUIV ?= eqcheck
 
 TOP ?= aquarius_duc
-SCQAM_CHANNELS ?= 4
+SCQAM_CHANNELS ?= 2
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 BUILD_DIR ?= build
 
