@@ -591,8 +591,9 @@ The data flows west to east. From west to east the strip holds:
    * - centre
      - mixer lanes and combiner, composite interpolator
    * - capture
-     - the four 256x128 SRAMs standing upright in two back-to-back pairs, with
-       the capture packers in the pin channels beside them
+     - the four 256x128 SRAMs standing upright in two pairs, each pair facing
+       one pin channel that holds its packer (the DAC pair and the feedback
+       pair), the two pairs back to back
    * - east end
      - predistorter, DAC port register, feedback input register
 

@@ -1,0 +1,104 @@
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# design and files
+set design aquarius_duc
+set netlist [setting_from_env NETLIST build/synth/aquarius_duc.v]
+set sdc_file [setting_from_env SDC_FILE constraints/aquarius_duc.func.sdc]
+set pnr_dir [setting_from_env PNR_DIR build/pnr]
+set thread_count [setting_from_env NUM_THREADS 8]
+
+# kit
+set platform_dir [setting_from_env PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {L SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set sram_masters {fakeram7_128x64 fakeram_256x128}
+set macro_lefs [lmap master $sram_masters { set _ $platform_dir/lef/$master.lef }]
+set track_script $platform_dir/openRoad/make_tracks.tcl
+set rc_script $platform_dir/setRC.tcl
+
+# slow corner libraries of the Vts that synthesis maps to, so that repair adds no other
+set lib_dir $platform_dir/lib/NLDM
+set slow_libs {}
+foreach vt {LVT SLVT} {
+  lappend slow_libs \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach master $sram_masters {
+  lappend slow_libs $lib_dir/$master.lib
+}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# floorplan
+set core_utilization 0.52
+set core_aspect 0.2
+set core_margin 1.08
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set macro_halo 2.0
+
+# west edge of the sc-qam srams and east edge of the capture srams, as shares of the core width;
+# the predistorter takes the strip east of the capture srams
+set scqam_sram_west 0.30
+set capture_sram_east 0.90
+
+# packer density that sizes the pin channels of the capture srams
+set channel_density 0.45
+
+# pins: west edge from north to south, east edge from north to south
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set west_pin_groups {
+  {in_valid in_ready in_tag[*] in_data[*]}
+  {rst_n}
+  {rsp_valid rsp_ready rsp_data[*]}
+  {scan_en scan_in[*] scan_out[*]}
+}
+set east_pin_groups {
+  {dac_data[*]}
+  {clk}
+  {fb_data[*]}
+}
+
+# power grid
+set grid_pitch_m5 5.4
+set grid_pitch_m6 5.4
+set grid_pitch_m7 10.8
+set grid_pitch_top 21.6
+
+# scan
+set scan_chain_count 12
+set scan_balance_limit 0.05
+
+# placement; units start in bands along the strip (shares of the core width) that follow the
+# data flow, and the capture packers in the pin channels of their srams
+set unit_bands {
+  u_input      {0.0 0.13}
+  u_config     {0.0 0.13}
+  u_reset_sync {0.0 0.13}
+  u_scqam      {0.13 0.38}
+  u_ofdma      {0.13 0.38}
+  u_mixer      {0.38 0.54}
+  u_comp       {0.54 0.69}
+  u_capture    channels
+  u_pd         {0.90 1.0}
+}
+set seed_net_limit 40
+set place_density 0.65
+set place_seed 1
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_layers {M8 M9}
+set layer_adjustment 0.25
