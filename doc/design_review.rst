@@ -92,7 +92,7 @@ that covers it. Bench runs are named by their ``+test`` value. Runs in
      - M6 straps cross the turned macros at least 1 um from the pin edge, and
        no M5 supply shape is near a pin. One turned macro is routed alone at
        the floorplan stage.
-     - run record ``trial_route`` (one turned macro routed alone)
+     - superseded by R11: the turned placement failed its trial route
    * - R10
      - The stage budget ignored scan-flop clock-to-output and clock OCV, and
        a first multiplier stage with six full-adder levels missed by 16 to
@@ -100,7 +100,71 @@ that covers it. Bench runs are named by their ``+test`` value. Runs in
      - major
      - The budget is 615 ps, derived in the specification, and every wide
        multiplier is split over two stages.
-     - run record ``trial_placement`` (placed timing at SS)
+     - run record ``place_s2`` (placed timing at SS)
+
+Findings after the plan changed
+-------------------------------
+
+Three changes went through the same review: the capture SRAMs standing
+upright, two SC-QAM channels, and the ``FCW`` and ``GAIN`` boundary moving
+from ``ta + 24`` to ``ta + 12``. R11 came from the trial route itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - A turned 256x128 SRAM routed alone left 534 router violations. Turned,
+       each pin is a 24 x 24 nm M4 square inside the M4 obstruction, so every
+       access short-circuits or breaks spacing. R9's fix cannot be built.
+     - blocker
+     - The capture SRAMs stand upright in two pairs facing their pin
+       channels, crossed by signals on M5 to M7, with M5 straps on their
+       horizontal M4 stripes.
+     - run records ``trial_route_turned`` (534 violations) and
+       ``trial_route_upright`` (none)
+   * - R12
+     - From the synthesized area alone, the 5:1 outline at 52% with two
+       channels is 81.0 um tall, shorter than the 84.24 um (312 rows) that an
+       upright SRAM needs.
+     - blocker
+     - The outline is computed from the scanned netlist with taps, which gives
+       exactly 312 rows at 52.1%. The floorplan script raises the core to the
+       smallest legal height if it ever comes out shorter and reports the
+       utilization, and the floorplan check fails a core that cannot hold the
+       macros.
+     - run record ``place_s2``; the floorplan check and its bad cases
+   * - R13
+     - Setting boundaries counted from acceptance fail when a word waits in
+       the parser: an ``FCW`` write queued behind a read that waits for
+       ``rsp_ready`` executes about 100 cycles late, after its stated frame.
+     - major
+     - Boundaries count from the execution cycle ``te`` (``ta + 3`` when the
+       parser is idle), and the delay of a queued word is left open, so
+       firmware sends timed settings with the parser idle.
+     - no test: the outcome is deliberately open; the model refuses stimulus
+       that depends on it, and bench ``backpressure`` checks that queued
+       configuration never disturbs the data channels
+   * - R14
+     - Upright SRAM pins sit at y = 0.060 + 0.288k from the macro origin and
+       M4 tracks at 0.012 + 0.048n, so a core margin of 1.08 um puts every pin
+       between two tracks.
+     - minor
+     - The floorplan script places the macros so that their pins land on M4
+       tracks.
+     - run record ``trial_route_upright`` (no violations, no unrouted net)
+   * - R15
+     - The specification still gave four channels and 50,000 cells after the
+       count changed.
+     - minor
+     - The specification records the measured cell area and the chosen
+       count, and the synthesis sweep is kept as a run record.
+     - run record ``scqam_channels``
 
 One proposal was not adopted: that the project drop its own clock skew and
 insertion-delay measurement in favour of the sign-off command's figures.
