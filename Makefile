@@ -28,6 +28,11 @@ FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) flow/settings.tcl flow/floorplan.tcl 
 PLACE_INPUTS = $(PNR_DIR)/floorplan.odb $(SDC_FILES) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl
 TRIAL_ROUTE_INPUTS = $(PNR_DIR)/floorplan.odb flow/settings.tcl flow/trial_route.tcl
 PICTURE_INPUTS = $(PNR_DIR)/place.def flow/settings.tcl flow/picture.tcl
+CLONE_INPUTS = $(PNR_DIR)/place.odb $(SDC_FILE) flow/settings.tcl flow/clone.tcl
+CTS_INPUTS = $(PNR_DIR)/clone.odb $(SDC_FILES) flow/settings.tcl flow/cts.tcl
+ROUTE_INPUTS = $(PNR_DIR)/cts.odb $(SDC_FILES) flow/settings.tcl flow/route.tcl
+GDS_INPUTS = $(PNR_DIR)/final.def flow/gds.py
+FINAL_TIMING_INPUTS = $(PNR_DIR)/final.odb $(SDC_FILES) flow/settings.tcl flow/final_timing.tcl
 
 # A stage runs again only when the sha256 of its inputs and settings differs from the one kept in
 # its stamp, so a netlist or database rewritten with the same content does not start the next stage.
@@ -51,7 +56,8 @@ fi
 endef
 
 .PHONY: all synth floorplan place trial_route picture doc-picture check-floorplan check-floorplan-selftest ci-flow \
-  eqcheck-ci cts route final signoff clean-pnr require-pnr require-synth require-equivalence
+  eqcheck-ci clone cts route gds final_timing final final-picture eqcheck-clone eqcheck-final signoff clean-pnr \
+  require-pnr require-synth require-equivalence
 
 all: place trial_route picture check-floorplan
 
@@ -93,9 +99,9 @@ picture: place
 	$(call run_stage,picture,$(PICTURE_INPUTS),$(PNR_DIR)/layout.png,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl)
 	@echo "picture: $(PNR_DIR)/layout.png"
 
-# the picture in doc/ is the placement picture reduced in size and colours
-doc-picture: picture
-	convert $(PNR_DIR)/layout.png -resize 1600x -colors 32 doc/layout.png
+# the picture in doc/ is the routed picture reduced in size and colours
+doc-picture: final-picture
+	convert $(PNR_DIR)/final.png -resize 1600x -colors 32 doc/layout.png
 
 check-floorplan: place
 	$(PYTHON) checks/floorplan_check.py --settings flow/settings.tcl --floorplan $(PNR_DIR)/floorplan.def \
@@ -117,9 +123,56 @@ eqcheck-ci: place require-equivalence
 equivalence-recipe:
 	$(EQCHECK_RECIPE)
 
-cts route final signoff:
+# high-fanout registers copied by placed timing, then the tree, routing, GDS and routed timing
+clone: place
+	$(call run_stage,clone,$(CLONE_INPUTS),$(PNR_DIR)/clone.odb $(PNR_DIR)/clone.def $(PNR_DIR)/clone.v,$(PNR) -exit flow/clone.tcl)
+	@grep -h -E '^clone:|^worst slack|^tns' $(LOG_DIR)/clone.log
+
+cts: clone
+	$(call run_stage,cts,$(CTS_INPUTS),$(PNR_DIR)/cts.odb $(PNR_DIR)/cts.def,$(PNR) -exit flow/cts.tcl)
+	@grep -h -E '^cts:|^clock |^worst slack|^tns' $(LOG_DIR)/cts.log
+
+route: cts
+	$(call run_stage,route,$(ROUTE_INPUTS),$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v,$(PNR) -exit flow/route.tcl)
+	@grep -h -E '^route:' $(LOG_DIR)/route.log
+
+gds: route
+	$(call run_stage,gds,$(GDS_INPUTS),$(PNR_DIR)/final.gds,$(PYTHON) flow/gds.py $(PNR_DIR)/final.def $(PNR_DIR)/final.gds)
+	@grep -h '^gds:' $(LOG_DIR)/gds.log
+
+final_timing: route
+	$(call run_stage,final_timing,$(FINAL_TIMING_INPUTS),$(PNR_DIR)/reports/final_timing.txt,$(PNR) -exit flow/final_timing.tcl)
+	@cat $(PNR_DIR)/reports/final_timing.txt
+
+final: gds final_timing final-picture
+
+final-picture: route
+	$(call run_stage,final_picture,$(PNR_DIR)/final.def flow/settings.tcl flow/picture.tcl,$(PNR_DIR)/final.png,\
+	  LAYOUT_DEF=$(PNR_DIR)/final.def LAYOUT_PNG=$(PNR_DIR)/final.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl)
+
+# equivalence of the netlists with copied registers and of the routed netlist, in their own folders
+eqcheck-clone: clone require-equivalence
+	$(MAKE) --no-print-directory equivalence-recipe NETLIST=$(PNR_DIR)/clone.v EQCHECK_DIR=$(PNR_DIR)/eqcheck_clone
+
+eqcheck-final: route require-equivalence
+	$(MAKE) --no-print-directory equivalence-recipe NETLIST=$(PNR_DIR)/final.v EQCHECK_DIR=$(PNR_DIR)/eqcheck_final
+
+signoff:
 	@echo "$@: this stage has no script yet, so nothing was built or checked"; exit 1
 
 clean-pnr:
 	rm -rf $(PNR_DIR) $(STAMP_DIR)/floorplan.sha256 $(STAMP_DIR)/place.sha256 \
-	  $(STAMP_DIR)/trial_route.sha256 $(STAMP_DIR)/picture.sha256
+	  $(STAMP_DIR)/trial_route.sha256 $(STAMP_DIR)/picture.sha256 $(STAMP_DIR)/clone.sha256 \
+	  $(STAMP_DIR)/cts.sha256 $(STAMP_DIR)/route.sha256 $(STAMP_DIR)/gds.sha256 \
+	  $(STAMP_DIR)/final_timing.sha256 $(STAMP_DIR)/final_picture.sha256
+
+# continuous integration: function checks, flow through placement, equivalence, early sign-off, own checks
+.PHONY: ci check-vt-share-selftest check-pd-latency-selftest
+ci:
+	bash checks/ci.sh
+
+check-vt-share-selftest:
+	$(PYTHON) tests/cases/vt_share/run_cases.py
+
+check-pd-latency-selftest:
+	$(PYTHON) tests/cases/pd_latency/run_cases.py
