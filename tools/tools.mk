@@ -78,6 +78,29 @@ cd $$(realpath $(EQCHECK_DIR)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1;
   if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved equivalent"; exit 1; fi
 endef
 
+# equivalence of two netlists of the design, gate level on both sides, with scan_en free, so in both
+# modes. The checker gives no answer on copies of registers against the RTL, so a netlist with copies
+# is held to the first netlist that has them (EQCHECK_GOLDEN).
+define EQCHECK_PAIR_RECIPE
+rm -rf $(EQCHECK_DIR)
+mkdir -p $(EQCHECK_DIR)/in
+cp $(EQCHECK_GOLDEN) $(EQCHECK_DIR)/in/golden.v
+cp $(NETLIST) $(EQCHECK_DIR)/in/candidate.v
+{ echo "input_paths: ['in/golden.v', 'in/candidate.v']"; \
+  echo "verilog_design1_top: '$(TOP)'"; \
+  echo "verilog_design2_top: '$(TOP)'"; \
+  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(strip $(SYNTH_LIBS)),'$(lib)'))]"; \
+  echo "mode: replace"; \
+  echo "clock: ['clk']"; \
+  echo "threads: 8"; \
+  echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
+  echo "report_json: 'report.json'"; \
+} > $(EQCHECK_DIR)/job.yaml
+cd $$(realpath $(EQCHECK_DIR)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; \
+  status=$$?; tail -n 5 eqcheck.log; \
+  if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved equivalent"; exit 1; fi
+endef
+
 comma := ,
 space := $(subst x, ,x)
 
