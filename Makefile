@@ -29,10 +29,11 @@ PLACE_INPUTS = $(PNR_DIR)/floorplan.odb $(SDC_FILES) flow/settings.tcl flow/plac
 TRIAL_ROUTE_INPUTS = $(PNR_DIR)/floorplan.odb flow/settings.tcl flow/trial_route.tcl
 PICTURE_INPUTS = $(PNR_DIR)/place.def flow/settings.tcl flow/picture.tcl
 CLONE_INPUTS = $(PNR_DIR)/place.odb $(SDC_FILE) flow/settings.tcl flow/clone.tcl
-CTS_INPUTS = $(PNR_DIR)/clone.odb $(SDC_FILES) flow/settings.tcl flow/cts.tcl
-ROUTE_INPUTS = $(PNR_DIR)/cts.odb $(SDC_FILES) flow/settings.tcl flow/route.tcl
+CTS_INPUTS = $(PNR_DIR)/clone.odb $(SDC_FILES) flow/settings.tcl flow/scenes.tcl flow/cts.tcl flow/clock_report.tcl
+ROUTE_INPUTS = $(PNR_DIR)/cts.odb $(SDC_FILES) flow/settings.tcl flow/scenes.tcl flow/route.tcl
 GDS_INPUTS = $(PNR_DIR)/final.def flow/gds.py
-FINAL_TIMING_INPUTS = $(PNR_DIR)/final.odb $(SDC_FILES) flow/settings.tcl flow/final_timing.tcl
+FINAL_TIMING_INPUTS = $(PNR_DIR)/final.odb $(PNR_DIR)/reports/clone_groups.txt $(SDC_FILES) flow/settings.tcl \
+  flow/scenes.tcl flow/final_timing.tcl flow/clock_report.tcl
 
 # A stage runs again only when the sha256 of its inputs and settings differs from the one kept in
 # its stamp, so a netlist or database rewritten with the same content does not start the next stage.
@@ -56,8 +57,8 @@ fi
 endef
 
 .PHONY: all synth floorplan place trial_route picture doc-picture check-floorplan check-floorplan-selftest ci-flow \
-  eqcheck-ci clone cts route gds final_timing final final-picture eqcheck-clone eqcheck-final signoff clean-pnr \
-  require-pnr require-synth require-equivalence
+  eqcheck-ci clone cts route gds final_timing final final-picture check-clones equivalence-clone equivalence-final \
+  signoff clean-pnr require-pnr require-synth require-equivalence
 
 all: place trial_route picture check-floorplan
 
@@ -125,7 +126,8 @@ equivalence-recipe:
 
 # high-fanout registers copied by placed timing, then the tree, routing, GDS and routed timing
 clone: place
-	$(call run_stage,clone,$(CLONE_INPUTS),$(PNR_DIR)/clone.odb $(PNR_DIR)/clone.def $(PNR_DIR)/clone.v,$(PNR) -exit flow/clone.tcl)
+	$(call run_stage,clone,$(CLONE_INPUTS),$(PNR_DIR)/clone.odb $(PNR_DIR)/clone.def $(PNR_DIR)/clone.v \
+	  $(PNR_DIR)/clone_copies.v,$(PNR) -exit flow/clone.tcl)
 	@grep -h -E '^clone:|^worst slack|^tns' $(LOG_DIR)/clone.log
 
 cts: clone
@@ -144,18 +146,28 @@ final_timing: route
 	$(call run_stage,final_timing,$(FINAL_TIMING_INPUTS),$(PNR_DIR)/reports/final_timing.txt,$(PNR) -exit flow/final_timing.tcl)
 	@cat $(PNR_DIR)/reports/final_timing.txt
 
-final: gds final_timing final-picture
+final: gds final_timing final-picture check-clones equivalence-final
 
 final-picture: route
 	$(call run_stage,final_picture,$(PNR_DIR)/final.def flow/settings.tcl flow/picture.tcl,$(PNR_DIR)/final.png,\
-	  LAYOUT_DEF=$(PNR_DIR)/final.def LAYOUT_PNG=$(PNR_DIR)/final.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl)
+	  LAYOUT_DEF=$(PNR_DIR)/final.def LAYOUT_PNG=$(PNR_DIR)/final.png LAYOUT_WIRES="M5 M6 M7" QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl)
 
-# equivalence of the netlists with copied registers and of the routed netlist, in their own folders
-eqcheck-clone: clone require-equivalence
-	$(MAKE) --no-print-directory equivalence-recipe NETLIST=$(PNR_DIR)/clone.v EQCHECK_DIR=$(PNR_DIR)/eqcheck_clone
+# the copies against the placed netlist, cell by cell and pin by pin
+check-clones: clone
+	$(PYTHON) flow/clone_check.py --before $(PNR_DIR)/place.v --after $(PNR_DIR)/clone_copies.v
 
-eqcheck-final: route require-equivalence
-	$(MAKE) --no-print-directory equivalence-recipe NETLIST=$(PNR_DIR)/final.v EQCHECK_DIR=$(PNR_DIR)/eqcheck_final
+# the netlists after the copies, repaired and routed, against the netlist that first has them
+equivalence-clone: clone require-equivalence
+	$(MAKE) --no-print-directory equivalence-pair-recipe NETLIST=$(PNR_DIR)/clone.v \
+	  EQCHECK_GOLDEN=$(PNR_DIR)/clone_copies.v EQCHECK_DIR=$(PNR_DIR)/equivalence_clone
+
+equivalence-final: route require-equivalence
+	$(MAKE) --no-print-directory equivalence-pair-recipe NETLIST=$(PNR_DIR)/final.v \
+	  EQCHECK_GOLDEN=$(PNR_DIR)/clone_copies.v EQCHECK_DIR=$(PNR_DIR)/equivalence_final
+
+.PHONY: equivalence-pair-recipe
+equivalence-pair-recipe:
+	$(EQCHECK_PAIR_RECIPE)
 
 signoff:
 	@echo "$@: this stage has no script yet, so nothing was built or checked"; exit 1

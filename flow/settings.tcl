@@ -38,6 +38,18 @@ foreach vt {LVT SLVT} {
 foreach master $sram_masters {
   lappend slow_libs $lib_dir/$master.lib
 }
+# fast corner twins of the same files, for hold
+set fast_libs {}
+foreach vt {LVT SLVT} {
+  lappend fast_libs \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+set sram_libs [lmap master $sram_masters { set _ $lib_dir/$master.lib }]
+set shift_sdc_file [setting_from_env SHIFT_SDC_FILE constraints/aquarius_duc.shift.sdc]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
 # floorplan
@@ -102,3 +114,11 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set supply_layers {M8 M9}
 set layer_adjustment 0.25
+
+# clock tree; clock wires are estimated on the layer that they will mostly take, since the
+# platform default is about 2.7 times the resistance of M5
+set clock_estimate_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 25
+set hold_margin 5

@@ -2,13 +2,16 @@ Runs
 ====
 
 Every run of the flow that decided something is listed here, failed ones
-too. Slack is at SS in ``func`` with ideal clocks after placement. Overflow
-counts tracks over the adjusted capacity of the global route that placement
-runs and drops. DRC counts router violations of the trial route of one
-capture SRAM. Area is the design area after placement, and cells are placed
-standard cells without taps (synthesized cells where the run stopped
-earlier). The records beside this table hold the report lines, the diagnosis
-and the figures before and after.
+too. Slack is at SS in ``func``. Up to placement it is taken with ideal
+clocks, at the clock tree with the propagated clock on estimated wires, and
+after routing on extracted wires. Hold is at FF from the clock tree on, the
+worse of ``func`` and ``shift``. Overflow counts tracks over the adjusted
+capacity of the global route, that of placement or, for routing runs, that of
+the routing stage. DRC counts router violations of the trial route of one
+capture SRAM, or for routing runs of the whole layout. Area is the design
+area, and cells are placed standard cells without taps and fillers
+(synthesized cells where the run stopped earlier). The records beside this
+table hold the report lines, the diagnosis and the figures before and after.
 
 .. list-table::
    :header-rows: 1
@@ -123,6 +126,155 @@ and the figures before and after.
      - --
      - --
      - core raised from 300 to 312 rows, 53.8% at the start
+   * - c1
+     - 2026-12-20
+     - bd83f8e with this flow; placement of p2
+     - clone
+     - +16.2
+     - 0
+     - -7.0
+     - --
+     - --
+     - 18,908
+     - --
+     - copies by fanout alone, 166 registers into 198 copies (Register
+       clones)
+   * - c2
+     - 2026-12-20
+     - as c1, with a slack bound on the coefficient words
+     - clone
+     - +18.4
+     - 0
+     - -7.0
+     - --
+     - --
+     - 18,919
+     - 77,074
+     - 154 registers into 183 copies (Register clones)
+   * - e1 to e7
+     - 2026-12-20
+     - netlists with copies, against the RTL or the placed netlist
+     - equivalence, not proved
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - no answer (exit 2) or stopped, no counterexample (Register clones)
+   * - e8 to e11
+     - 2026-12-20
+     - placed netlist against the RTL; c2, g2 and g3 against the copies of c2
+     - equivalence, proved
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - with the clone check between them (Register clones)
+   * - k0
+     - 2026-12-20
+     - database of c1
+     - clock tree
+     - +16.0
+     - 0
+     - +5.4
+     - --
+     - --
+     - 19,286
+     - --
+     - first tree, before the arrival report (Clock tree)
+   * - k1
+     - 2026-12-20
+     - database of c2
+     - clock tree
+     - -14.5
+     - -14.5
+     - +6.2
+     - --
+     - --
+     - 19,312
+     - 80,838
+     - reset input path, see Clock tree; port registers within 4.6 ps of
+       the mean
+   * - g1
+     - 2026-12-20
+     - database of k1
+     - routing, failed at fill
+     - -12.0
+     - -12.0
+     - +7.3
+     - 25
+     - 0
+     - --
+     - --
+     - slack on global-route wires; no SLVT fillers given (Routing and GDS)
+   * - g2
+     - 2026-12-20
+     - database of k1
+     - routing, GDS, routed timing
+     - +30.3
+     - 0
+     - +8.2
+     - 25
+     - 0
+     - 19,455
+     - 82,161
+     - 14.0% SLVT; clock slew at TT and port buffers failed at sign-off
+       (Clock tree)
+   * - k2
+     - 2026-12-20
+     - database of c2; own buffer for each SRAM clock pin, port buffers
+     - clock tree
+     - -18.5
+     - -18.5
+     - +5.7
+     - --
+     - --
+     - 19,289
+     - 80,526
+     - reset input path; clock-pin slew 37.3 ps at SS (Clock tree)
+   * - g3
+     - 2026-12-20
+     - database of k2
+     - routing, GDS, routed timing
+     - +19.3
+     - 0
+     - +7.8
+     - 9
+     - 0
+     - 19,442
+     - 81,749
+     - current layout, 15.5% SLVT, no edge over its real capacity; picture
+       in doc/
+   * - s1
+     - 2026-12-20
+     - layout of g3
+     - sign-off of clocks, electrical and slack
+     - +17.6
+     - 0
+     - +7.6
+     - --
+     - --
+     - --
+     - --
+     - see Routing and GDS, section Sign-off items
+   * - n7 to n12
+     - 2026-12-20
+     - kit copies, databases of k1 and g2, netlists of c2 and g2, one input
+       broken in each
+     - GDS, routing, scan enable, clone or equivalence check, stopped
+     - --
+     - --
+     - --
+     - --
+     - 30 (n9)
+     - --
+     - --
+     - each check fails once (Routing and GDS; Clock tree; Register clones)
 
 Records
 -------
@@ -134,5 +286,10 @@ Records
 * Placement at 2 channels: runs r2, p1 and p2, and why no timing fix was made.
 * CI flow and its checks: p1, p2 and n1 to n6, the target times, the
   equivalence and the early sign-off.
+* Register clones: runs c1, c2, e1 to e11, n11 and n12, with the clone groups
+  and the equivalence of the netlists with copies.
+* Clock tree: runs k0 to k2 and n10, with the clock arrival at every corner
+  and the clock slew.
+* Routing and GDS: runs g1 to g3, n7 to n9 and s1, with the routed timing.
 
-``doc/layout.png`` is the placement picture of p2.
+``doc/layout.png`` is the routed picture of g3.

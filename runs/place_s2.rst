@@ -85,8 +85,8 @@ u_pd           1,875      381.3         394.8         410.8
 =============  =========  ============  ============  ============
 
 The capture registers west of ram0 (x below 294.5 um) are the read path and
-the transport registers from the configuration decoder. ``doc/layout.png`` is
-the placement picture of p2, reduced by ``make doc-picture``.
+the transport registers from the configuration decoder. ``doc/layout.png`` was
+the placement picture of p2 until the routed picture of g3 replaced it.
 
 Timing fix
 ----------
