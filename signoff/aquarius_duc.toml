@@ -28,14 +28,12 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the chip's reset controller asserts and releases rst_n asynchronously; reset_sync takes it"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in scan shift the synchronizer flops are chain members and rst_n is held inactive by the tester"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
+
+[[retimed]]
+registers = ["u_comp.*", "u_mixer.*", "u_pd.*"]
+reason = "synthesis folds the constant coefficient bits of the composite interpolator and joins equal partial-product bits of the mixer and predistorter multipliers, so their registers no longer match one for one; the equivalence checker proves each netlist of the flow equal to the RTL"
