@@ -28,7 +28,7 @@ FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) flow/settings.tcl flow/floorplan.tcl 
 PLACE_INPUTS = $(PNR_DIR)/floorplan.odb $(SDC_FILES) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl
 TRIAL_ROUTE_INPUTS = $(PNR_DIR)/floorplan.odb flow/settings.tcl flow/trial_route.tcl
 PICTURE_INPUTS = $(PNR_DIR)/place.def flow/settings.tcl flow/picture.tcl
-CLONE_INPUTS = $(PNR_DIR)/place.odb $(SDC_FILE) flow/settings.tcl flow/clone.tcl
+CLONE_INPUTS = $(PNR_DIR)/place.odb $(SDC_FILE) flow/settings.tcl flow/clone.tcl flow/scan_stitch.tcl
 CTS_INPUTS = $(PNR_DIR)/clone.odb $(SDC_FILES) flow/settings.tcl flow/scenes.tcl flow/cts.tcl flow/clock_report.tcl
 ROUTE_INPUTS = $(PNR_DIR)/cts.odb $(SDC_FILES) flow/settings.tcl flow/scenes.tcl flow/route.tcl
 GDS_INPUTS = $(PNR_DIR)/final.def flow/gds.py
@@ -127,7 +127,7 @@ equivalence-recipe:
 # high-fanout registers copied by placed timing, then the tree, routing, GDS and routed timing
 clone: place
 	$(call run_stage,clone,$(CLONE_INPUTS),$(PNR_DIR)/clone.odb $(PNR_DIR)/clone.def $(PNR_DIR)/clone.v \
-	  $(PNR_DIR)/clone_copies.v,$(PNR) -exit flow/clone.tcl)
+	  $(PNR_DIR)/clone_copies.v $(PNR_DIR)/clone_stitched.v $(PNR_DIR)/scan_chains.txt,$(PNR) -exit flow/clone.tcl)
 	@grep -h -E '^clone:|^worst slack|^tns' $(LOG_DIR)/clone.log
 
 cts: clone
@@ -156,21 +156,72 @@ final-picture: route
 check-clones: clone
 	$(PYTHON) flow/clone_check.py --before $(PNR_DIR)/place.v --after $(PNR_DIR)/clone_copies.v
 
-# the netlists after the copies, repaired and routed, against the netlist that first has them
+# the netlists after the copies, repaired and routed, against the netlist that first has them in its chains
 equivalence-clone: clone require-equivalence
 	$(MAKE) --no-print-directory equivalence-pair-recipe NETLIST=$(PNR_DIR)/clone.v \
-	  EQCHECK_GOLDEN=$(PNR_DIR)/clone_copies.v EQCHECK_DIR=$(PNR_DIR)/equivalence_clone
+	  EQCHECK_GOLDEN=$(PNR_DIR)/clone_stitched.v EQCHECK_DIR=$(PNR_DIR)/equivalence_clone
 
 equivalence-final: route require-equivalence
 	$(MAKE) --no-print-directory equivalence-pair-recipe NETLIST=$(PNR_DIR)/final.v \
-	  EQCHECK_GOLDEN=$(PNR_DIR)/clone_copies.v EQCHECK_DIR=$(PNR_DIR)/equivalence_final
+	  EQCHECK_GOLDEN=$(PNR_DIR)/clone_stitched.v EQCHECK_DIR=$(PNR_DIR)/equivalence_final
 
 .PHONY: equivalence-pair-recipe
 equivalence-pair-recipe:
 	$(EQCHECK_PAIR_RECIPE)
 
-signoff:
-	@echo "$@: this stage has no script yet, so nothing was built or checked"; exit 1
+# own checks of what the sign-off command does not measure
+CHECK_DIR ?= $(BUILD_DIR)/checks
+CHECK_NETLIST = $(firstword $(wildcard $(PNR_DIR)/final.v) $(PNR_DIR)/place.v)
+
+.PHONY: check-scan-shift check-reset-xprop check-clock-tree check-own-selftest own-checks signoff
+
+# scan shift through the twelve chains of the routed netlist, else the placed one
+check-scan-shift:
+	CHECK_DIR=$(CHECK_DIR) SIM_RUN="$(SIM_RUN)" checks/scan_shift.sh $(CHECK_NETLIST) $(PNR_DIR)/scan_chains.txt
+
+# outputs known from the reset on, in the synthesized netlist and in the RTL
+check-reset-xprop:
+	@status=0; \
+	CHECK_DIR=$(CHECK_DIR) SIM_RUN="$(SIM_RUN)" checks/reset_xprop.sh $(SYNTH_DIR)/$(TOP).v || status=1; \
+	CHECK_DIR=$(CHECK_DIR) SIM_RUN="$(SIM_RUN)" checks/reset_xprop.sh --rtl || status=1; \
+	exit $$status
+
+# clock arrival at the registers and SRAMs of the routed layout, else of the clock tree, at both corners
+check-clock-tree: require-pnr
+	@mkdir -p $(CHECK_DIR); status=0; \
+	for corner in ss ff; do \
+	  log=$(CHECK_DIR)/clock_tree_$$corner.log; \
+	  CHECK_DIR=$(CHECK_DIR) CLOCK_TREE_CORNER=$$corner $(PNR) -exit checks/clock_tree.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|clock tree)' $$log || { echo "FAIL clock tree $$corner: no result, see $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+# each of the three checks fails on its committed bad inputs
+check-own-selftest: require-pnr
+	@status=0; \
+	CHECK_DIR=$(CHECK_DIR) SIM_RUN="$(SIM_RUN)" $(PYTHON) tests/cases/scan_shift/run_cases.py || status=1; \
+	CHECK_DIR=$(CHECK_DIR) SIM_RUN="$(SIM_RUN)" $(PYTHON) tests/cases/reset_xprop/run_cases.py || status=1; \
+	PNR="$(PNR)" $(PYTHON) tests/cases/clock_tree/run_cases.py || status=1; \
+	exit $$status
+
+# the routed layout's own checks: floorplan and scan targets, Vt share, predistorter depth, scan shift,
+# reset, clock tree
+own-checks: final
+	@status=0; \
+	$(PYTHON) checks/floorplan_check.py --settings flow/settings.tcl --floorplan $(PNR_DIR)/floorplan.def \
+	  --placed $(PNR_DIR)/final.def --chains $(PNR_DIR)/scan_chains.txt || status=1; \
+	$(PYTHON) checks/vt_share.py $(PNR_DIR)/final.def || status=1; \
+	$(PYTHON) checks/pd_latency.py $(PNR_DIR)/final.v || status=1; \
+	$(MAKE) --no-print-directory check-scan-shift || status=1; \
+	$(MAKE) --no-print-directory check-reset-xprop || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree || status=1; \
+	exit $$status
+
+# every level from the RTL to GDS, then the sign-off command and the own checks
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/aquarius_duc
+signoff: final
+	signoff run signoff/aquarius_duc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory own-checks
 
 clean-pnr:
 	rm -rf $(PNR_DIR) $(STAMP_DIR)/floorplan.sha256 $(STAMP_DIR)/place.sha256 \

@@ -390,12 +390,14 @@ def main():
     port_bits = sorted((port for port in design.ports if re.sub(r"\[.*", "", port) == arguments.port),
                        key=lambda port: int(re.sub(r"\D", "", port) or 0))
     port_nets = [design.ports[port][0] for port in port_bits]
+    # the register's copies match too, and so do the inverters that follow its QN output
     sequential_sources = [source for source in sources if graph.sequential(source)]
     reaching = graph.backward(port_nets)
-    if not sources or len(sequential_sources) != len(sources):
-        print("FAIL input register: %d instances match %s, %d of them registers"
-              % (len(sources), arguments.input, len(sequential_sources)))
+    if not sequential_sources:
+        print("FAIL input register: %d instances match %s, none of them a register"
+              % (len(sources), arguments.input))
         return 1
+    sources = sequential_sources
     reached = [source for source in sources if source in reaching]
     if not port_bits or not reached:
         print("FAIL input register: %d registers match %s, and none reaches %d %s bits"

@@ -50,8 +50,7 @@ set_output_delay {*}$outside -max 325 [get_ports {dac_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {dac_data[*]}]
 
 # reset and scan
-# rst_n has no input delay: its only bound is the set_max_delay below, counted from the pin
-set control_inputs [get_ports {scan_en scan_in[*]}]
+set control_inputs [get_ports {rst_n scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 370 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max 370 [get_ports {scan_out[*]}]

@@ -206,6 +206,10 @@ puts "clone: $candidate_count registers in the groups, [llength $clone_rows] clo
 global_connect
 write_verilog -remove_cells [list $tap_master] $pnr_dir/clone_copies.v
 
+# the copies are scan flops too, so the chains are stitched again by location to take them in
+source [file join [file dirname [info script]] scan_stitch.tcl]
+write_verilog -remove_cells [list $tap_master] $pnr_dir/clone_stitched.v
+
 # limits, setup and legal places for the copies
 estimate_parasitics -placement
 repair_design -case_ports
