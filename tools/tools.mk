@@ -111,3 +111,6 @@ synth:
 eqcheck:
 	$(EQCHECK_RECIPE)
 endif
+
+# four-state simulation of a bench: $(SIM_RUN) TOP -f FILELIST
+SIM_RUN = $(SIM) sim -nospecify --threads 4 --top
