@@ -262,6 +262,19 @@ table hold the report lines, the diagnosis and the figures before and after.
      - --
      - --
      - see Routing and GDS, section Sign-off items
+   * - g4
+     - 2026-12-20
+     - 513b053; chains stitched again after cloning
+     - clone to routing, GDS, routed timing
+     - +13.9
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - --
+     - 81,767
+     - 9.7% SLVT; every copy on a chain; final sign-off layout (Scan copies
+       on the chains)
    * - n7 to n12
      - 2026-12-20
      - kit copies, databases of k1 and g2, netlists of c2 and g2, one input
@@ -291,5 +304,8 @@ Records
 * Clock tree: runs k0 to k2 and n10, with the clock arrival at every corner
   and the clock slew.
 * Routing and GDS: runs g1 to g3, n7 to n9 and s1, with the routed timing.
+* Scan copies on the chains: run g4, the scan shift check that found the
+  copies off the chains, and the fix.
+* Sign-off: the full runs of the sign-off command on the routed layout.
 
-``doc/layout.png`` is the routed picture of g3.
+``doc/layout.png`` is the routed picture of g4.
