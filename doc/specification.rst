@@ -574,6 +574,13 @@ near 372 x 74 um. The first synthesis gave about 10,700 um2 of cells with two
 SC-QAM channels, so the flow computes the outline from the scanned netlist.
 The outline is frozen at RTL freeze.
 
+The RTL is frozen at commit 66788dc, the last commit that changed ``rtl/``.
+At freeze the die is 422.172 x 86.400 um and the core 420.012 x 84.240 um
+(35,382 um2, 312 rows), the smallest height that holds an upright 256x128
+SRAM, which the 5:1 outline at 52% gives exactly (run records ``place_s2``
+and ``trial_route_upright``). From freeze on, an RTL change needs a reason
+from a report, a review or a failing test, recorded in its commit.
+
 The data flows west to east. From west to east the strip holds:
 
 .. list-table::
