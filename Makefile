@@ -169,6 +169,21 @@ equivalence-final: route require-equivalence
 equivalence-pair-recipe:
 	$(EQCHECK_PAIR_RECIPE)
 
+# hand-off views: LEF abstract, a Liberty timing model per corner (one session each), parasitics,
+# with the routed netlist, GDS and constraints beside them
+VIEWS_DIR ?= $(BUILD_DIR)/views
+.PHONY: views
+views: final
+	@mkdir -p $(VIEWS_DIR)
+	@for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(PNR) -exit flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -n 20 $(LOG_DIR)/views_$$corner.log; echo "views: $$corner failed"; exit 1; }; \
+	  grep -h '^views:' $(LOG_DIR)/views_$$corner.log; \
+	done
+	cp $(PNR_DIR)/final.v $(VIEWS_DIR)/$(TOP).v
+	cp $(PNR_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
+	cp constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(VIEWS_DIR)/
+
 # own checks of what the sign-off command does not measure
 CHECK_DIR ?= $(BUILD_DIR)/checks
 CHECK_NETLIST = $(firstword $(wildcard $(PNR_DIR)/final.v) $(PNR_DIR)/place.v)
@@ -219,7 +234,7 @@ own-checks: final
 
 # every level from the RTL to GDS, then the sign-off command and the own checks
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/aquarius_duc
-signoff: final
+signoff: final views
 	signoff run signoff/aquarius_duc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 

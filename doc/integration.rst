@@ -10,32 +10,33 @@ the layout are in the README, with the run that made each one.
 Views
 -----
 
-The Makefile builds the hand-off views from a clean checkout.
+``make views`` builds the hand-off views from a clean checkout into
+``build/views``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Target
-     - State
+     - File
    * - GDS
-     - ``make final``
-     - not built yet: the flow ends at placement
+     - ``aquarius_duc.gds`` (the SRAMs are black boxes: the kit's fakeram
+       macros have no layout)
    * - LEF abstract
-     - ``make views``
-     - not built yet
-   * - Liberty per corner (SS, TT, FF)
-     - ``make views``
-     - not built yet
-   * - netlist
-     - ``make place`` (placed), ``make final`` (routed)
-     - placed netlist only
-   * - SDC per mode
-     - ``constraints/aquarius_duc.func.sdc``, ``constraints/aquarius_duc.shift.sdc``
-     - committed
-   * - SPEF per corner
-     - ``make final``
-     - not built yet
+     - ``aquarius_duc.lef``
+   * - Liberty timing model, one per corner
+     - ``aquarius_duc_ss.lib``, ``aquarius_duc_tt.lib``, ``aquarius_duc_ff.lib``
+   * - routed netlist
+     - ``aquarius_duc.v``
+   * - constraints per mode
+     - ``aquarius_duc.func.sdc``, ``aquarius_duc.shift.sdc``
+   * - parasitics
+     - ``aquarius_duc.spef``
+
+ASAP7 has one set of extraction rules, so one SPEF serves the SS, TT and FF
+corners. The timing models are written from the functional constraints
+without the input driving cells, which the chip's own drivers replace, each in
+a session that loads only its own corner. The SRAM timing in them comes from
+typical-only views, so figures that touch the SRAMs are estimates.
 
 Placement in the chip
 ---------------------
