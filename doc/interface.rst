@@ -46,7 +46,8 @@ Ports
      - in
      - 4
      - west
-     - 0 to 5 SC-QAM channel, 8 and 9 OFDMA channel, 15 configuration
+     - 0 to 5 SC-QAM channel, 8 and 9 OFDMA channel, 14 packet header, 15
+       packet data
    * - ``rsp_valid``
      - out
      - 1
@@ -105,24 +106,32 @@ Stream words
      - Fields
    * - 0 to 5
      - SC-QAM symbol
-     - I ``[11:0]``, Q ``[27:16]``, other bits ignored
+     - I ``[11:0]``, Q ``[27:16]``, period number ``{[31:30], [15:14]}``,
+       bits 13:12 and 29:28 ignored
    * - 8, 9
      - OFDMA sample
-     - I ``[13:0]``, Q ``[29:16]``, other bits ignored
+     - I ``[13:0]``, Q ``[29:16]``, period number ``{[31:30], [15:14]}``
+   * - 14
+     - packet header
+     - see below
    * - 15
-     - configuration
-     - packet header or packet data
+     - packet data
+     - register value
 
-A data word goes into its channel's FIFO. It is dropped, and ``DROP_COUNT``
-counts it, when the tag is 6, 7 or 10 to 14, when the channel is not in the
-build (tag ``c >= S``), when the channel is disabled or muted, or when its FIFO
-is full.
+A data word goes into its channel's FIFO and is read at the slot that its
+period number names (Aquarius-DUC specification, Schedule). It is dropped, and
+``DROP_COUNT`` counts it, when the tag is 6, 7 or 10 to 13, when the channel
+is not in the build (tag ``c >= S``), when the channel is disabled or muted,
+or when its FIFO is full. A word that finds the FIFO of an enabled channel
+full also sets the channel's overflow status and mutes it.
 
 Configuration packets
 ---------------------
 
-A packet is a header word followed, for a write, by its data words. Other
-tags may come between the words of a packet.
+A packet is a header word (tag 14) followed, for a write, by its data words
+(tag 15). Other tags may come between the words of a packet. A header always
+starts a new packet, so the parser finds the framing again at the next header
+after any loss.
 
 .. list-table:: Header
    :header-rows: 1
@@ -147,6 +156,15 @@ A packet is dropped whole, with ``PKT_DROP`` set and every word counted in
 more words), when a write's length is 0 or over 16, when a read's length is 0,
 or when the configuration FIFO (32 words) lacks room for the header and all of
 its data words at the header's arrival.
+
+A packet data word that belongs to no packet is dropped, counted in
+``DROP_COUNT``, and sets ``PKT_DROP``. That is a data word after a read
+header, after the last data word of a write, after a dropped header, or after
+a reset before the first header. A header that arrives before every data word
+of the previous write has arrived cuts that write short. The data words
+already received are executed, the rest of the write never is, and
+``PKT_DROP`` is set. A tap ``2j`` left without its partner by the cut is
+refused with ``TAP_ODD`` when the new header is executed.
 
 A read starts only when the response FIFO (16 words) has room for its whole
 answer. ``rsp_ready`` held low therefore stalls configuration alone: data
@@ -222,7 +240,7 @@ read-only registers are ignored and set ``BAD_ADDR``.
    * - ``0x0103 + 16k``
      - ``STATUS``
      - R
-     - ``[0]`` muted after an underflow
+     - ``[0]`` muted after an underflow, ``[1]`` muted after an overflow
    * - ``0x1000`` to ``0x1017``
      - ``TAP``
      - R/W
@@ -250,12 +268,16 @@ Channel control
 A ``CTRL`` write with the enable bit set starts a run, or restarts a running
 or muted channel, at the channel's first read slot ``Tb >= te + 9``, where
 ``te`` is the cycle in which the parser executes it (``ta + 3`` when the
-parser is idle). At ``te`` the channel's FIFO is emptied and its mute flag
+parser is idle). At ``te`` the channel's FIFO is emptied and both status bits
 cleared. Words for the channel accepted up to cycle ``te - 2`` are discarded,
 words accepted from ``te + 1`` on are kept, and the two cycles between may go
 either way. From the execution until ``Tb`` the channel's
 read slots give zero without reading the FIFO and without muting, so the
-words sent for the new run wait for it. A ``CTRL`` write with the enable bit
+words sent for the new run wait for it. A modulator that cannot tell ``te``
+(a ``CTRL`` write queued behind a read that waits for ``rsp_ready``) numbers
+its words for slots it knows to follow ``Tb``. Words lost before ``te`` then
+leave the first slots of the run at zero, and every later word is read at its
+own slot. A ``CTRL`` write with the enable bit
 clear ends the run at ``Tb``. The channel takes words until then, and the FIFO
 is emptied at ``Tb``. A disabled channel still has read slots, at the rate of
 its staged ``CTRL`` value. They carry no data, but a tap commit waits for
@@ -309,9 +331,19 @@ Where requests meet
      - the response FIFO fills, reads wait, configuration words queue and
        later packets that do not fit are dropped with ``PKT_DROP``; data
        channels are not affected
-   * - word for a full FIFO, a disabled or muted channel, a channel not in the
-       build, or an unknown tag
+   * - word for a disabled or muted channel, a channel not in the build, or an
+       unknown tag
      - dropped and counted in ``DROP_COUNT``
+   * - word for an enabled channel with a full FIFO
+     - dropped and counted, overflow status set, channel muted
+   * - word whose period has passed at the head of a FIFO
+     - not read, underflow status set, channel muted
+   * - packet data word outside a packet (also the first words after a reset
+       in mid-packet)
+     - dropped and counted, ``PKT_DROP``
+   * - header before the last data word of a write
+     - the write ends there, ``PKT_DROP``; a lone tap ``2j`` is refused with
+       ``TAP_ODD``
    * - write packet longer than the free configuration FIFO space, or over 16
        words
      - dropped whole, ``PKT_DROP``
@@ -332,4 +364,6 @@ specification, Reset). While the internal reset is asserted ``in_ready`` and
 ``rsp_valid`` are low and ``dac_data`` is zero. ``in_ready`` rises at the
 260th edge after the edge that first samples ``rst_n`` high, and the cycle
 that follows that edge is count 0. A word offered in that first cycle is
-accepted like any other.
+accepted like any other. A packet cut by the reset is not resumed. Its data words
+offered after the reset are dropped and counted, with ``PKT_DROP``, until the
+next header.

@@ -81,18 +81,38 @@ OFDMA channel ``o`` uses tag ``8 + o``.
      - ``s mod 6 = 1 + 3o``
      - read slot minus 2
 
-A word accepted at or before its due cycle is read at that slot. A word
-accepted earlier waits in its FIFO, so its DAC timing depends only on the
-schedule. The due cycles of all channels differ from each other, so an
-upstream modulator can send every word on its due cycle. The modulator keeps
-every enabled channel fed continuously, with zero symbols or samples between
-bursts. At the peak (six SC-QAM channels at 5.12 Msym/s and both OFDMA
-channels) the stream carries 0.36 data words per cycle.
+Every data word carries the number of the read period it is meant for,
+``PN = {in_data[31:30], in_data[15:14]}``. The number of read slot ``T`` is
+``floor(T / P) mod 16``, with ``P`` the channel's period at the rate of its
+run. A word is read at the slot whose number equals its ``PN`` if it is
+accepted at or before that slot's due cycle. A word accepted earlier waits in
+its FIFO, so its DAC timing depends only on the schedule and its number. The
+due cycles of all channels differ from each other, so an upstream modulator
+can send every word on its due cycle. The modulator keeps every enabled
+channel fed continuously, with zero symbols or samples between bursts. At the
+peak (six SC-QAM channels at 5.12 Msym/s and both OFDMA channels) the stream
+carries 0.36 data words per cycle.
 
-A read slot that finds the FIFO empty gives a zero, sets the channel's
-underflow flag and mutes the channel. A muted channel reads zeros at every
-later slot and drops its words until it is restarted, so a late word can
-never shift the channel by a period.
+At each read slot of a run the channel reads the head word of its FIFO if
+that word's ``PN`` equals the slot's number. Otherwise the slot gives a zero,
+and the head word is compared with the slot as ``d = (PN - number) mod 16``.
+A head word with ``d`` from 1 to 7 is early, and one with ``d`` from 8 to 15
+is late.
+
+- Until the run has read its first word, a slot that finds the FIFO empty or
+  an early head word gives a zero and nothing else. A run whose first words
+  were lost, or sent for later periods, therefore starts with zeros and keeps
+  its timing.
+- Any other slot without a read (an empty FIFO or an early head word once the
+  run has read a word, or a late head word at any time) sets the channel's
+  underflow status and mutes the channel.
+- A word for an enabled channel whose FIFO is full is dropped, counted in
+  ``DROP_COUNT``, sets the channel's overflow status and mutes the channel.
+  A word accepted in cycle ``ta`` mutes the read slots from ``ta + 2`` on.
+
+A muted channel reads zeros at every later slot and drops its words until it
+is restarted. A late, lost or dropped word therefore never shifts the channel
+by a period.
 
 Channel runs
 ~~~~~~~~~~~~
@@ -100,7 +120,8 @@ Channel runs
 A channel run starts at a read slot ``T0`` (the start boundary) after a
 ``CTRL`` write with the enable bit set, and ends at the read slot at which a
 later ``CTRL`` write disables or restarts the channel. Symbol or sample
-``n`` of the run is read at ``T0 + nP``. The start boundary follows the rate
+``n`` of the run is the word read at slot ``T0 + nP``, or zero where that
+slot reads none. The start boundary follows the rate
 given in the same write. Every filter state, the symbol
 count and the NCO phase of the channel are zero at the start of a run. Terms
 with a negative index in the formulas below are zero.
@@ -161,8 +182,8 @@ SC-QAM input
 ~~~~~~~~~~~~
 
 A symbol ``x(n)`` is 12-bit I and Q (``in_data[11:0]`` and
-``in_data[27:16]``). A zero is read for an empty FIFO and while the channel is
-muted.
+``in_data[27:16]``). A zero is read at a slot that reads no word and while
+the channel is muted.
 
 Pre-equalizer
 ~~~~~~~~~~~~~
@@ -393,7 +414,9 @@ Reset returns every register to its reset value: all channels disabled,
 ``FCW`` 0, ``GAIN`` 1.0, predistorter coefficients 0, no capture, flags and
 counters clear, tap banks as after power-up (channel ``c`` on bank ``c``, the
 spare on bank ``S``). Every clock gate is open while the internal reset is
-asserted. Words offered while ``in_ready`` is low are not accepted.
+asserted. Words offered while ``in_ready`` is low are not accepted. The
+parser leaves reset waiting for a header, so the rest of a packet cut by the
+reset is dropped.
 ``dac_data`` stays zero from edge 3 until count 0, however short the reset,
 because the DAC port register is held at zero through the memory sweep.
 
@@ -439,7 +462,8 @@ Units
    * - Input and configuration decoder
      - ``u_input``, ``u_config``
      - input register, tag demultiplexer, a FIFO per channel (SC-QAM 4 words,
-       OFDMA 8 words) and a 32-word configuration FIFO, read slots and mute,
+       OFDMA 8 words, each with its period number) and a 32-word configuration
+       FIFO, read slots, period numbers and mute,
        packet parser, register file, tap and capture read paths, 16-word
        response FIFO
    * - SC-QAM engine
