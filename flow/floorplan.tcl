@@ -74,6 +74,22 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set taps_per_row [expr {$core_width / (2.0 * $tap_distance) + 2}]
   set tap_allowance [expr {$row_count * $taps_per_row * $tap_area}]
 }
+
+# the frozen outline stands once the rtl is frozen; later netlists only change its utilization
+if {$frozen_core_rows ne ""} {
+  set row_count $frozen_core_rows
+  set site_count $frozen_core_sites
+  set core_height [expr {$row_count * $row_height}]
+  set core_width [expr {$site_count * $site_width}]
+  set taps_per_row [expr {$core_width / (2.0 * $tap_distance) + 2}]
+  set tap_allowance [expr {$row_count * $taps_per_row * $tap_area}]
+  set outline_rows $row_count
+  if {$row_count < $least_rows} {
+    error "floorplan: the frozen core of $row_count rows cannot hold the capture srams ($least_rows rows)"
+  }
+  puts [format "floorplan: frozen core, starting utilization %.1f%%" \
+    [expr {100.0 * ($cell_area + $macro_area + $tap_allowance) / ($core_width * $core_height)}]]
+}
 if {$row_count > $outline_rows} {
   puts [format "floorplan: core raised from %d to %d rows to hold the capture srams, starting utilization %.1f%%" \
     $outline_rows $row_count [expr {100.0 * ($cell_area + $macro_area + $tap_allowance) / ($core_width * $core_height)}]]

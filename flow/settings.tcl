@@ -55,6 +55,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL
 # floorplan
 set core_utilization 0.52
 set core_aspect 0.2
+
+# core frozen at rtl freeze, in rows and sites; empty to size it from the netlist again
+set frozen_core_rows 312
+set frozen_core_sites 7778
 set core_margin 1.08
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
