@@ -64,7 +64,10 @@
    "+test=channels",
    "+test=capture",
    "+test=backpressure",
-   "+test=predistorter"
+   "+test=predistorter",
+   "+test=early_start",
+   "+test=overflow",
+   "+test=packet_cut"
   ]
  },
  "spec": "doc/specification.rst",

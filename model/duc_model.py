@@ -7,7 +7,8 @@ import sys
 from fractions import Fraction
 from collections import defaultdict, deque
 
-CONFIG_TAG = 15
+HEADER_TAG = 14
+PACKET_DATA_TAG = 15
 OFDMA_CHANNELS = (8, 9)
 SCHEDULE_LENGTH = 960
 PARSE_DELAY = 3
@@ -19,6 +20,8 @@ PD_INPUT_DELAY = 28
 DAC_DELAY = 40
 SCQAM_LATENCY = 138
 OFDMA_LATENCY = 59
+PERIOD_NUMBERS = 16
+EARLY_LIMIT = 7
 
 SCQAM_FIFO_DEPTH = 4
 OFDMA_FIFO_DEPTH = 8
@@ -46,6 +49,8 @@ ADDR_CAP_DAC = 0x8000
 ADDR_CAP_FB = 0x8800
 
 REG_CTRL, REG_FCW, REG_GAIN, REG_STATUS = range(4)
+STATUS_UNDERFLOW = 1
+STATUS_OVERFLOW = 2
 
 FLAG_PKT_DROP = 0
 FLAG_TAP_ODD = 1
@@ -216,6 +221,18 @@ def mixer_first_frame(channel, read_slot):
     return read_slot // 3 + SCQAM_MIXER_DELAY
 
 
+def word_number(data):
+    return (data >> 30 & 3) << 2 | (data >> 14 & 3)
+
+
+def slot_number(channel, rate, t):
+    return t // period(channel, rate) % PERIOD_NUMBERS
+
+
+def with_number(data, number):
+    return data & 0x3FFF3FFF | (number >> 2 & 3) << 30 | (number & 3) << 14
+
+
 def symbol_value(channel, data):
     if is_ofdma(channel):
         return signed(data, 14), signed(data >> 16, 14)
@@ -319,6 +336,7 @@ class Run:
         self.symbols = []
         self.taps = []
         self.underflows = []
+        self.first_read = None
 
 
 class ChannelState:
@@ -334,7 +352,10 @@ class ChannelState:
         self.pops = deque()
         self.accepting = False
         self.muted = False
+        self.mute_from = None
         self.mute_time = None
+        self.status = 0
+        self.overflows = []
         self.flush_time = None
         self.stop_window = None
         self.pending = None
@@ -482,8 +503,10 @@ class Control:
             self.parser_step(t)
             if t in self.segment.words:
                 tag, data = self.segment.words[t]
-                if tag == CONFIG_TAG:
-                    self.config_arrival(t, data)
+                if tag == HEADER_TAG:
+                    self.header_arrival(t, data)
+                elif tag == PACKET_DATA_TAG:
+                    self.packet_data_arrival(t, data)
                 else:
                     self.data_arrival(t, tag, data)
             if self.response_fifo and self.response_fifo[0] <= t and self.ready(t):
@@ -511,7 +534,7 @@ class Control:
         if channel.stop_window and channel.stop_window[0] <= t <= channel.stop_window[1]:
             raise ScenarioError(f'word for channel {ch} at {t} falls between a disable and its boundary')
         if channel.mute_time is not None and 0 <= t - channel.mute_time <= 2:
-            raise ScenarioError(f'word for channel {ch} at {t} meets the underflow at {channel.mute_time}')
+            raise ScenarioError(f'word for channel {ch} at {t} meets the mute at {channel.mute_time}')
         if not channel.accepting:
             self.count_drop(t, f'channel {ch} disabled')
             return
@@ -520,17 +543,43 @@ class Control:
             return
         occupancy = len(channel.fifo)
         recent = sum(1 for p in channel.pops if t - 2 <= p <= t)
-        soon = 0
-        if channel.run is not None:
-            soon = sum(1 for d in (1, 2) if is_slot(ch, channel.run.rate, t + d))
+        soon = sum(1 for d in (1, 2) if self.pops_at(channel, t + d))
         full_late = occupancy + recent >= channel.depth()
         full_early = occupancy - min(soon, occupancy) >= channel.depth()
         if full_late != full_early:
             raise ScenarioError(f'word for channel {ch} at {t} meets a read slot while the FIFO is nearly full')
         if occupancy >= channel.depth():
             self.count_drop(t, f'channel {ch} FIFO full')
+            self.mute(channel, t, t + 2, STATUS_OVERFLOW)
+            channel.overflows.append(t)
+            self.watch.change(f'mute{ch}', t, t + 4, f'overflow of channel {ch}')
+            self.note(t, f'overflow channel {ch}')
             return
-        channel.fifo.append((t, symbol_value(ch, data)))
+        channel.fifo.append((t, symbol_value(ch, data), word_number(data)))
+
+    def pops_at(self, channel, t):
+        run = channel.run
+        if run is None or not is_slot(channel.channel, run.rate, t) or not channel.fifo:
+            return False
+        if channel.muted or channel.pending is not None and channel.pending[0] == 'start':
+            return False
+        return channel.fifo[0][2] == slot_number(channel.channel, run.rate, t)
+
+    def mute(self, channel, t, first_slot_muted, status):
+        channel.muted = True
+        channel.mute_from = first_slot_muted
+        channel.mute_time = t
+        channel.status |= status
+
+    @staticmethod
+    def slot_outcome(run, head, number):
+        if head is not None:
+            distance = (head[2] - number) % PERIOD_NUMBERS
+            if distance == 0:
+                return 'read'
+            if distance > EARLY_LIMIT:
+                return 'underflow'
+        return 'wait' if run.first_read is None else 'underflow'
 
     def read_slot(self, channel, t):
         run = channel.run
@@ -539,18 +588,30 @@ class Control:
             raise ScenarioError(f'read slot {t} of channel {ch} is too close to its restart at {channel.flush_time}')
         value = (0, 0)
         restarting = channel.pending is not None and channel.pending[0] == 'start' and t < channel.pending[1]
-        if not channel.muted and not restarting:
-            if channel.fifo and channel.fifo[0][0] <= t - 2:
+        muted = channel.muted and t >= channel.mute_from
+        if not muted and not restarting:
+            number = slot_number(ch, run.rate, t)
+            head = channel.fifo[0] if channel.fifo and channel.fifo[0][0] <= t - 2 else None
+            outcome = self.slot_outcome(run, head, number)
+
+            # a word accepted one or two cycles before the slot may or may not be seen by it
+            if head is None:
+                for w in (t - 1, t):
+                    word = self.segment.words.get(w)
+                    if word is None or word[0] != ch:
+                        continue
+                    if self.slot_outcome(run, (w, None, word_number(word[1])), number) != outcome:
+                        raise ScenarioError(f'word for channel {ch} at {w} is too late for read slot {t}')
+                    break
+            if outcome == 'read':
                 value = channel.fifo.popleft()[1]
+                if run.first_read is None:
+                    run.first_read = t
                 channel.pops.append(t)
                 while channel.pops and channel.pops[0] < t - 8:
                     channel.pops.popleft()
-            else:
-                late = [w for w in (t - 1, t) if w in self.segment.words and self.segment.words[w][0] == ch]
-                if late:
-                    raise ScenarioError(f'word for channel {ch} at {late[0]} is too late for read slot {t}')
-                channel.muted = True
-                channel.mute_time = t
+            elif outcome == 'underflow':
+                self.mute(channel, t, t, STATUS_UNDERFLOW)
                 run.underflows.append(t)
                 self.watch.change(f'mute{ch}', t - 1, t + 3, f'underflow of channel {ch}')
                 self.note(t, f'underflow channel {ch}')
@@ -571,28 +632,31 @@ class Control:
         least = max(occupancy - 1 - young, 0)
         return CONFIG_FIFO_DEPTH - most, CONFIG_FIFO_DEPTH - least
 
-    def config_arrival(self, t, word):
-        if self.arrival is not None:
-            packet, dropped = self.arrival['packet'], self.arrival['dropped']
-            self.arrival['remaining'] -= 1
-            if self.arrival['remaining'] == 0:
-                self.arrival = None
-            if dropped:
-                self.count_drop(t, 'packet word')
-            else:
-                self.config_fifo.append(Entry(t, word, packet, 'data'))
+    def packet_data_arrival(self, t, word):
+        if self.arrival is None:
+            self.set_flag(FLAG_PKT_DROP, t + 1, t + 2, t)
+            self.count_drop(t, 'packet data outside a packet')
             return
+        self.config_fifo.append(Entry(t, word, self.arrival['packet'], 'data'))
+        self.arrival['remaining'] -= 1
+        if self.arrival['remaining'] == 0:
+            self.arrival = None
+
+    def header_arrival(self, t, word):
+        cut = self.arrival is not None
+        self.arrival = None
+        if cut:
+            self.set_flag(FLAG_PKT_DROP, t + 1, t + 2, t)
+            self.note(t, 'write cut by a header')
         packet = Packet(t, word)
-        following = 0
         if packet.opcode not in (1, 2):
-            dropped, following, why = True, packet.length, 'bad opcode'
+            dropped, why = True, 'bad opcode'
         elif packet.opcode == 1 and not 1 <= packet.length <= MAX_PACKET_WORDS:
-            dropped, following, why = True, packet.length, 'bad write length'
+            dropped, why = True, 'bad write length'
         elif packet.opcode == 2 and packet.length == 0:
             dropped, why = True, 'zero read length'
         else:
-            following = packet.length if packet.opcode == 1 else 0
-            need = 1 + following
+            need = 1 + (packet.length if packet.opcode == 1 else 0)
             least, most = self.config_room(t)
             if need <= least:
                 dropped, why = False, ''
@@ -600,14 +664,18 @@ class Control:
                 dropped, why = True, 'configuration FIFO full'
             else:
                 raise ScenarioError(f'packet at {t} needs {need} words and meets a FIFO with {least}..{most} free')
+
+        # the data words of a dropped packet belong to no packet and are dropped one by one as they come
         if dropped:
             self.set_flag(FLAG_PKT_DROP, t + 1, t + 2, t)
             self.count_drop(t, why)
             self.note(t, f'packet dropped ({why})')
-        else:
-            self.config_fifo.append(Entry(t, word, packet, 'header'))
-        if following:
-            self.arrival = {'packet': packet, 'remaining': following, 'dropped': dropped}
+            if cut:
+                raise ScenarioError(f'header at {t} both cuts a write and is dropped')
+            return
+        self.config_fifo.append(Entry(t, word, packet, 'header'))
+        if packet.opcode == 1:
+            self.arrival = {'packet': packet, 'remaining': packet.length}
 
     # parser
 
@@ -635,6 +703,11 @@ class Control:
         self.step += 1
         self.order = (self.step, 0)
         if entry.kind == 'header':
+            if self.tap_hold is not None:
+                if self.commit is not None:
+                    raise ScenarioError(f'tap {self.tap_hold[0]} left by a cut write is both odd and busy')
+                self.set_flag(FLAG_TAP_ODD, watch_lo, hi, t, self.order)
+                self.note(t, f'tap {self.tap_hold[0]} left by a cut write refused')
             self.tap_hold = None
             self.parser_packet = entry.packet
             self.parser_index = 0
@@ -738,11 +811,12 @@ class Control:
             for w in (t - 1, t):
                 if w in self.segment.words and self.segment.words[w][0] == ch:
                     raise ScenarioError(f'word for channel {ch} at {w} meets its CTRL write accepted at {ta}')
-            if channel.fifo:
-                raise ScenarioError(f'channel {ch} FIFO holds early words at its CTRL write accepted at {ta}')
             self.watch.access(f'mute{ch}', lo, hi, self.order, 'write', description)
+            channel.fifo.clear()
             channel.muted = False
+            channel.mute_from = None
             channel.mute_time = None
+            channel.status = 0
             channel.flush_time = t
             channel.accepting = True
             boundary = ctrl_boundary(ch, rate, ta)
@@ -1002,7 +1076,7 @@ class Control:
             if register == REG_GAIN:
                 return channel.gain
             watch.access(f'mute{ch}', lo, hi, step, 'read', description)
-            return 1 if channel.muted else 0
+            return channel.status
         located = self.tap_address(address)
         if located is not None:
             ch, k = located

@@ -11,9 +11,9 @@ import duc_model as model
 from duc_model import (
     ADDR_ACTIVE_TAP, ADDR_CAP_CTRL, ADDR_CAP_DAC, ADDR_CAP_FB, ADDR_CAP_STATUS, ADDR_CHANNEL,
     ADDR_DROP_COUNT, ADDR_FLAGS, ADDR_ID, ADDR_PD_APPLY, ADDR_PD_COEF, ADDR_TAP, ADDR_TAP_COMMIT,
-    CONFIG_TAG, OFDMA_LATENCY, REG_CTRL, REG_FCW, REG_GAIN, REG_STATUS, SCQAM_LATENCY,
+    HEADER_TAG, OFDMA_LATENCY, PACKET_DATA_TAG, REG_CTRL, REG_FCW, REG_GAIN, REG_STATUS, SCQAM_LATENCY,
     arm_boundary, channel_ids, ctrl_boundary, first_slot, frame_boundary, is_ofdma, is_slot, pd_boundary,
-    period,
+    period, slot_number, with_number,
 )
 
 SCQAM_CHANNELS = 2
@@ -55,24 +55,21 @@ def qam_word(rng, ignored_bits=False):
     q = rng.choice(QAM_LEVELS)
     word = (i & 0xFFF) | (q & 0xFFF) << 16
     if ignored_bits:
-        word |= rng.getrandbits(4) << 12 | rng.getrandbits(4) << 28
+        word |= rng.getrandbits(2) << 12 | rng.getrandbits(2) << 28
     return word
 
 
-def ofdma_word(rng, ignored_bits=False, spread=1775):
+def ofdma_word(rng, spread=1775):
     # sum of four uniforms, about -12 dBFS rms for the default spread
     def part():
         value = sum(rng.randint(-spread, spread) for _ in range(4))
         return max(-8192, min(8191, value))
 
-    word = (part() & 0x3FFF) | (part() & 0x3FFF) << 16
-    if ignored_bits:
-        word |= rng.getrandbits(2) << 14 | rng.getrandbits(2) << 30
-    return word
+    return (part() & 0x3FFF) | (part() & 0x3FFF) << 16
 
 
 def data_word(ch, rng, ignored_bits=False):
-    return ofdma_word(rng, ignored_bits) if is_ofdma(ch) else qam_word(rng, ignored_bits)
+    return ofdma_word(rng) if is_ofdma(ch) else qam_word(rng, ignored_bits)
 
 
 def per_channel(S, table):
@@ -100,6 +97,7 @@ class Builder:
         self.seed = seed
         self.rng = random.Random(seed)
         self.words = {}
+        self.placed = {}
         self.ready = []
         self.latency_windows = []
         self.figures = []
@@ -167,7 +165,7 @@ class Builder:
         h = header_at if header_at is not None else self.config_cycle(after)
         if h < self.last_config + 4:
             raise BuildError(f'configuration packet at {h} is too close to the word at {self.last_config}')
-        self.place(h, CONFIG_TAG, header_word(opcode, length, address))
+        self.place(h, HEADER_TAG, header_word(opcode, length, address))
         self.last_config = h
         if opcode == OP_READ:
             if not dropped:
@@ -187,7 +185,7 @@ class Builder:
         t = h + 1
         for j, value in enumerate(values):
             t = self.free_config(t)
-            self.place(t, CONFIG_TAG, value)
+            self.place(t, PACKET_DATA_TAG, value)
             cycles.append(t)
             self.last_config = t
             if not dropped:
@@ -208,6 +206,14 @@ class Builder:
 
     def read(self, address, length=1, after=0):
         return self.send(OP_READ, address, length=length, after=after)[0]
+
+    def stray(self, values, after):
+        t = after
+        for value in values:
+            t = self.free_config(t)
+            self.place(t, PACKET_DATA_TAG, value)
+            self.last_config = t
+            t += 1
 
     def header_slot(self, ta):
         for h in (ta - 3, ta - 2, ta - 1):
@@ -230,18 +236,18 @@ class Builder:
         h = self.header_slot(ta)
         if h is None:
             raise BuildError(f'no header slot before {ta}')
-        self.place(h, CONFIG_TAG, header_word(OP_WRITE, len(values), address))
+        self.place(h, HEADER_TAG, header_word(OP_WRITE, len(values), address))
         self.account(h, 1)
         if self.parser_hi > ta + 3:
             raise BuildError(f'parser busy at the setting accepted at {ta}')
-        self.place(ta, CONFIG_TAG, values[0])
+        self.place(ta, PACKET_DATA_TAG, values[0])
         self.data_account(address, 0, ta)
         t = ta
         for j, value in enumerate(values[1:], 1):
             t = self.free_config(t + 1)
             if self.parser_hi > t + 3:
                 raise BuildError(f'parser busy at the setting accepted at {t}')
-            self.place(t, CONFIG_TAG, value)
+            self.place(t, PACKET_DATA_TAG, value)
             self.data_account(address + j, j, t)
         self.last_config = t
         return ta
@@ -272,9 +278,14 @@ class Builder:
         plan = self.running(ch, ta + 3)
         if plan is not None:
             plan['end'] = boundary
+
+            # a restart keeps the words accepted after its execution, which the new run would find late
+            if enable:
+                P = period(ch, plan['rate'])
+                plan['skip'].update(range(first_slot(ch, plan['rate'], ta + 4), boundary, P))
         if enable:
-            self.plans[ch].append({'start': boundary, 'rate': rate, 'end': None, 'data': None,
-                                   'skip': set(), 'index': len(self.plans[ch])})
+            self.plans[ch].append({'start': boundary, 'rate': rate, 'end': None, 'data': None, 'skip': set(),
+                                   'cycle': None, 'number': None, 'index': len(self.plans[ch])})
             self.last_rate[ch] = rate
         else:
             self.blackouts[ch].append((ta + 2, boundary + 2))
@@ -366,19 +377,21 @@ class Builder:
                 P = period(ch, plan['rate'])
                 end = min(plan['end'] if plan['end'] is not None else length, length)
                 for n, slot in enumerate(range(plan['start'], end, P)):
-                    word = data(n)
+                    number = plan['number'](n, slot) if plan['number'] else slot_number(ch, plan['rate'], slot)
+                    word = with_number(data(n), number)
                     if slot in plan['skip']:
                         continue
-                    due = slot - 2
-                    window = next((w for w in self.blackouts[ch] if w[0] <= due <= w[1]), None)
+                    cycle = plan['cycle'](n, slot) if plan['cycle'] else slot - 2
+                    window = next((w for w in self.blackouts[ch] if w[0] <= cycle <= w[1]), None)
                     if window is None:
-                        self.place(due, ch, word)
-                        previous = due
+                        self.place(cycle, ch, word)
+                        self.placed[(ch, slot)] = cycle
+                        previous = cycle
                         continue
                     if group is None or group['limit'] != window[0] - 1:
                         group = {'channel': ch, 'limit': window[0] - 1, 'after': previous, 'words': []}
                         groups.append(group)
-                    group['words'].append(word)
+                    group['words'].append((slot, word))
 
         # words due between a disable and its boundary go early
         for group in groups:
@@ -390,8 +403,9 @@ class Builder:
                 t -= 1
             if len(cycles) < len(group['words']):
                 raise BuildError(f"no room for early words of channel {group['channel']} before {group['limit']}")
-            for t, word in zip(reversed(cycles), group['words']):
+            for t, (slot, word) in zip(reversed(cycles), group['words']):
                 self.place(t, group['channel'], word)
+                self.placed[(group['channel'], slot)] = t
 
     def finish(self, length):
         self.length = length
@@ -502,9 +516,9 @@ def run_reset():
 
     # segment 1: first cycles after reset, then every lane running
     case = Builder(reset_cycles=12, seed=402)
-    case.place(0, CONFIG_TAG, header_word(OP_WRITE, 1, channel_address(idle[0], REG_GAIN)))
+    case.place(0, HEADER_TAG, header_word(OP_WRITE, 1, channel_address(idle[0], REG_GAIN)))
     case.place(1, 0, 0x01230456)
-    case.place(2, CONFIG_TAG, 0x2800)
+    case.place(2, PACKET_DATA_TAG, 0x2800)
     case.last_config = 2
     case.account(0, 1)
     case.account(2, 1)
@@ -522,7 +536,7 @@ def run_reset():
 
     # segment 2: a read in the first cycle
     case = Builder(reset_cycles=8, seed=403)
-    case.place(0, CONFIG_TAG, header_word(OP_READ, 3, channel_address(0, REG_CTRL)))
+    case.place(0, HEADER_TAG, header_word(OP_READ, 3, channel_address(0, REG_CTRL)))
     case.place(1, 8, 0x00400040)
     case.last_config = 0
     case.account(0, 3 * model.PLAIN_READ_WAIT + 2)
@@ -605,22 +619,22 @@ def run_config():
 
     # dropped data words: unknown tags, missing and disabled channels
     t = case.parser_hi + 6
-    bad_tags = [6, 7, 10, 11, 12, 13, 14] + list(range(S, 6)) + [idle, 9]
+    bad_tags = [6, 7, 10, 11, 12, 13] + list(range(S, 6)) + [idle, 9]
     for tag in bad_tags:
         t = case.free_config(t + 1)
         case.place(t, tag, 0x00100010)
     case.last_config = max(case.last_config, t - 6)
 
-    # full FIFO: six early words right after a read slot of channel 1
+    # full FIFO: six words for the next six slots right after a read slot of channel 1, the fifth
+    # overflows and mutes the channel
     slot = first_slot(1, 0, t + 20)
     burst = [case.free_config(slot + 3)]
     for _ in range(5):
         burst.append(case.free_config(burst[-1] + 1))
     plan = case.plans[1][-1]
     rng = random.Random(777)
-    words = [qam_word(rng, ignored_bits=True) for _ in range(6)]
-    for cycle, word in zip(burst, words):
-        case.place(cycle, 1, word)
+    for n, cycle in enumerate(burst, 1):
+        case.place(cycle, 1, with_number(qam_word(rng, ignored_bits=True), slot_number(1, 0, slot + 240 * n)))
     for n in range(1, 5):
         plan['skip'].add(slot + 240 * n)
     t = burst[-1] + 9
@@ -718,7 +732,47 @@ def run_taps():
         raise BuildError('no cycle for the read across the swap')
     case.send(OP_READ, ADDR_ACTIVE_TAP, length=16, header_at=header)
     case.read(ADDR_ACTIVE_TAP + 16, 8, after=case.tap_port_hi)
-    length = max(case.parser_hi + 80, swap + 2 * 960 + SCQAM_LATENCY)
+
+    # a full bank for channel 0 committed just after its boundary, then a full bank for channel 1 written
+    # while that swap waits, which is refused pair by pair
+    bank_e = random_taps(rng, range(24), main=(11000, -5000), spread=1200)
+    bank_f = random_taps(rng, range(24), main=(-12000, -2500), spread=1000)
+    case.write_taps(bank_e, max(case.tap_port_hi, swap + 12))
+    ta, swap = case.commit(0, case.tap_port_hi, offsets=range(900, 948))
+    case.write(ADDR_FLAGS, [0x3F], after=ta + 6)
+    case.write_taps(bank_f, case.last_config + 6)
+
+    # firmware polls TAP_COMMIT until the swap
+    polls = []
+    t = case.last_config + 30
+    while not polls or polls[-1] < swap:
+        if abs(t - swap) > 40:
+            polls.append(case.read(ADDR_TAP_COMMIT, 1, after=t))
+        t += 150
+    case.read(ADDR_FLAGS, 1, after=case.last_config + 6)
+    case.write(ADDR_FLAGS, [0x3F], after=case.parser_hi)
+    case.read(ADDR_ACTIVE_TAP, 16, after=case.last_config + 6)
+    case.read(ADDR_ACTIVE_TAP + 16, 8, after=case.tap_port_hi)
+
+    # channel 1 written again after the swap and committed normally
+    case.write_taps(bank_f, case.tap_port_hi)
+    ta, swap1 = case.commit(1, case.tap_port_hi)
+    case.read(ADDR_ACTIVE_TAP + 32, 16, after=case.swap_hi + 6)
+    case.read(ADDR_ACTIVE_TAP + 48, 8, after=case.tap_port_hi)
+    case.read(ADDR_FLAGS, 1, after=case.tap_port_hi)
+
+    expected = {ADDR_TAP_COMMIT: [int(p < swap) for p in polls], ADDR_FLAGS: [4, 0]}
+    expected.update({ADDR_ACTIVE_TAP + k: [tap_word(bank_e[k])] for k in range(24)})
+    expected.update({ADDR_ACTIVE_TAP + 32 + k: [tap_word(bank_f[k])] for k in range(24)})
+
+    def uses_bank(result):
+        run = result.control.channels[0].runs[-1]
+        return all(taps == tuple(bank_e[k] for k in range(24)) for slot, taps in zip(run.slots, run.taps)
+                   if slot >= swap)
+
+    case.checks.append(('channel 0 uses the committed bank', uses_bank))
+    expect_reads(case, 'commit while a full bank is refused', expected, last=True)
+    length = max(case.parser_hi + 80, swap1 + 3 * 960 + SCQAM_LATENCY)
     return [case.finish(length)]
 
 
@@ -778,7 +832,7 @@ def run_channels():
     ta, stop1 = case.ctrl(1, 0, 1, ta + 6, offsets={479})
     ta, slow1 = case.ctrl(1, 1, 2, stop1 + 30)
 
-    # restart OFDMA 9 to clear the mute, keeping the old run fed after the restart
+    # restart OFDMA 9 to clear the mute, with the old run fed again up to the restart
     ta, start9 = case.ctrl(9, 1, 0, ta + 6)
     for slot in range(gap + 36, ta - 24, 6):
         plan9['skip'].add(slot)
@@ -894,6 +948,152 @@ def run_predistorter():
     return [case.finish(third + 700)]
 
 
+def run_early_start():
+    builders = []
+    cases = (('early_ofdma0', 8, 0, 9), ('early_scqam0_rate2', 0, 2, 13))
+    for index, (label, ch, rate, reset_cycles) in enumerate(cases):
+        case = Builder(reset_cycles=reset_cycles, seed=1101 + index)
+        t = 3
+        if not is_ofdma(ch):
+            t = case.load_taps(ch, random_taps(case.rng, range(6), main=(14500, 1500)), t)
+        ta, _ = case.frame_setting(ch, fcw_for(45.0 + 60.0 * index), 0x6000, after=t)
+        ta, start = case.ctrl(ch, 1, rate, ta + 6)
+        P = period(ch, rate)
+
+        # the word for the first slot comes before the enable executes and is dropped, and every later
+        # word comes a period ahead of its due cycle, so the first slot finds the head a period early
+        lost = ta - 4
+        while lost in case.words or lost % 3 == 0 or case.maybe_due(lost):
+            lost -= 1
+        case.place(lost, ch, with_number(data_word(ch, case.rng), slot_number(ch, rate, start)))
+        plan = case.plans[ch][-1]
+        plan['skip'].add(start)
+        plan['cycle'] = lambda n, slot, ahead=P: slot - 2 - ahead
+
+        begin = start + P - 2 + latency_of(ch)
+        window = 240 if is_ofdma(ch) else 1200
+        case.latency_windows.append((label, latency_of(ch), begin, begin + window, ch, start))
+        status = channel_address(ch, REG_STATUS)
+        case.read(status, 1, after=start + 2 * P)
+        case.read(ADDR_FLAGS, 2, after=case.parser_hi)
+        case.checks.append((f'{label} status', lambda result, address=status: read_values(result, address) == [0]))
+        case.checks.append((f'{label} lost word', lambda result: read_values(result, ADDR_DROP_COUNT) == [1]))
+        case.checks.append((f'{label} first read a period late',
+                            lambda result, c=ch, s=start + P: result.control.channels[c].runs[0].first_read == s))
+        builders.append(case.finish(max(begin + window + 20, case.parser_hi + 40)))
+    return builders
+
+
+def run_overflow():
+    case = Builder(reset_cycles=10, seed=1201)
+    t = 3
+    for ch, mhz, gain in ((8, 37.0, 0x5000), (9, 121.0, 0x3000)):
+        ta, _ = case.frame_setting(ch, fcw_for(mhz), gain, after=t)
+        t = ta + 6
+    ta, _ = case.ctrl(9, 1, 0, t)
+    ta, start = case.ctrl(8, 1, 0, ta + 6, offsets={5})
+    status = channel_address(8, REG_STATUS)
+
+    # eight words for the slots after the first fill the FIFO before the first slot, which finds its head a
+    # period early and waits, and a ninth comes before that head is read
+    cycles = [c for c in range(ta + 4, start + 4) if c not in case.words and not is_slot(9, 0, c + 2)]
+    if len(cycles) < 9 or cycles[0] > start - 2:
+        raise BuildError('no room to fill the OFDMA FIFO before its first slot')
+    fill = dict(zip(range(1, 10), cycles))
+    plan = case.plans[8][-1]
+    plan['skip'].add(start)
+    plan['cycle'] = lambda n, slot: fill.get(n, slot - 2)
+
+    # ten more words on their due cycles are dropped while the channel is muted, then the modulator stops
+    quiet = start + 6 * 20
+    case.read(status, 1, after=quiet + 12)
+    case.read(ADDR_DROP_COUNT, 1, after=case.parser_hi)
+
+    # a restart clears the overflow, then a word numbered for the slot before its own arrives late
+    ta, restart = case.ctrl(8, 1, 0, case.parser_hi + 150)
+    plan['skip'].update(range(quiet, restart, 6))
+    case.read(status, 1, after=restart + 30)
+    begin = restart - 2 + OFDMA_LATENCY
+    case.latency_windows.append(('restart_ofdma0', OFDMA_LATENCY, begin, begin + 240, 8, restart))
+    late = restart + 6 * 50
+    plan = case.plans[8][-1]
+    plan['number'] = lambda n, slot: (slot_number(8, 0, slot) - (slot == late)) % 16
+    plan['skip'].update(range(late + 6 * 10, late + 400, 6))
+    case.read(status, 1, after=late + 6 * 10 + 12)
+    case.read(ADDR_FLAGS, 2, after=case.parser_hi)
+    case.checks.append(('status sequence', lambda result: read_values(result, status) == [2, 0, 1]))
+    case.checks.append(('overflow at the ninth word', lambda result: result.control.channels[8].overflows == [fill[9]]))
+    return [case.finish(case.parser_hi + 60)]
+
+
+def run_packet_cut():
+    builders = []
+
+    # segment 0: a tap write of sixteen words cut by a reset after ten
+    case = Builder(reset_cycles=9, seed=1301)
+    taps = random_taps(case.rng, range(10))
+    _, cycles = case.send(OP_WRITE, ADDR_TAP, [tap_word(taps[k]) for k in range(10)], length=16, after=3)
+    builders.append(case.finish(cycles[-1] + 40))
+
+    # segment 1: the rest of that packet from cycle 0, with payloads that would be valid writes and a read
+    # if they were taken as headers
+    case = Builder(reset_cycles=11, seed=1302)
+    ctrl8 = channel_address(8, REG_CTRL)
+    rest = [header_word(OP_WRITE, 1, ctrl8), 1, header_word(OP_WRITE, 2, channel_address(0, REG_FCW)),
+            0x12345678, 0x00007777, header_word(OP_READ, 1, ADDR_ID)]
+    for cycle, word in enumerate(rest):
+        case.place(cycle, PACKET_DATA_TAG, word)
+    case.last_config = len(rest) - 1
+    case.read(ADDR_FLAGS, 2, after=12)
+    case.read(ctrl8, 1, after=case.parser_hi)
+    case.read(channel_address(0, REG_CTRL), 3, after=case.parser_hi)
+    case.read(ADDR_TAP, 16, after=case.parser_hi)
+
+    # the next header works
+    fresh = random_taps(case.rng, range(16))
+    case.write(ADDR_TAP, [tap_word(fresh[k]) for k in range(16)], after=case.tap_port_hi)
+    case.read(ADDR_TAP, 16, after=case.tap_port_hi)
+    case.write(ADDR_FLAGS, [0x3F], after=case.parser_hi)
+    case.write(ADDR_DROP_COUNT, [0], after=case.parser_hi)
+
+    # a six-word tap write cut by a header after three words leaves tap 18 without its partner
+    odd = random_taps(case.rng, range(16, 19))
+    case.send(OP_WRITE, ADDR_TAP + 16, [tap_word(odd[k]) for k in range(16, 19)], length=6, after=case.parser_hi)
+    case.write(ADDR_PD_COEF, [0x12345], after=case.last_config)
+    case.read(ADDR_TAP + 16, 6, after=case.tap_port_hi)
+    case.read(ADDR_PD_COEF, 1, after=case.parser_hi)
+    case.read(ADDR_FLAGS, 2, after=case.parser_hi)
+    case.write(ADDR_FLAGS, [0x3F], after=case.parser_hi)
+
+    # packet data after a read header and after the last word of a write
+    case.read(ADDR_ID, 1, after=case.parser_hi)
+    case.stray([header_word(OP_WRITE, 1, ctrl8), 1], case.last_config + 1)
+    fcw9 = channel_address(9, REG_FCW)
+    case.write(fcw9, [0x01020304], after=case.parser_hi)
+    case.stray([0x5555], case.last_config + 1)
+    case.read(ctrl8, 1, after=case.last_config + 6)
+    case.read(fcw9, 2, after=case.parser_hi)
+    case.read(ADDR_FLAGS, 2, after=case.parser_hi)
+
+    expected = {
+        ADDR_FLAGS: [1, 3, 1],
+        ADDR_DROP_COUNT: [6, 0, 3],
+        ctrl8: [0, 0],
+        channel_address(0, REG_CTRL): [0],
+        channel_address(0, REG_FCW): [0],
+        channel_address(0, REG_GAIN): [0x4000],
+        ADDR_PD_COEF: [0x12345],
+        fcw9: [0x01020304],
+        channel_address(9, REG_GAIN): [0x4000],
+    }
+    expected.update({ADDR_TAP + k: [0, tap_word(fresh[k])] for k in range(16)})
+    expected.update({ADDR_TAP + k: [tap_word(odd[k])] for k in (16, 17)})
+    expected.update({ADDR_TAP + k: [0] for k in range(18, 22)})
+    expect_reads(case, 'cut packets', expected)
+    builders.append(case.finish(case.parser_hi + 60))
+    return builders
+
+
 RUNS = {
     'workload': run_workload,
     'latency': run_latency,
@@ -904,6 +1104,9 @@ RUNS = {
     'capture': run_capture,
     'backpressure': run_backpressure,
     'predistorter': run_predistorter,
+    'early_start': run_early_start,
+    'overflow': run_overflow,
+    'packet_cut': run_packet_cut,
 }
 
 
@@ -915,11 +1118,12 @@ def measured_latency(builder, segment, window):
     probe = 1
     slot = start + probe * period(ch, plan['rate'])
     due = slot - 2
+    cycle = builder.placed[(ch, slot)]
     base = model.simulate_segment(segment, builder.S, arith=model.ExactArithmetic).dac_data
     changed = model.Segment(segment.index, segment.reset_cycles, segment.fb_delay, segment.length)
     changed.words = dict(segment.words)
-    tag, data = changed.words[due]
-    changed.words[due] = (tag, data ^ 0x00100010)
+    tag, data = changed.words[cycle]
+    changed.words[cycle] = (tag, data ^ 0x00100010)
     other = model.simulate_segment(changed, builder.S, arith=model.ExactArithmetic).dac_data
     first = next(t for t in range(len(base)) if base[t] != other[t])
     return first - due
@@ -996,6 +1200,29 @@ def generate(name, directory, verbose=True):
 
 # run-specific checks
 
+def expect_reads(case, label, expected, last=False):
+    def check(result):
+        for address, values in expected.items():
+            found = read_values(result, address)
+            if last:
+                found = found[-len(values):]
+            if found != values:
+                print(f'{label}: reads of {address:#06x} give {found}, not {values}', file=sys.stderr)
+                return False
+        return True
+
+    case.checks.append((label, check))
+
+
+def read_values(result, address):
+    values = []
+    index = 0
+    for _, _, first, length in result.control.reads:
+        values.extend(result.responses[index + j] for j in range(length) if first + j == address)
+        index += length
+    return values
+
+
 def read_words(result, base, count):
     index = 0
     words = {}
@@ -1037,30 +1264,36 @@ def check_predistorter(builders, results):
         raise BuildError('DAC samples do not saturate both ways')
 
 
-def check_channels(builders, results):
-    control = results[0].control
-    underflows = [(ch, run.underflows) for ch, c in control.channels.items() for run in c.runs if run.underflows]
-    if [ch for ch, _ in underflows] != [9]:
-        raise BuildError(f'unexpected underflows {underflows}')
+def mutes(underflow=(), overflow=()):
+    def check(builders, results):
+        found_underflow = set()
+        found_overflow = set()
+        for result in results:
+            for ch, channel in result.control.channels.items():
+                if any(run.underflows for run in channel.runs):
+                    found_underflow.add(ch)
+                if channel.overflows:
+                    found_overflow.add(ch)
+        if found_underflow != set(underflow) or found_overflow != set(overflow):
+            raise BuildError(f'underflows on channels {sorted(found_underflow)} and overflows on '
+                             f'{sorted(found_overflow)}, not {sorted(underflow)} and {sorted(overflow)}')
 
-
-def check_no_underflow(builders, results):
-    for result in results:
-        for ch, channel in result.control.channels.items():
-            for run in channel.runs:
-                if run.underflows:
-                    raise BuildError(f'channel {ch} underflows at {run.underflows}')
+    return check
 
 
 POST_CHECKS = {
     'capture': check_capture,
     'predistorter': check_predistorter,
-    'channels': check_channels,
-    'workload': check_no_underflow,
-    'latency': check_no_underflow,
-    'reset': check_no_underflow,
-    'taps': check_no_underflow,
-    'backpressure': check_no_underflow,
+    'channels': mutes(underflow=[9]),
+    'config': mutes(overflow=[1]),
+    'overflow': mutes(underflow=[8], overflow=[8]),
+    'workload': mutes(),
+    'latency': mutes(),
+    'reset': mutes(),
+    'taps': mutes(),
+    'backpressure': mutes(),
+    'early_start': mutes(),
+    'packet_cut': mutes(),
 }
 
 

@@ -136,10 +136,89 @@ def test_frequency_plan():
     check('images of a 50 MHz tone', wanted > 1e5 * images, f'{wanted} {images}')
 
 
-def expect_error(name, segment):
+def ofdma_case(seed, offsets=None):
+    case = Builder(reset_cycles=9, seed=seed)
+    case.frame_setting(8, fcw_for(40.0), 0x4000, after=3)
+    _, start = case.ctrl(8, 1, 0, case.last_config + 6, offsets)
+    return case, case.plans[8][-1], start
+
+
+def run_case(case, length):
+    case.finish(length)
+    result = model.simulate_segment(case.segment(0), scenarios.SCQAM_CHANNELS)
+    return result, result.control.channels[8]
+
+
+def test_period_numbers():
+    # words sent a period ahead, the first one missing: the first slot waits, every word at its own slot
+    case, plan, start = ofdma_case(21)
+    plan['skip'].add(start)
+    plan['cycle'] = lambda n, slot: slot - 8
+    case.read(channel_address(8, model.REG_STATUS), after=start + 60)
+    result, channel = run_case(case, start + 200)
+    run = channel.runs[0]
+    sent = {slot: model.symbol_value(8, case.words[cycle][1]) for (ch, slot), cycle in case.placed.items()}
+    check('early words wait', run.symbols[0] == (0, 0) and not run.underflows and result.responses == [0])
+    check('early words at their slots', all(run.symbols[n] == sent[slot] for n, slot in enumerate(run.slots) if n))
+
+    # once a word has been read, an empty slot mutes with the underflow status
+    case, plan, start = ofdma_case(22)
+    plan['skip'].update({start, start + 30})
+    case.read(channel_address(8, model.REG_STATUS), after=start + 60)
+    result, channel = run_case(case, start + 200)
+    run = channel.runs[0]
+    check('empty first slot waits, later empty slot mutes', run.underflows == [start + 30] and result.responses == [1])
+    check('muted slots read zero', all(value == (0, 0) for value in run.symbols[5:]))
+
+    # a late head mutes even before the first read
+    case, plan, start = ofdma_case(23)
+    plan['number'] = lambda n, slot: (model.slot_number(8, 0, slot) - 1) % 16
+    result, channel = run_case(case, start + 100)
+    check('late head mutes', channel.runs[0].underflows == [start] and channel.status == model.STATUS_UNDERFLOW)
+
+    # a ninth word for a full OFDMA FIFO is counted and mutes from two cycles after it
+    case, plan, start = ofdma_case(24, offsets={5})
+    cycles = [c for c in range(start - 13, start + 4) if c not in case.words][:9]
+    fill = dict(zip(range(1, 10), cycles))
+    plan['skip'].add(start)
+    plan['cycle'] = lambda n, slot: fill.get(n, slot - 2)
+    plan['end'] = start + 6 * 12
+    case.read(channel_address(8, model.REG_STATUS), after=start + 90)
+    case.read(scenarios.ADDR_DROP_COUNT, after=case.parser_hi)
+    result, channel = run_case(case, start + 200)
+    check('overflow', channel.overflows == [fill[9]] and channel.mute_from == fill[9] + 2
+          and result.responses == [model.STATUS_OVERFLOW, 3], f'{channel.overflows} {result.responses}')
+
+
+def test_packets():
+    # packet data after a reset, and after a read header
+    case = Builder(reset_cycles=9)
+    case.place(0, model.PACKET_DATA_TAG, scenarios.header_word(1, 1, channel_address(8, 0)))
+    case.place(1, model.PACKET_DATA_TAG, 1)
+    case.read(channel_address(8, 0), after=9)
+    case.stray([0x11], case.last_config + 1)
+    case.read(scenarios.ADDR_FLAGS, 2, after=case.last_config + 9)
+    case.finish(80)
+    result = model.simulate_segment(case.segment(0), scenarios.SCQAM_CHANNELS)
+    check('stray packet data', result.responses == [0, 1, 3], f'{result.responses}')
+
+    # a write cut by a header: the words received execute and a lone tap 2j is refused
+    case = Builder(reset_cycles=9)
+    values = [0x00010001, 0x00020002, 0x00030003]
+    case.send(scenarios.OP_WRITE, scenarios.ADDR_TAP + 4, values, length=6, after=3)
+    case.write(scenarios.ADDR_PD_COEF, [5], after=case.last_config)
+    case.read(scenarios.ADDR_TAP + 4, 4, after=case.tap_port_hi)
+    case.read(scenarios.ADDR_FLAGS, 2, after=case.parser_hi)
+    case.finish(case.parser_hi + 40)
+    result = model.simulate_segment(case.segment(0), scenarios.SCQAM_CHANNELS)
+    check('cut write', result.responses == values[:2] + [0, 0, 3, 0], f'{result.responses}')
+
+
+def expect_error(name, segment, reason=''):
     try:
         model.simulate_segment(segment, scenarios.SCQAM_CHANNELS)
-    except model.ScenarioError:
+    except model.ScenarioError as error:
+        check(f'rejects {name} for its reason', reason in str(error), str(error))
         return
     check(f'rejects {name}', False)
 
@@ -152,15 +231,15 @@ def test_rejects():
     late.words = dict(segment.words)
     slot = start + 60
     late.words[slot - 1] = late.words.pop(slot - 2)
-    expect_error('late word', late)
+    expect_error('late word', late, 'too late for read slot')
 
     # a word in the cycle of its channel's enable
     early = model.Segment(0, 9, 0, segment.length)
     early.words = dict(segment.words)
     ctrl = next(t for t, (tag, data) in sorted(segment.words.items())
-                if tag == model.CONFIG_TAG and data == scenarios.header_word(1, 1, channel_address(8, 0)))
+                if tag == model.HEADER_TAG and data == scenarios.header_word(1, 1, channel_address(8, 0)))
     early.words[ctrl + 1 + 3 + 1] = (8, 0x00010001)
-    expect_error('word at enable', early)
+    expect_error('word at enable', early, 'meets its CTRL write')
 
     # a setting while the parser still answers a read
     busy = Builder(reset_cycles=9)
@@ -173,9 +252,34 @@ def test_rejects():
     # a FLAGS read right behind a dropped packet
     near = Builder(reset_cycles=9)
     near.send(3, 0, length=0, after=3, dropped=True)
-    near.place(7, model.CONFIG_TAG, scenarios.header_word(2, 1, scenarios.ADDR_FLAGS))
+    near.place(7, model.HEADER_TAG, scenarios.header_word(2, 1, scenarios.ADDR_FLAGS))
     near.finish(100)
     expect_error('flag read at a drop', near.segment(0))
+
+    # a word one cycle before the first slot that is early there is taken, the slot waits either way
+    case, plan, start = ofdma_case(25)
+    plan['skip'].add(start)
+    plan['cycle'] = lambda n, slot: slot - 7 if n == 1 else slot - 2
+    case.finish(start + 100)
+    try:
+        model.simulate_segment(case.segment(0), scenarios.SCQAM_CHANNELS)
+    except model.ScenarioError as error:
+        check('takes a late word with one outcome', False, str(error))
+
+    # the same word numbered for the first slot may or may not be read there
+    case, plan, start = ofdma_case(25)
+    plan['skip'].add(start)
+    plan['cycle'] = lambda n, slot: slot - 7 if n == 1 else slot - 2
+    plan['number'] = lambda n, slot: model.slot_number(8, 0, slot - 6 * (n == 1))
+    case.finish(start + 100)
+    expect_error('late word with two outcomes', case.segment(0), 'too late for read slot')
+
+    # a header that cuts a write and is itself dropped leaves the cut tap open
+    cut = Builder(reset_cycles=9)
+    cut.send(scenarios.OP_WRITE, scenarios.ADDR_TAP, [1], length=2, after=3)
+    cut.send(3, 0, length=0, after=cut.last_config, dropped=True)
+    cut.finish(100)
+    expect_error('dropped header that cuts a write', cut.segment(0), 'both cuts a write and is dropped')
 
 
 def test_vectors():
@@ -196,7 +300,7 @@ def test_vectors():
 
 def main():
     tests = [test_arithmetic, test_tables, test_unit_tap, test_cic_range, test_frequency_plan, test_latency,
-             test_rejects]
+             test_period_numbers, test_packets, test_rejects]
     if '--quick' not in sys.argv:
         tests.append(test_vectors)
     for test in tests:

@@ -325,8 +325,24 @@ module aquarius_duc_tb;
     if (dac_data !== '0) report($sformatf("dac_data %h %s", dac_data, what));
   endfunction
 
+  // a segment whose first word is due in count 0 holds it valid from reset edge 3, after which in_ready
+  // must be low, to the end of the sweep, as a source stalled by the reset would
+  task automatic drive_reset_input(input bit hold, input int word_index);
+    if (hold) begin
+      in_valid = 1'b1;
+      in_tag = word_tag[word_index];
+      in_data = word_data[word_index];
+    end else begin
+      drive_idle();
+    end
+  endtask
+
   // reset, with rst_n changed half a period away from the rising edge
-  task automatic run_reset(input int s);
+  task automatic run_reset(input int s, input int word_index);
+    bit    hold = word_index < word_seg.size() && word_seg[word_index] == s
+                  && word_cycle[word_index] == 0;
+    string held = hold ? " with a word held" : "";
+
     if (s > 0) @(negedge clk);
     current_phase = "reset";
     rst_n = 1'b0;
@@ -341,9 +357,9 @@ module aquarius_duc_tb;
       if (k >= RESET_EDGE) begin
         check_unknown = 1'b1;
         check_known();
-        check_quiet("in reset");
+        check_quiet({"in reset", held});
       end
-      drive_idle();
+      drive_reset_input(hold && k >= RESET_EDGE, word_index);
     end
     rst_n = 1'b1;
 
@@ -353,8 +369,8 @@ module aquarius_duc_tb;
       @(negedge clk);
       current_cycle = j;
       check_known();
-      check_quiet(j < RESET_EDGE ? "in reset" : "during the memory sweep");
-      drive_idle();
+      check_quiet({j < RESET_EDGE ? "in reset" : "during the memory sweep", held});
+      drive_reset_input(hold, word_index);
     end
   endtask
 
@@ -511,7 +527,7 @@ module aquarius_duc_tb;
     for (int s = 0; s < seg_length.size(); s++) begin
       current_seg = s;
       seg_errors = 0;
-      run_reset(s);
+      run_reset(s, word_index);
       run_segment(s, word_index, ready_index);
       if (error_count > 0) bench_fail(first_error);
     end
