@@ -50,9 +50,10 @@ module aquarius_duc #(
 
   // input to configuration decoder
   logic                cfg_valid;
+  logic                cfg_header;
   logic [31:0]         cfg_data;
   logic                data_drop;
-  logic [NCH-1:0]      channel_muted;
+  logic [NCH-1:0][1:0] channel_status;
   logic [NCH-1:0]      ctrl_enable;
   logic [S-1:0][1:0]   ctrl_rate;
   logic [NCH-1:0]      ctrl_restart;
@@ -98,38 +99,40 @@ module aquarius_duc #(
   logic [11:0]         fb_sample;
 
   duc_input #(S) u_input (
-    .clk           (clk),
-    .reset         (reset),
-    .in_valid      (in_valid),
-    .in_ready      (in_ready),
-    .in_data       (in_data),
-    .in_tag        (in_tag),
-    .sq_valid      (sq_valid),
-    .sq_channel    (sq_channel),
-    .sq_data       (sq_data),
-    .sq_active     (sq_active),
-    .sq_start      (sq_start),
-    .sq_rate       (sq_rate),
-    .of_valid      (of_valid),
-    .of_data       (of_data),
-    .of_active     (of_active),
-    .of_start      (of_start),
-    .cfg_valid     (cfg_valid),
-    .cfg_data      (cfg_data),
-    .data_drop     (data_drop),
-    .channel_muted (channel_muted),
-    .ctrl_enable   (ctrl_enable),
-    .ctrl_rate     (ctrl_rate),
-    .ctrl_restart  (ctrl_restart)
+    .clk            (clk),
+    .reset          (reset),
+    .in_valid       (in_valid),
+    .in_ready       (in_ready),
+    .in_data        (in_data),
+    .in_tag         (in_tag),
+    .sq_valid       (sq_valid),
+    .sq_channel     (sq_channel),
+    .sq_data        (sq_data),
+    .sq_active      (sq_active),
+    .sq_start       (sq_start),
+    .sq_rate        (sq_rate),
+    .of_valid       (of_valid),
+    .of_data        (of_data),
+    .of_active      (of_active),
+    .of_start       (of_start),
+    .cfg_valid      (cfg_valid),
+    .cfg_header     (cfg_header),
+    .cfg_data       (cfg_data),
+    .data_drop      (data_drop),
+    .channel_status (channel_status),
+    .ctrl_enable    (ctrl_enable),
+    .ctrl_rate      (ctrl_rate),
+    .ctrl_restart   (ctrl_restart)
   );
 
   duc_config #(S) u_config (
     .clk             (clk),
     .reset           (reset),
     .cfg_valid       (cfg_valid),
+    .cfg_header      (cfg_header),
     .cfg_data        (cfg_data),
     .data_drop       (data_drop),
-    .channel_muted   (channel_muted),
+    .channel_status  (channel_status),
     .ctrl_enable     (ctrl_enable),
     .ctrl_rate       (ctrl_rate),
     .ctrl_restart    (ctrl_restart),

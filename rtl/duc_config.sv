@@ -5,9 +5,10 @@ module duc_config #(
   input  logic                                  reset,
 
   input  logic                                  cfg_valid,
+  input  logic                                  cfg_header,
   input  logic [31:0]                           cfg_data,
   input  logic                                  data_drop,
-  input  logic [SCQAM_CHANNELS+1:0]             channel_muted,
+  input  logic [SCQAM_CHANNELS+1:0][1:0]        channel_status,
   output logic [SCQAM_CHANNELS+1:0]             ctrl_enable,
   output logic [SCQAM_CHANNELS-1:0][1:0]        ctrl_rate,
   output logic [SCQAM_CHANNELS+1:0]             ctrl_restart,
@@ -98,7 +99,7 @@ module duc_config #(
   end
 
   // packet filter
-  logic        header_word;
+  logic        in_packet;
   logic [3:0]  opcode;
   logic [7:0]  length;
   logic        write_header_ok;
@@ -107,12 +108,11 @@ module duc_config #(
   logic        config_push;
   logic        packet_drop;
   logic        config_drop;
-  logic [7:0]  packet_left;
-  logic        packet_dropping;
+  logic [4:0]  packet_left;
   logic [31:0] config_filled;
 
   always_comb begin
-    header_word = packet_left == 8'd0;
+    in_packet = packet_left != 5'd0;
     opcode = cfg_data[31:28];
     length = cfg_data[23:16];
 
@@ -121,25 +121,26 @@ module duc_config #(
     read_header_ok = opcode == 4'd2 && length != 8'd0 && !config_filled[31];
     header_accept = write_header_ok || read_header_ok;
 
-    if (header_word) begin
+    // a header cuts a write still waiting for data words, and a data word outside a write is a stray
+    if (cfg_header) begin
       config_push = cfg_valid && header_accept;
+      packet_drop = cfg_valid && (!header_accept || in_packet);
     end else begin
-      config_push = cfg_valid && !packet_dropping;
+      config_push = cfg_valid && in_packet;
+      packet_drop = cfg_valid && !in_packet;
     end
-    packet_drop = cfg_valid && header_word && !header_accept;
     config_drop = cfg_valid && !config_push;
   end
 
+  // data words still expected by the accepted write, zero outside a write
   always_ff @(posedge clk) begin
     if (reset_local) begin
       packet_left <= '0;
-      packet_dropping <= 1'b0;
     end else if (cfg_valid) begin
-      if (header_word) begin
-        packet_left <= (opcode == 4'd2) ? 8'd0 : length;
-        packet_dropping <= !header_accept;
-      end else begin
-        packet_left <= packet_left - 8'd1;
+      if (cfg_header) begin
+        packet_left <= write_header_ok ? length[4:0] : 5'd0;
+      end else if (in_packet) begin
+        packet_left <= packet_left - 5'd1;
       end
     end
   end
@@ -158,24 +159,25 @@ module duc_config #(
     end
   end
 
-  // configuration fifo
+  // configuration fifo, each word with its header bit
   logic        exec_valid;
+  logic        exec_is_header;
   logic [31:0] exec_word;
   logic        exec_done;
   logic        exec_load;
-  logic [31:0] config_head;
+  logic [32:0] config_head;
 
   assign exec_load = !exec_valid || exec_done;
 
   duc_fifo #(
-    .WIDTH (32),
+    .WIDTH (33),
     .DEPTH (32)
   ) u_config_fifo (
     .clk       (clk),
     .reset     (reset_local),
     .flush     (1'b0),
     .push      (config_push),
-    .push_data (cfg_data),
+    .push_data ({cfg_header, cfg_data}),
     .pop       (exec_load && config_filled[0]),
     .head      (config_head),
     .filled    (config_filled)
@@ -184,10 +186,12 @@ module duc_config #(
   always_ff @(posedge clk) begin
     if (reset_local) begin
       exec_valid <= 1'b0;
+      exec_is_header <= 1'b0;
       exec_word <= '0;
     end else if (exec_load) begin
       exec_valid <= config_filled[0];
-      exec_word <= config_head;
+      exec_is_header <= config_head[32];
+      exec_word <= config_head[31:0];
     end
   end
 
@@ -290,7 +294,7 @@ module duc_config #(
   logic [2:0]   channel_ctrl;
   logic [31:0]  channel_fcw;
   logic [15:0]  channel_gain;
-  logic         channel_status;
+  logic [1:0]   channel_flags;
   logic [17:0]  coef_value;
   logic         room_ok;
   logic [4:0]   room_need;
@@ -305,16 +309,17 @@ module duc_config #(
   logic [4:0]   arm_distance;
 
   always_comb begin
-    exec_header = exec_valid && state == PARSE && write_left == 5'd0;
-    exec_data = exec_valid && state == PARSE && write_left != 5'd0;
+    exec_header = exec_valid && state == PARSE && exec_is_header;
+    exec_data = exec_valid && state == PARSE && !exec_is_header;
     header_read = exec_word[31:28] == 4'd2;
     write_last = write_left == 5'd1;
     commit_target = exec_word[2:0];
     new_rate = exec_word[2:1];
 
     tap_pair_write = exec_data && write_region == REG_TAP && write_address[0] && pair_valid && !commit_pending;
-    tap_odd_event = exec_data && write_region == REG_TAP
-                 && (write_address[0] ? !pair_valid : write_last);
+    // a tap 2j still held when the next header executes lost its partner to a cut write
+    tap_odd_event = (exec_data && write_region == REG_TAP && (write_address[0] ? !pair_valid : write_last))
+                 || (exec_header && pair_valid);
     tap_busy_event = (exec_data && write_region == REG_TAP && write_address[0] && pair_valid && commit_pending)
                   || (exec_data && write_region == REG_TAP_COMMIT && commit_target < 3'(S) && commit_pending);
 
@@ -356,7 +361,7 @@ module duc_config #(
     channel_ctrl = '0;
     channel_fcw = '0;
     channel_gain = '0;
-    channel_status = 1'b0;
+    channel_flags = '0;
     for (int k = 0; k < NCH; k++) begin
       if (read_channel == 3'(k)) begin
         channel_ctrl[0] = ctrl_enable[k];
@@ -365,7 +370,7 @@ module duc_config #(
         end
         channel_fcw = ch_fcw[k];
         channel_gain = ch_gain[k];
-        channel_status = channel_muted[k];
+        channel_flags = channel_status[k];
       end
     end
     coef_value = '0;
@@ -389,7 +394,7 @@ module duc_config #(
       REG_CTRL: read_value = 32'(channel_ctrl);
       REG_FCW: read_value = channel_fcw;
       REG_GAIN: read_value = 32'(channel_gain);
-      REG_STATUS: read_value = 32'(channel_status);
+      REG_STATUS: read_value = 32'(channel_flags);
       default: read_value = '0;
     endcase
 
@@ -427,6 +432,7 @@ module duc_config #(
       case (state)
         PARSE: begin
           if (exec_header) begin
+            pair_valid <= 1'b0;
             if (header_read) begin
               read_address <= exec_word[15:0];
               read_left <= (exec_word[23:16] > 8'd16) ? 5'd16 : exec_word[20:16];
@@ -434,7 +440,6 @@ module duc_config #(
             end else begin
               write_address <= exec_word[15:0];
               write_left <= exec_word[20:16];
-              pair_valid <= 1'b0;
             end
           end else if (exec_data) begin
             pair_valid <= write_region == REG_TAP && !write_address[0] && !write_last;

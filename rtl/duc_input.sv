@@ -22,9 +22,10 @@ module duc_input #(
   output logic [1:0]                      of_start,
 
   output logic                            cfg_valid,
+  output logic                            cfg_header,
   output logic [31:0]                     cfg_data,
   output logic                            data_drop,
-  output logic [SCQAM_CHANNELS+1:0]       channel_muted,
+  output logic [SCQAM_CHANNELS+1:0][1:0]  channel_status,
   input  logic [SCQAM_CHANNELS+1:0]       ctrl_enable,
   input  logic [SCQAM_CHANNELS-1:0][1:0]  ctrl_rate,
   input  logic [SCQAM_CHANNELS+1:0]       ctrl_restart
@@ -56,6 +57,39 @@ module duc_input #(
       phase6 <= phase6_next;
     end
   end
+
+  // period counts of the current cycle
+  // The reset values are those of count 702, so the wrap count steps from 15 to 0 at count 0.
+  logic [3:0] schedule_wraps;
+  logic [1:0] quarter;
+  logic [3:0] ofdma_period;
+
+  always_ff @(posedge clk) begin
+    if (reset_local) begin
+      schedule_wraps <= 4'd15;
+      quarter <= 2'd2;
+      ofdma_period <= 4'd5;
+    end else begin
+      if (count == 10'd959) begin
+        schedule_wraps <= schedule_wraps + 4'd1;
+      end
+      if (count == 10'd239 || count == 10'd479 || count == 10'd719 || count == 10'd959) begin
+        quarter <= quarter + 2'd1;
+      end
+      if (phase6 == 3'd5) begin
+        ofdma_period <= ofdma_period + 4'd1;
+      end
+    end
+  end
+
+  // slot numbers per rate code, shared by the sc-qam channels because every slot offset 39c is below 240
+  logic [2:0][3:0] sq_number;
+  logic [2:0][3:0] of_number;
+
+  assign sq_number[0] = {schedule_wraps[1:0], quarter};
+  assign sq_number[1] = {schedule_wraps[2:0], quarter[1]};
+  assign sq_number[2] = schedule_wraps;
+  assign of_number = {3{ofdma_period}};
 
   // read slots of the coming cycle, per rate code
   logic [S-1:0][2:0] sq_slot;
@@ -106,6 +140,7 @@ module duc_input #(
   logic [S-1:0] sq_push;
   logic [1:0]   of_push;
   logic         unknown_tag;
+  logic [3:0]   word_number;
 
   always_comb begin
     for (int c = 0; c < S; c++) begin
@@ -114,11 +149,13 @@ module duc_input #(
     for (int o = 0; o < 2; o++) begin
       of_push[o] = word_valid && (word_tag == 4'(8 + o));
     end
-    cfg_valid = word_valid && (word_tag == 4'd15);
+    cfg_valid = word_valid && (word_tag == 4'd14 || word_tag == 4'd15);
     unknown_tag = word_valid && !cfg_valid && !(|sq_push) && !(|of_push);
   end
 
+  assign cfg_header = word_tag == 4'd14;
   assign cfg_data = word_data;
+  assign word_number = {word_data[31:30], word_data[15:14]};
 
   // channels
   logic [S-1:0]             sq_drop;
@@ -142,18 +179,20 @@ module duc_input #(
       .clk           (clk),
       .reset         (reset_local),
       .slot          (sq_slot[c]),
+      .number        (sq_number),
       .enable        (ctrl_enable[c]),
       .rate          (ctrl_rate[c]),
       .restart       (ctrl_restart[c]),
       .push_valid    (sq_push[c]),
       .push_data     ({word_data[27:16], word_data[11:0]}),
+      .push_number   (word_number),
       .push_drop     (sq_drop[c]),
       .record_valid  (sq_record_valid[c]),
       .record_active (sq_record_active[c]),
       .record_start  (sq_record_start[c]),
       .record_rate   (sq_record_rate[c]),
       .record_data   (sq_record_data[c]),
-      .muted         (channel_muted[c])
+      .status        (channel_status[c])
     );
   end
 
@@ -166,18 +205,20 @@ module duc_input #(
       .clk           (clk),
       .reset         (reset_local),
       .slot          ({3{of_slot[o]}}),
+      .number        (of_number),
       .enable        (ctrl_enable[S+o]),
       .rate          ('0),
       .restart       (ctrl_restart[S+o]),
       .push_valid    (of_push[o]),
       .push_data     ({word_data[29:16], word_data[13:0]}),
+      .push_number   (word_number),
       .push_drop     (of_drop[o]),
       .record_valid  (of_record_valid[o]),
       .record_active (of_record_active[o]),
       .record_start  (of_record_start[o]),
       .record_rate   (of_record_rate[o]),
       .record_data   (of_record_data[o]),
-      .muted         (channel_muted[S+o])
+      .status        (channel_status[S+o])
     );
   end
 

@@ -8,12 +8,14 @@ module duc_input_channel #(
   input  logic             reset,
 
   input  logic [2:0]       slot,
+  input  logic [2:0][3:0]  number,
   input  logic             enable,
   input  logic [1:0]       rate,
   input  logic             restart,
 
   input  logic             push_valid,
   input  logic [WIDTH-1:0] push_data,
+  input  logic [3:0]       push_number,
   output logic             push_drop,
 
   output logic             record_valid,
@@ -21,7 +23,7 @@ module duc_input_channel #(
   output logic             record_start,
   output logic [1:0]       record_rate,
   output logic [WIDTH-1:0] record_data,
-  output logic             muted
+  output logic [1:0]       status
 );
 
   // settings as they were at the configuration outputs eight cycles earlier
@@ -50,6 +52,8 @@ module duc_input_channel #(
   logic [1:0] run_rate;
   logic       restart_pending;
   logic       start_now;
+  logic       run_has_read;
+  logic       muted;
 
   // a channel without rate codes keeps code 0 and needs no rate registers
   if (HAS_RATE) begin : g_rate
@@ -73,31 +77,44 @@ module duc_input_channel #(
     assign run_rate = 2'd0;
   end
 
-  // fifo
+  // fifo, each word with its period number on top
   logic             fifo_push;
   logic             fifo_pop;
   logic             fifo_flush;
-  logic [WIDTH-1:0] fifo_head;
+  logic [WIDTH+3:0] fifo_head;
   logic [DEPTH-1:0] fifo_filled;
   logic             fifo_empty;
   logic             fifo_full;
+  logic [3:0]       head_number;
 
   assign fifo_empty = !fifo_filled[0];
   assign fifo_full = fifo_filled[DEPTH-1];
+  assign head_number = fifo_head[WIDTH+3:WIDTH];
 
   duc_fifo #(
-    .WIDTH (WIDTH),
+    .WIDTH (WIDTH + 4),
     .DEPTH (DEPTH)
   ) u_fifo (
     .clk       (clk),
     .reset     (reset),
     .flush     (fifo_flush),
     .push      (fifo_push),
-    .push_data (push_data),
+    .push_data ({push_number, push_data}),
     .pop       (fifo_pop),
     .head      (fifo_head),
     .filled    (fifo_filled)
   );
+
+  // head word against the slot number, for the running rate and for a start at the staged rate
+  logic [3:0][3:0] rate_number;
+  logic [3:0]      run_distance;
+  logic [3:0]      start_distance;
+  logic            head_match;
+  logic            head_late;
+
+  assign rate_number = {4'd0, number};
+  assign run_distance = head_number - rate_number[run_rate];
+  assign start_distance = head_number - rate_number[delayed_rate];
 
   // slot decisions
   logic       pending_now;
@@ -106,7 +123,10 @@ module duc_input_channel #(
   logic       end_now;
   logic       restart_waiting;
   logic       hold_zero;
+  logic       slot_live;
+  logic       started;
   logic       underflow;
+  logic       overflow;
   logic [3:0] rate_slot;
 
   // rate code 3 is refused before it reaches a channel, so its slot never comes
@@ -121,36 +141,65 @@ module duc_input_channel #(
 
     // an executed enable empties the fifo, so the old run reads zeros until its new start
     restart_waiting = pending_now || (|restart_line[SETTING_DELAY-2:0]) || restart;
-    hold_zero = !start_now && (muted || restart_waiting);
+    // an overflow while a run waits for its start mutes the start slot as well
+    hold_zero = muted || (!start_now && restart_waiting);
 
     record_valid = start_now || run_slot || (!running && new_slot);
     record_active = start_now || (run_slot && !end_now);
     record_start = start_now;
     record_rate = (start_now || !running) ? delayed_rate : run_rate;
 
-    fifo_pop = record_active && !hold_zero && !fifo_empty;
-    underflow = record_active && !hold_zero && fifo_empty;
-    record_data = fifo_pop ? fifo_head : '0;
+    // the start slot counts periods at the staged rate
+    if (start_now) begin
+      head_match = !fifo_empty && start_distance == 4'd0;
+      head_late = !fifo_empty && start_distance[3];
+    end else begin
+      head_match = !fifo_empty && run_distance == 4'd0;
+      head_late = !fifo_empty && run_distance[3];
+    end
+
+    // until a run has read its first word, an empty fifo or an early word gives a zero and nothing else
+    started = run_has_read && !start_now;
+    slot_live = record_active && !hold_zero;
+
+    fifo_pop = slot_live && head_match;
+    underflow = slot_live && (head_late || (started && !head_match));
+    record_data = fifo_pop ? fifo_head[WIDTH-1:0] : '0;
 
     fifo_flush = restart || end_now;
     fifo_push = push_valid && (enable || running) && !muted && !fifo_full;
+    overflow = push_valid && (enable || running) && !muted && fifo_full;
     push_drop = push_valid && !fifo_push;
   end
 
+  assign muted = |status;
+
+  // status bit 0 underflow, bit 1 overflow
+  // The clear by an executed enable wins over an overflow in the same cycle, because that word falls in the
+  // restart window that may go either way.
   always_ff @(posedge clk) begin
     if (reset) begin
       running <= 1'b0;
       restart_pending <= 1'b0;
-      muted <= 1'b0;
+      run_has_read <= 1'b0;
+      status <= '0;
     end else begin
       running <= start_now || (running && !end_now);
       restart_pending <= pending_now && !start_now;
+      if (start_now) begin
+        run_has_read <= fifo_pop;
+      end else if (fifo_pop) begin
+        run_has_read <= 1'b1;
+      end
       if (restart) begin
-        muted <= 1'b0;
-      end else if (start_now) begin
-        muted <= fifo_empty;
-      end else if (underflow) begin
-        muted <= 1'b1;
+        status <= '0;
+      end else begin
+        if (underflow) begin
+          status[0] <= 1'b1;
+        end
+        if (overflow) begin
+          status[1] <= 1'b1;
+        end
       end
     end
   end
