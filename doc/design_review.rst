@@ -7,6 +7,11 @@ severity, the fix that the specification now carries, and the test or run
 that covers it. Bench runs are named by their ``+test`` value. Runs in
 ``runs/`` are named by their record.
 
+R16 to R19 come from a second review of the plan, made after the first full
+pass. Each case was first run on the frozen design (run record
+``review_cases``), and the fix was then made in the specification, the model
+and the RTL.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 8 30 24
@@ -165,6 +170,44 @@ from ``ta + 24`` to ``ta + 12``. R11 came from the trial route itself.
      - The specification records the measured cell area and the chosen
        count, and the synthesis sweep is kept as a run record.
      - run record ``scqam_channels``
+   * - R16
+     - An enable executes while the modulator is already sending early. The
+       run's first word arrives before ``te`` and is dropped, and the second
+       word is read at the first slot, so the channel runs one period early
+       (OFDMA latency 53, SC-QAM -102) with no flag.
+     - blocker
+     - Every data word carries the number of its read period (bits 31:30
+       and 15:14, modulo 16) and is read only at that slot. A run gives
+       zeros without muting until its first word is read.
+     - run record ``review_cases`` (v1, on the frozen design); bench
+       ``early_start``
+   * - R17
+     - Channel 1's taps are written while channel 0's commit at 1.28 Msym/s
+       waits up to 960 cycles for its swap, and would overwrite the bank
+       that channel 0 is about to take.
+     - major
+     - None needed. Tap writes and commits while a commit is pending are
+       refused with ``TAP_BUSY``, and ``TAP_COMMIT`` reads the pending bit.
+       The case held on the frozen design.
+     - run record ``review_cases`` (v2); bench ``taps``
+   * - R18
+     - A reset cuts a tap write in mid-packet. The modulator holds the next
+       data word valid through the reset, and the parser takes it as a
+       header, writing a tap value into ``CTRL`` or ``FCW``.
+     - blocker
+     - Headers carry tag 14 and packet data tag 15. Data words outside a
+       packet are dropped and counted with ``PKT_DROP``, and a header always
+       starts a new packet.
+     - run record ``review_cases`` (v3); bench ``packet_cut``
+   * - R19
+     - A word that finds a full FIFO is dropped while the channel keeps
+       running, and every later word is read one period early without a
+       mute or flag.
+     - blocker
+     - A word for an enabled channel with a full FIFO mutes the channel and
+       sets its overflow status (``STATUS`` bit 1). Period numbers also mute
+       a channel whose head word misses its slot.
+     - run record ``review_cases`` (v4); bench ``overflow``
 
 One proposal was not adopted: that the project drop its own clock skew and
 insertion-delay measurement in favour of the sign-off command's figures.

@@ -598,12 +598,15 @@ near 372 x 74 um. The first synthesis gave about 10,700 um2 of cells with two
 SC-QAM channels, so the flow computes the outline from the scanned netlist.
 The outline is frozen at RTL freeze.
 
-The RTL is frozen at commit 66788dc, the last commit that changed ``rtl/``.
-At freeze the die is 422.172 x 86.400 um and the core 420.012 x 84.240 um
-(35,382 um2, 312 rows), the smallest height that holds an upright 256x128
-SRAM, which the 5:1 outline at 52% gives exactly (run records ``place_s2``
-and ``trial_route_upright``). From freeze on, an RTL change needs a reason
-from a report, a review or a failing test, recorded in its commit.
+The RTL was frozen at commit 66788dc. At freeze the die is 422.172 x 86.400
+um and the core 420.012 x 84.240 um (35,382 um2, 312 rows), the smallest
+height that holds an upright 256x128 SRAM, which the 5:1 outline at 52% gives
+exactly (run records ``place_s2`` and ``trial_route_upright``). From freeze
+on the floorplan takes the core as 312 rows of 7,778 sites, and an RTL change
+needs a reason from a report, a review or a failing test, recorded in its
+commit. One such change followed, at commit b43a39c, for the review cases R16
+to R19 (Aquarius-DUC design review). It added 143 registers and kept the
+outline, at a starting utilization of 52.3%.
 
 The data flows west to east. From west to east the strip holds:
 
