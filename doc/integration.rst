@@ -81,12 +81,18 @@ setting:
    ``TAP_COMMIT`` reads 0.
 2. Write ``FCW`` and ``GAIN``.
 3. Write ``CTRL`` with the enable bit and the rate. The run starts at the
-   channel's first read slot nine or more cycles after the write executes,
-   and the modulator sends the first word on that slot's due cycle.
+   channel's first read slot nine or more cycles after the write executes.
+   The modulator numbers each word with its read period and sends it on or
+   before that slot's due cycle. Words sent before the write executes are
+   dropped, and the run reads zeros until the first numbered word's slot.
 
 The rate of a running channel cannot change: disable it, wait for its
-boundary, then enable it at the new rate. A channel that has underflowed is
-muted until ``CTRL`` is written again with the enable bit.
+boundary, then enable it at the new rate. A channel that has underflowed or
+overflowed is muted until ``CTRL`` is written again with the enable bit;
+``STATUS`` tells which. Configuration headers use tag 14 and their data words
+tag 15. After a reset of this block alone the modulator may go on offering a
+cut packet's data words; they are dropped, and framing resumes at the next
+header.
 
 The predistorter is programmed by writing the six ``PD_COEF`` registers and
 then ``PD_APPLY``. A capture is armed through ``CAP_CTRL`` with
