@@ -976,12 +976,57 @@ def run_early_start():
         status = channel_address(ch, REG_STATUS)
         case.read(status, 1, after=start + 2 * P)
         case.read(ADDR_FLAGS, 2, after=case.parser_hi)
-        case.checks.append((f'{label} status', lambda result, address=status: read_values(result, address) == [0]))
-        case.checks.append((f'{label} lost word', lambda result: read_values(result, ADDR_DROP_COUNT) == [1]))
         case.checks.append((f'{label} first read a period late',
                             lambda result, c=ch, s=start + P: result.control.channels[c].runs[0].first_read == s))
+        statuses, drops = [0], [1]
+        if is_ofdma(ch):
+            more = restarts_before_first_read(case, ch, label, begin + window)
+            statuses += more[0]
+            drops += more[1]
+        case.checks.append((f'{label} status', lambda result, address=status, values=statuses:
+                            read_values(result, address) == values))
+        case.checks.append((f'{label} lost words', lambda result, values=drops:
+                            read_values(result, ADDR_DROP_COUNT) == values))
         builders.append(case.finish(max(begin + window + 20, case.parser_hi + 40)))
     return builders
+
+
+def restarts_before_first_read(case, ch, label, after):
+    P = period(ch, 0)
+    status = channel_address(ch, REG_STATUS)
+    runs = len(case.plans[ch])
+
+    # restart of a run that has read: the new run finds its FIFO empty at the start slot and its head a
+    # period early at the next, and waits without muting until it reads at its third slot
+    _, start = case.ctrl(ch, 1, 0, max(after, case.parser_hi + 6))
+    plan = case.plans[ch][-1]
+    plan['skip'].update({start, start + P})
+    plan['cycle'] = lambda n, slot: slot - 2 - P
+    begin = start + 2 * P - 2 + latency_of(ch)
+    case.latency_windows.append((f'{label}_restart', latency_of(ch), begin, begin + 240, ch, start + P))
+    case.read(status, 1, after=start + 4 * P)
+    case.read(ADDR_FLAGS, 2, after=case.parser_hi)
+    case.checks.append((f'{label} restart waits for its first read', lambda result, c=ch, r=runs, s=start + 2 * P:
+                        result.control.channels[c].runs[r].first_read == s
+                        and not result.control.channels[c].runs[r].underflows))
+
+    # a second restart loses the words for its first two slots, and a word numbered for the second slot
+    # arrives after that slot, so the third slot finds a late head before any read and mutes
+    _, start = case.ctrl(ch, 1, 0, max(begin + 240, case.parser_hi + 6))
+    plan = case.plans[ch][-1]
+    late = next(c for c in range(start + P + 1, start + 2 * P - 2) if c not in case.words)
+    case.place(late, ch, with_number(data_word(ch, case.rng), slot_number(ch, 0, start + P)))
+    plan['skip'].update({start, start + P})
+
+    # the modulator feeds ten more words and stops, so that a slot that failed to mute would end in an overflow
+    stop = start + 12 * P
+    plan['skip'].update(range(stop, stop + 600, P))
+    case.read(status, 1, after=stop + 12)
+    case.read(ADDR_FLAGS, 2, after=case.parser_hi)
+    case.checks.append((f'{label} late head before the first read', lambda result, c=ch, r=runs + 1, s=start + 2 * P:
+                        result.control.channels[c].runs[r].underflows == [s]
+                        and result.control.channels[c].runs[r].first_read is None))
+    return [0, model.STATUS_UNDERFLOW], [1, 10]
 
 
 def run_overflow():
@@ -1023,6 +1068,32 @@ def run_overflow():
     case.read(ADDR_FLAGS, 2, after=case.parser_hi)
     case.checks.append(('status sequence', lambda result: read_values(result, status) == [2, 0, 1]))
     case.checks.append(('overflow at the ninth word', lambda result: result.control.channels[8].overflows == [fill[9]]))
+
+    # channel 9 stopped and enabled again, with nine words between the execution and the start slot, the
+    # first numbered for that slot: the ninth overflows, so the start slot reads zero like every later one
+    _, stop = case.ctrl(9, 0, 0, case.parser_hi + 12)
+    ta, start = case.ctrl(9, 1, 0, stop + 30, offsets={4, 5})
+    cycles = [c for c in range(ta + 4, start - 1) if c not in case.words]
+    if len(cycles) < 9:
+        raise BuildError('no room to fill the OFDMA FIFO between the enable and its start')
+    refill = dict(zip(range(9), cycles))
+    plan = case.plans[9][-1]
+    plan['cycle'] = lambda n, slot: refill.get(n, slot - 2)
+
+    # a large word for the start slot, so that a read there shows plainly at the DAC
+    rng = random.Random(1202)
+    plan['data'] = lambda n, source=rng: 0x1FFF1FFF if n == 0 else ofdma_word(source)
+
+    # five more words are dropped while the channel is muted, then the modulator stops
+    quiet = start + 6 * 14
+    plan['skip'].update(range(quiet, quiet + 600, 6))
+    status9 = channel_address(9, REG_STATUS)
+    case.read(status9, 1, after=quiet + 12)
+    case.read(ADDR_FLAGS, 2, after=case.parser_hi)
+    case.checks.append(('overflow before the start', lambda result: read_values(result, status9) == [2]
+                        and result.control.channels[9].overflows == [refill[8]]))
+    case.checks.append(('start slot muted', lambda result: result.control.channels[9].runs[-1].first_read is None
+                        and result.control.channels[9].runs[-1].slots[0] == start))
     return [case.finish(case.parser_hi + 60)]
 
 
@@ -1286,13 +1357,13 @@ POST_CHECKS = {
     'predistorter': check_predistorter,
     'channels': mutes(underflow=[9]),
     'config': mutes(overflow=[1]),
-    'overflow': mutes(underflow=[8], overflow=[8]),
+    'overflow': mutes(underflow=[8], overflow=[8, 9]),
     'workload': mutes(),
     'latency': mutes(),
     'reset': mutes(),
     'taps': mutes(),
     'backpressure': mutes(),
-    'early_start': mutes(),
+    'early_start': mutes(underflow=[8]),
     'packet_cut': mutes(),
 }
 

@@ -189,6 +189,38 @@ def test_period_numbers():
     check('overflow', channel.overflows == [fill[9]] and channel.mute_from == fill[9] + 2
           and result.responses == [model.STATUS_OVERFLOW, 3], f'{channel.overflows} {result.responses}')
 
+    # a restart after reads waits again: an empty first slot, an early head at the next, a read at the third
+    case, plan, start = ofdma_case(26)
+    _, restart = case.ctrl(8, 1, 0, start + 60)
+    plan = case.plans[8][-1]
+    plan['skip'].update({restart, restart + 6})
+    plan['cycle'] = lambda n, slot: slot - 8
+    case.read(channel_address(8, model.REG_STATUS), after=restart + 30)
+    result, channel = run_case(case, restart + 100)
+    run = channel.runs[1]
+    check('restart waits for its first read', run.first_read == restart + 12 and not run.underflows
+          and result.responses == [0], f'{run.first_read} {run.underflows} {result.responses}')
+
+    # a late head at a slot after the start, before any read, mutes
+    case, plan, start = ofdma_case(27)
+    plan['skip'].update({start, start + 6})
+    case.place(start + 8, 8, model.with_number(0x01000100, model.slot_number(8, 0, start + 6)))
+    result, channel = run_case(case, start + 100)
+    run = channel.runs[0]
+    check('late head before the first read', run.underflows == [start + 12] and run.first_read is None
+          and channel.status == model.STATUS_UNDERFLOW, f'{run.underflows} {run.first_read} {channel.status}')
+
+    # an overflow between the enable and the start mutes the start slot, whose word is in the FIFO
+    case, plan, start = ofdma_case(28, offsets={5})
+    cycles = [c for c in range(start - 13, start - 1) if c not in case.words][:9]
+    fill = dict(zip(range(9), cycles))
+    plan['cycle'] = lambda n, slot: fill.get(n, slot - 2)
+    plan['end'] = start + 6 * 12
+    result, channel = run_case(case, start + 100)
+    run = channel.runs[0]
+    check('overflow before the start', channel.overflows == [fill[8]] and fill[8] + 2 <= start
+          and run.first_read is None and run.symbols[0] == (0, 0), f'{channel.overflows} {run.first_read}')
+
 
 def test_packets():
     # packet data after a reset, and after a read header
