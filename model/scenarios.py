@@ -657,6 +657,15 @@ def run_config():
     case.read(ADDR_FLAGS, 1, after=case.parser_hi)
     case.read(ADDR_DROP_COUNT, 1, after=case.parser_hi)
     case.read(channel_address(1, REG_STATUS), 1, after=case.parser_hi)
+
+    # FCW of channel 9 kept while an FCW write to channel 8 sets bit 14, then clears it
+    fcw9 = channel_address(9, REG_FCW)
+    kept = [0x6B3A2C15, 0x94C5D3EA]
+    for value in kept:
+        case.write(fcw9, [value], after=case.parser_hi)
+        case.write(channel_address(8, REG_FCW), [value ^ 0xFFFFFFFF], after=case.parser_hi)
+        case.read(fcw9, 1, after=case.parser_hi)
+    expect_reads(case, 'FCW of channel 9 kept', {fcw9: kept}, last=True)
     length = max(case.parser_hi + 60, slot + 240 * 6 + SCQAM_LATENCY + 200)
     return [case.finish(length)]
 
@@ -674,8 +683,13 @@ def run_taps():
     ta, start0 = case.ctrl(0, 1, 2, ta + 6)
     ta, start1 = case.ctrl(1, 1, 0, ta + 6)
 
+    # both active banks in full, so that every loaded tap reaches a checked word
+    for ch in range(2):
+        case.read(ADDR_ACTIVE_TAP + 32 * ch, 16, after=max(case.parser_hi, case.tap_port_hi))
+        case.read(ADDR_ACTIVE_TAP + 32 * ch + 16, 8, after=max(case.parser_hi, case.tap_port_hi))
+
     # rewrite channel 1 in mid-traffic, commit at the boundary
-    t = case.write_taps(bank_c, max(start0, start1) + 500)
+    t = case.write_taps(bank_c, max(start0, start1, case.tap_port_hi) + 500)
     case.read(ADDR_TAP, 4, after=case.parser_hi)
     case.read(ADDR_TAP + 20, 4, after=case.parser_hi)
     case.commit(1, case.tap_port_hi, offsets={0})
