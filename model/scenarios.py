@@ -1176,6 +1176,21 @@ def run_packet_cut():
     expected.update({ADDR_TAP + k: [0] for k in range(18, 22)})
     expect_reads(case, 'cut packets', expected)
     builders.append(case.finish(case.parser_hi + 60))
+
+    # segment 2: 31 tap reads from reset on, then a tap write of two pairs in one packet; a parser whose
+    # word count follows the tap reads would take tap 0 for the last word of its packet
+    case = Builder(reset_cycles=10, seed=1303)
+    case.read(ADDR_ACTIVE_TAP, 16, after=3)
+    case.read(ADDR_ACTIVE_TAP + 16, 8, after=max(case.parser_hi, case.tap_port_hi))
+    case.read(ADDR_ACTIVE_TAP + 32, 7, after=max(case.parser_hi, case.tap_port_hi))
+    pairs = random_taps(case.rng, range(4))
+    case.write_taps(pairs, max(case.parser_hi, case.tap_port_hi))
+    case.read(ADDR_TAP, 4, after=max(case.parser_hi, case.tap_port_hi))
+    case.read(ADDR_FLAGS, 1, after=max(case.parser_hi, case.tap_port_hi))
+    expected = {ADDR_TAP + k: [tap_word(pairs[k])] for k in range(4)}
+    expected[ADDR_FLAGS] = [0]
+    expect_reads(case, 'tap pairs after tap reads', expected)
+    builders.append(case.finish(case.parser_hi + 60))
     return builders
 
 
