@@ -288,6 +288,45 @@ table hold the report lines, the diagnosis and the figures before and after.
      - --
      - --
      - each check fails once (Routing and GDS; Clock tree; Register clones)
+   * - v1 to v4
+     - 2026-12-20
+     - 66788dc RTL, probe scenarios of the model, not kept
+     - bench on RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - review cases on the frozen design; v1, v3 and v4 broke latency or
+       framing (Review cases on the frozen design)
+   * - g5
+     - 2026-12-20
+     - b43a39c; period numbers, overflow mute, packet tags
+     - synthesis to routing, GDS, routed timing
+     - +30.4
+     - 0
+     - +7.6
+     - 8
+     - 0
+     - 19,692
+     - 84,179
+     - 73,447 synthesized; 15.7% SLVT; 52.3% starting utilization in the
+       frozen outline
+   * - s2
+     - 2026-12-20
+     - layout of g5; bench vectors changed while it ran
+     - full sign-off, failed
+     - +21.3
+     - 0
+     - +7.5
+     - --
+     - 0
+     - --
+     - 84,179
+     - only ``record`` failed (figures moved with the RTL change); control
+       mutants 17 of 20 (Sign-off)
 
 Records
 -------
@@ -307,5 +346,7 @@ Records
 * Scan copies on the chains: run g4, the scan shift check that found the
   copies off the chains, and the fix.
 * Sign-off: the full runs of the sign-off command on the routed layout.
+* Review cases on the frozen design: runs v1 to v4, the cases of the second
+  review run on the frozen design, and the fix.
 
 ``doc/layout.png`` is the routed picture of g4.

@@ -18,8 +18,35 @@ removed, and repair of limits, setup repair and legalization follow. A copy take
 same data, scan input, scan enable and clock nets as its original, so it holds
 the same value from the first clock edge on, in both modes.
 
-Groups
-------
+Groups in the signed-off layout
+-------------------------------
+
+The RTL change of b43a39c moved the placement, so the clone stage chose again.
+In g5 and in the fresh-clone builds f1 and f2, which came out identical, 160
+of the 296 registers of the groups were copied, with 191 new registers.
+"Before" and "after" are at placement with ideal clocks, before and after the
+clone stage, and "routed" is the flow's routed timing with extracted
+parasitics (``build/pnr/reports/final_timing.txt``).
+
+============  ==========  =======  ======  ========  ======  ======  ======
+Group         Copied      Fanout   Copies  Fanout    Before  After   Routed
+              of group    before   each    per copy  ps      ps      ps
+============  ==========  =======  ======  ========  ======  ======  ======
+pd_input      16 of 16    18-23    3       6-9       21.5    22.7    59.0
+comp_select   1 of 2      48       3       19-21     298.4   154.1   210.7
+mixer_select  2 of 2      32, 175  2, 4    16-45     167.9   260.7   177.9
+comp_coef     33 of 168   17-54    2-4     8-17      16.9    16.0    57.9
+pd_coef       108 of 108  22-32    2       11-17     12.8    17.8    61.5
+============  ==========  =======  ======  ========  ======  ======  ======
+
+The copies per register count the original, as in the tables below. The
+clone stage writes every register's row to
+``build/pnr/reports/clone_groups.txt``, and the clone check found the copies
+equal to their originals cell by cell (160 registers, 191 copies, 4,390
+loads, 0 faults).
+
+Groups at the first clone runs
+------------------------------
 
 The slack is the worst setup slack at SS in ``func`` through the output of any
 register of the group or its copies. "Before" and "after" are at placement
