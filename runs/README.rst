@@ -327,6 +327,31 @@ table hold the report lines, the diagnosis and the figures before and after.
      - 84,179
      - only ``record`` failed (figures moved with the RTL change); control
        mutants 17 of 20 (Sign-off)
+   * - f1
+     - 2026-12-20
+     - fresh clone of 6e4e85b, ``make signoff`` with ``--record``
+     - synthesis to GDS, views, sign-off, own checks
+     - +21.3
+     - 0
+     - +7.5
+     - 8
+     - 0
+     - 19,692
+     - 84,179
+     - SIGNOFF PASS; layout identical to g5; figures recorded (Sign-off)
+   * - f2
+     - 2026-12-20
+     - fresh clone of 56ae1c0, ``make signoff``
+     - synthesis to GDS, views, sign-off, own checks
+     - +21.3
+     - 0
+     - +7.5
+     - 8
+     - 0
+     - 19,692
+     - 84,179
+     - SIGNOFF PASS with lock and record; control mutants 19 of 20; final
+       sign-off (Sign-off)
 
 Records
 -------
@@ -349,4 +374,4 @@ Records
 * Review cases on the frozen design: runs v1 to v4, the cases of the second
   review run on the frozen design, and the fix.
 
-``doc/layout.png`` is the routed picture of g4.
+``doc/layout.png`` is the routed picture of f2 (the same layout as g5 and f1).

@@ -1,6 +1,112 @@
 Sign-off
 ========
 
+After the RTL change for the review cases (commit b43a39c), the design was
+rebuilt from a fresh clone and signed off by ``make signoff``, which builds
+every stage from the RTL to GDS and the hand-off views, runs the sign-off
+command and then the own checks.
+
+Runs s2, f1 and f2
+------------------
+
+s2 ran the sign-off command on the working tree's build of g5. Every check
+passed except ``record``, because the figures of ``runs/signoff.csv`` were
+those of g4:
+
+::
+
+    FAIL  record       13 of 16 items passed, 0 s
+            fail cell_area_um2: 13219, recorded as 12872 (within 257)
+            fail power_mw: 81.401, recorded as 79.322 (within 1.59)
+            fail wire_length_um: 5.6073e+05, recorded as 5.3072e+05 (within 1.06e+04)
+    SIGNOFF FAIL aquarius_duc (not signed off): 28 passed; failed: record
+
+It also left three control mutants alive, against two before (17 of 20).
+Mutant 109 (a write mask that let other writes into channel 9's ``FCW``) and
+mutant 103 (a parser word count that followed the tap read acknowledgements)
+got new bench stimulus in the ``config`` and ``packet_cut`` runs, and each was
+seen to fail them.
+
+f1 was ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit
+6e4e85b. The layout came out identical to g5's (84,179 cells, routed setup
++30.4 ps and hold +7.6 ps in the flow's own timing), which shows that the
+pinned thread count makes the flow repeat. The clone's folder had no lock to
+compare, so ``lock`` was not applicable there.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 347 s
+    PASS  slack        36 of 36 items passed, 1176 s
+    PASS  drc          3 of 3 items passed, 1613 s
+    figures: ... setup_slack_ns=0.021287 hold_slack_ns=0.007465 ...
+    SIGNOFF PASS aquarius_duc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are the ones recorded in ``runs/signoff.csv`` (commit 56ae1c0).
+f2 is ``make signoff`` without ``--record`` on a fresh clone of 56ae1c0, with
+the lock beside it, which holds the figures to that record.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 319 s
+    PASS  slack        36 of 36 items passed, 853 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... setup_slack_ns=0.021287 hold_slack_ns=0.007465 ...
+    SIGNOFF PASS aquarius_duc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+f2 took 39 minutes from the clone to the end of the own checks, and its
+figures and own-check results equal f1's. Its mutant check caught 29 of 30
+mutants and 19 of 20 in control logic, because mutant 103 now fails the
+``packet_cut`` run (commit 74f5ac6); in f1 it had survived.
+
+================================  ===========================================
+Figure (f1)                       Value
+================================  ===========================================
+setup slack, SS ``func``          +21.3 ps (TT +121.0, FF +178.3)
+setup slack, SS ``shift``         +2,577.5 ps
+hold slack, FF (both modes)       +7.5 ps (TT +12.1, SS +17.3)
+clock latency, SS / TT / FF       353.0 / 271.2 / 223.6 ps
+clock skew                        26.2 ps
+register-to-port skew             11.2 ps
+clock pin slew                    23.6 ps
+static IR drop                    1.24% (8.65 mV)
+power, workload run               81.4 mW (SRAMs 21.9 mW, clock 10.8 mW)
+router violations                 0
+DRC violations                    0 judged; 49,221 stock-rule markers
+utilization, final                55.7%
+cells placed / synthesized        84,179 / 73,447
+coverage, lines / branches        99.83% / 99.52%
+mutants, all / control            29 of 30 / 18 of 20 (f2: 19 of 20)
+================================  ===========================================
+
+The own checks passed on the same layout: floorplan and scan targets
+(starting utilization 52.4% of the frozen core, 12 chains of 1,364 to 1,365
+flops), SLVT share 15.75%, predistorter depth 12 stages, scan shift through
+all twelve chains with all 16,372 scan flops on a chain, reset outputs known
+and as specified from edge 3 in the synthesized netlist and the RTL, and the
+clock tree with every SRAM clock pin within 23.3 ps of the mean register
+arrival at SS (register skew 27.4 ps).
+
+What the pass leaves out, from the command's own notes:
+
+- DRC ran on 78 of the die's 387 windows, and 49,221 markers in 14 rules
+  that stock blocks also break were not judged.
+- LVS traced metal and vias to the cells' pins, with no device extraction,
+  and the SRAMs are black boxes taken as their LEF pins.
+- Timing through the SRAMs rests on typical-only views, so those paths,
+  power and IR drop are estimates.
+- The IR drop is fed over the M9 pin shapes of each supply, not over the
+  chip's real bumps, which are not known to the block.
+- ``equiv`` and ``rtl`` compare with ``scan_en`` at 0 and leave out
+  ``scan_out``; the registers listed under ``[[retimed]]`` rest on the
+  equivalence checker's proofs.
+- Mutants 23 (a clock gate's test enable forced on, which only keeps a clock
+  running) and 96 (the reset value of the capture arm countdown, which every
+  arm overwrites) survive; neither changes an output.
+
+Run on g4 (before the RTL change)
+---------------------------------
+
 The sign-off command ran on the routed layout of g4 (commit 513b053, the
 layout, netlist and GDS built by the Makefile from that commit's scripts in
 the working tree) with ``--record``, which wrote ``runs/signoff.csv``.
