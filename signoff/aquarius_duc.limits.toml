@@ -56,3 +56,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_dac_samples_per_cycle"
 min = 1.0
+
+# outline frozen at rtl freeze: die 422.172 x 86.400 um, core 420.012 x 84.240 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 36476
