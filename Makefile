@@ -57,7 +57,7 @@ fi
 endef
 
 .PHONY: all synth floorplan place trial_route picture doc-picture check-floorplan check-floorplan-selftest ci-flow \
-  eqcheck-ci clone cts route gds final_timing final final-picture check-clones equivalence-clone equivalence-final \
+  equivalence-ci clone cts route gds final_timing final final-picture check-clones equivalence-clone equivalence-final \
   signoff clean-pnr require-pnr require-synth require-equivalence
 
 all: place trial_route picture check-floorplan
@@ -73,8 +73,8 @@ ifndef PNR
 endif
 
 require-equivalence:
-ifndef EQCHECK_RECIPE
-	@echo "tools/tools.mk is missing or defines no EQCHECK_RECIPE: the equivalence check cannot run"; exit 1
+ifndef EQUIVALENCE_RECIPE
+	@echo "tools/tools.mk is missing or defines no EQUIVALENCE_RECIPE: the equivalence check cannot run"; exit 1
 endif
 
 synth: require-synth
@@ -117,12 +117,12 @@ check-floorplan-selftest:
 ci-flow: check-floorplan check-floorplan-selftest trial_route
 
 # equivalence of the placed netlist (chains stitched, repaired) with the RTL in functional mode
-eqcheck-ci: place require-equivalence
+equivalence-ci: place require-equivalence
 	$(MAKE) --no-print-directory equivalence-recipe NETLIST=$(PNR_DIR)/place.v
 
 .PHONY: equivalence-recipe
 equivalence-recipe:
-	$(EQCHECK_RECIPE)
+	$(EQUIVALENCE_RECIPE)
 
 # high-fanout registers copied by placed timing, then the tree, routing, GDS and routed timing
 clone: place
@@ -159,15 +159,15 @@ check-clones: clone
 # the netlists after the copies, repaired and routed, against the netlist that first has them in its chains
 equivalence-clone: clone require-equivalence
 	$(MAKE) --no-print-directory equivalence-pair-recipe NETLIST=$(PNR_DIR)/clone.v \
-	  EQCHECK_GOLDEN=$(PNR_DIR)/clone_stitched.v EQCHECK_DIR=$(PNR_DIR)/equivalence_clone
+	  EQUIVALENCE_GOLDEN=$(PNR_DIR)/clone_stitched.v EQUIVALENCE_DIR=$(PNR_DIR)/equivalence_clone
 
 equivalence-final: route require-equivalence
 	$(MAKE) --no-print-directory equivalence-pair-recipe NETLIST=$(PNR_DIR)/final.v \
-	  EQCHECK_GOLDEN=$(PNR_DIR)/clone_stitched.v EQCHECK_DIR=$(PNR_DIR)/equivalence_final
+	  EQUIVALENCE_GOLDEN=$(PNR_DIR)/clone_stitched.v EQUIVALENCE_DIR=$(PNR_DIR)/equivalence_final
 
 .PHONY: equivalence-pair-recipe
 equivalence-pair-recipe:
-	$(EQCHECK_PAIR_RECIPE)
+	$(EQUIVALENCE_PAIR_RECIPE)
 
 # hand-off views: LEF abstract, a Liberty timing model per corner (one session each), parasitics,
 # with the routed netlist, GDS and constraints beside them

@@ -97,7 +97,7 @@ start=$SECONDS
 
 step function-checks function_checks
 step flow make ci-flow && flow_passed=true
-step equivalence after_flow make eqcheck-ci
+step equivalence after_flow make equivalence-ci
 step early-checks after_flow early_checks
 step own-checks after_flow own_checks
 step own-check-cases own_check_cases

@@ -80,7 +80,7 @@ table hold the report lines, the diagnosis and the figures before and after.
    * - p1
      - 2026-12-19
      - aea681b RTL; this flow
-     - ci-flow, eqcheck-ci, early sign-off
+     - ci-flow, equivalence-ci, early sign-off
      - +24.1
      - 0
      - -7.8
@@ -104,7 +104,7 @@ table hold the report lines, the diagnosis and the figures before and after.
    * - p2
      - 2026-12-20
      - 4156b6e (RTL of 66788dc); this flow
-     - ci-flow, eqcheck-ci, early sign-off
+     - ci-flow, equivalence-ci, early sign-off
      - +6.8
      - 0
      - -7.0

@@ -3,7 +3,7 @@ CI flow and its checks (p1, p2, n1 to n6)
 
 ``make ci-flow`` runs synthesis, the floorplan, placement with repair and
 legalization, the floorplan check and its self-test, and the trial route of
-one capture SRAM. ``make eqcheck-ci`` proves the placed netlist, after scan
+one capture SRAM. ``make equivalence-ci`` proves the placed netlist, after scan
 stitching and repair, equal to the RTL with ``scan_en`` held at 0 and the scan
 outputs removed.
 
@@ -35,8 +35,8 @@ Target                                   Wall clock    Note
 ``make ci-flow``, p2                     1 min 9 s     no other flow run beside it
 ``make ci-flow``, p1                     58 s          no other flow run beside it
 ``make ci-flow``, p1                     1 min 48 s    with run t1 beside it
-``make eqcheck-ci`` after ci-flow, p2    36 s          earlier stages kept
-``make eqcheck-ci`` after ci-flow, p1    33 s          earlier stages kept
+``make equivalence-ci`` after ci-flow, p2    36 s          earlier stages kept
+``make equivalence-ci`` after ci-flow, p1    33 s          earlier stages kept
 early sign-off on the placed DEF, p2     4 min 10 s    all items
 early sign-off on the placed DEF, p1     4 min 12 s    all items
 =======================================  ============  ============================

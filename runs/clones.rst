@@ -120,7 +120,7 @@ The equivalence checker gave no answer on any netlist with copies held to
 the RTL, nor on the netlist of c2 held to the placed netlist of p2. The copies
 are therefore covered in three steps, two proofs of the checker around a
 structural check by script. The placed netlist of p2 is proved equal
-to the RTL (``make eqcheck-ci``). The clone stage writes the netlist with the
+to the RTL (``make equivalence-ci``). The clone stage writes the netlist with the
 copies before any repair (``build/pnr/clone_copies.v``), and ``make
 check-clones`` holds it to the placed netlist cell by cell and pin by pin
 (``flow/clone_check.py``). The repaired netlist of the clone stage and the

@@ -1,4 +1,4 @@
-# Included by the Makefile, which runs $(SYNTH_RECIPE) and $(EQCHECK_RECIPE), or called alone as
+# Included by the Makefile, which runs $(SYNTH_RECIPE) and $(EQUIVALENCE_RECIPE), or called alone as
 #   $(MAKE) -f tools/tools.mk synth RTL_FILES="..." SCQAM_CHANNELS=2
 #   $(MAKE) -f tools/tools.mk eqcheck NETLIST=build/synth/aquarius_duc.v RTL_FILES="..." SCQAM_CHANNELS=2
 
@@ -40,23 +40,23 @@ endef
 # The checker refuses paths through the build link and inputs in its own folder, so it runs in the real
 # folder with its inputs in in/. Scan outputs are taken off both sides because the RTL ties them low.
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
-EQCHECK_DIR = $(BUILD_DIR)/eqcheck
+EQUIVALENCE_DIR = $(BUILD_DIR)/eqcheck
 EQCHECK_REMOVED_PORTS = scan_out
 EQCHECK_WALL_S ?= 3600
 
-define EQCHECK_RECIPE
-rm -rf $(EQCHECK_DIR)
-mkdir -p $(EQCHECK_DIR)/in
+define EQUIVALENCE_RECIPE
+rm -rf $(EQUIVALENCE_DIR)
+mkdir -p $(EQUIVALENCE_DIR)/in
 $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) -G SCQAM_CHANNELS=$(SCQAM_CHANNELS) \
-  $(addprefix --remove-port ,$(EQCHECK_REMOVED_PORTS)) --findings $(EQCHECK_DIR)/in/ref.found \
-  -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -n 20 $(EQCHECK_DIR)/ref.log; exit 1; }
+  $(addprefix --remove-port ,$(EQCHECK_REMOVED_PORTS)) --findings $(EQUIVALENCE_DIR)/in/ref.found \
+  -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES) > $(EQUIVALENCE_DIR)/ref.log 2>&1 || { tail -n 20 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
 perl -0pe 'for my $$port (qw($(EQCHECK_REMOVED_PORTS))) { \
     s{^(module\s+$(TOP)\s*\()(.*?)(\);)}{my ($$head, $$list, $$tail) = ($$1, $$2, $$3); \
       $$list =~ s/\s*\b\Q$$port\E\b\s*,|,?\s*\b\Q$$port\E\b//; "$$head$$list$$tail"}mse \
       or die "no header\n"; \
     s{^(\s*)output(\s[^;]*\b\Q$$port\E;)}{$$1wire$$2}m or die "no output $$port\n"; }' \
-  $(NETLIST) > $(EQCHECK_DIR)/in/net.v
-cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
+  $(NETLIST) > $(EQUIVALENCE_DIR)/in/net.v
+cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
 { echo "input_paths:"; \
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -72,20 +72,20 @@ cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
   echo "threads: 8"; \
   echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
   echo "report_json: 'report.json'"; \
-} > $(EQCHECK_DIR)/job.yaml
-cd $$(realpath $(EQCHECK_DIR)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; \
+} > $(EQUIVALENCE_DIR)/job.yaml
+cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; \
   status=$$?; tail -n 5 eqcheck.log; \
   if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved equivalent"; exit 1; fi
 endef
 
 # equivalence of two netlists of the design, gate level on both sides, with scan_en free, so in both
 # modes. The checker gives no answer on copies of registers against the RTL, so a netlist with copies
-# is held to the first netlist that has them (EQCHECK_GOLDEN).
-define EQCHECK_PAIR_RECIPE
-rm -rf $(EQCHECK_DIR)
-mkdir -p $(EQCHECK_DIR)/in
-cp $(EQCHECK_GOLDEN) $(EQCHECK_DIR)/in/golden.v
-cp $(NETLIST) $(EQCHECK_DIR)/in/candidate.v
+# is held to the first netlist that has them (EQUIVALENCE_GOLDEN).
+define EQUIVALENCE_PAIR_RECIPE
+rm -rf $(EQUIVALENCE_DIR)
+mkdir -p $(EQUIVALENCE_DIR)/in
+cp $(EQUIVALENCE_GOLDEN) $(EQUIVALENCE_DIR)/in/golden.v
+cp $(NETLIST) $(EQUIVALENCE_DIR)/in/candidate.v
 { echo "input_paths: ['in/golden.v', 'in/candidate.v']"; \
   echo "verilog_design1_top: '$(TOP)'"; \
   echo "verilog_design2_top: '$(TOP)'"; \
@@ -95,8 +95,8 @@ cp $(NETLIST) $(EQCHECK_DIR)/in/candidate.v
   echo "threads: 8"; \
   echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
   echo "report_json: 'report.json'"; \
-} > $(EQCHECK_DIR)/job.yaml
-cd $$(realpath $(EQCHECK_DIR)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; \
+} > $(EQUIVALENCE_DIR)/job.yaml
+cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; \
   status=$$?; tail -n 5 eqcheck.log; \
   if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved equivalent"; exit 1; fi
 endef
@@ -109,7 +109,7 @@ ifeq ($(notdir $(firstword $(MAKEFILE_LIST))),tools.mk)
 synth:
 	$(SYNTH_RECIPE)
 eqcheck:
-	$(EQCHECK_RECIPE)
+	$(EQUIVALENCE_RECIPE)
 endif
 
 # four-state simulation of a bench: $(SIM_RUN) TOP -f FILELIST

@@ -52,7 +52,7 @@ by run f1 of commit 6e4e85b, which built the same layout.
 | Reset outputs | known from edge 3 | known and as specified | `checks/reset_xprop.sh`, f2 |
 | Clone record | complete | 5 groups, 160 registers, 191 copies, each group's fanout and slack before and after | `runs/clones.rst`, f2 |
 | Router and DRC violations | none | 0 and 0 | sign-off, 56ae1c0 |
-| Equivalence of the netlists | proved | placed = RTL; routed = synthesized (sign-off `equiv`) and = netlist with copies; copies checked cell by cell | CI `eqcheck-ci`; sign-off; f2 |
+| Equivalence of the netlists | proved | placed = RTL; routed = synthesized (sign-off `equiv`) and = netlist with copies; copies checked cell by cell | CI `equivalence-ci`; sign-off; f2 |
 | Line and branch coverage | 90% | 99.83% and 99.52% | sign-off, 56ae1c0 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | sign-off, 56ae1c0 |
 | Cells | about 50,000 (estimate) | 73,447 synthesized, 84,179 placed | sign-off, 56ae1c0 |
