@@ -169,12 +169,15 @@ equivalence-final: route require-equivalence
 equivalence-pair-recipe:
 	$(EQUIVALENCE_PAIR_RECIPE)
 
-# hand-off views: LEF abstract, a Liberty timing model per corner (one session each), parasitics,
-# with the routed netlist, GDS and constraints beside them
+# hand-off views: constraints per mode written from the routed session, LEF abstract, a Liberty timing
+# model per corner (one session each), parasitics, with the routed netlist and GDS beside them
 VIEWS_DIR ?= $(BUILD_DIR)/views
-.PHONY: views
+.PHONY: views views-check
 views: final
 	@mkdir -p $(VIEWS_DIR)
+	@VIEWS_DIR=$(VIEWS_DIR) $(PNR) -exit flow/handoff_sdc.tcl > $(LOG_DIR)/handoff_sdc.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/handoff_sdc.log; echo "views: hand-off constraints failed"; exit 1; }
+	@grep -h '^handoff sdc:' $(LOG_DIR)/handoff_sdc.log
 	@for corner in SS TT FF; do \
 	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(PNR) -exit flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
 	    || { tail -n 20 $(LOG_DIR)/views_$$corner.log; echo "views: $$corner failed"; exit 1; }; \
@@ -182,7 +185,22 @@ views: final
 	done
 	cp $(PNR_DIR)/final.v $(VIEWS_DIR)/$(TOP).v
 	cp $(PNR_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
-	cp constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(VIEWS_DIR)/
+	@$(MAKE) --no-print-directory views-check
+
+# the hand-off constraints timed in each mode at SS and FF from the views and the kit's Liberty alone,
+# without a warning or error and within 1 ps of the routed slacks
+views-check: require-pnr
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in ss ff; do \
+	    log=$(LOG_DIR)/handoff_sdc_$${mode}_$$corner.log; \
+	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(PNR) -exit flow/handoff_sdc_check.tcl \
+	      > $$log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL|handoff sdc:)' $$log; \
+	    grep -qE '^(PASS|FAIL)' $$log || { echo "FAIL handoff sdc $$mode $$corner: no result, see $$log"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
 
 # own checks of what the sign-off command does not measure
 CHECK_DIR ?= $(BUILD_DIR)/checks

@@ -14,14 +14,15 @@ foreach lib $sram_libs {
   read_liberty $lib
 }
 
-# the view leaves the input drivers to the chip, so the constraints are read without set_driving_cell
-set sdc_text [read [set stream [open $sdc_file]]]
+# the timing model leaves the input drivers to the chip, so it reads the hand-off constraints of the
+# functional mode without set_driving_cell
+set stream [open $views_dir/$design.func.sdc]
+set sdc_text [read $stream]
 close $stream
-set view_sdc $views_dir/func_no_driver.sdc
+set view_sdc $pnr_dir/views_func_no_driver.sdc
 set stream [open $view_sdc w]
 puts $stream [regsub -all -line {^set_driving_cell .*$} $sdc_text {}]
 close $stream
-set ::clock_tree_built 1
 read_sdc $view_sdc
 source $rc_script
 
