@@ -67,7 +67,14 @@
    "+test=predistorter",
    "+test=early_start",
    "+test=overflow",
-   "+test=packet_cut"
+   "+test=packet_cut",
+   "+test=restart_fed",
+   "+test=restart_edges",
+   "+test=early_window",
+   "+test=scqam_rules",
+   "+test=cut_dropped",
+   "+test=read_credit",
+   "+test=reset_edge"
   ]
  },
  "spec": "doc/specification.rst",

@@ -94,6 +94,22 @@ tag 15. After a reset of this block alone the modulator may go on offering a
 cut packet's data words; they are dropped, and framing resumes at the next
 header.
 
+A reset clears every setting, and ``in_ready`` falls at edge 2 of it
+(Aquarius-DUC interface, Reset). A word that the modulator offers after that
+edge waits and is accepted from count 0 on, while a word accepted up to edge 2
+is lost. Firmware therefore programs the block again from count 0, starting each
+packet with its header.
+
+Reads are answered in order, and an answer carries no address. Firmware counts
+every configuration word against its credit (Aquarius-DUC interface,
+Configuration flow control), also while it holds ``rsp_ready`` low
+through a capture readout, so that no packet is dropped for lack of room. It
+closes each group of packets with the four-word read from ``ID`` and waits
+for the group's answers with a time limit. The group's answers are in step
+when ``ID`` comes as the first word of that read's answer and ``PKT_DROP`` is
+clear. Otherwise firmware discards the group's answers, clears ``FLAGS`` and
+``DROP_COUNT``, and sends the group again.
+
 The predistorter is programmed by writing the six ``PD_COEF`` registers and
 then ``PD_APPLY``. A capture is armed through ``CAP_CTRL`` with
 ``FB_OFFSET`` equal to the loop delay from ``dac_data`` to ``fb_data``.

@@ -125,6 +125,31 @@ is not in the build (tag ``c >= S``), when the channel is disabled or muted,
 or when its FIFO is full. A word that finds the FIFO of an enabled channel
 full also sets the channel's overflow status and mutes it.
 
+The word for read slot ``T`` must be accepted in a cycle from ``T - D P`` to
+``T - 2``, where ``P`` is the channel's period and ``D`` the depth of its FIFO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - ``D`` (words)
+     - Earliest cycle for slot ``T``
+   * - SC-QAM, 5.12, 2.56 and 1.28 Msym/s
+     - 4
+     - ``T - 960``, ``T - 1920``, ``T - 3840``
+   * - OFDMA
+     - 8
+     - ``T - 48``
+
+Words sent in the order of their slots, each within its window, are each
+read at their own slot. A word accepted at ``T - 1`` or later misses slot
+``T``. A stream sent
+further ahead than ``D P`` cycles overflows, because the FIFO is full when the
+next word is written, which is the cycle in which the slot ``D`` periods
+earlier reads its word. A read in the cycle of the write never makes room for
+it. The first words of a run must also follow the enable as Channel control
+gives.
+
 Configuration packets
 ---------------------
 
@@ -164,12 +189,48 @@ a reset before the first header. A header that arrives before every data word
 of the previous write has arrived cuts that write short. The data words
 already received are executed, the rest of the write never is, and
 ``PKT_DROP`` is set. A tap ``2j`` left without its partner by the cut is
-refused with ``TAP_ODD`` when the new header is executed.
+refused with ``TAP_ODD`` when the next header that is kept is executed. The
+cut is the same when the cutting header is itself dropped. That header counts
+once in ``DROP_COUNT``, and its data words are dropped one by one as words
+outside a packet.
 
-A read starts only when the response FIFO (16 words) has room for its whole
-answer. ``rsp_ready`` held low therefore stalls configuration alone: data
-words keep flowing, and configuration words wait in their FIFO until it is
-full, after which further packets are dropped.
+Configuration flow control
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Configuration words execute one at a time, in the order of their arrival. A
+word waits in the configuration FIFO (32 words) until the parser takes it,
+and the parser holds it until its execution ends. A read starts only when the
+response FIFO (16 words) has room for its whole answer of ``min(length, 16)``
+words, and its execution ends when the last of them is written there. Answer
+words leave the response FIFO as ``rsp_ready`` takes them. A header accepted
+in cycle ``ta`` is kept if, in cycle ``ta + 1``, the configuration FIFO has
+room for it and all of its data words. Every earlier word that is still in
+the FIFO counts, even one that the parser takes in that cycle.
+
+``rsp_ready`` held low therefore stalls configuration alone, and data words
+keep flowing. Reads execute while their answers fit, the first read whose
+answer does not fit waits in the parser, and 32 more words fill the FIFO
+behind it. Every later packet that does not fit is dropped. Because answers
+carry data only, a dropped read leaves no gap in the answer stream, and each
+later answer word would be taken for one of the dropped read's.
+
+Firmware keeps a credit of 32 words. Each header and data word sent uses one.
+When an answer word is taken, the credit of its read's header and of every
+word sent before that header returns, because configuration words execute in
+order. A packet is sent only when the credit left covers all of its words,
+and the last word of credit goes to a read, so that credit can return. A
+firmware that keeps this rule loses no packet for lack of room, whatever
+``rsp_ready`` does and however long tap and capture accesses wait for their
+slots. The rule is safe rather than exact, because the block takes more words
+than the credit whenever words have left the FIFO with no answer yet to show
+it.
+
+Every dropped packet sets ``PKT_DROP`` and counts its words in
+``DROP_COUNT``. A read of four words from ``ID`` (``ID``, ``BUILD``,
+``FLAGS``, ``DROP_COUNT``) that closes a group of packets shows both the drop
+and the loss of step: after a dropped read, ``0x44550001`` arrives in the
+place of an earlier answer word. The answer of a dropped read does not come,
+so firmware bounds its wait for answers.
 
 Register map
 ------------
@@ -268,16 +329,44 @@ Channel control
 A ``CTRL`` write with the enable bit set starts a run, or restarts a running
 or muted channel, at the channel's first read slot ``Tb >= te + 9``, where
 ``te`` is the cycle in which the parser executes it (``ta + 3`` when the
-parser is idle). At ``te`` the channel's FIFO is emptied and both status bits
-cleared. Words for the channel accepted up to cycle ``te - 2`` are discarded,
-words accepted from ``te + 1`` on are kept, and the two cycles between may go
-either way. From the execution until ``Tb`` the channel's
-read slots give zero without reading the FIFO and without muting, so the
-words sent for the new run wait for it. A modulator that cannot tell ``te``
+parser is idle). The write reaches the channel in ``te + 1``, when its FIFO is
+emptied and both status bits are cleared. Words for the channel are taken or
+lost by the cycle in which they are accepted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Accepted in
+     - Running channel
+     - Muted channel
+     - Disabled channel
+   * - ``te - 1`` or earlier
+     - read by the old run, or discarded in ``te + 1`` without a count unless
+       it overflowed
+     - dropped and counted
+     - dropped and counted
+   * - ``te``
+     - kept, or dropped and counted without a mute if the FIFO is full in
+       ``te + 1``
+     - dropped and counted
+     - kept
+   * - ``te + 1`` or later
+     - kept
+     - kept
+     - kept
+
+A channel counts as muted here if its status is set in ``te + 1``, which
+includes an underflow at a read slot in ``te`` and an overflow of a word
+accepted at ``te - 1``. The read slots of the old run from ``te + 1`` until
+``Tb`` give zero without muting (Aquarius-DUC specification, Channel runs),
+and a stream fed on every due cycle through a restart meets ``Tb`` with the
+word for ``Tb`` at the head of the FIFO. A modulator that cannot tell ``te``
 (a ``CTRL`` write queued behind a read that waits for ``rsp_ready``) numbers
 its words for slots it knows to follow ``Tb``. Words lost before ``te`` then
 leave the first slots of the run at zero, and every later word is read at its
-own slot. A ``CTRL`` write with the enable bit
+own slot. A channel started from disabled reads nothing before ``Tb``, so a
+word numbered for an earlier slot is late at ``Tb`` and mutes the new run. A
+``CTRL`` write with the enable bit
 clear ends the run at ``Tb``. The channel takes words until then, and the FIFO
 is emptied at ``Tb``. A disabled channel still has read slots, at the rate of
 its staged ``CTRL`` value. They carry no data, but a tap commit waits for
@@ -335,15 +424,28 @@ Where requests meet
        unknown tag
      - dropped and counted in ``DROP_COUNT``
    * - word for an enabled channel with a full FIFO
-     - dropped and counted, overflow status set, channel muted
+     - dropped and counted, overflow status set, channel muted, also when a
+       read slot takes the head word in the cycle the word is written
    * - word whose period has passed at the head of a FIFO
      - not read, underflow status set, channel muted
+   * - read slot in the execution cycle ``te`` of a restart
+     - a slot of the old run; an underflow there sets the status until the
+       clear in ``te + 1`` and drops the word accepted at ``te``
+   * - word accepted at ``te`` that finds the FIFO full
+     - dropped and counted; the clear of the enable wins over the overflow,
+       so the channel is not muted
+   * - head word numbered for its slot, or late, at a slot of the old run
+       from ``te + 2`` until ``Tb``
+     - dropped without output or status
+   * - overflow between the execution of an enable and its start slot
+     - overflow status set, the start slot and every later slot read zero
    * - packet data word outside a packet (also the first words after a reset
        in mid-packet)
      - dropped and counted, ``PKT_DROP``
    * - header before the last data word of a write
      - the write ends there, ``PKT_DROP``; a lone tap ``2j`` is refused with
-       ``TAP_ODD``
+       ``TAP_ODD`` when the next header that is kept executes, also when the
+       cutting header is itself dropped
    * - write packet longer than the free configuration FIFO space, or over 16
        words
      - dropped whole, ``PKT_DROP``
@@ -360,10 +462,14 @@ Reset
 -----
 
 The cycle-by-cycle reset sequence is given in the specification (Aquarius-DUC
-specification, Reset). While the internal reset is asserted ``in_ready`` and
-``rsp_valid`` are low and ``dac_data`` is zero. ``in_ready`` rises at the
-260th edge after the edge that first samples ``rst_n`` high, and the cycle
-that follows that edge is count 0. A word offered in that first cycle is
-accepted like any other. A packet cut by the reset is not resumed. Its data words
-offered after the reset are dropped and counted, with ``PKT_DROP``, until the
-next header.
+specification, Reset). ``in_ready`` falls at edge 2, counted from the edge
+that first samples ``rst_n`` low (edge 0), so a word is accepted at edge 2 at
+the latest and not while the input logic is in reset. The internal reset acts
+at edge 3. It clears every word still in flight, including one accepted at
+edge 2, and every answer word not yet taken, and from then on ``rsp_valid``
+is low and ``dac_data`` is zero. A source keeps offering a word that was not
+accepted. ``in_ready`` rises at the 260th edge after the edge that first
+samples ``rst_n`` high, and the cycle that follows that edge is count 0. A
+word offered in that first cycle is accepted like any other. A packet cut by
+the reset is not resumed. Its data words offered after the reset are dropped
+and counted, with ``PKT_DROP``, until the next header.

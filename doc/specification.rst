@@ -114,6 +114,20 @@ A muted channel reads zeros at every later slot and drops its words until it
 is restarted. A late, lost or dropped word therefore never shifts the channel
 by a period.
 
+A word accepted in cycle ``ta`` is written into the FIFO in ``ta + 1``, and a
+slot at ``T`` sees the words written up to ``T - 1``, so the last cycle for the
+word of slot ``T`` is ``T - 2``. The FIFO is full for a word if it holds ``D``
+words in the cycle of the write, ``D`` being 4 for SC-QAM and 8 for OFDMA. A
+slot that reads in that cycle does not make room. A stream that sends each
+word ``x`` cycles before its slot finds ``floor((x - 1) / P)`` earlier words
+in the FIFO at each write. That is ``D - 1`` at ``x = D P`` and ``D`` at
+``x = D P + 1``, where the write meets the read of the slot ``D`` periods
+before. This gives the window from ``T - D P`` to ``T - 2`` that the interface
+states (Aquarius-DUC interface, Stream words). Inside it a slot sees no word
+numbered more than ``D - 1`` periods ahead, so ``d`` stays below 8 for both
+channel types. A lone OFDMA word accepted at ``T - 50`` or earlier is first
+seen by a slot eight or more periods before its own, where it counts as late.
+
 Channel runs
 ~~~~~~~~~~~~
 
@@ -125,6 +139,17 @@ slot reads none. The start boundary follows the rate
 given in the same write. Every filter state, the symbol
 count and the NCO phase of the channel are zero at the start of a run. Terms
 with a negative index in the formulas below are zero.
+
+A restart is an enable written to a channel that is in a run, muted or not.
+It executes in cycle ``te`` and reaches the channel in ``te + 1``, where the
+FIFO is emptied (Aquarius-DUC interface, Channel control). A read slot in
+``te`` belongs to the old run and reads or mutes like any other. The old
+run's slots from ``te + 1`` to ``Tb - 1`` give zero and set no status, and
+from ``te + 2`` on each of them drops a head word that is numbered for it or
+late. Those are the words that the modulator sent for the old run after
+``te``, so a stream fed on every due cycle meets ``Tb`` with the word for
+``Tb`` at the head. A word that overflows the FIFO before ``Tb`` mutes the
+channel, and the start slot reads zero like every later slot.
 
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -401,7 +426,11 @@ samples the new level of ``rst_n`` (edge 0).
 
    * - Event
      - Edge
-   * - ``rst_n`` sampled low: ``in_ready`` and ``rsp_valid`` low, ``dac_data`` zero
+   * - ``rst_n`` sampled low: ``in_ready`` falls, after accepting a word
+       offered at this edge
+     - edge 2
+   * - ``rst_n`` sampled low: internal reset asserted, ``rsp_valid`` low,
+       ``dac_data`` zero
      - from edge 3 on, while reset lasts
    * - ``rst_n`` sampled high: internal reset released
      - edge 3 (the first edge at which registers leave reset)
@@ -414,9 +443,11 @@ Reset returns every register to its reset value: all channels disabled,
 ``FCW`` 0, ``GAIN`` 1.0, predistorter coefficients 0, no capture, flags and
 counters clear, tap banks as after power-up (channel ``c`` on bank ``c``, the
 spare on bank ``S``). Every clock gate is open while the internal reset is
-asserted. Words offered while ``in_ready`` is low are not accepted. The
-parser leaves reset waiting for a header, so the rest of a packet cut by the
-reset is dropped.
+asserted. Words offered while ``in_ready`` is low are not accepted, so no
+word is accepted at edge 3 or later, while the input logic is in reset. A word
+accepted at edge 2 or earlier that is still in flight at edge 3 is cleared
+with the rest of the state. The parser leaves reset waiting for a header, so
+the rest of a packet cut by the reset is dropped.
 ``dac_data`` stays zero from edge 3 until count 0, however short the reset,
 because the DAC port register is held at zero through the memory sweep.
 

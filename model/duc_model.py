@@ -22,6 +22,7 @@ SCQAM_LATENCY = 138
 OFDMA_LATENCY = 59
 PERIOD_NUMBERS = 16
 EARLY_LIMIT = 7
+READY_LAST_EDGE = 2
 
 SCQAM_FIFO_DEPTH = 4
 OFDMA_FIFO_DEPTH = 8
@@ -248,6 +249,7 @@ class Segment:
         self.fb_delay = fb_delay
         self.length = length
         self.words = {}
+        self.reset_words = []
         self.ready = []
         self.latencies = []
         self.figures = []
@@ -279,6 +281,11 @@ def read_stim(path):
                     if cycle in segment.words:
                         raise ValueError('two words in one cycle')
                     segment.words[cycle] = (tag, data)
+                elif kind == 'q':
+                    edge, tag, data = int(fields[1]), int(fields[2]), int(fields[3], 16)
+                    if segment.index == 0 or not 0 <= edge < segment.reset_cycles:
+                        raise ValueError('word offered outside a reset that follows a segment')
+                    segment.reset_words.append((edge, tag, data))
                 elif kind == 'k':
                     segment.ready.append((int(fields[1]), int(fields[2])))
                 elif kind == 'lat':
@@ -290,6 +297,36 @@ def read_stim(path):
             except (ValueError, IndexError) as error:
                 raise SystemExit(f'{path}:{number}: {error}: {line.strip()}')
     return segments, scqam_channels
+
+
+# words offered around the assertion of a reset
+
+def reset_handshakes(reset_words):
+    # the source offers its words in order, each from its edge until taken, and in_ready is high up to edge 2
+    taken = []
+    edge = 0
+    for index, (first, _, _) in enumerate(reset_words):
+        edge = max(edge, first)
+        if edge > READY_LAST_EDGE:
+            return taken, reset_words[index:]
+        taken.append(edge)
+        edge += 1
+    return taken, []
+
+
+def with_held_words(segment):
+    # words taken before the internal reset are lost with it, and the rest are offered from count 0 on
+    _, held = reset_handshakes(segment.reset_words)
+    if not held:
+        return segment
+    merged = Segment(segment.index, segment.reset_cycles, segment.fb_delay, segment.length)
+    merged.words = dict(segment.words)
+    merged.ready = segment.ready
+    for cycle, (_, tag, data) in enumerate(held):
+        if cycle in merged.words:
+            raise ScenarioError(f'word held over the reset meets the word at {cycle}')
+        merged.words[cycle] = (tag, data)
+    return merged
 
 
 # timing watch
@@ -349,14 +386,12 @@ class ChannelState:
         self.fcw_timeline = [(-10 ** 9, 0)]
         self.gain_timeline = [(-10 ** 9, 0x4000)]
         self.fifo = deque()
-        self.pops = deque()
         self.accepting = False
         self.muted = False
         self.mute_from = None
-        self.mute_time = None
         self.status = 0
         self.overflows = []
-        self.flush_time = None
+        self.restart_edge = None
         self.stop_window = None
         self.pending = None
         self.run = None
@@ -533,22 +568,27 @@ class Control:
         channel = self.channels[ch]
         if channel.stop_window and channel.stop_window[0] <= t <= channel.stop_window[1]:
             raise ScenarioError(f'word for channel {ch} at {t} falls between a disable and its boundary')
-        if channel.mute_time is not None and 0 <= t - channel.mute_time <= 2:
-            raise ScenarioError(f'word for channel {ch} at {t} meets the mute at {channel.mute_time}')
         if not channel.accepting:
             self.count_drop(t, f'channel {ch} disabled')
             return
-        if channel.muted:
+
+        # the word accepted in the execution cycle of an enable meets the status and the FIFO as they were
+        # before the clear, and a full FIFO then drops it without a mute
+        edge = channel.restart_edge
+        if edge is not None and edge[0] == t:
+            if edge[1]:
+                self.count_drop(t, f'channel {ch} muted')
+                return
+            if edge[2]:
+                self.count_drop(t, f'channel {ch} FIFO full at its enable')
+                self.note(t, f'word for channel {ch} dropped at its enable')
+                return
+        elif channel.muted:
             self.count_drop(t, f'channel {ch} muted')
             return
-        occupancy = len(channel.fifo)
-        recent = sum(1 for p in channel.pops if t - 2 <= p <= t)
-        soon = sum(1 for d in (1, 2) if self.pops_at(channel, t + d))
-        full_late = occupancy + recent >= channel.depth()
-        full_early = occupancy - min(soon, occupancy) >= channel.depth()
-        if full_late != full_early:
-            raise ScenarioError(f'word for channel {ch} at {t} meets a read slot while the FIFO is nearly full')
-        if occupancy >= channel.depth():
+
+        # a read in the cycle of the push does not make room
+        if len(channel.fifo) >= channel.depth():
             self.count_drop(t, f'channel {ch} FIFO full')
             self.mute(channel, t, t + 2, STATUS_OVERFLOW)
             channel.overflows.append(t)
@@ -557,18 +597,9 @@ class Control:
             return
         channel.fifo.append((t, symbol_value(ch, data), word_number(data)))
 
-    def pops_at(self, channel, t):
-        run = channel.run
-        if run is None or not is_slot(channel.channel, run.rate, t) or not channel.fifo:
-            return False
-        if channel.muted or channel.pending is not None and channel.pending[0] == 'start':
-            return False
-        return channel.fifo[0][2] == slot_number(channel.channel, run.rate, t)
-
     def mute(self, channel, t, first_slot_muted, status):
         channel.muted = True
         channel.mute_from = first_slot_muted
-        channel.mute_time = t
         channel.status |= status
 
     @staticmethod
@@ -584,32 +615,24 @@ class Control:
     def read_slot(self, channel, t):
         run = channel.run
         ch = channel.channel
-        if channel.flush_time is not None and channel.flush_time <= t <= channel.flush_time + 2:
-            raise ScenarioError(f'read slot {t} of channel {ch} is too close to its restart at {channel.flush_time}')
         value = (0, 0)
         restarting = channel.pending is not None and channel.pending[0] == 'start' and t < channel.pending[1]
         muted = channel.muted and t >= channel.mute_from
-        if not muted and not restarting:
-            number = slot_number(ch, run.rate, t)
-            head = channel.fifo[0] if channel.fifo and channel.fifo[0][0] <= t - 2 else None
-            outcome = self.slot_outcome(run, head, number)
+        number = slot_number(ch, run.rate, t)
+        head = channel.fifo[0] if channel.fifo and channel.fifo[0][0] <= t - 2 else None
 
-            # a word accepted one or two cycles before the slot may or may not be seen by it
-            if head is None:
-                for w in (t - 1, t):
-                    word = self.segment.words.get(w)
-                    if word is None or word[0] != ch:
-                        continue
-                    if self.slot_outcome(run, (w, None, word_number(word[1])), number) != outcome:
-                        raise ScenarioError(f'word for channel {ch} at {w} is too late for read slot {t}')
-                    break
+        # a running channel that waits for its restart drops a head word numbered for this slot or late
+        if restarting:
+            distance = None if head is None else (head[2] - number) % PERIOD_NUMBERS
+            if not muted and distance is not None and (distance == 0 or distance > EARLY_LIMIT):
+                channel.fifo.popleft()
+                self.note(t, f'channel {ch} drops word {head[2]} before its restart')
+        elif not muted:
+            outcome = self.slot_outcome(run, head, number)
             if outcome == 'read':
                 value = channel.fifo.popleft()[1]
                 if run.first_read is None:
                     run.first_read = t
-                channel.pops.append(t)
-                while channel.pops and channel.pops[0] < t - 8:
-                    channel.pops.popleft()
             elif outcome == 'underflow':
                 self.mute(channel, t, t, STATUS_UNDERFLOW)
                 run.underflows.append(t)
@@ -628,7 +651,13 @@ class Control:
         occupancy = len(self.config_fifo)
         recent = sum(1 for _, _, hi in self.popped if hi >= t - 1)
         young = sum(1 for entry in self.config_fifo if entry.ta >= t - 2)
-        most = occupancy + recent
+
+        # a read waiting for room in the response FIFO is held in the parser, not in the FIFO
+        held = 0
+        if self.waiting_since is not None and t >= max(self.config_fifo[0].ta + PARSE_DELAY, self.parser_free_hi):
+            held = 1
+            recent = 0
+        most = occupancy - held + recent
         least = max(occupancy - 1 - young, 0)
         return CONFIG_FIFO_DEPTH - most, CONFIG_FIFO_DEPTH - least
 
@@ -666,12 +695,11 @@ class Control:
                 raise ScenarioError(f'packet at {t} needs {need} words and meets a FIFO with {least}..{most} free')
 
         # the data words of a dropped packet belong to no packet and are dropped one by one as they come
+        # a lone tap left by the cut waits for the next header that is kept
         if dropped:
             self.set_flag(FLAG_PKT_DROP, t + 1, t + 2, t)
             self.count_drop(t, why)
             self.note(t, f'packet dropped ({why})')
-            if cut:
-                raise ScenarioError(f'header at {t} both cuts a write and is dropped')
             return
         self.config_fifo.append(Entry(t, word, packet, 'header'))
         if packet.opcode == 1:
@@ -808,16 +836,11 @@ class Control:
         channel.enable = enable
         channel.rate = rate
         if enable:
-            for w in (t - 1, t):
-                if w in self.segment.words and self.segment.words[w][0] == ch:
-                    raise ScenarioError(f'word for channel {ch} at {w} meets its CTRL write accepted at {ta}')
-            self.watch.access(f'mute{ch}', lo, hi, self.order, 'write', description)
+            channel.restart_edge = (t, channel.muted, len(channel.fifo) >= channel.depth())
             channel.fifo.clear()
             channel.muted = False
             channel.mute_from = None
-            channel.mute_time = None
             channel.status = 0
-            channel.flush_time = t
             channel.accepting = True
             boundary = ctrl_boundary(ch, rate, ta)
             channel.pending = ('start', boundary)
@@ -1190,6 +1213,7 @@ class Result:
 
 
 def simulate_segment(segment, scqam_channels, dump=None, arith=Arithmetic):
+    segment = with_held_words(segment)
     control = Control(segment, scqam_channels)
     control.simulate()
     length = segment.length

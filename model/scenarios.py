@@ -97,6 +97,7 @@ class Builder:
         self.seed = seed
         self.rng = random.Random(seed)
         self.words = {}
+        self.reset_words = []
         self.placed = {}
         self.ready = []
         self.latency_windows = []
@@ -278,11 +279,6 @@ class Builder:
         plan = self.running(ch, ta + 3)
         if plan is not None:
             plan['end'] = boundary
-
-            # a restart keeps the words accepted after its execution, which the new run would find late
-            if enable:
-                P = period(ch, plan['rate'])
-                plan['skip'].update(range(first_slot(ch, plan['rate'], ta + 4), boundary, P))
         if enable:
             self.plans[ch].append({'start': boundary, 'rate': rate, 'end': None, 'data': None, 'skip': set(),
                                    'cycle': None, 'number': None, 'index': len(self.plans[ch])})
@@ -417,6 +413,7 @@ class Builder:
     def segment(self, index):
         segment = model.Segment(index, self.reset_cycles, self.fb_delay, self.length)
         segment.words = dict(self.words)
+        segment.reset_words = list(self.reset_words)
         segment.ready = list(self.ready)
         return segment
 
@@ -1194,6 +1191,746 @@ def run_packet_cut():
     return builders
 
 
+def execution_offset(ch, rate, k):
+    # CTRL offset that puts a read slot of the running channel k cycles after the execution, k from 0 to 8
+    P = period(ch, rate)
+    return k - 9 + P * -(-(9 - k) // P)
+
+
+def mute_at(case, ch, slot):
+    # the word for this slot carries the number of the slot before, so the slot finds a late head
+    plan = case.running(ch, slot)
+    rate = plan['rate']
+    plan['number'] = lambda n, s, c=ch, r=rate: (slot_number(c, r, s) - (s == slot)) % 16
+
+
+def run_restart_fed():
+    case = Builder(reset_cycles=10, seed=1401)
+    rates = {0: 0, 1: 1, 8: 0, 9: 0}
+    t = 3
+    for ch in range(case.S):
+        t = case.load_taps(ch, random_taps(case.rng, (0, 1, 2, 3), main=(14000, 1000)), t)
+    for ch, mhz in ((0, 21.0), (1, 73.0), (8, 133.0), (9, 181.0)):
+        ta, _ = case.frame_setting(ch, fcw_for(mhz), 0x3800, after=t)
+        t = ta + 6
+    starts, t = start_channels(case, (0, 1, 8, 9), t, rates=rates)
+
+    # channels 1 and 9 muted, every word still sent on its due cycle
+    t = max(starts.values()) + 300
+    for ch in (1, 9):
+        mute_at(case, ch, first_slot(ch, rates[ch], t))
+    muted = {ch: first_slot(ch, rates[ch], t) for ch in (1, 9)}
+
+    # restarts with old-run slots after the execution, 8 at te + 1 and te + 7 as in the review case
+    t = max(muted.values()) + 200
+    restarts = {}
+    for ch, k in ((8, 7), (0, 5), (9, 4), (1, 6)):
+        ta, start = case.ctrl(ch, 1, rates[ch], t, offsets={execution_offset(ch, rates[ch], k)})
+        restarts[ch] = (ta + 3, start)
+        label = f"restart_{'ofdma' if is_ofdma(ch) else 'scqam'}{ch % 8}"
+        label += '_muted' if ch in muted else '_running'
+        window = {0: 480, 1: 720}[rates[ch]] if not is_ofdma(ch) else 240
+        begin = start - 2 + latency_of(ch)
+        case.latency_windows.append((label, latency_of(ch), begin, begin + window, ch, start))
+        case.read(channel_address(ch, REG_STATUS), 1, after=start + 2 * period(ch, rates[ch]))
+        t = max(case.parser_hi, start + 120)
+    for ch in (0, 1, 8, 9):
+        case.read(channel_address(ch, REG_STATUS), 1, after=case.parser_hi)
+    case.read(ADDR_DROP_COUNT, 1, after=case.parser_hi)
+
+    def runs_fed_through(result):
+        for ch, (te, start) in restarts.items():
+            runs = result.control.channels[ch].runs
+            old, new = runs[-2], runs[-1]
+            if new.start != start or new.first_read != start or new.underflows:
+                return False
+            if old.underflows != ([muted[ch]] if ch in muted else []):
+                return False
+        return True
+
+    case.checks.append(('every restarted run reads at its start', runs_fed_through))
+    case.checks.append(('status clear after each restart', lambda result: all(
+        read_values(result, channel_address(ch, REG_STATUS)) == [0, 0] for ch in (0, 1, 8, 9))))
+    last = max(start for _, start in restarts.values())
+    builders = [case.finish(max(case.parser_hi + 60, last + 1000))]
+
+    # segment 1: runs that have not read restarted, each with a word for a slot that passed before the
+    # execution accepted just after it, which the old run's last slot drops as late
+    case = Builder(reset_cycles=12, seed=1402)
+    rng = random.Random(1412)
+    t = case.load_taps(0, random_taps(case.rng, (0, 1, 2, 3), main=(14000, 1000)), 3)
+    for ch, mhz in ((0, 51.0), (8, 97.0)):
+        ta, _ = case.frame_setting(ch, fcw_for(mhz), 0x4000, after=t)
+        t = ta + 6
+    starts, t = start_channels(case, (0, 8), t)
+    late = {}
+    for ch, k in ((8, 7), (0, 5)):
+        ta, start = case.ctrl(ch, 1, 0, max(starts.values()) + 60, offsets={execution_offset(ch, 0, k)})
+        te = ta + 3
+        old = case.plans[ch][-2]
+        old['skip'].update(range(old['start'], start, period(ch, 0)))
+        passed = first_slot(ch, 0, te - period(ch, 0))
+        case.place(te + 1, ch, with_number(data_word(ch, rng), slot_number(ch, 0, passed)))
+        late[ch] = start
+        label = f"late_word_{'ofdma0' if is_ofdma(ch) else 'scqam0'}"
+        window = 240 if is_ofdma(ch) else 480
+        begin = start - 2 + latency_of(ch)
+        case.latency_windows.append((label, latency_of(ch), begin, begin + window, ch, start))
+    for ch in (0, 8):
+        case.read(channel_address(ch, REG_STATUS), 1, after=max(late.values()) + 60)
+
+    def read_at_start(result):
+        runs = {ch: result.control.channels[ch].runs[-1] for ch in late}
+        return all(runs[ch].first_read == start and not runs[ch].underflows for ch, start in late.items())
+
+    case.checks.append(('late words dropped before the start', read_at_start))
+    builders.append(case.finish(max(late.values()) + 700))
+    return builders
+
+
+def restart_phases(case, ch, rate, t, labels, measured=(0, 1, 2)):
+    # restarts with a slot of the old run at te, te + 1 and te + 2, the stream fed on every due cycle
+    P = period(ch, rate)
+    restarts = []
+    for k in (0, 1, 2):
+        ta, start = case.ctrl(ch, 1, rate, t, offsets={execution_offset(ch, rate, k)})
+        restarts.append((ta + 3, start))
+        window = 240 if is_ofdma(ch) else {0: 480, 1: 720, 2: 1200}[rate]
+        begin = start - 2 + latency_of(ch)
+        if k in measured:
+            case.latency_windows.append((f'{labels}_te{k}', latency_of(ch), begin, begin + window, ch, start))
+        case.read(channel_address(ch, REG_STATUS), 1, after=start + 2 * P)
+        t = max(case.parser_hi, start + 2 * P + 60)
+    return restarts, t
+
+
+def phases_hold(case, ch, restarts):
+    def check(result):
+        runs = result.control.channels[ch].runs[-len(restarts) - 1:]
+        sent = {slot: model.symbol_value(ch, case.words[cycle][1])
+                for (c, slot), cycle in case.placed.items() if c == ch}
+        for (te, start), old, new in zip(restarts, runs, runs[1:]):
+            if old.underflows or new.underflows or new.first_read != start:
+                return False
+            if te in old.slots and old.symbols[old.slots.index(te)] != sent[te]:
+                return False
+        return True
+
+    return check
+
+
+def run_restart_edges():
+    builders = []
+
+    # segment 0: OFDMA channel 8 alone, so that its restarts can take every phase
+    case = Builder(reset_cycles=10, seed=1501)
+    ta, _ = case.frame_setting(8, fcw_for(88.0), 0x5000, after=3)
+    _, start = case.ctrl(8, 1, 0, ta + 6)
+    restarts, t = restart_phases(case, 8, 0, start + 120, 'ofdma0')
+    case.checks.append(('ofdma slots at te, te + 1 and te + 2', phases_hold(case, 8, restarts)))
+    builders.append(case.finish(t + 300))
+
+    # segment 1: SC-QAM channel 0 at 5.12 and channel 1 at 1.28 Msym/s
+    case = Builder(reset_cycles=11, seed=1502)
+    t = 3
+    for ch in (0, 1):
+        t = case.load_taps(ch, random_taps(case.rng, (0, 1, 2, 3), main=(15000, -800)), t)
+    for ch, mhz in ((0, 36.0), (1, 148.0)):
+        ta, _ = case.frame_setting(ch, fcw_for(mhz), 0x4400, after=t)
+        t = ta + 6
+    starts, t = start_channels(case, (0, 1), t, rates={0: 0, 1: 2})
+    restarts0, t = restart_phases(case, 0, 0, max(starts.values()) + 300, 'scqam0_rate0', measured=(2,))
+    restarts1, t = restart_phases(case, 1, 2, t, 'scqam1_rate2', measured=(2,))
+    hold0 = phases_hold(case, 0, restarts0)
+    hold1 = phases_hold(case, 1, restarts1)
+    case.checks.append(('sc-qam slots at te, te + 1 and te + 2', lambda result: hold0(result) and hold1(result)))
+    builders.append(case.finish(t + 600))
+
+    # segment 2: words around the execution of a restart of OFDMA channel 8. The old run's slots after the
+    # execution carry no words, so that these outcomes do not depend on how the restart window reads.
+    case = Builder(reset_cycles=9, seed=1503)
+    rng = random.Random(1513)
+    ta, _ = case.frame_setting(8, fcw_for(57.0), 0x5800, after=3)
+    _, start = case.ctrl(8, 1, 0, ta + 6)
+    status = channel_address(8, REG_STATUS)
+
+    def restart(after, offset):
+        ta, start = case.ctrl(8, 1, 0, after, offsets={offset})
+        te = ta + 3
+        case.plans[8][-2]['skip'].update(range(first_slot(8, 0, te + 1), start, 6))
+        return te, start, case.plans[8][-1]
+
+    def word(slot, cycle):
+        case.place(cycle, 8, with_number(ofdma_word(rng, spread=3000), slot_number(8, 0, slot)))
+
+    def probe():
+        case.read(status, 1, after=case.parser_hi + 60)
+        case.read(ADDR_DROP_COUNT, 1, after=case.parser_hi)
+        return case.parser_hi + 30
+
+    # the word for the start slot accepted at te - 1 is discarded, and at te it is kept
+    te, start, plan = restart(start + 90, 0)
+    plan['skip'].add(start)
+    word(start, te - 1)
+    edges = [('te - 1', start, start + 6)]
+    t = probe()
+    te, start, plan = restart(t, 0)
+    plan['skip'].add(start)
+    word(start, te)
+    edges.append(('te', start, start))
+    t = probe()
+
+    # from disabled the word accepted at te - 1 is dropped and counted, and the one at te is kept
+    _, stop = case.ctrl(8, 0, 0, t)
+    ta, start = case.ctrl(8, 1, 0, stop + 30, offsets={0})
+    te = ta + 3
+    case.plans[8][-1]['skip'].update({start, start + 6})
+    word(start, te - 1)
+    word(start + 6, te)
+    edges.append(('from disabled', start, start + 6))
+    t = probe()
+
+    # an underflow at a slot in te mutes for one cycle, and the word accepted at te is dropped
+    te, start, plan = restart(t, execution_offset(8, 0, 0))
+    case.plans[8][-2]['skip'].add(te)
+    plan['skip'].add(start)
+    word(start, te)
+    edges.append(('underflow at te', start, start + 6))
+    underflow = te
+    t = probe()
+
+    # a muted channel drops the word accepted at te and keeps the one at te + 1
+    muted = first_slot(8, 0, t + 30)
+    mute_at(case, 8, muted)
+    te, start, plan = restart(muted + 60, 0)
+    plan['skip'].update({start, start + 6})
+    word(start, te)
+    word(start + 6, te + 1)
+    edges.append(('muted', start, start + 6))
+    t = probe()
+
+    # an overflow between the execution and the start slot mutes the start slot
+    te, start, plan = restart(t, execution_offset(8, 0, 2))
+    cycles = [c for c in range(te + 1, start - 1) if c not in case.words][:9]
+    if len(cycles) < 9:
+        raise BuildError('no room for nine words between the execution and the start slot')
+    plan['skip'].update(range(start, start + 9 * 6, 6))
+    for n, cycle in enumerate(cycles):
+        word(start + 6 * n, cycle)
+    overflow = cycles[8]
+    overflow_start = start
+    case.read(status, 1, after=start + 60)
+    plan['skip'].update(range(start + 6 * 20, start + 6 * 200, 6))
+
+    def edges_hold(result):
+        channel = result.control.channels[8]
+        runs = {run.start: run for run in channel.runs}
+        for label, start, first in edges:
+            if runs[start].first_read != first or set(runs[start].underflows) - {underflow, muted}:
+                print(f'restart edge {label}: first read {runs[start].first_read}, not {first}', file=sys.stderr)
+                return False
+        late = runs[overflow_start]
+        found = sorted(slot for run in channel.runs for slot in run.underflows)
+        return channel.overflows == [overflow] and late.first_read is None and found == [underflow, muted]
+
+    case.checks.append(('words around the execution', edges_hold))
+    case.checks.append(('status after each case', lambda result: read_values(result, status) == [0, 0, 0, 0, 0, 2]))
+
+    # no drop on a restart of a running channel, then the word at te - 1 from disabled, the word at te after
+    # the underflow, and ten words while muted with the word at te
+    case.checks.append(('drops after each case',
+                        lambda result: read_values(result, ADDR_DROP_COUNT) == [0, 0, 1, 2, 13]))
+    builders.append(case.finish(case.parser_hi + 120))
+
+    # segment 3: a stream sent eight periods ahead fills the FIFO of channel 8 in the cycle after te, so a word
+    # for the start slot accepted at te is dropped without a mute, and the new run reads from the first word kept
+    case = Builder(reset_cycles=12, seed=1504)
+    rng = random.Random(1514)
+    ta, _ = case.frame_setting(8, fcw_for(166.0), 0x4C00, after=3)
+    ta, start = case.ctrl(8, 1, 0, ta + 6)
+    plan = case.plans[8][-1]
+    plan['cycle'] = lambda n, slot: slot - 48
+    plan['skip'].update(range(start, ta + 3 + 49, 6))
+    ta, restart_start = case.ctrl(8, 1, 0, start + 300, offsets={execution_offset(8, 0, 1)})
+    te = ta + 3
+    case.plans[8][-1]['cycle'] = lambda n, slot: slot - 48
+    case.place(te, 8, with_number(ofdma_word(rng, spread=3000), slot_number(8, 0, restart_start)))
+    first = first_slot(8, 0, te + 49)
+    begin = first - 2 + OFDMA_LATENCY
+    case.latency_windows.append(('ofdma0_full_at_te', OFDMA_LATENCY, begin, begin + 240, 8, first - 6))
+    case.read(status, 1, after=first + 30)
+    case.read(ADDR_DROP_COUNT, 1, after=case.parser_hi)
+
+    def full_at_te(result):
+        channel = result.control.channels[8]
+        run = channel.runs[-1]
+        return not channel.overflows and run.first_read == first and not run.underflows
+
+    case.checks.append(('word at te dropped at a full FIFO', full_at_te))
+    case.checks.append(('no mute and one drop', lambda result: read_values(result, status) == [0]
+                        and read_values(result, ADDR_DROP_COUNT) == [1]))
+    builders.append(case.finish(begin + 400))
+
+    # segment 4: a start from disabled reads nothing before its start slot, so a stream fed on every due cycle
+    # from the execution on leaves a late word at the head there, and the new run mutes
+    case = Builder(reset_cycles=13, seed=1505)
+    rng = random.Random(1515)
+    ta, _ = case.frame_setting(8, fcw_for(24.0), 0x4000, after=3)
+    ta, start = case.ctrl(8, 1, 0, ta + 6, offsets={execution_offset(8, 0, 4)})
+    te = ta + 3
+    before = first_slot(8, 0, te + 3)
+    case.place(before - 2, 8, with_number(ofdma_word(rng), slot_number(8, 0, before)))
+    case.read(status, 1, after=start + 30)
+    case.checks.append(('late word at a start from disabled', lambda result:
+                        result.control.channels[8].runs[0].underflows == [start]
+                        and read_values(result, status) == [1]))
+    builders.append(case.finish(start + 200))
+    return builders
+
+
+def run_cut_dropped():
+    builders = []
+
+    # segment 0: a tap write cut after a lone tap 2j by an oversized header, and a coefficient write cut by
+    # a header with an unknown opcode, and the data words of both dropped packets are strays
+    case = Builder(reset_cycles=10, seed=1401)
+    taps = random_taps(case.rng, range(8, 11))
+    case.send(OP_WRITE, ADDR_TAP + 8, [tap_word(taps[k]) for k in range(8, 11)], length=6, after=3)
+    fcw9 = channel_address(9, REG_FCW)
+    case.send(OP_WRITE, fcw9, [0x0BAD0000 + j for j in range(17)], after=case.last_config, dropped=True)
+    case.write(ADDR_PD_COEF + 5, [0x2468], after=case.last_config)
+    case.read(ADDR_TAP + 8, 8, after=case.tap_port_hi)
+    case.read(fcw9, 1, after=case.parser_hi)
+    case.read(ADDR_FLAGS, 2, after=case.parser_hi)
+    case.write(ADDR_FLAGS, [0x3F], after=case.parser_hi)
+    case.write(ADDR_DROP_COUNT, [0], after=case.parser_hi)
+    case.send(OP_WRITE, ADDR_PD_COEF, [0x111, 0x222], length=4, after=case.parser_hi)
+    case.send(3, ADDR_PD_COEF + 2, [0x333, 0x444], after=case.last_config, dropped=True)
+    case.read(ADDR_PD_COEF, 6, after=case.last_config + 6)
+    case.read(ADDR_FLAGS, 2, after=case.parser_hi)
+    expected = {ADDR_TAP + k: [tap_word(taps[k])] for k in (8, 9)}
+    expected.update({ADDR_TAP + k: [0] for k in range(10, 16)})
+    expected.update({fcw9: [0], ADDR_FLAGS: [3, 1], ADDR_DROP_COUNT: [18, 3]})
+    expected[ADDR_PD_COEF] = [0x111]
+    expected.update({ADDR_PD_COEF + 1: [0x222], ADDR_PD_COEF + 2: [0], ADDR_PD_COEF + 3: [0]})
+    expected.update({ADDR_PD_COEF + 4: [0], ADDR_PD_COEF + 5: [0x2468]})
+    expect_reads(case, 'dropped cutting headers', expected)
+    builders.append(case.finish(case.parser_hi + 60))
+
+    # segment 1: with rsp_ready low a read waits for room in the response FIFO, the configuration FIFO
+    # fills behind it, and a header that cuts a tap write after a lone tap 2j finds no room for its packet
+    case = Builder(reset_cycles=11, seed=1402)
+    old = random_taps(case.rng, range(16))
+    case.write_taps(old, 3)
+    gain9 = channel_address(9, REG_GAIN)
+    case.write(gain9, [0x1357], after=case.parser_hi)
+    hold = max(case.parser_hi, case.tap_port_hi) + 12
+    case.ready.append((hold, 0))
+    case.read(ADDR_TAP, 16, after=hold + 3)
+    case.read(gain9, 1, after=max(case.parser_hi, case.tap_port_hi))
+    queued = [ADDR_ID, model.ADDR_BUILD, ADDR_CAP_CTRL, gain9] * 6 + [ADDR_ID, model.ADDR_BUILD]
+    for address in queued:
+        case.send(OP_READ, address, length=1, after=case.last_config, dropped=True)
+    new = random_taps(case.rng, range(12, 15))
+    case.send(OP_WRITE, ADDR_TAP + 12, [tap_word(new[k]) for k in range(12, 15)], length=4,
+              after=case.last_config, dropped=True)
+    case.send(OP_WRITE, gain9, [0x2000, 0x2001, 0x2002], after=case.last_config, dropped=True)
+    case.send(OP_READ, ADDR_ID, length=1, after=case.last_config, dropped=True)
+    release = case.last_config + 60
+    case.ready.append((release, 1))
+    case.parser_hi = release + 16 + 3 * model.TAP_ACCESS_WAIT + 4 * len(queued) + 200
+    case.tap_port_hi = case.parser_hi
+    case.read(ADDR_TAP + 12, 4, after=case.parser_hi)
+    case.read(gain9, 1, after=max(case.parser_hi, case.tap_port_hi))
+    case.read(ADDR_FLAGS, 2, after=case.parser_hi)
+    expected = {ADDR_TAP + k: [tap_word(old[k])] * (2 if k >= 12 else 1) for k in range(16)}
+    expected[ADDR_TAP + 12] = [tap_word(old[12]), tap_word(new[12])]
+    expected[ADDR_TAP + 13] = [tap_word(old[13]), tap_word(new[13])]
+    expected.update({gain9: [0x1357] * 8, ADDR_FLAGS: [3], ADDR_DROP_COUNT: [4]})
+    expect_reads(case, 'cutting header dropped at a full FIFO', expected)
+    case.checks.append(('dropped at a full FIFO', lambda result: [why for _, why in result.control.drops][:1]
+                        == ['configuration FIFO full']))
+    builders.append(case.finish(case.parser_hi + 60))
+    return builders
+
+
+def run_read_credit():
+    case = Builder(reset_cycles=10, seed=1501)
+    rng = case.rng
+    taps = random_taps(rng, range(24), main=(9000, -4000), spread=3000)
+    case.write_taps(taps, 3)
+    registers = {}
+    for ch in channel_ids(case.S):
+        for register in (REG_FCW, REG_GAIN):
+            registers[channel_address(ch, register)] = rng.getrandbits(32 if register == REG_FCW else 16)
+    for address, value in registers.items():
+        case.write(address, [value], after=case.parser_hi)
+    coefficients = [rng.getrandbits(18) for _ in range(6)]
+    case.write(ADDR_PD_COEF, coefficients, after=case.parser_hi)
+    case.write(ADDR_CAP_CTRL, [0x1A5 << 16], after=case.parser_hi)
+
+    # the answer to this read returns the credit of every word sent before it
+    case.read(ADDR_FLAGS, 2, after=max(case.parser_hi, case.tap_port_hi))
+    hold = case.parser_hi + 12
+    case.ready.append((hold, 0))
+
+    # thirty-two words after the credit read: a 16-word read fills the response FIFO, the next read waits
+    # in the parser, and thirty more queue behind it
+    case.read(ADDR_TAP, 16, after=hold + 3)
+    start = max(case.parser_hi, case.tap_port_hi)
+    channel_reads = [(address, 1) for address in registers]
+    queue = [(channel_address(8, REG_FCW), 1)] + channel_reads + [(ADDR_PD_COEF, 6), (ADDR_CAP_CTRL, 1)]
+    queue += [(ADDR_TAP + 16 + k, 2) for k in range(0, 8, 2)] + [(model.ADDR_BUILD, 1)]
+    queue += [(ADDR_PD_COEF + k, 1) for k in range(6)] + [(ADDR_ACTIVE_TAP + 32, 3)]
+    queue += channel_reads[:30 - len(queue) + 1]
+    if len(queue) != 31:
+        raise BuildError(f'{len(queue)} reads after the first, not 31')
+    first = True
+    for address, length in queue:
+        case.send(OP_READ, address, length=length, after=start if first else case.last_config, dropped=True)
+        first = False
+
+    # past the credit: one more read fits, a write of one word does not, the last read fills the FIFO
+    # and the reads after it are dropped
+    case.send(OP_READ, ADDR_PD_COEF + 5, length=1, after=case.last_config, dropped=True)
+    gain8 = channel_address(8, REG_GAIN)
+    case.send(OP_WRITE, gain8, [0x7777], after=case.last_config, dropped=True)
+    case.send(OP_READ, ADDR_ID, length=4, after=case.last_config, dropped=True)
+    case.send(OP_READ, channel_address(0, REG_FCW), length=1, after=case.last_config, dropped=True)
+    case.send(OP_READ, ADDR_TAP + 23, length=1, after=case.last_config, dropped=True)
+    release = case.last_config + 90
+    case.ready.append((release, 1))
+
+    # every answer after the release, then the registers of the dropped packets
+    case.parser_hi = release + 16 + 24 * model.TAP_ACCESS_WAIT + 8 * len(queue) + 200
+    case.tap_port_hi = case.parser_hi
+    case.read(gain8, 1, after=case.parser_hi)
+    case.read(channel_address(0, REG_FCW), 1, after=case.parser_hi)
+    case.read(ADDR_ID, 4, after=case.parser_hi)
+    case.write(ADDR_FLAGS, [1], after=case.parser_hi)
+    case.read(ADDR_FLAGS, 2, after=case.parser_hi)
+
+    expected = {ADDR_FLAGS: [0, 1, 1, 0], ADDR_DROP_COUNT: [0, 4, 4, 4], ADDR_ID: [model.ID_VALUE] * 2,
+                gain8: [registers[gain8]] * 3}
+    expect_reads(case, 'answers past the credit', expected)
+    drops = ['configuration FIFO full', 'packet data outside a packet', 'configuration FIFO full',
+             'configuration FIFO full']
+    case.checks.append(('drops past the credit', lambda result: [why for _, why in result.control.drops] == drops))
+    return [case.finish(case.parser_hi + 60)]
+
+
+def reset_edge_case(edge, seed):
+    # a two-word write offered from edge `edge` of the reset's assertion, then its outcome read back
+    case = Builder(reset_cycles=8, seed=seed)
+    fcw8 = channel_address(8, REG_FCW)
+    words = [(HEADER_TAG, header_word(OP_WRITE, 2, fcw8)), (PACKET_DATA_TAG, 0x13570000 + seed),
+             (PACKET_DATA_TAG, 0x2000 + edge)]
+    case.reset_words = [(edge, tag, data) for tag, data in words]
+    _, held = model.reset_handshakes(case.reset_words)
+    for cycle in range(len(held)):
+        case.account(cycle, 1)
+    case.last_config = len(held) - 1
+    case.read(fcw8, 2, after=6)
+    case.read(ADDR_FLAGS, 2, after=case.parser_hi)
+    kept = len(held) == len(words)
+    strays = len(held) if held and not kept else 0
+    expected = {fcw8: [words[1][1] if kept else 0], ADDR_FLAGS: [1 if strays else 0], ADDR_DROP_COUNT: [strays]}
+    expected[channel_address(8, REG_GAIN)] = [words[2][1] if kept else 0x4000]
+    expect_reads(case, f'write offered from edge {edge}', expected)
+    return case.finish(case.parser_hi + 40)
+
+
+def run_reset_edge():
+    case = Builder(reset_cycles=10, seed=1600)
+    case.read(ADDR_ID, 1, after=3)
+    builders = [case.finish(case.parser_hi + 40)]
+    for edge in range(5):
+        builders.append(reset_edge_case(edge, 1601 + edge))
+
+    # a capture status read at count 0 and an arm at the first boundary the parser allows
+    case = Builder(reset_cycles=9, seed=1610)
+    case.read(ADDR_CAP_STATUS, 1, after=0)
+    ta, arm_cycle, end = case.arm(0, case.parser_hi, offsets=range(8))
+    case.read(ADDR_CAP_STATUS, 1, after=ta + 4)
+    case.read(ADDR_CAP_STATUS, 1, after=end - 30)
+    case.read(ADDR_CAP_STATUS, 1, after=end + 40)
+    case.read(ADDR_CAP_DAC, 2, after=case.parser_hi)
+    expect_reads(case, 'first arm', {ADDR_CAP_STATUS: [0, 1, 1, 2]})
+    builders.append(case.finish(case.parser_hi + 40))
+    return builders
+
+
+RULE_WINDOWS = (480, 720, 1200)
+
+
+class RuleSegment:
+    def __init__(self, case, ch, rate, label):
+        self.case = case
+        self.ch = ch
+        self.rate = rate
+        self.label = label
+        self.P = period(ch, rate)
+        self.status = channel_address(ch, REG_STATUS)
+        self.statuses = []
+        self.drops = []
+
+    def setup(self):
+        case = self.case
+        t = case.load_taps(self.ch, random_taps(case.rng, range(6), main=(14000, -2500)), 3)
+        ta, _ = case.frame_setting(self.ch, fcw_for(25.0 + 35.0 * self.ch + 50.0 * self.rate), 0x6000, after=t)
+        return ta + 6
+
+    def enable(self, after, offsets=None):
+        ta, start = self.case.ctrl(self.ch, 1, self.rate, after, offsets)
+        return ta, start, self.case.plans[self.ch][-1]
+
+    def cycles(self, lo, hi, count=1):
+        found = [c for c in range(lo, hi + 1) if c not in self.case.words and not self.case.maybe_due(c)]
+        if len(found) < count:
+            raise BuildError(f'{self.label}: no room for {count} words between {lo} and {hi}')
+        return found
+
+    def word(self, slot, shift=0):
+        number = (slot_number(self.ch, self.rate, slot) + shift) % model.PERIOD_NUMBERS
+        return with_number(qam_word(self.case.rng), number)
+
+    def window(self, name, first_read):
+        begin = first_read - 2 + SCQAM_LATENCY
+        end = begin + RULE_WINDOWS[self.rate]
+        self.case.latency_windows.append((f'{self.label}_{name}', SCQAM_LATENCY, begin, end, self.ch,
+                                          first_read - self.P))
+        return end
+
+    def expect_run(self, name, index, first_read, underflows=()):
+        def check(result, ch=self.ch):
+            runs = result.control.channels[ch].runs
+            return (len(runs) > index and runs[index].first_read == first_read
+                    and runs[index].underflows == list(underflows))
+
+        self.case.checks.append((f'{self.label} {name}', check))
+
+    def readback(self, after, status, drops):
+        case = self.case
+        self.statuses.append(status)
+        self.drops.append(drops)
+        case.read(self.status, 1, after=after)
+        case.read(ADDR_FLAGS, 2, after=case.parser_hi)
+        case.write(ADDR_DROP_COUNT, [0], after=case.parser_hi)
+        return case.parser_hi + 6
+
+    def close(self, after):
+        expected = {self.status: self.statuses, ADDR_FLAGS: [0] * len(self.statuses), ADDR_DROP_COUNT: self.drops}
+        expect_reads(self.case, f'{self.label} read back', expected)
+        return self.case.finish(max(after, self.case.parser_hi) + 60)
+
+
+def rules_at_start(case, ch, rate, label):
+    rules = RuleSegment(case, ch, rate, label)
+    P = rules.P
+    room = range(8, P - 9)
+
+    # start with a stale word eight periods behind the start slot at the head of the FIFO, and the next word
+    # sent while the channel is muted
+    ta, start, plan = rules.enable(rules.setup(), room)
+    case.place(rules.cycles(ta + 4, start - 3)[0], ch, rules.word(start, -8))
+    dropped = rules.cycles(start + 3, start + 40)[0]
+    case.place(dropped, ch, rules.word(start + P))
+    plan['skip'].update(range(start + P, start + 64 * P, P))
+    rules.expect_run('late head at the start slot', 0, None, [start])
+    t = rules.readback(dropped + 12, model.STATUS_UNDERFLOW, 1)
+
+    # restart whose first word is numbered seven periods after its start slot, with every later word three
+    # periods ahead of its due cycle, which fills the FIFO before each read
+    ta, start, plan = rules.enable(t, room)
+    ahead = dict(zip(range(7, 10), rules.cycles(ta + 4, start - 3, 3)))
+    plan['skip'].update(range(start, start + 7 * P, P))
+    plan['cycle'] = lambda n, slot, cycles=ahead, lead=3 * P: cycles.get(n, slot - 2 - lead)
+    rules.expect_run('early words', 1, start + 7 * P)
+    t = rules.readback(rules.window('early', start + 7 * P), 0, 0)
+
+    # restart with the word for its start slot accepted at te - 2, which the restart discards, and no word
+    # for the next slot
+    ta, start, plan = rules.enable(t)
+    lost = ta + 1
+    if lost in case.words or case.maybe_due(lost):
+        raise BuildError(f'{label}: cycle {lost} is taken')
+    case.place(lost, ch, rules.word(start))
+    plan['skip'].update({start, start + P})
+    rules.expect_run('lost words', 2, start + 2 * P)
+    t = rules.readback(rules.window('lost', start + 2 * P), 0, 0)
+
+    # restart fed on time
+    ta, start, plan = rules.enable(t)
+    rules.expect_run('fed after the lost words', 3, start)
+    t = rules.readback(rules.window('fed', start), 0, 0)
+    return rules.close(t)
+
+
+def rules_mutes(case, ch, rate, label):
+    rules = RuleSegment(case, ch, rate, label)
+    P = rules.P
+
+    # six words for the next six slots just after a read: the fifth finds the FIFO full, and the sixth
+    # comes while the channel is muted
+    ta, start, plan = rules.enable(rules.setup())
+    slot = start + 2 * P
+    cycles = rules.cycles(slot + 3, slot + 60, 6)
+    burst = cycles[:5] + [next(c for c in cycles if c > cycles[4] + 2)]
+    for n, cycle in enumerate(burst, 1):
+        case.place(cycle, ch, rules.word(slot + n * P))
+    plan['skip'].update(range(slot + P, slot + 64 * P, P))
+    case.checks.append((f'{label} overflow', lambda result: result.control.channels[ch].overflows == [burst[4]]))
+    rules.expect_run('overflow', 0, start)
+    t = rules.readback(burst[-1] + 12, model.STATUS_OVERFLOW, 2)
+
+    # restart, then the word for one slot arrives after the slot
+    ta, start, plan = rules.enable(t)
+    slot = first_slot(ch, rate, rules.window('after_overflow', start))
+    late = rules.cycles(slot + 3, slot + 40)[0]
+    case.place(late, ch, rules.word(slot))
+    plan['skip'].update(range(slot, slot + 64 * P, P))
+    rules.expect_run('late word', 1, start, [slot])
+    t = rules.readback(late + 12, model.STATUS_UNDERFLOW, 1)
+
+    # restart fed on time
+    ta, start, plan = rules.enable(t)
+    rules.expect_run('fed after the late word', 2, start)
+    t = rules.readback(rules.window('after_late', start), 0, 0)
+    return rules.close(t)
+
+
+def run_scqam_rules():
+    builders = []
+    for rate in range(3):
+        for ch in range(SCQAM_CHANNELS):
+            for part in (rules_at_start, rules_mutes):
+                index = len(builders)
+                case = Builder(reset_cycles=8 + index % 8, seed=1701 + index)
+                builders.append(part(case, ch, rate, f'scqam{ch}_rate{rate}'))
+    return builders
+
+
+def send_ahead(case, ch, ahead, until, first_cycle, only=None):
+    # the run's words sent a fixed number of cycles before their slots, none before first_cycle
+    plan = case.plans[ch][-1]
+    rng = random.Random(case.seed * 1000 + ch * 37 + plan['index'])
+    P = period(ch, plan['rate'])
+    sent = []
+    for slot in range(plan['start'], until, P):
+        plan['skip'].add(slot)
+        word = with_number(data_word(ch, rng), slot_number(ch, plan['rate'], slot))
+        if slot - ahead < first_cycle or only is not None and slot not in only:
+            continue
+        case.place(slot - ahead, ch, word)
+        case.placed[(ch, slot)] = slot - ahead
+        sent.append(slot)
+    return sent
+
+
+def window_segment(index, seed, rates, aheads, length):
+    case = Builder(reset_cycles=9 + index, seed=seed)
+    t = 3
+    scqam = [ch for ch in rates if not is_ofdma(ch)]
+    for ch in scqam:
+        t = case.load_taps(ch, random_taps(case.rng, (0, 1, 2, 3), main=(14500, 600)), t)
+    for ch in rates:
+        ta, _ = case.frame_setting(ch, fcw_for(17.0 + 43.0 * len(case.plans[ch]) + 19.0 * ch), 0x4000, after=t)
+        t = ta + 6
+    sent = {}
+    for ch, rate in rates.items():
+        ta, _ = case.ctrl(ch, 1, rate, t, offsets=set(range(6)) if is_ofdma(ch) else None)
+        sent[ch] = send_ahead(case, ch, aheads[ch], length, ta + 4)
+        t = ta + 6
+    return case, sent
+
+
+def run_early_window():
+    builders = []
+
+    # segments 0 to 2: every channel fed at one edge of its window, the word for slot T accepted at T - D P or
+    # at T - 2, each channel at the edge that keeps its words off the other channels' cycles
+    edges = (
+        ({0: 0, 1: 0, 8: 0, 9: 0}, {0: 2, 1: 960, 8: 48, 9: 2}, 3800),
+        ({0: 1, 1: 1, 8: 0, 9: 0}, {0: 1920, 1: 2, 8: 2, 9: 48}, 5400),
+        ({0: 2, 1: 2}, {0: 2, 1: 3840}, 9200),
+    )
+    for index, (rates, aheads, length) in enumerate(edges):
+        case, sent = window_segment(index, 1601 + index, rates, aheads, length)
+        for ch, rate in rates.items():
+            P = period(ch, rate)
+            probe = sent[ch][2]
+            window = 240 if is_ofdma(ch) else {0: 480, 1: 720, 2: 1200}[rate]
+            begin = probe - 2 + latency_of(ch)
+            label = f"{'ofdma' if is_ofdma(ch) else 'scqam'}{ch % 8}_rate{rate}_ahead{aheads[ch]}"
+            case.latency_windows.append((label, latency_of(ch), begin, begin + window, ch, probe - P))
+            case.checks.append((f'{label} reads from its first word', lambda result, c=ch, first=sent[ch][0]:
+                                result.control.channels[c].runs[0].first_read == first))
+        for ch in rates:
+            case.read(channel_address(ch, REG_STATUS), 1, after=length - 200)
+        case.checks.append(('no mute at the edges', lambda result, count=len(rates):
+                            read_values_all(result, REG_STATUS) == [0] * count))
+        builders.append(case.finish(length))
+
+    # segment 3: one cycle beyond the early edge the stream meets a full FIFO in the cycle of a read and
+    # overflows, and a lone OFDMA word two cycles beyond it is late at the slot eight periods before its own
+    rates = {0: 0, 1: 1, 8: 0, 9: 0}
+    case, sent = window_segment(3, 1604, {0: 0, 1: 1, 8: 0}, {0: 961, 1: 1921, 8: 49}, 5200)
+    ta, start9 = case.ctrl(9, 1, 0, case.last_config + 6, offsets=set(range(6)))
+    lone = first_slot(9, 0, start9 + 60)
+    while lone - 50 in case.words:
+        lone += 6
+    send_ahead(case, 9, 50, 5200, 0, only={lone})
+    overflows = {ch: sent[ch][0] - 1 for ch in (0, 1, 8)}
+    for ch in rates:
+        case.read(channel_address(ch, REG_STATUS), 1, after=5000)
+
+    def beyond(result):
+        channels = result.control.channels
+        for ch, cycle in overflows.items():
+            if channels[ch].overflows != [cycle] or channels[ch].runs[0].first_read != cycle + 1:
+                return False
+        run = channels[9].runs[0]
+        return run.underflows == [lone - 48] and run.first_read is None
+
+    case.checks.append(('overflow at the first read, late lone word', beyond))
+    case.checks.append(('status beyond the edge', lambda result: read_values_all(result, REG_STATUS) == [2, 2, 2, 1]))
+    builders.append(case.finish(5200))
+
+    # segment 4: the same for SC-QAM at 1.28 Msym/s
+    case, sent = window_segment(4, 1605, {0: 2}, {0: 3841}, 9000)
+    case.read(channel_address(0, REG_STATUS), 1, after=8800)
+    case.checks.append(('overflow at 1.28 Msym/s', lambda result, cycle=sent[0][0] - 1:
+                        result.control.channels[0].overflows == [cycle]
+                        and result.control.channels[0].runs[0].first_read == cycle + 1))
+    builders.append(case.finish(9000))
+
+    # segment 5: a word one cycle after its due cycle misses its slot, which finds the FIFO empty and mutes
+    case, sent = window_segment(5, 1606, {1: 0, 8: 0}, {1: 2, 8: 2}, 1400)
+    late = {}
+    for ch in (1, 8):
+        slot = sent[ch][2]
+        cycle = case.placed[(ch, slot)]
+        case.words[cycle + 1] = case.words.pop(cycle)
+        late[ch] = slot
+    for ch in (1, 8):
+        case.read(channel_address(ch, REG_STATUS), 1, after=1200)
+    case.checks.append(('late words', lambda result: all(result.control.channels[ch].runs[0].underflows == [slot]
+                                                         for ch, slot in late.items())))
+    builders.append(case.finish(1400))
+    return builders
+
+
+def read_values_all(result, register):
+    values = []
+    index = 0
+    for _, _, first, length in result.control.reads:
+        for j in range(length):
+            if first + j >= ADDR_CHANNEL and (first + j - ADDR_CHANNEL) & 0xF == register:
+                values.append(result.responses[index + j])
+        index += length
+    return values
+
+
 RUNS = {
     'workload': run_workload,
     'latency': run_latency,
@@ -1207,6 +1944,13 @@ RUNS = {
     'early_start': run_early_start,
     'overflow': run_overflow,
     'packet_cut': run_packet_cut,
+    'cut_dropped': run_cut_dropped,
+    'read_credit': run_read_credit,
+    'reset_edge': run_reset_edge,
+    'restart_fed': run_restart_fed,
+    'restart_edges': run_restart_edges,
+    'early_window': run_early_window,
+    'scqam_rules': run_scqam_rules,
 }
 
 
@@ -1244,6 +1988,7 @@ def stim_lines(builders):
     lines = [HEADER, f'# SCQAM_CHANNELS {SCQAM_CHANNELS}']
     for index, case in enumerate(builders):
         lines.append(f'seg {index} {case.reset_cycles} {case.fb_delay} {case.length}')
+        lines.extend(f'q {edge} {tag} {data:08x}' for edge, tag, data in case.reset_words)
         events = [(cycle, 0, f'k {cycle} {level}') for cycle, level in case.ready]
         events += [(cycle, 1, f'w {cycle} {tag} {data:08x}') for cycle, (tag, data) in case.words.items()]
         lines.extend(text for _, _, text in sorted(events))
@@ -1288,7 +2033,8 @@ def generate(name, directory, verbose=True):
     # the written stimulus must give the same result
     reread, _ = model.read_stim(base + '.stim')
     for first, second in zip(segments, reread):
-        if first.words != second.words or first.ready != second.ready or first.length != second.length:
+        if (first.words != second.words or first.reset_words != second.reset_words or first.ready != second.ready
+                or first.length != second.length):
             raise BuildError(f'{name}: stimulus file does not read back')
     cycles = sum(case.length for case in builders)
     if verbose:
@@ -1381,6 +2127,11 @@ def mutes(underflow=(), overflow=()):
     return check
 
 
+def check_scqam_rules(builders, results):
+    channels = range(SCQAM_CHANNELS)
+    mutes(underflow=channels, overflow=channels)(builders, results)
+
+
 POST_CHECKS = {
     'capture': check_capture,
     'predistorter': check_predistorter,
@@ -1394,6 +2145,13 @@ POST_CHECKS = {
     'backpressure': mutes(),
     'early_start': mutes(underflow=[8]),
     'packet_cut': mutes(),
+    'cut_dropped': mutes(),
+    'read_credit': mutes(),
+    'reset_edge': mutes(),
+    'restart_fed': mutes(underflow=[1, 9]),
+    'restart_edges': mutes(underflow=[8], overflow=[8]),
+    'early_window': mutes(underflow=[1, 8, 9], overflow=[0, 1, 8]),
+    'scqam_rules': check_scqam_rules,
 }
 
 

@@ -222,6 +222,29 @@ def test_period_numbers():
           and run.first_read is None and run.symbols[0] == (0, 0), f'{channel.overflows} {run.first_read}')
 
 
+def test_restart():
+    # a running channel fed on every due cycle keeps its timing through a restart at each phase of its slots
+    for offset in (0, 1, 3, 4, 5):
+        case, plan, start = ofdma_case(30 + offset)
+        ta, restart = case.ctrl(8, 1, 0, start + 60, offsets={offset})
+        case.read(channel_address(8, model.REG_STATUS), after=restart + 30)
+        result, channel = run_case(case, restart + 100)
+        old, new = channel.runs
+        sent = {slot: model.symbol_value(8, case.words[cycle][1]) for (ch, slot), cycle in case.placed.items()}
+        at_execution = all(value == sent[slot] for slot, value in zip(old.slots, old.symbols) if slot == ta + 3)
+        check(f'restart at offset {offset}', not old.underflows and not new.underflows and new.first_read == restart
+              and result.responses == [0] and at_execution,
+              f'{old.underflows} {new.underflows} {new.first_read} {result.responses}')
+
+    # eight periods ahead a word meets a full FIFO in the cycle of a read and overflows
+    case, plan, start = ofdma_case(36)
+    plan['cycle'] = lambda n, slot: slot - 49 if n >= 9 else slot - 2
+    plan['skip'].update(range(start, start + 6 * 9, 6))
+    result, channel = run_case(case, start + 200)
+    check('push and read on a full FIFO', channel.overflows == [start + 6 * 9 - 1]
+          and channel.runs[0].first_read == start + 6 * 9, f'{channel.overflows} {channel.runs[0].first_read}')
+
+
 def test_packets():
     # packet data after a reset, and after a read header
     case = Builder(reset_cycles=9)
@@ -245,6 +268,43 @@ def test_packets():
     result = model.simulate_segment(case.segment(0), scenarios.SCQAM_CHANNELS)
     check('cut write', result.responses == values[:2] + [0, 0, 3, 0], f'{result.responses}')
 
+    # a header that cuts a write and is itself dropped: the lone tap waits for the next header that is kept
+    case = Builder(reset_cycles=9)
+    case.send(scenarios.OP_WRITE, scenarios.ADDR_TAP, [0x00050005], length=2, after=3)
+    case.send(3, 0, [7, 7], after=case.last_config, dropped=True)
+    case.read(scenarios.ADDR_TAP, 1, after=case.last_config + 9)
+    case.read(scenarios.ADDR_FLAGS, 2, after=case.tap_port_hi)
+    case.finish(case.parser_hi + 40)
+    result = model.simulate_segment(case.segment(0), scenarios.SCQAM_CHANNELS)
+    check('dropped cutting header', result.responses == [0, 3, 3], f'{result.responses}')
+
+    # a read waiting for room in the response FIFO is held in the parser, so 32 words fit behind it
+    case = Builder(reset_cycles=9)
+    case.ready.append((20, 0))
+    case.read(scenarios.ADDR_PD_COEF, 16, after=24)
+    for _ in range(34):
+        case.send(scenarios.OP_READ, scenarios.ADDR_ID, length=1, after=case.last_config, dropped=True)
+    case.ready.append((case.last_config + 20, 1))
+    case.finish(case.last_config + 300)
+    result = model.simulate_segment(case.segment(0), scenarios.SCQAM_CHANNELS)
+    check('reads behind a waiting read', len(result.responses) == 16 + 33 and len(result.control.drops) == 1,
+          f'{len(result.responses)} {result.control.drops}')
+
+
+def test_reset_words():
+    # in_ready is high up to edge 2 of the assertion, and the words not taken by then wait for count 0
+    words = [(1, 14, 0x10020181), (1, 15, 1), (1, 15, 2)]
+    check('reset words taken', model.reset_handshakes(words) == ([1, 2], words[2:]))
+    check('reset words held', model.reset_handshakes([(w[0] + 2,) + w[1:] for w in words])[0] == [])
+    case = Builder(reset_cycles=8)
+    case.reset_words = [(3, 14, 0x10010181), (3, 15, 5)]
+    case.read(channel_address(8, 1), 1, after=6)
+    case.finish(60)
+    result = model.simulate_segment(case.segment(1), scenarios.SCQAM_CHANNELS)
+    check('write held over a reset', result.responses == [5], f'{result.responses}')
+    case.place(1, 8, 0)
+    expect_error('word at a held word', case.segment(1), 'held over the reset')
+
 
 def expect_error(name, segment, reason=''):
     try:
@@ -258,20 +318,13 @@ def expect_error(name, segment, reason=''):
 def test_rejects():
     _, segment, start = impulse_segment(8, 0, 3)
 
-    # a word one cycle after its due cycle
+    # a word one cycle after its due cycle is not seen by its slot, which then finds the FIFO empty
     late = model.Segment(0, 9, 0, segment.length)
     late.words = dict(segment.words)
     slot = start + 60
     late.words[slot - 1] = late.words.pop(slot - 2)
-    expect_error('late word', late, 'too late for read slot')
-
-    # a word in the cycle of its channel's enable
-    early = model.Segment(0, 9, 0, segment.length)
-    early.words = dict(segment.words)
-    ctrl = next(t for t, (tag, data) in sorted(segment.words.items())
-                if tag == model.HEADER_TAG and data == scenarios.header_word(1, 1, channel_address(8, 0)))
-    early.words[ctrl + 1 + 3 + 1] = (8, 0x00010001)
-    expect_error('word at enable', early, 'meets its CTRL write')
+    run = model.simulate_segment(late, scenarios.SCQAM_CHANNELS).control.channels[8].runs[0]
+    check('word after its due cycle', run.underflows == [slot], f'{run.underflows}')
 
     # a setting while the parser still answers a read
     busy = Builder(reset_cycles=9)
@@ -298,20 +351,15 @@ def test_rejects():
     except model.ScenarioError as error:
         check('takes a late word with one outcome', False, str(error))
 
-    # the same word numbered for the first slot may or may not be read there
+    # the same word numbered for the first slot is not seen there and is late at the next
     case, plan, start = ofdma_case(25)
     plan['skip'].add(start)
     plan['cycle'] = lambda n, slot: slot - 7 if n == 1 else slot - 2
     plan['number'] = lambda n, slot: model.slot_number(8, 0, slot - 6 * (n == 1))
-    case.finish(start + 100)
-    expect_error('late word with two outcomes', case.segment(0), 'too late for read slot')
-
-    # a header that cuts a write and is itself dropped leaves the cut tap open
-    cut = Builder(reset_cycles=9)
-    cut.send(scenarios.OP_WRITE, scenarios.ADDR_TAP, [1], length=2, after=3)
-    cut.send(3, 0, length=0, after=cut.last_config, dropped=True)
-    cut.finish(100)
-    expect_error('dropped header that cuts a write', cut.segment(0), 'both cuts a write and is dropped')
+    result, channel = run_case(case, start + 100)
+    run = channel.runs[0]
+    check('word one cycle before its slot', run.first_read is None and run.underflows == [start + 6],
+          f'{run.first_read} {run.underflows}')
 
 
 def test_vectors():
@@ -332,7 +380,7 @@ def test_vectors():
 
 def main():
     tests = [test_arithmetic, test_tables, test_unit_tap, test_cic_range, test_frequency_plan, test_latency,
-             test_period_numbers, test_packets, test_rejects]
+             test_period_numbers, test_restart, test_packets, test_reset_words, test_rejects]
     if '--quick' not in sys.argv:
         tests.append(test_vectors)
     for test in tests:

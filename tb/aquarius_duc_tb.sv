@@ -5,6 +5,7 @@ module aquarius_duc_tb;
 
   localparam int SWEEP_EDGE = 260;
   localparam int RESET_EDGE = 3;
+  localparam int LAST_TAKE_EDGE = 2;
   localparam int LAT_SEARCH = 3;
   localparam int REPORT_LIMIT = 12;
 
@@ -62,6 +63,12 @@ module aquarius_duc_tb;
   int        word_cycle[$];
   bit [3:0]  word_tag[$];
   bit [31:0] word_data[$];
+  int        reset_word_seg[$];
+  int        reset_word_edge[$];
+  bit [3:0]  reset_word_tag[$];
+  bit [31:0] reset_word_data[$];
+  bit [3:0]  carried_tag[$];
+  bit [31:0] carried_data[$];
   int        ready_seg[$];
   int        ready_cycle[$];
   bit        ready_level[$];
@@ -179,6 +186,20 @@ module aquarius_duc_tb;
           word_tag.push_back(4'(b));
           word_data.push_back(token.atohex());
           last_cycle = a;
+        end
+        // word offered from edge a of a reset's assertion, never in the first reset, before which
+        // in_ready is unknown
+        "q": begin
+          fields = $sscanf(line, "%s %d %d %s", keyword, a, b, token);
+          if (fields != 4 || seg_length.size() < 2 || a < 0 || a >= seg_reset[$] || b < 0 || b > 15
+              || !is_hex(token, 8)
+              || (reset_word_seg.size() > 0 && reset_word_seg[$] == seg_length.size() - 1
+                  && reset_word_edge[$] > a))
+            bench_fail($sformatf("%s line %0d: bad q line", path, line_number));
+          reset_word_seg.push_back(seg_length.size() - 1);
+          reset_word_edge.push_back(a);
+          reset_word_tag.push_back(4'(b));
+          reset_word_data.push_back(token.atohex());
         end
         "k": begin
           fields = $sscanf(line, "%s %d %d", keyword, a, b);
@@ -325,10 +346,17 @@ module aquarius_duc_tb;
     if (dac_data !== '0) report($sformatf("dac_data %h %s", dac_data, what));
   endfunction
 
-  // a segment whose first word is due in count 0 holds it valid from reset edge 3, after which in_ready
-  // must be low, to the end of the sweep, as a source stalled by the reset would
-  task automatic drive_reset_input(input bit hold, input int word_index);
-    if (hold) begin
+  // words offered in reset come first, each held from its edge until taken, and a segment whose first
+  // word is due in count 0 holds it valid from reset edge 3, after which in_ready must be low, to the end
+  // of the sweep, as a source stalled by the reset would
+  task automatic drive_reset_input(input bit hold, input int word_index, input int edge_number,
+                                   input int reset_index, input int reset_end, output bit offered);
+    offered = reset_index < reset_end && reset_word_edge[reset_index] <= edge_number;
+    if (offered) begin
+      in_valid = 1'b1;
+      in_tag = reset_word_tag[reset_index];
+      in_data = reset_word_data[reset_index];
+    end else if (hold) begin
       in_valid = 1'b1;
       in_tag = word_tag[word_index];
       in_data = word_data[word_index];
@@ -337,29 +365,56 @@ module aquarius_duc_tb;
     end
   endtask
 
+  // a word offered at the edge just passed was taken if in_ready was high before that edge, which it is
+  // up to edge 2 of the assertion and never after
+  task automatic take_reset_word(input int s, input int edge_number, input bit asserted, input bit offered,
+                                 input logic ready, input int reset_first, inout int reset_index);
+    if (!offered) return;
+    if (ready === 1'b1) begin
+      $display("seg %0d: word %0d offered in reset taken at edge %0d of the %s", s,
+               reset_index - reset_first, edge_number, asserted ? "assertion" : "release");
+      if (!asserted || edge_number > LAST_TAKE_EDGE)
+        report($sformatf("word taken at edge %0d of the %s, with the input logic in reset", edge_number,
+                         asserted ? "assertion" : "release"));
+      reset_index++;
+    end else if (asserted && edge_number <= LAST_TAKE_EDGE) begin
+      report($sformatf("word offered at edge %0d of the assertion not taken (in_ready %b)", edge_number,
+                       ready));
+    end
+  endtask
+
   // reset, with rst_n changed half a period away from the rising edge
-  task automatic run_reset(input int s, input int word_index);
+  task automatic run_reset(input int s, input int word_index, inout int reset_index);
     bit    hold = word_index < word_seg.size() && word_seg[word_index] == s
                   && word_cycle[word_index] == 0;
     string held = hold ? " with a word held" : "";
+    int    reset_first = reset_index;
+    int    reset_end = reset_index;
+    bit    offered;
+    logic  ready_before;
+
+    while (reset_end < reset_word_seg.size() && reset_word_seg[reset_end] == s) reset_end++;
 
     if (s > 0) @(negedge clk);
     current_phase = "reset";
     rst_n = 1'b0;
     rsp_ready = 1'b1;
     fb_data = '0;
-    drive_idle();
+    drive_reset_input(1'b0, word_index, 0, reset_index, reset_end, offered);
+    ready_before = in_ready;
 
     // edge k after rst_n is sampled low
     for (int k = 0; k < seg_reset[s]; k++) begin
       @(negedge clk);
       current_cycle = k;
+      take_reset_word(s, k, 1'b1, offered, ready_before, reset_first, reset_index);
       if (k >= RESET_EDGE) begin
         check_unknown = 1'b1;
         check_known();
         check_quiet({"in reset", held});
       end
-      drive_reset_input(hold && k >= RESET_EDGE, word_index);
+      drive_reset_input(hold && k >= RESET_EDGE, word_index, k + 1, reset_index, reset_end, offered);
+      ready_before = in_ready;
     end
     rst_n = 1'b1;
 
@@ -368,10 +423,19 @@ module aquarius_duc_tb;
     for (int j = 0; j < SWEEP_EDGE; j++) begin
       @(negedge clk);
       current_cycle = j;
+      take_reset_word(s, j, 1'b0, offered, ready_before, reset_first, reset_index);
       check_known();
       check_quiet({j < RESET_EDGE ? "in reset" : "during the memory sweep", held});
-      drive_reset_input(hold, word_index);
+      drive_reset_input(hold, word_index, seg_reset[s], reset_index, reset_end, offered);
+      ready_before = in_ready;
     end
+
+    // words not taken are offered from count 0 on, one a cycle
+    for (int i = reset_index; i < reset_end; i++) begin
+      carried_tag.push_back(reset_word_tag[i]);
+      carried_data.push_back(reset_word_data[i]);
+    end
+    reset_index = reset_end;
   endtask
 
   task automatic run_segment(input int s, inout int word_index, inout int ready_index);
@@ -437,8 +501,17 @@ module aquarius_duc_tb;
       stalled = rsp_valid === 1'b1 && !rsp_ready;
       stalled_data = rsp_data;
 
-      // input word for this cycle
-      if (word_index < word_seg.size() && word_seg[word_index] == s
+      // input word for this cycle, after the words held over the reset
+      if (carried_tag.size() > 0) begin
+        if (word_index < word_seg.size() && word_seg[word_index] == s && word_cycle[word_index] == t) begin
+          report("word scheduled in a cycle that a word held over the reset takes");
+          word_index++;
+        end
+        in_valid = 1'b1;
+        in_tag = carried_tag.pop_front();
+        in_data = carried_data.pop_front();
+        words++;
+      end else if (word_index < word_seg.size() && word_seg[word_index] == s
           && word_cycle[word_index] == t) begin
         if (in_ready !== 1'b1)
           report($sformatf("word offered while in_ready is %b", in_ready));
@@ -509,6 +582,7 @@ module aquarius_duc_tb;
   // main sequence
   initial begin
     automatic int word_index = 0;
+    automatic int reset_index = 0;
     automatic int ready_index = 0;
     automatic int total = 0;
 
@@ -527,7 +601,7 @@ module aquarius_duc_tb;
     for (int s = 0; s < seg_length.size(); s++) begin
       current_seg = s;
       seg_errors = 0;
-      run_reset(s, word_index);
+      run_reset(s, word_index, reset_index);
       run_segment(s, word_index, ready_index);
       if (error_count > 0) bench_fail(first_error);
     end
