@@ -113,8 +113,10 @@ module duc_input #(
   end
 
   // ready after the memory sweep
+  // Ready falls one edge ahead of the internal reset, so that no word is accepted at the edge that
+  // clears the input register.
   always_ff @(posedge clk) begin
-    if (reset_local) begin
+    if (reset || reset_local) begin
       in_ready <= 1'b0;
     end else if (count == 10'd959) begin
       in_ready <= 1'b1;

@@ -128,6 +128,9 @@ module duc_input_channel #(
   logic       underflow;
   logic       overflow;
   logic [3:0] rate_slot;
+  logic       window_slot;
+  logic       discard;
+  logic       read_now;
 
   // rate code 3 is refused before it reaches a channel, so its slot never comes
   assign rate_slot = {1'b0, slot};
@@ -162,9 +165,16 @@ module duc_input_channel #(
     started = run_has_read && !start_now;
     slot_live = record_active && !hold_zero;
 
-    fifo_pop = slot_live && head_match;
+    // A restart of a running channel lets each slot before its start take the word numbered for it, or
+    // one that is late, without output or flag. A stream fed through the restart then meets the start
+    // slot with that slot's own word at the head.
+    window_slot = run_slot && restart_waiting && !start_now && !muted;
+    discard = window_slot && !fifo_empty && (run_distance == 4'd0 || run_distance[3]);
+
+    read_now = slot_live && head_match;
+    fifo_pop = read_now || discard;
     underflow = slot_live && (head_late || (started && !head_match));
-    record_data = fifo_pop ? fifo_head[WIDTH-1:0] : '0;
+    record_data = read_now ? fifo_head[WIDTH-1:0] : '0;
 
     fifo_flush = restart || end_now;
     fifo_push = push_valid && (enable || running) && !muted && !fifo_full;
@@ -175,8 +185,8 @@ module duc_input_channel #(
   assign muted = |status;
 
   // status bit 0 underflow, bit 1 overflow
-  // The clear by an executed enable wins over an overflow in the same cycle, because that word falls in the
-  // restart window that may go either way.
+  // The clear by an executed enable wins over an overflow in the same cycle, so a word accepted at te that
+  // finds the fifo full is dropped without a mute.
   always_ff @(posedge clk) begin
     if (reset) begin
       running <= 1'b0;
@@ -187,8 +197,8 @@ module duc_input_channel #(
       running <= start_now || (running && !end_now);
       restart_pending <= pending_now && !start_now;
       if (start_now) begin
-        run_has_read <= fifo_pop;
-      end else if (fifo_pop) begin
+        run_has_read <= read_now;
+      end else if (read_now) begin
         run_has_read <= 1'b1;
       end
       if (restart) begin
