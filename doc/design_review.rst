@@ -12,6 +12,10 @@ pass. Each case was first run on the frozen design (run record
 ``review_cases``), and the fix was then made in the specification, the model
 and the RTL.
 
+R20 to R24 come from a reading of the specification, interface description
+and integration notes after the freeze. Each case was run on the design as
+it stood (commit 5412484) before it was settled.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 8 30 24
@@ -180,7 +184,7 @@ from ``ta + 24`` to ``ta + 12``. R11 came from the trial route itself.
        and 15:14, modulo 16) and is read only at that slot. A run gives
        zeros without muting until its first word is read.
      - run record ``review_cases`` (v1, on the frozen design); bench
-       ``early_start``
+       ``early_start`` and ``scqam_rules``
    * - R17
      - Channel 1's taps are written while channel 0's commit at 1.28 Msym/s
        waits up to 960 cycles for its swap, and would overwrite the bank
@@ -207,7 +211,69 @@ from ``ta + 24`` to ``ta + 12``. R11 came from the trial route itself.
      - A word for an enabled channel with a full FIFO mutes the channel and
        sets its overflow status (``STATUS`` bit 1). Period numbers also mute
        a channel whose head word misses its slot.
-     - run record ``review_cases`` (v4); bench ``overflow``
+     - run record ``review_cases`` (v4); bench ``overflow`` and
+       ``scqam_rules``
+
+   * - R20
+     - OFDMA channel 8 is restarted at ``te = 600`` (``Tb = 613``) while its
+       stream is fed on every due cycle. The word for slot 607 arrives after
+       the restart and is kept, slots 601 and 607 read nothing, and at 613
+       the head word is 607's, which is late. The channel mutes. Every
+       OFDMA restart and SC-QAM restarts with an old slot between
+       ``te + 2`` and ``te + 8`` do the same.
+     - blocker
+     - The old run's slots between the restart and ``Tb`` drop a head word
+       that is numbered for them or late, with no output or status (RTL
+       change c29b28b). The scenario builder no longer leaves those words
+       out.
+     - run record ``restart_window``; bench ``restart_fed``,
+       ``restart_edges`` and ``channels`` (all three fail on the frozen
+       design)
+   * - R21
+     - No document bounds how early a word may be sent. SC-QAM at
+       5.12 Msym/s sent four periods ahead fills its FIFO and the next word
+       overflows; an OFDMA word eight periods ahead counts as late; a write
+       that meets a read on a full FIFO was left open.
+     - major
+     - The interface gives the window ``T - D P`` to ``T - 2`` (``D`` is 4
+       for SC-QAM and 8 for OFDMA), derived in the specification. A write
+       that meets a read on a full FIFO overflows, as the RTL did. No RTL
+       change.
+     - run record ``restart_window``; bench ``early_window``
+   * - R22
+     - With ``rsp_ready`` low through a capture readout, reads queue behind
+       a waiting read until the configuration FIFO is full, and the next
+       read header is dropped. Answers carry no address, so every later
+       answer is taken for the dropped read's, pairing each DAC sample with
+       the wrong feedback sample.
+     - major
+     - The interface states the flow control and a credit rule of 32 words
+       against answered reads, and a closing four-word read from ``ID``
+       that shows a drop and a loss of step. No RTL change. The model now
+       counts a waiting read in the parser, as the RTL does.
+     - run record ``config_cases``; bench ``read_credit``
+   * - R23
+     - A read slot in the execution cycle ``te`` of a restart reads its
+       word, while the interface said slots give zero from the execution,
+       and two acceptance cycles around ``te`` were left open.
+     - minor
+     - The slot at ``te`` belongs to the old run, and slots from ``te + 1``
+       to ``Tb - 1`` give zero. Words accepted up to ``te - 1`` are
+       discarded, the word accepted at ``te`` is kept unless the channel is
+       muted or its FIFO full in ``te + 1``, and later words are kept. This
+       is how the RTL behaved at freeze.
+     - run record ``restart_window``; bench ``restart_edges``
+   * - R24
+     - ``in_ready`` fell at edge 3 of a reset, the edge at which the
+       internal reset clears the input register, so a header offered in the
+       cycle before was accepted and lost, and its data words were dropped
+       with ``PKT_DROP``.
+     - minor
+     - ``in_ready`` falls at edge 2 (RTL change c29b28b). A word accepted at
+       edge 2 or earlier is lost with the reset like any word in flight,
+       and none is accepted from edge 3 on.
+     - run record ``config_cases``; bench ``reset_edge`` (fails on the
+       frozen design)
 
 One proposal was not adopted: that the project drop its own clock skew and
 insertion-delay measurement in favour of the sign-off command's figures.
