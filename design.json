@@ -44,7 +44,7 @@
  "bench": {
   "top": "aquarius_duc_tb",
   "files": [
-   "tb/models/ICGx2_ASAP7_75t_L.sv",
+   "tb/models/ICGx2_ASAP7_75t_L_checked.sv",
    "tb/models/fakeram7_128x64.sv",
    "tb/models/fakeram_256x128.sv",
    "tb/aquarius_duc_tb.sv"

@@ -24,7 +24,7 @@ rtl/duc_pd.sv
 rtl/duc_capture_stream.sv
 rtl/duc_capture.sv
 rtl/aquarius_duc.sv
-tb/models/ICGx2_ASAP7_75t_L.sv
+tb/models/ICGx2_ASAP7_75t_L_checked.sv
 tb/models/fakeram7_128x64.sv
 tb/models/fakeram_256x128.sv
 tb/aquarius_duc_tb.sv

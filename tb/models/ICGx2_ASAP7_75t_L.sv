@@ -13,4 +13,6 @@ module ICGx2_ASAP7_75t_L (
 
   assign GCLK = CLK & enable_latched;
 
+  // the testbench uses ICGx2_ASAP7_75t_L_checked.sv, whose cell function must stay the same as this one
+
 endmodule
