@@ -58,23 +58,16 @@
   "plusargs": [
    "+test=workload",
    "+test=latency",
-   "+test=reset",
-   "+test=config",
+   "+test=reset,reset_edge",
+   "+test=config,cut_dropped",
    "+test=taps",
-   "+test=channels",
+   "+test=channels,restart_fed,restart_edges",
    "+test=capture",
-   "+test=backpressure",
+   "+test=backpressure,read_credit",
    "+test=predistorter",
-   "+test=early_start",
-   "+test=overflow",
-   "+test=packet_cut",
-   "+test=restart_fed",
-   "+test=restart_edges",
-   "+test=early_window",
-   "+test=scqam_rules",
-   "+test=cut_dropped",
-   "+test=read_credit",
-   "+test=reset_edge"
+   "+test=early_start,early_window",
+   "+test=overflow,scqam_rules",
+   "+test=packet_cut"
   ]
  },
  "spec": "doc/specification.rst",

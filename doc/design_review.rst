@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding below has its failing case, its
 severity, the fix that the specification now carries, and the test or run
-that covers it. Bench runs are named by their ``+test`` value. Runs in
+that covers it. A bench run is named by its ``+test`` value, which lists the vector sets
+that it plays in turn, and cases cite a vector set by its own name (for
+example ``restart_fed``, which the run
+``channels,restart_fed,restart_edges`` plays). Runs in
 ``runs/`` are named by their record.
 
 R16 to R19 come from a second review of the plan, made after the first full

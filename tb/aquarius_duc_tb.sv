@@ -50,6 +50,11 @@ module aquarius_duc_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // vector sets of the run, played in the order given
+  string set_name[$];
+  int    set_first_seg[$];
+  int    seg_set[$];
+
   // segment table
   int seg_reset[$];
   int seg_fb_delay[$];
@@ -85,7 +90,7 @@ module aquarius_duc_tb;
   bit [13:0] dac_expected[$];
   bit [31:0] rsp_expected[$];
 
-  string test_name;
+  string test_list;
   string case_dir = "tests/cases";
   int    watchdog_cycles = 0;
 
@@ -107,17 +112,24 @@ module aquarius_duc_tb;
     wait (!failed);
   endtask
 
+  // segments are numbered over the whole run, and within their set in parentheses
+  function automatic string seg_label(input int s);
+    if (s < 0 || s >= seg_set.size()) return $sformatf("seg %0d", s);
+    return $sformatf("seg %0d (%s seg %0d)", s, set_name[seg_set[s]], s - set_first_seg[seg_set[s]]);
+  endfunction
+
   function automatic void report(input string message);
     error_count++;
     seg_errors++;
     if (first_error == "")
-      first_error = $sformatf("seg %0d %s cycle %0d: %s", current_seg, current_phase,
+      first_error = $sformatf("%s %s cycle %0d: %s", seg_label(current_seg), current_phase,
                               current_cycle, message);
     if (seg_errors <= REPORT_LIMIT)
-      $display("check failed: seg %0d %s cycle %0d: %s", current_seg, current_phase,
+      $display("check failed: %s %s cycle %0d: %s", seg_label(current_seg), current_phase,
                current_cycle, message);
     else if (seg_errors == REPORT_LIMIT + 1)
-      $display("check failed: seg %0d: further failures in this segment not listed", current_seg);
+      $display("check failed: %s: further failures in this segment not listed",
+               seg_label(current_seg));
   endfunction
 
   // file parsing
@@ -143,13 +155,13 @@ module aquarius_duc_tb;
     return token;
   endfunction
 
-  task automatic open_case(input string suffix, output int fd, output string path);
-    path = {case_dir, "/", test_name, ".", suffix};
+  task automatic open_case(input string name, input string suffix, output int fd, output string path);
+    path = {case_dir, "/", name, ".", suffix};
     fd = $fopen(path, "r");
     if (fd == 0) bench_fail({"cannot open ", path});
   endtask
 
-  task automatic load_stim();
+  task automatic load_stim(input int set_index);
     int    fd;
     string path;
     string line;
@@ -160,8 +172,9 @@ module aquarius_duc_tb;
     int    fields;
     int    a, b, c, d;
     int    last_cycle = -1;
+    int    first = seg_length.size();
 
-    open_case("stim", fd, path);
+    open_case(set_name[set_index], "stim", fd, path);
     while ($fgets(line, fd) > 0) begin
       line_number++;
       if (skip_line(line)) continue;
@@ -169,16 +182,17 @@ module aquarius_duc_tb;
       case (keyword)
         "seg": begin
           fields = $sscanf(line, "%s %d %d %d %d", keyword, a, b, c, d);
-          if (fields != 5 || a != seg_length.size() || b < 8 || c < 0 || d < 1)
+          if (fields != 5 || a != seg_length.size() - first || b < 8 || c < 0 || d < 1)
             bench_fail($sformatf("%s line %0d: bad seg line", path, line_number));
           seg_reset.push_back(b);
           seg_fb_delay.push_back(c);
           seg_length.push_back(d);
+          seg_set.push_back(set_index);
           last_cycle = -1;
         end
         "w": begin
           fields = $sscanf(line, "%s %d %d %s", keyword, a, b, token);
-          if (fields != 4 || seg_length.size() == 0 || a <= last_cycle
+          if (fields != 4 || seg_length.size() == first || a <= last_cycle
               || a >= seg_length[$] || b < 0 || b > 15 || !is_hex(token, 8))
             bench_fail($sformatf("%s line %0d: bad w line", path, line_number));
           word_seg.push_back(seg_length.size() - 1);
@@ -191,7 +205,8 @@ module aquarius_duc_tb;
         // in_ready is unknown
         "q": begin
           fields = $sscanf(line, "%s %d %d %s", keyword, a, b, token);
-          if (fields != 4 || seg_length.size() < 2 || a < 0 || a >= seg_reset[$] || b < 0 || b > 15
+          if (fields != 4 || seg_length.size() == first || seg_length.size() < 2 || a < 0
+              || a >= seg_reset[$] || b < 0 || b > 15
               || !is_hex(token, 8)
               || (reset_word_seg.size() > 0 && reset_word_seg[$] == seg_length.size() - 1
                   && reset_word_edge[$] > a))
@@ -203,7 +218,7 @@ module aquarius_duc_tb;
         end
         "k": begin
           fields = $sscanf(line, "%s %d %d", keyword, a, b);
-          if (fields != 3 || seg_length.size() == 0 || a < 0 || a >= seg_length[$]
+          if (fields != 3 || seg_length.size() == first || a < 0 || a >= seg_length[$]
               || (b != 0 && b != 1)
               || (ready_seg.size() > 0 && ready_seg[$] == seg_length.size() - 1
                   && ready_cycle[$] >= a))
@@ -215,7 +230,7 @@ module aquarius_duc_tb;
         "lat": begin
           fields = $sscanf(line, "%s %s %d %d %d", keyword, label, a, b, c);
           // the window must leave room for the offset search on both sides
-          if (fields != 5 || seg_length.size() == 0 || b < LAT_SEARCH || c <= b
+          if (fields != 5 || seg_length.size() == first || b < LAT_SEARCH || c <= b
               || c > seg_length[$] - LAT_SEARCH)
             bench_fail($sformatf("%s line %0d: bad lat line", path, line_number));
           lat_seg.push_back(seg_length.size() - 1);
@@ -226,9 +241,12 @@ module aquarius_duc_tb;
         end
         "fig": begin
           fields = $sscanf(line, "%s %d %d", keyword, a, b);
-          if (fields != 3 || seg_length.size() == 0 || fig_seg >= 0 || a < 0
-              || b - a < 30720 || b > seg_length[$])
+          if (fields != 3 || seg_length.size() == first || a < 0 || b - a < 30720
+              || b > seg_length[$])
             bench_fail($sformatf("%s line %0d: bad fig line", path, line_number));
+          if (fig_seg >= 0)
+            bench_fail($sformatf("%s line %0d: second fig line in the run, after %s", path, line_number,
+                                 seg_label(fig_seg)));
           fig_seg = seg_length.size() - 1;
           fig_start = a;
           fig_end = b;
@@ -238,29 +256,32 @@ module aquarius_duc_tb;
       endcase
     end
     $fclose(fd);
-    if (seg_length.size() == 0) bench_fail({path, ": no segment"});
+    if (seg_length.size() == first) bench_fail({path, ": no segment"});
   endtask
 
-  task automatic load_dac();
+  // segment numbers count from the set's first segment
+  task automatic load_dac(input string name, input int first);
     int    fd;
     string path;
     string line;
     string token;
     int    line_number = 0;
+    int    count = seg_length.size() - first;
     int    segment = -1;
     int    index;
 
-    open_case("dac", fd, path);
+    open_case(name, "dac", fd, path);
     while ($fgets(line, fd) > 0) begin
       line_number++;
       if (skip_line(line)) continue;
       token = first_token(line);
       if (token == "seg") begin
-        if (segment >= 0 && dac_expected.size() - seg_dac_first[segment] != seg_length[segment])
+        if (segment >= 0
+            && dac_expected.size() - seg_dac_first[first + segment] != seg_length[first + segment])
           bench_fail($sformatf("%s: segment %0d has %0d values for %0d cycles", path, segment,
-                               dac_expected.size() - seg_dac_first[segment], seg_length[segment]));
-        if ($sscanf(line, "%s %d", token, index) != 2 || index != segment + 1
-            || index >= seg_length.size())
+                               dac_expected.size() - seg_dac_first[first + segment],
+                               seg_length[first + segment]));
+        if ($sscanf(line, "%s %d", token, index) != 2 || index != segment + 1 || index >= count)
           bench_fail($sformatf("%s line %0d: bad seg line", path, line_number));
         segment = index;
         seg_dac_first.push_back(dac_expected.size());
@@ -271,31 +292,31 @@ module aquarius_duc_tb;
       end
     end
     $fclose(fd);
-    if (segment != seg_length.size() - 1)
-      bench_fail($sformatf("%s: %0d segments for %0d in the stimulus", path, segment + 1,
-                           seg_length.size()));
-    if (dac_expected.size() - seg_dac_first[segment] != seg_length[segment])
+    if (segment != count - 1)
+      bench_fail($sformatf("%s: %0d segments for %0d in the stimulus", path, segment + 1, count));
+    if (dac_expected.size() - seg_dac_first[first + segment] != seg_length[first + segment])
       bench_fail($sformatf("%s: segment %0d has %0d values for %0d cycles", path, segment,
-                           dac_expected.size() - seg_dac_first[segment], seg_length[segment]));
+                           dac_expected.size() - seg_dac_first[first + segment],
+                           seg_length[first + segment]));
   endtask
 
-  task automatic load_rsp();
+  task automatic load_rsp(input string name, input int first);
     int    fd;
     string path;
     string line;
     string token;
     int    line_number = 0;
+    int    count = seg_length.size() - first;
     int    segment = -1;
     int    index;
 
-    open_case("rsp", fd, path);
+    open_case(name, "rsp", fd, path);
     while ($fgets(line, fd) > 0) begin
       line_number++;
       if (skip_line(line)) continue;
       token = first_token(line);
       if (token == "seg") begin
-        if ($sscanf(line, "%s %d", token, index) != 2 || index != segment + 1
-            || index >= seg_length.size())
+        if ($sscanf(line, "%s %d", token, index) != 2 || index != segment + 1 || index >= count)
           bench_fail($sformatf("%s line %0d: bad seg line", path, line_number));
         segment = index;
         seg_rsp_first.push_back(rsp_expected.size());
@@ -304,13 +325,28 @@ module aquarius_duc_tb;
         if (segment < 0 || !is_hex(token, 8))
           bench_fail($sformatf("%s line %0d: bad word '%s'", path, line_number, token));
         rsp_expected.push_back(token.atohex());
-        seg_rsp_count[segment]++;
+        seg_rsp_count[first + segment]++;
       end
     end
     $fclose(fd);
-    if (segment != seg_length.size() - 1)
-      bench_fail($sformatf("%s: %0d segments for %0d in the stimulus", path, segment + 1,
-                           seg_length.size()));
+    if (segment != count - 1)
+      bench_fail($sformatf("%s: %0d segments for %0d in the stimulus", path, segment + 1, count));
+  endtask
+
+  // +test takes one vector set or a comma-separated list of them
+  task automatic split_test_list();
+    int start = 0;
+    string name;
+
+    for (int i = 0; i <= test_list.len(); i++)
+      if (i == test_list.len() || test_list[i] == ",") begin
+        name = test_list.substr(start, i - 1);
+        if (name == "") bench_fail($sformatf("+test=%s: empty vector set name", test_list));
+        foreach (set_name[j])
+          if (set_name[j] == name) bench_fail($sformatf("+test=%s: %s given twice", test_list, name));
+        set_name.push_back(name);
+        start = i + 1;
+      end
   endtask
 
   // watchdog
@@ -371,7 +407,7 @@ module aquarius_duc_tb;
                                  input logic ready, input int reset_first, inout int reset_index);
     if (!offered) return;
     if (ready === 1'b1) begin
-      $display("seg %0d: word %0d offered in reset taken at edge %0d of the %s", s,
+      $display("%s: word %0d offered in reset taken at edge %0d of the %s", seg_label(s),
                reset_index - reset_first, edge_number, asserted ? "assertion" : "release");
       if (!asserted || edge_number > LAST_TAKE_EDGE)
         report($sformatf("word taken at edge %0d of the %s, with the input logic in reset", edge_number,
@@ -575,8 +611,8 @@ module aquarius_duc_tb;
                          fig_end - fig_start - fig_matches, fig_end - fig_start));
     end
 
-    $display("seg %0d: reset %0d, %0d cycles, %0d words, %0d/%0d responses, %0d dac mismatches, %0d failures",
-             s, seg_reset[s], length, words, rsp_taken, rsp_count, dac_mismatches, seg_errors);
+    $display("%s: reset %0d, %0d cycles, %0d words, %0d/%0d responses, %0d dac mismatches, %0d failures",
+             seg_label(s), seg_reset[s], length, words, rsp_taken, rsp_count, dac_mismatches, seg_errors);
   endtask
 
   // main sequence
@@ -589,14 +625,24 @@ module aquarius_duc_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       $display("no +period_ns given, using %0.4f ns", period_ns);
     clock_on = 1'b1;
-    if (!$value$plusargs("test=%s", test_name)) bench_fail("no +test given");
+    if (!$value$plusargs("test=%s", test_list)) bench_fail("no +test given");
     void'($value$plusargs("case_dir=%s", case_dir));
-    load_stim();
-    load_dac();
-    load_rsp();
+    split_test_list();
+
+    // the dac and rsp files of a set are checked against its own stimulus, so each set is read whole
+    // before the next
+    foreach (set_name[i]) begin
+      set_first_seg.push_back(seg_length.size());
+      load_stim(i);
+      load_dac(set_name[i], set_first_seg[i]);
+      load_rsp(set_name[i], set_first_seg[i]);
+    end
     foreach (seg_length[s]) total += seg_reset[s] + SWEEP_EDGE + seg_length[s] + 1;
     watchdog_cycles = total + 1000;
-    $display("test %s: %0d segments, %0d cycles", test_name, seg_length.size(), total);
+    $display("test %s: %0d segments, %0d cycles", test_list, seg_length.size(), total);
+    foreach (set_name[i])
+      $display("set %s: segments %0d to %0d", set_name[i], set_first_seg[i],
+               (i + 1 < set_name.size() ? set_first_seg[i + 1] : seg_length.size()) - 1);
 
     for (int s = 0; s < seg_length.size(); s++) begin
       current_seg = s;
