@@ -10,7 +10,7 @@ the layout are in the README, with the run that made each one.
 Views
 -----
 
-``make views`` builds the hand-off views from a clean checkout into
+``make views`` builds the hand-off views of the routed layout into
 ``build/views``.
 
 .. list-table::
@@ -27,16 +27,107 @@ Views
      - ``aquarius_duc_ss.lib``, ``aquarius_duc_tt.lib``, ``aquarius_duc_ff.lib``
    * - routed netlist
      - ``aquarius_duc.v``
-   * - constraints per mode
+   * - constraints per mode, written from the routed layout
      - ``aquarius_duc.func.sdc``, ``aquarius_duc.shift.sdc``
    * - parasitics
      - ``aquarius_duc.spef``
 
 ASAP7 has one set of extraction rules, so one SPEF serves the SS, TT and FF
-corners. The timing models are written from the functional constraints
-without the input driving cells, which the chip's own drivers replace, each in
-a session that loads only its own corner. The SRAM timing in them comes from
-typical-only views, so figures that touch the SRAMs are estimates.
+corners. The timing models are written from the functional hand-off
+constraints without the input driving cells, which the chip's own drivers
+replace, each in a session that loads only its own corner. The SRAM timing in
+them comes from typical-only views, so figures that touch the SRAMs are
+estimates.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The routed session reads the project's constraints and writes them out again
+for each mode, with every object and value resolved. The files hold SDC
+commands only, so a timer reads them without any script of the project. They
+carry the clock with its uncertainty and propagated latency, the ``scan_en``
+case of the mode, the cell and net derates with the wider ones of the six SRAM
+macros, the port delays, and the ``rst_n`` exceptions (a maximum delay of one
+period without clock latency, and no hold check).
+
+The files also keep the boundary that the block is signed off with, a
+``BUFx4_ASAP7_75t_L`` driving every input and 5 fF on every output, so that a
+timer reproduces the block's own slacks. The driving cell names no library,
+and each corner takes the buffer from its own Liberty. In chip-level timing
+the chip's drivers and loads replace both.
+
+The port delays count from the rising clock arrival at one register clock
+pin, given with ``-reference_pin``. The project's constraints pick the
+register whose arrival is nearest the mean of all registers at every corner.
+The routed session reads them before the parasitics, so on the extracted
+layout the pin's arrival differs from the mean by a few picoseconds. The
+first lines of each file name the pin and its arrival, and ``make views``
+prints them. In the routed layout of run g6 (commit c29b28b) the pin is
+``u_scqam.u_equalizer.sum_i[11]$_DFFE_PP_/CLK`` in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Arrival at the pin, early to late (ps)
+     - Midway (ps)
+     - Mean of all registers (ps)
+   * - SS
+     - 265.3 to 306.3
+     - 285.8
+     - 283.6
+   * - FF
+     - 167.2 to 191.6
+     - 179.4
+     - 179.9
+
+``make views`` ends with ``make views-check``, which times each file again at
+SS and FF in a new session. That session loads only the corner's cell
+Liberty, the SRAM views, the hand-off netlist, the SPEF and the one SDC file.
+The check fails on a line that is not an SDC command, on a missing file or
+report, on any warning or error while the files are read and timed, and on a
+worst setup or hold slack more than 1 ps from the routed timing report. The
+link is the one step held to its result instead of its messages, because a
+design linked without LEF always gets a note that it can only be timed. An
+SDC file with one more delay, on a port that does not exist, stops the check
+with the timer's warning.
+
+.. list-table:: Worst slack (ps), run g6
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, hand-off
+     - Setup, routed
+     - Hold, hand-off
+     - Hold, routed
+   * - ``func``
+     - SS
+     - 13.71
+     - 13.7
+     - 21.11
+     - 21.1
+   * - ``func``
+     - FF
+     - 208.30
+     - 208.3
+     - 6.53
+     - 6.5
+   * - ``shift``
+     - SS
+     - 2601.69
+     - 2601.7
+     - 21.11
+     - 21.1
+   * - ``shift``
+     - FF
+     - 2764.50
+     - 2764.5
+     - 6.53
+     - 6.5
+
+The differences stay within the rounding of the routed report to 0.1 ps. TT
+is not compared, because the routed session times SS and FF only.
 
 Placement in the chip
 ---------------------
@@ -61,8 +152,9 @@ Clock and reset
 ---------------
 
 ``clk`` is the converter clock at 1228.8 MHz and must arrive at the east pin
-with the port budgets of the specification measured from the mean clock
-arrival at the block's port registers. In scan shift the same pin runs at
+with the port budgets of the specification measured from the clock arrival
+at a register near the mean arrival of all registers (Views, Hand-off
+constraints). In scan shift the same pin runs at
 200 MHz with ``scan_en`` high.
 
 ``rst_n`` is asynchronous and synchronized inside. Hold it low for at least

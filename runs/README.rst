@@ -352,6 +352,60 @@ table hold the report lines, the diagnosis and the figures before and after.
      - 84,179
      - SIGNOFF PASS with lock and record; control mutants 19 of 20; final
        sign-off (Sign-off)
+   * - w1
+     - 2026-12-20
+     - 5412484 RTL, and the RTL change of c29b28b
+     - bench on RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``restart_fed`` and ``restart_edges`` fail on 5412484 and pass with
+       the change; ``early_window`` passes on both (Restart window and word
+       timing)
+   * - w2
+     - 2026-12-20
+     - 5412484 RTL, and the RTL change of c29b28b
+     - bench on RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``reset_edge`` fails on 5412484 and passes with the change;
+       ``cut_dropped`` and ``read_credit`` pass on both; mutant 96 not
+       caught (Configuration packets, read answers and reset handshakes)
+   * - w3
+     - 2026-12-20
+     - 5412484 RTL, and the RTL change of c29b28b
+     - bench on RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``scqam_rules`` passes on both; 30 latencies after restarts at 138
+       (SC-QAM rules on every channel and rate)
+   * - g6
+     - 2026-12-20
+     - c29b28b; restart windows, ``in_ready`` ahead of reset
+     - synthesis to routing, GDS, routed timing, views
+     - +13.7
+     - 0
+     - +6.5
+     - 2
+     - 0
+     - 19,495
+     - 82,678
+     - 73,559 synthesized; 158 registers copied (189 copies); hand-off
+       constraints within 0.03 ps of the routed timing
 
 Records
 -------
@@ -373,5 +427,10 @@ Records
 * Sign-off: the full runs of the sign-off command on the routed layout.
 * Review cases on the frozen design: runs v1 to v4, the cases of the second
   review run on the frozen design, and the fix.
+* Restart window and word timing: runs w1, the review cases R20, R21 and
+  R23 and an overflow inside a restart.
+* Configuration packets, read answers and reset handshakes: runs w2, the
+  review cases R22 and R24, a cutting header that is dropped, and mutant 96.
+* SC-QAM rules on every channel and rate: run w3.
 
 ``doc/layout.png`` is the routed picture of f2 (the same layout as g5 and f1).

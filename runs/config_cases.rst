@@ -5,7 +5,7 @@ Three bench runs cover a cutting header that is itself dropped, read answers
 behind a full configuration FIFO (review case R22) and words offered while
 the reset is asserted (review case R24). Each was run in Verilator on the RTL
 of commit 5412484, before the input-unit change for R20 and R24, and on the
-RTL with that change. The bench, the model and the vectors were the same in
+RTL with that change (commit c29b28b). The bench, the model and the vectors were the same in
 both runs. The sign-off's surviving mutant 96 was also run against every
 bench run.
 
@@ -189,3 +189,9 @@ which ``reset_edge`` fails. The credit rule was checked by the model and the
 bench for the sequence above, not proved for every sequence. A cutting read
 header that finds the FIFO full was not run, and neither was a word offered
 while the reset is released.
+
+The runs here were made with each vector set as a run of its own. From
+commit 53c7098 on the bench plays several sets in one run, because the
+sign-off command allows twelve runs: ``reset_edge`` follows ``reset``,
+``cut_dropped`` follows ``config`` and ``read_credit`` follows
+``backpressure``. The vector sets are unchanged.

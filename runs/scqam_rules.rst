@@ -156,3 +156,8 @@ Not covered
 - Writing the vectors takes about 85 s of model time, nearly all of it in the
   latency check of the 30 windows, each of which simulates its whole segment
   twice with exact arithmetic.
+
+The run here was made with the vector set as a run of its own. From commit
+53c7098 on the bench plays several sets in one run, because the sign-off
+command allows twelve runs, and ``scqam_rules`` follows ``overflow``. The
+vector set is unchanged.
