@@ -1,5 +1,5 @@
-Register clones (c1, c2, e1 to e11, n11, n12)
-=============================================
+Register clones (c1, c2, e1 to e11, n11, n12, g6)
+=================================================
 
 The clone stage (``make clone``, ``flow/clone.tcl``) reads the repaired
 placement and copies registers whose output reaches many input pins. Fanout
@@ -18,32 +18,39 @@ removed, and repair of limits, setup repair and legalization follow. A copy take
 same data, scan input, scan enable and clock nets as its original, so it holds
 the same value from the first clock edge on, in both modes.
 
-Groups in the signed-off layout
--------------------------------
+Groups in the release layout
+----------------------------
 
-The RTL change of b43a39c moved the placement, so the clone stage chose again.
-In g5 and in the fresh-clone builds f1 and f2, which came out identical, 160
-of the 296 registers of the groups were copied, with 191 new registers.
-"Before" and "after" are at placement with ideal clocks, before and after the
-clone stage, and "routed" is the flow's routed timing with extracted
-parasitics (``build/pnr/reports/final_timing.txt``).
+The RTL change of c29b28b moved the placement, so the clone stage chose again.
+In g6, 158 of the 296 registers of the groups were copied, with 189 new
+registers. "Before" and "after" are at placement with ideal clocks, before
+and after the clone stage, and "routed" is the flow's routed timing with
+extracted parasitics (``build/pnr/reports/final_timing.txt``).
 
 ============  ==========  =======  ======  ========  ======  ======  ======
 Group         Copied      Fanout   Copies  Fanout    Before  After   Routed
               of group    before   each    per copy  ps      ps      ps
 ============  ==========  =======  ======  ========  ======  ======  ======
-pd_input      16 of 16    18-23    3       6-9       21.5    22.7    59.0
-comp_select   1 of 2      48       3       19-21     298.4   154.1   210.7
-mixer_select  2 of 2      32, 175  2, 4    16-45     167.9   260.7   177.9
-comp_coef     33 of 168   17-54    2-4     8-17      16.9    16.0    57.9
-pd_coef       108 of 108  22-32    2       11-17     12.8    17.8    61.5
+pd_input      16 of 16    18-26    3, 4    6-9       31.0    15.6    51.1
+comp_select   1 of 2      48       3       17-22     259.2   258.6   283.1
+mixer_select  2 of 2      31, 162  2, 4    15-42     213.8   209.7   225.3
+comp_coef     31 of 168   17-46    2, 3    8-17      17.6    29.9    21.2
+pd_coef       108 of 108  21-34    2, 3    11-17     20.0    16.7    13.7
 ============  ==========  =======  ======  ========  ======  ======  ======
 
 The copies per register count the original, as in the tables below. The
-clone stage writes every register's row to
+clone stage writes every copied register's row to
 ``build/pnr/reports/clone_groups.txt``, and the clone check found the copies
-equal to their originals cell by cell (160 registers, 191 copies, 4,390
-loads, 0 faults).
+equal to their originals cell by cell (158 registers, 189 copies, 4,347
+loads, 0 faults). The slack of ``pd_input`` fell at the clone stage (31.0 to
+15.6 ps at placement) and recovered after the tree and routing (51.1 ps), and
+``pd_coef`` is the group nearest its limit after routing, at 13.7 ps, the
+worst setup path of the layout.
+
+The layout signed off before c29b28b (runs g5, f1 and f2) copied 160 of the
+296 registers, with 191 new registers: ``pd_input`` 16, ``comp_select`` 1,
+``mixer_select`` 2, ``comp_coef`` 33 and ``pd_coef`` 108, with routed slacks
+of 59.0, 210.7, 177.9, 57.9 and 61.5 ps.
 
 Groups at the first clone runs
 ------------------------------
