@@ -406,6 +406,19 @@ table hold the report lines, the diagnosis and the figures before and after.
      - 82,678
      - 73,559 synthesized; 158 registers copied (189 copies); hand-off
        constraints within 0.03 ps of the routed timing
+   * - s3
+     - 2026-12-20
+     - layout of g6; bench of 53c7098, ``make signoff`` with ``--record``
+     - views, sign-off, own checks
+     - +25.8
+     - 0
+     - +6.5
+     - 2
+     - 0
+     - 19,495
+     - 82,678
+     - SIGNOFF PASS with lock and the die-area goal; mutants 30 of 30 and
+       19 of 20 in control; figures recorded (Sign-off)
 
 Records
 -------
@@ -433,4 +446,4 @@ Records
   review cases R22 and R24, a cutting header that is dropped, and mutant 96.
 * SC-QAM rules on every channel and rate: run w3.
 
-``doc/layout.png`` is the routed picture of f2 (the same layout as g5 and f1).
+``doc/layout.png`` is the routed picture of g6.

@@ -1,15 +1,15 @@
 name,figure,value
 aquarius_duc,bench_dac_samples_per_cycle,1
-aquarius_duc,cell_area_um2,13218.5
+aquarius_duc,cell_area_um2,13021.5
 aquarius_duc,core_area_um2,35381.8
 aquarius_duc,die_area_um2,36475.7
 aquarius_duc,excepted_endpoints,4
 aquarius_duc,exceptions,6
-aquarius_duc,hold_slack_ns,0.007465
+aquarius_duc,hold_slack_ns,0.006483
 aquarius_duc,max_delays_ns,5.8138
 aquarius_duc,period_ns,0.8138
-aquarius_duc,power_mw,81.4006
-aquarius_duc,setup_slack_ns,0.021287
-aquarius_duc,synth_cells,73447
-aquarius_duc,timed_endpoints,66910
-aquarius_duc,wire_length_um,560727
+aquarius_duc,power_mw,79.5933
+aquarius_duc,setup_slack_ns,0.025759
+aquarius_duc,synth_cells,73559
+aquarius_duc,timed_endpoints,66908
+aquarius_duc,wire_length_um,520432

@@ -1,10 +1,62 @@
 Sign-off
 ========
 
-After the RTL change for the review cases (commit b43a39c), the design was
-rebuilt from a fresh clone and signed off by ``make signoff``, which builds
-every stage from the RTL to GDS and the hand-off views, runs the sign-off
-command and then the own checks.
+The design is signed off by ``make signoff``, which builds every stage from
+the RTL to GDS and the hand-off views, runs the sign-off command and then the
+own checks. After each RTL change after freeze (commits b43a39c and c29b28b)
+the layout moved, the figures were recorded again with ``--record``, and a
+fresh clone was signed off.
+
+Run s3, after the RTL change of c29b28b
+---------------------------------------
+
+The RTL change for R20 and R24 (commit c29b28b) moved the layout, so the
+figures of ``runs/signoff.csv`` no longer held. s3 was ``make signoff
+SIGNOFF_ARGS=--record`` on the working tree's build of g6, with the bench of
+commit 53c7098 (nineteen vector sets in twelve runs, the clock-gate check in
+the cell model) and the lock beside it. Every check passed, and its figures
+are the ones now recorded.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        15 of 15 items passed, 98 s
+    PASS  design       14 of 14 items passed, 100 s
+    PASS  mutants      2 of 2 items passed, 342 s
+    PASS  gatesim      24 of 24 items passed, 757 s
+    PASS  slack        36 of 36 items passed, 926 s
+    PASS  drc          3 of 3 items passed, 1653 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: ... setup_slack_ns=0.025759 hold_slack_ns=0.006483 ...
+    SIGNOFF PASS aquarius_duc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The mutant check caught 30 of 30 mutants and 19 of 20 in control logic.
+Mutant 23 (a clock gate's test enable held on) now fails every run through
+the clock-gate check, and mutant 96 (the reset value of the capture arm
+countdown) survives, as no port can show it (README, open items). The
+``goals`` check holds the die to the frozen outline (36,476 um2, at most
+36,476). The own checks passed on the same build.
+
+================================  ===========================================
+Figure (s3)                       Value
+================================  ===========================================
+setup slack, SS ``func``          +25.8 ps (TT +157.8, FF +209.4)
+setup slack, SS ``shift``         +2,617.0 ps
+hold slack, FF (both modes)       +6.5 ps (TT +11.8, SS +21.2)
+clock latency, SS / TT / FF       291.2 / 225.0 / 186.2 ps
+clock skew                        22.9 ps
+register-to-port skew             9.6 ps
+clock pin slew                    24.2 ps
+static IR drop                    1.22% (8.55 mV)
+power, workload run               79.6 mW (SRAMs 21.9 mW, clock 10.6 mW)
+router violations                 0
+DRC violations                    0 judged; 49,101 stock-rule markers
+utilization, final                55.1%
+cells placed / synthesized        82,678 / 73,559
+coverage, lines / branches        99.83% / 99.52%
+mutants, all / control            30 of 30 / 19 of 20
+================================  ===========================================
 
 Runs s2, f1 and f2
 ------------------
