@@ -55,8 +55,8 @@ read time and start time in the design is a fixed function of ``s``, the
 channel index and the symbol rate. Each unit keeps its own copy of the
 counter, started by the same reset.
 
-The build has ``S = SCQAM_CHANNELS`` SC-QAM channels (2 to 6, planned at
-4) and two OFDMA channels. SC-QAM channel ``c`` uses stream tag ``c``, and
+The build has ``S = SCQAM_CHANNELS`` SC-QAM channels (2 to 6, built with
+2) and two OFDMA channels. SC-QAM channel ``c`` uses stream tag ``c``, and
 OFDMA channel ``o`` uses tag ``8 + o``.
 
 .. list-table:: Read slots and due cycles

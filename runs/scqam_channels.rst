@@ -1,9 +1,11 @@
 SC-QAM channel count
 ====================
 
-The block is planned at about 50,000 standard cells (Aquarius-DUC
-specification, opening paragraphs), and ``SCQAM_CHANNELS`` may be 2 to 6. The
-build takes the count whose synthesized netlist comes nearest 50,000 cells.
+The block was first estimated at about 50,000 standard cells, and
+``SCQAM_CHANNELS`` may be 2 to 6. The build takes the count whose synthesized
+netlist comes nearest 50,000 cells. The specification now gives the size
+measured at that count as the planned size (Aquarius-DUC specification,
+Units, Size by unit).
 
 The counts below come from synthesis runs of the committed RTL (aea681b) with
 ``SCQAM_CHANNELS`` set to each value, at the SS corner, with the synthesis
