@@ -419,6 +419,19 @@ table hold the report lines, the diagnosis and the figures before and after.
      - 82,678
      - SIGNOFF PASS with lock and the die-area goal; mutants 30 of 30 and
        19 of 20 in control; figures recorded (Sign-off)
+   * - f3
+     - 2026-12-20
+     - fresh clone of c527114, ``make signoff SIGNOFF_ARGS=--release``
+     - synthesis to GDS, views, sign-off, own checks
+     - +25.8
+     - 0
+     - +6.5
+     - 2
+     - 0
+     - 19,495
+     - 82,678
+     - release 1.0: SIGNOFF PASS under the release bars with lock, record
+       and the die-area goal; routed DEF equal to g6's (Sign-off)
 
 Records
 -------
@@ -446,4 +459,5 @@ Records
   review cases R22 and R24, a cutting header that is dropped, and mutant 96.
 * SC-QAM rules on every channel and rate: run w3.
 
-``doc/layout.png`` is the routed picture of g6.
+``doc/layout.png`` is the routed picture of g6, the layout of the release
+(f3).

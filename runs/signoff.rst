@@ -7,6 +7,44 @@ own checks. After each RTL change after freeze (commits b43a39c and c29b28b)
 the layout moved, the figures were recorded again with ``--record``, and a
 fresh clone was signed off.
 
+Run f3, the release
+-------------------
+
+f3 was ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of commit
+c527114 in a folder with the lock beside it. It built every stage from the
+RTL, and the routed DEF came out byte for byte equal to g6's, so the layout
+of s3 is the layout of the release. The release bars allow nothing open, and
+the project has no pending row. The run took 39 minutes from the clone to
+the end of the own checks, which all passed.
+
+::
+
+    signoff run signoff/aquarius_duc.toml --out build/signoff/aquarius_duc --release
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        15 of 15 items passed, 94 s
+    PASS  mutants      2 of 2 items passed, 321 s
+    PASS  gatesim      24 of 24 items passed, 620 s
+    PASS  slack        36 of 36 items passed, 891 s
+    PASS  drc          3 of 3 items passed, 1386 s
+    PASS  ir           2 of 2 items passed, 1948 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_dac_samples_per_cycle=1 synth_cells=73559 die_area_um2=36476 core_area_um2=35382 cell_area_um2=13021 wire_length_um=5.2043e+05 power_mw=79.593 period_ns=0.8138 setup_slack_ns=0.025759 hold_slack_ns=0.006483 timed_endpoints=66908 exceptions=6 excepted_endpoints=4 max_delays_ns=5.8138
+    SIGNOFF PASS aquarius_duc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of s3 in the table below. The command's notes leave
+these unjudged: DRC ran on 78 of the die's 387 windows, and 49,101 markers of
+13 rules that stock blocks also break were not judged; LVS traced the GDS's
+metal and vias to the cells' pins with no device extraction, and took the
+SRAMs as black boxes on their LEF pins; paths, power and IR drop that touch
+the SRAMs are estimates on typical-only views; IR drop was fed over the 60
+M9 pin shapes of each supply, not the chip's bumps; the ``rtl`` comparison
+rests on 20,000 random cycles for 1,801 of 51,003 compare points; ``equiv``
+and ``rtl`` compared with ``scan_en`` low and without the ``scan_out``
+ports; the ``shift`` mode was not searched for crossings; power activity
+came from a run without cell delays, so glitch power is left out; one set
+of RC rules serves the slow and the fast corner.
+
 Run s3, after the RTL change of c29b28b
 ---------------------------------------
 
