@@ -144,7 +144,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through placement with its own failure checks and the
 floorplan check, the equivalence of the placed netlist with the RTL, the
 early sign-off on the placed DEF, and the project's SLVT and predistorter
-checks. It took 601 s on a fresh clone of commit 4a615d5 with an empty HOME (6 passed, 0 failed), before the release changes.
+checks. It took 613 s on a fresh clone of commit 90b18f8 with an empty HOME (6 passed, 0 failed).
 
 `make signoff` builds every stage from the RTL to GDS and the hand-off views,
 then runs the sign-off command and the own checks;
