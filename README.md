@@ -21,7 +21,8 @@ the hand-off views, the sign-off command gave SIGNOFF PASS under the release
 bars with nothing open (29 passed, lock, record and the die-area goal
 included), and the project's own checks passed on the same layout
 (`runs/signoff.rst`, run f3). The design files of the release are those of
-commit c527114; the commits after it change only documents and run records. The RTL was
+commit c527114; the commits after it change only documents and run records,
+and the tag `v1.0` marks the last of them. The RTL was
 frozen at commit 66788dc and changed twice after freeze, keeping the
 outline: at b43a39c for the review cases R16 to R19, and at c29b28b for R20
 and R24 (`doc/design_review.rst`). The die is 422.172 x 86.400 um and the
