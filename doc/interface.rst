@@ -277,6 +277,11 @@ read-only registers are ignored and set ``BAD_ADDR``.
      - W, R
      - write: copy the staged set, which applies at the boundary. read:
        ``[0]`` apply pending
+   * - ``0x0017``
+     - ``CLIP_COUNT``
+     - R, any write clears
+     - ``[15:0]`` clipped DAC samples, saturating (release 1.1; unmapped in
+       release 1.0)
    * - ``0x0020``
      - ``CAP_CTRL``
      - W, R
@@ -391,6 +396,34 @@ first to use the new taps, so a tap set never changes within a symbol. A
 commit while another is pending, or for a channel not in the build, is refused
 and sets ``TAP_BUSY`` or ``BAD_ADDR``.
 
+Clip count
+~~~~~~~~~~
+
+Release 1.1 counts the DAC samples that the predistorter clips, so that
+firmware can back the channel gains off. A sample is clipped when ``SAT`` in
+``p(t)`` or in ``dac(t)`` changes its argument (Aquarius-DUC specification,
+Predistorter), which is when ``x(t) + e(t)`` is above 32765 or below -32768.
+Only samples that the DAC port register holds count, and those that it holds
+before the first sample of a run are zero (Aquarius-DUC specification,
+Latency), so they are never clipped.
+
+The DAC cycle of sample ``t`` is ``t + 40``, the cycle in which the DAC port
+register holds it. A clipped sample of DAC cycle ``d`` enters ``CLIP_COUNT``
+in cycle ``d + 2``, and the count stays at ``0xFFFF`` once it gets there.
+Reads and writes of ``CLIP_COUNT`` act on the count as it stands in one cycle:
+
+- Answer word ``i`` (from 0) of a read that executes at ``te`` and finds room
+  for its whole answer is read in cycle ``te + 2 + i``, if no tap or capture
+  word comes before it in the same read. The word read in cycle ``tr``
+  counts the clipped samples of DAC cycles up to ``tr - 2``, so word ``i``
+  counts those up to ``te + i``.
+- A write that executes at ``te`` clears the samples of DAC cycles up to
+  ``te - 2``. The sample of DAC cycle ``te - 1`` meets the clear and is
+  counted after it, so the count is 1 in ``te + 1`` if that sample was
+  clipped, and 0 otherwise. The data word's value is ignored.
+- The internal reset clears the count at edge 3 (Aquarius-DUC specification,
+  Reset), and the count reads 0 until the first clipped sample of a run.
+
 Where requests meet
 -------------------
 
@@ -455,6 +488,16 @@ Where requests meet
      - refused whole, ``RATE_REFUSED``
    * - write to ``FLAGS`` and a new flag event in the same cycle
      - the new event wins
+   * - write to ``CLIP_COUNT`` executed at ``te`` and a clipped sample of DAC
+       cycle ``te - 1``
+     - the sample is counted after the clear, which removes only DAC cycles
+       up to ``te - 2``
+   * - read of ``CLIP_COUNT`` in cycle ``tr`` and a clipped sample of DAC
+       cycle ``tr - 1`` or ``tr``
+     - not in that answer word, counted for reads from ``tr + 1`` or
+       ``tr + 2`` on
+   * - clipped sample while ``CLIP_COUNT`` is ``0xFFFF``
+     - the count stays at ``0xFFFF``; a write clears it as usual
    * - two settings of one channel written before the same boundary
      - both apply together at that boundary
 

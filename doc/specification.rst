@@ -371,6 +371,16 @@ The six coefficients are 18-bit signed with 1.0 at ``2^16``. All six change
 together (see configuration timing). They are zero after reset, which makes
 the predistorter transparent.
 
+Release 1.1 adds a count of clipped samples, read as ``CLIP_COUNT``
+(Aquarius-DUC interface, Clip count). A sample is clipped when either ``SAT``
+above changes its argument. ``SAT`` in ``p(t)`` acts when ``x(t) + e(t)`` is
+outside ``[-32768, 32767]``. ``SAT`` in ``dac(t)`` acts when ``RND(p(t), 2)``
+is 8192, which is when ``p(t)`` is 32766 or 32767, and never at the low end,
+because ``RND(-32768, 2)`` is -8192. A sample is therefore clipped exactly
+when ``x(t) + e(t)`` is above 32765 or below -32768. The count is taken from
+a flag registered beside the DAC port register, so the predistorter keeps its
+12 stages.
+
 Latency
 -------
 
