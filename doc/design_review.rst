@@ -19,6 +19,10 @@ R20 to R24 come from a reading of the specification, interface description
 and integration notes after the freeze. Each case was run on the design as
 it stood (commit 5412484) before it was settled.
 
+R25 to R33 come from a reading of the specification change for release 1.1
+(the clip count, ``CLIP_COUNT``) before its RTL was written. Each fix went
+into the documents first, and the RTL patch was written from them.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 8 30 24
@@ -277,6 +281,80 @@ from ``ta + 24`` to ``ta + 12``. R11 came from the trial route itself.
        and none is accepted from edge 3 on.
      - run record ``config_cases``; bench ``reset_edge`` (fails on the
        frozen design)
+
+   * - R25
+     - The count window of ``d + 2`` leaves one register between the clip
+       flag beside the DAC port register (x near 410 um) and the count in
+       ``u_config`` (x near 63 um), about 170 um a cycle, against the rule
+       of one register stage per 100 um for signals that cross the strip.
+     - major
+     - The flag crosses in three transport stages and enters the count in
+       ``d + 4``. Reads count DAC cycles up to ``tq - 4`` and a clear
+       removes those up to ``te - 4``. The interfaces table has the row.
+     - ECO run record; bench ``clip_meet``
+   * - R26
+     - A read that waits for room in the response FIFO (16 words from
+       ``0x0010`` with ``rsp_ready`` low, as the ``config`` set does) had no
+       answer cycle for ``CLIP_COUNT``, and ``te`` could mean the header or
+       the start after room is found.
+     - minor
+     - ``te`` is the header's execution, ``tw`` the first cycle from
+       ``te + 1`` with room, and word ``i`` is read in ``tw + 1 + i``.
+     - bench ``clip_meet``, ``config``
+   * - R27
+     - "Either ``SAT``" also matched the saturation inside ``Q`` for
+       ``x2``, ``x3`` and ``e``: ``x = -32768`` with zero coefficients
+       saturates ``x2`` but is not clipped at the DAC.
+     - minor
+     - Only the ``SAT`` in ``p(t)`` and in ``dac(t)`` count, and the text
+       says that the saturation inside ``Q`` does not.
+     - bench ``clip_workload``
+   * - R28
+     - Firmware could not tell release 1.0 from 1.1, since ``ID`` and
+       ``BUILD`` are unchanged and ``0x0017`` reads 0 on both.
+     - minor
+     - The interface gives the probe: a lone read of ``0x0017`` sets
+       ``BAD_ADDR`` on release 1.0 only.
+     - bench ``config`` (release 1.0), ``clip_meet`` (release 1.1)
+   * - R29
+     - In a write of two words from ``0x0016`` the header executes at
+       ``ta + 3`` and the ``CLIP_COUNT`` word at ``ta + 5``, and the text
+       did not say whose ``te`` the clear uses.
+     - minor
+     - The clear uses the ``te`` of the data word that writes
+       ``CLIP_COUNT``.
+     - bench ``clip_meet``
+   * - R30
+     - The text gave "the port holds zero" as the reason no sample counts
+       after a reset, while the unreset predistorter registers can hold an
+       out-of-range ``x + e`` from before a reset in mid-run, and "edge 3"
+       could mean either reset edge.
+     - minor
+     - The flag is held clear while the DAC port register is held at zero,
+       and the count is 0 from edge 3 after ``rst_n`` is sampled low.
+     - bench ``clip_reset``
+   * - R31
+     - "Stays at ``0xFFFF`` once it gets there" contradicted "any write
+       clears".
+     - minor
+     - The count stops at ``0xFFFF`` until a write clears it.
+     - bench ``clip_saturate``
+   * - R32
+     - The name ``tr`` is already the read slot in the specification, and
+       one table row paired two cycles with two outcomes without saying
+       which goes with which.
+     - minor
+     - The read cycle of an answer word is ``tq``, and the row gives one
+       rule for a sample of DAC cycle ``tq - k``.
+     - documents only
+   * - R33
+     - The floorplan section still said that an RTL change after freeze
+       needs a reason from a report, a review or a failing test, which a
+       new function in release 1.1 has none of.
+     - minor
+     - The specification says that release 1.1 changes the RTL as an ECO
+       on a copy, and that release 1.0's RTL stays unchanged.
+     - documents only
 
 One proposal was not adopted: that the project drop its own clock skew and
 insertion-delay measurement in favour of the sign-off command's figures.

@@ -400,29 +400,43 @@ Clip count
 ~~~~~~~~~~
 
 Release 1.1 counts the DAC samples that the predistorter clips, so that
-firmware can back the channel gains off. A sample is clipped when ``SAT`` in
-``p(t)`` or in ``dac(t)`` changes its argument (Aquarius-DUC specification,
-Predistorter), which is when ``x(t) + e(t)`` is above 32765 or below -32768.
-Only samples that the DAC port register holds count, and those that it holds
-before the first sample of a run are zero (Aquarius-DUC specification,
-Latency), so they are never clipped.
+firmware can back the channel gains off. A sample is clipped when the ``SAT``
+in ``p(t)`` or the ``SAT`` in ``dac(t)`` changes its argument (Aquarius-DUC
+specification, Predistorter), which is when ``x(t) + e(t)`` is above 32765
+or below -32768. The saturation inside ``Q`` for ``x2``, ``x3`` and ``e``
+does not count. The clip flag is held clear whenever the DAC port register is
+held at zero, from edge 3 of a reset until count 0.
 
 The DAC cycle of sample ``t`` is ``t + 40``, the cycle in which the DAC port
-register holds it. A clipped sample of DAC cycle ``d`` enters ``CLIP_COUNT``
-in cycle ``d + 2``, and the count stays at ``0xFFFF`` once it gets there.
-Reads and writes of ``CLIP_COUNT`` act on the count as it stands in one cycle:
+register holds it. The flag of DAC cycle ``d`` crosses the strip through
+three transport stages (Aquarius-DUC specification, Internal interfaces), and
+a clipped sample of DAC cycle ``d`` enters ``CLIP_COUNT`` in cycle ``d + 4``.
+At ``0xFFFF`` the count stops until a write clears it. Reads and writes of
+``CLIP_COUNT`` act on the count as it stands in one cycle:
 
-- Answer word ``i`` (from 0) of a read that executes at ``te`` and finds room
-  for its whole answer is read in cycle ``te + 2 + i``, if no tap or capture
-  word comes before it in the same read. The word read in cycle ``tr``
-  counts the clipped samples of DAC cycles up to ``tr - 2``, so word ``i``
-  counts those up to ``te + i``.
-- A write that executes at ``te`` clears the samples of DAC cycles up to
-  ``te - 2``. The sample of DAC cycle ``te - 1`` meets the clear and is
-  counted after it, so the count is 1 in ``te + 1`` if that sample was
-  clipped, and 0 otherwise. The data word's value is ignored.
-- The internal reset clears the count at edge 3 (Aquarius-DUC specification,
-  Reset), and the count reads 0 until the first clipped sample of a run.
+- A read header that executes at ``te`` looks for room from ``te + 1`` on.
+  ``tw`` is the first such cycle in which the response FIFO has room for the
+  whole answer, which is ``te + 1`` when the answer fits at once, and
+  otherwise the cycle after the ``rsp_ready`` handshake that frees the last
+  place it needs. Answer word ``i`` (from 0) is read in cycle
+  ``tq = tw + 1 + i`` if no tap or capture word comes before it in the same
+  read. The word read in cycle ``tq`` counts the clipped samples of DAC
+  cycles up to ``tq - 4``, so word ``i`` of a read that does not wait counts
+  those up to ``te + i - 2``.
+- A data word that writes ``CLIP_COUNT`` and executes at ``te`` (its own
+  ``te``, Aquarius-DUC specification, Configuration timing) clears the
+  samples of DAC cycles up to ``te - 4``. The sample of DAC cycle ``te - 3``
+  meets the clear and is counted after it, so the count is 1 in ``te + 1``
+  if that sample was clipped, and 0 otherwise. The data word's value is
+  ignored.
+- The count is 0 from edge 3 after ``rst_n`` is sampled low (Aquarius-DUC
+  specification, Reset), and counting starts again with the first clipped
+  sample after count 0. A read whose answer word was not taken by edge 3 is
+  lost with the other answer words.
+
+Release 1.0 reads ``0x0017`` as an unmapped address. Firmware that must tell
+the releases apart clears ``BAD_ADDR``, reads ``0x0017`` alone and then
+``FLAGS``: release 1.0 sets ``BAD_ADDR``, and release 1.1 does not.
 
 Where requests meet
 -------------------
@@ -489,15 +503,15 @@ Where requests meet
    * - write to ``FLAGS`` and a new flag event in the same cycle
      - the new event wins
    * - write to ``CLIP_COUNT`` executed at ``te`` and a clipped sample of DAC
-       cycle ``te - 1``
+       cycle ``te - 3``
      - the sample is counted after the clear, which removes only DAC cycles
-       up to ``te - 2``
-   * - read of ``CLIP_COUNT`` in cycle ``tr`` and a clipped sample of DAC
-       cycle ``tr - 1`` or ``tr``
-     - not in that answer word, counted for reads from ``tr + 1`` or
-       ``tr + 2`` on
+       up to ``te - 4``
+   * - answer word of ``CLIP_COUNT`` read in cycle ``tq`` and a clipped
+       sample of DAC cycle ``tq - 3`` to ``tq``
+     - not in that word; a sample of DAC cycle ``tq - k`` is counted by the
+       words read from ``tq + 4 - k`` on
    * - clipped sample while ``CLIP_COUNT`` is ``0xFFFF``
-     - the count stays at ``0xFFFF``; a write clears it as usual
+     - the count stays at ``0xFFFF`` until a write clears it
    * - two settings of one channel written before the same boundary
      - both apply together at that boundary
 

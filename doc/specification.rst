@@ -372,14 +372,15 @@ together (see configuration timing). They are zero after reset, which makes
 the predistorter transparent.
 
 Release 1.1 adds a count of clipped samples, read as ``CLIP_COUNT``
-(Aquarius-DUC interface, Clip count). A sample is clipped when either ``SAT``
-above changes its argument. ``SAT`` in ``p(t)`` acts when ``x(t) + e(t)`` is
-outside ``[-32768, 32767]``. ``SAT`` in ``dac(t)`` acts when ``RND(p(t), 2)``
-is 8192, which is when ``p(t)`` is 32766 or 32767, and never at the low end,
-because ``RND(-32768, 2)`` is -8192. A sample is therefore clipped exactly
-when ``x(t) + e(t)`` is above 32765 or below -32768. The count is taken from
-a flag registered beside the DAC port register, so the predistorter keeps its
-12 stages.
+(Aquarius-DUC interface, Clip count). A sample is clipped when the ``SAT`` in
+``p(t)`` or the ``SAT`` in ``dac(t)`` changes its argument. The saturation
+inside ``Q`` for ``x2``, ``x3`` and ``e`` does not count. ``SAT`` in ``p(t)``
+acts when ``x(t) + e(t)`` is outside ``[-32768, 32767]``. ``SAT`` in
+``dac(t)`` acts when ``RND(p(t), 2)`` is 8192, which is when ``p(t)`` is
+32766 or 32767, and never at the low end, because ``RND(-32768, 2)`` is
+-8192. A sample is therefore clipped exactly when ``x(t) + e(t)`` is above
+32765 or below -32768. The count is taken from a flag registered beside the
+DAC port register, so the predistorter keeps its 12 stages.
 
 Latency
 -------
@@ -784,9 +785,14 @@ Cycles are given for the data of frame ``F`` or read slot ``tr``.
      - staged settings and event toggles
      - register output from cycle ``te + 1``; each unit adds its own transport
        stages and applies the setting at the boundary in the table above
+   * - ``u_pd`` to ``u_config`` (release 1.1)
+     - clip flag of the sample in the DAC port register
+     - register output in DAC cycle ``d``, then three transport stages; the
+       count holds the sample from cycle ``d + 4``
 
-Coefficient words and selects travel through at least one register stage per
-100 um. Control that crosses the strip never travels as a decoded select.
+Coefficient words, selects and the clip flag travel through at least one
+register stage per 100 um. Control that crosses the strip never travels as a
+decoded select.
 
 Capture
 -------
@@ -824,6 +830,10 @@ commit. Two such changes followed, both keeping the outline at a starting
 utilization of 52.3%. Commit b43a39c, for the review cases R16 to R19
 (Aquarius-DUC design review), added 143 registers. Commit c29b28b, for R20
 and R24, added 112 cells and no register.
+Release 1.0 is signed off on that RTL, which stays unchanged. Release 1.1
+changes function, so its RTL change is an ECO: a patch applied to a copy of
+the release's files and a scripted stage on release 1.0's routed database,
+which keeps the outline, the pins and every placed cell (ECO).
 
 The data flows west to east. From west to east the strip holds:
 
@@ -901,3 +911,22 @@ Timing targets
      - at most 28% of cells
    * - predistorter
      - at most 12 cycles from its input register to the DAC port register
+
+ECO
+---
+
+A change of function after release is made as an ECO, so that the released
+database can still be rebuilt and signed off. The RTL, constraints and flow
+scripts of the release stay as they are. The change is kept in ``eco/`` as a
+patch of the RTL, model and bench, which the build applies to a copy of the
+release's files. The patched RTL is synthesized with the release's script,
+and the fan-in cones of the registers that the patch adds or changes (listed
+in ``eco/``) are copied from that netlist into the release's routed
+database. New cells go into free sites next to the cells they connect to,
+and no cell of the release moves or changes size. New registers become scan
+flops in the existing chains and take the clock from the leaf of the tree
+that serves their neighbours. The touched nets are then routed again, and
+only timing paths through the new logic are repaired. The ECO has its own
+sign-off configuration, with the same limits, a frozen table that holds the
+ports, pins, outline and placement of the release, and goals on the cells
+and nets that the change may add, remove and reroute.
