@@ -58,8 +58,8 @@
   "plusargs": [
    "+test=workload",
    "+test=latency",
-   "+test=reset,reset_edge",
-   "+test=config,cut_dropped",
+   "+test=reset,reset_edge,release_hold",
+   "+test=config,cut_dropped,cut_full",
    "+test=taps",
    "+test=channels,restart_fed,restart_edges",
    "+test=capture",

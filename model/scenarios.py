@@ -1554,6 +1554,82 @@ def run_cut_dropped():
     return builders
 
 
+def stalled_parser(case, gain9):
+    # rsp_ready low, a 16-word tap read fills the response FIFO and a read of GAIN 9 waits in the parser
+    hold = max(case.parser_hi, case.tap_port_hi) + 12
+    case.ready.append((hold, 0))
+    case.read(ADDR_TAP, 16, after=hold + 3)
+    case.read(gain9, 1, after=max(case.parser_hi, case.tap_port_hi))
+
+
+def queue_reads(case, count):
+    addresses = [ADDR_ID, model.ADDR_BUILD, ADDR_CAP_CTRL, ADDR_PD_COEF + 5]
+    for j in range(count):
+        case.send(OP_READ, addresses[j % len(addresses)], length=1, after=case.last_config, dropped=True)
+
+
+def drain(case, release, queued):
+    case.ready.append((release, 1))
+    case.parser_hi = release + 16 + 16 * model.TAP_ACCESS_WAIT + 4 * queued + 200
+    case.tap_port_hi = case.parser_hi
+
+
+def run_cut_full():
+    builders = []
+    gain9 = channel_address(9, REG_GAIN)
+
+    # segment 0: a four-word PD_COEF write admitted with exactly five free words, cut after three by a
+    # read with one free word, which is kept and fills the FIFO; the fourth data word is a stray, and a
+    # read and a write that follow meet the full FIFO and are dropped
+    case = Builder(reset_cycles=10, seed=1701)
+    case.write(gain9, [0x1357], after=3)
+    stalled_parser(case, gain9)
+    queue_reads(case, 27)
+    case.send(OP_WRITE, ADDR_PD_COEF, [0x111, 0x222, 0x333], length=4, after=case.last_config, dropped=True)
+    case.send(OP_READ, ADDR_PD_COEF, length=6, after=case.last_config, dropped=True)
+    case.stray([0x444], case.last_config + 1)
+    case.send(OP_READ, ADDR_ID, length=2, after=case.last_config, dropped=True)
+    case.send(OP_WRITE, gain9, [0x2468], after=case.last_config, dropped=True)
+    drain(case, case.last_config + 60, 27)
+    case.read(ADDR_PD_COEF, 6, after=case.parser_hi)
+    case.read(gain9, 1, after=case.parser_hi)
+    case.read(ADDR_FLAGS, 2, after=case.parser_hi)
+    expected = {ADDR_PD_COEF: [0x111, 0x111], ADDR_PD_COEF + 1: [0x222, 0x222], ADDR_PD_COEF + 2: [0x333, 0x333],
+                ADDR_PD_COEF + 3: [0, 0], ADDR_PD_COEF + 4: [0, 0], ADDR_PD_COEF + 5: [0] * 8,
+                gain9: [0x1357, 0x1357], ADDR_FLAGS: [1], ADDR_DROP_COUNT: [4], ADDR_ID: [model.ID_VALUE] * 7}
+    expect_reads(case, 'cutting read with one free word', expected)
+    drops = ['packet data outside a packet', 'configuration FIFO full', 'configuration FIFO full',
+             'packet data outside a packet']
+    case.checks.append(('drops after the cutting read',
+                        lambda result, drops=drops: [why for _, why in result.control.drops] == drops))
+    builders.append(case.finish(case.parser_hi + 60))
+
+    # segment 1: the same write cut after three words by a two-word write, which needs three free words
+    # and finds one; the dropped header counts once and its data words are strays, a read then takes the
+    # last free word and a read after it is dropped at the full FIFO
+    case = Builder(reset_cycles=12, seed=1702)
+    case.write(gain9, [0x1357], after=3)
+    stalled_parser(case, gain9)
+    queue_reads(case, 27)
+    case.send(OP_WRITE, ADDR_PD_COEF, [0x555, 0x666, 0x777], length=4, after=case.last_config, dropped=True)
+    case.send(OP_WRITE, ADDR_PD_COEF + 3, [0x888, 0x999], after=case.last_config, dropped=True)
+    case.send(OP_READ, ADDR_PD_COEF, length=6, after=case.last_config, dropped=True)
+    case.send(OP_READ, gain9, length=1, after=case.last_config, dropped=True)
+    drain(case, case.last_config + 60, 27)
+    case.read(ADDR_PD_COEF, 6, after=case.parser_hi)
+    case.read(ADDR_FLAGS, 2, after=case.parser_hi)
+    expected = {ADDR_PD_COEF: [0x555, 0x555], ADDR_PD_COEF + 1: [0x666, 0x666], ADDR_PD_COEF + 2: [0x777, 0x777],
+                ADDR_PD_COEF + 3: [0, 0], ADDR_PD_COEF + 4: [0, 0], ADDR_PD_COEF + 5: [0] * 8,
+                gain9: [0x1357], ADDR_FLAGS: [1], ADDR_DROP_COUNT: [4]}
+    expect_reads(case, 'cutting write with one free word', expected)
+    drops = ['configuration FIFO full', 'packet data outside a packet', 'packet data outside a packet',
+             'configuration FIFO full']
+    case.checks.append(('drops after the cutting write',
+                        lambda result, drops=drops: [why for _, why in result.control.drops] == drops))
+    builders.append(case.finish(case.parser_hi + 60))
+    return builders
+
+
 def run_read_credit():
     case = Builder(reset_cycles=10, seed=1501)
     rng = case.rng
@@ -1657,6 +1733,56 @@ def run_reset_edge():
     case.read(ADDR_CAP_DAC, 2, after=case.parser_hi)
     expect_reads(case, 'first arm', {ADDR_CAP_STATUS: [0, 1, 1, 2]})
     builders.append(case.finish(case.parser_hi + 40))
+    return builders
+
+
+def release_case(reset_cycles, seed, first):
+    # the word for count 0 is held from edge 3 of the reset's assertion until in_ready rises
+    case = Builder(reset_cycles=reset_cycles, seed=seed)
+    tag, value = first
+    if tag == HEADER_TAG:
+        opcode = value >> 28
+        address = value & 0xFFFF
+        if opcode == OP_READ:
+            case.send(OP_READ, address, length=(value >> 16) & 0xFF, header_at=0)
+        else:
+            count = (value >> 16) & 0xFF
+            case.send(OP_WRITE, address, [0x2468ACE0 + j for j in range(count)], header_at=0)
+    elif tag == PACKET_DATA_TAG:
+        case.stray([value], 0)
+    else:
+        case.place(0, tag, value)
+    case.read(ADDR_FLAGS, 2, after=max(case.parser_hi, 6))
+    return case
+
+
+def run_release_hold():
+    fcw8 = channel_address(8, REG_FCW)
+    gain8 = channel_address(8, REG_GAIN)
+    words = [
+        (8, 0, 0x0000_0200),
+        (9, 9, 0x0000_1FFF),
+        (11, 1, 0x05FF_05FF),
+        (8, 12, 0xCAFE_0001),
+        (10, PACKET_DATA_TAG, header_word(OP_READ, 1, ADDR_ID)),
+        (13, HEADER_TAG, header_word(OP_READ, 4, ADDR_ID)),
+        (8, HEADER_TAG, header_word(OP_WRITE, 2, fcw8)),
+    ]
+    builders = []
+    for index, (reset_cycles, tag, value) in enumerate(words):
+        case = release_case(reset_cycles, 1800 + index, (tag, value))
+        if tag == HEADER_TAG and value >> 28 == OP_READ:
+            expected = {ADDR_ID: [model.ID_VALUE], model.ADDR_BUILD: [case.S], ADDR_FLAGS: [0, 0],
+                        ADDR_DROP_COUNT: [0, 0]}
+        elif tag == HEADER_TAG:
+            case.read(fcw8, 2, after=case.parser_hi)
+            expected = {fcw8: [0x2468ACE0], gain8: [0xACE1], ADDR_FLAGS: [0], ADDR_DROP_COUNT: [0]}
+        elif tag == PACKET_DATA_TAG:
+            expected = {ADDR_FLAGS: [1], ADDR_DROP_COUNT: [1], ADDR_ID: []}
+        else:
+            expected = {ADDR_FLAGS: [0], ADDR_DROP_COUNT: [1]}
+        expect_reads(case, f'word of tag {tag} held over the release', expected)
+        builders.append(case.finish(case.parser_hi + 40))
     return builders
 
 
@@ -1946,7 +2072,9 @@ RUNS = {
     'packet_cut': run_packet_cut,
     'cut_dropped': run_cut_dropped,
     'read_credit': run_read_credit,
+    'cut_full': run_cut_full,
     'reset_edge': run_reset_edge,
+    'release_hold': run_release_hold,
     'restart_fed': run_restart_fed,
     'restart_edges': run_restart_edges,
     'early_window': run_early_window,
@@ -2147,7 +2275,9 @@ POST_CHECKS = {
     'packet_cut': mutes(),
     'cut_dropped': mutes(),
     'read_credit': mutes(),
+    'cut_full': mutes(),
     'reset_edge': mutes(),
+    'release_hold': mutes(),
     'restart_fed': mutes(underflow=[1, 9]),
     'restart_edges': mutes(underflow=[8], overflow=[8]),
     'early_window': mutes(underflow=[1, 8, 9], overflow=[0, 1, 8]),
