@@ -524,7 +524,9 @@ that first samples ``rst_n`` low (edge 0), so a word is accepted at edge 2 at
 the latest and not while the input logic is in reset. The internal reset acts
 at edge 3. It clears every word still in flight, including one accepted at
 edge 2, and every answer word not yet taken, and from then on ``rsp_valid``
-is low and ``dac_data`` is zero. A source keeps offering a word that was not
+is low and ``dac_data`` is zero. The answer word at the head of the response
+FIFO is still taken at edge 3 if ``rsp_ready`` is high, as at any edge, and
+the words behind it are cleared. A source keeps offering a word that was not
 accepted. ``in_ready`` rises at the 260th edge after the edge that first
 samples ``rst_n`` high, and the cycle that follows that edge is count 0. A
 word offered in that first cycle is accepted like any other. A packet cut by

@@ -459,8 +459,10 @@ spare on bank ``S``). Every clock gate is open while the internal reset is
 asserted. Words offered while ``in_ready`` is low are not accepted, so no
 word is accepted at edge 3 or later, while the input logic is in reset. A word
 accepted at edge 2 or earlier that is still in flight at edge 3 is cleared
-with the rest of the state. The parser leaves reset waiting for a header, so
-the rest of a packet cut by the reset is dropped.
+with the rest of the state. The answer word at the head of the response FIFO
+is taken at edge 3 if ``rsp_ready`` is high, and every answer word behind it
+is cleared there. The parser leaves reset waiting for a header, so the rest
+of a packet cut by the reset is dropped.
 ``dac_data`` stays zero from edge 3 until count 0, however short the reset,
 because the DAC port register is held at zero through the memory sweep.
 
