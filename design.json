@@ -58,7 +58,7 @@
   "plusargs": [
    "+test=workload",
    "+test=latency",
-   "+test=reset,reset_edge,release_hold",
+   "+test=reset,reset_edge,release_hold,reset_answer",
    "+test=config,cut_dropped,cut_full",
    "+test=taps",
    "+test=channels,restart_fed,restart_edges",

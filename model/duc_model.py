@@ -23,6 +23,8 @@ OFDMA_LATENCY = 59
 PERIOD_NUMBERS = 16
 EARLY_LIMIT = 7
 READY_LAST_EDGE = 2
+RESET_EDGE = 3
+RELEASE_PHASES = ('early', 'mid', 'late')
 
 SCQAM_FIFO_DEPTH = 4
 OFDMA_FIFO_DEPTH = 8
@@ -253,6 +255,8 @@ class Segment:
         self.ready = []
         self.latencies = []
         self.figures = []
+        self.release = 'mid'
+        self.reset_ready = None
 
 
 def read_stim(path):
@@ -292,6 +296,15 @@ def read_stim(path):
                     segment.latencies.append((fields[1], int(fields[2]), int(fields[3]), int(fields[4])))
                 elif kind == 'fig':
                     segment.figures.append((int(fields[1]), int(fields[2])))
+                elif kind == 'release':
+                    if fields[1] not in RELEASE_PHASES or len(fields) != 2:
+                        raise ValueError('unknown release phase')
+                    segment.release = fields[1]
+                elif kind == 'reset_ready':
+                    edge = -1 if fields[1] == 'none' else int(fields[1])
+                    if segment.index == 0 or segment.reset_ready is not None or edge < -1 or len(fields) != 2:
+                        raise ValueError('rsp_ready given for a reset that follows no segment, or given twice')
+                    segment.reset_ready = edge
                 else:
                     raise ValueError('unknown line')
             except (ValueError, IndexError) as error:
@@ -449,8 +462,10 @@ class CaptureRead:
 
 
 class Control:
-    def __init__(self, segment, scqam_channels):
+    def __init__(self, segment, scqam_channels, reset_ready=None):
         self.segment = segment
+        self.reset_ready = reset_ready
+        self.reset_answers = []
         self.S = scqam_channels
         self.length = segment.length
         self.channels = {c: ChannelState(c) for c in channel_ids(scqam_channels)}
@@ -555,7 +570,7 @@ class Control:
                 channel.run = None
         if self.config_fifo:
             raise ScenarioError(f'{len(self.config_fifo)} configuration words are left at the end of the segment')
-        if self.response_fifo:
+        if self.response_fifo and self.reset_ready is None:
             raise ScenarioError(f'{len(self.response_fifo)} response words are not delivered by the end of the segment')
 
     # data words and read slots
@@ -1012,6 +1027,23 @@ class Control:
 
     # register reads
 
+    def answers_at_reset(self):
+        # words left at the end are taken at edges 0 to 3 of the next reset's assertion, one an edge while
+        # rsp_ready is high, and the internal reset clears the rest at edge 3
+        left = len(self.response_fifo)
+        if not left:
+            return 0
+        if left < len(self.responses) or self.parser_free_hi >= self.length:
+            raise ScenarioError(f'{left} answer words are left for the reset, but the segment takes some of its '
+                                f'answers or may still be reading at its end')
+        for edge in range(RESET_EDGE + 1):
+            if self.response_fifo and 0 <= self.reset_ready <= edge:
+                self.response_fifo.popleft()
+                self.reset_answers.append(edge)
+        lost = len(self.response_fifo)
+        self.response_fifo.clear()
+        return lost
+
     def read_packet(self, entry, t, lo, hi):
         packet = entry.packet
         count = min(packet.length, MAX_PACKET_WORDS)
@@ -1212,10 +1244,11 @@ class Result:
     pass
 
 
-def simulate_segment(segment, scqam_channels, dump=None, arith=Arithmetic):
+def simulate_segment(segment, scqam_channels, dump=None, arith=Arithmetic, reset_ready=None):
     segment = with_held_words(segment)
-    control = Control(segment, scqam_channels)
+    control = Control(segment, scqam_channels, reset_ready)
     control.simulate()
+    lost = control.answers_at_reset()
     length = segment.length
     frames = (length - DAC_DELAY - 1) // 3 + 1 if length > DAC_DELAY else 0
     combined_i = [0] * frames
@@ -1335,6 +1368,7 @@ def simulate_segment(segment, scqam_channels, dump=None, arith=Arithmetic):
                 source = value.capture.dac if value.region == 'dac' else value.capture.fb
                 value = (source[2 * value.index] & 0xFFFF) | (source[2 * value.index + 1] & 0xFFFF) << 16
         responses.append(value)
+    del responses[len(responses) - lost:]
 
     result = Result()
     result.control = control
@@ -1400,9 +1434,10 @@ def simulate_file(path, scqam_channels=None, dump=None):
     if channels is None:
         raise SystemExit(f'{path}: SC-QAM channel count not given')
     results = []
-    for segment in segments:
+    following = [later.reset_ready for later in segments[1:]] + [None]
+    for segment, reset_ready in zip(segments, following):
         try:
-            results.append(simulate_segment(segment, channels, dump))
+            results.append(simulate_segment(segment, channels, dump, reset_ready=reset_ready))
         except ScenarioError as error:
             raise ScenarioError(f'{path} segment {segment.index}: {error}') from None
     return segments, results

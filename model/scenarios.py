@@ -114,6 +114,8 @@ class Builder:
         self.length = None
         self.checks = []
         self.ignored_bits = False
+        self.release = 'mid'
+        self.reset_ready = None
 
     # placement
 
@@ -415,6 +417,8 @@ class Builder:
         segment.words = dict(self.words)
         segment.reset_words = list(self.reset_words)
         segment.ready = list(self.ready)
+        segment.release = self.release
+        segment.reset_ready = self.reset_ready
         return segment
 
 
@@ -1786,6 +1790,44 @@ def run_release_hold():
     return builders
 
 
+def answer_case(index, reset_cycles, release, ready_edge, pending, taken):
+    # four PD_COEF words of the segment's own, of which the first `pending` are read back with rsp_ready
+    # low and left for the next reset
+    case = Builder(reset_cycles=reset_cycles, seed=1900 + index)
+    case.release = release
+    case.reset_ready = ready_edge
+    values = [0x1000 * (index + 1) + j for j in range(4)]
+    case.write(ADDR_PD_COEF, values, after=3)
+    if pending:
+        case.ready = [(0, 0)]
+    case.read(ADDR_PD_COEF, pending or 4, after=case.parser_hi)
+    expected = values[:taken] if pending else values
+    case.checks.append((f'answers of segment {index} taken in the next reset',
+                        lambda result: result.responses == expected))
+    return case.finish(case.parser_hi + 20)
+
+
+def run_reset_answer():
+    # every rising edge of rsp_ready against every reset length, with the pending count and the release
+    # phase stepped so that each pending count meets each edge and each phase meets each length
+    resets = []
+    for shift, reset_cycles in enumerate((1, 2, 3, 8)):
+        for ready_edge in range(5):
+            resets.append((reset_cycles, model.RELEASE_PHASES[(ready_edge + shift) % 3], ready_edge,
+                           1 + (ready_edge + shift) % 4))
+    resets.append((8, 'mid', -1, 4))
+    builders = []
+    for index in range(len(resets) + 1):
+        reset_cycles, release, ready_edge, _ = resets[index - 1] if index else (8, 'mid', None, 0)
+        if index < len(resets):
+            _, _, next_edge, pending = resets[index]
+            taken = min(pending, max(0, model.RESET_EDGE + 1 - next_edge)) if next_edge >= 0 else 0
+        else:
+            pending = taken = 0
+        builders.append(answer_case(index, reset_cycles, release, ready_edge, pending, taken))
+    return builders
+
+
 RULE_WINDOWS = (480, 720, 1200)
 
 
@@ -2079,6 +2121,7 @@ RUNS = {
     'restart_edges': run_restart_edges,
     'early_window': run_early_window,
     'scqam_rules': run_scqam_rules,
+    'reset_answer': run_reset_answer,
 }
 
 
@@ -2116,6 +2159,10 @@ def stim_lines(builders):
     lines = [HEADER, f'# SCQAM_CHANNELS {SCQAM_CHANNELS}']
     for index, case in enumerate(builders):
         lines.append(f'seg {index} {case.reset_cycles} {case.fb_delay} {case.length}')
+        if case.release != 'mid':
+            lines.append(f'release {case.release}')
+        if case.reset_ready is not None:
+            lines.append(f"reset_ready {'none' if case.reset_ready < 0 else case.reset_ready}")
         lines.extend(f'q {edge} {tag} {data:08x}' for edge, tag, data in case.reset_words)
         events = [(cycle, 0, f'k {cycle} {level}') for cycle, level in case.ready]
         events += [(cycle, 1, f'w {cycle} {tag} {data:08x}') for cycle, (tag, data) in case.words.items()]
@@ -2136,9 +2183,10 @@ def generate(name, directory, verbose=True):
     builders = RUNS[name]()
     segments = [case.segment(index) for index, case in enumerate(builders)]
     results = []
-    for segment, case in zip(segments, builders):
+    following = [later.reset_ready for later in builders[1:]] + [None]
+    for segment, case, reset_ready in zip(segments, builders, following):
         try:
-            result = model.simulate_segment(segment, SCQAM_CHANNELS)
+            result = model.simulate_segment(segment, SCQAM_CHANNELS, reset_ready=reset_ready)
         except model.ScenarioError as error:
             raise BuildError(f'{name} segment {segment.index}: {error}') from None
         check_windows(case, result)
@@ -2162,7 +2210,8 @@ def generate(name, directory, verbose=True):
     reread, _ = model.read_stim(base + '.stim')
     for first, second in zip(segments, reread):
         if (first.words != second.words or first.reset_words != second.reset_words or first.ready != second.ready
-                or first.length != second.length):
+                or first.length != second.length or first.release != second.release
+                or first.reset_ready != second.reset_ready):
             raise BuildError(f'{name}: stimulus file does not read back')
     cycles = sum(case.length for case in builders)
     if verbose:
@@ -2282,6 +2331,7 @@ POST_CHECKS = {
     'restart_edges': mutes(underflow=[8], overflow=[8]),
     'early_window': mutes(underflow=[1, 8, 9], overflow=[0, 1, 8]),
     'scqam_rules': check_scqam_rules,
+    'reset_answer': mutes(),
 }
 
 

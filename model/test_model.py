@@ -306,6 +306,47 @@ def test_reset_words():
     expect_error('word at a held word', case.segment(1), 'held over the reset')
 
 
+def test_reset_answers():
+    # four ID words left at the end are taken one an edge from the edge at which rsp_ready rises, up to edge 3
+    case = Builder(reset_cycles=8)
+    case.ready = [(0, 0)]
+    case.read(scenarios.ADDR_ID, 4, after=3)
+    case.finish(case.parser_hi + 10)
+    words = [model.ID_VALUE, scenarios.SCQAM_CHANNELS, 0, 0]
+    for ready_edge, taken in ((0, 4), (1, 3), (2, 2), (3, 1), (4, 0), (-1, 0)):
+        result = model.simulate_segment(case.segment(0), scenarios.SCQAM_CHANNELS, reset_ready=ready_edge)
+        check(f'answers taken with rsp_ready from edge {ready_edge}',
+              result.responses == words[:taken] and result.control.reset_answers == list(range(ready_edge, 4))[:taken],
+              f'{result.responses} {result.control.reset_answers}')
+    expect_error('answers left without a reset line', case.segment(0), 'not delivered')
+
+    # a segment that takes some of its answers leaves an uncertain number for the reset
+    case.ready = [(0, 0), (case.parser_hi - 2, 1), (case.parser_hi, 0)]
+    try:
+        model.simulate_segment(case.segment(0), scenarios.SCQAM_CHANNELS, reset_ready=0)
+        check('rejects answers left after some were taken', False)
+    except model.ScenarioError as error:
+        check('rejects answers left after some were taken', 'left for the reset' in str(error), str(error))
+
+    # the lines of a reset read back, and a reset line in a file's first segment is refused
+    lines = scenarios.stim_lines([case, case])
+    check('no reset lines by default', not any(line.split()[0] in ('release', 'reset_ready') for line in lines))
+    case.release, case.reset_ready = 'late', -1
+    lines = scenarios.stim_lines([case, case])
+    path = os.path.join(os.environ.get('TMPDIR', '/tmp'), f'reset_lines_{os.getpid()}.stim')
+    scenarios.write_lines(path, lines[:3] + lines[5:])
+    segments, _ = model.read_stim(path)
+    check('reset lines read back', segments[1].release == 'late' and segments[1].reset_ready == -1
+          and segments[0].reset_ready is None)
+    scenarios.write_lines(path, lines)
+    try:
+        model.read_stim(path)
+        check('rejects rsp_ready in the first reset', False)
+    except SystemExit as error:
+        check('rejects rsp_ready in the first reset', 'follows no segment' in str(error), str(error))
+    os.remove(path)
+
+
 def expect_error(name, segment, reason=''):
     try:
         model.simulate_segment(segment, scenarios.SCQAM_CHANNELS)
@@ -380,7 +421,7 @@ def test_vectors():
 
 def main():
     tests = [test_arithmetic, test_tables, test_unit_tap, test_cic_range, test_frequency_plan, test_latency,
-             test_period_numbers, test_restart, test_packets, test_reset_words, test_rejects]
+             test_period_numbers, test_restart, test_packets, test_reset_words, test_reset_answers, test_rejects]
     if '--quick' not in sys.argv:
         tests.append(test_vectors)
     for test in tests:

@@ -62,6 +62,9 @@ module aquarius_duc_tb;
   int seg_dac_first[$];
   int seg_rsp_first[$];
   int seg_rsp_count[$];
+  string seg_release[$];
+  int    seg_ready_edge[$];
+  bit    seg_ready_given[$];
 
   // stimulus, each entry tagged with its segment
   int        word_seg[$];
@@ -143,6 +146,13 @@ module aquarius_duc_tb;
     return 1'b1;
   endfunction
 
+  function automatic bit is_decimal(input string token);
+    if (token.len() == 0 || token.len() > 6) return 1'b0;
+    for (int i = 0; i < token.len(); i++)
+      if (token[i] < "0" || token[i] > "9") return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic bit skip_line(input string line);
     string token;
     if ($sscanf(line, "%s", token) != 1) return 1'b1;
@@ -182,12 +192,15 @@ module aquarius_duc_tb;
       case (keyword)
         "seg": begin
           fields = $sscanf(line, "%s %d %d %d %d", keyword, a, b, c, d);
-          if (fields != 5 || a != seg_length.size() - first || b < 8 || c < 0 || d < 1)
+          if (fields != 5 || a != seg_length.size() - first || b < 1 || c < 0 || d < 1)
             bench_fail($sformatf("%s line %0d: bad seg line", path, line_number));
           seg_reset.push_back(b);
           seg_fb_delay.push_back(c);
           seg_length.push_back(d);
           seg_set.push_back(set_index);
+          seg_release.push_back("");
+          seg_ready_edge.push_back(0);
+          seg_ready_given.push_back(1'b0);
           last_cycle = -1;
         end
         "w": begin
@@ -226,6 +239,24 @@ module aquarius_duc_tb;
           ready_seg.push_back(seg_length.size() - 1);
           ready_cycle.push_back(a);
           ready_level.push_back(b[0]);
+        end
+        // release phase of rst_n in the reset before this segment
+        "release": begin
+          fields = $sscanf(line, "%s %s", keyword, token);
+          if (fields != 2 || seg_length.size() == first || seg_release[$] != ""
+              || !(token == "early" || token == "mid" || token == "late"))
+            bench_fail($sformatf("%s line %0d: bad release line", path, line_number));
+          seg_release[$] = token;
+        end
+        // rsp_ready in the reset before this segment, high from the given edge of the assertion on or low up
+        // to count 0 (none)
+        "reset_ready": begin
+          fields = $sscanf(line, "%s %s", keyword, token);
+          if (fields != 2 || seg_length.size() == first || seg_length.size() < 2 || seg_ready_given[$]
+              || !(token == "none" || is_decimal(token)))
+            bench_fail($sformatf("%s line %0d: bad reset_ready line", path, line_number));
+          seg_ready_given[$] = 1'b1;
+          seg_ready_edge[$] = token == "none" ? -1 : token.atoi();
         end
         "lat": begin
           fields = $sscanf(line, "%s %s %d %d %d", keyword, label, a, b, c);
@@ -401,25 +432,64 @@ module aquarius_duc_tb;
     end
   endtask
 
+  // edges are counted from the assertion, and those after the release are also named from it
+  function automatic string edge_name(input int s, input int edge_number);
+    if (edge_number < seg_reset[s]) return $sformatf("edge %0d of the assertion", edge_number);
+    return $sformatf("edge %0d of the release (%0d of the assertion)", edge_number - seg_reset[s], edge_number);
+  endfunction
+
   // a word offered at the edge just passed was taken if in_ready was high before that edge, which it is
   // up to edge 2 of the assertion and never after
-  task automatic take_reset_word(input int s, input int edge_number, input bit asserted, input bit offered,
-                                 input logic ready, input int reset_first, inout int reset_index);
+  task automatic take_reset_word(input int s, input int edge_number, input bit offered, input logic ready,
+                                 input int reset_first, inout int reset_index);
     if (!offered) return;
     if (ready === 1'b1) begin
-      $display("%s: word %0d offered in reset taken at edge %0d of the %s", seg_label(s),
-               reset_index - reset_first, edge_number, asserted ? "assertion" : "release");
-      if (!asserted || edge_number > LAST_TAKE_EDGE)
-        report($sformatf("word taken at edge %0d of the %s, with the input logic in reset", edge_number,
-                         asserted ? "assertion" : "release"));
+      $display("%s: word %0d offered in reset taken at %s", seg_label(s), reset_index - reset_first,
+               edge_name(s, edge_number));
+      if (edge_number > LAST_TAKE_EDGE)
+        report($sformatf("word taken at %s, with the input logic in reset", edge_name(s, edge_number)));
       reset_index++;
-    end else if (asserted && edge_number <= LAST_TAKE_EDGE) begin
-      report($sformatf("word offered at edge %0d of the assertion not taken (in_ready %b)", edge_number,
-                       ready));
+    end else if (edge_number <= LAST_TAKE_EDGE) begin
+      report($sformatf("word offered at %s not taken (in_ready %b)", edge_name(s, edge_number), ready));
     end
   endtask
 
-  // reset, with rst_n changed half a period away from the rising edge
+  // answer words left by a segment
+  int          answer_seg = -1;
+  int          answer_taken = 0;
+  logic        answer_valid;
+  logic [31:0] answer_data;
+
+  // an answer word offered before the edge just passed was taken if rsp_ready was high there, and words taken
+  // up to edge 3 of the assertion continue the answers of the segment before the reset
+  task automatic take_reset_answer(input int s, input int edge_number);
+    int first = answer_seg >= 0 ? seg_rsp_first[answer_seg] : 0;
+    int count = answer_seg >= 0 ? seg_rsp_count[answer_seg] : 0;
+
+    if (answer_valid === 1'b1 && rsp_ready) begin
+      $display("%s: answer word %h taken at %s", seg_label(s), answer_data, edge_name(s, edge_number));
+      if (edge_number > RESET_EDGE)
+        report($sformatf("answer word %h taken at %s, after the internal reset", answer_data,
+                         edge_name(s, edge_number)));
+      else if (answer_taken >= count)
+        report($sformatf("extra response %h of %s at %s", answer_data, seg_label(answer_seg),
+                         edge_name(s, edge_number)));
+      else if (answer_data !== rsp_expected[first + answer_taken])
+        report($sformatf("response %0d of %s is %h at %s, expected %h", answer_taken, seg_label(answer_seg),
+                         answer_data, edge_name(s, edge_number), rsp_expected[first + answer_taken]));
+      answer_taken++;
+    end
+    if (edge_number == RESET_EDGE && seg_ready_given[s] && answer_taken < count)
+      report($sformatf("%0d of %0d responses of %s received by edge %0d of the assertion", answer_taken, count,
+                       seg_label(answer_seg), RESET_EDGE));
+
+    rsp_ready = seg_ready_edge[s] >= 0 && edge_number + 1 >= seg_ready_edge[s];
+    answer_valid = rsp_valid;
+    answer_data = rsp_data;
+  endtask
+
+  // reset, with rst_n asserted half a period before a rising edge and released 1 ps after one (early), half a
+  // period before one (mid) or 1 ps before one (late)
   task automatic run_reset(input int s, input int word_index, inout int reset_index);
     bit    hold = word_index < word_seg.size() && word_seg[word_index] == s
                   && word_cycle[word_index] == 0;
@@ -434,16 +504,23 @@ module aquarius_duc_tb;
     if (s > 0) @(negedge clk);
     current_phase = "reset";
     rst_n = 1'b0;
-    rsp_ready = 1'b1;
+    rsp_ready = seg_ready_edge[s] == 0;
+    answer_valid = rsp_valid;
+    answer_data = rsp_data;
     fb_data = '0;
     drive_reset_input(1'b0, word_index, 0, reset_index, reset_end, offered);
     ready_before = in_ready;
 
     // edge k after rst_n is sampled low
     for (int k = 0; k < seg_reset[s]; k++) begin
+      if (k == seg_reset[s] - 1 && seg_release[s] == "early") begin
+        @(posedge clk);
+        #1ps rst_n = 1'b1;
+      end
       @(negedge clk);
       current_cycle = k;
-      take_reset_word(s, k, 1'b1, offered, ready_before, reset_first, reset_index);
+      take_reset_answer(s, k);
+      take_reset_word(s, k, offered, ready_before, reset_first, reset_index);
       if (k >= RESET_EDGE) begin
         check_unknown = 1'b1;
         check_known();
@@ -452,19 +529,27 @@ module aquarius_duc_tb;
       drive_reset_input(hold && k >= RESET_EDGE, word_index, k + 1, reset_index, reset_end, offered);
       ready_before = in_ready;
     end
+    if (seg_release[s] == "late") #(period_ns / 2.0 - 0.001);
     rst_n = 1'b1;
 
-    // edge j after rst_n is sampled high, internal reset held up to edge 2
+    // edge j after rst_n is sampled high, internal reset held up to edge 2, and a reset of fewer than 3
+    // cycles still acts at edge 3 of its assertion
     current_phase = "release";
     for (int j = 0; j < SWEEP_EDGE; j++) begin
       @(negedge clk);
       current_cycle = j;
-      take_reset_word(s, j, 1'b0, offered, ready_before, reset_first, reset_index);
-      check_known();
-      check_quiet({j < RESET_EDGE ? "in reset" : "during the memory sweep", held});
-      drive_reset_input(hold, word_index, seg_reset[s], reset_index, reset_end, offered);
+      take_reset_answer(s, seg_reset[s] + j);
+      take_reset_word(s, seg_reset[s] + j, offered, ready_before, reset_first, reset_index);
+      if (seg_reset[s] + j >= RESET_EDGE) begin
+        check_unknown = 1'b1;
+        check_known();
+        check_quiet({j < RESET_EDGE ? "in reset" : "during the memory sweep", held});
+      end
+      drive_reset_input(hold && seg_reset[s] + j >= RESET_EDGE, word_index, seg_reset[s], reset_index,
+                        reset_end, offered);
       ready_before = in_ready;
     end
+    rsp_ready = 1'b1;
 
     // words not taken are offered from count 0 on, one a cycle
     for (int i = reset_index; i < reset_end; i++) begin
@@ -567,7 +652,10 @@ module aquarius_duc_tb;
 
     current_phase = "end";
     current_cycle = length;
-    if (rsp_taken < rsp_count)
+    // answers left for a reset with a reset_ready line are counted at its edge 3
+    answer_seg = s;
+    answer_taken = rsp_taken;
+    if (rsp_taken < rsp_count && !(s + 1 < seg_length.size() && seg_ready_given[s + 1]))
       report($sformatf("%0d of %0d responses received", rsp_taken, rsp_count));
 
     // latency windows
