@@ -1804,7 +1804,8 @@ def answer_case(index, reset_cycles, release, ready_edge, pending, taken):
     expected = values[:taken] if pending else values
     case.checks.append((f'answers of segment {index} taken in the next reset',
                         lambda result: result.responses == expected))
-    return case.finish(case.parser_hi + 20)
+    # the last segment leaves room for reads that a later set may add after it
+    return case.finish(case.parser_hi + (20 if pending else 60))
 
 
 def run_reset_answer():
