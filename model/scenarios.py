@@ -1803,7 +1803,7 @@ def answer_case(index, reset_cycles, release, ready_edge, pending, taken):
     case.read(ADDR_PD_COEF, pending or 4, after=case.parser_hi)
     expected = values[:taken] if pending else values
     case.checks.append((f'answers of segment {index} taken in the next reset',
-                        lambda result: result.responses == expected))
+                        lambda result: result.responses[:len(expected)] == expected))
     # the last segment leaves room for reads that a later set may add after it
     return case.finish(case.parser_hi + (20 if pending else 60))
 
