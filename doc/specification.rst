@@ -379,8 +379,8 @@ acts when ``x(t) + e(t)`` is outside ``[-32768, 32767]``. ``SAT`` in
 ``dac(t)`` acts when ``RND(p(t), 2)`` is 8192, which is when ``p(t)`` is
 32766 or 32767, and never at the low end, because ``RND(-32768, 2)`` is
 -8192. A sample is therefore clipped exactly when ``x(t) + e(t)`` is above
-32765 or below -32768. The count is taken from a flag registered beside the
-DAC port register, so the predistorter keeps its 12 stages.
+32765 or below -32768. The count is taken from a flag registered in the same
+cycle as the DAC port register, so the predistorter keeps its 12 stages.
 
 Latency
 -------

@@ -1,0 +1,47 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+set eco_dir [setting_from_env ECO_PNR_DIR build/eco/pnr]
+read_db $eco_dir/final.odb
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] scenes.tcl]
+read_spef $eco_dir/final.spef
+source [setting_from_env ECO_CHANGE_FILE $eco_dir/eco_change.tcl]
+
+# worst setup at SS and hold at FF into and out of every register that the ECO added or changed
+set registers [concat [lmap row $eco_registers { lindex $row 0 }] [lmap row $eco_changed_registers { lindex $row 0 }]]
+set stream [open $eco_dir/reports/eco_paths.txt w]
+puts $stream "eco paths: register setup_in_ps hold_in_ps setup_out_ps hold_out_ps"
+set worst [dict create setup_in 1e9 hold_in 1e9 setup_out 1e9 hold_out 1e9]
+foreach name $registers {
+  set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+  set data [get_pins -of_objects $cell -filter "name==D"]
+  set out [get_pins -of_objects $cell -filter "name==QN"]
+  set figures {}
+  foreach {key pin scene side} [list setup_in $data func_ss max hold_in $data func_ff min \
+                                  setup_out $out func_ss max hold_out $out func_ff min] {
+    if {[string match *_in $key]} {
+      set paths [find_timing_paths -scenes $scene -path_delay $side -to $pin]
+    } else {
+      set paths [find_timing_paths -scenes $scene -path_delay $side -through $pin]
+    }
+    if {[llength $paths] == 0} {
+      error "eco paths: no $key path at $name"
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    lappend figures [format %.1f $slack]
+    dict set worst $key [expr {min([dict get $worst $key], $slack)}]
+  }
+  puts $stream "eco paths: $name [join $figures { }]"
+}
+puts $stream [format "eco paths: worst setup in %.1f, hold in %.1f, setup out %.1f, hold out %.1f ps" \
+  [dict get $worst setup_in] [dict get $worst hold_in] [dict get $worst setup_out] [dict get $worst hold_out]]
+close $stream
+
+# the worst paths through the new logic in full
+set new_registers [lmap row $eco_registers { lindex $row 0 }]
+set pins [lmap name $new_registers { get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $name]] -filter "name==D" }]
+report_checks -scenes func_ss -path_delay max -to $pins -group_path_count 3 -format full_clock_expanded \
+  > $eco_dir/reports/eco_paths_setup.rpt
+report_checks -scenes func_ff -path_delay min -to $pins -group_path_count 3 -format full_clock_expanded \
+  > $eco_dir/reports/eco_paths_hold.rpt
