@@ -31,11 +31,11 @@ step() {
 
 # a run of signoff passes only with the wanted verdict on its last line and every check passed or not applicable
 signoff_verdict() {
-  local out=$1 wanted=$2
-  shift 2
+  local config=$1 out=$2 wanted=$3
+  shift 3
   local console
   console=$(mktemp)
-  signoff run signoff/aquarius_duc.toml "$@" --out "$out" 2>&1 | tee "$console"
+  signoff run "$config" "$@" --out "$out" 2>&1 | tee "$console"
   local status=$?
   local verdict
   verdict=$(tail -n 1 "$console")
@@ -71,11 +71,17 @@ after_flow() {
 }
 
 function_checks() {
-  signoff_verdict build/signoff-ci "PARTIAL|OPEN" --only lock,design,bench,coverage,mutants
+  signoff_verdict signoff/aquarius_duc.toml build/signoff-ci "PARTIAL|OPEN" --only lock,design,bench,coverage,mutants
+}
+
+# release 1.1: the ECO patches applied to a copy, whose RTL, model and bench are checked beside release 1.0's
+eco_function_checks() {
+  make eco-src || return 1
+  signoff_verdict signoff/aquarius_duc_eco.toml build/signoff-ci-eco "PARTIAL|OPEN" --only lock,design,bench
 }
 
 early_checks() {
-  signoff_verdict build/signoff-early "PARTIAL" --early build/pnr/place.def
+  signoff_verdict signoff/aquarius_duc.toml build/signoff-early "PARTIAL" --early build/pnr/place.def
 }
 
 own_checks() {
@@ -96,6 +102,7 @@ own_check_cases() {
 start=$SECONDS
 
 step function-checks function_checks
+step eco-function-checks eco_function_checks
 step flow make ci-flow && flow_passed=true
 step equivalence after_flow make equivalence-ci
 step early-checks after_flow early_checks
