@@ -172,9 +172,13 @@ equivalence-pair-recipe:
 # hand-off views: constraints per mode written from the routed session, LEF abstract, a Liberty timing
 # model per corner (one session each), parasitics, with the routed netlist and GDS beside them
 VIEWS_DIR ?= $(BUILD_DIR)/views
-.PHONY: views views-check
+.PHONY: views views-recipe views-check
 views: final
-	@mkdir -p $(VIEWS_DIR)
+	@$(MAKE) --no-print-directory views-recipe
+
+# the views of the layout in $(PNR_DIR), which must be built
+views-recipe: require-pnr
+	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
 	@VIEWS_DIR=$(VIEWS_DIR) $(PNR) -exit flow/handoff_sdc.tcl > $(LOG_DIR)/handoff_sdc.log 2>&1 \
 	  || { tail -n 20 $(LOG_DIR)/handoff_sdc.log; echo "views: hand-off constraints failed"; exit 1; }
 	@grep -h '^handoff sdc:' $(LOG_DIR)/handoff_sdc.log
@@ -333,11 +337,12 @@ eco-picture: eco
 	  LAYOUT_DEF=$(ECO_PNR_DIR)/final.def LAYOUT_PNG=$(ECO_PNR_DIR)/final.png LAYOUT_WIRES="M5 M6 M7" \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl)
 
-# the added cells highlighted over the die and over the region west of the predistorter
+# the added cells highlighted in the region where most of them lie; highlights are drawn in the
+# GUI's session only
 eco-region-picture: eco
 	$(call run_stage,eco_region_picture,$(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/reports/eco_added.txt flow/settings.tcl \
 	  flow/eco_picture.tcl,$(ECO_PNR_DIR)/eco_region.png,ECO_PNR_DIR=$(ECO_PNR_DIR) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -exit flow/eco_picture.tcl)
+	  $(OPENROAD) -no_init -gui flow/eco_picture.tcl)
 
 # slack into and out of every register that the ECO added or changed, on the extracted layout
 eco-paths: eco-final-timing
@@ -354,7 +359,7 @@ eco-equivalence: eco require-equivalence
 	  EQUIVALENCE_GOLDEN=$(ECO_PNR_DIR)/eco_edited.v EQUIVALENCE_DIR=$(ECO_PNR_DIR)/equivalence_edit
 
 eco-views: eco-final
-	$(MAKE) --no-print-directory views PNR_DIR=$(ECO_PNR_DIR) VIEWS_DIR=$(ECO_DIR)/views
+	$(MAKE) --no-print-directory views-recipe PNR_DIR=$(ECO_PNR_DIR) VIEWS_DIR=$(ECO_DIR)/views
 
 # the own checks on the ECO layout, with the release's floorplan as the reference
 eco-own-checks: eco-final
