@@ -32,6 +32,14 @@ Views
    * - parasitics
      - ``aquarius_duc.spef``
 
+Release 1.1 is built as an ECO on release 1.0's routed database (Aquarius-DUC
+specification, ECO). ``make eco-views`` writes the same files for it into
+``build/eco/views``, from the ECO's routed database, and checks its hand-off
+constraints in the same way. Release 1.1 keeps release 1.0's outline, pins,
+pin order and the place of every cell, so its LEF abstract is the same
+block outline with the same pins, and a chip floorplan made for release 1.0
+takes it unchanged.
+
 ASAP7 has one set of extraction rules, so one SPEF serves the SS, TT and FF
 corners. The timing models are written from the functional hand-off
 constraints without the input driving cells, which the chip's own drivers
@@ -203,7 +211,10 @@ clear. Otherwise firmware discards the group's answers, clears ``FLAGS`` and
 ``DROP_COUNT``, and sends the group again.
 
 The predistorter is programmed by writing the six ``PD_COEF`` registers and
-then ``PD_APPLY``. A capture is armed through ``CAP_CTRL`` with
+then ``PD_APPLY``. In release 1.1, ``CLIP_COUNT`` counts the DAC samples that
+the predistorter clipped since it was last written. Firmware reads it over a
+known stretch of traffic, clears it with any write, and backs the channel
+gains off while it grows. A capture is armed through ``CAP_CTRL`` with
 ``FB_OFFSET`` equal to the loop delay from ``dac_data`` to ``fb_data``.
 Capture memory reads are valid once ``CAP_STATUS`` shows done.
 

@@ -471,6 +471,9 @@ module aquarius_duc_tb;
       if (edge_number > RESET_EDGE)
         report($sformatf("answer word %h taken at %s, after the internal reset", answer_data,
                          edge_name(s, edge_number)));
+      // before the run's first reset has acted the block holds its power-up state, which no check judges
+      else if (answer_seg < 0)
+        ;
       else if (answer_taken >= count)
         report($sformatf("extra response %h of %s at %s", answer_data, seg_label(answer_seg),
                          edge_name(s, edge_number)));
