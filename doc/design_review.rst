@@ -291,7 +291,7 @@ from ``ta + 24`` to ``ta + 12``. R11 came from the trial route itself.
      - The flag crosses in three transport stages and enters the count in
        ``d + 4``. Reads count DAC cycles up to ``tq - 4`` and a clear
        removes those up to ``te - 4``. The interfaces table has the row.
-     - ECO run record; bench ``clip_meet``
+     - run record ``eco_clip_count``; bench ``clip_meet``
    * - R26
      - A read that waits for room in the response FIFO (16 words from
        ``0x0010`` with ``rsp_ready`` low, as the ``config`` set does) had no

@@ -614,6 +614,19 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $held] release cells held in place"
 
+# the wires of every net whose pins changed go, so that the router lays each of them again whole
+set cleared 0
+dict for {name _} $touched_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "eco: wires of $cleared touched nets taken out"
+
 # legal places, global routes of the touched nets and the timing of the change
 detailed_placement
 global_route -end_incremental
