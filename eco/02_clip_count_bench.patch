@@ -266,7 +266,7 @@ index 7ca5f6b..a8d4876 100644
      rows = []
      index = 0
 diff --git a/model/scenarios.py b/model/scenarios.py
-index 91e1b31..283f1a6 100644
+index 91e1b31..7ed12f2 100644
 --- a/model/scenarios.py
 +++ b/model/scenarios.py
 @@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -302,7 +302,7 @@ index 91e1b31..283f1a6 100644
      def segment(self, index):
          segment = model.Segment(index, self.reset_cycles, self.fb_delay, self.length)
          segment.words = dict(self.words)
-@@ -2100,6 +2110,377 @@ def read_values_all(result, register):
+@@ -2100,6 +2110,414 @@ def read_values_all(result, register):
      return values
  
  
@@ -646,6 +646,29 @@ index 91e1b31..283f1a6 100644
 +    return [case]
 +
 +
++CLIP_RESETS = [(reset_cycles, release) for reset_cycles in (1, 2, 3) for release in model.RELEASE_PHASES]
++
++
++def clip_reads_from_count_zero(case, cycles):
++    # the first read is the one the parser executes first after the reset, from a header taken at count 0
++    found = []
++    for te in cycles:
++        while not clip_read_fits(case, te):
++            te += 1
++        read_clip_at(case, te)
++        found.append(te)
++    return found
++
++
++def clipping_to_the_end(case, after, tail=150):
++    starts, t = dc_clipping(case, after)
++    begin = max(starts.values()) + 300
++    clipped = clipped_by_cycle(case, begin + tail)
++    if not all(clipped[begin:]):
++        raise BuildError('constant traffic does not clip every sample')
++    return begin, clipped
++
++
 +def run_clip_reset():
 +    builders = []
 +
@@ -659,14 +682,13 @@ index 91e1b31..283f1a6 100644
 +    case.checks.append(clip_exact('reads before the reset exact'))
 +    builders.append(case)
 +
-+    # segment 1: the shortest reset, a read accepted at count 0, then clipping again
++    # segment 1: a reset of 8 cycles, a read accepted at count 0, then every sample clipping up to the next
++    # reset
 +    case = Builder(reset_cycles=8, seed=1802)
 +    read_clip_at(case, 3)
 +    case.read(ADDR_FLAGS, 1, after=case.parser_hi)
 +    read_clip_at(case, case.parser_hi + 9)
-+    starts, t = dc_clipping(case, case.parser_hi + 3)
-+    begin = max(starts.values()) + 300
-+    clipped = clipped_by_cycle(case, begin + 300)
++    begin, clipped = clipping_to_the_end(case, case.parser_hi + 3, tail=300)
 +    spaced_reads(case, clipped, begin - 200, begin + 200, 29)
 +    expect_reads(case, 'count 0 after the reset', {ADDR_FLAGS: [0]})
 +    case.checks.append(('reads at count 0', lambda result: clip_reads(result)[1][:2] == [0, 0]))
@@ -674,13 +696,28 @@ index 91e1b31..283f1a6 100644
 +                               and not any(result.e[-30:])))
 +    case.checks.append(clip_exact('reads after the reset exact'))
 +    builders.append(case)
++
++    # segments 2 to 10: resets of 1 to 3 cycles in each release phase, each asserted while every sample clips.
++    # After a reset of 1 cycle the transport stages in u_config leave reset at edge 4, so a flag registered at
++    # edge 3 would still reach the count
++    for index, (reset_cycles, release) in enumerate(CLIP_RESETS, 2):
++        case = Builder(reset_cycles=reset_cycles, seed=1801 + index)
++        case.release = release
++        reads = clip_reads_from_count_zero(case, (3, 9, 30, 90))
++        begin, clipped = clipping_to_the_end(case, case.parser_hi + 3)
++        spaced_reads(case, clipped, begin - 150, begin + 100, 31)
++        builders[-1].checks.append(('every sample clips up to the reset', lambda result: all(result.clipped[-40:])))
++        case.checks.append((f'reads from count 0 give 0 after a reset of {reset_cycles}',
++                            lambda result, count=len(reads): clip_reads(result)[1][:count] == [0] * count))
++        case.checks.append(clip_exact(f'reads after the reset of {reset_cycles} cycles exact'))
++        builders.append(case)
 +    return builders
 +
 +
  RUNS = {
      'workload': run_workload,
      'latency': run_latency,
-@@ -2123,6 +2504,10 @@ RUNS = {
+@@ -2123,6 +2541,10 @@ RUNS = {
      'early_window': run_early_window,
      'scqam_rules': run_scqam_rules,
      'reset_answer': run_reset_answer,
@@ -691,7 +728,7 @@ index 91e1b31..283f1a6 100644
  }
  
  
-@@ -2182,6 +2567,7 @@ def write_lines(path, lines):
+@@ -2182,6 +2604,7 @@ def write_lines(path, lines):
  
  def generate(name, directory, verbose=True):
      builders = RUNS[name]()
@@ -699,7 +736,7 @@ index 91e1b31..283f1a6 100644
      segments = [case.segment(index) for index, case in enumerate(builders)]
      results = []
      following = [later.reset_ready for later in builders[1:]] + [None]
-@@ -2199,6 +2585,9 @@ def generate(name, directory, verbose=True):
+@@ -2199,6 +2622,9 @@ def generate(name, directory, verbose=True):
              if found != window[1]:
                  raise BuildError(f'{name} {window[0]}: the model gives latency {found}, not {window[1]}')
          results.append(result)
@@ -709,7 +746,7 @@ index 91e1b31..283f1a6 100644
      extra = POST_CHECKS.get(name)
      if extra is not None:
          extra(builders, results)
-@@ -2218,7 +2607,9 @@ def generate(name, directory, verbose=True):
+@@ -2218,7 +2644,9 @@ def generate(name, directory, verbose=True):
      if verbose:
          detail = ', '.join(f'seg {i}: {case.length}' for i, case in enumerate(builders))
          responses = sum(len(r.responses) for r in results)
