@@ -91,7 +91,9 @@ foreach row $eco_registers {
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt]} {
     error "eco: $name is a $master, which has no scan twin here"
   }
-  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+  # brackets in a register's name are escaped, as in every register of the release, so that the
+  # netlist and parasitics written later name its pins as one
+  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] [string map {[ \\[ ] \\]} $name]]
   lappend new_cells $inst
   set new_register($name) $siblings
 }
