@@ -95,7 +95,7 @@ foreach row $eco_registers {
   # netlist and parasitics written later name its pins as one
   set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] [string map {[ \\[ ] \\]} $name]]
   lappend new_cells $inst
-  set new_register($name) $siblings
+  set new_register([$inst getName]) $siblings
 }
 
 # connections of the new cells: new nets, outputs of release cells, input ports
@@ -582,7 +582,7 @@ set lengths {}
 foreach chain [lsort -integer [dict keys $chains]] {
   set position 0
   foreach name [dict get $chains $chain] {
-    puts $stream "$chain $position $name"
+    puts $stream "$chain $position [string map {\\ {}} $name]"
     incr position
   }
   lappend lengths $position
