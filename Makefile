@@ -100,9 +100,9 @@ picture: place
 	$(call run_stage,picture,$(PICTURE_INPUTS),$(PNR_DIR)/layout.png,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl)
 	@echo "picture: $(PNR_DIR)/layout.png"
 
-# the picture in doc/ is the routed picture reduced in size and colours
-doc-picture: final-picture
-	convert $(PNR_DIR)/final.png -resize 1600x -colors 32 doc/layout.png
+# the picture in doc/ is the routed picture of the latest release, reduced in size and colours
+doc-picture: eco-picture
+	convert $(ECO_PNR_DIR)/final.png -resize 1600x -colors 32 doc/layout.png
 
 check-floorplan: place
 	$(PYTHON) checks/floorplan_check.py --settings flow/settings.tcl --floorplan $(PNR_DIR)/floorplan.def \

@@ -87,7 +87,8 @@ foreach row $eco_gates {
 }
 set scan_enable_pins {}
 foreach row $eco_registers {
-  lassign $row name master siblings
+  lassign $row name master clock_net
+  set siblings [dict get $eco_clock_groups $clock_net]
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt]} {
     error "eco: $name is a $master, which has no scan twin here"
   }

@@ -254,18 +254,20 @@ def main():
             kind, ref = reference(net) if direction == 'INPUT' else ('new', reference(net)[1])
             pin_rows.append((instance, pin, kind, ref))
 
+    # each new register's clock, as the release flops that share its clock net (not the clock gates on it)
     register_rows = []
+    clock_groups = {}
     for name in added:
         master = new.instances[name][0]
         clock_net = dict((pin, net) for pin, net, _ in new.pins(name))['CLK']
-        siblings = sorted(load for load, load_pin in new.loads[clock_net]
-                          if load_pin == 'CLK' and load in old.instances and load.split('.')[0] == name.split('.')[0])
-        if not siblings:
+        if clock_net not in clock_groups:
             siblings = sorted(load for load, load_pin in new.loads[clock_net]
-                              if load_pin == 'CLK' and load in old.instances)
-        if not siblings:
-            raise SystemExit(f'eco netlist: no register of the release shares the clock of {name}')
-        register_rows.append((name, master, ' '.join(siblings[:200])))
+                              if load_pin == 'CLK' and load in old.instances
+                              and new.instances[load][0].startswith('DFF'))
+            if not siblings:
+                raise SystemExit(f'eco netlist: no register of the release shares the clock of {name}')
+            clock_groups[clock_net] = siblings
+        register_rows.append((name, master, clock_net))
         for pin, net, direction in new.pins(name):
             if pin == 'CLK':
                 continue
@@ -284,6 +286,10 @@ def main():
         stream.write(f'# released {arguments.released}\n# patched {arguments.patched}\n')
         stream.write(f'set eco_changed_registers {{\n{tcl_list((name,) for name in changed)}\n}}\n')
         stream.write(f'set eco_registers {{\n{tcl_list(register_rows)}\n}}\n')
+        stream.write('set eco_clock_groups {\n')
+        for clock_net, siblings in sorted(clock_groups.items()):
+            stream.write(f'  {{{clock_net}}} {{{" ".join(siblings)}}}\n')
+        stream.write('}\n')
         stream.write(f'set eco_gates {{\n{tcl_list(gate_rows)}\n}}\n')
         stream.write(f'set eco_pins {{\n{tcl_list(pin_rows)}\n}}\n')
         stream.write(f'set eco_rewired {{\n{tcl_list(rewired_rows)}\n}}\n')

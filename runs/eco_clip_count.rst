@@ -124,6 +124,27 @@ The transport stages have 298 to 389 ps of setup slack, the count 144 to
 release paths keep their slack: the worst setup path at SS is still the
 predistorter's coefficient product (``u_pd.coef_active[2][11]`` copy 1).
 
+Bench and mutants
+-----------------
+
+Every vector set of release 1.0 runs on the patched RTL with a closing
+``CLIP_COUNT`` read that the model answers. Four sets are new:
+``clip_workload`` (clipping on both channel types, through ``GAIN`` and
+through predistorter coefficients, at both ends and exactly at 32765 and
+32766), ``clip_meet`` (the clear meeting a clipped sample, reads near clips,
+waiting and multi-word reads, the release probe), ``clip_saturate`` (65,535
+clipped samples and more) and ``clip_reset`` (resets in mid-traffic, of 1 to
+8 cycles at three release phases, and reads from count 0 on). Fourteen hand
+mutants of the new logic (both ends of the clip condition, the reset and
+settle gating of the flag, a window one stage short and long, the clear
+against a clip, saturation, the increment, the address decode, the reset
+value, a late clear, a stop at ``0xFFFE``, a clear by a neighbouring write)
+were each run through all twelve bench runs, and all 14 fail at least one.
+The flag without its reset gating was caught only after ``clip_reset`` got
+resets of one cycle: it lets a flag captured at reset edge 3 through, which a
+longer reset clears in the transport stages. The sign-off's own mutants of
+the patched design are in run f4.
+
 What failed on the way
 ----------------------
 
@@ -144,12 +165,15 @@ What failed on the way
   the bench for answer words taken in a reset also judged the run's first
   reset, where the netlist still holds its power-up state. The bench now
   leaves that reset alone (commit 2477910).
-- Run s4 also found 49 nets of the ECO layout with partial parasitics:
-  clock leaves, scan links and cone inputs of release 1.0 that had gained
-  pins kept their old wires, and the router only added to them. The stage now
-  takes out the wires of every touched net (587) before the incremental
-  route, so each is laid again whole (commit 0a7b021). That added 40 hold
-  buffers, and 703 cells in all instead of 663.
+- Run s4 also found 49 nets of the ECO layout with partial parasitics. The
+  stage was first changed to take out the wires of every touched net (587)
+  before the incremental route, so that each is laid again whole (commit
+  0a7b021, 40 more hold buffers, 703 cells added instead of 663). Run s5
+  found the same 49 nets. They were the nets on the pins of the new flops,
+  whose names the stage had made with bare brackets (``clip_count[0]``)
+  where release 1.0 escapes them, so the DEF named their pins as bus bits and
+  the parasitics did not reach them. s5 also showed a hold miss of 2.7 ps on
+  one such net. The new flops now get escaped names (commit 41d7bfb).
 
 Not checked
 -----------

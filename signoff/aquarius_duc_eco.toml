@@ -53,7 +53,8 @@ built = "build/eco/pnr/frozen_except.toml"
 # targets of the ECO: no release cell moved or resized, and the change no larger than its cones.
 # The cones copied from the patched netlist hold 513 gates and 20 flops; repair may add half as many
 # again. The old cones of the 17 changed registers held about 400 gates of release 1.0, with their
-# repair buffers. Each added or removed cell touches about three nets.
+# repair buffers. Each added or removed cell has about three signal pins, and every net on such a pin
+# is routed again, so at most three nets for each of the 800 and 500 cells above, about 3,900.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -72,4 +73,4 @@ max = 500
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2000
+max = 3900
