@@ -338,11 +338,12 @@ eco-picture: eco
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl)
 
 # the added cells highlighted in the region where most of them lie; highlights are drawn in the
-# GUI's session only
+# GUI's session only, whose exit status does not tell a failed script, so the picture must exist
 eco-region-picture: eco
 	$(call run_stage,eco_region_picture,$(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/reports/eco_added.txt flow/settings.tcl \
-	  flow/eco_picture.tcl,$(ECO_PNR_DIR)/eco_region.png,ECO_PNR_DIR=$(ECO_PNR_DIR) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -gui flow/eco_picture.tcl)
+	  flow/eco_picture.tcl,$(ECO_PNR_DIR)/eco_region.png,rm -f $(ECO_PNR_DIR)/eco_region.png \
+	  && ECO_PNR_DIR=$(ECO_PNR_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui flow/eco_picture.tcl \
+	  && test -s $(ECO_PNR_DIR)/eco_region.png)
 
 # slack into and out of every register that the ECO added or changed, on the extracted layout
 eco-paths: eco-final-timing

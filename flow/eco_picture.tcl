@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 set stream [open $eco_dir/reports/eco_added.txt]
 set names {}
 while {[gets $stream line] >= 0} {
-  lappend names [lindex $line 0]
+  lappend names [lindex [split $line " "] 0]
 }
 close $stream
 set die [$block getDieArea]
