@@ -932,3 +932,8 @@ only timing paths through the new logic are repaired. The ECO has its own
 sign-off configuration, with the same limits, a frozen table that holds the
 ports, pins, outline and placement of the release, and goals on the cells
 and nets that the change may add, remove and reroute.
+
+Release 1.1's clip count copies 513 gates and 20 flops from the patched
+netlist and removes the 310 cells of the old cones. Repair of the new logic
+adds 143 buffers and hold cells, so the layout holds 676 cells more and 310
+fewer than release 1.0 (run record ``eco_clip_count``, run x1).
