@@ -432,6 +432,74 @@ table hold the report lines, the diagnosis and the figures before and after.
      - 82,678
      - release 1.0: SIGNOFF PASS under the release bars with lock, record
        and the die-area goal; routed DEF equal to g6's (Sign-off)
+   * - s4
+     - 2026-12-20
+     - 2477910 less its bench fix; ``make signoff`` with ``--record``, both releases
+     - sign-off of release 1.0, ECO sign-off stopped
+     - +25.8
+     - 0
+     - +6.5
+     - 2
+     - 0
+     - 19,495
+     - 82,678
+     - release 1.0 failed ``gatesim`` only, on a bench check that judged the
+       power-up state; the ECO layout had 49 nets with partial parasitics
+       (ECO of release 1.1)
+   * - s5
+     - 2026-12-20
+     - 0a7b021, ECO layout with the touched nets' wires taken out
+     - ECO sign-off, stopped after ``slack``
+     - --
+     - --
+     - -2.7
+     - --
+     - --
+     - --
+     - 83,071
+     - the same 49 nets, named as bus bits, and a hold miss of 2.7 ps on one
+       (ECO of release 1.1)
+   * - x1
+     - 2026-12-20
+     - f1251d7, ECO stage on release 1.0's routed database
+     - ECO to GDS, routed timing, views
+     - +13.7
+     - 0
+     - +6.5
+     - --
+     - 0
+     - --
+     - 83,044
+     - 676 cells added, 310 removed, 0 moved or resized; transport stages
+       86 um apart (ECO of release 1.1)
+   * - s6
+     - 2026-12-20
+     - layout of ce85039's ECO stage; ECO configuration with ``--record``
+     - ECO sign-off of the figures' checks
+     - +25.0
+     - 0
+     - +6.5
+     - --
+     - 0
+     - --
+     - 83,071
+     - every check run passed but ``clocks`` (85 ps slew at two transport
+       stages); the ECO's figures recorded (ECO of release 1.1)
+   * - f4
+     - 2026-12-20
+     - fresh clone of f1251d7, ``make signoff SIGNOFF_ARGS=--release``
+     - both releases, synthesis to GDS, views, sign-off, own checks
+     - +25.8
+     - 0
+     - +6.5
+     - --
+     - 0
+     - --
+     - 83,044
+     - release 1.0: SIGNOFF PASS, 29 passed; release 1.1: SIGNOFF PASS, 31
+       passed with frozen, goals and record; own checks passed on both;
+       release 1.0's DEF and netlist equal to the recorded sums, 1.1's to
+       x1's; 85 minutes (Sign-off, ECO of release 1.1)
 
 Records
 -------
@@ -458,6 +526,11 @@ Records
 * Configuration packets, read answers and reset handshakes: runs w2, the
   review cases R22 and R24, a cutting header that is dropped, and mutant 96.
 * SC-QAM rules on every channel and rate: run w3.
+* Bench cases not run on release 1.0: the cutting header at a full
+  configuration FIFO, a word held over the reset release and answer words at
+  the reset edges, all on release 1.0's RTL.
+* ECO of release 1.1: runs x1, s4, s5, s6 and f4, the stage, what changed,
+  the paths that it touches, and what failed on the way.
 
-``doc/layout.png`` is the routed picture of g6, the layout of the release
-(f3).
+``doc/layout.png`` is the routed picture of x1, the layout of release 1.1
+(f4). ``runs/eco_clip_count.png`` shows the region of x1's new cells.

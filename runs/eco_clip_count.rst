@@ -46,31 +46,31 @@ register of their clock. The touched nets are routed again incrementally.
 .. image:: eco_clip_count.png
    :width: 100%
 
-The picture shows the region west of the SC-QAM tap SRAM where most new
-cells lie (green), between x = 52.6 and 156.1 um.
+The picture shows the region where the middle 80% of the new cells west of
+the predistorter lie (green), around the register file and the count.
 
 Run x1
 ------
 
-Run x1 is the stage in the working tree at commit 0a7b021 (``make eco-final
-eco-views``, eight threads). Run s5 is the sign-off command with ``--record``
-on that layout, and run f4 the release run of both configurations on a fresh
-clone (``runs/signoff.rst``).
+Run x1 is the stage in the working tree at commit f1251d7 (``make eco-final
+eco-views``, eight threads). Run s6 was the sign-off command with ``--record`` on the layout
+before the last fix, and run f4 the release run of both configurations on a
+fresh clone (``runs/signoff.rst``).
 
 =====================================  ========
 Step                                   Time
 =====================================  ========
-patched copy and its 26 vector sets    110 s
+patched copy and its 26 vector sets    80 s
 synthesis of the patched copy          22 s
-cone extraction                        9 s
-ECO stage (placement, repair, global   60 s
+cone extraction                        6 s
+ECO stage (placement, repair, global   41 s
 and detailed route; detailed route
-alone 8 s)
-GDS                                    33 s
-extraction and timing                  26 s
+alone 5 s)
+GDS                                    18 s
+extraction and timing                  23 s
 =====================================  ========
 
-.. list-table:: What changed against release 1.0 (sign-off ``frozen`` and ``goals`` of run s5)
+.. list-table:: What changed against release 1.0 (sign-off ``frozen`` and ``goals`` of run f4)
    :header-rows: 1
 
    * - Figure
@@ -78,7 +78,7 @@ extraction and timing                  26 s
      - Run x1
    * - cells added
      - at most 800
-     - 703 (513 cone gates, 20 flops, 170 repair and hold cells)
+     - 676 (513 cone gates, 20 flops, 143 repair and hold cells)
    * - cells removed
      - at most 500
      - 310
@@ -90,7 +90,7 @@ extraction and timing                  26 s
      - 0
    * - nets rerouted
      - at most 3,900
-     - NETS_REROUTED
+     - 1,713
    * - scan chains
      - 12 within 5%
      - 1,364 to 1,384
@@ -98,14 +98,36 @@ extraction and timing                  26 s
      - 0
      - 0
 
-FIGURES_TABLE
+The release run f4 signed off both layouts from a fresh clone of f1251d7.
+Its ECO database came out byte for byte equal to x1's (DEF sha256
+``89d749c3...``, netlist ``722c211d...``), and release 1.0's to the recorded
+checksums.
+
+=============================  ================  ================
+Sign-off figure, run f4        Release 1.0       Release 1.1
+=============================  ================  ================
+setup slack, SS ``func``       +25.8 ps          +25.8 ps
+setup slack, SS ``shift``      +2,617.0 ps       +2,616.7 ps
+hold slack, FF, both modes     +6.5 ps           +6.5 ps
+power, workload run at TT      79.6 mW           79.7 mW
+static IR drop                 1.22%             1.22%
+clock skew                     22.9 ps           23.0 ps
+register-to-port skew          9.6 ps            10.0 ps
+SLVT share (own check)         9.53%             10.01%
+cells placed / synthesized     82,678 / 73,559   83,044 / 73,584
+wire length                    520,432 um        529,644 um
+=============================  ================  ================
+
+The worst setup path of both layouts is the predistorter's coefficient
+product, which the ECO leaves alone. The ECO adds 0.1 mW, mostly in the
+clip flag's transport and the count.
 
 Paths that the change touches
 -----------------------------
 
 ``flow/eco_paths.tcl`` times every path into and out of the 37 new and
 changed registers on the extracted ECO layout
-(``build/eco/pnr/reports/eco_paths.txt``). The worst are 56.0 ps of setup
+(``build/eco/pnr/reports/eco_paths.txt``). The worst are 49.6 ps of setup
 into ``u_pd.clip`` at SS and 15.3 ps of hold at FF on a path out of a
 changed register.
 The clip flag's path runs from ``u_pd.error[0]`` through the 17-bit sum of
@@ -113,14 +135,14 @@ The clip flag's path runs from ``u_pd.error[0]`` through the 17-bit sum of
 
     Startpoint: u_pd.error[0]$_DFF_P_
     Endpoint: u_pd.clip$_SDFF_PP0_ (rising edge-triggered flip-flop clocked by clk)
-      77.94  375.48 v u_pd.error[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+      77.33  374.87 v u_pd.error[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
       ...
-      26.84  996.09 ^ eco_104797/Y (AND2x2_ASAP7_75t_L)
-             1052.41   data required time
-              55.96   slack (MET)
+      26.58 1001.42 ^ eco_104797/Y (AND2x2_ASAP7_75t_L)
+             1051.34   data required time
+              49.59   slack (MET)
 
-The transport stages have 298 to 389 ps of setup slack, the count 144 to
-175 ps and the read multiplexer into ``rsp_stage_data`` 114 to 175 ps. The
+The transport stages have 325 to 405 ps of setup slack, the count 156 to
+189 ps and the read multiplexer into ``rsp_stage_data`` 115 to 162 ps. The
 release paths keep their slack: the worst setup path at SS is still the
 predistorter's coefficient product (``u_pd.coef_active[2][11]`` copy 1).
 
@@ -174,6 +196,14 @@ What failed on the way
   where release 1.0 escapes them, so the DEF named their pins as bus bits and
   the parasitics did not reach them. s5 also showed a hold miss of 2.7 ps on
   one such net. The new flops now get escaped names (commit 41d7bfb).
+- Run s6 found 85 ps of clock slew at two transport stages, against a bar of
+  60 ps. Each new flop had taken the clock leaf of the nearest flop of its
+  own unit, and the register file lies 170 to 260 um west of those stages.
+  A new flop now takes the leaf of the nearest flop of any unit on its clock,
+  never a clock gate's input (commit f1251d7). The new flops' clock pins see
+  28 to 46 ps, and 676 cells are added instead of 703. s6 had passed every
+  other check it ran and recorded the ECO's figures, which f4 held the final
+  layout to.
 
 Not checked
 -----------

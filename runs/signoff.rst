@@ -7,6 +7,72 @@ own checks. After each RTL change after freeze (commits b43a39c and c29b28b)
 the layout moved, the figures were recorded again with ``--record``, and a
 fresh clone was signed off.
 
+Run f4, release 1.1
+-------------------
+
+f4 was ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of commit
+f1251d7 in a folder with the lock beside it. It built release 1.0 from the
+RTL, checked its routed DEF and netlist against ``runs/release_1_0.sha256``
+(both equal), built the ECO of release 1.1 on that database, both sets of
+views, and then ran the sign-off command on both configurations and the own
+checks on both layouts. The ECO's routed DEF and netlist came out byte for
+byte equal to those of run x1. Both configurations passed under the release
+bars with nothing open and no pending row, and every own check passed. The
+run took 85 minutes.
+
+::
+
+    signoff run signoff/aquarius_duc.toml --out build/signoff/aquarius_duc --release
+    PASS  gatesim      24 of 24 items passed, 745 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS aquarius_duc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/aquarius_duc_eco.toml --out build/signoff/aquarius_duc_eco --release
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 571 s
+    PASS  frozen       6 of 6 items passed, 1002 s
+    PASS  gatesim      24 of 24 items passed, 1106 s
+    PASS  slack        36 of 36 items passed, 1275 s
+    PASS  equiv        6 of 6 items passed, 1443 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_dac_samples_per_cycle=1 synth_cells=73584 die_area_um2=36476 core_area_um2=35382 cell_area_um2=13071 wire_length_um=5.2964e+05 power_mw=79.692 period_ns=0.8138 setup_slack_ns=0.025777 hold_slack_ns=0.006483 timed_endpoints=66988 exceptions=6 excepted_endpoints=4 max_delays_ns=5.8138
+    SIGNOFF PASS aquarius_duc_eco: 31 passed; not applicable: antenna, levels, faults
+
+The ECO configuration's ``frozen`` check kept ports, pins, pin order, outline
+and placement, with the 310 removed cells of the old cones as its listed
+exceptions, and ``goals`` found 676 cells added, 310 removed, none resized or
+moved and 1,713 nets rerouted. Mutants caught were 30 of 30 and 19 of 20 in
+control logic in both configurations; mutant 96 survives in both. Release
+1.0's figures equal those of s3 and f3. The notes of f3 below hold for both
+configurations.
+
+Runs s4 to s6, the ECO on its way to release
+--------------------------------------------
+
+s4 was ``make signoff SIGNOFF_ARGS=--record`` in the working tree after the
+ECO stage first ran. Release 1.0's configuration passed every check but
+``gatesim``: a bench check added for answer words taken during a reset
+(``reset_answer``) also judged the run's first reset, where a netlist started
+from a random or all-ones state still holds its power-up contents::
+
+    FAIL  gatesim      0 of 24 items passed, 507 s
+            fail synth/test=workload: fails from seed2, ones: BENCH FAIL seg 0 (workload seg 0) reset cycle 0: extra response 1e6deb93 of seg -1 at edge 0 of the assertion ...
+
+The bench now leaves the run's first reset alone (commit 2477910). The ECO
+configuration of s4 and of s5 failed ``parasitics`` on 49 nets of the new
+flops, named as bus bits, and s5 also ``slack`` on one of them (hold at FF,
+-2.7 ps). s6 ran the ECO configuration with ``--record`` on the checks that
+give the recorded figures, after the fix of the names (commit ce85039). All
+passed but ``clocks``::
+
+    FAIL  clocks       8 of 10 items passed, 1753 s
+            fail slew/func/TT: 85.091 ps (at most 60), u_config.clip_transport[0]$_SDFF_PP0_/CLK; 2 of 16390 pins over
+
+which commit f1251d7 fixed (runs/eco_clip_count.rst). s6's figures are the
+ECO rows of ``runs/signoff.csv``, and f4 compared the final layout to them.
+
 Run f3, the release
 -------------------
 

@@ -11,60 +11,71 @@ SC-QAM channels, two OFDMA channels and six SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed strip (420 x 84 um core, wires on M5 to M7),
+The picture shows the routed strip of release 1.1 (420 x 84 um core, wires
+on M5 to M7),
 with the two 128x64 SRAMs of the SC-QAM engine left of centre and the four
 upright 256x128 capture SRAMs at right.
 
-**Status: Release 1.0, signed off.** `make signoff SIGNOFF_ARGS=--release`
-on a fresh clone of commit c527114 rebuilt every stage from the RTL to GDS and
-the hand-off views, the sign-off command gave SIGNOFF PASS under the release
-bars with nothing open (29 passed, lock, record and the die-area goal
-included), and the project's own checks passed on the same layout
-(`runs/signoff.rst`, run f3). The design files of the release are those of
-commit c527114; the commits after it change only documents and run records,
-and the tag `v1.0` marks the last of them. The RTL was
-frozen at commit 66788dc and changed twice after freeze, keeping the
-outline: at b43a39c for the review cases R16 to R19, and at c29b28b for R20
-and R24 (`doc/design_review.rst`). The die is 422.172 x 86.400 um and the
-core 420.012 x 84.240 um.
+**Status: Release 1.1, signed off.** Release 1.1 adds the clip count
+`CLIP_COUNT` at 0x0017 (`doc/interface.rst`, Clip count) as a functional ECO
+on the routed database of release 1.0: the patches in `eco/` (RTL, model and
+bench) are applied to a copy of the release's files, and `flow/eco.tcl` copies
+the fan-in cones of the 20 new and 17 changed registers of the patched
+netlist into release 1.0's layout. No cell of release 1.0 moved or changed
+size, and the outline, pins and pin order are those of release 1.0
+(`runs/eco_clip_count.rst`). `make signoff SIGNOFF_ARGS=--release` on a
+fresh clone of commit f1251d7 rebuilt both releases from the RTL and gave
+SIGNOFF PASS under the release bars for both configurations (release 1.0:
+29 passed; release 1.1: 31 passed, with lock, record, the frozen table and
+the ECO's goals), and the project's own checks passed on both layouts (run
+f4, `runs/signoff.rst`). The design files of release 1.1 are those of commit
+f1251d7; the commits after it change the ECO's picture stage and documents
+only, and the tag `v1.1` marks the last of them.
+
+Release 1.0 stays as it was signed off (tag `v1.0`, run f3). Its RTL,
+constraints and flow scripts are unchanged, and `make route` rebuilds its
+routed DEF and netlist to the checksums in `runs/release_1_0.sha256`, which
+`make signoff` checks (`make release-check`). Its RTL was frozen at commit
+66788dc and changed twice after freeze, keeping the outline, at b43a39c and
+c29b28b (`doc/design_review.rst`). The die is 422.172 x 86.400 um and the
+core 420.012 x 84.240 um in both releases.
 
 ## Targets and results
 
-Figures come from the runs named. Runs are recorded in `runs/`. "release" is
-run f3 of `runs/signoff.rst`: `make signoff SIGNOFF_ARGS=--release` on a
-fresh clone of commit c527114, whose layout, netlist and GDS the Makefile
-built from the RTL. Its figures equal those recorded in `runs/signoff.csv` by
-run s3, which signed off the same layout (g6) in the working tree.
+Figures come from the runs named, recorded in `runs/`. "1.0" is release 1.0's
+layout, signed off in run f3 (commit c527114) and again, unchanged, in the
+release run f4. "1.1" is the ECO layout, from the release run f4:
+`make signoff SIGNOFF_ARGS=--release` on a fresh clone of commit
+f1251d7, which built both layouts from the RTL and ran the sign-off
+command on both configurations (`runs/signoff.rst`).
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| DAC output bit-exact against the model | every cycle | 12 of 12 bench runs (19 vector sets) bit-exact on the RTL, the synthesized and the routed netlist | release: bench and gatesim |
-| Workload throughput (`dac_samples_per_cycle`) | 1.0 | 1.0 | release |
-| SC-QAM latency, due cycle to DAC | equal to the model (138) | 138 in all 45 windows: every rate, both channels, after starts with lost or early words, overflows, late words and restarts fed through | release bench (`latency`, `early_start`, `scqam_rules`, `restart_fed`) |
-| OFDMA latency, due cycle to DAC | equal to the model (59) | 59 in all 16 windows, both channels, after lost, early and late words, overflows and restarts fed through | release bench (`latency`, `early_start`, `overflow`, `restart_fed`) |
-| Predistorter, input register to DAC port register | at most 12 cycles | 12 | `checks/pd_latency.py`, release |
-| Setup at SS, `func`, 813.8 ps | met | +25.8 ps | release |
-| Setup at SS, `shift`, 5 ns | met | +2,617.0 ps | release |
-| Hold at FF, both modes | met | +6.5 ps | release |
-| Port budgets and register-to-port skew | sign-off bars | met, port skew 9.6 ps | release |
-| Clock skew and insertion, SRAM pins included | SRAM pins within 5% of the period | skew 23.2 ps, insertion 303.8 ps mean at SS, SRAM pins +13.2 to +17.8 ps | `checks/clock_tree.tcl`, release |
-| SLVT share | at most 28% | 9.53% | `checks/vt_share.py`, release |
-| Static IR drop | at most 3% per rail | 1.22% | release |
-| Signal layers | M1 to M7, M8 and M9 supply | signals on M2 to M7 | floorplan check, release |
-| Outline | 5:1, long edges east-west | 420.0 x 84.2 um core (4.99:1), frozen; die 36,476 um2 against the goal of at most 36,476 | floorplan check and sign-off `goals`, release |
-| Starting utilization | 52% | 52.4% of the frozen core | floorplan check, release |
-| Scan | 12 chains within 5%, all flops | 12 chains of 1,364 to 1,365, every scan flop on a chain, shift simulated | `checks/scan_shift.sh`, release |
-| Reset outputs | known from edge 3 | known and as specified | `checks/reset_xprop.sh`, release |
-| Clone record | complete | 5 groups, 158 registers, 189 copies, each group's fanout and slack before and after | `runs/clones.rst`, g6 |
-| Router and DRC violations | none | 0 and 0 | release |
-| Equivalence of the netlists | proved | placed = RTL; routed = synthesized (sign-off `equiv`) and = netlist with copies; copies checked cell by cell | CI `equivalence-ci`; release |
-| Line and branch coverage | 90% | 99.83% and 99.52% | release |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | release |
-| Cells | about 50,000 (first estimate, not a target) | 73,559 synthesized, 82,678 placed | release; by unit in the specification (Units, Size by unit) |
-
-Power on the workload run is 79.6 mW at TT, 21.9 mW of it in the SRAMs and
-10.6 mW in the clock tree (an estimate, because the SRAM views are
-typical-only).
+| Target | Required | 1.0 | 1.1 | Run |
+|---|---|---|---|---|
+| DAC output and answers bit-exact against the model | every cycle | 12 of 12 bench runs (22 vector sets) on the RTL, the synthesized and the routed netlist | 12 of 12 bench runs (26 vector sets, every set closing with a `CLIP_COUNT` read) on the patched RTL, its synthesized netlist and the ECO netlist | f4: bench and gatesim |
+| Workload throughput (`dac_samples_per_cycle`) | 1.0 | 1.0 | 1.0 | f4 |
+| SC-QAM latency, due cycle to DAC | equal to the model (138) | 138 in all 45 windows | 138 in all 45 windows | f4 bench (`latency`, `early_start`, `scqam_rules`, `restart_fed`) |
+| OFDMA latency, due cycle to DAC | equal to the model (59) | 59 in all 16 windows | 59 in all 16 windows | f4 bench |
+| Predistorter, input register to DAC port register | at most 12 cycles | 12 | 12 | `checks/pd_latency.py`, f4 |
+| Setup at SS, `func`, 813.8 ps | met | +25.8 ps | +25.8 ps | f4 |
+| Setup at SS, `shift`, 5 ns | met | +2,617.0 ps | +2,616.7 ps | f4 |
+| Hold at FF, both modes | met | +6.5 ps | +6.5 ps | f4 |
+| Port budgets and register-to-port skew | sign-off bars | met, port skew 9.6 ps | met, port skew 10.0 ps | f4 |
+| Clock skew and insertion, SRAM pins included | SRAM pins within 5% of the period | skew 23.2 ps, SRAM pins +13.2 to +17.8 ps | skew 23.3 ps, SRAM pins +12.9 to +17.5 ps; the new flops' clock pins 28 to 46 ps slew | `checks/clock_tree.tcl`, f4 |
+| SLVT share | at most 28% | 9.53% | 10.01% | `checks/vt_share.py`, f4 |
+| Static IR drop | at most 3% per rail | 1.22% | 1.22% | f4 |
+| Power, workload run at TT | estimate | 79.6 mW | 79.7 mW | f4 |
+| Signal layers | M1 to M7, M8 and M9 supply | signals on M2 to M7 | signals on M2 to M7 | floorplan check, f4 |
+| Outline | 5:1, frozen; die at most 36,476 um2 | 420.0 x 84.2 um core, die 36,476 um2 | the same, kept by the ECO | floorplan check, `goals` and `frozen`, f4 |
+| Scan | 12 chains within 5%, all flops | 1,364 to 1,365 | 1,364 to 1,384, every scan flop on a chain, shift simulated | `checks/scan_shift.sh`, f4 |
+| Reset outputs | known from edge 3 | known and as specified | known and as specified | `checks/reset_xprop.sh`, f4 |
+| Router and DRC violations | none | 0 and 0 | 0 and 0 | f4 |
+| Equivalence of the netlists | proved | routed = synthesized (`equiv`) and = RTL (`rtl`) | ECO netlist = patched RTL resynthesized (`equiv`) and = patched RTL (`rtl`); routed ECO netlist = netlist of the edit | f4, `make eco-equivalence` |
+| Line and branch coverage | 90% | 99.83% and 99.52% | 99.83% and 99.53% of the patched RTL | f4 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20, and 14 of 14 hand mutants of the new logic | f4 |
+| ECO: release cells moved or resized | 0 (ECO goal) | -- | 0 and 0 | `frozen`, `goals`, f4 |
+| ECO: cells added, removed; nets rerouted | at most 800, 500; 3,900 (ECO goals) | -- | 676 and 310; 1,713 | `frozen`, `goals`, f4 |
+| ECO: the predistorter's 12 stages and every latency kept | unchanged | -- | kept: the clip flag is registered beside the DAC port register and crosses in three transport stages, 86 um apart | f4, `runs/eco_clip_count.rst` |
+| Cells | about 50,000 (first estimate, not a target) | 73,559 synthesized, 82,678 placed | 73,584 synthesized from the patched RTL; 83,044 placed in the ECO layout | f4 |
 
 The planned size is the size measured at two SC-QAM channels. It is 47%
 above the first estimate of about 50,000 cells, which was low: every channel
@@ -73,7 +84,10 @@ locked bound on the planned cell count is 100,000.
 
 ## Hand-off views
 
-`make views` (part of `make signoff`) builds into `build/views`:
+The hand-off views of release 1.1 are built from the ECO's routed database by
+`make eco-views` into `build/eco/views`, and those of release 1.0 by
+`make views` into `build/views`. Both are part of `make signoff`, and both
+hold the same files:
 
 | View | Files |
 |---|---|
@@ -87,9 +101,9 @@ locked bound on the planned cell count is 100,000.
 The constraints are written from the routed session with every reference
 resolved, as plain SDC. Their port delays count from the clock arrival at a
 named register clock pin (`-reference_pin`), whose arrival lies within a few
-picoseconds of the mean of all registers. `make views` ends by timing each
-file alone at SS and FF from the views and the kit's Liberty, without any
-warning and within 1 ps of the routed slacks. The integration notes
+picoseconds of the mean of all registers. Each build of the views ends by timing
+each file alone at SS and FF from the views and the kit's Liberty, without
+any warning and within 1 ps of the routed slacks. The integration notes
 (`doc/integration.rst`, Views) give the pin, its arrival and the slacks.
 
 ## Open items and limits
@@ -106,7 +120,15 @@ Nothing is open under the release bars. These limits stand:
 - The `rtl` comparison also rests on the equivalence checker's proofs for
   the mixer, composite interpolator and predistorter registers, which
   synthesis folds (`signoff/aquarius_duc.toml`, `[[retimed]]`).
-- Mutant 96 survives: the reset value of the capture arm countdown. No port
+- The ECO's own equivalence run proves the routed ECO netlist equal to the
+  netlist of the edit; that the edit changes only the listed registers rests
+  on the sign-off's `equiv` and `rtl` checks of the ECO netlist against the
+  patched RTL, not on a proof against release 1.0's netlist.
+- The clip count's new logic was checked by 14 hand mutants, all caught
+  (`runs/eco_clip_count.rst`); the sign-off's own draw of mutants is over the
+  whole design.
+- Mutant 96 survives in both releases: the reset value of the capture arm
+  countdown. No port
   can show it. The countdown only decides when `armed` is cleared, which
   changes nothing while `armed` is 0, and `armed` is 0 from reset until an
   arm executes, at the same edge that loads the countdown. Every bench run
@@ -126,9 +148,16 @@ Nothing is open under the release bars. These limits stand:
   numbered for an earlier slot mutes the new run (`restart_edges`); a word
   accepted in the execution cycle of a restart that finds the FIFO full is
   dropped without a mute.
-- Cases not run on the bench: a cutting read header that meets a full
-  configuration FIFO, a word offered while the reset is released, and an
-  answer word taken exactly at the edge at which the internal reset acts.
+- The three cases that release 1.0 had not run now run on its RTL and pass
+  (`runs/missing_cases.rst`): a cutting read header cannot meet a full
+  configuration FIFO, because a kept write always leaves room, so the set
+  `cut_full` covers the nearest cases; `release_hold` holds a word over the
+  release of the reset; `reset_answer` takes answer words at the edges of
+  a reset, and the word offered at edge 3 is taken, as the documents now
+  state. None needed an RTL fix.
+- The clip count's reads are exact only where a read's cycle is fixed: the
+  model refuses a vector set whose count could differ across the window of
+  a read that waits or follows a tap or capture word.
 
 ## Building and testing
 
@@ -142,17 +171,26 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the flow through placement with its own failure checks and the
-floorplan check, the equivalence of the placed netlist with the RTL, the
-early sign-off on the placed DEF, and the project's SLVT and predistorter
-checks. It took 613 s on a fresh clone of commit 90b18f8 with an empty HOME (6 passed, 0 failed).
+checks of release 1.0, applies the ECO patches to a copy and runs release
+1.1's lock, design and bench checks on it, then the flow through placement
+with its own failure checks and the floorplan check, the equivalence of the
+placed netlist with the RTL, the early sign-off on the placed DEF, and the
+project's SLVT and predistorter checks. Through `.ci/run` on a fresh clone of
+commit ce85039 with an empty HOME it took 850 s (7 passed, 0 failed), while
+another run of the sign-off command shared the machine.
 
-`make signoff` builds every stage from the RTL to GDS and the hand-off views,
-then runs the sign-off command and the own checks;
-`make signoff SIGNOFF_ARGS=--release` applies the release bars. Other
-targets: `make synth`, `make place`, `make final`, `make views`,
-`make own-checks`. The reference model regenerates the test vectors with
-`python3 model/scenarios.py`.
+`make signoff` builds release 1.0 from the RTL to GDS and its hand-off views,
+checks its routed DEF and netlist against the recorded checksums, builds the
+ECO of release 1.1 on that database with its views, and runs the sign-off
+command on both configurations (`signoff/aquarius_duc.toml` and
+`signoff/aquarius_duc_eco.toml`) and the own checks on both layouts;
+`make signoff SIGNOFF_ARGS=--release` applies the release bars. To build one
+release alone: `make final views` for release 1.0 (`build/pnr`,
+`build/views`), `make eco-final eco-views` for release 1.1 (`build/eco`).
+Other targets: `make synth`, `make place`, `make own-checks`,
+`make eco-own-checks`, `make release-check`. The reference model regenerates
+the test vectors with `python3 model/scenarios.py`; the ECO's copy makes its
+own in `build/eco/src`.
 
 ## Repository
 
@@ -164,8 +202,9 @@ targets: `make synth`, `make place`, `make final`, `make views`,
 | `tb/` | self-checking testbench and simulation models of the macros and the clock gate |
 | `tests/cases/` | test vectors and the own checks' bad-input cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, grid, scan, placement, clone, clock tree, routing, GDS, view and size-table scripts |
+| `flow/` | floorplan, grid, scan, placement, clone, clock tree, routing, GDS, view, size-table and ECO scripts |
 | `checks/` | the project's own checks and the CI script |
-| `signoff/` | sign-off configuration and locked limits |
+| `eco/` | the ECO of release 1.1: RTL patch, model and bench patch, list of changed registers |
+| `signoff/` | sign-off configurations of both releases, the ECO's frozen exceptions, locked limits |
 | `runs/` | runs table and run records |
 | `tools/` | tool-specific make include, synthesis scripts, versions |
