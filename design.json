@@ -57,14 +57,14 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
-   "+test=latency",
-   "+test=reset,reset_edge,release_hold,reset_answer",
+   "+test=latency,clip_saturate",
+   "+test=reset,reset_edge,release_hold,reset_answer,clip_reset",
    "+test=config,cut_dropped,cut_full",
    "+test=taps",
    "+test=channels,restart_fed,restart_edges",
-   "+test=capture",
+   "+test=capture,clip_meet",
    "+test=backpressure,read_credit",
-   "+test=predistorter",
+   "+test=predistorter,clip_workload",
    "+test=early_start,early_window",
    "+test=overflow,scqam_rules",
    "+test=packet_cut"

@@ -74,12 +74,6 @@ function_checks() {
   signoff_verdict signoff/aquarius_duc.toml build/signoff-ci "PARTIAL|OPEN" --only lock,design,bench,coverage,mutants
 }
 
-# release 1.1: the ECO patches applied to a copy, whose RTL, model and bench are checked beside release 1.0's
-eco_function_checks() {
-  make eco-src || return 1
-  signoff_verdict signoff/aquarius_duc_eco.toml build/signoff-ci-eco "PARTIAL|OPEN" --only lock,design,bench
-}
-
 early_checks() {
   signoff_verdict signoff/aquarius_duc.toml build/signoff-early "PARTIAL" --early build/pnr/place.def
 }
@@ -102,7 +96,6 @@ own_check_cases() {
 start=$SECONDS
 
 step function-checks function_checks
-step eco-function-checks eco_function_checks
 step flow make ci-flow && flow_passed=true
 step equivalence after_flow make equivalence-ci
 step early-checks after_flow early_checks

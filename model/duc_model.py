@@ -34,6 +34,8 @@ MAX_PACKET_WORDS = 16
 TAPS = 24
 CAPTURE_SAMPLES = 4096
 CAPTURE_RAM_SAMPLES = 2048
+CLIP_COUNT_LIMIT = 0xFFFF
+CLIP_COUNT_LAG = 4
 
 ID_VALUE = 0x44550001
 ADDR_ID = 0x0000
@@ -43,6 +45,7 @@ ADDR_DROP_COUNT = 0x0003
 ADDR_TAP_COMMIT = 0x0004
 ADDR_PD_COEF = 0x0010
 ADDR_PD_APPLY = 0x0016
+ADDR_CLIP_COUNT = 0x0017
 ADDR_CAP_CTRL = 0x0020
 ADDR_CAP_STATUS = 0x0021
 ADDR_CHANNEL = 0x0100
@@ -117,6 +120,12 @@ def sat(x, w):
 
 def quant(x, k, w):
     return sat(rnd(x, k), w)
+
+
+def clip_flag(x, e):
+    # the SAT of p or the SAT of dac changes its argument, and the saturation inside Q does not count
+    p = sat(x + e, 16)
+    return p != x + e or sat(rnd(p, 2), 14) != rnd(p, 2)
 
 
 def signed(x, w):
@@ -461,6 +470,45 @@ class CaptureRead:
         self.index = index
 
 
+class ClipRead:
+    # the word counts the clipped samples of DAC cycles up to a cycle in first..last, after the last clear in
+    # effect, and a clear executed at te is in effect for the words read from te + 1 on
+    def __init__(self, first, last, clears, before, description):
+        self.first = first
+        self.last = last
+        self.clears = clears
+        self.before = before
+        self.description = description
+
+    def outcomes(self, counted):
+        values = set()
+        clears = self.clears
+        for last in range(self.first, self.last + 1):
+            latest = last + CLIP_COUNT_LAG - 1
+            for k in range(-1, len(clears)):
+                if k >= 0:
+                    lo, hi = clears[k]
+                    if k < self.before:
+                        hi = min(hi, last + 1)
+                    if lo > latest:
+                        break
+                if k + 1 < len(clears) and (k + 1 < self.before or clears[k + 1][1] <= latest):
+                    continue
+                if k < 0:
+                    values.add(min(counted(last), CLIP_COUNT_LIMIT))
+                    continue
+                for te in range(lo, min(hi, latest) + 1):
+                    values.add(min(counted(last) - counted(te - CLIP_COUNT_LAG), CLIP_COUNT_LIMIT))
+        return values
+
+    def resolve(self, counted):
+        values = self.outcomes(counted)
+        if len(values) != 1:
+            raise ScenarioError(f'{self.description} counts up to DAC cycle {self.first}..{self.last}, '
+                                f'where the count can be {sorted(values)}')
+        return values.pop()
+
+
 class Control:
     def __init__(self, segment, scqam_channels, reset_ready=None):
         self.segment = segment
@@ -489,6 +537,7 @@ class Control:
         self.capture_done = False
         self.captures = []
         self.last_capture = None
+        self.clip_clears = []
         self.config_fifo = deque()
         self.popped = deque()
         self.arrival = None
@@ -506,6 +555,7 @@ class Control:
         self.ready_changes = sorted(segment.ready)
         self.now = 0
         self.late_reads = []
+        self.left = deque(maxlen=RESPONSE_FIFO_DEPTH)
 
     # helpers
 
@@ -560,7 +610,7 @@ class Control:
                 else:
                     self.data_arrival(t, tag, data)
             if self.response_fifo and self.response_fifo[0] <= t and self.ready(t):
-                self.response_fifo.popleft()
+                self.left.append((t, self.response_fifo.popleft()))
         for read in self.late_reads:
             read.resolve()
         for channel in self.channels.values():
@@ -735,14 +785,27 @@ class Control:
                     self.waiting_since = t
                 return
         waited = self.waiting_since is not None
+        since = self.waiting_since
         self.waiting_since = None
         self.config_fifo.popleft()
         lo = t
-        hi = max(entry.ta + PARSE_DELAY, self.parser_free_hi, t)
+        header_hi = max(entry.ta + PARSE_DELAY, self.parser_free_hi)
+        hi = max(header_hi, t)
         watch_lo = lo
         if waited:
             hi = max(hi, t + RESPONSE_WAIT_SLACK)
             watch_lo = t - 4
+
+        # answer word i is read in tw + 1 + i, where tw is te + 1 for an answer that fits at once, and for
+        # one that waits it is this cycle, after the handshake that freed the last place, if the header surely
+        # executed before it and the words that left had long been waiting in the response FIFO
+        if not waited:
+            room = t + 1 if lo == hi else None
+        elif header_hi < t and all(left - written >= RESPONSE_WAIT_SLACK for left, written in self.left
+                                   if left >= since):
+            room = t
+        else:
+            room = None
         self.step += 1
         self.order = (self.step, 0)
         if entry.kind == 'header':
@@ -755,7 +818,7 @@ class Control:
             self.parser_packet = entry.packet
             self.parser_index = 0
             if entry.packet.opcode == 2:
-                busy_lo, busy_hi = self.read_packet(entry, t, watch_lo, hi)
+                busy_lo, busy_hi = self.read_packet(entry, t, watch_lo, hi, room)
             else:
                 busy_lo, busy_hi = 1, 1
         else:
@@ -796,6 +859,10 @@ class Control:
             self.pd_staged[address - ADDR_PD_COEF] = signed(value, 18)
         elif address == ADDR_PD_APPLY:
             self.pd_apply(entry, t, lo, hi, description)
+        elif address == ADDR_CLIP_COUNT:
+            margin = 0 if lo == hi else WATCH_MARGIN
+            self.clip_clears.append((lo - margin, hi + margin))
+            self.note(t, f'clip count cleared at {lo}..{hi}')
         elif address == ADDR_CAP_CTRL:
             self.capture_control(value, entry, t, lo, hi, description)
         elif self.channel_register(address) is not None:
@@ -1044,19 +1111,32 @@ class Control:
         self.response_fifo.clear()
         return lost
 
-    def read_packet(self, entry, t, lo, hi):
+    def read_packet(self, entry, t, lo, hi, room=None):
         packet = entry.packet
         count = min(packet.length, MAX_PACKET_WORDS)
         self.reads.append((t, entry.ta, packet.address, count))
         busy_hi = 0
         busy_lo = count
         port_lo = lo
+        plain = room is not None
         for j in range(count):
             address = (packet.address + j) & 0xFFFF
             wait = self.read_wait(address)
             word_lo = lo + j
             word_hi = hi + busy_hi + wait
             busy_hi += wait
+            if address == ADDR_CLIP_COUNT:
+                # the word read in tq counts up to DAC cycle tq - 4, exact if no tap or capture word comes first
+                if plain:
+                    first = last = room + 1 + j - CLIP_COUNT_LAG
+                else:
+                    first, last = word_lo - CLIP_COUNT_LAG - WATCH_MARGIN, word_hi + WATCH_MARGIN
+                description = f'read {address:#06x} accepted at {entry.ta}, word {j}'
+                self.responses.append(ClipRead(first, last, self.clip_clears, len(self.clip_clears), description))
+                self.response_fifo.append(t + j + 1)
+                continue
+            if wait != PLAIN_READ_WAIT:
+                plain = False
             if self.tap_address(address) is not None:
                 # each access takes a later slot of the tap port than the one before it
                 port_lo = tap_port_slot(max(port_lo, word_lo) + 1)
@@ -1325,6 +1405,7 @@ def simulate_segment(segment, scqam_channels, dump=None, arith=Arithmetic, reset
     p_values = []
     pd_rows = []
     dac = []
+    clipped = []
     for t in range(samples):
         x = r[t]
         x2.append(arith.quant(x * x, 15, 16))
@@ -1341,9 +1422,19 @@ def simulate_segment(segment, scqam_channels, dump=None, arith=Arithmetic, reset
         p_values.append(p)
         value = arith.quant(p, 2, 14)
         dac.append(value)
+        clip = arith is Arithmetic and clip_flag(x, e)
+        clipped.append(clip)
         if dump is not None:
-            pd_rows.append((t, x, x2[t], x3[t], e, p, value))
+            pd_rows.append((t, x, x2[t], x3[t], e, p, value, int(clip)))
     dac_data = [0] * min(length, DAC_DELAY) + dac
+
+    # clipped samples by DAC cycle, the DAC port register holding sample t in cycle t + 40
+    clip_total = [0] * (min(length, DAC_DELAY) + 1)
+    for clip in clipped:
+        clip_total.append(clip_total[-1] + clip)
+
+    def counted(cycle):
+        return clip_total[max(0, min(cycle + 1, len(clip_total) - 1))]
 
     # feedback loop and capture
     delay = segment.fb_delay
@@ -1361,6 +1452,8 @@ def simulate_segment(segment, scqam_channels, dump=None, arith=Arithmetic, reset
     for value in control.responses:
         if isinstance(value, TapRead):
             value = value.value
+        if isinstance(value, ClipRead):
+            value = value.resolve(counted)
         if isinstance(value, CaptureRead):
             if value.capture is None:
                 value = 0
@@ -1380,6 +1473,7 @@ def simulate_segment(segment, scqam_channels, dump=None, arith=Arithmetic, reset
     result.x3 = x3
     result.e = e_values
     result.p = p_values
+    result.clipped = [False] * min(length, DAC_DELAY) + clipped
     if dump is not None:
         write_dump(dump, segment, control, result, channel_dump, pd_rows, feedback)
     return result
@@ -1414,7 +1508,7 @@ def write_dump(directory, segment, control, result, channel_dump, pd_rows, feedb
     combined_i, combined_q = result.combined
     table('C', 'frame c_i c_q', [(f, combined_i[f], combined_q[f]) for f in range(len(combined_i))])
     table('r', 't r', list(enumerate(result.r)))
-    table('pd', 't x x2 x3 e p dac', pd_rows)
+    table('pd', 't x x2 x3 e p dac clipped', pd_rows)
     table('dac_data', 'cycle dac_data fb_data', [(t, v, feedback(t)) for t, v in enumerate(result.dac_data)])
     rows = []
     index = 0

@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import duc_model as model
 from duc_model import (
-    ADDR_ACTIVE_TAP, ADDR_CAP_CTRL, ADDR_CAP_DAC, ADDR_CAP_FB, ADDR_CAP_STATUS, ADDR_CHANNEL,
+    ADDR_ACTIVE_TAP, ADDR_CAP_CTRL, ADDR_CAP_DAC, ADDR_CAP_FB, ADDR_CAP_STATUS, ADDR_CHANNEL, ADDR_CLIP_COUNT,
     ADDR_DROP_COUNT, ADDR_FLAGS, ADDR_ID, ADDR_PD_APPLY, ADDR_PD_COEF, ADDR_TAP, ADDR_TAP_COMMIT,
     HEADER_TAG, OFDMA_LATENCY, PACKET_DATA_TAG, REG_CTRL, REG_FCW, REG_GAIN, REG_STATUS, SCQAM_LATENCY,
     arm_boundary, channel_ids, ctrl_boundary, first_slot, frame_boundary, is_ofdma, is_slot, pd_boundary,
@@ -23,6 +23,7 @@ CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 OP_WRITE = 1
 OP_READ = 2
 FIG_WINDOW = 30720
+CLOSING_TAIL = 30
 QAM_LEVELS = (-1536, -512, 512, 1536)
 
 
@@ -411,6 +412,15 @@ class Builder:
         if max(self.words, default=0) >= length:
             raise BuildError('word after the end of the segment')
         return self
+
+    def closing_read(self, address, length=1):
+        # after the last configuration word of the segment, with the parser idle, so that it executes at h + 3
+        words = [t for t, (tag, _) in self.words.items() if tag in (HEADER_TAG, PACKET_DATA_TAG)]
+        h = self.free_config(max(max(words, default=-100) + 6, self.last_config + 6, self.parser_hi))
+        self.send(OP_READ, address, length=length, header_at=h)
+        if h + CLOSING_TAIL > self.length:
+            raise BuildError(f'no room for the closing read at {h} in a segment of {self.length} cycles')
+        return h
 
     def segment(self, index):
         segment = model.Segment(index, self.reset_cycles, self.fb_delay, self.length)
@@ -2100,6 +2110,414 @@ def read_values_all(result, register):
     return values
 
 
+# clip count
+
+CLIP_DC_WORD = 0x00001FFF
+
+
+def clip_reads(result):
+    reads = [value for value in result.control.responses if isinstance(value, model.ClipRead)]
+    return reads, read_values(result, ADDR_CLIP_COUNT)
+
+
+def clipped_by_cycle(case, length):
+    # clipped DAC cycles of the traffic alone, before any read or clear is placed
+    case.finish(length)
+    return model.simulate_segment(case.segment(0), case.S).clipped
+
+
+def read_clip_at(case, te, address=ADDR_CLIP_COUNT, length=1):
+    case.send(OP_READ, address, length=length, header_at=te - 3)
+    return te
+
+
+def clip_read_fits(case, te):
+    return te - 3 not in case.words and te - 3 >= case.last_config + 4 and te - 1 >= case.parser_hi
+
+
+def clear_fits(case, te):
+    ta = te - 3
+    return ta not in case.words and not case.maybe_due(ta) and case.header_slot(ta) is not None \
+        and ta + 2 >= case.parser_hi
+
+
+def clear_clip_at(case, te, value=0):
+    case.setting(ADDR_CLIP_COUNT, [value], te - 3)
+    return te
+
+
+def dc_clipping(case, after, gain=0xFFFF):
+    # both OFDMA channels at a constant full-scale sample and FCW 0 give a constant composite, and three
+    # square terms of +2.0 push every sample over the top
+    for ch in model.OFDMA_CHANNELS:
+        ta, _ = case.frame_setting(ch, gain=gain, after=after)
+        after = ta + 6
+    case.write(ADDR_PD_COEF, [0x1FFFF, 0x1FFFF, 0x1FFFF], after=after)
+    ta, _ = case.pd_apply(case.last_config + 6)
+    starts, t = start_channels(case, model.OFDMA_CHANNELS, ta + 6)
+    for ch in model.OFDMA_CHANNELS:
+        case.plans[ch][-1]['data'] = lambda n: CLIP_DC_WORD
+    return starts, t
+
+
+def full_scale(case, after):
+    # every channel at a constant full-scale word and FCW 0, so the composite itself reaches the top on one
+    # phase of each frame with the coefficients zero
+    t = after
+    for ch in range(case.S):
+        t = case.load_taps(ch, {0: (16384, 0), 1: (0, 0)}, t)
+    for ch in channel_ids(case.S):
+        ta, _ = case.frame_setting(ch, gain=0xFFFF, after=t)
+        t = ta + 6
+    starts, t = start_channels(case, channel_ids(case.S), t)
+    for ch in channel_ids(case.S):
+        word = CLIP_DC_WORD if is_ofdma(ch) else 0x000007FF
+        case.plans[ch][-1]['data'] = lambda n, value=word: value
+    return starts, t
+
+
+def phase_clipping(case, channels, after, gain=0xFFFF, taps_main=(32000, 0), ofdma_spread=4000, seed=1500):
+    # SC-QAM corner symbols in phase at the mixer, and random OFDMA samples, as in the predistorter set
+    rng = case.rng
+    t = after
+    for ch in channels:
+        if not is_ofdma(ch):
+            t = case.load_taps(ch, random_taps(rng, (0, 1), main=taps_main, spread=500), t)
+    for ch in channels:
+        mhz = 102.4 if not is_ofdma(ch) else 14.0 + 2 * (ch - 8)
+        ta, _ = case.frame_setting(ch, fcw_for(mhz), gain, after=t)
+        t = ta + 6
+    starts, t = start_channels(case, channels, t)
+    for ch in channels:
+        if is_ofdma(ch):
+            source = random.Random(seed + ch)
+            case.plans[ch][-1]['data'] = lambda n, source=source: ofdma_word(source, spread=ofdma_spread)
+        else:
+            turns = model.mixer_first_frame(ch, starts[ch]) % 4
+            i, q = ((1, 1), (-1, 1), (-1, -1), (1, -1))[turns]
+            word = (i * 2047 & 0xFFF) | (q * 2047 & 0xFFF) << 16
+            case.plans[ch][-1]['data'] = lambda n, value=word: value
+    return starts, t
+
+
+def random_clipping(case, channels, after, gain, coefficients, ofdma_spread=3500):
+    rng = case.rng
+    t = after
+    for ch in channels:
+        if not is_ofdma(ch):
+            t = case.load_taps(ch, workload_taps(rng), t)
+    frequencies = {0: 31.0, 1: 77.5, 8: 142.0, 9: 181.0}
+    for ch in channels:
+        ta, _ = case.frame_setting(ch, fcw_for(frequencies[ch]), gain, after=t)
+        t = ta + 6
+    case.write(ADDR_PD_COEF, coefficients, after=t)
+    ta, _ = case.pd_apply(case.last_config + 6)
+    starts, t = start_channels(case, channels, ta + 6)
+    for ch in channels:
+        if is_ofdma(ch):
+            source = random.Random(case.seed + ch)
+            case.plans[ch][-1]['data'] = lambda n, source=source: ofdma_word(source, spread=ofdma_spread)
+    return starts, t
+
+
+def settled(starts):
+    # the SC-QAM shaper spans eight symbols, so its output reaches full scale about 2,000 cycles after the start
+    return max(start + (300 if is_ofdma(ch) else 2100) for ch, start in starts.items())
+
+
+def spaced_reads(case, clipped, first, last, step):
+    te = first
+    while te < last:
+        while not clip_read_fits(case, te):
+            te += 1
+        read_clip_at(case, te)
+        te += step
+
+
+def pattern_reads(case, clipped, first, last, per_offset=2):
+    # a word read in tq counts DAC cycles up to tq - 4, so a lone clip at tq - 4 is counted and one at tq - 3
+    # to tq is not
+    te = first
+    wanted = {k: per_offset for k in range(5)}
+    while te < last and any(wanted.values()):
+        tq = te + 2
+        near = [clipped[tq - k] for k in range(7)]
+        for k, left in wanted.items():
+            alone = near[k] and sum(near[:6]) == 1
+            if left and alone and clip_read_fits(case, te):
+                read_clip_at(case, te)
+                wanted[k] -= 1
+                te += 12
+                break
+        te += 1
+    if any(wanted.values()):
+        raise BuildError(f'no lone clip for reads at offsets {[k for k, v in wanted.items() if v]}')
+    return te
+
+
+def meeting_clears(case, clipped, first, last, per_case=2):
+    # the sample of DAC cycle te - 3 is counted after a clear at te, the sample of te - 4 is cleared
+    te = first
+    wanted = {3: per_case, 4: per_case}
+    while te < last and any(wanted.values()):
+        near = [clipped[te - k] for k in range(7)]
+        for k, left in wanted.items():
+            alone = near[k] and sum(near[1:7]) == 1
+            if left and alone and clear_fits(case, te):
+                clear_clip_at(case, te, value=0xFFFFFFFF if wanted[k] % 2 else 0)
+                wanted[k] -= 1
+                after = te + 6
+                while not clip_read_fits(case, after):
+                    after += 1
+                read_clip_at(case, after)
+                te = after + 12
+                break
+        te += 1
+    if any(wanted.values()):
+        raise BuildError(f'no lone clip for clears with the sample at te - {[k for k, v in wanted.items() if v]}')
+    return te
+
+
+def clip_exact(label, count=None):
+    def check(result):
+        reads, values = clip_reads(result)
+        inexact = [read.description for read in reads if read.first != read.last]
+        if inexact or (count is not None and len(reads) != count):
+            print(f'{label}: {len(reads)} CLIP_COUNT words, not exact: {inexact}', file=sys.stderr)
+            return False
+        return True
+
+    return (label, check)
+
+
+def run_clip_workload():
+    builders = []
+
+    # segment 0: a large GAIN on both channel types, coefficients zero, so only the top clips
+    case = Builder(reset_cycles=10, seed=1501)
+    starts, t = phase_clipping(case, channel_ids(case.S), 3)
+    begin = settled(starts)
+    clipped = clipped_by_cycle(case, begin + 1500)
+    spaced_reads(case, clipped, begin, begin + 1400, 37)
+    case.checks.append(clip_exact('gain reads exact'))
+    builders.append(case)
+
+    # segment 1: coefficients with a cube term push p over the top and under the bottom, both types running
+    case = Builder(reset_cycles=11, seed=1502)
+    starts, t = random_clipping(case, channel_ids(case.S), 3, 0xC000, [0, 0, 0, 0x1FFFF, 0x1FFFF, 0x1FFFF])
+    begin = settled(starts)
+    clipped = clipped_by_cycle(case, begin + 1500)
+    spaced_reads(case, clipped, begin, begin + 1400, 41)
+    case.checks.append(clip_exact('coefficient reads exact'))
+    builders.append(case)
+
+    # segments 2 and 3: each channel type clips on its own through the coefficients
+    for index, channels in ((2, range(case.S)), (3, model.OFDMA_CHANNELS)):
+        case = Builder(reset_cycles=9, seed=1501 + index)
+        starts, t = random_clipping(case, channels, 3, 0xFFFF, [0, 0, 0, 0x1FFFF, 0x1FFFF, 0x1FFFF])
+        begin = settled(starts)
+        clipped = clipped_by_cycle(case, begin + 1200)
+        spaced_reads(case, clipped, begin, begin + 1100, 53)
+        case.checks.append(clip_exact(f'reads exact in segment {index}'))
+        builders.append(case)
+
+    # segment 4: a constant composite, the largest square coefficient and a small cube coefficient put x + e
+    # exactly on 32766, which only the SAT of dac clips, then on 32765, which is not clipped
+    case = Builder(reset_cycles=9, seed=1505)
+    starts, t = dc_clipping(case, 3, gain=0xFFFF)
+    begin = max(starts.values()) + 300
+    probe = Builder(reset_cycles=9, seed=1505)
+    probe.words, probe.plans = dict(case.words), case.plans
+    probe.finish(begin + 30)
+    levels = model.simulate_segment(probe.segment(0), case.S)
+    x = levels.r[begin - model.DAC_DELAY]
+    x2 = levels.x2[begin - model.DAC_DELAY]
+    x3 = levels.x3[begin - model.DAC_DELAY]
+    square = 0x1FFFF
+    t = begin
+    for target in (32766, 32765, 32766):
+        estimate = (((target - x) << 16) - square * x2) // x3
+        cube = next(c for c in range(estimate - 8, estimate + 9)
+                    if model.quant(square * x2 + c * x3, 16, 16) == target - x)
+        case.write(ADDR_PD_COEF, [square, 0, 0, cube & 0x3FFFF, 0, 0], after=t)
+        ta, boundary = case.pd_apply(case.last_config + 6)
+        t = boundary + 200
+    clipped = clipped_by_cycle(case, t + 200)
+    spaced_reads(case, clipped, begin, t + 150, 31)
+    case.checks.append(clip_exact('reads exact at the top edge'))
+    case.checks.append(('x + e on 32766 and 32765', lambda result: {32765, 32766} <= {
+        x + e for x, e in zip(result.r, result.e)}))
+    builders.append(case)
+    return builders
+
+
+def run_clip_meet():
+    builders = []
+
+    # segment 0: the release probe, then lone clips near reads and clears
+    case = Builder(reset_cycles=10, seed=1601)
+    read_clip_at(case, 6)
+    case.read(ADDR_FLAGS, 1, after=case.parser_hi)
+    case.write(ADDR_CLIP_COUNT, [0x1234], after=case.parser_hi)
+    case.read(ADDR_FLAGS, 1, after=case.parser_hi)
+    starts, t = random_clipping(case, channel_ids(case.S), case.parser_hi, 0xA000,
+                                [0, 0, 0, 0x1FFFF, 0x1FFFF, 0x1FFFF])
+    begin = settled(starts)
+    clipped = clipped_by_cycle(case, begin + 9000)
+    te = pattern_reads(case, clipped, begin, begin + 4000)
+    te = meeting_clears(case, clipped, te + 20, begin + 8500)
+    expect_reads(case, 'release probe', {ADDR_FLAGS: [0, 0]})
+    case.checks.append(clip_exact('reads exact'))
+    builders.append(case)
+
+    # segment 1: every sample clips, with a two-word write from PD_APPLY, a read of eight words from
+    # PD_COEF and the same read waiting for room behind sixteen words
+    case = Builder(reset_cycles=10, seed=1602)
+    starts, t = dc_clipping(case, 3)
+    begin = max(starts.values()) + 300
+    clipped = clipped_by_cycle(case, begin + 900)
+    if not all(clipped[begin:begin + 900]):
+        raise BuildError('constant traffic does not clip every sample')
+    spaced_reads(case, clipped, begin, begin + 60, 19)
+    te = case.parser_hi + 8
+    while not clear_fits(case, te):
+        te += 1
+    clear_clip_at(case, te)
+    te += 5
+    while not clip_read_fits(case, te):
+        te += 1
+    read_clip_at(case, te)
+    _, cycles = case.send(OP_WRITE, ADDR_PD_APPLY, [1, 0], after=case.parser_hi + 3)
+    case.read(ADDR_CLIP_COUNT, 1, after=case.parser_hi)
+
+    # writes to the neighbours and to the other counters leave the count alone
+    neighbours = ((ADDR_FLAGS, 0x3F), (ADDR_DROP_COUNT, 0), (ADDR_CLIP_COUNT + 1, 1), (ADDR_PD_COEF + 5, 0))
+    for address, value in neighbours:
+        case.write(address, [value], after=case.parser_hi)
+        case.read(ADDR_CLIP_COUNT, 1, after=case.parser_hi)
+    case.read(ADDR_PD_COEF, 8, after=max(pd_boundary(cycles[0]) + 6, case.parser_hi))
+    case.read(ADDR_CLIP_COUNT, 1, after=case.parser_hi)
+    hold = case.parser_hi + 6
+    case.ready.append((hold, 0))
+    case.read(ADDR_PD_COEF, 16, after=hold + 3)
+    case.read(ADDR_PD_COEF, 8, after=case.last_config)
+    release = case.last_config + 40
+    case.ready.append((release, 1))
+    case.parser_hi = release + 60
+    case.read(ADDR_CLIP_COUNT, 1, after=case.parser_hi)
+    case.checks.append(clip_exact('reads exact with every sample clipped'))
+    builders.append(case)
+    return builders
+
+
+def run_clip_saturate():
+    case = Builder(reset_cycles=9, seed=1701)
+    starts, t = dc_clipping(case, 3)
+    begin = max(starts.values()) + 300
+    length = begin + 66100
+    clipped = clipped_by_cycle(case, length)
+    totals = [0]
+    for clip in clipped:
+        totals.append(totals[-1] + clip)
+
+    # one word counts exactly 0xFFFF samples, taken from a longer read where the header's cycle is taken
+    for target in (1000, 65520, 65535, 65545, 65600, 66000):
+        last = next(cycle for cycle in range(len(clipped)) if totals[cycle + 1] >= target)
+        if target != 0xFFFF:
+            te = last + 2
+            while not clip_read_fits(case, te):
+                te += 1
+            read_clip_at(case, te)
+            continue
+        for index in range(8):
+            te = last + 2 - index
+            if clip_read_fits(case, te):
+                read_clip_at(case, te, ADDR_CLIP_COUNT - index, index + 1)
+                break
+        else:
+            raise BuildError('no read counts exactly 0xFFFF')
+    te = case.parser_hi + 8
+    while not clear_fits(case, te):
+        te += 1
+    clear_clip_at(case, te)
+    te += 6
+    while not clip_read_fits(case, te):
+        te += 1
+    read_clip_at(case, te)
+    case.checks.append(clip_exact('reads exact'))
+    case.checks.append(('count stops at 0xFFFF', lambda result: clip_reads(result)[1][1:6] ==
+                        [clip_reads(result)[1][1]] + [0xFFFF] * 4 and clip_reads(result)[1][1] < 0xFFFF))
+    return [case]
+
+
+CLIP_RESETS = [(reset_cycles, release) for reset_cycles in (1, 2, 3) for release in model.RELEASE_PHASES]
+
+
+def clip_reads_from_count_zero(case, cycles):
+    # the first read is the one the parser executes first after the reset, from a header taken at count 0
+    found = []
+    for te in cycles:
+        while not clip_read_fits(case, te):
+            te += 1
+        read_clip_at(case, te)
+        found.append(te)
+    return found
+
+
+def clipping_to_the_end(case, after, tail=150):
+    starts, t = dc_clipping(case, after)
+    begin = max(starts.values()) + 300
+    clipped = clipped_by_cycle(case, begin + tail)
+    if not all(clipped[begin:]):
+        raise BuildError('constant traffic does not clip every sample')
+    return begin, clipped
+
+
+def run_clip_reset():
+    builders = []
+
+    # segment 0: the composite at full scale up to the reset, so that the predistorter registers that the
+    # reset leaves hold clipping samples
+    case = Builder(reset_cycles=10, seed=1801)
+    starts, t = full_scale(case, 3)
+    begin = settled(starts)
+    clipped = clipped_by_cycle(case, begin + 400)
+    spaced_reads(case, clipped, begin, begin + 200, 23)
+    case.checks.append(clip_exact('reads before the reset exact'))
+    builders.append(case)
+
+    # segment 1: a reset of 8 cycles, a read accepted at count 0, then every sample clipping up to the next
+    # reset
+    case = Builder(reset_cycles=8, seed=1802)
+    read_clip_at(case, 3)
+    case.read(ADDR_FLAGS, 1, after=case.parser_hi)
+    read_clip_at(case, case.parser_hi + 9)
+    begin, clipped = clipping_to_the_end(case, case.parser_hi + 3, tail=300)
+    spaced_reads(case, clipped, begin - 200, begin + 200, 29)
+    expect_reads(case, 'count 0 after the reset', {ADDR_FLAGS: [0]})
+    case.checks.append(('reads at count 0', lambda result: clip_reads(result)[1][:2] == [0, 0]))
+    builders[0].checks.append(('composite clips before the reset', lambda result: sum(result.clipped[-30:]) >= 9
+                               and not any(result.e[-30:])))
+    case.checks.append(clip_exact('reads after the reset exact'))
+    builders.append(case)
+
+    # segments 2 to 10: resets of 1 to 3 cycles in each release phase, each asserted while every sample clips.
+    # After a reset of 1 cycle the transport stages in u_config leave reset at edge 4, so a flag registered at
+    # edge 3 would still reach the count
+    for index, (reset_cycles, release) in enumerate(CLIP_RESETS, 2):
+        case = Builder(reset_cycles=reset_cycles, seed=1801 + index)
+        case.release = release
+        reads = clip_reads_from_count_zero(case, (3, 9, 30, 90))
+        begin, clipped = clipping_to_the_end(case, case.parser_hi + 3)
+        spaced_reads(case, clipped, begin - 150, begin + 100, 31)
+        builders[-1].checks.append(('every sample clips up to the reset', lambda result: all(result.clipped[-40:])))
+        case.checks.append((f'reads from count 0 give 0 after a reset of {reset_cycles}',
+                            lambda result, count=len(reads): clip_reads(result)[1][:count] == [0] * count))
+        case.checks.append(clip_exact(f'reads after the reset of {reset_cycles} cycles exact'))
+        builders.append(case)
+    return builders
+
+
 RUNS = {
     'workload': run_workload,
     'latency': run_latency,
@@ -2123,6 +2541,10 @@ RUNS = {
     'early_window': run_early_window,
     'scqam_rules': run_scqam_rules,
     'reset_answer': run_reset_answer,
+    'clip_workload': run_clip_workload,
+    'clip_meet': run_clip_meet,
+    'clip_saturate': run_clip_saturate,
+    'clip_reset': run_clip_reset,
 }
 
 
@@ -2182,6 +2604,7 @@ def write_lines(path, lines):
 
 def generate(name, directory, verbose=True):
     builders = RUNS[name]()
+    closing = builders[-1].closing_read(ADDR_CLIP_COUNT)
     segments = [case.segment(index) for index, case in enumerate(builders)]
     results = []
     following = [later.reset_ready for later in builders[1:]] + [None]
@@ -2199,6 +2622,9 @@ def generate(name, directory, verbose=True):
             if found != window[1]:
                 raise BuildError(f'{name} {window[0]}: the model gives latency {found}, not {window[1]}')
         results.append(result)
+    final = results[-1].control.responses[-1]
+    if not isinstance(final, model.ClipRead):
+        raise BuildError(f'{name}: the closing read at {closing} is not the last response')
     extra = POST_CHECKS.get(name)
     if extra is not None:
         extra(builders, results)
@@ -2218,7 +2644,9 @@ def generate(name, directory, verbose=True):
     if verbose:
         detail = ', '.join(f'seg {i}: {case.length}' for i, case in enumerate(builders))
         responses = sum(len(r.responses) for r in results)
-        print(f'{name:13s} {cycles:7d} cycles ({detail}); {responses} response words')
+        span = f'{final.first}' if final.first == final.last else f'{final.first}..{final.last}'
+        print(f'{name:13s} {cycles:7d} cycles ({detail}); {responses} response words, '
+              f'CLIP_COUNT {results[-1].responses[-1]} up to DAC cycle {span}')
     return cycles, builders, results
 
 

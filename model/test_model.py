@@ -403,6 +403,61 @@ def test_rejects():
           f'{run.first_read} {run.underflows}')
 
 
+def test_clip_count():
+    # every DAC cycle from 100 on clips, so a count is the number of cycles in its window
+    def every(cycle):
+        return max(0, cycle - 99)
+
+    def value(first, last=None, clears=(), before=0):
+        read = model.ClipRead(first, first if last is None else last, list(clears), before, 'read')
+        return read.resolve(every)
+
+    edges = [x for x in range(-33000, 33000) if model.clip_flag(x, 0) or model.clip_flag(0, x)]
+    check('clip flag ends', edges == list(range(-33000, -32768)) + list(range(32766, 33000)))
+    check('clip read up to its cycle', value(200) == 101)
+    check('clip clear keeps te - 3', value(200, clears=[(190, 190)], before=1) == 200 - 186)
+    check('clip clear after the read in order', value(200, clears=[(203, 203)]) == 200 - 199
+          and value(200, clears=[(204, 204)]) == 101)
+    check('clip count stops at 0xFFFF', value(70000) == 0xFFFF and value(70000, clears=[(69990, 69990)], before=1) == 14)
+    try:
+        value(200, 203)
+        check('clip window that changes the count is refused', False)
+    except model.ScenarioError:
+        pass
+    check('clip window before any clip', value(20, 60) == 0)
+    try:
+        value(200, clears=[(198, 205)])
+        check('clip clear of uncertain cycle is refused', False)
+    except model.ScenarioError:
+        pass
+
+    # the model on the block: a probe of the release, reads and a clear while every sample clips
+    case = Builder(reset_cycles=9, seed=41)
+    scenarios.read_clip_at(case, 6)
+    case.read(scenarios.ADDR_FLAGS, 1, after=case.parser_hi)
+    case.write(model.ADDR_CLIP_COUNT, [7], after=case.parser_hi)
+    case.read(scenarios.ADDR_FLAGS, 1, after=case.parser_hi)
+    starts, _ = scenarios.dc_clipping(case, case.parser_hi + 3)
+    begin = max(starts.values()) + 300
+    clipped = scenarios.clipped_by_cycle(case, begin + 200)
+    first = scenarios.read_clip_at(case, next(te for te in range(begin, begin + 20)
+                                              if scenarios.clip_read_fits(case, te)))
+    cleared = next(te for te in range(first + 10, first + 40) if scenarios.clear_fits(case, te))
+    scenarios.clear_clip_at(case, cleared)
+    after = next(te for te in range(cleared + 5, cleared + 30) if scenarios.clip_read_fits(case, te))
+    scenarios.read_clip_at(case, after)
+    eight = next(te for te in range(after + 6, after + 40) if scenarios.clip_read_fits(case, te))
+    scenarios.read_clip_at(case, eight, scenarios.ADDR_PD_COEF, 8)
+    result = model.simulate_segment(case.segment(0), scenarios.SCQAM_CHANNELS)
+    counts = scenarios.read_values(result, model.ADDR_CLIP_COUNT)
+    flags = scenarios.read_values(result, scenarios.ADDR_FLAGS)
+    expected = [0, sum(clipped[:first - 1]), after - cleared + 2, eight + 5 - cleared + 4]
+    check('clip flag is the two SAT rule', all(clip == (x + e > 32765 or x + e < -32768) for clip, x, e
+                                              in zip(result.clipped[model.DAC_DELAY:], result.r, result.e)))
+    check('clip count on the block', counts == expected and flags == [0, 0] and all(clipped[begin:begin + 200]),
+          f'{counts} {expected} {flags}')
+
+
 def test_vectors():
     for name in scenarios.RUNS:
         stim = os.path.join(scenarios.CASES, name + '.stim')
@@ -421,7 +476,8 @@ def test_vectors():
 
 def main():
     tests = [test_arithmetic, test_tables, test_unit_tap, test_cic_range, test_frequency_plan, test_latency,
-             test_period_numbers, test_restart, test_packets, test_reset_words, test_reset_answers, test_rejects]
+             test_period_numbers, test_restart, test_packets, test_reset_words, test_reset_answers, test_rejects,
+             test_clip_count]
     if '--quick' not in sys.argv:
         tests.append(test_vectors)
     for test in tests:

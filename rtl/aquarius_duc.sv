@@ -63,6 +63,7 @@ module aquarius_duc #(
   logic [NCH-1:0][15:0] ch_gain;
   logic [5:0][17:0]     pd_coef;
   logic                 pd_apply_toggle;
+  logic                 clip;
   logic                 cap_arm_toggle;
   logic [9:0]           cap_fb_offset;
 
@@ -161,7 +162,8 @@ module aquarius_duc #(
     .cap_rd_ack      (cap_rd_ack),
     .cap_rd_data     (cap_rd_data),
     .cap_busy        (cap_busy),
-    .cap_done        (cap_done)
+    .cap_done        (cap_done),
+    .clip            (clip)
   );
 
   duc_scqam #(S) u_scqam (
@@ -233,7 +235,8 @@ module aquarius_duc #(
     .pd_apply_toggle (pd_apply_toggle),
     .fb_data         (fb_data),
     .dac_data        (dac_data),
-    .fb_sample       (fb_sample)
+    .fb_sample       (fb_sample),
+    .clip            (clip)
   );
 
   duc_capture u_capture (

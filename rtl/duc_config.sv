@@ -41,7 +41,8 @@ module duc_config #(
   input  logic                                  cap_rd_ack,
   input  logic [31:0]                           cap_rd_data,
   input  logic                                  cap_busy,
-  input  logic                                  cap_done
+  input  logic                                  cap_done,
+  input  logic                                  clip
 );
 
   localparam int S = SCQAM_CHANNELS;
@@ -66,7 +67,8 @@ module duc_config #(
     REG_STATUS,
     REG_TAP,
     REG_ACTIVE_TAP,
-    REG_CAPTURE
+    REG_CAPTURE,
+    REG_CLIP_COUNT
   } register_t;
 
   typedef enum logic [2:0] {
@@ -207,6 +209,7 @@ module duc_config #(
   // register file
   logic [5:0]            flags;
   logic [15:0]           drop_count;
+  logic [15:0]           clip_count;
   logic                  commit_pending;
   logic [5:0][17:0]      coef_staged;
   logic [7:0]            apply_countdown;
@@ -230,6 +233,7 @@ module duc_config #(
         6'h04: region = REG_TAP_COMMIT;
         6'h10, 6'h11, 6'h12, 6'h13, 6'h14, 6'h15: region = REG_PD_COEF;
         6'h16: region = REG_PD_APPLY;
+        6'h17: region = REG_CLIP_COUNT;
         6'h20: region = REG_CAP_CTRL;
         6'h21: region = REG_CAP_STATUS;
         default: region = REG_NONE;
@@ -386,6 +390,7 @@ module duc_config #(
       REG_BUILD: read_value = 32'(S);
       REG_FLAGS: read_value = 32'(flags);
       REG_DROP_COUNT: read_value = 32'(drop_count);
+      REG_CLIP_COUNT: read_value = 32'(clip_count);
       REG_TAP_COMMIT: read_value = 32'(commit_pending);
       REG_PD_COEF: read_value = 32'(signed'(coef_value));
       REG_PD_APPLY: read_value = 32'(apply_countdown != 8'd0);
@@ -677,6 +682,25 @@ module duc_config #(
     end else begin
       flags <= (flags & ~flag_clear) | flag_events;
       drop_count <= drop_sum[16] ? 16'hffff : drop_sum[15:0];
+    end
+  end
+
+  // clip count; the flag crosses the strip in three transport stages, and a clipped sample wins
+  // over a clear in the same cycle
+  logic [2:0]  clip_transport;
+  logic        clip_clear;
+  logic [16:0] clip_sum;
+
+  assign clip_clear = write_strobe && write_region == REG_CLIP_COUNT;
+  assign clip_sum = (clip_clear ? 17'd0 : 17'(clip_count)) + 17'(clip_transport[2]);
+
+  always_ff @(posedge clk) begin
+    if (reset_local) begin
+      clip_transport <= '0;
+      clip_count <= '0;
+    end else begin
+      clip_transport <= {clip_transport[1:0], clip};
+      clip_count <= clip_sum[16] ? 16'hffff : clip_sum[15:0];
     end
   end
 

@@ -6,7 +6,8 @@ module duc_pd (
   input  logic             pd_apply_toggle,
   input  logic [11:0]      fb_data,
   output logic [13:0]      dac_data,
-  output logic [11:0]      fb_sample
+  output logic [11:0]      fb_sample,
+  output logic             clip
 );
 
   // the set visible at the decoder in cycle Tb - 8 is sampled as it leaves the transport registers
@@ -254,6 +255,19 @@ module duc_pd (
       dac_data <= '0;
     end else begin
       dac_data <= dac_value;
+    end
+  end
+
+  // clipped sample: SAT of p acts outside [-32768, 32767], SAT of dac from p = 32766 on
+  logic clip_value;
+
+  assign clip_value = corrected > 17'sd32765 || corrected < -17'sd32768;
+
+  always_ff @(posedge clk) begin
+    if (local_reset || settling) begin
+      clip <= 1'b0;
+    end else begin
+      clip <= clip_value;
     end
   end
 

@@ -1,0 +1,31 @@
+ECO on the routed database
+==========================
+
+Release 1.1 was built as a functional ECO on release 1.0's routed database
+(run record ``runs/eco_clip_count.rst``). Its two patches are now folded
+into the source tree; they remain in the history at commit f1251d7, with
+the configuration that judged that ECO (``signoff/aquarius_duc_eco.toml``
+and its list of removed cells).
+
+The ECO stage stays usable for the next change on the tree's routed
+database (``build/pnr/final.odb``). It is not part of ``make ci`` or
+``make signoff``. What it needs in this folder:
+
+- the RTL patch and the model and bench patch, as ``NN_name.patch`` files
+  applied in name order with ``patch -p1`` from the project's root;
+- ``changed_registers.txt``, one regular expression a line naming the
+  registers of the routed netlist whose fan-in cones change (new registers
+  are found by the stage itself).
+
+Then ``make eco-final eco-views`` builds the patched copy in
+``build/eco/src`` (its vector sets made again by the patched model),
+synthesizes it with the tree's script, copies the changed cones into the
+routed database (``flow/eco_netlist.py``, ``flow/eco.tcl``), routes the
+touched nets incrementally and writes the GDS, timing, the touched paths,
+pictures, the equivalence of the routed netlist with the edit and the
+views. The sign-off configuration of the ECO is written for each ECO, as
+release 1.1's was: the limits included, the patched copy's
+``build/eco/design.json``, a ``[frozen]`` table against
+``build/pnr/final.def`` whose exceptions are the list that the stage writes
+(``build/eco/pnr/frozen_except.toml``), and the ECO's goals. Without a
+patch here, ``make eco-src`` stops with a message.

@@ -16,29 +16,34 @@ on M5 to M7),
 with the two 128x64 SRAMs of the SC-QAM engine left of centre and the four
 upright 256x128 capture SRAMs at right.
 
-**Status: Release 1.1, signed off.** Release 1.1 adds the clip count
-`CLIP_COUNT` at 0x0017 (`doc/interface.rst`, Clip count) as a functional ECO
-on the routed database of release 1.0: the patches in `eco/` (RTL, model and
-bench) are applied to a copy of the release's files, and `flow/eco.tcl` copies
-the fan-in cones of the 20 new and 17 changed registers of the patched
-netlist into release 1.0's layout. No cell of release 1.0 moved or changed
-size, and the outline, pins and pin order are those of release 1.0
-(`runs/eco_clip_count.rst`). `make signoff SIGNOFF_ARGS=--release` on a
-fresh clone of commit f1251d7 rebuilt both releases from the RTL and gave
-SIGNOFF PASS under the release bars for both configurations (release 1.0:
-29 passed; release 1.1: 31 passed, with lock, record, the frozen table and
-the ECO's goals), and the project's own checks passed on both layouts (run
-f4, `runs/signoff.rst`). The design files of release 1.1 are those of commit
-f1251d7; the commits after it change the ECO's picture stage and documents
-only, and the tag `v1.1` marks the last of them.
+**Status: release 1.2 in progress; release 1.1 is the last signed off.**
+Release 1.2 keeps release 1.1's function, outline and pins and is rebuilt
+from the RTL for lower power (target: at most 67.7 mW on the workload run at
+TT, against 79.7 mW for release 1.1). Its first step is done: release 1.1,
+which was built as a functional ECO on release 1.0's routed database, is
+folded into the source tree. Its RTL, model, scenario builder, model tests,
+bench runs and the 26 vector sets are now the tree's own, `make ci` and
+`make signoff` build and judge this one design, and the ECO stage stays in
+`flow/` and the `Makefile` for the next ECO (`eco/README.rst`). Until the
+release 1.2 layout is built and judged, the figures below are those of
+releases 1.0 and 1.1.
 
-Release 1.0 stays as it was signed off (tag `v1.0`, run f3). Its RTL,
-constraints and flow scripts are unchanged, and `make route` rebuilds its
-routed DEF and netlist to the checksums in `runs/release_1_0.sha256`, which
-`make signoff` checks (`make release-check`). Its RTL was frozen at commit
-66788dc and changed twice after freeze, keeping the outline, at b43a39c and
-c29b28b (`doc/design_review.rst`). The die is 422.172 x 86.400 um and the
-core 420.012 x 84.240 um in both releases.
+## Releases
+
+Tags do not come with the repository, so each release is named by commits.
+A release is rebuilt by checking out the commit of its files and running
+its command from the project's root.
+
+| Release | Files (commit) | Record (commit) | Verdict | Rebuild |
+|---|---|---|---|---|
+| 1.0 | c527114 | 90b18f8 | SIGNOFF PASS, 29 passed, under the release bars (run f3; again in run f4) | `git checkout c527114 && make signoff SIGNOFF_ARGS=--release` |
+| 1.1 | f1251d7 | a30ddad | SIGNOFF PASS, 31 passed, under the release bars, configuration `aquarius_duc_eco` (run f4) | `git checkout f1251d7 && make signoff SIGNOFF_ARGS=--release` (release 1.1 is built in `build/eco`, beside release 1.0 in `build/pnr`) |
+| 1.2 | -- | -- | not yet built | -- |
+
+Release 1.0's RTL was frozen at commit 66788dc and changed twice after
+freeze, keeping the outline, at b43a39c and c29b28b
+(`doc/design_review.rst`). The die is 422.172 x 86.400 um and the core
+420.012 x 84.240 um in every release.
 
 ## Targets and results
 
@@ -84,10 +89,9 @@ locked bound on the planned cell count is 100,000.
 
 ## Hand-off views
 
-The hand-off views of release 1.1 are built from the ECO's routed database by
-`make eco-views` into `build/eco/views`, and those of release 1.0 by
-`make views` into `build/views`. Both are part of `make signoff`, and both
-hold the same files:
+`make views` builds the hand-off views of the tree's routed database into
+`build/views`; it is part of `make signoff`. Release 1.1's views were built
+from its ECO database at commit f1251d7 (`make eco-views`). The views are:
 
 | View | Files |
 |---|---|
@@ -171,26 +175,19 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks of release 1.0, applies the ECO patches to a copy and runs release
-1.1's lock, design and bench checks on it, then the flow through placement
-with its own failure checks and the floorplan check, the equivalence of the
-placed netlist with the RTL, the early sign-off on the placed DEF, and the
-project's SLVT and predistorter checks. Through `.ci/run` on a fresh clone of
-commit ce85039 with an empty HOME it took 850 s (7 passed, 0 failed), while
-another run of the sign-off command shared the machine.
+checks, then the flow through placement with its own failure checks and the
+floorplan check, the equivalence of the placed netlist with the RTL, the
+early sign-off on the placed DEF, and the project's SLVT and predistorter
+checks.
 
-`make signoff` builds release 1.0 from the RTL to GDS and its hand-off views,
-checks its routed DEF and netlist against the recorded checksums, builds the
-ECO of release 1.1 on that database with its views, and runs the sign-off
-command on both configurations (`signoff/aquarius_duc.toml` and
-`signoff/aquarius_duc_eco.toml`) and the own checks on both layouts;
-`make signoff SIGNOFF_ARGS=--release` applies the release bars. To build one
-release alone: `make final views` for release 1.0 (`build/pnr`,
-`build/views`), `make eco-final eco-views` for release 1.1 (`build/eco`).
-Other targets: `make synth`, `make place`, `make own-checks`,
-`make eco-own-checks`, `make release-check`. The reference model regenerates
-the test vectors with `python3 model/scenarios.py`; the ECO's copy makes its
-own in `build/eco/src`.
+`make signoff` builds the tree's design from the RTL to GDS and its hand-off
+views, and runs the sign-off command (`signoff/aquarius_duc.toml`) and the
+own checks on the layout; `make signoff SIGNOFF_ARGS=--release` applies the
+release bars. Other targets: `make synth`, `make place`, `make final`,
+`make views`, `make own-checks`. The reference model regenerates the test
+vectors with `python3 model/scenarios.py`. The ECO targets (`make eco`,
+`make eco-final` and the rest) build an ECO on the tree's routed database
+from the patches in `eco/`, and are not part of the default targets.
 
 ## Repository
 
@@ -204,7 +201,7 @@ own in `build/eco/src`.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, grid, scan, placement, clone, clock tree, routing, GDS, view, size-table and ECO scripts |
 | `checks/` | the project's own checks and the CI script |
-| `eco/` | the ECO of release 1.1: RTL patch, model and bench patch, list of changed registers |
-| `signoff/` | sign-off configurations of both releases, the ECO's frozen exceptions, locked limits |
+| `eco/` | how to build the next ECO on the routed database (release 1.1's patches are folded into the tree) |
+| `signoff/` | sign-off configuration and locked limits |
 | `runs/` | runs table and run records |
 | `tools/` | tool-specific make include, synthesis scripts, versions |
