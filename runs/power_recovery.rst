@@ -1,0 +1,204 @@
+Power recovery for release 1.2
+==============================
+
+Release 1.1 was signed off at 79.7 mW on the workload run at TT (run f4).
+Release 1.2 keeps its function, outline, pins and every limit, and aims at
+67.7 mW or less on the same workload run, mode and corner, as a rebuild
+from the RTL.
+
+1. Where the power goes in release 1.1
+--------------------------------------
+
+Source: the sign-off command's power step of run f4 (configuration of
+release 1.1, commit f1251d7): its figures in ``report.json``, each instance
+in ``power/instances.tsv`` and the workload's activity in
+``activity/activity.tcl``. The tables are printed by
+``flow/power_breakdown.py`` from that run's folder. The workload run is the
+bench run ``+test=workload`` on the final netlist, 27.7 us at 1228.5 MHz,
+with two SC-QAM channels running, in mode ``func`` at TT.
+
+Sign-off figures, mW:
+
+=================================  ======
+``power_mw``                       79.69
+``clock_power_mw``                 10.58
+``sequential_power_mw``            30.24
+``combinational_power_mw``         16.99
+``macro_power_mw``                 21.89
+``internal_power_mw``              44.94
+``switching_power_mw``             19.40
+``leakage_power_mw``               0.96
+fixed macro figure (by difference) 14.40
+=================================  ======
+
+By cell kind, summed from ``instances.tsv`` (65.29 mW without the fixed
+macro figure): registers 30.24, logic 14.38, clock buffers 10.47, macros
+(Liberty) 7.49, repair buffers 2.12, hold buffers 0.53, clock gates 0.07.
+
+By unit (registers, clock gates and macros; logic and buffers are flat and
+carry no unit), mW, with the registers whose output toggles in fewer than 1%
+of cycles while their clock pin has an edge in every cycle:
+
+===========  =========  ===========  =================  ==================  ===========
+Unit         registers  clock gates  macros (Liberty)   holding registers   their power
+===========  =========  ===========  =================  ==================  ===========
+u_scqam      5.87       0.01         6.87               1,423               2.13
+u_mixer      5.98       0.02         0.00               601                 0.92
+u_comp       5.87       0.00         0.00               60                  0.10
+u_pd         4.07       0.00         0.00               1,031               1.64
+u_config     3.66       0.00         0.00               2,358               3.64
+u_ofdma      2.51       0.04         0.00               21                  0.03
+u_input      1.90       0.00         0.00               901                 1.39
+u_capture    0.36       0.00         0.62               219                 0.34
+===========  =========  ===========  =================  ==================  ===========
+
+The largest registers that hold on an open clock (bits, mW, share of cycles
+in which the output toggles, share of cycles with a clock edge):
+
+- ``u_config.u_config_fifo.entries``: 1,056, 1.63, 0.000, 1.00
+- ``u_scqam.u_shaper.line``: 512, 0.84, 0.033, 1.00
+- ``u_input.g_ofdma[].u_channel.u_fifo.entries``: 512, 0.81, 0.010, 1.00
+- ``u_config.u_response_fifo.entries``: 512, 0.79, 0.000, 1.00
+- ``u_pd.coef_transport``: 432, 0.66, 0.000, 1.00
+- ``u_scqam.g_lane[].u_cic.g_slot[].g_channel.buffer``: 304, 0.43, 0.001, 1.00
+- ``u_pd.coef_active``: 217, 0.38, 0.000, 1.00
+- ``u_input.g_scqam[].u_channel.u_fifo.entries``: 224, 0.35, 0.000, 1.00
+- ``u_mixer.u_settings.transport``: 192, 0.30, 0.000, 1.00
+- ``u_config.ch_fcw``, ``ch_gain``, ``coef_staged``, ``pd_coef``: 408, 0.63,
+  0.000, 1.00
+- ``u_pd.coef_next``: 108, 0.17, 0.000, 1.00
+
+Macros (Liberty power without the fixed figure, mW; clock edges and chip
+enable as shares of cycles):
+
+- ``u_scqam.u_tap_ram`` and ``u_scqam.u_hist_ram`` (128x64): 3.30 and 3.31
+  internal, 0.13 leakage each; a clock edge in every cycle; chip enable high
+  in 20.3% and 21.1% of cycles.
+- ``u_capture.u_cap_ram0`` to ``3`` (256x128): 0.03 internal, 0.13 leakage
+  each; behind the capture clock gate, an edge in 1% of cycles.
+
+The facts the plan starts from, as checked in this run:
+
+- 21.89 mW of the total is in the SRAMs; 14.40 mW of it is the
+  specification's fixed figure (4 x 3.0 + 2 x 1.2 mW) and cannot move.
+  True.
+- Most of the rest (6.61 of 7.49 mW) is the clock-pin energy of the two
+  128x64 macros. Their Liberty gives the clock pin 1.345 of internal energy
+  on each rising and each falling edge with no condition on the chip
+  enable, and both sit on the ungated register tree. True.
+- The equalizer uses them in a minority of cycles: chip enable is high in
+  20.3% (tap RAM) and 21.1% (history RAM) of the workload. True.
+- The clock group is 10.58 mW. True.
+- The register count is 16,390 in release 1.1 (16,370 in release 1.0 and
+  the 20 flops of the ECO). 7,950 registers (10.19 mW) hold on an open
+  clock; 1,322 more hold behind the existing gates and take 0.31 mW, which
+  puts the clock-pin cost of a holding register at about 1.54 uW on an
+  open clock against 0.23 uW behind a closed gate.
+
+2. The plan
+-----------
+
+Each item gives its cause in the tables above, the fix, the saving
+expected on the workload and its cost. The saving of a register is
+1.31 uW (the difference above) for each cycle share in which its gate is
+closed, plus its share of the clock tree's leaves, about 0.6 uW (10.47 mW
+of clock buffers over about 16,400 sinks). Every gate is a ``clock_gate``
+with ``scan_en`` as its test enable; its enable includes the reset wherever
+a register behind it has a reset value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cause
+     - Fix
+     - Expected saving
+     - Cost
+   * - P1
+     - the 128x64 macros' clock pins charged on every edge
+     - a gate in ``sram_128x64`` opened by ``ce`` (a register of the
+       equalizer), and a second gate for the read-data register opened by
+       the pending read
+     - 5.2 mW on the macros, 0.2 mW on the read-data registers
+     - the macros' clock passes a gate: their clock arrival and the hold
+       of their inputs move, the clock-tree check's SRAM pin bar applies;
+       the saving rests on the macro's Liberty, which charges its clock pin
+       whatever the chip enable does, where a compiled SRAM gates itself
+       on chip enable
+   * - P2
+     - FIFO storage (config 1,056 bits, response 512, input 736) clocked in
+       every cycle
+     - one gate for each ``duc_fifo``'s storage, opened by push, pop and,
+       where the entries have a reset value, the reset
+     - 3.8 mW
+     - the pop of an input channel is combinational (read or discard) and
+       now reaches a gate's enable, with less time than a register's D
+   * - P3
+     - staged settings (``ctrl``, FCW, GAIN, staged and applied
+       coefficients, 408 bits) clocked in every cycle
+     - one gate in ``u_config`` opened by the reset and the write strobe;
+       the one-cycle restart pulses move to the free clock
+     - 0.75 mW
+     - the write strobe reaches a gate's enable
+   * - P4
+     - coefficient banks of the predistorter (``coef_next``,
+       ``coef_active``) loaded once in 120 cycles at most
+     - one gate opened by the local reset and the two schedule slots that
+       load them
+     - 0.4 mW
+     - none expected; the schedule count is a register
+   * - P5
+     - the predistorter's coefficient transport (four stages, 432 bits)
+       copies the same words in every cycle
+     - a load strobe beside the coefficients from ``u_config`` (high in the
+       cycle after the applied set changes, and through the reset), carried
+       in its own transport stages; each stage has a gate opened by the
+       strobe at the stage before it
+     - 0.8 mW
+     - four flops and four gates; a new internal interface and a transport
+       chain that must keep one stage per 100 um
+   * - P6
+     - the shaper's symbol lines (512 bits) turn only while a symbol's 32
+       products run
+     - a gate per channel line, opened by the reset, a load of that channel
+       and a running product job of that channel
+     - 0.8 mW
+     - none expected
+   * - P7
+     - the CIC's symbol buffers (304 bits) loaded once a symbol
+     - a gate per channel slot opened by the reset and a load of that slot
+     - 0.5 mW
+     - none expected
+   * - P8
+     - the equalizer's RAM port data registers (tap and history write data,
+       tap request data, tap read data, partner words, about 300 bits)
+       loaded only on accesses
+     - one gate opened by the reset, the sweep, a tap request, a tap
+       access, the read return and a symbol
+     - 0.4 mW
+     - none expected
+
+Expected in all: about 12.6 mW, 67.1 mW on the workload, 0.6 mW under
+the target. Items examined and not taken in this attempt:
+
+- the mixer's settings transport (192 bits) and its frame delay line (576
+  bits, already behind a gate open one cycle in three): 0.4 mW; they need a
+  change strobe from ``u_config`` as in P5;
+- the configuration parser's registers (pair data, tap write data, answer
+  staging, about 200 bits): 0.3 mW;
+- hold buffers (0.53 mW) and repair buffers (2.12 mW): they follow the
+  constraints and the placement; the rebuild's counts are compared, not
+  targeted;
+- the Vt mix: leakage is 0.96 mW at TT in all, so no Vt swap can give more
+  than a fraction of a milliwatt;
+- multiplier operands that change while their product is unused: the
+  composite interpolator, mixer and predistorter multipliers work on live
+  samples in every cycle of the workload, and the tables show no idle
+  multiplier register.
+
+Costs in common: each gate adds an ICG cell and a gated branch of the
+clock tree, which the tree builder balances coarsely; the enable must meet
+the gate's setup at the gate's own clock pin, earlier than the leaf
+registers'; scan shift passes every gate through ``scan_en``; the bench's
+clock-gate check requires each gate to close at least once in every bench
+run and never pass an edge with its enable and ``scan_en`` low.
