@@ -23,6 +23,16 @@ R25 to R33 come from a reading of the specification change for release 1.1
 (the clip count, ``CLIP_COUNT``) before its RTL was written. Each fix went
 into the documents first, and the RTL patch was written from them.
 
+R34 to R42 come from a reading of the power plan for release 1.2 (run
+record ``power_recovery``, The plan) against the RTL of release 1.1, before
+the clock gates were written, by a reader who had no part in the plan. The
+failing cases were found by reading and by timing release 1.1's layout, not
+by running them. The RTL of release 1.2 was written with the fixes below.
+
+R43 comes from the transport spacing check written for release 1.2
+(``checks/transport_spacing.py``), run on the routed layouts of releases 1.0
+and 1.1 and on a rebuild of release 1.1's RTL with release 1.1's flow.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 8 30 24
@@ -355,6 +365,125 @@ from ``ta + 24`` to ``ta + 12``. R11 came from the trial route itself.
      - The specification says that release 1.1 changes the RTL as an ECO
        on a copy, and that release 1.0's RTL stays unchanged.
      - documents only
+   * - R34
+     - The clock stage takes every SRAM clock pin off its net before the
+       tree and hangs it afterwards on a twin of the nearest leaf buffer of
+       that net. Behind its own gate, a 128x64 macro's net has no other
+       sink, so no leaf is found and the stage stops. Hung on the gate's
+       output where the tree builder puts gates, the macro would be clocked
+       about 140 ps ahead of the registers, against the clock-tree check's
+       SRAM bar, and its inputs' hold (13.4 ps of slack at FF in release
+       1.1) would change.
+     - major
+     - The gate's clock pin is taken off before the tree instead, and the
+       gate then takes the place of the SRAM's buffer: beside the pin, fed
+       from the net that feeds the nearest leaf buffer. Hold at the
+       macros' inputs is repaired at FF in both modes.
+     - clock-tree check at SS and FF; final timing; bench ``taps`` and
+       ``workload`` on the routed netlist
+   * - R35
+     - ``pd_coef`` shares its block with ``apply_countdown``, which counts
+       down in every cycle without a write. Behind the settings gate the
+       count would freeze, a read of ``PD_APPLY`` would answer 1 where 0 is
+       due, and a second apply would send or withhold its toggle wrongly.
+     - major
+     - Only ``pd_coef`` and the staged settings are behind the gate.
+       ``apply_countdown``, ``pd_apply_toggle`` and the restart pulses stay
+       on the free clock.
+     - bench ``predistorter`` and ``config``; equivalence of the netlists
+       with the RTL
+   * - R36
+     - A gate opened by the top-level ``reset`` is open one cycle before
+       the unit's own reset copy (``reset_local`` in ``u_config``,
+       ``local_reset`` in ``u_pd`` and ``u_scqam``). With ``rst_n`` low for
+       one cycle, the gate would be shut when the registers' reset arrives,
+       and settings such as ``ch_gain`` would keep their values.
+     - major
+     - Each gate's enable takes the reset that the registers behind it
+       use: the module's own reset port, or ``reset_local`` and
+       ``local_reset`` where the unit makes a copy.
+     - bench ``clip_reset`` and ``reset_answer`` (resets of 1 to 8 cycles)
+   * - R37
+     - An apply executed at ``Tb - 9`` is legal and reaches the sampling
+       point of ``coef_next`` with no cycle to spare. A load strobe one
+       cycle later than the new ``pd_coef`` would leave the old set in the
+       last transport stage when ``coef_next`` samples it, and the new set
+       would never be applied.
+     - major
+     - The strobe ``pd_coef_load`` is a register set by ``reset_local`` or
+       the same ``apply_write`` that loads ``pd_coef``, so it is high in
+       the first cycle of the new set. Stage ``k`` is opened by the strobe
+       register beside stage ``k - 1``. The internal interfaces table has
+       the row.
+     - bench ``predistorter``, ``clip_workload`` and ``latency``
+       (``clip_saturate``); equivalence of the netlists with the RTL
+   * - R38
+     - The transport stages have no reset and take the zero set within four
+       cycles of the reset in release 1.1. A strobe that covers only the
+       cycles of ``reset_local`` would leave the set from before a
+       one-cycle reset in the stages. A strobe stage with a reset to zero
+       would cut the strobe during the reset.
+     - minor
+     - The strobe register follows ``reset_local`` by one cycle, over the
+       first cycle of the cleared set, and its transport stages have no
+       reset.
+     - reset check (``checks/reset_xprop.sh``); bench ``clip_reset``
+   * - R39
+     - ``coef_active`` and its copies from the clone stage launch the worst
+       setup path of release 1.1's layout (+6.2 ps into a term
+       multiplier). A gated branch that launches later than the free tree
+       breaks that path.
+     - major
+     - ``coef_active`` stays behind the bank gate with ``coef_next`` only
+       while the routed timing at SS meets; the clone report gives the
+       group's worst slack for each run.
+     - final timing at SS, group ``pd_coef`` of the clone report
+   * - R40
+     - ``request_wdata`` copies ``tap_wdata`` in every cycle. A gate opened
+       by the registered request would load it one cycle late, and a tap
+       write whose request meets a reserved slot in its first cycle would
+       write the previous pair. The tap and history port blocks also hold
+       ``ce``, ``we`` and the addresses, which change in idle cycles.
+     - major
+     - ``request_wdata`` stays on the free clock. Only the write data, the
+       tap read data and the per-channel history state are behind the port
+       gate, split from ``ce``, ``we`` and the addresses.
+     - bench ``taps``
+   * - R41
+     - The specification said that gates serve only the capture path and
+       the lanes, and that the SRAM clock pins are on the register tree.
+     - minor
+     - The specification lists every gate with what it serves and what
+       opens it, and says that the 128x64 SRAMs are clocked only for an
+       access.
+     - documents only
+   * - R42
+     - The new gated branches add skew between neighbours of a scan chain
+       stitched by location, and hold at FF stood at +6.5 ps in both
+       modes. In capture with ``scan_en`` low, registers behind a shut gate
+       hold.
+     - note
+     - Hold at FF in ``shift`` is repaired and reported with the rest, and
+       the clock-tree check keeps its register skew bar. Capture behind a
+       shut gate is what the gate does in function and needs no change.
+     - scan shift check on the routed netlist; final timing in ``shift``
+       at FF
+   * - R43
+     - The coefficient words have four transport stages on their way from
+       ``u_config`` (x near 65 um) to ``u_pd`` (x near 390 um), but the
+       placer put every stage near ``u_pd``, so the first step is 329 um
+       along the strip in one cycle in the routed layouts of releases 1.0
+       and 1.1. In the rebuild, the clip flag's three stages also sat
+       together beside ``u_config``, a step of 342 um from ``u_pd.clip``.
+       Timing met in both, but the specification asks for one register
+       stage per 100 um.
+     - major
+     - The flow places the registers of each transport chain at even steps
+       between its ends after global placement (``flow/transport_place.tcl``,
+       chains listed in the flow's settings), and the own checks measure
+       every step of every listed chain on the routed layout.
+     - transport spacing check on the placed and routed layouts, which
+       fails on release 1.1's layout and on the rebuild
 
 One proposal was not adopted: that the project drop its own clock skew and
 insertion-delay measurement in favour of the sign-off command's figures.

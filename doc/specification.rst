@@ -787,13 +787,20 @@ Cycles are given for the data of frame ``F`` or read slot ``tr``.
      - staged settings and event toggles
      - register output from cycle ``te + 1``; each unit adds its own transport
        stages and applies the setting at the boundary in the table above
+   * - ``u_config`` to ``u_pd`` (release 1.2)
+     - coefficient load strobe
+     - register output in the cycle after the applied set changes and
+       during reset; it travels beside the coefficient words, one register
+       per transport stage, and opens the gate of the stage after it
    * - ``u_pd`` to ``u_config`` (release 1.1)
      - clip flag of the sample in the DAC port register
      - register output in DAC cycle ``d``, then three transport stages; the
        count holds the sample from cycle ``d + 4``
 
-Coefficient words, selects and the clip flag travel through at least one
-register stage per 100 um. Control that crosses the strip never travels as a
+Coefficient words, selects, the coefficient load strobe and the clip flag
+travel through at least one register stage per 100 um along the strip, and
+the flow places the stages of each such chain at even steps between its
+ends. Control that crosses the strip never travels as a
 decoded select.
 
 Capture
@@ -877,10 +884,70 @@ Clock, test and power
 ---------------------
 
 The clock tree starts at the east pin and runs as one tree along the strip.
-The SRAM clock pins are on the register tree. Clock gates (``clock_gate``,
-test enable from ``scan_en``) serve the capture path and each channel lane.
-A lane's gate is open while any of its channels is in a run and while the
-internal reset is asserted.
+Registers and SRAMs that hold in most cycles take their clock through a
+clock gate (``clock_gate``, an ICG cell with ``scan_en`` as its test
+enable). Every gate is open while ``scan_en`` is high, so scan shift and
+capture see the same clock as an ungated register. A gate whose registers
+have a reset value is open while the unit's reset is asserted. The gates
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Serves
+     - Open when
+   * - ``u_capture.u_clock_gate``
+     - capture packers, streams and the four 256x128 SRAMs
+     - reset, sweep, a capture runs, an SRAM access, a firmware read
+   * - ``u_mixer.g_lane[i].u_lane.u_lane_gate``
+     - mixer lane ``i``
+     - reset, a channel of the lane in a run and the lane's tail after it
+   * - ``u_mixer.u_settings.u_frame_gate``
+     - frame delay line of FCW and GAIN
+     - reset, frame phase 2
+   * - ``u_ofdma.g_channel[i].u_halfband.u_filter_gate``
+     - half-band filter of OFDMA channel ``i``
+     - reset, a sample arriving and the filter's tail after it
+   * - ``u_ofdma.g_channel[i].u_halfband.u_history_gate``
+     - its delay line
+     - reset, phase 0 of a sample while the filter is open
+   * - ``u_scqam.g_lane[i].u_cic.u_gate``
+     - CIC integrators of SC-QAM lane ``i``
+     - reset, a channel slot of the lane running
+   * - ``u_scqam.g_lane[i].u_cic.g_slot[j].g_channel.u_buffer_gate`` (release 1.2)
+     - symbol buffer of one channel slot
+     - reset, a comb output for that channel
+   * - ``u_scqam.u_tap_ram.u_macro_gate``, ``u_scqam.u_hist_ram.u_macro_gate`` (release 1.2)
+     - the 128x64 SRAM
+     - its chip enable
+   * - ``u_scqam.u_tap_ram.u_read_gate``, ``u_scqam.u_hist_ram.u_read_gate`` (release 1.2)
+     - the SRAM's read-data register
+     - the cycle after a read
+   * - ``u_scqam.u_equalizer.u_port_gate`` (release 1.2)
+     - per-channel history state, partner words, SRAM write data and tap
+       read data
+     - reset, sweep, a symbol, a tap access and its read return
+   * - ``u_scqam.u_shaper.g_line[i].u_gate`` (release 1.2)
+     - symbol line of channel ``i``
+     - reset, a symbol of the channel, the channel's 32 products
+   * - ``u_fifo.u_storage_gate`` in each FIFO (release 1.2)
+     - FIFO storage: configuration, response and the input channels
+     - a push, a pop, and reset where the entries have a reset value
+   * - ``u_config.u_settings_gate`` (release 1.2)
+     - channel control, FCW, GAIN, staged and applied coefficients
+     - reset, a register write
+   * - ``u_pd.g_transport[k].u_gate`` (release 1.2)
+     - coefficient transport stage ``k``
+     - the load strobe at stage ``k``
+   * - ``u_pd.u_bank_gate`` (release 1.2)
+     - next and active coefficient banks
+     - reset, schedule counts 116 and 5
+
+The 128x64 SRAMs are clocked only in cycles with an access. Their Liberty
+charges the clock pin on every edge whatever the chip enable does, so the
+power figures of these macros rest on that model. The channel-restart
+pulses stay on the free clock, because they clear in every cycle.
 
 Full scan uses twelve chains balanced within 5%, stitched by location after
 global placement, each from ``scan_in[i]`` to ``scan_out[i]`` on the west
