@@ -63,6 +63,7 @@ module aquarius_duc #(
   logic [NCH-1:0][15:0] ch_gain;
   logic [5:0][17:0]     pd_coef;
   logic                 pd_apply_toggle;
+  logic                 pd_coef_load;
   logic                 clip;
   logic                 cap_arm_toggle;
   logic [9:0]           cap_fb_offset;
@@ -101,6 +102,7 @@ module aquarius_duc #(
 
   duc_input #(S) u_input (
     .clk            (clk),
+    .scan_en        (scan_en),
     .reset          (reset),
     .in_valid       (in_valid),
     .in_ready       (in_ready),
@@ -128,6 +130,7 @@ module aquarius_duc #(
 
   duc_config #(S) u_config (
     .clk             (clk),
+    .scan_en         (scan_en),
     .reset           (reset),
     .cfg_valid       (cfg_valid),
     .cfg_header      (cfg_header),
@@ -144,6 +147,7 @@ module aquarius_duc #(
     .ch_gain         (ch_gain),
     .pd_coef         (pd_coef),
     .pd_apply_toggle (pd_apply_toggle),
+    .pd_coef_load    (pd_coef_load),
     .cap_arm_toggle  (cap_arm_toggle),
     .cap_fb_offset   (cap_fb_offset),
     .tap_req         (tap_req),
@@ -229,10 +233,12 @@ module aquarius_duc #(
 
   duc_pd u_pd (
     .clk             (clk),
+    .scan_en         (scan_en),
     .reset           (reset),
     .comp_r          (comp_r),
     .pd_coef         (pd_coef),
     .pd_apply_toggle (pd_apply_toggle),
+    .pd_coef_load    (pd_coef_load),
     .fb_data         (fb_data),
     .dac_data        (dac_data),
     .fb_sample       (fb_sample),

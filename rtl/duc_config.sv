@@ -2,6 +2,7 @@ module duc_config #(
   parameter int SCQAM_CHANNELS = 4
 ) (
   input  logic                                  clk,
+  input  logic                                  scan_en,
   input  logic                                  reset,
 
   input  logic                                  cfg_valid,
@@ -21,6 +22,7 @@ module duc_config #(
   output logic [SCQAM_CHANNELS+1:0][15:0]       ch_gain,
   output logic [5:0][17:0]                      pd_coef,
   output logic                                  pd_apply_toggle,
+  output logic                                  pd_coef_load,
   output logic                                  cap_arm_toggle,
   output logic [9:0]                            cap_fb_offset,
 
@@ -176,6 +178,7 @@ module duc_config #(
     .DEPTH (32)
   ) u_config_fifo (
     .clk       (clk),
+    .scan_en   (scan_en),
     .reset     (reset_local),
     .flush     (1'b0),
     .push      (config_push),
@@ -537,6 +540,7 @@ module duc_config #(
     .RESET_DATA (1'b1)
   ) u_response_fifo (
     .clk       (clk),
+    .scan_en   (scan_en),
     .reset     (reset_local),
     .flush     (1'b0),
     .push      (rsp_stage_valid),
@@ -554,35 +558,52 @@ module duc_config #(
 
   assign write_strobe = exec_data;
 
+  // restart pulses, one cycle long
   always_ff @(posedge clk) begin
+    if (reset_local) begin
+      ctrl_restart <= '0;
+    end else begin
+      ctrl_restart <= '0;
+      if (write_strobe && write_region == REG_CTRL && !ctrl_refused) begin
+        ctrl_restart[write_channel] <= exec_word[0];
+      end
+    end
+  end
+
+  // settings clock, open for a write and during reset
+  logic settings_clk;
+
+  clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (reset_local | write_strobe),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (reset_local) begin
       ctrl_enable <= '0;
       ctrl_rate <= '0;
-      ctrl_restart <= '0;
       ch_fcw <= '0;
       for (int k = 0; k < NCH; k++) begin
         ch_gain[k] <= 16'h4000;
       end
       coef_staged <= '0;
-    end else begin
-      ctrl_restart <= '0;
-      if (write_strobe) begin
-        case (write_region)
-          REG_CTRL: begin
-            if (!ctrl_refused) begin
-              ctrl_enable[write_channel] <= exec_word[0];
-              if (write_channel < 3'(S)) begin
-                ctrl_rate[write_channel] <= new_rate;
-              end
-              ctrl_restart[write_channel] <= exec_word[0];
+    end else if (write_strobe) begin
+      case (write_region)
+        REG_CTRL: begin
+          if (!ctrl_refused) begin
+            ctrl_enable[write_channel] <= exec_word[0];
+            if (write_channel < 3'(S)) begin
+              ctrl_rate[write_channel] <= new_rate;
             end
           end
-          REG_FCW: ch_fcw[write_channel] <= exec_word;
-          REG_GAIN: ch_gain[write_channel] <= exec_word[15:0];
-          REG_PD_COEF: coef_staged[write_address[2:0]] <= exec_word[17:0];
-          default: ;
-        endcase
-      end
+        end
+        REG_FCW: ch_fcw[write_channel] <= exec_word;
+        REG_GAIN: ch_gain[write_channel] <= exec_word[15:0];
+        REG_PD_COEF: coef_staged[write_address[2:0]] <= exec_word[17:0];
+        default: ;
+      endcase
     end
   end
 
@@ -591,13 +612,24 @@ module duc_config #(
 
   assign apply_write = write_strobe && write_region == REG_PD_APPLY;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge settings_clk) begin
     if (reset_local) begin
       pd_coef <= '0;
+    end else if (apply_write) begin
+      pd_coef <= coef_staged;
+    end
+  end
+
+  // the predistorter's transport stages load in the cycle after the applied set changes
+  always_ff @(posedge clk) begin
+    pd_coef_load <= reset_local | apply_write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_local) begin
       pd_apply_toggle <= 1'b0;
       apply_countdown <= '0;
     end else if (apply_write) begin
-      pd_coef <= coef_staged;
       if (apply_countdown != apply_distance) begin
         pd_apply_toggle <= !pd_apply_toggle;
       end

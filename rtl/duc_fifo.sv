@@ -4,6 +4,7 @@ module duc_fifo #(
   parameter bit RESET_DATA = 1'b0
 ) (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             reset,
   input  logic             flush,
   input  logic             push,
@@ -62,8 +63,20 @@ module duc_fifo #(
     end
   end
 
-  // storage
-  always_ff @(posedge clk) begin
+  // storage, clocked only when a word is written or moves
+  logic storage_enable;
+  logic storage_clk;
+
+  assign storage_enable = push | pop | (reset & RESET_DATA);
+
+  clock_gate u_storage_gate (
+    .clk         (clk),
+    .enable      (storage_enable),
+    .test_enable (scan_en),
+    .gated_clk   (storage_clk)
+  );
+
+  always_ff @(posedge storage_clk) begin
     if (reset && RESET_DATA) begin
       entries <= '0;
     end else if (pop) begin

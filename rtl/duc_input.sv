@@ -2,6 +2,7 @@ module duc_input #(
   parameter int SCQAM_CHANNELS = 4
 ) (
   input  logic                            clk,
+  input  logic                            scan_en,
   input  logic                            reset,
 
   input  logic                            in_valid,
@@ -179,6 +180,7 @@ module duc_input #(
       .DEPTH (4)
     ) u_channel (
       .clk           (clk),
+      .scan_en       (scan_en),
       .reset         (reset_local),
       .slot          (sq_slot[c]),
       .number        (sq_number),
@@ -205,6 +207,7 @@ module duc_input #(
       .HAS_RATE (1'b0)
     ) u_channel (
       .clk           (clk),
+      .scan_en       (scan_en),
       .reset         (reset_local),
       .slot          ({3{of_slot[o]}}),
       .number        (of_number),

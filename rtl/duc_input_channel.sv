@@ -5,6 +5,7 @@ module duc_input_channel #(
   parameter bit HAS_RATE = 1'b1
 ) (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             reset,
 
   input  logic [2:0]       slot,
@@ -96,6 +97,7 @@ module duc_input_channel #(
     .DEPTH (DEPTH)
   ) u_fifo (
     .clk       (clk),
+    .scan_en   (scan_en),
     .reset     (reset),
     .flush     (fifo_flush),
     .push      (fifo_push),

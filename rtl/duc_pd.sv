@@ -1,9 +1,11 @@
 module duc_pd (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             reset,
   input  logic [15:0]      comp_r,
   input  logic [5:0][17:0] pd_coef,
   input  logic             pd_apply_toggle,
+  input  logic             pd_coef_load,
   input  logic [11:0]      fb_data,
   output logic [13:0]      dac_data,
   output logic [11:0]      fb_sample,
@@ -47,10 +49,34 @@ module duc_pd (
 
   assign toggle_change = toggle_transport[TRANSPORT-1] ^ toggle_last;
 
+  // a stage loads only after the stage before it has taken a new set, so the load strobe
+  // travels beside the coefficients, one register per stage
+  logic [TRANSPORT-2:0] load_transport;
+  logic [TRANSPORT-1:0] stage_load;
+  logic [TRANSPORT-1:0] stage_clk;
+
   always_ff @(posedge clk) begin
-    coef_transport[0] <= pd_coef;
-    for (int stage = 1; stage < TRANSPORT; stage++) begin
-      coef_transport[stage] <= coef_transport[stage-1];
+    load_transport <= {load_transport[TRANSPORT-3:0], pd_coef_load};
+  end
+
+  assign stage_load = {load_transport, pd_coef_load};
+
+  for (genvar stage = 0; stage < TRANSPORT; stage++) begin : g_transport
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_load[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
+
+    if (stage == 0) begin : g_first
+      always_ff @(posedge stage_clk[stage]) begin
+        coef_transport[stage] <= pd_coef;
+      end
+    end else begin : g_next
+      always_ff @(posedge stage_clk[stage]) begin
+        coef_transport[stage] <= coef_transport[stage-1];
+      end
     end
   end
 
@@ -75,13 +101,26 @@ module duc_pd (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // coefficient banks, clocked in the two schedule slots that load them and during reset
+  logic bank_enable;
+  logic bank_clk;
+
+  assign bank_enable = local_reset | (schedule_count == 7'(SAMPLE_COUNT)) | (schedule_count == 7'(APPLY_COUNT));
+
+  clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (bank_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk) begin
     if (schedule_count == 7'(SAMPLE_COUNT)) begin
       coef_next <= coef_transport[TRANSPORT-1];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (local_reset) begin
       for (int index = 0; index < 6; index++) begin
         coef_active[index] <= '0;

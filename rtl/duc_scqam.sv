@@ -73,21 +73,23 @@ module duc_scqam #(
   logic [63:0] history_ram_rdata;
 
   sram_128x64 u_tap_ram (
-    .clk   (clk),
-    .ce    (tap_ram_ce),
-    .we    (tap_ram_we),
-    .addr  (tap_ram_addr),
-    .wdata (tap_ram_wdata),
-    .rdata (tap_ram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (tap_ram_ce),
+    .we      (tap_ram_we),
+    .addr    (tap_ram_addr),
+    .wdata   (tap_ram_wdata),
+    .rdata   (tap_ram_rdata)
   );
 
   sram_128x64 u_hist_ram (
-    .clk   (clk),
-    .ce    (history_ram_ce),
-    .we    (history_ram_we),
-    .addr  (history_ram_addr),
-    .wdata (history_ram_wdata),
-    .rdata (history_ram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (history_ram_ce),
+    .we      (history_ram_we),
+    .addr    (history_ram_addr),
+    .wdata   (history_ram_wdata),
+    .rdata   (history_ram_rdata)
   );
 
   // pre-equalizer
@@ -103,6 +105,7 @@ module duc_scqam #(
     .S (S)
   ) u_equalizer (
     .clk               (clk),
+    .scan_en           (scan_en),
     .reset             (local_reset),
     .schedule_quarter  (schedule_high[1:0]),
     .schedule_low      (schedule_low),
@@ -155,6 +158,7 @@ module duc_scqam #(
     .S (S)
   ) u_shaper (
     .clk       (clk),
+    .scan_en   (scan_en),
     .reset     (local_reset),
     .y_valid   (y_valid),
     .y_data    (y_data),

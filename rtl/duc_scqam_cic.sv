@@ -52,7 +52,19 @@ module duc_scqam_cic #(
       logic             release_here;
       logic [1:0]       release_phase;
 
-      always_ff @(posedge clk) begin
+      logic buffer_enable;
+      logic buffer_clk;
+
+      assign buffer_enable = reset | (comb_valid && comb_channel == 3'(CHANNEL));
+
+      clock_gate u_buffer_gate (
+        .clk         (clk),
+        .enable      (buffer_enable),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_clk)
+      );
+
+      always_ff @(posedge buffer_clk) begin
         if (reset) begin
           buffer <= '0;
           buffer_active <= 1'b0;

@@ -2,6 +2,7 @@ module duc_scqam_equalizer #(
   parameter int S = 4
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset,
   input  logic [1:0]  schedule_quarter,
   input  logic [5:0]  schedule_low,
@@ -87,6 +88,11 @@ module duc_scqam_equalizer #(
   assign commit_toggle_late = commit_toggle_pipe[COMMIT_STAGES-1];
   assign commit_channel_late = commit_channel_pipe[COMMIT_STAGES-1];
 
+  // clock of the symbol state and the RAM port data, open for a symbol, a tap access, the sweep
+  // and reset
+  logic port_enable;
+  logic port_clk;
+
   // per-channel history state and bank table
   logic [4:0]  history_position [S];
   logic [4:0]  history_count [S];
@@ -124,7 +130,7 @@ module duc_scqam_equalizer #(
     swap = sq_valid && (commit_toggle_late != commit_applied) && (commit_channel_late == sq_channel);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (reset) begin
       for (int channel = 0; channel < S; channel++) begin
         history_position[channel] <= '0;
@@ -288,7 +294,16 @@ module duc_scqam_equalizer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign port_enable = reset | sweeping | sq_valid | access_start | access_pipe[2];
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_enable),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     if (reset) begin
       tap_rdata <= '0;
     end else if (access_pipe[2]) begin
@@ -302,12 +317,10 @@ module duc_scqam_equalizer #(
       tap_ram_ce <= 1'b0;
       tap_ram_we <= 1'b0;
       tap_ram_addr <= '0;
-      tap_ram_wdata <= '0;
     end else if (sweeping) begin
       tap_ram_ce <= 1'b1;
       tap_ram_we <= 1'b1;
       tap_ram_addr <= sweep_address;
-      tap_ram_wdata <= '0;
     end else if (read_running) begin
       tap_ram_ce <= 1'b1;
       tap_ram_we <= 1'b0;
@@ -316,10 +329,17 @@ module duc_scqam_equalizer #(
       tap_ram_ce <= 1'b1;
       tap_ram_we <= request_we;
       tap_ram_addr <= {access_bank, request_word};
-      tap_ram_wdata <= request_wdata;
     end else begin
       tap_ram_ce <= 1'b0;
       tap_ram_we <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge port_clk) begin
+    if (reset || sweeping) begin
+      tap_ram_wdata <= '0;
+    end else if (!read_running && access_start) begin
+      tap_ram_wdata <= request_wdata;
     end
   end
 
@@ -330,21 +350,14 @@ module duc_scqam_equalizer #(
       history_ram_ce <= 1'b0;
       history_ram_we <= 1'b0;
       history_ram_addr <= '0;
-      history_ram_wdata <= '0;
     end else if (sweeping) begin
       history_ram_ce <= 1'b1;
       history_ram_we <= 1'b1;
       history_ram_addr <= sweep_address;
-      history_ram_wdata <= '0;
     end else if (sq_valid) begin
       history_ram_ce <= 1'b1;
       history_ram_we <= 1'b1;
       history_ram_addr <= {sq_channel, symbol_position[4:1]};
-      if (symbol_position[0]) begin
-        history_ram_wdata <= {16'd0, sq_data, record_partner};
-      end else begin
-        history_ram_wdata <= {40'd0, sq_data};
-      end
     end else if (read_running) begin
       history_ram_ce <= 1'b1;
       history_ram_we <= 1'b0;
@@ -352,6 +365,18 @@ module duc_scqam_equalizer #(
     end else begin
       history_ram_ce <= 1'b0;
       history_ram_we <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge port_clk) begin
+    if (reset || sweeping) begin
+      history_ram_wdata <= '0;
+    end else if (sq_valid) begin
+      if (symbol_position[0]) begin
+        history_ram_wdata <= {16'd0, sq_data, record_partner};
+      end else begin
+        history_ram_wdata <= {40'd0, sq_data};
+      end
     end
   end
 

@@ -2,6 +2,7 @@ module duc_scqam_shaper #(
   parameter int S = 4
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset,
 
   input  logic        y_valid,
@@ -110,7 +111,19 @@ module duc_scqam_shaper #(
   logic [7:0][31:0] line [S];
 
   for (genvar channel = 0; channel < S; channel++) begin : g_line
-    always_ff @(posedge clk) begin
+    logic line_enable;
+    logic line_clk;
+
+    assign line_enable = reset | (y_valid && y_channel == 3'(channel)) | (op_running && job_channel == 3'(channel));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (line_enable),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
       if (reset) begin
         line[channel] <= '0;
       end else if (y_valid && y_channel == 3'(channel)) begin
