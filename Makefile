@@ -25,7 +25,8 @@ export FLOW_HOME NUM_THREADS NETLIST SDC_FILE PNR_DIR
 SDC_FILES = $(wildcard constraints/*.sdc)
 SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) $(wildcard tools/synth.tcl tools/tools.mk)
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_INPUTS = $(PNR_DIR)/floorplan.odb $(SDC_FILES) flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl
+PLACE_INPUTS = $(PNR_DIR)/floorplan.odb $(SDC_FILES) flow/settings.tcl flow/place.tcl flow/transport_place.tcl \
+  flow/scan_stitch.tcl
 TRIAL_ROUTE_INPUTS = $(PNR_DIR)/floorplan.odb flow/settings.tcl flow/trial_route.tcl
 PICTURE_INPUTS = $(PNR_DIR)/place.def flow/settings.tcl flow/picture.tcl
 CLONE_INPUTS = $(PNR_DIR)/place.odb $(SDC_FILE) flow/settings.tcl flow/clone.tcl flow/scan_stitch.tcl
@@ -242,14 +243,15 @@ check-own-selftest: require-pnr
 	PNR="$(PNR)" $(PYTHON) tests/cases/clock_tree/run_cases.py || status=1; \
 	exit $$status
 
-# the routed layout's own checks: floorplan and scan targets, Vt share, predistorter depth, scan shift,
-# reset, clock tree
+# the routed layout's own checks: floorplan and scan targets, Vt share, predistorter depth, transport
+# spacing, scan shift, reset, clock tree
 own-checks: final
 	@status=0; \
 	$(PYTHON) checks/floorplan_check.py --settings flow/settings.tcl --floorplan $(PNR_DIR)/floorplan.def \
 	  --placed $(PNR_DIR)/final.def --chains $(PNR_DIR)/scan_chains.txt || status=1; \
 	$(PYTHON) checks/vt_share.py $(PNR_DIR)/final.def || status=1; \
 	$(PYTHON) checks/pd_latency.py $(PNR_DIR)/final.v || status=1; \
+	$(PYTHON) checks/transport_spacing.py $(PNR_DIR)/final.def || status=1; \
 	$(MAKE) --no-print-directory check-scan-shift || status=1; \
 	$(MAKE) --no-print-directory check-reset-xprop || status=1; \
 	$(MAKE) --no-print-directory check-clock-tree || status=1; \
@@ -369,7 +371,7 @@ clean-pnr:
 	  $(STAMP_DIR)/final_timing.sha256 $(STAMP_DIR)/final_picture.sha256
 
 # continuous integration: function checks, flow through placement, equivalence, early sign-off, own checks
-.PHONY: ci check-vt-share-selftest check-pd-latency-selftest
+.PHONY: ci check-vt-share-selftest check-pd-latency-selftest check-transport-spacing-selftest
 ci:
 	bash checks/ci.sh
 
@@ -378,3 +380,6 @@ check-vt-share-selftest:
 
 check-pd-latency-selftest:
 	$(PYTHON) tests/cases/pd_latency/run_cases.py
+
+check-transport-spacing-selftest:
+	$(PYTHON) tests/cases/transport_spacing/run_cases.py

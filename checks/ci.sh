@@ -83,6 +83,7 @@ own_checks() {
   "$PYTHON" checks/vt_share.py build/pnr/place.def || status=1
   "$PYTHON" checks/pd_latency.py build/synth/aquarius_duc.v || status=1
   "$PYTHON" checks/pd_latency.py build/pnr/place.def || status=1
+  "$PYTHON" checks/transport_spacing.py build/pnr/place.def || status=1
   return $status
 }
 
@@ -90,6 +91,7 @@ own_check_cases() {
   local status=0
   "$PYTHON" tests/cases/vt_share/run_cases.py || status=1
   "$PYTHON" tests/cases/pd_latency/run_cases.py || status=1
+  "$PYTHON" tests/cases/transport_spacing/run_cases.py || status=1
   return $status
 }
 

@@ -16,22 +16,6 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # case analysis, keeps the tree that placement gave it
 buffer_ports -inputs -outputs
 
-# the tree builder would put the srams on a macro tree of their own, clocked well ahead of the
-# registers, so their clock pins are taken off before the tree and hung on its leaves after it
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set iterm [$inst findITerm clk]
-  lappend sram_clock_pins [list $iterm [$iterm getNet]]
-  $iterm disconnect
-}
-puts "cts: [llength $sram_clock_pins] sram clock pins taken off the clock net"
-
-set start [clock seconds]
-estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
-puts "cts: tree built in [expr {[clock seconds] - $start}] s"
-
 # leaf nets below a clock net: nets of the tree that drive a register clock pin
 proc tree_leaves {net} {
   set leaves {}
@@ -66,6 +50,33 @@ proc centre_of {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# the tree builder would put the srams on a macro tree of their own, clocked well ahead of the
+# registers, so their clock pins are taken off before the tree and hung on its leaves after it; an
+# sram behind a clock gate of its own keeps its gate, and the gate's clock pin is taken off instead
+set sram_clock_pins {}
+set gated_srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  set driver [driver_of $net]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] \
+      && [llength [$net getITerms]] == 2} {
+    set gate_clock [[$driver getInst] findITerm CLK]
+    lappend gated_srams [list $iterm [$driver getInst] [$gate_clock getNet]]
+    $gate_clock disconnect
+    continue
+  }
+  lappend sram_clock_pins [list $iterm $net]
+  $iterm disconnect
+}
+puts "cts: [llength $sram_clock_pins] sram clock pins and [llength $gated_srams] sram clock gates taken off the clock net"
+
+set start [clock seconds]
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+puts "cts: tree built in [expr {[clock seconds] - $start}] s"
+
 # an sram clock pin loads 25 fF, as much as a dozen registers, so each sram gets a buffer of its
 # own beside its pin, a twin of the nearest leaf driver and fed from the same net, at the depth of
 # the registers; the leaves are chosen before any buffer is added
@@ -89,6 +100,32 @@ foreach entry $sram_clock_pins {
     error "cts: no buffered leaf of [$root getName] for [[$iterm getInst] getName]"
   }
   lappend sram_feeds [list $iterm $best $best_distance $pin_x $pin_y]
+}
+# an sram's own clock gate takes the place of a leaf driver beside the sram's pin, fed from the
+# net that feeds the nearest leaf driver, so that the gated clock arrives with the registers'
+foreach entry $gated_srams {
+  lassign $entry iterm gate root
+  lassign [centre_of [$iterm getBBox]] pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf [tree_leaves $root] {
+    set driver [driver_of $leaf]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [centre_of [[$driver getInst] getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [$driver getInst]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no buffered leaf of [$root getName] for the clock gate of [[$iterm getInst] getName]"
+  }
+  [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
+  puts [format "cts: %s clock from its gate %s beside its pin, fed like %s %.1f um away" \
+    [[$iterm getInst] getName] [$gate getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 foreach feed $sram_feeds {
   lassign $feed iterm leaf_driver distance pin_x pin_y

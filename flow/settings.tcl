@@ -112,6 +112,18 @@ set unit_bands {
   u_pd         {0.90 1.0}
 }
 set seed_net_limit 40
+
+# transport chains that cross the strip, placed at even steps between their ends after global
+# placement: the bit count, then the registers in order from the source to the first register that
+# uses the value, with %b standing for the bit of a word
+set transport_chains {
+  {1 u_pd.clip u_config.clip_transport[0] u_config.clip_transport[1] u_config.clip_transport[2]
+    u_config.clip_count[0]}
+  {108 u_config.pd_coef[%b] u_pd.coef_transport[0][%b] u_pd.coef_transport[1][%b] u_pd.coef_transport[2][%b]
+    u_pd.coef_transport[3][%b] u_pd.coef_next[%b]}
+  {1 u_config.pd_coef_load u_pd.load_transport[0] u_pd.load_transport[1] u_pd.load_transport[2]
+    u_pd.coef_transport[3][0]}
+}
 set place_density 0.65
 set place_seed 1
 set signal_layers M2-M7
