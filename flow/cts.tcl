@@ -102,7 +102,8 @@ foreach entry $sram_clock_pins {
   lappend sram_feeds [list $iterm $best $best_distance $pin_x $pin_y]
 }
 # an sram's own clock gate takes the place of a leaf driver beside the sram's pin, fed from the
-# net that feeds the nearest leaf driver, so that the gated clock arrives with the registers'
+# net that feeds the nearest leaf driver, so that the gated clock arrives with the registers'; the
+# gate placed in the RTL is too weak for the sram's clock pin (160 ps of slew), so it is sized up
 foreach entry $gated_srams {
   lassign $entry iterm gate root
   lassign [centre_of [$iterm getBBox]] pin_x pin_y
@@ -122,6 +123,7 @@ foreach entry $gated_srams {
     error "cts: no buffered leaf of [$root getName] for the clock gate of [[$iterm getInst] getName]"
   }
   [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+  $gate swapMaster [[ord::get_db] findMaster $sram_clock_gate]
   $gate setLocation $pin_x $pin_y
   $gate setPlacementStatus PLACED
   puts [format "cts: %s clock from its gate %s beside its pin, fed like %s %.1f um away" \

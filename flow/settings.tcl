@@ -137,4 +137,5 @@ set clock_estimate_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 25
+set sram_clock_gate ICGx5_ASAP7_75t_L
 set hold_margin 5
