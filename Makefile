@@ -191,6 +191,13 @@ views-recipe: require-pnr
 	cp $(PNR_DIR)/final.v $(VIEWS_DIR)/$(TOP).v
 	cp $(PNR_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
 	@$(MAKE) --no-print-directory views-check
+	@$(MAKE) --no-print-directory check-abstract
+
+# the abstract against release 1.1's: the same size, pins, directions and pin shapes
+ABSTRACT_REFERENCE ?= runs/release_1_1_abstract.txt
+.PHONY: check-abstract
+check-abstract:
+	$(PYTHON) checks/abstract_compare.py --reference $(ABSTRACT_REFERENCE) $(VIEWS_DIR)/$(TOP).lef
 
 # the hand-off constraints timed in each mode at SS and FF from the views and the kit's Liberty alone,
 # without a warning or error and within 1 ps of the routed slacks
@@ -371,7 +378,8 @@ clean-pnr:
 	  $(STAMP_DIR)/final_timing.sha256 $(STAMP_DIR)/final_picture.sha256
 
 # continuous integration: function checks, flow through placement, equivalence, early sign-off, own checks
-.PHONY: ci check-vt-share-selftest check-pd-latency-selftest check-transport-spacing-selftest
+.PHONY: ci check-vt-share-selftest check-pd-latency-selftest check-transport-spacing-selftest \
+  check-abstract-selftest
 ci:
 	bash checks/ci.sh
 
@@ -383,3 +391,6 @@ check-pd-latency-selftest:
 
 check-transport-spacing-selftest:
 	$(PYTHON) tests/cases/transport_spacing/run_cases.py
+
+check-abstract-selftest:
+	$(PYTHON) tests/cases/abstract_compare/run_cases.py

@@ -92,6 +92,7 @@ own_check_cases() {
   "$PYTHON" tests/cases/vt_share/run_cases.py || status=1
   "$PYTHON" tests/cases/pd_latency/run_cases.py || status=1
   "$PYTHON" tests/cases/transport_spacing/run_cases.py || status=1
+  "$PYTHON" tests/cases/abstract_compare/run_cases.py || status=1
   return $status
 }
 
