@@ -37,3 +37,8 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [[retimed]]
 registers = ["u_comp.*", "u_mixer.*", "u_pd.*"]
 reason = "synthesis folds the constant coefficient bits of the composite interpolator and joins equal partial-product bits of the mixer and predistorter multipliers, so their registers no longer match one for one; the equivalence checker proves each netlist of the flow equal to the RTL"
+
+# release 1.2 comes in at least 15% under release 1.1's 79.7 mW, on the same workload run, mode and corner
+[[goal]]
+figure = "power_mw"
+max = 67.7
