@@ -12,6 +12,9 @@ workload's activity in activity/activity.tcl) and prints reStructuredText tables
   toggles, and the share of cycles in which its clock pin has an edge;
 - each macro with its internal power and the activity of its clock and enable pins.
 
+With --compare BEFORE, it prints instead the change from the run BEFORE to this one: each sign-off
+group, each cell kind and the registers and macros whose power changed most.
+
 Every instance of instances.tsv must be classified and every register must have activity on
 its clock pin, or the script fails.
 """
@@ -60,7 +63,10 @@ def main():
     parser.add_argument('--registers', type=int, default=30, help='rows of the register table')
     parser.add_argument('--idle', type=float, default=0.01,
                         help='output toggle share under which a register counts as holding')
+    parser.add_argument('--compare', help='an earlier run to compare with')
     arguments = parser.parse_args()
+    if arguments.compare:
+        return compare(arguments.compare, arguments.run, arguments.registers)
 
     report = json.load(open(f'{arguments.run}/report.json'))
     figures = report['figures']
@@ -171,6 +177,64 @@ def main():
     for instance, cell, internal, switching, leakage, edges, enable in macros:
         print(f'   * - ``{instance}`` ({cell})\n     - {mw(internal)}\n     - {mw(switching)}\n     - {mw(leakage)}'
               f'\n     - {edges:.2f}\n     - {enable:.3f}')
+    return 0
+
+
+def kinds_and_registers(run):
+    report = json.load(open(f'{run}/report.json'))
+    kinds = collections.Counter()
+    registers = collections.Counter()
+    with open(f'{run}/power/instances.tsv') as stream:
+        stream.readline()
+        for line in stream:
+            fields = line.rstrip('\n').split('\t')
+            if len(fields) != 6:
+                raise SystemExit(f'power breakdown: unparsed line in {run}: {line.strip()}')
+            instance, cell, power = fields[0], fields[1], float(fields[5])
+            if MACRO.match(cell):
+                kinds['macro'] += power
+                registers[instance] += power
+            elif SEQUENTIAL.match(cell):
+                kinds['register'] += power
+                registers[register_name(instance)] += power
+            elif GATE.match(cell):
+                kinds['clock gate'] += power
+            elif instance.startswith('clkbuf') or instance.startswith('clkload'):
+                kinds['clock buffer'] += power
+            elif instance.startswith('hold'):
+                kinds['hold buffer'] += power
+            elif re.match(r'(rebuffer|split|wire|max_cap|max_length|input|output)', instance):
+                kinds['repair buffer'] += power
+            else:
+                kinds['logic'] += power
+    return report['figures'], kinds, registers
+
+
+def compare(before_run, after_run, rows):
+    before_figures, before_kinds, before_registers = kinds_and_registers(before_run)
+    after_figures, after_kinds, after_registers = kinds_and_registers(after_run)
+    print('Sign-off groups (mW): before, after, change')
+    print()
+    for key in ('power_mw', 'clock_power_mw', 'sequential_power_mw', 'combinational_power_mw', 'macro_power_mw',
+                'internal_power_mw', 'switching_power_mw', 'leakage_power_mw'):
+        if key not in before_figures or key not in after_figures:
+            raise SystemExit(f'power breakdown: a report.json has no figure {key}')
+        print(f'- ``{key}``: {before_figures[key]:.2f}, {after_figures[key]:.2f}, '
+              f'{after_figures[key] - before_figures[key]:+.2f}')
+    print()
+    print('Cell kinds (mW): before, after, change')
+    print()
+    for kind in sorted(set(before_kinds) | set(after_kinds), key=lambda name: -before_kinds[name]):
+        print(f'- {kind}: {before_kinds[kind] * 1e3:.2f}, {after_kinds[kind] * 1e3:.2f}, '
+              f'{(after_kinds[kind] - before_kinds[kind]) * 1e3:+.2f}')
+    print()
+    print(f'Registers and macros with the largest change, first {rows} (mW): before, after, change')
+    print()
+    names = set(before_registers) | set(after_registers)
+    ranked = sorted(names, key=lambda name: after_registers[name] - before_registers[name])
+    for name in ranked[:rows]:
+        print(f'- ``{name}``: {before_registers[name] * 1e3:.3f}, {after_registers[name] * 1e3:.3f}, '
+              f'{(after_registers[name] - before_registers[name]) * 1e3:+.3f}')
     return 0
 
 
