@@ -24,7 +24,8 @@ export FLOW_HOME NUM_THREADS NETLIST SDC_FILE PNR_DIR
 
 SDC_FILES = $(wildcard constraints/*.sdc)
 SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) $(wildcard tools/synth.tcl tools/tools.mk)
-FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
+  flow/scan_swap.tcl
 PLACE_INPUTS = $(PNR_DIR)/floorplan.odb $(SDC_FILES) flow/settings.tcl flow/place.tcl flow/transport_place.tcl \
   flow/scan_stitch.tcl
 TRIAL_ROUTE_INPUTS = $(PNR_DIR)/floorplan.odb flow/settings.tcl flow/trial_route.tcl
@@ -192,6 +193,11 @@ views-recipe: require-pnr
 	cp $(PNR_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
 	@$(MAKE) --no-print-directory views-check
 	@$(MAKE) --no-print-directory check-abstract
+
+# the pin places of the floorplan, made from release 1.1's pin table
+.PHONY: pin-places
+pin-places:
+	$(PYTHON) flow/pin_places.py $(ABSTRACT_REFERENCE) > flow/pins.tcl
 
 # the abstract against release 1.1's: the same size, pins, directions and pin shapes
 ABSTRACT_REFERENCE ?= runs/release_1_1_abstract.txt

@@ -287,35 +287,8 @@ foreach inst $macros {
   }
 }
 
-# pins
-proc port_names {pattern} {
-  set names [lmap port [get_ports $pattern] { get_full_name $port }]
-  lsort -dictionary $names
-}
-
-proc constrain_edge {edge groups} {
-  set die [$::block getDieArea]
-  set low [expr {[$die yMin] / double($::dbu) + 2.0}]
-  set high [expr {[$die yMax] / double($::dbu) - 2.0}]
-  set group_names {}
-  set total 0
-  foreach group $groups {
-    set names [concat {*}[lmap pattern $group { port_names $pattern }]]
-    lappend group_names $names
-    incr total [llength $names]
-  }
-  set pitch [expr {($high - $low) / $total}]
-  set top $high
-  foreach names $group_names {
-    set bottom [expr {$top - $pitch * [llength $names]}]
-    set_io_pin_constraint -region [format "%s:%.2f-%.2f" $edge $bottom $top] -pin_names $names -group -order
-    set top $bottom
-  }
-}
-
-constrain_edge left $west_pin_groups
-constrain_edge right $east_pin_groups
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+# pins where releases 1.0 and 1.1 have them, so that the abstract stays the same
+source [file join [file dirname [info script]] pins.tcl]
 
 # taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -74,8 +74,6 @@ set capture_sram_east 0.90
 set channel_density 0.45
 
 # pins: west edge from north to south, east edge from north to south
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
 set west_pin_groups {
   {in_valid in_ready in_tag[*] in_data[*]}
   {rst_n}
