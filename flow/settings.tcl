@@ -117,10 +117,10 @@ set seed_net_limit 40
 set transport_chains {
   {1 u_pd.clip u_config.clip_transport[0] u_config.clip_transport[1] u_config.clip_transport[2]
     u_config.clip_count[0]}
-  {108 u_config.pd_coef[%b] u_pd.coef_transport[0][%b] u_pd.coef_transport[1][%b] u_pd.coef_transport[2][%b]
-    u_pd.coef_transport[3][%b] u_pd.coef_next[%b]}
+  {108 u_config.pd_coef[%b] u_pd.g_transport[0].words[%b] u_pd.g_transport[1].words[%b]
+    u_pd.g_transport[2].words[%b] u_pd.g_transport[3].words[%b] u_pd.coef_next[%b]}
   {1 u_config.pd_coef_load u_pd.load_transport[0] u_pd.load_transport[1] u_pd.load_transport[2]
-    u_pd.coef_transport[3][0]}
+    u_pd.g_transport[3].words[0]}
 }
 set place_density 0.65
 set place_seed 1

@@ -38,7 +38,7 @@ module duc_pd (
   end
 
   // coefficient transport and apply
-  logic [5:0][17:0]      coef_transport [TRANSPORT];
+  logic [TRANSPORT-1:0][5:0][17:0] coef_transport;
   logic [TRANSPORT-1:0]  toggle_transport;
   logic                  toggle_last;
   logic                  toggle_change;
@@ -69,15 +69,19 @@ module duc_pd (
       .gated_clk   (stage_clk[stage])
     );
 
+    logic [5:0][17:0] words;
+
     if (stage == 0) begin : g_first
       always_ff @(posedge stage_clk[stage]) begin
-        coef_transport[stage] <= pd_coef;
+        words <= pd_coef;
       end
     end else begin : g_next
       always_ff @(posedge stage_clk[stage]) begin
-        coef_transport[stage] <= coef_transport[stage-1];
+        words <= coef_transport[stage-1];
       end
     end
+
+    assign coef_transport[stage] = words;
   end
 
   always_ff @(posedge clk) begin

@@ -108,7 +108,7 @@ module duc_scqam_shaper #(
 
   // symbol lines y(n) to y(n-7)
   // the line in use turns once per product and is back in place after 32
-  logic [7:0][31:0] line [S];
+  logic [S-1:0][7:0][31:0] line;
 
   for (genvar channel = 0; channel < S; channel++) begin : g_line
     logic line_enable;
@@ -123,15 +123,19 @@ module duc_scqam_shaper #(
       .gated_clk   (line_clk)
     );
 
+    logic [7:0][31:0] symbols;
+
     always_ff @(posedge line_clk) begin
       if (reset) begin
-        line[channel] <= '0;
+        symbols <= '0;
       end else if (y_valid && y_channel == 3'(channel)) begin
-        line[channel] <= {line[channel][6:0], y_data};
+        symbols <= {symbols[6:0], y_data};
       end else if (op_running && job_channel == 3'(channel)) begin
-        line[channel] <= {line[channel][6:0], line[channel][7]};
+        symbols <= {symbols[6:0], symbols[7]};
       end
     end
+
+    assign line[channel] = symbols;
   end
 
   // operands
