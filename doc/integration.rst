@@ -32,13 +32,17 @@ Views
    * - parasitics
      - ``aquarius_duc.spef``
 
-Release 1.1 is built as an ECO on release 1.0's routed database (Aquarius-DUC
-specification, ECO). ``make eco-views`` writes the same files for it into
-``build/eco/views``, from the ECO's routed database, and checks its hand-off
-constraints in the same way. Release 1.1 keeps release 1.0's outline, pins,
-pin order and the place of every cell, so its LEF abstract is the same
-block outline with the same pins, and a chip floorplan made for release 1.0
-takes it unchanged.
+Release 1.2 is rebuilt from the RTL with the function of release 1.1 and
+lower power. Nothing changes at the pins: the outline, the pins, their
+order, layers and shapes are those of releases 1.0 and 1.1, and
+``make views`` fails if the LEF abstract differs from release 1.1's pin
+table in size, name, direction, use or shape. The timing models, netlist,
+parasitics and constraints are new, since every cell was placed again. The
+block still has one supply pair, ``VDD`` and ``VSS``. On the workload at TT
+it takes about 15 mW less from ``VDD`` than release 1.1 (README, targets
+table, with the run), and its static IR drop stays within the 3% limit.
+Most of the saving comes from clock gates, so the block's current now
+varies more from cycle to cycle with the traffic than in release 1.1.
 
 ASAP7 has one set of extraction rules, so one SPEF serves the SS, TT and FF
 corners. The timing models are written from the functional hand-off

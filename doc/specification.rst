@@ -869,7 +869,8 @@ The data flows west to east. From west to east the strip holds:
 
 Input, response, scan and reset pins are on the west edge. ``clk``,
 ``dac_data`` and ``fb_data`` are on the east edge. The north and south edges
-carry no pins.
+carry no pins. From release 1.2 on, every signal pin is fixed where
+release 1.0 placed it, so that a rebuilt layout keeps the abstract.
 
 The 256x128 SRAMs are 84 um tall, about the height of the core, so they stand
 across the strip. A turned placement was tried first and failed: turned, each
@@ -1004,3 +1005,7 @@ Release 1.1's clip count copies 513 gates and 20 flops from the patched
 netlist and removes the 310 cells of the old cones. Repair of the new logic
 adds 143 buffers and hold cells, so the layout holds 676 cells more and 310
 fewer than release 1.0 (run record ``eco_clip_count``, run x1).
+
+Release 1.2 folds release 1.1's change into the RTL and rebuilds the layout
+from it, in release 1.0's outline and with its pins. A later ECO starts from
+the routed database of the tree in the same way.

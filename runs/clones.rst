@@ -1,5 +1,5 @@
-Register clones (c1, c2, e1 to e11, n11, n12, g6)
-=================================================
+Register clones (c1, c2, e1 to e11, n11, n12, g6, s7)
+=====================================================
 
 The clone stage (``make clone``, ``flow/clone.tcl``) reads the repaired
 placement and copies registers whose output reaches many input pins. Fanout
@@ -18,8 +18,33 @@ removed, and repair of limits, setup repair and legalization follow. A copy take
 same data, scan input, scan enable and clock nets as its original, so it holds
 the same value from the first clock edge on, in both modes.
 
-Groups in the release layout
-----------------------------
+Groups in release 1.2's layout
+------------------------------
+
+Release 1.2 is rebuilt from the RTL with its clock gates, so the clone stage
+chose again. In s7 (the layout of commit 6dcd83f, which the release run
+rebuilds) 159 of the 296 registers of the groups were copied, with 187 new
+registers. The columns are those of the table below. The clone check found
+the copies equal to their originals (159 registers, 187 copies, 4,353 loads,
+0 faults).
+
+============  ==========  =======  ======  ========  ======  ======  ======
+Group         Copied      Fanout   Copies  Fanout    Before  After   Routed
+              of group    before   each    per copy  ps      ps      ps
+============  ==========  =======  ======  ========  ======  ======  ======
+pd_input      16 of 16    18-23    3       6-9       32.6    27.5    47.7
+comp_select   1 of 2      48       3       17-22     173.9   156.3   311.2
+mixer_select  2 of 2      30, 169  2, 4    15-44     201.5   296.0   256.2
+comp_coef     32 of 168   18-48    2, 3    9-17      17.3    25.8    34.6
+pd_coef       108 of 108  20-32    2       10-17     18.9    19.3    30.8
+============  ==========  =======  ======  ========  ======  ======  ======
+
+The copies of ``coef_active`` sit behind the coefficient bank's clock gate
+with their originals, since a copy takes its original's clock net. The
+worst setup path of the layout no longer starts in ``pd_coef`` (30.8 ps).
+
+Groups in release 1.0's layout, kept by release 1.1
+---------------------------------------------------
 
 The RTL change of c29b28b moved the placement, so the clone stage chose again.
 In g6, 158 of the 296 registers of the groups were copied, with 189 new

@@ -202,3 +202,109 @@ the gate's setup at the gate's own clock pin, earlier than the leaf
 registers'; scan shift passes every gate through ``scan_en``; the bench's
 clock-gate check requires each gate to close at least once in every bench
 run and never pass an edge with its enable and ``scan_en`` low.
+
+The reading of the plan before the RTL (Aquarius-DUC design review, R34 to
+R42) changed three items. In P3 only the staged and applied settings went
+behind the gate, and ``apply_countdown`` and the restart pulses stayed on
+the free clock. In P8 ``request_wdata`` stayed on the free clock, since its
+exact enable would be ``tap_req`` at the equalizer's input. The enables take
+each unit's own reset copy. The coefficient banks of P4 stayed behind their
+gate because the routed timing met (R39).
+
+3. The fixes and what they gave
+-------------------------------
+
+Runs, all from the same flow with eight threads, power from
+``signoff run --only power`` on the routed layout (same workload run, mode
+``func``, TT):
+
+- b1: release 1.1's RTL folded into the tree (adc30ba), rebuilt by the flow,
+  79.39 mW. This is the reference for the changes, since release 1.1 itself
+  was an ECO layout (79.69 mW).
+- a1: the RTL with the 21 gates (b4c2d5a) and the flow that places the
+  transport chains, 64.72 mW. The clock-tree check failed: the tap RAM's
+  clock arrived 50.2 ps after the mean register arrival at SS, against
+  40.7 ps, because the RTL's ``ICGx2`` drove the macro's clock pin with
+  160 ps of slew.
+- a2: the same with the SRAM gates sized to ``ICGx5`` in the clock stage
+  (395e022). The clock-tree check passed.
+
+By group, b1 to a1 (``flow/power_breakdown.py --compare``), mW:
+
+===========================  ======  ======  ======
+Group                        b1      a1      change
+===========================  ======  ======  ======
+``power_mw``                 79.39   64.72   -14.68
+``clock_power_mw``           10.06   7.32    -2.74
+``sequential_power_mw``      30.18   23.70   -6.47
+``combinational_power_mw``   17.27   17.05   -0.22
+``macro_power_mw``           21.89   16.65   -5.24
+``internal_power_mw``        44.61   31.67   -12.95
+``switching_power_mw``       19.43   17.69   -1.74
+``leakage_power_mw``         0.95    0.96    +0.01
+===========================  ======  ======  ======
+
+By unit, registers, gates and macros, mW (b1 to a1): u_scqam 12.18 to
+5.94, u_config 3.66 to 0.62, u_input 1.90 to 1.06, u_pd 4.07 to 2.90;
+u_mixer, u_comp, u_ofdma and u_capture within 0.1.
+
+Each item's saving is the change of its registers and macros from b1 to
+a1. The clock tree's saving (2.75 mW of clock buffers, less 0.05 mW in the
+new gate cells) belongs to all items together, in proportion to the
+registers that they take off the free clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Expected (mW)
+     - Saved (mW)
+     - Cost
+   * - P1, SRAM clocks and read data
+     - 5.4
+     - 5.37 (macros 5.24, read-data registers 0.13)
+     - 4 gates; the two SRAM gates sized to ``ICGx5`` by the clock stage;
+       SRAM clock arrival +20.9 and -36.4 ps from the registers' mean at SS
+       (40.7 ps allowed)
+   * - P2, FIFO storage
+     - 3.8
+     - 3.28 (configuration 1.62, response 0.79, OFDMA input 0.53, SC-QAM
+       input 0.34)
+     - 6 gates; the OFDMA input FIFOs are open in a third of the workload's
+       cycles
+   * - P3, staged settings
+     - 0.75
+     - 0.63
+     - 1 gate
+   * - P4, coefficient banks
+     - 0.4
+     - 0.55
+     - 1 gate; the bank registers still launch the worst path of the layout
+   * - P5, coefficient transport
+     - 0.8
+     - 0.66
+     - 4 gates and 4 strobe registers, a new internal interface
+   * - P6, shaper lines
+     - 0.8
+     - 0.62
+     - 2 gates
+   * - P7, CIC symbol buffers
+     - 0.5
+     - 0.42
+     - 2 gates
+   * - P8, equalizer port data
+     - 0.4
+     - 0.39
+     - 1 gate
+   * - clock tree
+     - in the items
+     - 2.70
+     - 21 gated branches
+
+The gates saved 14.68 mW (18.5%) on the workload, 3.0 mW more than the 15%
+asked. 5.24 mW of it rests on the 128x64 macro's Liberty, which charges the
+clock pin on every edge whatever the chip enable does. A compiled SRAM
+gates its clock on chip enable inside. On such a model release 1.1 would
+have read about 74.2 mW and release 1.2 the same 64.7 mW, a saving of
+9.4 mW (12.7%). The goal is met on the kit's model, which is the model that
+the sign-off judges.
