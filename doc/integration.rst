@@ -141,6 +141,45 @@ with the timer's warning.
 The differences stay within the rounding of the routed report to 0.1 ps. TT
 is not compared, because the routed session times SS and FF only.
 
+In release 1.2 (run s7, whose layout the release run f5 rebuilt byte for
+byte) the pin is ``u_scqam.g_lane[0].u_cic.z_clear$_SDFF_PP0_/CLK`` in both
+modes, with a clock arrival of 308.94 to 356.90 ps at SS and 193.37 to
+221.90 ps at FF, early to late.
+
+.. list-table:: Worst slack (ps), release 1.2, run s7
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, hand-off
+     - Setup, routed
+     - Hold, hand-off
+     - Hold, routed
+   * - ``func``
+     - SS
+     - 21.07
+     - 21.1
+     - 21.54
+     - 21.5
+   * - ``func``
+     - FF
+     - 196.51
+     - 196.5
+     - 7.08
+     - 7.1
+   * - ``shift``
+     - SS
+     - 2602.77
+     - 2602.8
+     - 21.54
+     - 21.5
+   * - ``shift``
+     - FF
+     - 2752.71
+     - 2752.7
+     - 7.08
+     - 7.1
+
 Placement in the chip
 ---------------------
 

@@ -954,6 +954,9 @@ Full scan uses twelve chains balanced within 5%, stitched by location after
 global placement, each from ``scan_in[i]`` to ``scan_out[i]`` on the west
 edge. The scan ports are declared in the RTL with the outputs tied low.
 
+Release 1.2 takes at most 67.7 mW on the workload run (``+test=workload``)
+in mode ``func`` at TT, 15% under release 1.1's 79.7 mW.
+
 The grid has M1 rails, straps on M5 to M7, and M8 and M9 straps that continue
 the chip's grid. Signals use M1 to M7. Static IR drop is at most 3% per rail,
 with 3.0 mW per 256x128 and 1.2 mW per 128x64 SRAM (estimates).

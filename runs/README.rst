@@ -500,6 +500,76 @@ table hold the report lines, the diagnosis and the figures before and after.
        passed with frozen, goals and record; own checks passed on both;
        release 1.0's DEF and netlist equal to the recorded sums, 1.1's to
        x1's; 85 minutes (Sign-off, ECO of release 1.1)
+   * - b1
+     - 2026-12-20
+     - adc30ba, release 1.1's RTL folded into the tree
+     - synthesis to GDS, routed timing, sign-off power
+     - +6.2
+     - 0
+     - +6.6
+     - --
+     - 0
+     - 19,556
+     - 83,413
+     - 79.39 mW on the workload, the reference for release 1.2's fixes;
+       transport spacing failed (clip flag 342 um, coefficient words
+       329 um) (Power recovery)
+   * - a1
+     - 2026-12-20
+     - b4c2d5a, 21 clock gates; transport chains placed
+     - synthesis to GDS, routed timing, sign-off power
+     - +8.9
+     - 0
+     - +7.4
+     - --
+     - 0
+     - --
+     - 83,585
+     - 64.72 mW (-14.68). Saved by item: P1 SRAM clocks 5.37, P2 FIFOs
+       3.28, P3 settings 0.63, P4 banks 0.55, P5 transport 0.66, P6 lines
+       0.62, P7 CIC buffers 0.42, P8 equalizer data 0.39, clock tree 2.75,
+       gates cost 0.05; clock-tree check failed, tap RAM +50.2 ps (Power
+       recovery)
+   * - a2
+     - 2026-12-20
+     - 395e022, SRAM gates sized to ICGx5
+     - synthesis to GDS, views
+     - +12.1
+     - 0
+     - +7.4
+     - --
+     - 0
+     - --
+     - --
+     - clock-tree check passed; the abstract check failed, 87 pins moved
+       by the pin placer (Power recovery)
+   * - s7
+     - 2026-12-20
+     - 6dcd83f, pins fixed, transport and line registers plain; ``--record``
+     - synthesis to GDS, views, sign-off, own checks
+     - +21.1
+     - 0
+     - +7.1
+     - --
+     - 0
+     - 19,561
+     - 83,194
+     - SIGNOFF PASS, 28 passed with the power goal; 64.77 mW; mutants 30 of
+       30 and 19 of 20; figures recorded (Sign-off, Power recovery)
+   * - f5
+     - 2026-12-20
+     - fresh clone of 22ed37e, ``make signoff SIGNOFF_ARGS=--release``
+     - synthesis to GDS, views, sign-off, own checks
+     - +21.1
+     - 0
+     - +7.1
+     - --
+     - 0
+     - 19,561
+     - 83,194
+     - SIGNOFF PASS, 29 passed with the power goal and the record; own
+       checks passed; DEF and netlist equal to s7's; 41 minutes (Sign-off,
+       Power recovery of release 1.2)
 
 Records
 -------
@@ -531,6 +601,9 @@ Records
   the reset edges, all on release 1.0's RTL.
 * ECO of release 1.1: runs x1, s4, s5, s6 and f4, the stage, what changed,
   the paths that it touches, and what failed on the way.
+* Power recovery of release 1.2: runs b1, a1, a2, s7 and f5, the breakdown
+  of release 1.1's power, the plan, each fix with its saving and cost, and
+  what failed on the way.
 
-``doc/layout.png`` is the routed picture of x1, the layout of release 1.1
-(f4). ``runs/eco_clip_count.png`` shows the region of x1's new cells.
+``doc/layout.png`` is the routed picture of s7, the layout of release 1.2
+(f5). ``runs/eco_clip_count.png`` shows the region of x1's new cells.

@@ -17,19 +17,27 @@ in ``power/instances.tsv`` and the workload's activity in
 bench run ``+test=workload`` on the final netlist, 27.7 us at 1228.5 MHz,
 with two SC-QAM channels running, in mode ``func`` at TT.
 
+The power step's items and figures in f4's report::
+
+    PASS  power        3 of 3 items passed, 1528 s
+      annotated   100 % (at least 95), of 337131 pins
+      total       79.69 mW on the run test=workload,case_dir=cases, mode func, corner TT
+      period/clk  the workload test=workload,case_dir=cases runs clk at 0.814 ns, and the mode
+                  func signs it off at 0.8138 ns
+
 Sign-off figures, mW:
 
-=================================  ======
-``power_mw``                       79.69
-``clock_power_mw``                 10.58
-``sequential_power_mw``            30.24
-``combinational_power_mw``         16.99
-``macro_power_mw``                 21.89
-``internal_power_mw``              44.94
-``switching_power_mw``             19.40
-``leakage_power_mw``               0.96
-fixed macro figure (by difference) 14.40
-=================================  ======
+===================================  ======
+``power_mw``                         79.69
+``clock_power_mw``                   10.58
+``sequential_power_mw``              30.24
+``combinational_power_mw``           16.99
+``macro_power_mw``                   21.89
+``internal_power_mw``                44.94
+``switching_power_mw``               19.40
+``leakage_power_mw``                 0.96
+fixed macro figure (by difference)   14.40
+===================================  ======
 
 By cell kind, summed from ``instances.tsv`` (65.29 mW without the fixed
 macro figure): registers 30.24, logic 14.38, clock buffers 10.47, macros
@@ -214,44 +222,57 @@ gate because the routed timing met (R39).
 3. The fixes and what they gave
 -------------------------------
 
-Runs, all from the same flow with eight threads, power from
-``signoff run --only power`` on the routed layout (same workload run, mode
-``func``, TT):
+Runs, all from the same flow with eight threads. Power comes from the
+sign-off command's power step on the routed layout (same workload run, mode
+``func``, TT), from ``signoff run --only power`` up to a2 and from the full
+run after that.
 
-- b1: release 1.1's RTL folded into the tree (adc30ba), rebuilt by the flow,
-  79.39 mW. This is the reference for the changes, since release 1.1 itself
-  was an ECO layout (79.69 mW).
+- b1: release 1.1's RTL folded into the tree (adc30ba) and rebuilt by the
+  flow, 79.39 mW. This is the reference for the changes, since release 1.1
+  itself was an ECO layout (79.69 mW).
 - a1: the RTL with the 21 gates (b4c2d5a) and the flow that places the
   transport chains, 64.72 mW. The clock-tree check failed: the tap RAM's
   clock arrived 50.2 ps after the mean register arrival at SS, against
   40.7 ps, because the RTL's ``ICGx2`` drove the macro's clock pin with
   160 ps of slew.
-- a2: the same with the SRAM gates sized to ``ICGx5`` in the clock stage
-  (395e022). The clock-tree check passed.
+- a2: the SRAM gates sized to ``ICGx5`` in the clock stage (395e022). The
+  clock-tree check passed. Its views failed the new abstract check, because
+  the pin placer had moved 87 signal pins by up to 1.5 um.
+- s7: pins fixed where release 1.0 has them (f8fe4d9) and the transport
+  stages and symbol lines made plain registers (6dcd83f), with the full
+  sign-off run and ``--record``: SIGNOFF PASS, 28 passed, 64.77 mW.
+- f5: the release run, ``make signoff SIGNOFF_ARGS=--release`` on a fresh
+  clone of 22ed37e. It rebuilt s7's routed DEF and netlist byte for byte and
+  gave SIGNOFF PASS, 29 passed with the power goal and the record, and every
+  own check passed.
 
-By group, b1 to a1 (``flow/power_breakdown.py --compare``), mW:
+By group, b1 to s7 (``flow/power_breakdown.py --compare``), mW:
 
 ===========================  ======  ======  ======
-Group                        b1      a1      change
+Group                        b1      s7      change
 ===========================  ======  ======  ======
-``power_mw``                 79.39   64.72   -14.68
-``clock_power_mw``           10.06   7.32    -2.74
-``sequential_power_mw``      30.18   23.70   -6.47
-``combinational_power_mw``   17.27   17.05   -0.22
+``power_mw``                 79.39   64.77   -14.62
+``clock_power_mw``           10.06   7.28    -2.78
+``sequential_power_mw``      30.18   23.79   -6.39
+``combinational_power_mw``   17.27   17.06   -0.21
 ``macro_power_mw``           21.89   16.65   -5.24
-``internal_power_mw``        44.61   31.67   -12.95
-``switching_power_mw``       19.43   17.69   -1.74
-``leakage_power_mw``         0.95    0.96    +0.01
+``internal_power_mw``        44.61   31.81   -12.80
+``switching_power_mw``       19.43   17.58   -1.85
+``leakage_power_mw``         0.95    0.97    +0.02
 ===========================  ======  ======  ======
 
-By unit, registers, gates and macros, mW (b1 to a1): u_scqam 12.18 to
-5.94, u_config 3.66 to 0.62, u_input 1.90 to 1.06, u_pd 4.07 to 2.90;
-u_mixer, u_comp, u_ofdma and u_capture within 0.1.
+By unit (registers, gates and macros), b1 to s7, mW: u_scqam 12.75 to 5.94,
+u_pd 4.08 to 2.91, u_config 3.67 to 0.63, u_input 1.92 to 1.07; u_mixer,
+u_comp, u_ofdma and u_capture within 0.2. Registers that hold on an open
+clock fell from 6,614 (10.23 mW) to 2,545 (3.94 mW). By cell kind: clock
+buffers 9.93 to 7.15, repair buffers 2.20 to 2.07, hold buffers 0.62 to
+0.57, clock gates 0.08 to 0.12.
 
 Each item's saving is the change of its registers and macros from b1 to
-a1. The clock tree's saving (2.75 mW of clock buffers, less 0.05 mW in the
-new gate cells) belongs to all items together, in proportion to the
-registers that they take off the free clock.
+s7, read from the two runs' ``power/instances.tsv``. The clock tree's saving
+(2.78 mW of clock buffers, less 0.04 mW in the new gate cells) belongs to
+all items together, in proportion to the registers that they take off the
+free clock.
 
 .. list-table::
    :header-rows: 1
@@ -264,11 +285,11 @@ registers that they take off the free clock.
      - 5.4
      - 5.37 (macros 5.24, read-data registers 0.13)
      - 4 gates; the two SRAM gates sized to ``ICGx5`` by the clock stage;
-       SRAM clock arrival +20.9 and -36.4 ps from the registers' mean at SS
-       (40.7 ps allowed)
+       SRAM clock arrival +22.6 and +17.8 ps from the registers' mean at
+       SS, +8.8 and +7.8 ps at FF (40.7 ps allowed)
    * - P2, FIFO storage
      - 3.8
-     - 3.28 (configuration 1.62, response 0.79, OFDMA input 0.53, SC-QAM
+     - 3.29 (configuration 1.63, response 0.79, OFDMA input 0.53, SC-QAM
        input 0.34)
      - 6 gates; the OFDMA input FIFOs are open in a third of the workload's
        cycles
@@ -279,10 +300,10 @@ registers that they take off the free clock.
    * - P4, coefficient banks
      - 0.4
      - 0.55
-     - 1 gate; the bank registers still launch the worst path of the layout
+     - 1 gate; their copies from the clone stage sit behind it too
    * - P5, coefficient transport
      - 0.8
-     - 0.66
+     - 0.65 (0.66 on the stages, less 0.01 for the strobe and its gates)
      - 4 gates and 4 strobe registers, a new internal interface
    * - P6, shaper lines
      - 0.8
@@ -298,13 +319,79 @@ registers that they take off the free clock.
      - 1 gate
    * - clock tree
      - in the items
-     - 2.70
+     - 2.74
      - 21 gated branches
 
-The gates saved 14.68 mW (18.5%) on the workload, 3.0 mW more than the 15%
-asked. 5.24 mW of it rests on the 128x64 macro's Liberty, which charges the
-clock pin on every edge whatever the chip enable does. A compiled SRAM
-gates its clock on chip enable inside. On such a model release 1.1 would
-have read about 74.2 mW and release 1.2 the same 64.7 mW, a saving of
-9.4 mW (12.7%). The goal is met on the kit's model, which is the model that
-the sign-off judges.
+The gates saved 14.62 mW (18.4%) on the workload against b1, and release
+1.2 reads 64.77 mW against release 1.1's 79.69 mW (18.7%), 2.9 mW under the
+goal of 67.7 mW. 5.24 mW of the saving rests on the 128x64 macro's Liberty,
+which charges the clock pin on every edge whatever the chip enable does. A
+compiled SRAM gates its clock on chip enable inside. On such a model release
+1.1 would have read about 74.2 mW and release 1.2 the same 64.8 mW, a saving
+of 9.4 mW (12.7%), under the 15% asked. The goal is met on the kit's model,
+which is the model that the sign-off judges.
+
+4. Timing, hold and cells
+-------------------------
+
+======================================  ============  ================
+Figure                                  b1            s7
+======================================  ============  ================
+setup at SS, ``func``, flow / sign-off  +6.2 ps / --  +21.1 / +24.8 ps
+hold at FF, flow / sign-off             +6.6 ps / --  +7.1 / +6.7 ps
+synthesized cells                       73,584        73,450
+placed cells                            83,413        83,194
+clock gates                             9             30
+clock buffers                           757           710
+hold buffers                            4,787         5,148
+repair buffers                          4,640         4,182
+SLVT share                              8.8%          10.8%
+======================================  ============  ================
+
+Release 1.1 itself (the ECO layout, run f4) had +25.8 ps of setup and
++6.5 ps of hold in the sign-off. The gated branches cost 361 more hold
+buffers. The gates' enables all met, and the worst setup path no longer
+starts in the coefficient bank (the ``pd_coef`` clone group's worst slack is
+30.8 ps after routing, against 13.7 ps in release 1.0's layout). The clock
+tree's skew among registers is 26.5 ps at SS in s7, within the 81.4 ps of
+the own check.
+
+5. What failed on the way
+-------------------------
+
+- The first build of the folded tree kept release 1.1's old netlist. A
+  dry run (``make -n signoff``) runs the recursive synthesis recipe as a
+  dry run too, and the stage then wrote its stamp. The stamps were deleted
+  and the stages run again. The hazard stays: a dry run of a stage target
+  can stamp it.
+- The clock stage stopped on the first gated RTL, with no buffered leaf
+  for the gated SRAM, as R34 of the review had said; it now puts the gate
+  in the place of the SRAM's buffer.
+- In a1 the tap RAM's clock arrived 50.2 ps late (the weak gate cell),
+  fixed by sizing the gate in the clock stage.
+- The transport spacing check failed on b1 (the clip flag's first step was
+  342 um) and on releases 1.0 and 1.1 (the coefficient words' first step
+  was 329 um), and passes since the flow places the chains (R43).
+- The abstract check failed in the views of a2, with 87 pins moved; the
+  floorplan now fixes every signal pin.
+- The mutant step's prover could not map two unpacked arrays written under
+  several gated clocks (the coefficient transport and the symbol lines), so
+  survivors were not tried for equivalence. They are plain registers now,
+  and s7's prover ran.
+
+6. Not done or not checked
+--------------------------
+
+- Each item was judged on the routed layout with the others, not alone at
+  placement or global route: the flow reaches GDS in about six minutes, and
+  the per-item savings come from one pair of runs.
+- The mixer's settings transport and frame delay line, the configuration
+  parser's registers and ``request_wdata`` stay on the free clock
+  (about 0.5 mW).
+- The bench's clock-gate check runs on the RTL only. The gate-level runs of
+  the sign-off use the cell from Liberty.
+- The gate of each SRAM is fed from the net that feeds its nearest leaf
+  buffer, which is not always the same depth of the tree. In a2 the hist
+  RAM's clock came within 4.3 ps of the clock-tree check's bar at SS
+  (-36.4 ps against 40.7 ps); in s7 it is +17.8 ps. Nothing in the clock
+  stage aims at the mean arrival.

@@ -7,6 +7,49 @@ own checks. After each RTL change after freeze (commits b43a39c and c29b28b)
 the layout moved, the figures were recorded again with ``--record``, and a
 fresh clone was signed off.
 
+Runs s7 and f5, release 1.2
+---------------------------
+
+s7 was ``make signoff SIGNOFF_ARGS=--record`` in the working tree at commit
+6dcd83f, the first run of the full sign-off on release 1.2's layout. It
+passed every check with the power goal and wrote the figures to
+``runs/signoff.csv``. The rows of the retired ECO configuration were removed
+from the file by hand.
+
+f5 was ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of commit
+22ed37e in a folder with the lock beside it. It built the design from the
+RTL, its views (with the abstract check against release 1.1's pin table),
+ran the sign-off command under the release bars and the own checks. The
+routed DEF and netlist came out byte for byte equal to those of s7.
+The sign-off passed under the release bars with nothing open and no pending
+row, and every own check passed. The run took 41 minutes.
+
+::
+
+    signoff run signoff/aquarius_duc.toml --out build/signoff/aquarius_duc --release
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  mutants      2 of 2 items passed, 361 s
+    PASS  gatesim      24 of 24 items passed, 1036 s
+    PASS  power        3 of 3 items passed, 1364 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_dac_samples_per_cycle=1 synth_cells=73450 die_area_um2=36476 core_area_um2=35382 cell_area_um2=13088 wire_length_um=5.1412e+05 power_mw=64.771 period_ns=0.8138 setup_slack_ns=0.024781 hold_slack_ns=0.006713 timed_endpoints=67032 exceptions=6 excepted_endpoints=4 max_delays_ns=5.8138
+    SIGNOFF PASS aquarius_duc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The goals were ``power_mw`` 64.771 (at most 67.7),
+``bench_dac_samples_per_cycle`` 1 and ``die_area_um2`` 36,476. Mutants
+caught were 30 of 30 (2 others proved equivalent) and 19 of 20 in control
+logic (1 proved equivalent, 1 set aside). Coverage was 99.84% of lines and
+99.18% of branches. The static IR drop was 0.81% on VDD and 0.84% on VSS.
+
+The power goal is new in this release: ``[[goal]] power_mw`` at most 67.7 in
+``signoff/aquarius_duc.toml``. Mutant 99 survives (the reset value of the
+capture arm countdown, mutant 96 of the earlier releases), and mutant 98
+(the tap RAM's write data condition stuck at 1) was set aside by the
+sign-off's rule for a RAM's idle pins. The DRC deck ran on 78 of 387
+windows and left 49,292 markers of 14 stock rules unjudged, as in release
+1.0.
+
 Run f4, release 1.1
 -------------------
 

@@ -11,22 +11,23 @@ SC-QAM channels, two OFDMA channels and six SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed strip of release 1.1 (420 x 84 um core, wires
-on M5 to M7),
-with the two 128x64 SRAMs of the SC-QAM engine left of centre and the four
-upright 256x128 capture SRAMs at right.
+The picture shows the routed strip of release 1.2 (420 x 84 um core, wires
+on M5 to M7), with the two 128x64 SRAMs of the SC-QAM engine left of centre
+and the four upright 256x128 capture SRAMs at right.
 
-**Status: release 1.2 in progress; release 1.1 is the last signed off.**
-Release 1.2 keeps release 1.1's function, outline and pins and is rebuilt
-from the RTL for lower power (target: at most 67.7 mW on the workload run at
-TT, against 79.7 mW for release 1.1). Its first step is done: release 1.1,
-which was built as a functional ECO on release 1.0's routed database, is
-folded into the source tree. Its RTL, model, scenario builder, model tests,
-bench runs and the 26 vector sets are now the tree's own, `make ci` and
-`make signoff` build and judge this one design, and the ECO stage stays in
-`flow/` and the `Makefile` for the next ECO (`eco/README.rst`). Until the
-release 1.2 layout is built and judged, the figures below are those of
-releases 1.0 and 1.1.
+**Status: Release 1.2, signed off.** Release 1.2 keeps release 1.1's
+function, outline and pins, and is rebuilt from the RTL for lower power: 21
+clock gates stop the clocks of registers and SRAMs in the cycles in which
+they hold (`runs/power_recovery.rst`, specification Clock, test and power).
+On the workload run at TT it takes 64.8 mW against release 1.1's 79.7 mW,
+18.7% less, under the goal of 67.7 mW. 5.2 mW of the saving rests on the
+128x64 SRAM's Liberty, which charges the clock pin on every edge (see the
+open items). `make signoff SIGNOFF_ARGS=--release` on a fresh clone of commit
+22ed37e built the design from the RTL and gave SIGNOFF PASS under the release
+bars with the power goal, and the project's own checks passed (run f5,
+`runs/signoff.rst`). Release 1.1, which was built as a functional ECO on
+release 1.0's routed database, is folded into the source tree, and the ECO
+stage stays in `flow/` for the next ECO (`eco/README.rst`).
 
 ## Releases
 
@@ -38,49 +39,59 @@ its command from the project's root.
 |---|---|---|---|---|
 | 1.0 | c527114 | 90b18f8 | SIGNOFF PASS, 29 passed, under the release bars (run f3; again in run f4) | `git checkout c527114 && make signoff SIGNOFF_ARGS=--release` |
 | 1.1 | f1251d7 | a30ddad | SIGNOFF PASS, 31 passed, under the release bars, configuration `aquarius_duc_eco` (run f4) | `git checkout f1251d7 && make signoff SIGNOFF_ARGS=--release` (release 1.1 is built in `build/eco`, beside release 1.0 in `build/pnr`) |
-| 1.2 | -- | -- | not yet built | -- |
+| 1.2 | 22ed37e | @@RECORD@@ | SIGNOFF PASS, 29 passed with the power goal and the record, under the release bars (run f5) | `git checkout 22ed37e && make signoff SIGNOFF_ARGS=--release` |
 
 Release 1.0's RTL was frozen at commit 66788dc and changed twice after
 freeze, keeping the outline, at b43a39c and c29b28b
 (`doc/design_review.rst`). The die is 422.172 x 86.400 um and the core
-420.012 x 84.240 um in every release.
+420.012 x 84.240 um in every release, and releases 1.0 to 1.2 share one
+LEF abstract.
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/`. "1.0" is release 1.0's
-layout, signed off in run f3 (commit c527114) and again, unchanged, in the
-release run f4. "1.1" is the ECO layout, from the release run f4:
-`make signoff SIGNOFF_ARGS=--release` on a fresh clone of commit
-f1251d7, which built both layouts from the RTL and ran the sign-off
-command on both configurations (`runs/signoff.rst`).
+Figures come from the runs named, recorded in `runs/`. "1.1" is release
+1.1's ECO layout from the release run f4 (commit f1251d7). "1.2" is release
+1.2's layout from the release run f5 (a fresh clone of commit 22ed37e), which
+is the layout of run s7 rebuilt; both runs gave the same figures.
 
-| Target | Required | 1.0 | 1.1 | Run |
+| Target | Required | 1.1 | 1.2 | Run |
 |---|---|---|---|---|
-| DAC output and answers bit-exact against the model | every cycle | 12 of 12 bench runs (22 vector sets) on the RTL, the synthesized and the routed netlist | 12 of 12 bench runs (26 vector sets, every set closing with a `CLIP_COUNT` read) on the patched RTL, its synthesized netlist and the ECO netlist | f4: bench and gatesim |
-| Workload throughput (`dac_samples_per_cycle`) | 1.0 | 1.0 | 1.0 | f4 |
-| SC-QAM latency, due cycle to DAC | equal to the model (138) | 138 in all 45 windows | 138 in all 45 windows | f4 bench (`latency`, `early_start`, `scqam_rules`, `restart_fed`) |
-| OFDMA latency, due cycle to DAC | equal to the model (59) | 59 in all 16 windows | 59 in all 16 windows | f4 bench |
-| Predistorter, input register to DAC port register | at most 12 cycles | 12 | 12 | `checks/pd_latency.py`, f4 |
-| Setup at SS, `func`, 813.8 ps | met | +25.8 ps | +25.8 ps | f4 |
-| Setup at SS, `shift`, 5 ns | met | +2,617.0 ps | +2,616.7 ps | f4 |
-| Hold at FF, both modes | met | +6.5 ps | +6.5 ps | f4 |
-| Port budgets and register-to-port skew | sign-off bars | met, port skew 9.6 ps | met, port skew 10.0 ps | f4 |
-| Clock skew and insertion, SRAM pins included | SRAM pins within 5% of the period | skew 23.2 ps, SRAM pins +13.2 to +17.8 ps | skew 23.3 ps, SRAM pins +12.9 to +17.5 ps; the new flops' clock pins 28 to 46 ps slew | `checks/clock_tree.tcl`, f4 |
-| SLVT share | at most 28% | 9.53% | 10.01% | `checks/vt_share.py`, f4 |
-| Static IR drop | at most 3% per rail | 1.22% | 1.22% | f4 |
-| Power, workload run at TT | estimate | 79.6 mW | 79.7 mW | f4 |
-| Signal layers | M1 to M7, M8 and M9 supply | signals on M2 to M7 | signals on M2 to M7 | floorplan check, f4 |
-| Outline | 5:1, frozen; die at most 36,476 um2 | 420.0 x 84.2 um core, die 36,476 um2 | the same, kept by the ECO | floorplan check, `goals` and `frozen`, f4 |
-| Scan | 12 chains within 5%, all flops | 1,364 to 1,365 | 1,364 to 1,384, every scan flop on a chain, shift simulated | `checks/scan_shift.sh`, f4 |
-| Reset outputs | known from edge 3 | known and as specified | known and as specified | `checks/reset_xprop.sh`, f4 |
-| Router and DRC violations | none | 0 and 0 | 0 and 0 | f4 |
-| Equivalence of the netlists | proved | routed = synthesized (`equiv`) and = RTL (`rtl`) | ECO netlist = patched RTL resynthesized (`equiv`) and = patched RTL (`rtl`); routed ECO netlist = netlist of the edit | f4, `make eco-equivalence` |
-| Line and branch coverage | 90% | 99.83% and 99.52% | 99.83% and 99.53% of the patched RTL | f4 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20, and 14 of 14 hand mutants of the new logic | f4 |
-| ECO: release cells moved or resized | 0 (ECO goal) | -- | 0 and 0 | `frozen`, `goals`, f4 |
-| ECO: cells added, removed; nets rerouted | at most 800, 500; 3,900 (ECO goals) | -- | 676 and 310; 1,713 | `frozen`, `goals`, f4 |
-| ECO: the predistorter's 12 stages and every latency kept | unchanged | -- | kept: the clip flag is registered beside the DAC port register and crosses in three transport stages, 86 um apart | f4, `runs/eco_clip_count.rst` |
-| Cells | about 50,000 (first estimate, not a target) | 73,559 synthesized, 82,678 placed | 73,584 synthesized from the patched RTL; 83,044 placed in the ECO layout | f4 |
+| DAC output and answers bit-exact against the model | every cycle | 12 of 12 bench runs (26 vector sets) on the patched RTL, its synthesized netlist and the ECO netlist | 12 of 12 bench runs (26 vector sets) on the RTL, the synthesized and the routed netlist | f5: bench and gatesim (24 of 24) |
+| Workload throughput (`dac_samples_per_cycle`) | 1.0 | 1.0 | 1.0 | f5 |
+| SC-QAM latency, due cycle to DAC | equal to the model (138) | 138 in all 45 windows | 138 in all 45 windows | f5 bench |
+| OFDMA latency, due cycle to DAC | equal to the model (59) | 59 in all 16 windows | 59 in all 16 windows | f5 bench |
+| Predistorter, input register to DAC port register | at most 12 cycles | 12 | 12 | `checks/pd_latency.py`, f5 |
+| Power, workload run at TT | at most 67.7 mW (goal of release 1.2) | 79.7 mW | 64.8 mW | f5 (`goals`) |
+| Setup at SS, `func`, 813.8 ps | met | +25.8 ps | +24.8 ps | f5 |
+| Setup at SS, `shift`, 5 ns | met | +2,616.7 ps | +2,601.3 ps | f5 |
+| Hold at FF, both modes | met | +6.5 ps | +6.7 ps | f5 |
+| Port budgets and register-to-port skew | sign-off bars | met, port skew 10.0 ps | met, port skew 8.4 ps | f5 |
+| Clock skew and insertion, SRAM pins included | SRAM pins within 5% of the period | skew 23.3 ps, SRAM pins +12.9 to +17.5 ps | skew 26.5 ps, SRAM pins +17.8 to +22.7 ps at SS (the two 128x64 behind their own gates) | `checks/clock_tree.tcl`, f5 |
+| Transport stages of crossing chains | a stage per 100 um along the strip | clip flag 86.7 um; coefficient words 328.8 um (not met, R43) | clip flag 87.4 um, coefficient words 82.0 um, load strobe 63.9 um | `checks/transport_spacing.py`, f5 |
+| SLVT share | at most 28% | 10.01% | 10.81% | `checks/vt_share.py`, f5 |
+| Static IR drop | at most 3% per rail | 1.22% | 0.84% | f5 |
+| Signal layers | M1 to M7, M8 and M9 supply | signals on M2 to M7 | signals on M2 to M7 | floorplan check, f5 |
+| Outline and abstract | 5:1, frozen; die at most 36,476 um2; release 1.0's pins | 420.0 x 84.2 um core, die 36,476 um2, release 1.0's pins | the same; the LEF abstract equal to release 1.1's | floorplan check, `goals`, `make check-abstract`, f5 |
+| Scan | 12 chains within 5%, all flops | 1,364 to 1,384 | 1,366 each, every scan flop on a chain, shift simulated | `checks/scan_shift.sh`, f5 |
+| Reset outputs | known from edge 3 | known and as specified | known and as specified | `checks/reset_xprop.sh`, f5 |
+| Router and DRC violations | none | 0 and 0 | 0 and 0 | f5 |
+| Equivalence of the netlists | proved | ECO netlist = patched RTL resynthesized (`equiv`) and = patched RTL (`rtl`) | routed = synthesized (`equiv`) and = RTL (`rtl`) | f5 |
+| Line and branch coverage | 90% | 99.83% and 99.53% | 99.84% and 99.18% | f5 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | 30 of 30 / 19 of 20 | f5 |
+| Cells | about 50,000 (first estimate, not a target) | 73,584 synthesized; 83,044 placed | 73,450 synthesized; 83,194 placed, 30 clock gates | f5 |
+
+Power by group (mW) on the workload run at TT, from the sign-off's power
+step (`flow/power_breakdown.py`). "1.2 flow, before" is release 1.1's RTL
+rebuilt by release 1.2's flow (run b1), against which each fix was measured.
+
+| Group | 1.1 (f4) | 1.2 flow, before (b1) | 1.2 (f5) |
+|---|---|---|---|
+| total (`power_mw`) | 79.69 | 79.39 | 64.77 |
+| clock tree | 10.58 | 10.06 | 7.28 |
+| registers | 30.24 | 30.18 | 23.79 |
+| logic | 16.99 | 17.27 | 17.06 |
+| SRAMs (with the fixed 14.40 of the specification) | 21.89 | 21.89 | 16.65 |
+| internal / switching / leakage | 44.94 / 19.40 / 0.96 | 44.61 / 19.43 / 0.95 | 31.81 / 17.58 / 0.97 |
 
 The planned size is the size measured at two SC-QAM channels. It is 47%
 above the first estimate of about 50,000 cells, which was low: every channel
@@ -90,8 +101,9 @@ locked bound on the planned cell count is 100,000.
 ## Hand-off views
 
 `make views` builds the hand-off views of the tree's routed database into
-`build/views`; it is part of `make signoff`. Release 1.1's views were built
-from its ECO database at commit f1251d7 (`make eco-views`). The views are:
+`build/views`; it is part of `make signoff`, and it fails if the LEF
+abstract differs from release 1.1's in size, pins or pin shapes. The views
+are:
 
 | View | Files |
 |---|---|
@@ -104,44 +116,61 @@ from its ECO database at commit f1251d7 (`make eco-views`). The views are:
 
 The constraints are written from the routed session with every reference
 resolved, as plain SDC. Their port delays count from the clock arrival at a
-named register clock pin (`-reference_pin`), whose arrival lies within a few
-picoseconds of the mean of all registers. Each build of the views ends by timing
-each file alone at SS and FF from the views and the kit's Liberty, without
-any warning and within 1 ps of the routed slacks. The integration notes
-(`doc/integration.rst`, Views) give the pin, its arrival and the slacks.
+named clock pin (`-reference_pin`) whose arrival lies within a few
+picoseconds of the mean of all registers. Each build of the views ends by
+timing each file alone at SS and FF from the views and the kit's Liberty,
+without any warning and within 1 ps of the routed slacks. The integration
+notes (`doc/integration.rst`, Views) say what changed for the chip in
+release 1.2: nothing at the pins, new timing models, less supply current.
 
 ## Open items and limits
 
 Nothing is open under the release bars. These limits stand:
 
+- 5.24 mW of release 1.2's saving rests on the 128x64 SRAM's Liberty, which
+  charges the clock pin on every edge whatever the chip enable does. A
+  compiled SRAM gates its clock on chip enable inside; on such a model
+  release 1.1 would read about 74.2 mW and release 1.2 the same 64.8 mW, a
+  saving of 12.7%, under the 15% asked (`runs/power_recovery.rst`).
+- The fixes were judged together on the routed layout, not one by one at
+  placement; each item's saving is read from the per-instance power of
+  runs b1 and s7.
+- The mixer's settings transport and frame delay line, the configuration
+  parser's registers and the equalizer's tap request data stay on the free
+  clock (about 0.5 mW).
 - The sign-off leaves some things unjudged, as its notes say: DRC ran on 78
-  of 387 windows and does not judge 49,101 markers of 13 stock rules; LVS
+  of 387 windows and does not judge 49,292 markers of 14 stock rules; LVS
   traces metal and vias only and takes the SRAMs as black boxes; SRAM timing,
   power and IR drop rest on typical-only views and are estimates; IR drop is
   fed over the M9 pins, not the chip's bumps; the `rtl` comparison rests on
-  20,000 random cycles for 1,801 of 51,003 compare points; activity for
-  power comes from a run without cell delays.
+  20,000 random cycles for 1,804 of 51,065 compare points; activity for
+  power comes from a run without cell delays, so glitch power is left out.
 - The `rtl` comparison also rests on the equivalence checker's proofs for
   the mixer, composite interpolator and predistorter registers, which
   synthesis folds (`signoff/aquarius_duc.toml`, `[[retimed]]`).
-- The ECO's own equivalence run proves the routed ECO netlist equal to the
-  netlist of the edit; that the edit changes only the listed registers rests
-  on the sign-off's `equiv` and `rtl` checks of the ECO netlist against the
-  patched RTL, not on a proof against release 1.0's netlist.
-- The clip count's new logic was checked by 14 hand mutants, all caught
-  (`runs/eco_clip_count.rst`); the sign-off's own draw of mutants is over the
-  whole design.
-- Mutant 96 survives in both releases: the reset value of the capture arm
-  countdown. No port
-  can show it. The countdown only decides when `armed` is cleared, which
-  changes nothing while `armed` is 0, and `armed` is 0 from reset until an
-  arm executes, at the same edge that loads the countdown. Every bench run
-  passes with the value set to 1, 8 and 15, including an arm at count 10
-  after a reset (`runs/config_cases.rst`).
+- Mutant 99 (96 in releases 1.0 and 1.1) survives: the reset value of the
+  capture arm countdown. No port can show it. The countdown only decides
+  when `armed` is cleared, which changes nothing while `armed` is 0, and
+  `armed` is 0 from reset until an arm executes, at the same edge that loads
+  the countdown. Every bench run passes with the value set to 1, 8 and 15,
+  including an arm at count 10 after a reset (`runs/config_cases.rst`).
+  Mutant 98 (the condition of the tap RAM's write data stuck at 1) was set
+  aside by the sign-off's rule, since it changes only a RAM's idle pins.
 - The clock-gate check (every gate must close in a run and never pass an
   edge with its enable and `scan_en` low) runs in the RTL bench only. The
   sign-off's gate-level runs simulate the gate cell from Liberty and carry no
-  such check. It is judged over a whole run, not per vector set.
+  such check, and the flow sizes the gate cells (`ICGx2` in the RTL) for
+  the tree. It is judged over a whole run, not per vector set.
+- The clock stage feeds each SRAM's gate from the net that feeds its nearest
+  leaf buffer, which is not always the same depth of the tree, and nothing
+  aims its arrival at the registers' mean (+17.8 and +22.6 ps at SS in f5,
+  40.7 ps allowed; -36.4 ps in run a2).
+- Only the chains listed in the flow's settings (the clip flag, the
+  coefficient words and their load strobe) are placed and checked for the
+  transport spacing. In releases 1.0 and 1.1 the coefficient words took
+  their first step of 329 um in one cycle (design review R43).
+- A dry run of a stage target (`make -n`) can stamp the stage without
+  building it, since the stage's recipe calls make again.
 - In a gate-level run only the first vector set of each run starts from the
   sign-off's random or all-ones state; the sets after it start from a full
   reset after the set before.
@@ -152,13 +181,6 @@ Nothing is open under the release bars. These limits stand:
   numbered for an earlier slot mutes the new run (`restart_edges`); a word
   accepted in the execution cycle of a restart that finds the FIFO full is
   dropped without a mute.
-- The three cases that release 1.0 had not run now run on its RTL and pass
-  (`runs/missing_cases.rst`): a cutting read header cannot meet a full
-  configuration FIFO, because a kept write always leaves room, so the set
-  `cut_full` covers the nearest cases; `release_hold` holds a word over the
-  release of the reset; `reset_answer` takes answer words at the edges of
-  a reset, and the word offered at edge 3 is taken, as the documents now
-  state. None needed an RTL fix.
 - The clip count's reads are exact only where a read's cycle is fixed: the
   model refuses a vector set whose count could differ across the window of
   a read that waits or follows a tap or capture word.
@@ -177,8 +199,12 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, then the flow through placement with its own failure checks and the
 floorplan check, the equivalence of the placed netlist with the RTL, the
-early sign-off on the placed DEF, and the project's SLVT and predistorter
-checks.
+early sign-off on the placed DEF, and the project's SLVT, predistorter and
+transport spacing checks, and the bad-input cases of those checks and of the
+abstract check.
+Through `.ci/run` on a fresh clone of commit 22ed37e with an empty HOME it
+took 11 minutes (663 s in `make ci`; 6 passed, 0 failed), while the release
+run f5 shared the machine.
 
 `make signoff` builds the tree's design from the RTL to GDS and its hand-off
 views, and runs the sign-off command (`signoff/aquarius_duc.toml`) and the
