@@ -25,7 +25,9 @@ On the workload run at TT it takes 64.8 mW against release 1.1's 79.7 mW,
 open items). `make signoff SIGNOFF_ARGS=--release` on a fresh clone of commit
 22ed37e built the design from the RTL and gave SIGNOFF PASS under the release
 bars with the power goal, and the project's own checks passed (run f5,
-`runs/signoff.rst`). Release 1.1, which was built as a functional ECO on
+`runs/signoff.rst`). The design files of release 1.2 are those of commit
+22ed37e, and the commits after it change documents only. Release 1.1, which
+was built as a functional ECO on
 release 1.0's routed database, is folded into the source tree, and the ECO
 stage stays in `flow/` for the next ECO (`eco/README.rst`).
 
@@ -39,7 +41,7 @@ its command from the project's root.
 |---|---|---|---|---|
 | 1.0 | c527114 | 90b18f8 | SIGNOFF PASS, 29 passed, under the release bars (run f3; again in run f4) | `git checkout c527114 && make signoff SIGNOFF_ARGS=--release` |
 | 1.1 | f1251d7 | a30ddad | SIGNOFF PASS, 31 passed, under the release bars, configuration `aquarius_duc_eco` (run f4) | `git checkout f1251d7 && make signoff SIGNOFF_ARGS=--release` (release 1.1 is built in `build/eco`, beside release 1.0 in `build/pnr`) |
-| 1.2 | 22ed37e | @@RECORD@@ | SIGNOFF PASS, 29 passed with the power goal and the record, under the release bars (run f5) | `git checkout 22ed37e && make signoff SIGNOFF_ARGS=--release` |
+| 1.2 | 22ed37e | e6868ae | SIGNOFF PASS, 29 passed with the power goal and the record, under the release bars (run f5) | `git checkout 22ed37e && make signoff SIGNOFF_ARGS=--release` |
 
 Release 1.0's RTL was frozen at commit 66788dc and changed twice after
 freeze, keeping the outline, at b43a39c and c29b28b
