@@ -27,9 +27,9 @@ open items). `make signoff SIGNOFF_ARGS=--release` on a fresh clone of commit
 bars with the power goal, and the project's own checks passed (run f5,
 `runs/signoff.rst`). The design files of release 1.2 are those of commit
 22ed37e, and the commits after it change documents only. Release 1.1, which
-was built as a functional ECO on
-release 1.0's routed database, is folded into the source tree, and the ECO
-stage stays in `flow/` for the next ECO (`eco/README.rst`).
+was built as a functional ECO on release 1.0's routed database, is folded
+into the source tree, and the ECO stage stays in `flow/` for the next ECO
+(`eco/README.rst`).
 
 ## Releases
 
@@ -45,9 +45,12 @@ its command from the project's root.
 
 Release 1.0's RTL was frozen at commit 66788dc and changed twice after
 freeze, keeping the outline, at b43a39c and c29b28b
-(`doc/design_review.rst`). The die is 422.172 x 86.400 um and the core
-420.012 x 84.240 um in every release, and releases 1.0 to 1.2 share one
-LEF abstract.
+(`doc/design_review.rst`). Release 1.2 changes it for power at b4c2d5a
+(the clock gates, each with its reason from the power breakdown in
+`runs/power_recovery.rst`) and 6dcd83f (plain registers for two gated
+arrays). The die is 422.172 x 86.400 um and the core 420.012 x 84.240 um in
+every release, and the LEF abstracts of releases 1.0, 1.1 and 1.2 have the
+same size, pins and pin shapes.
 
 ## Targets and results
 
@@ -73,7 +76,7 @@ is the layout of run s7 rebuilt; both runs gave the same figures.
 | SLVT share | at most 28% | 10.01% | 10.81% | `checks/vt_share.py`, f5 |
 | Static IR drop | at most 3% per rail | 1.22% | 0.84% | f5 |
 | Signal layers | M1 to M7, M8 and M9 supply | signals on M2 to M7 | signals on M2 to M7 | floorplan check, f5 |
-| Outline and abstract | 5:1, frozen; die at most 36,476 um2; release 1.0's pins | 420.0 x 84.2 um core, die 36,476 um2, release 1.0's pins | the same; the LEF abstract equal to release 1.1's | floorplan check, `goals`, `make check-abstract`, f5 |
+| Outline and abstract | 5:1, frozen; die at most 36,476 um2; release 1.0's pins | 420.0 x 84.2 um core, die 36,476 um2, release 1.0's pins | the same; the LEF abstract's size, pins and pin shapes equal to release 1.1's | floorplan check, `goals`, `make check-abstract`, f5 |
 | Scan | 12 chains within 5%, all flops | 1,364 to 1,384 | 1,366 each, every scan flop on a chain, shift simulated | `checks/scan_shift.sh`, f5 |
 | Reset outputs | known from edge 3 | known and as specified | known and as specified | `checks/reset_xprop.sh`, f5 |
 | Router and DRC violations | none | 0 and 0 | 0 and 0 | f5 |
