@@ -29,3 +29,14 @@ release 1.1's was: the limits included, the patched copy's
 ``build/pnr/final.def`` whose exceptions are the list that the stage writes
 (``build/eco/pnr/frozen_except.toml``), and the ECO's goals. Without a
 patch here, ``make eco-src`` stops with a message.
+
+The stage was tried on release 1.2's routed database (run x2, a fresh clone
+of commit 0a9c063) with a one-line RTL patch that sets bit 8 of the
+``BUILD`` register's read value, ``u_config.rsp_stage_data[8]`` as the
+changed register, and no model patch. ``make eco-final`` copied the cone
+into the layout with 152 cells added, 16 removed, none moved or resized, 0
+router violations, +20.2 ps of setup at SS and +7.1 ps of hold at FF, and
+the routed netlist was proved equal to the edit. Its step that reports the
+touched paths first failed, because it reported only added registers and
+this change adds none; it now reports the added and the changed ones. The
+trial patch is not kept, and its sign-off configuration was not written.

@@ -38,9 +38,11 @@ puts $stream [format "eco paths: worst setup in %.1f, hold in %.1f, setup out %.
   [dict get $worst setup_in] [dict get $worst hold_in] [dict get $worst setup_out] [dict get $worst hold_out]]
 close $stream
 
-# the worst paths through the new logic in full
-set new_registers [lmap row $eco_registers { lindex $row 0 }]
-set pins [lmap name $new_registers { get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $name]] -filter "name==D" }]
+# the worst paths into the new and changed registers in full
+set pins [lmap name $registers { get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $name]] -filter "name==D" }]
+if {[llength $pins] == 0} {
+  error "eco paths: the ECO adds and changes no register"
+}
 report_checks -scenes func_ss -path_delay max -to $pins -group_path_count 3 -format full_clock_expanded \
   > $eco_dir/reports/eco_paths_setup.rpt
 report_checks -scenes func_ff -path_delay min -to $pins -group_path_count 3 -format full_clock_expanded \

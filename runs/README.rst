@@ -570,6 +570,19 @@ table hold the report lines, the diagnosis and the figures before and after.
      - SIGNOFF PASS, 29 passed with the power goal and the record; own
        checks passed; DEF and netlist equal to s7's; 41 minutes (Sign-off,
        Power recovery of release 1.2)
+   * - x2
+     - 2026-12-20
+     - fresh clone of 0a9c063 with a trial patch (``BUILD`` bit 8), not kept
+     - ECO stage on release 1.2's routed database to GDS, timing, equivalence
+     - +20.2
+     - 0
+     - +7.1
+     - --
+     - 0
+     - --
+     - --
+     - 152 cells added, 16 removed, 0 moved or resized; the path report
+       failed on an ECO that adds no register, fixed (ECO stage, eco/)
 
 Records
 -------
