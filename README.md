@@ -26,7 +26,8 @@ open items). `make signoff SIGNOFF_ARGS=--release` on a fresh clone of commit
 22ed37e built the design from the RTL and gave SIGNOFF PASS under the release
 bars with the power goal, and the project's own checks passed (run f5,
 `runs/signoff.rst`). The design files of release 1.2 are those of commit
-22ed37e, and the commits after it change documents only. Release 1.1, which
+22ed37e. The commits after it change documents and the ECO stage's path
+report, which `make signoff` does not run. Release 1.1, which
 was built as a functional ECO on release 1.0's routed database, is folded
 into the source tree, and the ECO stage stays in `flow/` for the next ECO
 (`eco/README.rst`).
