@@ -212,7 +212,7 @@ clock-gate check requires each gate to close at least once in every bench
 run and never pass an edge with its enable and ``scan_en`` low.
 
 The reading of the plan before the RTL (Aquarius-DUC design review, R34 to
-R42) changed three items. In P3 only the staged and applied settings went
+R42) changed the items as follows. In P3 only the staged and applied settings went
 behind the gate, and ``apply_countdown`` and the restart pulses stayed on
 the free clock. In P8 ``request_wdata`` stayed on the free clock, since its
 exact enable would be ``tap_req`` at the equalizer's input. The enables take
