@@ -208,9 +208,9 @@ floorplan check, the equivalence of the placed netlist with the RTL, the
 early sign-off on the placed DEF, and the project's SLVT, predistorter and
 transport spacing checks, and the bad-input cases of those checks and of the
 abstract check.
-Through `.ci/run` on a fresh clone of commit 22ed37e with an empty HOME it
-took 11 minutes (663 s in `make ci`; 6 passed, 0 failed), while the release
-run f5 shared the machine.
+Through `.ci/run` on a fresh clone with an empty HOME it passed 6 of 6
+steps: on commit 22ed37e in 663 s of `make ci`, while the release run f5
+shared the machine, and on commit a21f820 in 681 s (11.4 minutes in all).
 
 `make signoff` builds the tree's design from the RTL to GDS and its hand-off
 views, and runs the sign-off command (`signoff/aquarius_duc.toml`) and the
