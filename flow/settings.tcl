@@ -122,6 +122,25 @@ set transport_chains {
   {1 u_config.pd_coef_load u_pd.load_transport[0] u_pd.load_transport[1] u_pd.load_transport[2]
     u_pd.g_transport[3].words[0]}
 }
+# spare groups on a grid of columns and rows over the core, created after global placement; each
+# kind with its master and count, and the reach that every register must have to a group
+set spare_group {
+  flop  SDFHx1_ASAP7_75t_L  2
+  nand  NAND2x1_ASAP7_75t_L 2
+  nor   NOR2x1_ASAP7_75t_L  2
+  inv   INVx1_ASAP7_75t_L   2
+  xor   XOR2x1_ASAP7_75t_L  1
+  xnor  XNOR2x1_ASAP7_75t_L 1
+  ao    AO22x1_ASAP7_75t_L  2
+  oa    OA22x2_ASAP7_75t_L  1
+  bufx2 BUFx2_ASAP7_75t_L   1
+  bufx4 BUFx4_ASAP7_75t_L   1
+  tiehi TIEHIx1_ASAP7_75t_L 1
+  tielo TIELOx1_ASAP7_75t_L 1
+}
+set spare_columns 20
+set spare_rows 4
+set spare_reach 30.0
 set place_density 0.65
 set place_seed 1
 set signal_layers M2-M7
