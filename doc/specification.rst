@@ -881,6 +881,80 @@ to M7, and the macro grid joins their horizontal M4 supply stripes with M5
 straps. One macro is routed on its own at the floorplan stage to prove pin
 access.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the layout holds spare cells, so that a small functional
+fix after tape-out can be made in the metal layers alone. Spares come in
+groups, and each group can build a small state change on its own: two
+registers, a few gates of each common function, two buffer strengths and
+its own tie cells. The kit has no 2-input multiplexer, so a multiplexer is
+built from an AO22 and an inverter of the group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count in a group
+   * - scan register
+     - ``SDFHx1``, the scan flop of the scan stage
+     - 2
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+   * - inverter
+     - ``INVx1``
+     - 2
+   * - XOR2, XNOR2
+     - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+   * - AO22, OA22
+     - ``AO22x1``, ``OA22x2``
+     - 2, 1
+   * - buffer
+     - ``BUFx2``, ``BUFx4``
+     - 1 each
+   * - tie
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+
+A group is 17 cells and 2.19 um2, all LVT.
+
+A spare is only useful close to the logic that it joins. A patch leaves its
+group through at most two long wires, one from the logic into the group and
+one back. The signal wire of the kit takes 0.173 fF per um, and an x1 gate at
+SS adds about 5 ps per fF (NAND2x1 rise), so a wire of 30 um costs about
+26 ps and the two cost about 55 ps, under 7% of the period. Every register
+of the core must therefore lie within 30 um of a group, measured from the
+register's centre to the group's centre along x and y (Manhattan). The
+groups stand on a grid of 20 columns and 4 rows over the core, at a pitch
+of 21.0 by 21.06 um, whose cells reach 21 um from their centres. A grid
+point inside a macro or its halo moves to the nearest free point, which
+the 9 um left over covers, so the SRAM channels have groups of their own.
+The 80 groups hold 1,360 cells and 175 um2, 1.3% of the 13,088 um2 of
+standard cells that release 1.2 placed.
+
+Spare registers are clocked from the tree like their neighbours and are
+stitched into the scan chains by location with every other scan flop, so
+that a metal-only ECO rewires only their D and Q, and the tree, its skew
+and the chains stay as they were. Their D is tied low, so they load the
+clock and hold. At the 1.28 uW that a held register takes on the workload
+(release 1.1's breakdown), the 160 spare registers cost about 0.2 mW. A
+tied-off register would cost nothing but would need a new leaf of the tree
+in the ECO.
+
+Every spare input is tied to the tie cells of its own group (low), and the
+outputs are left open. Spare gates, their tie cells and tie nets are marked
+do-not-touch when they are created, so repair, resizing and buffer removal
+leave them alone; spare registers are marked after the clock tree, because
+the tree builder refuses a do-not-touch sink. Spares are created after
+global placement by the flow's spare step, which takes the grid from the
+core and the macro halos of the floorplan, and the legalizer puts each
+group into free sites around its point. The floorplan check counts the
+groups, their kinds and ties, and measures every register's distance to
+its nearest group.
+
 Clock, test and power
 ---------------------
 
