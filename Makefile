@@ -27,7 +27,7 @@ SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) $(wildcard tools/synth.tcl tools/tools.
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
   flow/scan_swap.tcl
 PLACE_INPUTS = $(PNR_DIR)/floorplan.odb $(SDC_FILES) flow/settings.tcl flow/place.tcl flow/transport_place.tcl \
-  flow/scan_stitch.tcl
+  flow/scan_stitch.tcl flow/spares.tcl
 TRIAL_ROUTE_INPUTS = $(PNR_DIR)/floorplan.odb flow/settings.tcl flow/trial_route.tcl
 PICTURE_INPUTS = $(PNR_DIR)/place.def flow/settings.tcl flow/picture.tcl
 CLONE_INPUTS = $(PNR_DIR)/place.odb $(SDC_FILE) flow/settings.tcl flow/clone.tcl flow/scan_stitch.tcl
@@ -40,6 +40,7 @@ FINAL_TIMING_INPUTS = $(PNR_DIR)/final.odb $(PNR_DIR)/reports/clone_groups.txt $
 # A stage runs again only when the sha256 of its inputs and settings differs from the one kept in
 # its stamp, so a netlist or database rewritten with the same content does not start the next stage.
 # $(1) stage, $(2) input files, $(3) files the stage writes, $(4) command
+# A dry run still executes a line that holds $(MAKE), so the line checks for -n itself and writes no stamp.
 define run_stage
 @mkdir -p $(STAMP_DIR) $(LOG_DIR)
 @for input in $(2); do \
@@ -49,6 +50,8 @@ done
 stamp=$(STAMP_DIR)/$(1).sha256; \
 if [ "$$hash" = "$$(cat $$stamp 2>/dev/null)" ] && ls $(3) > /dev/null 2>&1; then \
   echo "$(1): inputs unchanged, kept"; \
+elif [ -n "$(findstring n,$(firstword -$(MAKEFLAGS)))" ]; then \
+  echo "$(1): dry run, the stage would run and its stamp is left as it was"; \
 else \
   rm -f $$stamp; \
   start=$$SECONDS; \
