@@ -97,6 +97,7 @@ puts "place: [dict size $unit_of] cells seeded in their unit bands, [expr {[cloc
 set start [clock seconds]
 global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 source [file join [file dirname [info script]] transport_place.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 puts "place: global placement and stitch [expr {[clock seconds] - $start}] s"
 if {![check_setup -verbose]} {
