@@ -372,13 +372,26 @@ def synchronizer_first_stages(design, macros, net_of):
             if pin == "D" and design["components"][component]["master"].startswith("SDFH")}
 
 
-def check_chains(check, settings, design, macros, chains_path):
+def read_chains(path):
     chains = {}
-    for line in open(chains_path):
+    for line in open(path):
         if line.startswith("#") or not line.strip():
             continue
         chain, position, instance = line.split()
         chains.setdefault(int(chain), []).append((int(position), unescape(instance)))
+    return chains
+
+
+def nets_of_pins(design):
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for component, pin in connections:
+            net_of[(component, pin)] = net
+    return net_of
+
+
+def check_chains(check, settings, design, macros, chains_path):
+    chains = read_chains(chains_path)
     count = int(settings["scan_chain_count"])
     limit = float(settings["scan_balance_limit"])
     problems = []
@@ -394,10 +407,7 @@ def check_chains(check, settings, design, macros, chains_path):
         problems.append("%d flops listed, %d distinct, %d scan flops in the layout"
                         % (len(listed), len(set(listed)), len(scan_flops)))
 
-    net_of = {}
-    for net, connections in design["nets"].items():
-        for component, pin in connections:
-            net_of[(component, pin)] = net
+    net_of = nets_of_pins(design)
     first_stages = synchronizer_first_stages(design, macros, net_of)
     broken = 0
     for chain, members in chains.items():
