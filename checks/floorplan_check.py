@@ -12,6 +12,9 @@ SYNC_TRACE_DEPTH = 4
 LINK_DEPTH = 8
 TURNED = {"W", "E", "FW", "FE"}
 CAPTURE_SRAM = "fakeram_256x128"
+REGISTER = re.compile(r"^(SDF|DFF)")
+SPARE = re.compile(r"^spare_g(\d+)_([a-z0-9]+)_(\d+)$")
+LISTED = 4
 
 
 def read_settings(path):
@@ -431,6 +434,222 @@ def check_chains(check, settings, design, macros, chains_path):
                  "none ending on %d synchronizer first stages" % (len(chains), min(lengths), max(lengths), len(first_stages)))
 
 
+def fed_from(design, macros, net_of, net, source):
+    # walk back through buffers and inverters, however deep the repair made the tree
+    seen = set()
+    while net is not None and net not in seen:
+        if net == source:
+            return True
+        seen.add(net)
+        drivers = [(component, pin) for component, pin in design["nets"].get(net, []) if component in design["components"]
+                   and macros[design["components"][component]["master"]]["pins"][pin]["direction"] == "OUTPUT"]
+        if len(drivers) != 1:
+            return False
+        component, _ = drivers[0]
+        master = design["components"][component]["master"]
+        inputs = [pin for pin, data in macros[master]["pins"].items() if data["direction"] == "INPUT"]
+        if not re.match(r"^(BUF|INV|HB)", master) or len(inputs) != 1:
+            return False
+        net = net_of.get((component, inputs[0]))
+    return False
+
+
+def centre(component, macro, dbu):
+    x1, y1, x2, y2 = placed_box(component, macro, dbu)
+    return ((x1 + x2) / 2 / dbu, (y1 + y2) / 2 / dbu)
+
+
+def listed(items):
+    items = sorted(items)
+    more = " and %d more" % (len(items) - LISTED) if len(items) > LISTED else ""
+    return ", ".join(items[:LISTED]) + more
+
+
+def spare_kinds(settings):
+    words = [word for line in settings["spare_group"] for word in (line if isinstance(line, list) else [line])]
+    if not words or len(words) % 3:
+        raise ValueError("spare_group is not kind, master and count triples")
+    return [(words[index], words[index + 1], int(words[index + 2])) for index in range(0, len(words), 3)]
+
+
+def check_spares(check, settings, design, macros, chains_path, unused):
+    dbu = design["dbu"]
+    kinds = spare_kinds(settings)
+    total = int(settings["spare_columns"]) * int(settings["spare_rows"])
+    reach = float(settings["spare_reach"])
+    net_of = nets_of_pins(design)
+    problems = []
+
+    # groups and their kinds
+    groups = {}
+    strays = []
+    for name in design["components"]:
+        match = SPARE.match(name)
+        if match:
+            groups.setdefault(match.group(1), {}).setdefault(match.group(2), {})[int(match.group(3))] = name
+        elif name.startswith("spare_"):
+            strays.append(name)
+    expected = ["%02d" % index for index in range(total)]
+    missing = [key for key in expected if key not in groups]
+    if missing:
+        problems.append("%d of %d spare groups missing (%s)" % (len(missing), total, listed(missing)))
+    outside = [key for key in groups if key not in expected]
+    if outside:
+        problems.append("groups %s beyond the %d of the grid" % (listed(outside), total))
+    if strays:
+        problems.append("spare cells not named by group: %s" % listed(strays))
+    incomplete = []
+    for key in sorted(groups):
+        members = groups[key]
+        for kind, master, count in kinds:
+            if kind not in members:
+                incomplete.append("group %s has no %s" % (key, kind))
+            elif sorted(members[kind]) != list(range(count)):
+                incomplete.append("group %s has %s %s, not 0 to %d"
+                                  % (key, kind, " ".join(map(str, sorted(members[kind]))), count - 1))
+            for name in members.get(kind, {}).values():
+                if design["components"][name]["master"] != master:
+                    incomplete.append("%s is %s, not %s" % (name, design["components"][name]["master"], master))
+        for kind in sorted(set(members) - {kind for kind, _, _ in kinds}):
+            incomplete.append("group %s has an unknown kind %s" % (key, kind))
+    if incomplete:
+        problems.append("%d faults in the kinds, counts and masters of the groups (%s)" % (len(incomplete), listed(incomplete)))
+
+    # ties, inputs and outputs
+    def direction(component, pin):
+        if component == "PIN":
+            return "PORT"
+        if component not in design["components"]:
+            return None
+        return macros[design["components"][component]["master"]]["pins"][pin]["direction"]
+
+    def placement(component, pin):
+        net = net_of.get((component, pin))
+        return "%s/%s %s" % (component, pin, "open" if net is None else "on " + net)
+
+    def loaded(component, pin):
+        net = net_of.get((component, pin))
+        return net is not None and len(design["nets"][net]) > 1
+
+    clock_port = design["pins"].get("clk", {}).get("net")
+    scan_port = design["pins"].get("scan_en", {}).get("net")
+    if clock_port is None or scan_port is None:
+        problems.append("no clk or scan_en port to trace the spare flops to")
+    register_clocks = {net_of.get((name, "CLK")) for name, component in design["components"].items()
+                       if REGISTER.match(component["master"]) and not SPARE.match(name)}
+    chained = {instance for members in read_chains(chains_path).values() for _, instance in members}
+    bad_ties = []
+    untied = []
+    driving = []
+    flop_problems = []
+    flops = 0
+    used = 0
+    for key in sorted(groups):
+        tie_nets = {"hi": "spare_g%s_hi" % key, "lo": "spare_g%s_lo" % key}
+        for kind, master, _ in kinds:
+            instances = sorted(groups[key].get(kind, {}).values())
+            suffix = "hi" if master.startswith("TIEHI") else "lo" if master.startswith("TIELO") else None
+            pins = {pin: data for pin, data in macros[master]["pins"].items() if data["use"] not in ("POWER", "GROUND")}
+            outputs = [pin for pin, data in pins.items() if data["direction"] == "OUTPUT"]
+            if suffix:
+                net = tie_nets[suffix]
+                for name in instances:
+                    if any(net_of.get((name, pin)) != net for pin in outputs):
+                        bad_ties.extend(placement(name, pin) for pin in outputs)
+                drivers = ["%s/%s" % (component, pin) for component, pin in design["nets"].get(net, [])
+                           if direction(component, pin) in ("OUTPUT", "PORT")]
+                if net not in design["nets"]:
+                    bad_ties.append("%s missing" % net)
+                elif drivers != ["%s/%s" % (name, pin) for name in instances for pin in outputs]:
+                    bad_ties.append("%s driven by %s" % (net, ", ".join(drivers) or "nothing"))
+            elif REGISTER.match(master):
+                for name in instances:
+                    flops += 1
+                    if net_of.get((name, "D")) not in tie_nets.values() and (unused or net_of.get((name, "D")) is None):
+                        untied.append(placement(name, "D"))
+                    clock = net_of.get((name, "CLK"))
+                    if clock is None or clock not in register_clocks and not fed_from(design, macros, net_of, clock, clock_port):
+                        flop_problems.append(placement(name, "CLK") + (", not a clock" if clock else ""))
+                    if not fed_from(design, macros, net_of, net_of.get((name, "SE")), scan_port):
+                        flop_problems.append(placement(name, "SE") + (", not scan_en" if (name, "SE") in net_of else ""))
+                    if name not in chained:
+                        flop_problems.append("%s on no scan chain" % name)
+            else:
+                for name in instances:
+                    in_use = any(loaded(name, pin) for pin in outputs)
+                    used += in_use
+                    if in_use and unused:
+                        driving.extend("%s/%s drives %s" % (name, pin, net_of[(name, pin)])
+                                       for pin in outputs if loaded(name, pin))
+                    for pin in pins:
+                        if pins[pin]["direction"] != "INPUT":
+                            continue
+                        net = net_of.get((name, pin))
+                        if net is None or not in_use and net not in tie_nets.values():
+                            untied.append(placement(name, pin))
+    if bad_ties:
+        problems.append("%d faults in the tie cells and nets (%s)" % (len(bad_ties), listed(bad_ties)))
+    if untied:
+        problems.append("%d spare inputs not tied in their own group (%s)" % (len(untied), listed(untied)))
+    if driving:
+        problems.append("%d spare outputs connected (%s)" % (len(driving), listed(driving)))
+    if flop_problems:
+        problems.append("%d spare flop pins off their nets or chains (%s)" % (len(flop_problems), listed(flop_problems)))
+
+    # group centres and their spread
+    centres = {}
+    widest = (0.0, None)
+    spare_names = set()
+    for key, members in sorted(groups.items()):
+        names = [name for instances in members.values() for name in instances.values()]
+        spare_names.update(names)
+        placed = [centre(design["components"][name], macros[design["components"][name]["master"]], dbu)
+                  for name in names if design["components"][name]["location"] is not None]
+        if len(placed) < len(names):
+            problems.append("group %s has %d cells unplaced" % (key, len(names) - len(placed)))
+        if not placed:
+            continue
+        x = sum(point[0] for point in placed) / len(placed)
+        y = sum(point[1] for point in placed) / len(placed)
+        centres[key] = (x, y)
+        spread = max(abs(px - x) + abs(py - y) for px, py in placed)
+        widest = max(widest, (spread, key))
+
+    # distance of every register to the nearest group
+    distances = []
+    unplaced = 0
+    for name, component in design["components"].items():
+        if not REGISTER.match(component["master"]) or name in spare_names:
+            continue
+        if component["location"] is None:
+            unplaced += 1
+            continue
+        if not centres:
+            break
+        x, y = centre(component, macros[component["master"]], dbu)
+        distances.append(min((abs(x - gx) + abs(y - gy), key, name) for key, (gx, gy) in centres.items()))
+    if unplaced:
+        problems.append("%d registers unplaced" % unplaced)
+    figures = None
+    if not distances:
+        problems.append("no placed register, or no placed spare group, to measure the reach")
+    else:
+        worst, worst_group, worst_name = max(distances)
+        beyond = sum(distance > reach for distance, _, _ in distances)
+        if beyond:
+            problems.append("%d registers farther than %.1f um from a spare group" % (beyond, reach))
+        figures = ("%d registers at most %.1f um from a spare group (%s, group %s), mean %.1f um, reach %.1f um; "
+                   "widest group %s, a cell %.1f um from its centre"
+                   % (len(distances), worst, worst_name, worst_group, sum(d for d, _, _ in distances) / len(distances),
+                      reach, widest[1], widest[0]))
+
+    summary = ("%d groups of %d cells on the %s x %s grid, %s, %d flops on the chains"
+               % (len(groups), sum(count for _, _, count in kinds), settings["spare_columns"], settings["spare_rows"],
+                  "inputs tied in their own group and outputs open" if unused
+                  else "%d gates in use and the inputs of the others tied in their own group" % used, flops))
+    check.report("spare cells", not problems, "; ".join((problems or [summary]) + ([figures] if figures else [])))
+
+
 def check_layers(check, settings, design):
     order = ["M%d" % level for level in range(1, 10)]
     top_signal = settings["signal_layers"].split("-")[1]
@@ -457,6 +676,8 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF written at the end of the floorplan")
     parser.add_argument("--placed", required=True, help="DEF written at the end of placement")
     parser.add_argument("--chains", required=True, help="chain, position, instance per line")
+    parser.add_argument("--spares-unused", action=argparse.BooleanOptionalAction, default=True,
+                        help="spare gate outputs must be open, as before any ECO (default)")
     parser.add_argument("--lef", action="append", help="LEF files; default the kit's technology, cell and SRAM LEFs")
     arguments = parser.parse_args()
 
@@ -482,6 +703,7 @@ def main():
         ("pin sides", lambda: check_pins(check, settings, placed)),
         ("macro orientation", lambda: check_macros(check, settings, placed, macros, sites)),
         ("scan chains", lambda: check_chains(check, settings, placed, macros, arguments.chains)),
+        ("spare cells", lambda: check_spares(check, settings, placed, macros, arguments.chains, arguments.spares_unused)),
         ("routing layers", lambda: check_layers(check, settings, placed)),
     ]
     for item, step in steps:

@@ -2,25 +2,76 @@
 
 import math
 import os
+import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "checks"))
+from floorplan_check import read_lefs, read_settings, spare_kinds  # noqa: E402
+
 DBU = 1000
 SITE_WIDTH, ROW_HEIGHT = 54, 270
 MARGIN = 1080
 FLOP_AREA = 1.35 * 0.27
 MACRO_AREA = 2 * 16.72 * 21.6 + 4 * 16.72 * 84.0
-FLOPS = 24
+FLOPS = 32
+CHAINS = 12
+HALO = 2000
 CAPTURE_WIDTH, CAPTURE_HEIGHT = 16720, 84000
+SMALL_WIDTH, SMALL_HEIGHT = 16720, 21600
 CHANNEL = 9000
+TURNED = {"W", "E", "FW", "FE"}
 
-# core at 52% and 5:1 for six macros and the flops, raised to the least height that holds a
-# capture sram and one M4 pitch
-core_area = (MACRO_AREA + FLOPS * FLOP_AREA) / 0.52
+settings = read_settings(os.path.join(ROOT, "flow", "settings.tcl"))
+platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
+cells, _, _ = read_lefs([os.path.join(platform, "lef", "asap7sc7p5t_28_L_1x_220121a.lef")])
+kinds = spare_kinds(settings)
+columns, rows_of_groups = int(settings["spare_columns"]), int(settings["spare_rows"])
+groups = columns * rows_of_groups
+
+# the cells of one group in the order they are laid out, two lines of cells about the group's point
+group_cells = [(kind, index, master) for kind, master, count in kinds for index in range(count)]
+group_area = sum(cells[master]["size"][0] * cells[master]["size"][1] for _, _, master in group_cells)
+line_width = [0, 0]
+for slot, (_, _, master) in enumerate(group_cells):
+    line_width[slot % 2] += round(cells[master]["size"][0] * DBU)
+group_width, group_height = max(line_width), 2 * ROW_HEIGHT
+
+# core at 52% and 5:1 for six macros, the flops and the spare groups, raised to the least height that
+# holds a capture sram and one M4 pitch
+core_area = (MACRO_AREA + FLOPS * FLOP_AREA + groups * group_area) / 0.52
 outline_rows = round(math.sqrt(core_area * 0.2) / 0.27)
 least_rows = math.ceil((84.0 + 0.048) / 0.27)
 sites = round(core_area / (outline_rows * 0.27) / 0.054)
 
 flops = ["u_reset_sync.rst_meta_n"] + ["u_pd.stage[%d]" % index for index in range(1, FLOPS)]
+
+
+def escape(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def spare_points(core, blocked):
+    def free(x, y):
+        box = (x - group_width // 2, y - group_height // 2, x + group_width // 2, y + group_height // 2)
+        if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
+            return False
+        return not any(box[0] < b[2] and b[0] < box[2] and box[1] < b[3] and b[1] < box[3] for b in blocked)
+
+    # nearest free point to each grid point, in half-micron steps outwards
+    points = []
+    pitch_x, pitch_y = (core[2] - core[0]) / columns, (core[3] - core[1]) / rows_of_groups
+    steps = sorted((abs(dx) + abs(dy), dx, dy) for dx in range(-60, 61) for dy in range(-60, 61))
+    for index in range(groups):
+        grid_x = int(core[0] + (index % columns + 0.5) * pitch_x)
+        grid_y = int(core[1] + (index // columns + 0.5) * pitch_y)
+        for _, dx, dy in steps:
+            if free(grid_x + dx * 500, grid_y + dy * 500):
+                points.append((grid_x + dx * 500, grid_y + dy * 500))
+                break
+        else:
+            raise SystemExit("no free point for spare group %02d" % index)
+    return points
 
 
 def write(name, moved_pin=None, orients=None, extra_rows=0):
@@ -36,26 +87,48 @@ def write(name, moved_pin=None, orients=None, extra_rows=0):
     capture_x += [capture_x[1] + CAPTURE_WIDTH, capture_x[1] + 2 * CAPTURE_WIDTH + CHANNEL]
     capture_orients = orients or ["FN", "N", "FN", "N"]
     macros = [
-        ("u_scqam.u_hist_ram.u_macro", "fakeram7_128x64", 10000, core_top - 21600, "FS"),
+        ("u_scqam.u_hist_ram.u_macro", "fakeram7_128x64", 10000, core_top - SMALL_HEIGHT, "FS"),
         ("u_scqam.u_tap_ram.u_macro", "fakeram7_128x64", 10000, MARGIN, "N"),
     ]
     for index in range(4):
         macros.append(("u_capture.u_cap_ram%d.u_macro" % index, "fakeram_256x128", capture_x[index], MARGIN + 24,
                        capture_orients[index]))
+    blocked = []
+    for _, master, x, y, orient in macros:
+        width, height = (CAPTURE_WIDTH, CAPTURE_HEIGHT) if master == "fakeram_256x128" else (SMALL_WIDTH, SMALL_HEIGHT)
+        if orient in TURNED:
+            width, height = height, width
+        blocked.append((x - HALO, y - HALO, x + width + HALO, y + height + HALO))
 
-    west = ["in_valid", "rst_n"] + ["scan_in[%d]" % chain for chain in range(12)] + ["scan_out[%d]" % chain for chain in range(12)]
+    # registers between the sc-qam and capture srams, then east of the capture srams
+    east_start = capture_x[3] + CAPTURE_WIDTH + 6000
+    places = [(30000 + 4000 * index, flop_y) for index in range(FLOPS // 2)]
+    places += [(east_start + 3000 * index, flop_y) for index in range(FLOPS - FLOPS // 2)]
+
+    spares = []
+    for group, (x, y) in enumerate(spare_points((MARGIN, MARGIN, core_right, core_top), blocked)):
+        line_x = [x - group_width // 2] * 2
+        for slot, (kind, index, master) in enumerate(group_cells):
+            line = slot % 2
+            spares.append(("spare_g%02d_%s_%d" % (group, kind, index), master, line_x[line],
+                           y - group_height // 2 + line * ROW_HEIGHT, "FS" if line else "N"))
+            line_x[line] += round(cells[master]["size"][0] * DBU)
+
+    west = ["in_valid", "rst_n", "scan_en"] + ["scan_in[%d]" % chain for chain in range(CHAINS)] + \
+        ["scan_out[%d]" % chain for chain in range(CHAINS)]
     east = ["clk", "dac_data[0]"]
     lines = ["# written by make_cases.py", "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;',
              "DESIGN aquarius_duc ;", "UNITS DISTANCE MICRONS %d ;" % DBU,
              "DIEAREA ( 0 0 ) ( %d %d ) ;" % (die_right, die_top),
              "ROW ROW_0 asap7sc7p5t %d %d FS DO %d BY 1 STEP %d 0 ;" % (MARGIN, MARGIN, sites, SITE_WIDTH),
              "ROW ROW_1 asap7sc7p5t %d %d N DO %d BY 1 STEP %d 0 ;" % (MARGIN, core_top - ROW_HEIGHT, sites, SITE_WIDTH),
-             "COMPONENTS %d ;" % (len(macros) + len(flops))]
+             "COMPONENTS %d ;" % (len(macros) + len(flops) + len(spares))]
     for instance, master, x, y, orient in macros:
-        lines.append("    - %s %s + FIXED ( %d %d ) %s + HALO 2000 2000 2000 2000 ;" % (instance, master, x, y, orient))
-    for index, instance in enumerate(flops):
-        lines.append("    - %s SDFHx1_ASAP7_75t_L + PLACED ( %d %d ) N ;" % (instance.replace("[", "\\[").replace("]", "\\]"),
-                                                                        20000 + 3000 * index, flop_y))
+        lines.append("    - %s %s + FIXED ( %d %d ) %s + HALO %d %d %d %d ;" % ((instance, master, x, y, orient) + (HALO,) * 4))
+    for instance, (x, y) in zip(flops, places):
+        lines.append("    - %s SDFHx1_ASAP7_75t_L + PLACED ( %d %d ) N ;" % (escape(instance), x, y))
+    for instance, master, x, y, orient in spares:
+        lines.append("    - %s %s + PLACED ( %d %d ) %s ;" % (instance, master, x, y, orient))
     lines.append("END COMPONENTS")
 
     pins = [(pin, 0, die_top - 4000 - 1500 * index) for index, pin in enumerate(west)]
@@ -69,26 +142,47 @@ def write(name, moved_pin=None, orients=None, extra_rows=0):
                      "        + PLACED ( %d %d ) N ;" % (pin, pin, direction, x, y))
     lines.append("END PINS")
 
-    nets = [("rst_n", [("PIN", "rst_n"), (flops[0], "D")])]
-    for chain in range(12):
-        first, second = flops[2 * chain], flops[2 * chain + 1]
-        nets.append(("scan_in[%d]" % chain, [("PIN", "scan_in[%d]" % chain), (first, "SI")]))
-        nets.append(("chain_%d_link" % chain, [(first, "QN"), (second, "SI")]))
-        nets.append(("scan_out[%d]" % chain, [(second, "QN"), ("PIN", "scan_out[%d]" % chain)]))
+    scan_flops = flops + [instance for instance, master, _, _, _ in spares if master.startswith("SDF")]
+    nets = [("rst_n", [("PIN", "rst_n"), (flops[0], "D")]),
+            ("clk", [("PIN", "clk")] + [(flop, "CLK") for flop in scan_flops]),
+            ("scan_en", [("PIN", "scan_en")] + [(flop, "SE") for flop in scan_flops])]
+    for chain in range(CHAINS):
+        members = scan_flops[chain::CHAINS]
+        nets.append(("scan_in[%d]" % chain, [("PIN", "scan_in[%d]" % chain), (members[0], "SI")]))
+        for position in range(len(members) - 1):
+            nets.append(("chain_%d_link_%d" % (chain, position), [(members[position], "QN"), (members[position + 1], "SI")]))
+        nets.append(("scan_out[%d]" % chain, [(members[-1], "QN"), ("PIN", "scan_out[%d]" % chain)]))
+
+    # every spare input and spare flop D on the low tie of its own group
+    for group in range(groups):
+        prefix = "spare_g%02d" % group
+        low = [(prefix + "_tielo_0", "L")]
+        for kind, index, master in group_cells:
+            instance = "%s_%s_%d" % (prefix, kind, index)
+            if master.startswith("SDF"):
+                low.append((instance, "D"))
+            elif not master.startswith("TIE"):
+                low += [(instance, pin) for pin, data in cells[master]["pins"].items()
+                        if data["direction"] == "INPUT" and data["use"] == "SIGNAL"]
+        nets.append((prefix + "_hi", [(prefix + "_tiehi_0", "H")]))
+        nets.append((prefix + "_lo", low))
+
     lines.append("NETS %d ;" % len(nets))
     for net, connections in nets:
-        text = " ".join("( %s %s )" % (c.replace("[", "\\[").replace("]", "\\]") if c != "PIN" else c, p) for c, p in connections)
+        text = " ".join("( %s %s )" % (escape(c) if c != "PIN" else c, p) for c, p in connections)
         lines.append("    - %s %s + USE SIGNAL ;" % (net, text))
     lines.extend(["END NETS", "END DESIGN", ""])
     open(os.path.join(HERE, name), "w").write("\n".join(lines))
+    return scan_flops
 
 
-write("good.def")
+scan_flops = write("good.def")
 write("bad_north_pin.def", moved_pin="in_valid")
 write("bad_turned_sram.def", orients=["FW", "N", "FN", "N"])
 write("bad_pins_away.def", orients=["N", "FN", "FN", "N"])
 write("bad_tall_core.def", extra_rows=20)
 with open(os.path.join(HERE, "chains.txt"), "w") as chains:
     chains.write("# written by make_cases.py\n# chain position instance\n")
-    for chain in range(12):
-        chains.write("%d 0 %s\n%d 1 %s\n" % (chain, flops[2 * chain], chain, flops[2 * chain + 1]))
+    for chain in range(CHAINS):
+        for position, flop in enumerate(scan_flops[chain::CHAINS]):
+            chains.write("%d %d %s\n" % (chain, position, flop))

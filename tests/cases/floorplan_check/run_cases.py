@@ -1,40 +1,145 @@
 #!/usr/bin/env python3
 
 import os
+import re
 import subprocess
 import sys
+import tempfile
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
+ITEMS = 8
+
+
+def read_nets(text):
+    head, rest = text.split("\nNETS ", 1)
+    _, rest = rest.split("\n", 1)
+    body, tail = rest.split("\nEND NETS", 1)
+    nets = []
+    for line in body.splitlines():
+        name = line.split()[1]
+        nets.append([name, re.findall(r"\( (\S+) (\S+) \)", line)])
+    return head, nets, tail
+
+
+def write_nets(head, nets, tail):
+    lines = ["    - %s %s + USE SIGNAL ;" % (name, " ".join("( %s %s )" % c for c in connections))
+             for name, connections in nets if connections]
+    return "%s\nNETS %d ;\n%s\nEND NETS%s" % (head, len(lines), "\n".join(lines), tail)
+
+
+def remove_cells(pattern):
+    # a removed flop leaves its chain joined from the flop before it to the one after it
+    def edit(text, chains):
+        names = set(re.findall(r"^    - (%s) " % pattern, text, re.M))
+        head, nets, tail = read_nets(text)
+        for name in names:
+            into = next((net for net in nets if (name, "SI") in net[1]), None)
+            out = next((net for net in nets if (name, "QN") in net[1]), None)
+            if into is not None and out is not None:
+                into[1] += [c for c in out[1] if c != (name, "QN")]
+                out[1] = []
+        for net in nets:
+            net[1] = [c for c in net[1] if c[0] not in names]
+        text = "\n".join(line for line in write_nets(head, nets, tail).split("\n")
+                         if not (line.startswith("    - ") and line.split()[1] in names))
+        chains = "\n".join(line for line in chains.split("\n") if line.split()[-1:] not in [[name] for name in names])
+        return text, chains
+    return edit
+
+
+def move_pins(moves):
+    def edit(text, chains):
+        head, nets, tail = read_nets(text)
+        for connection, source, target in moves:
+            for name, connections in nets:
+                if name == source:
+                    connections.remove(connection)
+            if target:
+                existing = [net for net in nets if net[0] == target]
+                if existing:
+                    existing[0][1].append(connection)
+                else:
+                    nets.append([target, [connection]])
+        return write_nets(head, nets, tail), chains
+    return edit
+
+
+def shift_groups(columns, offset):
+    def edit(text, chains):
+        def shifted(match):
+            if int(match.group(2)) % 20 not in columns:
+                return match.group(0)
+            return "%s( %d " % (match.group(1), int(match.group(3)) + offset)
+        return re.sub(r"^(    - spare_g(\d+)_\S+ \S+ \+ PLACED )\( (\d+) ", shifted, text, flags=re.M), chains
+    return edit
+
+
+FIGURES = ("32 registers at most 16.4 um from a spare group (u_pd.stage[2], group 42), mean 13.4 um, reach 30.0 um; "
+           "widest group 79, a cell 2.0 um from its centre")
+
+ECO_USE = move_pins([(("spare_g03_inv_0", "Y"), None, "eco_net_0"), (("u_pd.stage\\[5\\]", "D"), None, "eco_net_0")])
+
+# name, source, edit of a copy, options, expected lines, and other items that may also fail
 CASES = [
-    ("good.def", 0, None),
-    ("bad_north_pin.def", 1, "FAIL pin sides: 1 pins on the north edge (in_valid)"),
-    ("bad_turned_sram.def", 1, "FAIL macro orientation: u_capture.u_cap_ram0.u_macro turned (FW); "
-     "u_capture.u_cap_ram0.u_macro pins face south, not a channel; "
-     "u_capture.u_cap_ram1.u_macro pins face west with no capture sram across"),
-    ("bad_pins_away.def", 1, "FAIL macro orientation: u_capture.u_cap_ram0.u_macro pins face west with no capture sram "
-     "across; u_capture.u_cap_ram1.u_macro pins face east, across from u_capture.u_cap_ram2.u_macro whose pins face east"),
-    ("bad_tall_core.def", 1, "FAIL utilization: 28.7% of the core at the floorplan (cells, taps and macros), "
-     "target 52% +- 1 points"),
+    ("good.def", "good.def", None, [], [], []),
+    ("bad_north_pin.def", "bad_north_pin.def", None, [], ["FAIL pin sides: 1 pins on the north edge (in_valid)"], []),
+    ("bad_turned_sram.def", "bad_turned_sram.def", None, [],
+     ["FAIL macro orientation: u_capture.u_cap_ram0.u_macro turned (FW); "
+      "u_capture.u_cap_ram0.u_macro pins face south, not a channel; "
+      "u_capture.u_cap_ram1.u_macro pins face west with no capture sram across"], ["keep-outs"]),
+    ("bad_pins_away.def", "bad_pins_away.def", None, [],
+     ["FAIL macro orientation: u_capture.u_cap_ram0.u_macro pins face west with no capture sram across; "
+      "u_capture.u_cap_ram1.u_macro pins face east, across from u_capture.u_cap_ram2.u_macro whose pins face east"], []),
+    ("bad_tall_core.def", "bad_tall_core.def", None, [],
+     ["FAIL utilization: 29.1% of the core at the floorplan (cells, taps and macros), target 52% +- 1 points"],
+     ["outline"]),
+    # a group taken out takes its two flops off their chains, which then fall out of balance
+    ("missing spare group", "good.def", remove_cells(r"spare_g37_\S+"), [],
+     ["FAIL spare cells: 1 of 80 spare groups missing (37); " + FIGURES,
+      "FAIL scan chains: lengths 15 to 16 differ by more than 5%"], []),
+    ("spare group without its xor", "good.def", remove_cells("spare_g21_xor_0"), [],
+     ["FAIL spare cells: 1 faults in the kinds, counts and masters of the groups (group 21 has no xor); " + FIGURES], []),
+    ("spare inputs open and on another group's tie", "good.def",
+     move_pins([(("spare_g12_nand_1", "B"), "spare_g12_lo", None),
+                (("spare_g05_ao_0", "A2"), "spare_g05_lo", "spare_g06_lo")]), [],
+     ["FAIL spare cells: 2 spare inputs not tied in their own group (spare_g05_ao_0/A2 on spare_g06_lo, "
+      "spare_g12_nand_1/B open); " + FIGURES], []),
+    ("registers out of reach of the spares", "good.def", shift_groups(range(4), 200000), [],
+     ["FAIL spare cells: 2 registers farther than 30.0 um from a spare group; 32 registers at most 37.3 um from a "
+      "spare group (u_reset_sync.rst_meta_n, group 44), mean 15.9 um, reach 30.0 um; "
+      "widest group 79, a cell 2.0 um from its centre"], []),
+    ("spare output in use", "good.def", ECO_USE, [],
+     ["FAIL spare cells: 1 spare outputs connected (spare_g03_inv_0/Y drives eco_net_0); " + FIGURES], []),
+    ("spare output in use after an ECO", "good.def", ECO_USE, ["--no-spares-unused"], ["PASS spare cells: 80 groups of 17 cells on the 20 x 4 grid, 1 gates in use and the inputs "
+                              "of the others tied in their own group, 160 flops on the chains; " + FIGURES], []),
 ]
 
 passed = failed = 0
-for name, expected_exit, expected_line in CASES:
-    case = os.path.join(HERE, name)
-    result = subprocess.run([sys.executable, os.path.join(ROOT, "checks", "floorplan_check.py"),
-                             "--settings", os.path.join(ROOT, "flow", "settings.tcl"),
-                             "--floorplan", case, "--placed", case,
-                             "--chains", os.path.join(HERE, "chains.txt")],
-                            capture_output=True, text=True)
-    lines = result.stdout.splitlines()
-    good = result.returncode == expected_exit and (expected_line is None or expected_line in lines)
-    if expected_line is None:
-        good = good and all(line.startswith("PASS") for line in lines) and len(lines) == 7
-    print("%s %s: exit %d" % ("ok" if good else "not ok", name, result.returncode))
-    if not good:
-        print(result.stdout + result.stderr)
-    passed += good
-    failed += not good
+with tempfile.TemporaryDirectory() as work:
+    for name, source, edit, options, expected, also_failing in CASES:
+        case = os.path.join(HERE, source)
+        chains = os.path.join(HERE, "chains.txt")
+        if edit:
+            text, chain_text = edit(open(case).read(), open(chains).read())
+            case, chains = os.path.join(work, "case.def"), os.path.join(work, "chains.txt")
+            open(case, "w").write(text)
+            open(chains, "w").write(chain_text)
+        result = subprocess.run([sys.executable, os.path.join(ROOT, "checks", "floorplan_check.py"),
+                                 "--settings", os.path.join(ROOT, "flow", "settings.tcl"),
+                                 "--floorplan", case, "--placed", case, "--chains", chains] + options,
+                                capture_output=True, text=True)
+        lines = result.stdout.splitlines()
+        others = [line for line in lines if line not in expected]
+        failing = any(line.startswith("FAIL") for line in expected)
+        good = (result.returncode == int(failing) and len(lines) == ITEMS
+                and all(line in lines for line in expected)
+                and all(line.startswith("PASS") or line.split(":")[0][5:] in also_failing for line in others))
+        print("%s %s: exit %d" % ("ok" if good else "not ok", name, result.returncode))
+        if not good:
+            print(result.stdout + result.stderr)
+        passed += good
+        failed += not good
 
 print("%d passed, %d failed" % (passed, failed))
 sys.exit(1 if failed else 0)
