@@ -65,6 +65,26 @@ def move_pins(moves):
     return edit
 
 
+def replace(old, new):
+    def edit(text, chains):
+        return re.sub(old, new, text, count=1, flags=re.M), chains
+    return edit
+
+
+def unchain(name):
+    def edit(text, chains):
+        return text, "\n".join(line for line in chains.split("\n") if line.split()[-1:] != [name])
+    return edit
+
+
+def both(*edits):
+    def edit(text, chains):
+        for step in edits:
+            text, chains = step(text, chains)
+        return text, chains
+    return edit
+
+
 def shift_groups(columns, offset):
     def edit(text, chains):
         def shifted(match):
@@ -113,6 +133,24 @@ CASES = [
      ["FAIL spare cells: 1 spare outputs connected (spare_g03_inv_0/Y drives eco_net_0); " + FIGURES], []),
     ("spare output in use after an ECO", "good.def", ECO_USE, ["--no-spares-unused"], ["PASS spare cells: 80 groups of 17 cells on the 20 x 4 grid, 1 gates in use and the inputs "
                               "of the others tied in their own group, 160 flops on the chains; " + FIGURES], []),
+    ("spare flop pins and a tie cell off their nets", "good.def",
+     both(move_pins([(("spare_g10_flop_0", "CLK"), "clk", None), (("spare_g10_flop_1", "CLK"), "clk", "eco_net_3"),
+                     (("spare_g11_flop_1", "SE"), "scan_en", "eco_net_1"),
+                     (("spare_g14_tielo_0", "L"), "spare_g14_lo", "eco_net_2")]),
+          unchain("spare_g13_flop_0")), [],
+     ["FAIL spare cells: 2 faults in the tie cells and nets (spare_g14_lo driven by nothing, spare_g14_tielo_0/L on "
+      "eco_net_2); 4 spare flop pins off their nets or chains (spare_g10_flop_0/CLK open, spare_g10_flop_1/CLK on "
+      "eco_net_3, not a clock, spare_g11_flop_1/SE on eco_net_1, not scan_en, spare_g13_flop_0 on no scan chain); "
+      + FIGURES,
+      "FAIL scan chains: lengths 15 to 16 differ by more than 5%; 191 flops listed, 191 distinct, 192 scan flops in "
+      "the layout; 1 links of the chains are not wired as listed"], []),
+    ("spare cells of another master or unplaced", "good.def",
+     both(replace(r"^(    - spare_g16_nand_0) NAND2x1_", r"\1 NAND2x2_"),
+          replace(r"^(    - spare_g15_inv_1 \S+) \+ PLACED \( \d+ \d+ \) \S+", r"\1 + UNPLACED")), [],
+     ["FAIL spare cells: 1 faults in the kinds, counts and masters of the groups (spare_g16_nand_0 is "
+      "NAND2x2_ASAP7_75t_L, not NAND2x1_ASAP7_75t_L); group 15 has 1 cells unplaced; 32 registers at most 16.4 um "
+      "from a spare group (u_pd.stage[2], group 42), mean 13.4 um, reach 30.0 um; widest group 15, a cell 2.0 um "
+      "from its centre"], []),
 ]
 
 passed = failed = 0
