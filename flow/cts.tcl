@@ -77,6 +77,16 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 puts "cts: tree built in [expr {[clock seconds] - $start}] s"
 
+# spare registers are sinks now, so repair may no longer touch them
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_g*_flop_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "cts: $spare_flops spare registers marked do-not-touch"
+
 # an sram clock pin loads 25 fF, as much as a dozen registers, so each sram gets a buffer of its
 # own beside its pin, a twin of the nearest leaf driver and fed from the same net, at the depth of
 # the registers; the leaves are chosen before any buffer is added
@@ -152,6 +162,77 @@ read_sdc -mode func $sdc_file
 read_sdc -mode shift $shift_sdc_file
 set_mode func
 estimate_parasitics -placement
+
+# each sram gate moves to the net of its tree whose arrival, with the gate's own delay, comes nearest
+# the mean register arrival; the nearest leaf's feed alone left it anywhere within 40 ps of the mean
+proc arrival_at {pin_name} {
+  get_property [sta::find_pin $pin_name] arrival_max_rise
+}
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets {*}[tree_nets [$output getNet]]
+        }
+      }
+    }
+  }
+  return $nets
+}
+set arrivals {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    lappend arrivals [arrival_at "[$inst getName]/CLK"]
+  }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+foreach entry $gated_srams {
+  lassign $entry iterm gate root
+  set sram [[$iterm getInst] getName]
+  set gate_name [$gate getName]
+  set gate_delay [expr {[arrival_at $sram/clk] - [arrival_at $gate_name/CLK]}]
+  lassign [centre_of [$gate getBBox]] gate_x gate_y
+  set candidates {}
+  foreach net [tree_nets $root] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    lassign [centre_of [[$driver getInst] getBBox]] x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > 60 * $dbu} continue
+    set error [expr {abs([arrival_at "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] \
+      + $gate_delay - $mean_arrival)}]
+    lappend candidates [list $net $error]
+  }
+  if {[llength $candidates] == 0} {
+    error "cts: no net of the tree within 60 um of $gate_name"
+  }
+
+  # the gate's delay changes with the slew of its tap, so the five best guesses are measured
+  set before [expr {[arrival_at $sram/clk] - $mean_arrival}]
+  set clock_pin [$gate findITerm CLK]
+  set best ""
+  set best_offset 0
+  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 4] {
+    set net [lindex $candidate 0]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set offset [expr {[arrival_at $sram/clk] - $mean_arrival}]
+    if {$best eq "" || abs($offset) < abs($best_offset)} {
+      set best $net
+      set best_offset $offset
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  estimate_parasitics -placement
+  puts [format "cts: %s clock tap %s, %+.1f ps from the mean register arrival %.1f ps, %+.1f ps before" \
+    $sram [$best getName] [expr {[arrival_at $sram/clk] - $mean_arrival}] $mean_arrival $before]
+}
+
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 

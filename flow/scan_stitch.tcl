@@ -47,8 +47,10 @@ proc reaches_reset_port {net depth} {
   reaches_reset_port [[lindex $inputs 0] getNet] [expr {$depth - 1}]
 }
 
-# a chain may end on neither a synchronizer first stage nor a flop whose output already drives a port
+# a chain may end on neither a synchronizer first stage nor a flop whose output already drives a port, nor on
+# a spare, which a later stitch would remove once the port no longer loads it
 proc can_end_chain {inst} {
+  if {[string match spare_g* [$inst getName]]} { return 0 }
   set data [[$inst findITerm D] getNet]
   if {$data ne "NULL" && [reaches_reset_port $data 4]} { return 0 }
   set out [[$inst findITerm QN] getNet]
@@ -62,6 +64,7 @@ proc centre_of {inst} {
 
 # removes cells left without loads, such as the tie and port buffer that held scan_out low
 proc remove_if_unloaded {inst} {
+  if {[string match spare_g* [$inst getName]]} { return }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       set net [$iterm getNet]

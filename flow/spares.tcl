@@ -17,6 +17,7 @@ foreach inst [$block getInsts] {
 # a group needs about 4 x 2 um of free core around its point
 set group_width [expr {4 * $dbu}]
 set group_height [expr {2 * $dbu}]
+set group_spacing [expr {5 * $dbu}]
 proc spare_point_free {x y} {
   set core $::core
   if {$x - $::group_width / 2 < [$core xMin] || $x + $::group_width / 2 > [$core xMax] \
@@ -130,6 +131,10 @@ for {set row 0} {$row < $spare_rows} {incr row} {
     dict for {suffix net} $nets {
       $net setDoNotTouch 1
     }
+
+    # a group moved off a macro may not land on another one
+    lappend blocked [list [expr {$x - $group_width / 2 - $group_spacing}] [expr {$y - $group_height / 2 - $group_spacing}] \
+      [expr {$x + $group_width / 2 + $group_spacing}] [expr {$y + $group_height / 2 + $group_spacing}]]
   }
 }
 puts [format "spares: %d groups, %d cells, %.1f um2, %d groups moved off macros by at most %.1f um" \
