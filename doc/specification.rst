@@ -925,22 +925,27 @@ A spare is only useful close to the logic that it joins. A patch leaves its
 group through at most two long wires, one from the logic into the group and
 one back. The signal wire of the kit takes 0.173 fF per um, and an x1 gate at
 SS adds about 5 ps per fF (NAND2x1 rise), so a wire of 30 um costs about
-26 ps and the two cost about 55 ps, under 7% of the period. Every register
-of the core must therefore lie within 30 um of a group, measured from the
-register's centre to the group's centre along x and y (Manhattan). The
-groups stand on a grid of 20 columns and 4 rows over the core, at a pitch
-of 21.0 by 21.06 um, whose cells reach 21 um from their centres. A grid
-point inside a macro or its halo moves to the nearest free point, which
-the 9 um left over covers, so the SRAM channels have groups of their own.
-The 80 groups hold 1,360 cells and 175 um2, 1.3% of the 13,088 um2 of
-standard cells that release 1.2 placed.
+26 ps, and with the slew that it adds to the next gate about 35 to 40 ps.
+The two wires of a patch then cost about 75 ps, 9% of the period, which
+the register-file paths that a firmware-visible fix touches can afford
+(they have 90 ps and more at SS); a path with less slack needs a nearer
+group, and the ECO's path report decides. Every register of the core must
+therefore lie within 30 um of a group, measured from the register's centre
+to the group's centre along x and y (Manhattan). The groups stand on a grid
+of 20 columns and 4 rows over the core, at a pitch of 21.0 by 21.06 um,
+whose cells reach 21 um from their centres. A grid point inside a macro or
+its halo moves to the nearest free point at least 5 um from the groups
+placed before it, so the SRAM pin channels have groups of their own and no
+two groups share a spot. The 80 groups hold 1,360 cells and 175 um2, 1.3%
+of the 13,088 um2 of standard cells that release 1.2 placed.
 
 Spare registers are clocked from the tree like their neighbours and are
 stitched into the scan chains by location with every other scan flop, so
 that a metal-only ECO rewires only their D and Q, and the tree, its skew
 and the chains stay as they were. Their D is tied low, so they load the
-clock and hold. At the 1.28 uW that a held register takes on the workload
-(release 1.1's breakdown), the 160 spare registers cost about 0.2 mW. A
+clock and hold. A held register takes 1.28 uW on the workload, and its
+share of the tree about 0.6 uW more (release 1.1's breakdown), so the 160
+spare registers cost about 0.3 mW. A
 tied-off register would cost nothing but would need a new leaf of the tree
 in the ECO.
 
@@ -948,7 +953,9 @@ Every spare input is tied to the tie cells of its own group (low), and the
 outputs are left open. Spare gates, their tie cells and tie nets are marked
 do-not-touch when they are created, so repair, resizing and buffer removal
 leave them alone; spare registers are marked after the clock tree, because
-the tree builder refuses a do-not-touch sink. Spares are created after
+the tree builder refuses a do-not-touch sink. A spare register never ends a
+chain, because a later stitch removes the old end register once the scan
+port no longer loads it. Spares are created after
 global placement by the flow's spare step, which takes the grid from the
 core and the macro halos of the floorplan, and the legalizer puts each
 group into free sites around its point. The floorplan check counts the
