@@ -400,3 +400,35 @@ check-transport-spacing-selftest:
 
 check-abstract-selftest:
 	$(PYTHON) tests/cases/abstract_compare/run_cases.py
+
+# hand mutants of the ECO's new logic: each patch in eco/mutants is applied to a copy of the patched sources,
+# whose bench the ECO's sign-off configuration runs. A mutant counts as caught only when the verdict is a
+# failure and bench runs of report.json fail with BENCH FAIL, so a copy that does not build is not a catch.
+ECO_MUTANT_DIR = $(BUILD_DIR)/eco_mutants
+ECO_MUTANTS = $(sort $(wildcard eco/mutants/*.patch))
+.PHONY: eco-hand-mutants
+eco-hand-mutants: eco-src
+	@[ -n "$(ECO_MUTANTS)" ] || { echo "eco-hand-mutants: there is no mutant in eco/mutants"; exit 1; }
+	@missed=0; \
+	for mutant in $(ECO_MUTANTS); do \
+	  name=$$(basename $$mutant .patch); \
+	  dir=$(ECO_MUTANT_DIR)/$$name; \
+	  rm -rf $$dir && mkdir -p $$dir && cp -r $(ECO_SRC) $$dir/src \
+	    && patch -d $$dir/src -p1 --no-backup-if-mismatch < $$mutant > $$dir/patch.log 2>&1 \
+	    && $(PYTHON) flow/eco_design.py $$dir/src/design.json $$dir/design.json \
+	    || { echo "ERROR  $$name: the mutant copy could not be made, see $$dir"; missed=$$((missed + 1)); continue; }; \
+	  signoff run signoff/aquarius_duc_eco.toml -D eco_dir=$$dir --only bench --out $$dir/signoff \
+	    > $$dir/signoff.log 2>&1; \
+	  verdict=$$(tail -n 1 $$dir/signoff.log | cut -d' ' -f1-2); \
+	  failing=$$($(PYTHON) -c 'import json, sys; items = json.load(open(sys.argv[1]))["checks"]["bench"]["items"]; \
+	    print(" ".join(i["name"][4:] for i in items if i["name"].startswith("run/") and i["status"] == "fail" \
+	    and i["text"].startswith("BENCH FAIL")))' $$dir/signoff/report.json 2>/dev/null); \
+	  if [ "$$verdict" = "SIGNOFF FAIL" ] && [ -n "$$failing" ]; then \
+	    echo "caught $$name: $$verdict, failing runs $$failing"; \
+	  else \
+	    echo "MISSED $$name: $${verdict:-no verdict}, no bench run failed with BENCH FAIL, see $$dir/signoff.log"; \
+	    missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	echo "eco-hand-mutants: $$missed of $(words $(ECO_MUTANTS)) mutants not caught"; \
+	[ $$missed -eq 0 ]
