@@ -253,12 +253,13 @@ read-only registers are ignored and set ``BAD_ADDR``.
    * - ``0x0001``
      - ``BUILD``
      - R
-     - ``[2:0]`` ``S``
+     - ``[2:0]`` ``S``, ``[11:8]`` metal revision (release 1.4)
    * - ``0x0002``
      - ``FLAGS``
      - R, write 1 to clear
      - ``[0]`` ``PKT_DROP``, ``[1]`` ``TAP_ODD``, ``[2]`` ``TAP_BUSY``,
-       ``[3]`` ``CAP_READ``, ``[4]`` ``RATE_REFUSED``, ``[5]`` ``BAD_ADDR``
+       ``[3]`` ``CAP_READ``, ``[4]`` ``RATE_REFUSED``, ``[5]`` ``BAD_ADDR``,
+       ``[6]`` ``CLIP`` (release 1.4)
    * - ``0x0003``
      - ``DROP_COUNT``
      - R, any write clears
@@ -327,6 +328,10 @@ read-only registers are ignored and set ``BAD_ADDR``.
 The channel registers exist for ``k`` = 0 to ``S-1`` (SC-QAM) and ``k`` = 8
 and 9 (OFDMA). Reads of ``CTRL``, ``FCW``, ``GAIN`` and ``PD_COEF`` return
 the staged values. A rate code of 3 is refused like a rate change.
+
+``BUILD[11:8]`` is the metal revision. It reads 1 in release 1.4, which
+changes release 1.3's layout in metal only, and 0 in every earlier release.
+The other bits of ``BUILD`` above bit 2 read as 0.
 
 Channel control
 ~~~~~~~~~~~~~~~
@@ -438,6 +443,30 @@ Release 1.0 reads ``0x0017`` as an unmapped address. Firmware that must tell
 the releases apart clears ``BAD_ADDR``, reads ``0x0017`` alone and then
 ``FLAGS``: release 1.0 sets ``BAD_ADDR``, and release 1.1 does not.
 
+Clip flag
+~~~~~~~~~
+
+From release 1.4, ``CLIP`` (bit 6 of ``FLAGS``) is set by every clipped
+sample in the cycle in which the sample enters ``CLIP_COUNT``, which is
+``d + 4`` for the sample of DAC cycle ``d``. It is cleared by a write of
+``FLAGS`` with bit 6 set, like the other flags, and it does not depend on
+the count or its saturation. Reads and writes act on the flag as it stands
+in one cycle, with the cycles defined for ``CLIP_COUNT``:
+
+- The ``FLAGS`` word read in cycle ``tq`` has ``CLIP`` set when a clipped
+  sample of a DAC cycle up to ``tq - 4`` came after the last clear. A sample
+  of DAC cycle ``tq - 3`` to ``tq`` is not in that word.
+- A write of ``FLAGS`` with bit 6 set that executes at ``te`` clears the
+  samples of DAC cycles up to ``te - 4``. A set and a clear in the same cycle
+  give a set, as for every flag, so a clipped sample of DAC cycle ``te - 3``
+  sets ``CLIP`` again and it reads 1 from ``te + 1`` on.
+- A write of bits 0 to 5 leaves ``CLIP`` as it is, and a write of bit 6
+  alone leaves bits 0 to 5 as they are.
+- ``CLIP`` is clear from edge 3 after ``rst_n`` is sampled low, and the first
+  clipped sample after count 0 sets it again.
+
+Releases 1.0 to 1.3 read bit 6 of ``FLAGS`` as 0 and ignore a write to it.
+
 Where requests meet
 -------------------
 
@@ -506,10 +535,14 @@ Where requests meet
        cycle ``te - 3``
      - the sample is counted after the clear, which removes only DAC cycles
        up to ``te - 4``
-   * - answer word of ``CLIP_COUNT`` read in cycle ``tq`` and a clipped
-       sample of DAC cycle ``tq - 3`` to ``tq``
-     - not in that word; a sample of DAC cycle ``tq - k`` is counted by the
-       words read from ``tq + 4 - k`` on
+   * - write of 1 to bit 6 of ``FLAGS`` executed at ``te`` and a clipped
+       sample of DAC cycle ``te - 3``
+     - ``CLIP`` is set again after the clear, which removes only DAC cycles
+       up to ``te - 4``
+   * - answer word of ``CLIP_COUNT`` or ``FLAGS`` read in cycle ``tq`` and a
+       clipped sample of DAC cycle ``tq - 3`` to ``tq``
+     - not in that word; a sample of DAC cycle ``tq - k`` is counted, and
+       sets ``CLIP``, in the words read from ``tq + 4 - k`` on
    * - clipped sample while ``CLIP_COUNT`` is ``0xFFFF``
      - the count stays at ``0xFFFF`` until a write clears it
    * - two settings of one channel written before the same boundary
