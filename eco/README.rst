@@ -40,3 +40,23 @@ the routed netlist was proved equal to the edit. Its step that reports the
 touched paths first failed, because it reported only added registers and
 this change adds none; it now reports the added and the changed ones. The
 trial patch is not kept, and its sign-off configuration was not written.
+
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only ECO on release 1.3's routed database. Its
+patches are ``01_clip_flag_rtl.patch`` (``CLIP``, bit 6 of ``FLAGS``, and the
+metal revision in ``BUILD[11:8]``) and ``02_clip_flag_bench.patch`` (both in
+the model, and the ``clip_flag`` vector set in the ``packet_cut`` run). Its
+sign-off configuration, ``signoff/aquarius_duc_eco.toml``, takes the folder
+of the patched copy from ``eco_dir``, so that ``-D eco_dir=...`` judges
+another copy. Its ``[frozen]`` table and cell goals, and
+``changed_registers.txt``, are not written yet, so ``make eco-change`` and
+the stages after it cannot run.
+
+Hand mutants of the new logic are kept in ``mutants/``, one patch each,
+applied with ``patch -p1`` on top of the patched copy. ``make
+eco-hand-mutants`` copies ``build/eco/src`` once for each mutant, writes the
+copy's design description and runs the sign-off's bench on it. The target
+passes only when every mutant makes bench runs fail with ``BENCH FAIL``, so a
+copy that cannot be made or does not build counts as a mutant not caught.
