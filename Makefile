@@ -281,21 +281,20 @@ signoff: final views
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# ECO on the routed database of the tree (not part of the default targets): the patches in eco/ applied
-# to a copy of the sources, the copy synthesized with the same script, and its change copied into the
-# routed database; eco/README.rst says what the next ECO needs
+# ECO on the routed database of the tree: the patches in eco/ applied to a copy of the sources, the
+# copy synthesized with the same script, and the hand-written spare patch connected in the routed
+# database by wires alone; eco/README.rst says how the next ECO is made
 ECO_DIR = $(BUILD_DIR)/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PNR_DIR = $(ECO_DIR)/pnr
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_SOURCES = $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.f tb/models/*.sv model/*.py)) design.json
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef
-ECO_INPUTS = $(PNR_DIR)/final.odb $(PNR_DIR)/scan_chains.txt $(ECO_PNR_DIR)/eco_change.tcl $(SDC_FILES) \
-  flow/settings.tcl flow/scenes.tcl flow/eco.tcl
-.PHONY: eco-src eco-synth eco-change eco eco-gds eco-final-timing eco-picture eco-region-picture eco-paths \
-  eco-final eco-equivalence \
-  eco-views eco-own-checks
+SPARE_PATCH = eco/spare_patch.txt
+ECO_INPUTS = $(PNR_DIR)/final.odb $(PNR_DIR)/scan_chains.txt $(SPARE_PATCH) $(SDC_FILES) \
+  flow/settings.tcl flow/scenes.tcl flow/spare_eco.tcl
+.PHONY: eco-src eco-synth eco eco-gds eco-final-timing eco-picture eco-region-picture eco-paths \
+  eco-paths-before eco-final eco-equivalence eco-views eco-own-checks eco-layers
 
 # vector sets are made again in the copy, one process per set
 eco-src:
@@ -313,17 +312,12 @@ eco-synth: eco-src require-synth
 	$(call run_stage,eco_synth,$(ECO_RTL_FILES) $(SDC_FILES) $(wildcard tools/synth.tcl tools/tools.mk),\
 	  $(ECO_DIR)/synth/$(TOP).v,$(MAKE) --no-print-directory synth-recipe BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)")
 
-eco-change: eco-synth
-	$(call run_stage,eco_change,$(NETLIST) $(ECO_DIR)/synth/$(TOP).v eco/changed_registers.txt flow/eco_netlist.py,\
-	  $(ECO_PNR_DIR)/eco_change.tcl,mkdir -p $(ECO_PNR_DIR) && $(PYTHON) flow/eco_netlist.py --released $(NETLIST) \
-	  --patched $(ECO_DIR)/synth/$(TOP).v --changed eco/changed_registers.txt $(foreach lef,$(ECO_LEFS),--lef '$(lef)') \
-	  --out $(ECO_PNR_DIR)/eco_change.tcl)
-	@grep -h '^eco netlist: [0-9]' $(LOG_DIR)/eco_change.log
-
-eco: route eco-change require-pnr
+eco: route require-pnr
 	$(call run_stage,eco,$(ECO_INPUTS),$(ECO_PNR_DIR)/final.odb $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v \
-	  $(ECO_PNR_DIR)/eco_edited.v $(ECO_PNR_DIR)/scan_chains.txt,RELEASE_PNR_DIR=$(PNR_DIR) ECO_PNR_DIR=$(ECO_PNR_DIR) $(PNR) -exit flow/eco.tcl)
-	@grep -h -E '^eco: [0-9]|^eco: (after|global|detailed|chains)' $(LOG_DIR)/eco.log
+	  $(ECO_PNR_DIR)/eco_edited.v $(ECO_PNR_DIR)/eco_change.tcl $(ECO_PNR_DIR)/scan_chains.txt,\
+	  mkdir -p $(ECO_PNR_DIR) && cp $(PNR_DIR)/scan_chains.txt $(ECO_PNR_DIR)/scan_chains.txt \
+	  && RELEASE_PNR_DIR=$(PNR_DIR) ECO_PNR_DIR=$(ECO_PNR_DIR) SPARE_PATCH=$(SPARE_PATCH) $(PNR) -exit flow/spare_eco.tcl)
+	@grep -h -E '^spare eco: [0-9]|^spare eco: (global|detailed|wires)' $(LOG_DIR)/eco.log
 
 eco-gds: eco
 	$(call run_stage,eco_gds,$(ECO_PNR_DIR)/final.def flow/gds.py,$(ECO_PNR_DIR)/final.gds,\
@@ -342,24 +336,37 @@ eco-picture: eco
 	  LAYOUT_DEF=$(ECO_PNR_DIR)/final.def LAYOUT_PNG=$(ECO_PNR_DIR)/final.png LAYOUT_WIRES="M5 M6 M7" \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl)
 
-# the added cells highlighted in the region where most of them lie; highlights are drawn in the
-# GUI's session only, whose exit status does not tell a failed script, so the picture must exist
+# the spares in use highlighted in the region where they lie; highlights are drawn in the GUI's
+# session only, whose exit status does not tell a failed script, so the picture must exist
 eco-region-picture: eco
-	$(call run_stage,eco_region_picture,$(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/reports/eco_added.txt flow/settings.tcl \
+	$(call run_stage,eco_region_picture,$(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/reports/spares_used.txt flow/settings.tcl \
 	  flow/eco_picture.tcl,$(ECO_PNR_DIR)/eco_region.png,rm -f $(ECO_PNR_DIR)/eco_region.png \
 	  && ECO_PNR_DIR=$(ECO_PNR_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui flow/eco_picture.tcl \
 	  && test -s $(ECO_PNR_DIR)/eco_region.png)
 
-# slack into and out of every register that the ECO added or changed, on the extracted layout
+# slack into and out of every register that the ECO uses or changes, on the extracted layout, and the
+# same registers on the release's layout before the ECO
 eco-paths: eco-final-timing
 	$(call run_stage,eco_paths,$(ECO_PNR_DIR)/final.odb $(ECO_PNR_DIR)/final.spef $(ECO_PNR_DIR)/eco_change.tcl \
 	  $(SDC_FILES) flow/settings.tcl flow/scenes.tcl flow/eco_paths.tcl,$(ECO_PNR_DIR)/reports/eco_paths.txt,\
 	  ECO_PNR_DIR=$(ECO_PNR_DIR) $(PNR) -exit flow/eco_paths.tcl)
 	@tail -n 1 $(ECO_PNR_DIR)/reports/eco_paths.txt
 
-eco-final: eco-gds eco-final-timing eco-paths eco-picture eco-region-picture eco-equivalence
+eco-paths-before: eco final_timing
+	$(call run_stage,eco_paths_before,$(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(ECO_PNR_DIR)/eco_change.tcl \
+	  $(SDC_FILES) flow/settings.tcl flow/scenes.tcl flow/eco_paths.tcl,$(ECO_PNR_DIR)/reports/eco_paths_before.txt,\
+	  ECO_PNR_DIR=$(ECO_PNR_DIR) ECO_PATHS_DB_DIR=$(PNR_DIR) ECO_PATHS_OUT=eco_paths_before $(PNR) -exit flow/eco_paths.tcl)
+	@tail -n 1 $(ECO_PNR_DIR)/reports/eco_paths_before.txt
 
-# the routed ECO netlist against the netlist of the edit, before its repair and routing
+# the GDS layers whose shapes differ between the release and the ECO: the masks that the ECO makes again
+eco-layers: gds eco-gds
+	$(PYTHON) flow/gds_layers.py $(PNR_DIR)/final.gds $(ECO_PNR_DIR)/final.gds > $(ECO_PNR_DIR)/reports/gds_layers.txt
+	@cat $(ECO_PNR_DIR)/reports/gds_layers.txt
+
+eco-final: eco-synth eco-gds eco-final-timing eco-paths eco-paths-before eco-picture eco-region-picture \
+  eco-equivalence eco-layers
+
+# the routed ECO netlist against the netlist of the edit, before its routing
 eco-equivalence: eco require-equivalence
 	$(MAKE) --no-print-directory equivalence-pair-recipe NETLIST=$(ECO_PNR_DIR)/final.v \
 	  EQUIVALENCE_GOLDEN=$(ECO_PNR_DIR)/eco_edited.v EQUIVALENCE_DIR=$(ECO_PNR_DIR)/equivalence_edit
@@ -371,9 +378,10 @@ eco-views: eco-final
 eco-own-checks: eco-final
 	@status=0; \
 	$(PYTHON) checks/floorplan_check.py --settings flow/settings.tcl --floorplan $(PNR_DIR)/floorplan.def \
-	  --placed $(ECO_PNR_DIR)/final.def --chains $(ECO_PNR_DIR)/scan_chains.txt || status=1; \
+	  --placed $(ECO_PNR_DIR)/final.def --chains $(ECO_PNR_DIR)/scan_chains.txt $(ECO_FLOORPLAN_ARGS) || status=1; \
 	$(PYTHON) checks/vt_share.py $(ECO_PNR_DIR)/final.def || status=1; \
 	$(PYTHON) checks/pd_latency.py $(ECO_PNR_DIR)/final.v || status=1; \
+	$(PYTHON) checks/transport_spacing.py $(ECO_PNR_DIR)/final.def || status=1; \
 	$(MAKE) --no-print-directory check-scan-shift PNR_DIR=$(ECO_PNR_DIR) CHECK_DIR=$(ECO_DIR)/checks || status=1; \
 	$(MAKE) --no-print-directory check-reset-xprop SYNTH_DIR=$(ECO_DIR)/synth XPROP_RTL_DIR=$(ECO_SRC)/rtl \
 	  CHECK_DIR=$(ECO_DIR)/checks || status=1; \

@@ -11,10 +11,11 @@ set eco_dir [setting_from_env ECO_PNR_DIR build/eco/pnr]
 read_def $eco_dir/final.def
 set block [ord::get_db_block]
 
-# the cells that the ECO added, highlighted, in the region where most of them lie
-set stream [open $eco_dir/reports/eco_added.txt]
+# the spares that the ECO uses, highlighted, in the region where most of them lie
+set stream [open [setting_from_env ECO_HIGHLIGHT $eco_dir/reports/spares_used.txt]]
 set names {}
 while {[gets $stream line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
   lappend names [lindex [split $line " "] 0]
 }
 close $stream
@@ -34,13 +35,13 @@ foreach name $names {
   lappend ys [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
 }
 
-# the region holds the middle 80% of the new cells west of the predistorter
+# the region holds the middle 80% of the highlighted cells west of the predistorter
 proc share_of {values share} {
   set sorted [lsort -integer $values]
   lindex $sorted [expr {int($share * ([llength $sorted] - 1))}]
 }
 set box [list [share_of $xs 0.1] [share_of $ys 0.1] [share_of $xs 0.9] [share_of $ys 0.9]]
-puts "eco picture: [llength $names] added cells highlighted"
+puts "eco picture: [llength $names] cells highlighted"
 
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
