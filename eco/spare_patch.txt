@@ -3,11 +3,14 @@
 # Written from the patched RTL's synthesis at the release netlist's nets:
 #   _064969_                  write of FLAGS (exec_data and write_address == 0x0002)
 #   _000615_                  QN of u_config.exec_word[6], the written bit inverted
-#   _001223_                  QN of u_config.clip_transport[2], a clipped sample entering CLIP_COUNT, inverted
+#   net12128                  QN of u_config.clip_transport[2] through the buffer that repair put on it, a
+#                             clipped sample entering CLIP_COUNT, inverted
 #   net8763                   reset_local
 #   _064796_                  read_address != 0x0002
 #   _044377_                  state READ_NEXT and not reset_local
-#   _077528_                  state READ_NEXT, read_address == 0x0001 and not reset_local (the read of BUILD)
+#   _038877_                  read_address[15:6] == 0
+#   _038883_                  read_address[5:2] == 0
+#   _021063_                  !(read_address[0] & !read_address[1] & !read_address[2])
 #   _075384_, _075389_        next state of rsp_stage_data[6] and [8] in release 1.3
 #   spare_g23_flop_0__qn      the new CLIP flag inverted (the spare's QN, already on its scan chain)
 
@@ -19,8 +22,8 @@ spare_g22_nor_0  B  _000615_
 spare_g22_nor_0  Y  eco_clip_clear
 
 # the flag: next = !reset_local & (clip | flag & !clear), a clip winning over a clear (group 23)
-spare_g23_oa_0   A1 _001223_
-spare_g23_oa_0   A2 _001223_
+spare_g23_oa_0   A1 net12128
+spare_g23_oa_0   A2 net12128
 spare_g23_oa_0   B1 spare_g23_flop_0__qn
 spare_g23_oa_0   B2 eco_clip_clear
 spare_g23_oa_0   Y  eco_clip_hold_n
@@ -40,9 +43,16 @@ spare_g23_ao_0   B2 _075384_
 spare_g23_ao_0   Y  eco_rsp_data_6
 u_config.rsp_stage_data[6]$_SDFFE_PP0P_ D eco_rsp_data_6
 
-# the revision: bit 8 of rsp_stage_data is set when BUILD is read (group 24)
-spare_g24_ao_0   A1 _077528_
-spare_g24_ao_0   A2 _077528_
+# the revision: bit 8 of rsp_stage_data is set when BUILD (0x0001) is read, decoded from the address
+# decodes of the release (group 24)
+spare_g24_nand_0 A  _044377_
+spare_g24_nand_0 B  _038877_
+spare_g24_nand_0 Y  eco_build_upper_n
+spare_g24_nor_0  A  eco_build_upper_n
+spare_g24_nor_0  B  _021063_
+spare_g24_nor_0  Y  eco_build_low
+spare_g24_ao_0   A1 eco_build_low
+spare_g24_ao_0   A2 _038883_
 spare_g24_ao_0   B1 _075389_
 spare_g24_ao_0   B2 _075389_
 spare_g24_ao_0   Y  eco_rsp_data_8

@@ -118,15 +118,16 @@ dict for {name _} $used_spares {
 }
 puts "spare eco: [dict size $used_spares] spares used, [llength $rewired] release pins rewired, [dict size $touched_nets] nets touched"
 
-# each spare's distance from the release logic that it joins, and the registers for the path report
+# each spare's distance to the release cells on its nets, the nearest and the farthest, and the
+# registers for the path report
 set report [open $eco_dir/reports/spares_used.txt w]
-puts $report "# spare master distance_um nearest_release_cell"
+puts $report "# spare master nearest_um nearest_release_cell farthest_um farthest_release_cell"
 set eco_registers {}
 foreach name [lsort [dict keys $used_spares]] {
   set inst [$block findInst $name]
   set here [centre_of $inst]
   set nearest ""
-  set nearest_distance 0
+  set farthest ""
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -135,18 +136,25 @@ foreach name [lsort [dict keys $used_spares]] {
       if {[string match spare_g* [$cell getName]]} continue
       set there [centre_of $cell]
       set distance [expr {(abs([lindex $here 0] - [lindex $there 0]) + abs([lindex $here 1] - [lindex $there 1])) / double($dbu)}]
-      if {$nearest eq "" || $distance < $nearest_distance} {
-        set nearest [$cell getName]
-        set nearest_distance $distance
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance [$cell getName]]
+      }
+      if {$farthest eq "" || $distance > [lindex $farthest 0]} {
+        set farthest [list $distance [$cell getName]]
       }
     }
   }
-  puts $report [format "%s %s %.1f %s" $name [[$inst getMaster] getName] $nearest_distance $nearest]
+  if {$nearest eq ""} {
+    set nearest {0 -}
+    set farthest {0 -}
+  }
+  puts $report [format "%s %s %.1f %s %.1f %s" $name [[$inst getMaster] getName] {*}$nearest {*}$farthest]
   if {[string match spare_g*_flop_* $name]} {
     lappend eco_registers [list $name]
   }
 }
 close $report
+
 set eco_changed_registers {}
 foreach pin $rewired {
   set inst [$block findInst [file dirname $pin]]
