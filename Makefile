@@ -273,12 +273,25 @@ own-checks: final
 	$(MAKE) --no-print-directory check-clock-tree || status=1; \
 	exit $$status
 
-# the sign-off command and the own checks on the layout of the tree
+# the sign-off command and the own checks on release 1.3, the layout of the tree, and on release 1.4, its
+# ECO; the two runs go side by side, except when they record, since both write runs/signoff.csv
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/aquarius_duc
-signoff: final views
-	@status=0; \
-	signoff run signoff/aquarius_duc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+SIGNOFF_ECO_OUT ?= $(BUILD_DIR)/signoff/aquarius_duc_eco
+signoff: final views eco-views
+	@status=0; mkdir -p $(BUILD_DIR)/signoff; \
+	base="signoff run signoff/aquarius_duc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)"; \
+	eco="signoff run signoff/aquarius_duc_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS)"; \
+	if [[ " $(SIGNOFF_ARGS) " == *" --record "* ]]; then \
+	  $$base > $(BUILD_DIR)/signoff/aquarius_duc.log 2>&1 || status=1; \
+	  $$eco > $(BUILD_DIR)/signoff/aquarius_duc_eco.log 2>&1 || status=1; \
+	else \
+	  $$base > $(BUILD_DIR)/signoff/aquarius_duc.log 2>&1 & base_pid=$$!; \
+	  $$eco > $(BUILD_DIR)/signoff/aquarius_duc_eco.log 2>&1 & eco_pid=$$!; \
+	  wait $$base_pid || status=1; wait $$eco_pid || status=1; \
+	fi; \
+	cat $(BUILD_DIR)/signoff/aquarius_duc.log $(BUILD_DIR)/signoff/aquarius_duc_eco.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 # ECO on the routed database of the tree: the patches in eco/ applied to a copy of the sources, the
@@ -378,7 +391,7 @@ eco-views: eco-final
 eco-own-checks: eco-final
 	@status=0; \
 	$(PYTHON) checks/floorplan_check.py --settings flow/settings.tcl --floorplan $(PNR_DIR)/floorplan.def \
-	  --placed $(ECO_PNR_DIR)/final.def --chains $(ECO_PNR_DIR)/scan_chains.txt $(ECO_FLOORPLAN_ARGS) || status=1; \
+	  --placed $(ECO_PNR_DIR)/final.def --chains $(ECO_PNR_DIR)/scan_chains.txt --no-spares-unused || status=1; \
 	$(PYTHON) checks/vt_share.py $(ECO_PNR_DIR)/final.def || status=1; \
 	$(PYTHON) checks/pd_latency.py $(ECO_PNR_DIR)/final.v || status=1; \
 	$(PYTHON) checks/transport_spacing.py $(ECO_PNR_DIR)/final.def || status=1; \

@@ -48,4 +48,26 @@ reason = "synthesis folds the constant coefficient bits of the composite interpo
 figure = "power_mw"
 max = 67.7
 
-# frozen table and ECO goals: see below
+# the ECO starts from release 1.3's routed layout and changes wires and vias alone: every cell stays where
+# it is, fill included, with the ports, pins and outline, and the supply straps on M8 and M9 with their vias
+[frozen]
+start = "build/pnr/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "release 1.4 is a metal-only ECO of release 1.3"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
