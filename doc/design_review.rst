@@ -33,6 +33,23 @@ R43 comes from the transport spacing check written for release 1.2
 (``checks/transport_spacing.py``), run on the routed layouts of releases 1.0
 and 1.1 and on a rebuild of release 1.1's RTL with release 1.1's flow.
 
+R44 to R47 are findings of the review of release 1.2's layout and records,
+fixed in the rebuild of release 1.3.
+
+R48 to R57 come from a reading of the spare-cell plan (specification,
+Floorplan, Spare cells) and of the flow's spare step at commit 2a9cdc3, by a
+reader with no part in them, after the first trial placement with spares
+(run p1) and while the first full trial (f13a) ran, before the release
+layout was built. The reader mapped release 1.4's change onto the trial's
+groups and timed and queried copies of its databases.
+
+R58 to R62 come from a reading of release 1.4's interface text, its RTL and
+bench patches and the layout patch, by another reader with no part in
+them. The layout patch had already been written and tried once (run e1)
+when it was read, so the reading came after the patch, not before it. The
+reader proved the patched cones against the patched RTL with a SAT solver
+of its own and timed the trial.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 8 30 24
@@ -484,6 +501,149 @@ from ``ta + 24`` to ``ta + 12``. R11 came from the trial route itself.
        every step of every listed chain on the routed layout.
      - transport spacing check on the placed and routed layouts, which
        fails on release 1.1's layout and on the rebuild
+   * - R44
+     - Each 128x64 SRAM's clock gate was fed from the net above its nearest
+       leaf buffer, and nothing aimed its arrival at the registers' mean:
+       run a2 came 4.3 ps inside the clock-tree check's 40.7 ps bar
+       (-36.4 ps), and a trial of the rebuild read -44.0 ps.
+     - major
+     - The clock stage measures the arrival at each SRAM pin for the five
+       nearest-guessed nets of the tree within 60 um and keeps the one
+       nearest the mean register arrival.
+     - clock stage log and the clock-tree check (run f13c: +1.1 and
+       +4.2 ps at SS)
+   * - R45
+     - ``make -n`` of a stage whose command holds ``$(MAKE)`` runs the
+       recipe line and writes the stamp, so a later build keeps a stale
+       netlist (``make -n synth`` then ``make synth`` kept a stale netlist
+       in a scratch build).
+     - minor
+     - The stage line checks for a dry run itself and writes no stamp.
+     - before-and-after case in run record ``release_1_3``
+   * - R46
+     - The run records gave no worst paths of the release layout.
+     - minor
+     - ``flow/worst_paths.py`` prints the worst setup paths at SS and hold
+       paths at FF of the sign-off's own timing, with what limits each.
+     - run records ``release_1_3`` and ``release_1_4``
+   * - R47
+     - Hold buffers were 5,148 of 83,194 cells with no record of where they
+       sit, and spares compete with them for space.
+     - note
+     - ``flow/hold_buffers.tcl`` counts them by class of endpoint.
+     - run record ``release_1_3``, Hold buffers
+   * - R48
+     - The specification said that the floorplan check counts and measures
+       the spares, but the check had no spare code, so a stage that lost or
+       re-tied a spare would pass.
+     - major
+     - The floorplan check counts groups, kinds and masters, checks every
+       tie, clock, scan enable and chain of the spares, and measures every
+       register's distance to its nearest group.
+     - floorplan check on the placed and routed layouts, and its cases (a
+       missing group, a missing kind, an untied input, registers out of
+       reach and eight more)
+   * - R49
+     - Sign-off had never judged a layout with spares: 160 registers with
+       no partner in the RTL, 1,200 gates with open outputs, 80 one-pin
+       tie nets.
+     - major
+     - Sign-off run on the trial layout before the release build.
+     - run so13a (structure, equivalence and the rest passed)
+   * - R50
+     - Release 1.4's change needs two or three groups, and the read of
+       BUILD has no single qualified net in the release netlist.
+     - major
+     - The layout patch was written on the trial layout and uses groups 22,
+       23 and 24, with the address decoded from release nets (R58).
+     - run e2 and the ECO's sign-off
+   * - R51
+     - Nothing bounded what the ECO's routing changes: release 1.1's ECO
+       relaid 587 nets and 1,713 were counted rerouted.
+     - major
+     - The ECO's configuration freezes the base layers, fill, pins and the
+       M8, M9, V7 and V8 supply layers, bounds ``nets_rerouted`` and the
+       record lists the GDS layers that differ.
+     - the ECO's sign-off (frozen, goals) and ``make eco-layers``
+   * - R52
+     - A spare register that ended a chain would be removed by the next
+       stitch, once the scan port no longer loads it.
+     - minor
+     - A spare never ends a chain, and the stitch never removes a spare.
+     - floorplan check: every spare register on a chain
+   * - R53
+     - The ECO stage restored do-not-touch only on the spares it used, not
+       on the tie nets it touched.
+     - minor
+     - Every spare and tie net is marked again at the end of the stage.
+     - ECO stage
+   * - R54
+     - The reach derivation left out the slew of the wire and compared with
+       the period, not with the slack of the paths a fix touches.
+     - minor
+     - The specification derives about 35 to 40 ps a wire with the slew,
+       and lets the ECO's path report decide.
+     - touched paths before and after in run record ``release_1_4``
+   * - R55
+     - The spare clock power was given as 0.2 mW without the tree's share.
+     - minor
+     - About 0.3 mW, with the tree's share.
+     - sign-off power of release 1.3 against 1.2
+   * - R56
+     - Groups moved off the capture SRAMs stood in pairs on one spot of
+       the pin channels, 34 cells in 4 um.
+     - minor
+     - A moved group keeps 5 um from the groups placed before it.
+     - floorplan check (widest group) and the picture of release 1.3
+   * - R57
+     - The tie-high nets have one pin each, and each repair warns about
+       the 80 spare ties.
+     - note
+     - Kept: a patch can need a constant 1, and the structure check of the
+       sign-off passes with them (run so13a). The warning count is not
+       checked.
+     - run so13a
+   * - R58
+     - The layout patch took ``_077528_`` as the read of BUILD, but that net
+       is the read of any register whose bit 1 is 1, so a read of
+       ``DROP_COUNT`` = 2 returned 0x0102.
+     - major
+     - Bit 8 now takes READ_NEXT and the address decodes of the release
+       (three spares of group 24).
+     - sign-off equivalence of release 1.4 (failed in run so14_eq, passes
+       after the fix), and the vector sets and hand mutants of R61
+   * - R59
+     - The clip input left group 23 on the x1 output of
+       ``clip_transport[2]``, 72 um away, which cost the release's count
+       path 95 ps of setup.
+     - minor
+     - The patch takes the clip after the repair buffer already on that
+       net.
+     - touched paths before and after in run record ``release_1_4``
+   * - R60
+     - The report of the spares used gave each spare's nearest release
+       cell, which hid the long wire of R59.
+     - minor
+     - It gives the nearest and the farthest release cell on the spare's
+       nets.
+     - ECO stage report
+   * - R61
+     - Only the sign-off judges the layout's function: the bench and hand
+       mutants ran on the patched RTL, the ECO's own equivalence compares
+       with the edit, and the ``clip_flag`` set would have passed the layout
+       of R58.
+     - minor
+     - The ``clip_flag`` set reads registers whose bit 1 is set beside
+       BUILD, and hand mutants leak the revision into other reads. Mutants
+       of the layout patch itself are not run (listed as open).
+     - gate-level simulation of the sign-off on release 1.4, and the hand
+       mutants
+   * - R62
+     - The spare register now captures real data, so any scan patterns
+       made for release 1.3 change.
+     - note
+     - Stated in the integration notes.
+     - documents only
 
 One proposal was not adopted: that the project drop its own clock skew and
 insertion-delay measurement in favour of the sign-off command's figures.
