@@ -39,13 +39,13 @@ fixed in the rebuild of release 1.3.
 R48 to R57 come from a reading of the spare-cell plan (specification,
 Floorplan, Spare cells) and of the flow's spare step at commit 2a9cdc3, by a
 reader with no part in them, after the first trial placement with spares
-(run p1) and while the first full trial (f13a) ran, before the release
+(run h3) and while the first full trial (h4) ran, before the release
 layout was built. The reader mapped release 1.4's change onto the trial's
 groups and timed and queried copies of its databases.
 
 R58 to R62 come from a reading of release 1.4's interface text, its RTL and
 bench patches and the layout patch, by another reader with no part in
-them. The layout patch had already been written and tried once (run e1)
+them. The layout patch had already been written and tried once (run m1)
 when it was read, so the reading came after the patch, not before it. The
 reader proved the patched cones against the patched RTL with a SAT solver
 of its own and timed the trial.
@@ -510,7 +510,7 @@ from ``ta + 24`` to ``ta + 12``. R11 came from the trial route itself.
      - The clock stage measures the arrival at each SRAM pin for the five
        nearest-guessed nets of the tree within 60 um and keeps the one
        nearest the mean register arrival.
-     - clock stage log and the clock-tree check (run f13c: +1.1 and
+     - clock stage log and the clock-tree check (run h6: +1.1 and
        +4.2 ps at SS)
    * - R45
      - ``make -n`` of a stage whose command holds ``$(MAKE)`` runs the
@@ -549,14 +549,14 @@ from ``ta + 24`` to ``ta + 12``. R11 came from the trial route itself.
        tie nets.
      - major
      - Sign-off run on the trial layout before the release build.
-     - run so13a (structure, equivalence and the rest passed)
+     - run h7 (structure, equivalence and the rest passed)
    * - R50
      - Release 1.4's change needs two or three groups, and the read of
        BUILD has no single qualified net in the release netlist.
      - major
      - The layout patch was written on the trial layout and uses groups 22,
        23 and 24, with the address decoded from release nets (R58).
-     - run e2 and the ECO's sign-off
+     - run m2 and the ECO's sign-off
    * - R51
      - Nothing bounded what the ECO's routing changes: release 1.1's ECO
        relaid 587 nets and 1,713 were counted rerouted.
@@ -600,9 +600,9 @@ from ``ta + 24`` to ``ta + 12``. R11 came from the trial route itself.
        the 80 spare ties.
      - note
      - Kept: a patch can need a constant 1, and the structure check of the
-       sign-off passes with them (run so13a). The warning count is not
+       sign-off passes with them (run h7). The warning count is not
        checked.
-     - run so13a
+     - run h7
    * - R58
      - The layout patch took ``_077528_`` as the read of BUILD, but that net
        is the read of any register whose bit 1 is 1, so a read of
@@ -610,7 +610,7 @@ from ``ta + 24`` to ``ta + 12``. R11 came from the trial route itself.
      - major
      - Bit 8 now takes READ_NEXT and the address decodes of the release
        (three spares of group 24).
-     - sign-off equivalence of release 1.4 (failed in run so14_eq, passes
+     - sign-off equivalence of release 1.4 (failed in run m3, passes
        after the fix), and the vector sets and hand mutants of R61
    * - R59
      - The clip input left group 23 on the x1 output of
