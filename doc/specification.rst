@@ -1091,5 +1091,24 @@ adds 143 buffers and hold cells, so the layout holds 676 cells more and 310
 fewer than release 1.0 (run record ``eco_clip_count``, run x1).
 
 Release 1.2 folds release 1.1's change into the RTL and rebuilds the layout
-from it, in release 1.0's outline and with its pins. A later ECO starts from
-the routed database of the tree in the same way.
+from it, in release 1.0's outline and with its pins. Release 1.3 rebuilds
+release 1.2's RTL with spare cells (Floorplan, Spare cells).
+
+From release 1.3 on, an ECO is metal-only: every cell of the release stays
+where it is with its size, fill included, and only wires and vias change.
+The logic of the change is built from spares. The patch is written by hand
+from the patched RTL's synthesis as the smallest change at the nets of the
+release's routed netlist, and names each spare with its new connections.
+A spare register takes the new state, so its D and the loads of its QN are
+rewired, while its clock and scan connections stay. The touched nets are
+routed again incrementally and nothing else is repaired. The ECO's sign-off
+configuration freezes the release's cells and fill, ports, pins, outline
+and supply layers (M8, M9, V7, V8), and its goals hold the cells added,
+removed, moved and resized at 0. Its equivalence proves the routed netlist
+equal to the patched RTL's synthesis and to the patched RTL.
+
+Release 1.4 is such an ECO on release 1.3. It adds ``CLIP`` in bit 6 of
+``FLAGS`` and the metal revision 1 in ``BUILD[11:8]`` (Aquarius-DUC
+interface) with 10 spares of groups 22, 23 and 24: a spare register for the
+flag, three NOR2, an inverter, an OA22 and an AO22 for its set, clear and
+read, and a NAND2, a NOR2 and an AO22 for the revision bit.
