@@ -148,7 +148,7 @@ index a8d4876..b7b1645 100644
          if isinstance(value, CaptureRead):
              if value.capture is None:
 diff --git a/model/scenarios.py b/model/scenarios.py
-index 7ed12f2..0ef6be8 100644
+index 7ed12f2..3116171 100644
 --- a/model/scenarios.py
 +++ b/model/scenarios.py
 @@ -1786,8 +1786,8 @@ def run_release_hold():
@@ -162,7 +162,26 @@ index 7ed12f2..0ef6be8 100644
          elif tag == HEADER_TAG:
              case.read(fcw8, 2, after=case.parser_hi)
              expected = {fcw8: [0x2468ACE0], gain8: [0xACE1], ADDR_FLAGS: [0], ADDR_DROP_COUNT: [0]}
-@@ -2518,6 +2518,251 @@ def run_clip_reset():
+@@ -2113,6 +2113,7 @@ def read_values_all(result, register):
+ # clip count
+ 
+ CLIP_DC_WORD = 0x00001FFF
++CLIP_TRAFFIC_MHZ = {0: 31.0, 1: 77.5, 8: 142.0, 9: 181.0}
+ 
+ 
+ def clip_reads(result):
+@@ -2206,9 +2207,8 @@ def random_clipping(case, channels, after, gain, coefficients, ofdma_spread=3500
+     for ch in channels:
+         if not is_ofdma(ch):
+             t = case.load_taps(ch, workload_taps(rng), t)
+-    frequencies = {0: 31.0, 1: 77.5, 8: 142.0, 9: 181.0}
+     for ch in channels:
+-        ta, _ = case.frame_setting(ch, fcw_for(frequencies[ch]), gain, after=t)
++        ta, _ = case.frame_setting(ch, fcw_for(CLIP_TRAFFIC_MHZ[ch]), gain, after=t)
+         t = ta + 6
+     case.write(ADDR_PD_COEF, coefficients, after=t)
+     ta, _ = case.pd_apply(case.last_config + 6)
+@@ -2518,6 +2518,373 @@ def run_clip_reset():
      return builders
  
  
@@ -178,22 +197,45 @@ index 7ed12f2..0ef6be8 100644
 +    return clip_read_fits(case, te) and not case.maybe_due(te - 3)
 +
 +
-+def flags_read_in(case, tq):
-+    # FLAGS alone, or after BUILD in a read of two words when the header cycle of the lone read is taken
-+    for first in (ADDR_FLAGS, model.ADDR_BUILD):
-+        te = tq - 2 - (ADDR_FLAGS - first)
++def word_read_in(case, address, tq, before=(0, 1)):
++    # the word alone, or at the end of a longer read when the header cycle of the shorter one is taken
++    for k in before:
++        te = tq - 2 - k
 +        if flags_read_fits(case, te):
-+            case.send(OP_READ, first, length=ADDR_FLAGS - first + 1, header_at=te - 3)
-+            return first
-+    raise BuildError(f'no read of FLAGS in cycle {tq}')
++            case.send(OP_READ, address - k, length=k + 1, header_at=te - 3)
++            return address - k
++    raise BuildError(f'no read of {address:#06x} in cycle {tq}')
 +
 +
-+def flags_read(case, after):
++def flags_read_in(case, tq):
++    return word_read_in(case, ADDR_FLAGS, tq)
++
++
++def packet_read(case, after, address=ADDR_FLAGS, length=1):
++    # executed three cycles after its header with the parser idle, so that every word is read in a known cycle
 +    te = max(after, case.parser_hi + 1)
 +    while not flags_read_fits(case, te):
 +        te += 1
-+    case.send(OP_READ, ADDR_FLAGS, length=1, header_at=te - 3)
-+    return te + 2
++    case.send(OP_READ, address, length=length, header_at=te - 3)
++    return te + 1 + length
++
++
++def flags_read(case, after):
++    return packet_read(case, after)
++
++
++def queued_flags(case, address, length, after):
++    # the FLAGS header arrives while the parser still waits on the tap port or the capture memory, so its
++    # word is read in a range of cycles
++    header = case.read(address, length, after=after)
++    return case.read(ADDR_FLAGS, 1, after=header)
++
++
++def count_clear(case, after):
++    te = max(after, case.parser_hi + 1)
++    while not clear_fits(case, te):
++        te += 1
++    return clear_clip_at(case, te)
 +
 +
 +def flags_clear_at(case, te, value=CLIP):
@@ -215,9 +257,17 @@ index 7ed12f2..0ef6be8 100644
 +    return case.parser_hi
 +
 +
-+def flags_exact(label):
++def flags_exact(label, queued=()):
++    # FLAGS words queued behind a tap or capture read are left out
 +    def check(result):
-+        reads = [value.clip for value in result.control.responses if isinstance(value, model.FlagsRead)]
++        reads = []
++        index = 0
++        for _, header, first, length in result.control.reads:
++            for j in range(length):
++                value = result.control.responses[index + j]
++                if isinstance(value, model.FlagsRead) and header not in queued:
++                    reads.append(value.clip)
++            index += length
 +        inexact = [read.description for read in reads if read.first != read.last]
 +        if inexact:
 +            print(f'{label}: FLAGS words not exact: {inexact}', file=sys.stderr)
@@ -303,30 +353,41 @@ index 7ed12f2..0ef6be8 100644
 +
 +def run_clip_flag():
 +    builders = []
-+    expected = []
-+    builds = []
++    words = {}
++    queued = []
++    build = SCQAM_CHANNELS | model.METAL_REVISION << 8
++    cap_read = 1 << model.FLAG_CAP_READ
++    taps = {0: (3594, -6), 1: (2570, -1526)}
++
++    def record(address, *values):
++        for offset, value in enumerate(values):
++            words.setdefault(address + offset, []).append(value)
 +
 +    def read(tq=None, after=None, value=None):
 +        if tq is None:
 +            tq = flags_read(case, after)
 +        elif flags_read_in(case, tq) == model.ADDR_BUILD:
-+            builds.append(case.S | model.METAL_REVISION << 8)
-+        expected.append(value)
++            record(model.ADDR_BUILD, build)
++        record(ADDR_FLAGS, value)
++        return tq
++
++    def read_whole(after, address, *values):
++        tq = packet_read(case, after, address, len(values))
++        record(address, *values)
 +        return tq
 +
 +    def expect(label):
-+        expect_reads(case, label, {ADDR_FLAGS: list(expected), model.ADDR_BUILD: list(builds)})
-+        case.checks.append(flags_exact(f'{label}, FLAGS words exact'))
-+        expected.clear()
-+        builds.clear()
++        expect_reads(case, label, dict(words))
++        case.checks.append(flags_exact(f'{label}, FLAGS words exact', list(queued)))
++        words.clear()
++        queued.clear()
 +
 +    # segment 0: bursts in which every sample clips, started and ended by predistorter applies, with the
 +    # other flags set around them
 +    case = Builder(reset_cycles=10, seed=1901)
 +    bursts = []
 +    case.read(model.ADDR_BUILD, 2, after=3)
-+    builds.append(case.S | model.METAL_REVISION << 8)
-+    expected.append(0)
++    record(model.ADDR_BUILD, build, 0)
 +    begin = dc_traffic(case, case.parser_hi + 3)
 +    t = bad_address(case, begin)
 +    case.stray([0x0BAD0BAD], t + 3)
@@ -360,9 +421,20 @@ index 7ed12f2..0ef6be8 100644
 +    t = bad_address(case, t + 4)
 +    case.stray([0x0BAD0BAD], t + 3)
 +    t = read(after=case.last_config + 12, value=0x61)
++    t = read_whole(t + 4, ADDR_ID, model.ID_VALUE, build, 0x61, 2)
 +    t = flags_clear(case, t + 3)
 +    t = read(after=t + 4, value=0x21)
 +    t = flags_clear(case, t + 3, 0xFFFFFFFF)
++    t = read(after=t + 4, value=0)
++
++    # TAP_ODD from a lone even tap and a third drop, read at once and again behind a tap read
++    case.send(OP_WRITE, ADDR_TAP + 2, [tap_word(taps[0])], after=t + 3)
++    case.stray([0x0BAD0BAD], case.last_config + 3)
++    t = read_whole(case.last_config + 12, model.ADDR_BUILD, build, 0x03, 3)
++    case.write_taps(taps, t + 3)
++    queued.append(queued_flags(case, ADDR_TAP, 2, max(case.parser_hi, case.tap_port_hi)))
++    record(ADDR_FLAGS, 0x03)
++    t = flags_clear(case, case.parser_hi + 3, 0x03)
 +    t = read(after=t + 4, value=0)
 +
 +    # the third burst runs into the reset
@@ -371,13 +443,19 @@ index 7ed12f2..0ef6be8 100644
 +    t = read(after=t + 4, value=CLIP)
 +    t = flags_clear(case, t + 3)
 +    t = read(after=t + 4, value=CLIP)
++
++    # staged coefficients that are never applied, read back with BUILD
++    case.write(ADDR_PD_COEF + 4, [0x0000A, 0x3FEFE], after=t + 3)
++    t = read_whole(case.parser_hi + 3, ADDR_PD_COEF, 0x1FFFF, 0x1FFFF, 0x1FFFF, 0, 0x0000A, 0xFFFFFEFE, 0)
++    t = read_whole(t + 3, model.ADDR_BUILD, build)
 +    clipped_by_cycle(case, t + 60)
 +    case.checks.append(('bursts', clipping_in(bursts, first)))
 +    expect('FLAGS around the bursts')
 +    builders.append(case)
 +
 +    # segments 1 to 6: resets of 1 to 8 cycles asserted while every sample clips, then CLIP read from count 0,
-+    # set, cleared after a burst and set again up to the next reset
++    # set, cleared after a burst and set again up to the next reset. CLIP_COUNT is cleared between the bursts
++    # and read when it holds 2 or 3
 +    for index, (reset_cycles, release) in enumerate(CLIP_FLAG_RESETS, 1):
 +        case = Builder(reset_cycles=reset_cycles, seed=1901 + index)
 +        case.release = release
@@ -389,19 +467,82 @@ index 7ed12f2..0ef6be8 100644
 +        last = burst_edge(case, t + 6, 0)
 +        flags_clear_at(case, last + 3)
 +        t = read(after=last + 10, value=0)
++        t = count_clear(case, t + 3)
 +        first_again = burst_edge(case, t + 6, 0x1FFFF)
++        count = 2 + index % 2
++        word_read_in(case, ADDR_CLIP_COUNT, first_again + 3 + count, before=(0, 1, 2))
++        record(ADDR_CLIP_COUNT, count)
 +        t = read(after=first_again + 8, value=CLIP)
++        t = read_whole(t + 3, model.ADDR_BUILD, build)
 +        clipped_by_cycle(case, t + 60)
 +        case.checks.append(('bursts', clipping_in([(first, last - 1)], first_again)))
 +        expect(f'FLAGS after a reset of {reset_cycles} cycles, release {release}')
 +        builders.append(case)
 +
-+    # segment 7: random traffic with lone clips, each read or cleared in the cycle in which it arrives and in
-+    # the cycle before or after
++    # segment 7: stopped SC-QAM channels with rate code 1 read whole, then CLIP behind tap and capture reads
++    # and around bursts after CLIP_COUNT has stopped at 0xFFFF
++    case = Builder(reset_cycles=9, seed=1908)
++    read(tq=5, value=0)
++    t = case.parser_hi + 3
++    settings = ((0, 0x12345672, 0x3CFE), (1, 0x0ACE0E0A, 0x7A02))
++    for ch, fcw, gain in settings:
++        ta, _ = case.frame_setting(ch, fcw, gain, after=t)
++        ta = case.find_ta(ta + 6, lambda ta: True)
++        case.setting(channel_address(ch, REG_CTRL), [1 << 1], ta)
++        t = ta + 6
++    t = read_whole(case.parser_hi + 3, ADDR_ID, model.ID_VALUE, build)
++    for ch, fcw, gain in settings:
++        t = read_whole(t + 3, channel_address(ch, REG_CTRL), 1 << 1, fcw, gain, 0)
++        t = read_whole(t + 3, model.ADDR_BUILD, build)
++
++    begin = dc_traffic(case, case.parser_hi + 3)
++    first = burst_edge(case, begin, 0x1FFFF)
++    case.write_taps(taps, first + 20)
++    queued.append(queued_flags(case, ADDR_TAP, 2, max(case.parser_hi, case.tap_port_hi)))
++    record(ADDR_FLAGS, CLIP)
++    _, arm_cycle, end = case.arm(0, case.parser_hi + 3)
++    case.read(ADDR_CAP_DAC, 1, after=arm_cycle + 20)
++    t = read(after=case.parser_hi + 6, value=CLIP | cap_read)
++    t = flags_clear(case, t + 3, cap_read)
++    t = read(after=t + 4, value=CLIP)
++    queued.append(queued_flags(case, ADDR_CAP_DAC, 2, end + 40))
++    record(ADDR_FLAGS, CLIP)
++
++    # CLIP_COUNT has stopped, and CLIP is still set again by every sample after a clear
++    t = read_whole(first + 0x10000 + 60, ADDR_CLIP_COUNT, 0xFFFF)
++    t = read_whole(t + 3, model.ADDR_BUILD, build, CLIP)
++    t = flags_clear(case, t + 3)
++    t = read(after=t + 4, value=CLIP)
++    last = burst_edge(case, t + 6, 0)
++    flags_clear_at(case, last + 3)
++    t = read(after=last + 10, value=0)
++    t = read_whole(t + 3, ADDR_CLIP_COUNT, 0xFFFF)
++    queued.append(queued_flags(case, ADDR_TAP, 2, max(case.parser_hi, case.tap_port_hi) + 3))
++    record(ADDR_FLAGS, 0)
++    first_again = burst_edge(case, case.parser_hi + 6, 0x1FFFF)
++    t = read(tq=first_again + 3, value=0)
++    t = read(after=t + 4, value=CLIP)
++    last_again = burst_edge(case, t + 6, 0)
++    flags_clear_at(case, last_again + 3)
++    t = read(after=last_again + 10, value=0)
++    first_last = burst_edge(case, t + 6, 0x1FFFF)
++    t = read(tq=first_last + 4, value=CLIP)
++    t = read_whole(t + 3, ADDR_CLIP_COUNT, 0xFFFF)
++    clipped_by_cycle(case, t + 60)
++    case.checks.append(('bursts', clipping_in([(first, last - 1), (first_again, last_again - 1)], first_last)))
++    expect('FLAGS with CLIP_COUNT at 0xFFFF')
++    builders.append(case)
++
++    # segment 8: random traffic with lone clips, each read or cleared in the cycle in which it arrives and in
++    # the cycle before or after, with ID and the running SC-QAM channels read whole
 +    case = Builder(reset_cycles=9, seed=1911)
 +    read(tq=5, value=0)
 +    starts, t = random_clipping(case, channel_ids(case.S), case.parser_hi + 3, 0xA000,
 +                                [0, 0, 0, 0x1FFFF, 0x1FFFF, 0x1FFFF])
++    t = read_whole(t + 3, ADDR_ID, model.ID_VALUE, build)
++    for ch in range(case.S):
++        t = read_whole(t + 3, channel_address(ch, REG_CTRL), 1, fcw_for(CLIP_TRAFFIC_MHZ[ch]), 0xA000, 0)
++        t = read_whole(t + 3, model.ADDR_BUILD, build)
 +    begin = settled(starts)
 +    clipped = clipped_by_cycle(case, begin + 1600)
 +    t = lone_reads(case, clipped, begin, begin + 1500, read)
@@ -414,7 +555,7 @@ index 7ed12f2..0ef6be8 100644
  RUNS = {
      'workload': run_workload,
      'latency': run_latency,
-@@ -2545,6 +2790,7 @@ RUNS = {
+@@ -2545,6 +2912,7 @@ RUNS = {
      'clip_meet': run_clip_meet,
      'clip_saturate': run_clip_saturate,
      'clip_reset': run_clip_reset,
@@ -423,7 +564,7 @@ index 7ed12f2..0ef6be8 100644
  
  
 diff --git a/model/test_model.py b/model/test_model.py
-index 5e95215..247753e 100644
+index 5e95215..fc0bcae 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -312,7 +312,7 @@ def test_reset_answers():
@@ -435,7 +576,7 @@ index 5e95215..247753e 100644
      for ready_edge, taken in ((0, 4), (1, 3), (2, 2), (3, 1), (4, 0), (-1, 0)):
          result = model.simulate_segment(case.segment(0), scenarios.SCQAM_CHANNELS, reset_ready=ready_edge)
          check(f'answers taken with rsp_ready from edge {ready_edge}',
-@@ -458,6 +458,34 @@ def test_clip_count():
+@@ -458,6 +458,67 @@ def test_clip_count():
            f'{counts} {expected} {flags}')
  
  
@@ -467,15 +608,51 @@ index 5e95215..247753e 100644
 +    check('BUILD and CLIP on the block', found == ([0x100 | scenarios.SCQAM_CHANNELS], [0x40, 0x40]), f'{found}')
 +
 +
++def test_revision_reads():
++    # words of clip_flag with bit 1 set and bit 8 clear, which a revision bit taken from bit 1 would change
++    stim = os.path.join(scenarios.CASES, 'clip_flag.stim')
++    if not os.path.exists(stim):
++        check('vectors clip_flag present', False)
++        return
++    _, results = model.simulate_file(stim)
++
++    def register(address):
++        if model.ADDR_PD_COEF <= address < model.ADDR_PD_COEF + 6:
++            return 'PD_COEF'
++        if scenarios.ADDR_CHANNEL <= address < scenarios.ADDR_CHANNEL + 16 * scenarios.SCQAM_CHANNELS:
++            return 'SC-QAM channel'
++        return {model.ADDR_ID: 'ID', model.ADDR_BUILD: 'BUILD', model.ADDR_FLAGS: 'FLAGS',
++                model.ADDR_DROP_COUNT: 'DROP_COUNT', model.ADDR_CLIP_COUNT: 'CLIP_COUNT'}.get(address)
++
++    read = set()
++    telling = set()
++    for result in results:
++        index = 0
++        for _, _, first, length in result.control.reads:
++            for j in range(min(length, len(result.responses) - index)):
++                value = result.responses[index + j]
++                read.add(register(first + j))
++                if isinstance(value, int) and value >> 1 & 1 and not value >> 8 & 1:
++                    telling.add(register(first + j))
++            index += length
++    check('clip_flag reads ID and BUILD', {'ID', 'BUILD'} <= read, f'{sorted(filter(None, read))}')
++    wanted = {'FLAGS', 'DROP_COUNT', 'CLIP_COUNT', 'PD_COEF', 'SC-QAM channel'}
++    check('clip_flag words with bit 1 set and bit 8 clear', wanted <= telling,
++          f'missing {sorted(wanted - telling)}')
++
++
  def test_vectors():
      for name in scenarios.RUNS:
          stim = os.path.join(scenarios.CASES, name + '.stim')
-@@ -477,7 +505,7 @@ def test_vectors():
+@@ -477,9 +538,9 @@ def test_vectors():
  def main():
      tests = [test_arithmetic, test_tables, test_unit_tap, test_cic_range, test_frequency_plan, test_latency,
               test_period_numbers, test_restart, test_packets, test_reset_words, test_reset_answers, test_rejects,
 -             test_clip_count]
 +             test_clip_count, test_clip_flag]
      if '--quick' not in sys.argv:
-         tests.append(test_vectors)
+-        tests.append(test_vectors)
++        tests += [test_revision_reads, test_vectors]
      for test in tests:
+         before = len(failures)
+         test()
