@@ -292,6 +292,7 @@ signoff: final views eco-views
 	cat $(BUILD_DIR)/signoff/aquarius_duc.log $(BUILD_DIR)/signoff/aquarius_duc_eco.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-hand-mutants || status=1; \
 	exit $$status
 
 # ECO on the routed database of the tree: the patches in eco/ applied to a copy of the sources, the

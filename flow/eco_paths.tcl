@@ -42,6 +42,23 @@ foreach name $registers {
   }
   puts $stream "eco paths: $name [join $figures { }]"
 }
+# worst setup at SS and hold at FF through every net whose pins the ECO changed
+if {[info exists eco_touched_nets]} {
+  puts $stream "eco paths: net setup_ps hold_ps"
+  foreach name $eco_touched_nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      puts $stream "eco paths: net $name new"
+      continue
+    }
+    set figures {}
+    foreach {scene side} {func_ss max func_ff min} {
+      set paths [find_timing_paths -scenes $scene -path_delay $side -through [get_nets [string map {[ \\[ ] \\]} $name]]]
+      lappend figures [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "untimed"}]
+    }
+    puts $stream "eco paths: net $name [join $figures { }]"
+  }
+}
 puts $stream [format "eco paths: worst setup in %.1f, hold in %.1f, setup out %.1f, hold out %.1f ps" \
   [dict get $worst setup_in] [dict get $worst hold_in] [dict get $worst setup_out] [dict get $worst hold_out]]
 close $stream

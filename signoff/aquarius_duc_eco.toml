@@ -71,3 +71,10 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# the patch changes the pins of 24 nets (7 new, the tie nets of the 3 groups used and 14 of the
+# release's), and each is routed again whole; the detailed router may move at most one neighbour for
+# each, so at most 48 (run m4 counted 25)
+[[goal]]
+figure = "nets_rerouted"
+max = 48
