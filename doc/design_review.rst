@@ -39,7 +39,7 @@ fixed in the rebuild of release 1.3.
 R48 to R57 come from a reading of the spare-cell plan (specification,
 Floorplan, Spare cells) and of the flow's spare step at commit 2a9cdc3, by a
 reader with no part in them, after the first trial placement with spares
-(run h3) and while the first full trial (h4) ran, before the release
+(run q3) and while the first full trial (q4) ran, before the release
 layout was built. The reader mapped release 1.4's change onto the trial's
 groups and timed and queried copies of its databases.
 
@@ -510,8 +510,9 @@ from ``ta + 24`` to ``ta + 12``. R11 came from the trial route itself.
      - The clock stage measures the arrival at each SRAM pin for the five
        nearest-guessed nets of the tree within 60 um and keeps the one
        nearest the mean register arrival.
-     - clock stage log and the clock-tree check (run h6: +1.1 and
-       +4.2 ps at SS)
+     - clock stage log (run q6: +1.1 and +4.2 ps at SS on estimated
+       wires) and the clock-tree check on its routed layout (+5.4 and
+       +9.0 ps)
    * - R45
      - ``make -n`` of a stage whose command holds ``$(MAKE)`` runs the
        recipe line and writes the stamp, so a later build keeps a stale
@@ -549,7 +550,7 @@ from ``ta + 24`` to ``ta + 12``. R11 came from the trial route itself.
        tie nets.
      - major
      - Sign-off run on the trial layout before the release build.
-     - run h7 (structure, equivalence and the rest passed)
+     - run q7 (structure, equivalence and the rest passed)
    * - R50
      - Release 1.4's change needs two or three groups, and the read of
        BUILD has no single qualified net in the release netlist.
@@ -600,9 +601,9 @@ from ``ta + 24`` to ``ta + 12``. R11 came from the trial route itself.
        the 80 spare ties.
      - note
      - Kept: a patch can need a constant 1, and the structure check of the
-       sign-off passes with them (run h7). The warning count is not
+       sign-off passes with them (run q7). The warning count is not
        checked.
-     - run h7
+     - run q7
    * - R58
      - The layout patch took ``_077528_`` as the read of BUILD, but that net
        is the read of any register whose bit 1 is 1, so a read of

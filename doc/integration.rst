@@ -44,6 +44,23 @@ table, with the run), and its static IR drop stays within the 3% limit.
 Most of the saving comes from clock gates, so the block's current now
 varies more from cycle to cycle with the traffic than in release 1.1.
 
+Release 1.3 is release 1.2's RTL rebuilt with 80 groups of spare cells
+(1,360 cells, 1.3% of the cell area) spread over the core, so every mask is
+new, while the pins, the outline and the function stay those of release
+1.2. The spare registers are clocked and on the scan chains, which are
+longer by 13 or 14 flops each. The spares cost about 0.6 mW on the workload
+at TT, most of it in the clock tree (run record ``release_1_3``).
+
+Release 1.4 is a metal-only ECO of release 1.3: ``make eco-views`` builds
+its views into ``build/eco/views``. Every cell and the fill stay as they
+were, so the base layers are release 1.3's, and only the masks of M1 to M7
+and V1 to V6 are made again (run record ``release_1_4``, GDS layers). The
+pins, the abstract, M8, M9, V7 and V8 do not change. The function gains
+``CLIP`` in ``FLAGS`` and the metal revision in ``BUILD``; the timing models,
+netlist and parasitics are new. A spare register of release 1.3 now holds
+``CLIP``, so scan patterns made for release 1.3 capture different data and
+must be made again for release 1.4.
+
 ASAP7 has one set of extraction rules, so one SPEF serves the SS, TT and FF
 corners. The timing models are written from the functional hand-off
 constraints without the input driving cells, which the chip's own drivers
@@ -257,7 +274,10 @@ The predistorter is programmed by writing the six ``PD_COEF`` registers and
 then ``PD_APPLY``. In release 1.1, ``CLIP_COUNT`` counts the DAC samples that
 the predistorter clipped since it was last written. Firmware reads it over a
 known stretch of traffic, clears it with any write, and backs the channel
-gains off while it grows. A capture is armed through ``CAP_CTRL`` with
+gains off while it grows. From release 1.4, ``CLIP`` in ``FLAGS`` is set
+with the same samples, so the ``FLAGS`` read that firmware already makes
+shows clipping, and ``BUILD[11:8]`` reads 1, which tells release 1.4 from
+1.3. A capture is armed through ``CAP_CTRL`` with
 ``FB_OFFSET`` equal to the loop delay from ``dac_data`` to ``fb_data``.
 Capture memory reads are valid once ``CAP_STATUS`` shows done.
 

@@ -583,6 +583,148 @@ table hold the report lines, the diagnosis and the figures before and after.
      - --
      - 152 cells added, 16 removed, 0 moved or resized; the path report
        failed on an ECO that adds no register, fixed (ECO stage, eco/)
+   * - q1
+     - 2026-12-20
+     - 516e292 with the spare step
+     - placement, failed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - a tie net marked do-not-touch refuses connections (``ODB-0373``)
+       (Release 1.3)
+   * - q2
+     - 2026-12-20
+     - as q1, nets marked after connection
+     - placement, failed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 160 spare registers unclocked: their clock pin is not of signal
+       type (Release 1.3)
+   * - q3
+     - 2026-12-20
+     - 2a9cdc3
+     - placement
+     - +14.4
+     - 0
+     - --
+     - --
+     - --
+     - 19,176
+     - 80,448
+     - 80 groups, 1,360 spare cells, every register within 21.1 um of a
+       group; read by the plan's reader (Release 1.3; "p1" in commit
+       messages)
+   * - q4
+     - 2026-12-20
+     - 2a9cdc3 with the SRAM gate tap by arrival, unmeasured
+     - synthesis to GDS, equivalence
+     - +20.2
+     - 0
+     - +7.2
+     - --
+     - 0
+     - --
+     - --
+     - SRAM gates +17.0 and +9.1 ps from the mean (-44.0 ps from the
+       nearest leaf's feed) (Release 1.3)
+   * - q5
+     - 2026-12-20
+     - as q4, five taps measured
+     - synthesis to GDS, equivalence
+     - +22.5
+     - 0
+     - +6.8
+     - --
+     - 0
+     - --
+     - --
+     - SRAM gates +2.6 and +5.4 ps (Release 1.3)
+   * - q6
+     - 2026-12-20
+     - 14ab134 (groups 5 um apart, no spare ends a chain)
+     - synthesis to GDS, equivalence
+     - +14.7
+     - 0
+     - +6.5
+     - --
+     - 0
+     - 19,778
+     - 85,074
+     - the trial layout on which release 1.4's patch was written; SRAM
+       gates +1.1 and +4.2 ps (Release 1.3; "f13c" in commit messages)
+   * - q7
+     - 2026-12-20
+     - q6's layout, sign-off
+     - sign-off
+     - +23.0
+     - 0
+     - +6.2
+     - --
+     - 0
+     - --
+     - 85,074
+     - SIGNOFF PASS, 29 passed; 65.40 mW; first sign-off of a layout with
+       spares (Release 1.3)
+   * - m1
+     - 2026-12-20
+     - b3aa647, first spare patch on q6
+     - ECO stage, GDS, timing
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - 8 spares, 0 cells changed; the read of ``BUILD`` on a wrong net
+       (Release 1.4; "e1" in commit messages)
+   * - m2
+     - 2026-12-20
+     - 455320a, patch fixed
+     - ECO stage to GDS, timing, paths, equivalence with the edit
+     - +14.6
+     - 0
+     - +6.5
+     - --
+     - 0
+     - --
+     - --
+     - 10 spares, 24 nets touched, 0 cells changed, 0 router violations
+       (Release 1.4)
+   * - m3
+     - 2026-12-20
+     - m1's layout, sign-off of frozen, equiv, rtl
+     - sign-off, partial
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - frozen passed; equiv failed on ``rsp_stage_data[8]`` (Release 1.4;
+       "so14_eq" in commit messages)
+   * - m4
+     - 2026-12-20
+     - m2's layout, sign-off of frozen, equiv, rtl, goals
+     - sign-off, partial
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - frozen, equiv and rtl passed; 25 nets rerouted (Release 1.4)
 
 Records
 -------
@@ -617,6 +759,12 @@ Records
 * Power recovery of release 1.2: runs b1, a1, a2, s7 and f5, the breakdown
   of release 1.1's power, the plan, each fix with its saving and cost, and
   what failed on the way.
+* Release 1.3: runs q1 to q7 and f6, the spare step and its check, the
+  cost of the spares, the SRAM gate taps, the dry-run stamp before and after,
+  hold buffers by class and the worst paths.
+* Release 1.4: runs m1 to m4 and f6, the change, the spares used, the
+  touched paths before and after, the GDS layers that differ and what
+  failed on the way.
 
 ``doc/layout.png`` is the routed picture of s7, the layout of release 1.2
 (f5). ``runs/eco_clip_count.png`` shows the region of x1's new cells.

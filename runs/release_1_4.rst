@@ -1,0 +1,138 @@
+Release 1.4: a metal-only ECO on release 1.3
+============================================
+
+Release 1.4 adds ``CLIP`` in bit 6 of ``FLAGS`` and the metal revision 1 in
+``BUILD[11:8]`` (Aquarius-DUC interface) to release 1.3's routed database,
+with spare cells alone. Every cell of release 1.3 stays where it is with its
+size, fill included; only wires and vias change.
+
+The change
+----------
+
+The RTL, model and bench change is ``eco/01_clip_flag_rtl.patch`` and
+``eco/02_clip_flag_bench.patch``, applied by ``make eco-src`` to a copy in
+``build/eco/src``, whose 27 vector sets the patched model makes again. The
+new set ``clip_flag`` (in the ``packet_cut`` run) sets, clears and sets
+``CLIP`` again around resets of 1 to 8 cycles and bursts of clips, clears it
+in the cycle of a clip, writes the other bits of ``FLAGS`` while it is set,
+and reads ``BUILD`` beside registers whose bit 1 is set. The tree's RTL and
+bench stay release 1.3's.
+
+The layout change is ``eco/spare_patch.txt``, written by hand from the
+patched RTL's synthesis at the nets of release 1.3's routed netlist. The
+nets that it joins were found by their function with
+``flow/net_signatures.py`` on the routed netlist and proved by the
+sign-off's equivalence. The flag is ``spare_g23_flop_0``, whose QN is the
+flag inverted and already drives its scan chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Nearest / farthest release cell on its nets (um)
+   * - ``spare_g22_inv_0``
+     - write of ``FLAGS``, inverted
+     - 10.0 / 18.1
+   * - ``spare_g22_nor_0``
+     - the clear: the write with bit 6 set
+     - 18.1 / 27.9
+   * - ``spare_g23_oa_0``
+     - no clip, and the flag clear or being cleared
+     - 4.4 / 72.6 (the clip's buffer, whose wire passes the group)
+   * - ``spare_g23_nor_0``
+     - the flag's next state, low in reset
+     - 13.2 / 52.3 (a buffer of the reset net)
+   * - ``spare_g23_flop_0``
+     - the flag
+     - 0.9 / 23.2
+   * - ``spare_g23_nor_1``
+     - the flag where ``FLAGS`` is addressed
+     - 2.4 / 11.4
+   * - ``spare_g23_ao_0``
+     - bit 6 of the read data in ``READ_NEXT``
+     - 4.1 / 9.9
+   * - ``spare_g24_nand_0``, ``spare_g24_nor_0``
+     - ``READ_NEXT`` at address 0x0001
+     - 23.7 / 29.5, 27.0 / 31.8
+   * - ``spare_g24_ao_0``
+     - bit 8 of the read data
+     - 12.5 / 26.0
+
+The stage ``flow/spare_eco.tcl`` connected the patch, took out the wires of
+the touched nets and routed them again (run m2)::
+
+    spare eco: 10 spares used, 2 release pins rewired, 24 nets touched
+    spare eco: wires of 15 touched nets taken out
+    spare eco: detailed route 7 s
+    spare eco: 0 cells added, 0 removed, 0 resized, 0 moved against the release
+    spare eco: 0 router violations, 0 nets without wire
+
+The 24 nets are the 7 new nets, the 3 tie nets of the groups used and the
+14 release nets that gain or lose a pin.
+
+Touched paths
+-------------
+
+Slack into and out of the registers that the ECO uses or changes, on the
+extracted layout, before (release 1.3) and after (``make eco-paths`` and
+``eco-paths-before``), in ps. Setup is at SS and hold at FF in ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Setup in
+     - Hold in
+     - Setup out
+     - Hold out
+   * - ``spare_g23_flop_0`` (``CLIP``)
+     - unused, 270.7
+     - unused, 41.3
+     - 706.4, 617.7
+     - 12.3, 18.7
+   * - ``rsp_stage_data[6]``
+     - 114.3, 52.7
+     - 45.6, 41.3
+     - 452.5, 452.4
+     - 15.3, 15.3
+   * - ``rsp_stage_data[8]``
+     - 127.7, 51.1
+     - 43.9, 63.9
+     - 497.0, 461.5
+     - 20.6, 20.6
+
+The read paths lose 62 and 77 ps, the AO22 and the longer load of the old
+next-state gate, within the 75 ps that the specification allows a patch's
+two wires. The clip reaches the flag 72 um from its transport register
+through the buffer that repair had put on that net, so the release's count
+path keeps its slack (the first patch took the register's own output and
+cost that path 95 ps, design review R59).
+
+What failed on the way
+----------------------
+
+- The first patch (run m1) took ``_077528_`` as the read of ``BUILD``. On
+  random register values it matched, but the net is the read of any
+  register whose bit 1 is 1, so a read of ``DROP_COUNT`` = 2 returned
+  0x0102. The sign-off's equivalence found it (run m3: ``1 of 16751
+  registers' next states differ from the synthesised netlist:
+  u_config.rsp_stage_data[8]``), and so did the reading of the patch (R58).
+  No release net decodes address 1 alone after repair restructured the
+  decode, so the patch now builds it from three decodes and ``READ_NEXT``.
+  Run m4 proved the routed netlist equal to the patched RTL's synthesis.
+- The project's equivalence recipe, holding the routed ECO netlist to the
+  patched RTL, gave no answer: 365 registers without a partner, the 160
+  spare registers among them. The sign-off's checks are the proof.
+- The vector sets would not have told the first patch's layout from the
+  right one: their reads of ``BUILD`` come out the same, and no set read a
+  register with bit 1 set beside it. The ``clip_flag`` set now does, and two
+  hand mutants leak the revision into other reads.
+
+Not checked
+-----------
+
+- The layout patch itself has no mutants; a wrong net in it is caught by
+  the sign-off's equivalence, which takes about 15 minutes a run.
+- The spare register now captures real data, so scan patterns made for
+  release 1.3 change for release 1.4 (none are made in this project).
