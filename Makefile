@@ -274,21 +274,16 @@ own-checks: final
 	exit $$status
 
 # the sign-off command and the own checks on release 1.3, the layout of the tree, and on release 1.4, its
-# ECO; the two runs go side by side, except when they record, since both write runs/signoff.csv
+# ECO; the two sign-off runs go one after the other, since together they need more memory than the
+# build machine's 47 GB (the second was killed in run f7)
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/aquarius_duc
 SIGNOFF_ECO_OUT ?= $(BUILD_DIR)/signoff/aquarius_duc_eco
 signoff: final views eco-views
 	@status=0; mkdir -p $(BUILD_DIR)/signoff; \
-	base="signoff run signoff/aquarius_duc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)"; \
-	eco="signoff run signoff/aquarius_duc_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS)"; \
-	if [[ " $(SIGNOFF_ARGS) " == *" --record "* ]]; then \
-	  $$base > $(BUILD_DIR)/signoff/aquarius_duc.log 2>&1 || status=1; \
-	  $$eco > $(BUILD_DIR)/signoff/aquarius_duc_eco.log 2>&1 || status=1; \
-	else \
-	  $$base > $(BUILD_DIR)/signoff/aquarius_duc.log 2>&1 & base_pid=$$!; \
-	  $$eco > $(BUILD_DIR)/signoff/aquarius_duc_eco.log 2>&1 & eco_pid=$$!; \
-	  wait $$base_pid || status=1; wait $$eco_pid || status=1; \
-	fi; \
+	signoff run signoff/aquarius_duc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+	  > $(BUILD_DIR)/signoff/aquarius_duc.log 2>&1 || status=1; \
+	signoff run signoff/aquarius_duc_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) \
+	  > $(BUILD_DIR)/signoff/aquarius_duc_eco.log 2>&1 || status=1; \
 	cat $(BUILD_DIR)/signoff/aquarius_duc.log $(BUILD_DIR)/signoff/aquarius_duc_eco.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
