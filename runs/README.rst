@@ -725,6 +725,76 @@ table hold the report lines, the diagnosis and the figures before and after.
      - --
      - --
      - frozen, equiv and rtl passed; 25 nets rerouted (Release 1.4)
+   * - f6
+     - 2026-12-20
+     - fresh clone of b611cb1, ``make signoff SIGNOFF_ARGS="--release --record"``
+     - synthesis to GDS, ECO, views, own checks, hand mutants; sign-off refused
+     - +23.0
+     - 0
+     - +6.2
+     - --
+     - 0
+     - 19,778
+     - 85,074
+     - both sign-off runs stopped: a release run does not record; own checks
+       on both layouts passed, 13 of 13 hand mutants caught; release 1.3's
+       DEF and netlist equal to q6's, the ECO's to m2's (Sign-off, Release
+       1.3, Release 1.4)
+   * - s8
+     - 2026-12-20
+     - f6's build, clone of b611cb1, ``signoff run signoff/aquarius_duc.toml --record``
+     - sign-off of release 1.3
+     - +23.0
+     - 0
+     - +6.2
+     - --
+     - 0
+     - --
+     - 85,074
+     - SIGNOFF PASS, 28 passed; 65.40 mW; figures recorded (Sign-off)
+   * - s9
+     - 2026-12-21
+     - f6's build, a second clone of b611cb1, ``signoff run signoff/aquarius_duc_eco.toml --record``
+     - sign-off of release 1.4
+     - +23.0
+     - 0
+     - +6.2
+     - --
+     - 0
+     - --
+     - 85,074
+     - SIGNOFF PASS, 29 passed; 0 cells changed, 25 nets rerouted; figures
+       recorded; its first start beside s8 and the hand mutants was killed
+       when memory ran out (Sign-off)
+   * - f7
+     - 2026-12-21
+     - fresh clone of 221196c, ``make signoff SIGNOFF_ARGS=--release``
+     - synthesis to GDS, ECO, views, sign-off, own checks, hand mutants
+     - +23.0
+     - 0
+     - +6.2
+     - --
+     - 0
+     - 19,778
+     - 85,074
+     - release 1.3: SIGNOFF PASS, 29 passed with the power goal and the
+       record; release 1.4's run killed for memory beside it; own checks
+       passed, 13 of 13 hand mutants caught; DEFs and netlists equal to f6's
+       (Sign-off)
+   * - f8
+     - 2026-12-21
+     - f7's build, ``signoff run signoff/aquarius_duc_eco.toml --release``
+     - sign-off of release 1.4
+     - +23.0
+     - 0
+     - +6.2
+     - --
+     - 0
+     - --
+     - 85,074
+     - cut off by the machine's shutdown, no verdict, build lost; its
+       first start was killed for memory beside a sign-off that a dry run
+       of ``make signoff`` had started (Sign-off)
 
 Records
 -------
@@ -759,12 +829,15 @@ Records
 * Power recovery of release 1.2: runs b1, a1, a2, s7 and f5, the breakdown
   of release 1.1's power, the plan, each fix with its saving and cost, and
   what failed on the way.
-* Release 1.3: runs q1 to q7 and f6, the spare step and its check, the
+* Release 1.3: runs q1 to q7, f6, s8 and f7, the spare step and its check, the
   cost of the spares, the SRAM gate taps, the dry-run stamp before and after,
   hold buffers by class and the worst paths.
-* Release 1.4: runs m1 to m4 and f6, the change, the spares used, the
+* Release 1.4: runs m1 to m4, f6, s9, f7 and f8, the change, the spares used, the
   touched paths before and after, the GDS layers that differ and what
   failed on the way.
 
-``doc/layout.png`` is the routed picture of s7, the layout of release 1.2
-(f5). ``runs/eco_clip_count.png`` shows the region of x1's new cells.
+``doc/layout.png`` is the routed picture of release 1.4 (f6).
+``runs/release_1_3_spares.png`` shows release 1.3's spare groups (green) west
+of the predistorter, and ``runs/release_1_4_spares.png`` the 10 spares that
+release 1.4 uses. ``runs/eco_clip_count.png`` shows the region of x1's new
+cells.

@@ -40,7 +40,8 @@ Cost
 ----
 
 Release 1.2 is the release run f5, release 1.3 the sign-off run q7 on the
-layout of run q6.
+layout of run q6. The release run f6 rebuilt that layout byte for byte
+(routed DEF and netlist), and its record run s8 gave the same figures.
 
 .. list-table::
    :header-rows: 1

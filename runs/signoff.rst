@@ -7,6 +7,67 @@ own checks. After each RTL change after freeze (commits b43a39c and c29b28b)
 the layout moved, the figures were recorded again with ``--record``, and a
 fresh clone was signed off.
 
+Runs f6, s8, s9 and f7, releases 1.3 and 1.4
+--------------------------------------------
+
+f6 was ``make signoff SIGNOFF_ARGS="--release --record"`` on a fresh clone
+of commit b611cb1. It built release 1.3 from the RTL and release 1.4 by its
+ECO stage, both sets of views (each abstract equal to release 1.1's pin
+table), and ran the own checks on both layouts and the 13 hand mutants, all
+of which passed or were caught. Both sign-off runs stopped at once::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+Release 1.3's routed DEF and netlist in f6 were byte for byte those of run
+q6, on which the ECO patch had been written.
+
+s8 and s9 were ``signoff run ... --record`` on f6's build, one configuration
+each from a clone of its own, so that each wrote its own rows of
+``runs/signoff.csv``; the two sets of rows were then put together in one
+file. s8 gave ``SIGNOFF PASS aquarius_duc: 28 passed`` (the record not
+compared, as it was written) in 50 minutes. The first start of s9 ran
+beside s8 and the hand mutants, and the machine's memory ran out: the kernel
+killed its main process after the mutants check. s9 was started again
+alone and gave ``SIGNOFF PASS aquarius_duc_eco: 29 passed`` (the record not
+compared) in 42 minutes, with the ECO's goals (cells added, removed, moved
+and resized 0, nets rerouted 25 of at most 48) and its ``[frozen]`` table (9
+of 9 unchanged).
+
+f7 was ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of commit
+221196c (the design files of b611cb1 with the record of s8 and s9). Its
+routed DEF and netlist of both releases were byte for byte those of f6. At
+that commit the recipe ran the two configurations side by side, and the
+machine's 47 GB ran out: the kernel killed release 1.4's run after its
+placement check, while release 1.3's went on and passed under the release
+bars with the record::
+
+    signoff run signoff/aquarius_duc.toml --out build/signoff/aquarius_duc --release
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  mutants      2 of 2 items passed, 636 s
+    PASS  gatesim      24 of 24 items passed, 1629 s
+    PASS  power        3 of 3 items passed, 1938 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_dac_samples_per_cycle=1 synth_cells=73450 die_area_um2=36476 core_area_um2=35382 cell_area_um2=13305 wire_length_um=5.1981e+05 power_mw=65.404 period_ns=0.8138 setup_slack_ns=0.022995 hold_slack_ns=0.006193 timed_endpoints=67356 exceptions=6 excepted_endpoints=4 max_delays_ns=5.8138
+    SIGNOFF PASS aquarius_duc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks passed on both layouts in f7, and all 13 hand mutants were
+caught. Commit 185d0a3 makes the recipe run the two configurations one
+after the other.
+
+f8 was ``signoff run signoff/aquarius_duc_eco.toml --release`` alone on f7's
+build, in the same clone. Its first start was killed too, when a dry run of
+``make signoff`` in the working tree started a sign-off of its own beside it
+(a dry run executes a recipe that calls make again). Started once more with
+nothing else on the machine at 02:02 UTC, it was cut off when the machine
+was shut down about 18 minutes later, and its build and log were lost with
+the machine. It gave no verdict.
+
+f9 is ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of commit
+185d0a3 on a new machine: release 1.3 from the RTL, release 1.4 by its ECO
+stage, the two configurations one after the other, the own checks and the
+hand mutants.
+
 Runs s7 and f5, release 1.2
 ---------------------------
 
