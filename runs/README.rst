@@ -795,6 +795,21 @@ table hold the report lines, the diagnosis and the figures before and after.
      - cut off by the machine's shutdown, no verdict, build lost; its
        first start was killed for memory beside a sign-off that a dry run
        of ``make signoff`` had started (Sign-off)
+   * - f9
+     - 2026-12-21
+     - fresh clone of 185d0a3, ``make signoff SIGNOFF_ARGS=--release``
+     - synthesis to GDS, ECO, views, both sign-off configurations one after
+       the other, own checks, hand mutants (58 min)
+     - +23.0
+     - 0
+     - +6.2
+     - --
+     - 0
+     - 19,778
+     - 85,074
+     - release 1.3: SIGNOFF PASS, 29 passed; release 1.4: SIGNOFF PASS, 30
+       passed, with the power goal, the record, ``[frozen]`` and the ECO's
+       goals; own checks passed, 13 of 13 hand mutants caught (Sign-off)
 
 Records
 -------
@@ -829,10 +844,10 @@ Records
 * Power recovery of release 1.2: runs b1, a1, a2, s7 and f5, the breakdown
   of release 1.1's power, the plan, each fix with its saving and cost, and
   what failed on the way.
-* Release 1.3: runs q1 to q7, f6, s8 and f7, the spare step and its check, the
+* Release 1.3: runs q1 to q7, f6, s8, f7 and f9, the spare step and its check, the
   cost of the spares, the SRAM gate taps, the dry-run stamp before and after,
   hold buffers by class and the worst paths.
-* Release 1.4: runs m1 to m4, f6, s9, f7 and f8, the change, the spares used, the
+* Release 1.4: runs m1 to m4, f6, s9, f7, f8 and f9, the change, the spares used, the
   touched paths before and after, the GDS layers that differ and what
   failed on the way.
 

@@ -245,8 +245,11 @@ Sign-off
 --------
 
 Run s9 judged release 1.4 (``signoff/aquarius_duc_eco.toml``) on f6's
-layouts and wrote its figures to ``runs/signoff.csv``; run f7 judged it
-again under the release bars. Against release 1.3 (run s8):
+layouts and wrote its figures to ``runs/signoff.csv``. Its run in the
+release run f7 was killed for memory and f8 was cut off by the machine's
+shutdown; the release run f9 judged it under the release bars with the same
+figures: ``SIGNOFF PASS aquarius_duc_eco: 30 passed`` (Sign-off). Against
+release 1.3 (run s8):
 
 .. list-table::
    :header-rows: 1

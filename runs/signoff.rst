@@ -63,10 +63,56 @@ nothing else on the machine at 02:02 UTC, it was cut off when the machine
 was shut down about 18 minutes later, and its build and log were lost with
 the machine. It gave no verdict.
 
-f9 is ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of commit
-185d0a3 on a new machine: release 1.3 from the RTL, release 1.4 by its ECO
-stage, the two configurations one after the other, the own checks and the
-hand mutants.
+f9 was ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of commit
+185d0a3 on a new machine with nothing else running: release 1.3 from the
+RTL, release 1.4 by its ECO stage, the two configurations one after the
+other, the own checks and the hand mutants. It took 58 minutes (build with
+ECO and views 31, release 1.3's sign-off 21, release 1.4's 21, own checks
+and hand mutants 5) and exited 0::
+
+    signoff run signoff/aquarius_duc.toml --out build/signoff/aquarius_duc --release
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_dac_samples_per_cycle=1 synth_cells=73450 die_area_um2=36476 core_area_um2=35382 cell_area_um2=13305 wire_length_um=5.1981e+05 power_mw=65.404 period_ns=0.8138 setup_slack_ns=0.022995 hold_slack_ns=0.006193 timed_endpoints=67356 exceptions=6 excepted_endpoints=4 max_delays_ns=5.8138
+    SIGNOFF PASS aquarius_duc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/aquarius_duc_eco.toml --out build/signoff/aquarius_duc_eco --release
+    PASS  frozen       9 of 9 items passed, 456 s
+    PASS  equiv        6 of 6 items passed, 738 s
+    PASS  rtl          7 of 7 items passed, 1159 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_dac_samples_per_cycle=1 synth_cells=73615 die_area_um2=36476 core_area_um2=35382 cell_area_um2=13305 wire_length_um=5.2005e+05 power_mw=65.404 period_ns=0.8138 setup_slack_ns=0.022994 hold_slack_ns=0.006193 timed_endpoints=67358 exceptions=6 excepted_endpoints=4 max_delays_ns=5.8138
+    SIGNOFF PASS aquarius_duc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.4's goals read cells added, removed, moved and resized 0 (at
+most 0), nets rerouted 25 (at most 48) and power 65.404 mW (at most 67.7).
+The ECO stage's own lines were those of run m2 but for the router's time::
+
+    spare eco: 10 spares used, 2 release pins rewired, 24 nets touched
+    spare eco: wires of 15 touched nets taken out
+    spare eco: 0 cells added, 0 removed, 0 resized, 0 moved against the release
+    spare eco: 0 router violations, 0 nets without wire
+
+The own checks passed on both layouts (124 PASS lines after the sign-off,
+none failing: floorplan and spare check, SLVT 9.16%, the predistorter's 12
+stages, transport steps 87.4, 85.5 and 64.6 um, scan shift through 12
+chains of 1,379 to 1,380, reset four-state on the netlist and the RTL, the
+clock tree with the SRAM pins at +5.4 to +9.0 ps at SS, both equivalence
+pairs), the GDS comparison gave 13 of 42 layers differing (M1 to M7, V1 to
+V6), and ``eco-hand-mutants`` ended ``0 of 13 mutants not caught``.
+
+The DEFs and netlists of f6 and f7 were lost with their machine, so f9's
+files could not be compared with them byte for byte; its figures equal the
+record of s8 and s9 (record 16 of 16 in both). Its files' SHA-256, for the
+next run to compare::
+
+    df8edeaf12c75201dd7c315506f3ace8e109348f3e863672d809ef44b7cd57c4  build/pnr/final.def
+    5ac5fd65e0fee812f7e1be0c6db37f0943cde10c084bbef5b5bd7f737108f9f7  build/pnr/final.v
+    a0026207a4b1e6a80c4daae436c4620b6c89c595bcf9d1d656042c2858246ae6  build/pnr/final.gds
+    fe46c8939e1cbd8a80d56a65ffe1c43904bb5f6da299f2467e99c8d1fe7bfba2  build/eco/pnr/final.def
+    b11da1e9ffc59e6824367157cc7d4c44ab28469eea227a12575f0459cb694ef9  build/eco/pnr/final.v
+    dc0e0e60406fd272fd0a5c502a1f0194c26f6932f2fa62b8c87189d55cfd2bf1  build/eco/pnr/final.gds
 
 Runs s7 and f5, release 1.2
 ---------------------------

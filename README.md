@@ -16,7 +16,7 @@ layout with its metal-only ECO (420 x 84 um core, wires on M5 to M7), with
 the two 128x64 SRAMs of the SC-QAM engine left of centre and the four
 upright 256x128 capture SRAMs at right.
 
-**Status: Release 1.3 signed off; release 1.4 passed the sign-off with the record (run s9), its run under the release bars pending.** Release 1.3 is release 1.2's
+**Status: Releases 1.3 and 1.4, signed off.** Release 1.3 is release 1.2's
 RTL rebuilt with 80 groups of spare cells designed into the floorplan
 (specification, Floorplan, Spare cells): 1,360 cells, 1.3% of the cell area,
 every register within 21.1 um of a group. Release 1.4 is a metal-only ECO
@@ -24,22 +24,20 @@ on release 1.3's routed database that adds `CLIP` in bit 6 of `FLAGS` and
 the metal revision 1 in `BUILD[11:8]` with 10 spares: no cell is added,
 removed, moved or resized, fill included, and only M1 to M7 and V1 to V6
 change (`runs/release_1_3.rst`, `runs/release_1_4.rst`).
-The release run f7, `make signoff SIGNOFF_ARGS=--release` on a fresh clone
-of commit 221196c, built release 1.3 from the RTL and release 1.4 by its ECO
-stage, gave SIGNOFF PASS under the release bars for release 1.3 with the
-power goal and the record, passed the own checks on both layouts and caught
-all 13 hand mutants of the new logic. Its run of release 1.4's
-configuration was killed when the two runs side by side used up the
-machine's memory. Run f8 then judged release 1.4 alone on f7's build under
-the release bars, and was cut off when the machine was shut down; its build
-was lost with the machine. Release run f9, `make signoff
-SIGNOFF_ARGS=--release` on a fresh clone of commit 185d0a3, which runs the
-two configurations one after the other, is the release run of both and was
-started on a new machine. The figures were recorded by runs s8 and s9
-(`runs/signoff.rst`). The design files of both releases are those of commit
-b611cb1; 221196c adds the record, and 185d0a3 makes `make signoff` run the
-two configurations one after the other. The commits after it change
-documents only.
+The release run f9, `make signoff SIGNOFF_ARGS=--release` on a fresh clone
+of commit 185d0a3, built release 1.3 from the RTL and release 1.4 by its ECO
+stage and judged the two configurations one after the other, in 58 minutes
+with nothing else on the machine: SIGNOFF PASS for release 1.3 (29 passed,
+the power goal and the record included) and for release 1.4 (30 passed, the
+power goal, the record, the `[frozen]` table and the ECO's cell and net
+goals included). The own checks passed on both layouts and all 13 hand
+mutants of the new logic were caught. The figures were recorded by runs s8
+and s9 (`runs/signoff.rst`). The earlier release runs f7 (release 1.3
+passed; release 1.4's run killed for memory beside it) and f8 (release 1.4
+alone, cut off by the machine's shutdown) are in the runs table. The design
+files of both releases are those of commit b611cb1; 221196c adds the record,
+and 185d0a3 makes `make signoff` run the two configurations one after the
+other. The commits after it change documents only.
 
 ## Releases
 
@@ -52,8 +50,8 @@ its command from the project's root.
 | 1.0 | c527114 | 90b18f8 | SIGNOFF PASS, 29 passed, under the release bars (run f3; again in run f4) | `git checkout c527114 && make signoff SIGNOFF_ARGS=--release` |
 | 1.1 | f1251d7 | a30ddad | SIGNOFF PASS, 31 passed, under the release bars, configuration `aquarius_duc_eco` (run f4) | `git checkout f1251d7 && make signoff SIGNOFF_ARGS=--release` (release 1.1 is built in `build/eco`, beside release 1.0 in `build/pnr`) |
 | 1.2 | 22ed37e | e6868ae | SIGNOFF PASS, 29 passed with the power goal and the record, under the release bars (run f5) | `git checkout 22ed37e && make signoff SIGNOFF_ARGS=--release` |
-| 1.3 | 185d0a3 (design as b611cb1) | 221196c | SIGNOFF PASS, 29 passed with the power goal and the record, under the release bars (run f7) | `git checkout 185d0a3 && make signoff SIGNOFF_ARGS=--release` (release 1.3 in `build/pnr`) |
-| 1.4 | 185d0a3 (design as b611cb1) | 221196c | SIGNOFF PASS, 29 passed with the power goal, written with `--record` (run s9), configuration `aquarius_duc_eco`; under the release bars not yet judged (f8 cut off, f9 started) | the same command (release 1.4 in `build/eco`) |
+| 1.3 | 185d0a3 (design as b611cb1) | RECORD_COMMIT | SIGNOFF PASS, 29 passed with the power goal and the record, under the release bars (run f9; before in f7) | `git checkout 185d0a3 && make signoff SIGNOFF_ARGS=--release` (release 1.3 in `build/pnr`) |
+| 1.4 | 185d0a3 (design as b611cb1) | RECORD_COMMIT | SIGNOFF PASS, 30 passed with the power goal, the record and the `[frozen]` table, under the release bars, configuration `aquarius_duc_eco` (run f9) | the same command (release 1.4 in `build/eco`) |
 
 Release 1.0's RTL was frozen at commit 66788dc and changed twice after
 freeze, keeping the outline, at b43a39c and c29b28b
@@ -71,12 +69,12 @@ Figures come from the runs named, recorded in `runs/`. "1.2" is release
 1.2's layout from the release run f5 (commit 22ed37e). "1.3" and "1.4" are
 the layouts of the release runs f6 and f7 (commits b611cb1 and 221196c),
 which came out byte for byte equal, with the figures of their record runs s8
-and s9; release 1.3's routed DEF and netlist are those of run q6, on which
+and s9, which the release run f9 (commit 185d0a3) gave again; release 1.3's routed DEF and netlist are those of run q6, on which
 the ECO patch was written.
 
 | Target | Required | 1.2 | 1.3 | 1.4 | Run |
 |---|---|---|---|---|---|
-| DAC output and answers bit-exact against the model | every cycle | 12 of 12 bench runs (26 vector sets) on the RTL, the synthesized and the routed netlist | the same | 12 of 12 bench runs (27 vector sets, `clip_flag` new) on the patched RTL, its synthesized netlist and the ECO netlist | s8, s9, f7: bench and gatesim (24 of 24) |
+| DAC output and answers bit-exact against the model | every cycle | 12 of 12 bench runs (26 vector sets) on the RTL, the synthesized and the routed netlist | the same | 12 of 12 bench runs (27 vector sets, `clip_flag` new) on the patched RTL, its synthesized netlist and the ECO netlist | s8, s9, f9: bench and gatesim (24 of 24) |
 | Workload throughput (`dac_samples_per_cycle`) | 1.0 | 1.0 | 1.0 | 1.0 | s8, s9 |
 | SC-QAM latency, due cycle to DAC | equal to the model (138) | 138 in all 45 windows | 138 | 138 | bench |
 | OFDMA latency, due cycle to DAC | equal to the model (59) | 59 in all 16 windows | 59 | 59 | bench |
@@ -152,16 +150,12 @@ re-makes the masks of M1 to M7 and V1 to V6 only.
 
 ## Open items and limits
 
-Open: release 1.4 under the release bars. Its configuration passed with
-`--record` (run s9); its release runs were killed for memory (f7) and cut
-off by the machine's shutdown (f8). Release run f9 was started.
+Nothing is open under the release bars. These limits stand:
 
-These limits stand:
-
-- `make signoff` at commit 185d0a3 runs the two configurations one after
-  the other. That recipe has not yet been run to its end: release run f7
-  ran them side by side at 221196c (release 1.4's run was killed for
-  memory), and f8, release 1.4's alone on f7's build, was cut off.
+- Run f9's routed DEFs and netlists were not compared byte for byte with
+  those of f6 and f7, which were lost with their machine; f9's figures
+  equal the record. f9's checksums are in `runs/signoff.rst` for the next
+  run to compare.
 - A dry run (`make -n`) of a target whose recipe calls make again, such as
   `signoff`, `views` or `own-checks`, still executes that recipe. The fix of
   release 1.3 covers the stage stamps only; a dry run of `make signoff`
