@@ -50,8 +50,8 @@ its command from the project's root.
 | 1.0 | c527114 | 90b18f8 | SIGNOFF PASS, 29 passed, under the release bars (run f3; again in run f4) | `git checkout c527114 && make signoff SIGNOFF_ARGS=--release` |
 | 1.1 | f1251d7 | a30ddad | SIGNOFF PASS, 31 passed, under the release bars, configuration `aquarius_duc_eco` (run f4) | `git checkout f1251d7 && make signoff SIGNOFF_ARGS=--release` (release 1.1 is built in `build/eco`, beside release 1.0 in `build/pnr`) |
 | 1.2 | 22ed37e | e6868ae | SIGNOFF PASS, 29 passed with the power goal and the record, under the release bars (run f5) | `git checkout 22ed37e && make signoff SIGNOFF_ARGS=--release` |
-| 1.3 | 185d0a3 (design as b611cb1) | RECORD_COMMIT | SIGNOFF PASS, 29 passed with the power goal and the record, under the release bars (run f9; before in f7) | `git checkout 185d0a3 && make signoff SIGNOFF_ARGS=--release` (release 1.3 in `build/pnr`) |
-| 1.4 | 185d0a3 (design as b611cb1) | RECORD_COMMIT | SIGNOFF PASS, 30 passed with the power goal, the record and the `[frozen]` table, under the release bars, configuration `aquarius_duc_eco` (run f9) | the same command (release 1.4 in `build/eco`) |
+| 1.3 | 185d0a3 (design as b611cb1) | 5672396 | SIGNOFF PASS, 29 passed with the power goal and the record, under the release bars (run f9; before in f7) | `git checkout 185d0a3 && make signoff SIGNOFF_ARGS=--release` (release 1.3 in `build/pnr`) |
+| 1.4 | 185d0a3 (design as b611cb1) | 5672396 | SIGNOFF PASS, 30 passed with the power goal, the record and the `[frozen]` table, under the release bars, configuration `aquarius_duc_eco` (run f9) | the same command (release 1.4 in `build/eco`) |
 
 Release 1.0's RTL was frozen at commit 66788dc and changed twice after
 freeze, keeping the outline, at b43a39c and c29b28b
