@@ -254,7 +254,7 @@ floorplan check and of the abstract check. Through `.ci/run` on a fresh
 clone of commit b52f599 with an empty HOME it passed 7 of 7 steps in 528 s
 of `make ci` (529 s in all) with nothing else on the machine; on a fresh
 clone of b611cb1 it took 839 s of `make ci` (14.0 minutes in all) while the
-release run f6 shared an earlier, slower machine.
+release run f6 shared an earlier machine.
 
 `make signoff` builds release 1.3 from the RTL to GDS and its hand-off
 views, then release 1.4 by its ECO stage and its views, runs the sign-off
