@@ -67,7 +67,7 @@
    "+test=predistorter,clip_workload",
    "+test=early_start,early_window",
    "+test=overflow,scqam_rules",
-   "+test=packet_cut"
+   "+test=packet_cut,clip_flag"
   ]
  },
  "spec": "doc/specification.rst",

@@ -36,6 +36,8 @@ CAPTURE_SAMPLES = 4096
 CAPTURE_RAM_SAMPLES = 2048
 CLIP_COUNT_LIMIT = 0xFFFF
 CLIP_COUNT_LAG = 4
+ALL_LAYER_REVISION = 1
+METAL_REVISION = 0
 
 ID_VALUE = 0x44550001
 ADDR_ID = 0x0000
@@ -64,7 +66,8 @@ FLAG_TAP_BUSY = 2
 FLAG_CAP_READ = 3
 FLAG_RATE_REFUSED = 4
 FLAG_BAD_ADDR = 5
-FLAG_NAMES = ('PKT_DROP', 'TAP_ODD', 'TAP_BUSY', 'CAP_READ', 'RATE_REFUSED', 'BAD_ADDR')
+FLAG_CLIP = 6
+FLAG_NAMES = ('PKT_DROP', 'TAP_ODD', 'TAP_BUSY', 'CAP_READ', 'RATE_REFUSED', 'BAD_ADDR', 'CLIP')
 
 SHAPER = (
     302, -50, -539, -741, -328, 598, 1426, 1375,
@@ -101,6 +104,11 @@ TAP_PORT_SLOTS = (36, 75, 114, 153, 192, 231, 237)
 
 class ScenarioError(Exception):
     pass
+
+
+
+def build_value(scqam_channels, all_layer_revision=ALL_LAYER_REVISION, metal_revision=METAL_REVISION):
+    return scqam_channels | all_layer_revision << 4 | metal_revision << 8
 
 
 def rnd(x, k):
@@ -473,12 +481,13 @@ class CaptureRead:
 class ClipRead:
     # the word counts the clipped samples of DAC cycles up to a cycle in first..last, after the last clear in
     # effect, and a clear executed at te is in effect for the words read from te + 1 on
-    def __init__(self, first, last, clears, before, description):
+    def __init__(self, first, last, clears, before, description, limit=CLIP_COUNT_LIMIT):
         self.first = first
         self.last = last
         self.clears = clears
         self.before = before
         self.description = description
+        self.limit = limit
 
     def outcomes(self, counted):
         values = set()
@@ -495,10 +504,10 @@ class ClipRead:
                 if k + 1 < len(clears) and (k + 1 < self.before or clears[k + 1][1] <= latest):
                     continue
                 if k < 0:
-                    values.add(min(counted(last), CLIP_COUNT_LIMIT))
+                    values.add(min(counted(last), self.limit))
                     continue
                 for te in range(lo, min(hi, latest) + 1):
-                    values.add(min(counted(last) - counted(te - CLIP_COUNT_LAG), CLIP_COUNT_LIMIT))
+                    values.add(min(counted(last) - counted(te - CLIP_COUNT_LAG), self.limit))
         return values
 
     def resolve(self, counted):
@@ -507,6 +516,16 @@ class ClipRead:
             raise ScenarioError(f'{self.description} counts up to DAC cycle {self.first}..{self.last}, '
                                 f'where the count can be {sorted(values)}')
         return values.pop()
+
+
+class FlagsRead:
+    # CLIP is a count of one that the clears of bit 6 reset, and the other bits are known at the read
+    def __init__(self, flags, clip):
+        self.flags = flags
+        self.clip = clip
+
+    def resolve(self, counted):
+        return self.flags | self.clip.resolve(counted) << FLAG_CLIP
 
 
 class Control:
@@ -538,6 +557,7 @@ class Control:
         self.captures = []
         self.last_capture = None
         self.clip_clears = []
+        self.clip_flag_clears = []
         self.config_fifo = deque()
         self.popped = deque()
         self.arrival = None
@@ -850,6 +870,10 @@ class Control:
                 if value >> bit & 1:
                     self.watch.access(f'flag{bit}', lo, hi, self.order, 'write', description)
             self.flags &= ~value & 0x3F
+            if value >> FLAG_CLIP & 1:
+                margin = 0 if lo == hi else WATCH_MARGIN
+                self.clip_flag_clears.append((lo - margin, hi + margin))
+                self.note(t, f'CLIP cleared at {lo}..{hi}')
         elif address == ADDR_DROP_COUNT:
             self.watch.access('drop', lo, hi, self.order, 'write', description)
             self.drop_count = 0
@@ -1125,16 +1149,18 @@ class Control:
             word_lo = lo + j
             word_hi = hi + busy_hi + wait
             busy_hi += wait
-            if address == ADDR_CLIP_COUNT:
+            if address in (ADDR_CLIP_COUNT, ADDR_FLAGS):
                 # the word read in tq counts up to DAC cycle tq - 4, exact if no tap or capture word comes first
                 if plain:
                     first = last = room + 1 + j - CLIP_COUNT_LAG
                 else:
                     first, last = word_lo - CLIP_COUNT_LAG - WATCH_MARGIN, word_hi + WATCH_MARGIN
                 description = f'read {address:#06x} accepted at {entry.ta}, word {j}'
-                self.responses.append(ClipRead(first, last, self.clip_clears, len(self.clip_clears), description))
-                self.response_fifo.append(t + j + 1)
-                continue
+                if address == ADDR_CLIP_COUNT:
+                    self.responses.append(ClipRead(first, last, self.clip_clears, len(self.clip_clears), description))
+                    self.response_fifo.append(t + j + 1)
+                    continue
+                clip = ClipRead(first, last, self.clip_flag_clears, len(self.clip_flag_clears), description, limit=1)
             if wait != PLAIN_READ_WAIT:
                 plain = False
             if self.tap_address(address) is not None:
@@ -1144,6 +1170,8 @@ class Control:
                 busy_lo = max(busy_lo, port_lo - t + 1)
             self.order = (self.step, j)
             value = self.read_register(address, t, word_lo, word_hi, f'read {address:#06x} accepted at {entry.ta}')
+            if address == ADDR_FLAGS:
+                value = FlagsRead(value, clip)
             self.responses.append(value)
             self.response_fifo.append(t + j + 1)
         return busy_lo, busy_hi + 2
@@ -1179,7 +1207,7 @@ class Control:
         if address == ADDR_ID:
             return ID_VALUE
         if address == ADDR_BUILD:
-            return self.S
+            return build_value(self.S)
         if address == ADDR_FLAGS:
             for bit in range(6):
                 watch.access(f'flag{bit}', lo, hi, step, 'read', description)
@@ -1452,7 +1480,7 @@ def simulate_segment(segment, scqam_channels, dump=None, arith=Arithmetic, reset
     for value in control.responses:
         if isinstance(value, TapRead):
             value = value.value
-        if isinstance(value, ClipRead):
+        if isinstance(value, (ClipRead, FlagsRead)):
             value = value.resolve(counted)
         if isinstance(value, CaptureRead):
             if value.capture is None:

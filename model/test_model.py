@@ -312,7 +312,7 @@ def test_reset_answers():
     case.ready = [(0, 0)]
     case.read(scenarios.ADDR_ID, 4, after=3)
     case.finish(case.parser_hi + 10)
-    words = [model.ID_VALUE, scenarios.SCQAM_CHANNELS, 0, 0]
+    words = [model.ID_VALUE, model.build_value(scenarios.SCQAM_CHANNELS), 0, 0]
     for ready_edge, taken in ((0, 4), (1, 3), (2, 2), (3, 1), (4, 0), (-1, 0)):
         result = model.simulate_segment(case.segment(0), scenarios.SCQAM_CHANNELS, reset_ready=ready_edge)
         check(f'answers taken with rsp_ready from edge {ready_edge}',
@@ -458,6 +458,67 @@ def test_clip_count():
           f'{counts} {expected} {flags}')
 
 
+def test_clip_flag():
+    # DAC cycles 100 and 150 clip, and the read of FLAGS finds BAD_ADDR set
+    def lone(cycle):
+        return (cycle >= 100) + (cycle >= 150)
+
+    def flags(first, clears=(), before=0):
+        clip = model.ClipRead(first, first, list(clears), before, 'read', limit=1)
+        return model.FlagsRead(1 << model.FLAG_BAD_ADDR, clip).resolve(lone)
+
+    check('CLIP from tq - 4 on', flags(99) == 0x20 and flags(100) == 0x60 and flags(200) == 0x60)
+    check('CLIP set again by te - 3 after a clear at te', flags(140, clears=[(103, 103)], before=1) == 0x60
+          and flags(140, clears=[(104, 104)], before=1) == 0x20)
+    check('CLIP after a clear and a later clip', flags(160, clears=[(104, 104)], before=1) == 0x60)
+
+    # the model on the block: the revisions, and CLIP across a clear of the other flags
+    case = Builder(reset_cycles=9, seed=43)
+    case.read(model.ADDR_BUILD, 1, after=3)
+    starts, _ = scenarios.dc_clipping(case, case.parser_hi + 3)
+    begin = max(starts.values()) + 300
+    scenarios.clipped_by_cycle(case, begin + 200)
+    te = scenarios.flags_read(case, begin + 20) - 2
+    scenarios.flags_clear(case, te + 4, 0x3F)
+    scenarios.flags_read(case, case.parser_hi + 6)
+    result = model.simulate_segment(case.segment(0), scenarios.SCQAM_CHANNELS)
+    found = (scenarios.read_values(result, model.ADDR_BUILD), scenarios.read_values(result, scenarios.ADDR_FLAGS))
+    check('BUILD and CLIP on the block', found == ([model.build_value(scenarios.SCQAM_CHANNELS)], [0x40, 0x40]), f'{found}')
+
+
+def test_revision_reads():
+    # words of clip_flag with bit 1 set and bit 8 clear, which a revision bit taken from bit 1 would change
+    stim = os.path.join(scenarios.CASES, 'clip_flag.stim')
+    if not os.path.exists(stim):
+        check('vectors clip_flag present', False)
+        return
+    _, results = model.simulate_file(stim)
+
+    def register(address):
+        if model.ADDR_PD_COEF <= address < model.ADDR_PD_COEF + 6:
+            return 'PD_COEF'
+        if scenarios.ADDR_CHANNEL <= address < scenarios.ADDR_CHANNEL + 16 * scenarios.SCQAM_CHANNELS:
+            return 'SC-QAM channel'
+        return {model.ADDR_ID: 'ID', model.ADDR_BUILD: 'BUILD', model.ADDR_FLAGS: 'FLAGS',
+                model.ADDR_DROP_COUNT: 'DROP_COUNT', model.ADDR_CLIP_COUNT: 'CLIP_COUNT'}.get(address)
+
+    read = set()
+    telling = set()
+    for result in results:
+        index = 0
+        for _, _, first, length in result.control.reads:
+            for j in range(min(length, len(result.responses) - index)):
+                value = result.responses[index + j]
+                read.add(register(first + j))
+                if isinstance(value, int) and value >> 1 & 1 and not value >> 8 & 1:
+                    telling.add(register(first + j))
+            index += length
+    check('clip_flag reads ID and BUILD', {'ID', 'BUILD'} <= read, f'{sorted(filter(None, read))}')
+    wanted = {'FLAGS', 'DROP_COUNT', 'CLIP_COUNT', 'PD_COEF', 'SC-QAM channel'}
+    check('clip_flag words with bit 1 set and bit 8 clear', wanted <= telling,
+          f'missing {sorted(wanted - telling)}')
+
+
 def test_vectors():
     for name in scenarios.RUNS:
         stim = os.path.join(scenarios.CASES, name + '.stim')
@@ -477,9 +538,9 @@ def test_vectors():
 def main():
     tests = [test_arithmetic, test_tables, test_unit_tap, test_cic_range, test_frequency_plan, test_latency,
              test_period_numbers, test_restart, test_packets, test_reset_words, test_reset_answers, test_rejects,
-             test_clip_count]
+             test_clip_count, test_clip_flag]
     if '--quick' not in sys.argv:
-        tests.append(test_vectors)
+        tests += [test_revision_reads, test_vectors]
     for test in tests:
         before = len(failures)
         test()

@@ -1,5 +1,7 @@
 module aquarius_duc #(
-  parameter int SCQAM_CHANNELS = 2
+  parameter int SCQAM_CHANNELS = 2,
+  parameter int ALL_LAYER_REVISION = 1,
+  parameter int METAL_REVISION = 0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -128,7 +130,11 @@ module aquarius_duc #(
     .ctrl_restart   (ctrl_restart)
   );
 
-  duc_config #(S) u_config (
+  duc_config #(
+    .SCQAM_CHANNELS     (S),
+    .ALL_LAYER_REVISION (ALL_LAYER_REVISION),
+    .METAL_REVISION     (METAL_REVISION)
+  ) u_config (
     .clk             (clk),
     .scan_en         (scan_en),
     .reset           (reset),
