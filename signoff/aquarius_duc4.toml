@@ -1,0 +1,40 @@
+include = "signoff/aquarius_duc4.limits.toml"
+design = "designs/aquarius_duc4.json"
+
+[files]
+synth = "build/aquarius_duc4/synth/aquarius_duc4.v"
+def = "build/aquarius_duc4/pnr/final.def"
+gds = "build/aquarius_duc4/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aquarius_duc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aquarius_duc.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the chip's reset controller asserts and releases rst_n asynchronously; reset_sync takes it"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
+
+[[retimed]]
+registers = ["u_core.u_comp.*", "u_core.u_mixer.*", "u_core.u_pd.*"]
+reason = "synthesis folds the constant coefficient bits of the composite interpolator and joins equal partial-product bits of the mixer and predistorter multipliers, so their registers no longer match one for one; the equivalence checker proves each netlist of the flow equal to the RTL"
+
