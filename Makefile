@@ -37,20 +37,26 @@ GDS_INPUTS = $(PNR_DIR)/final.def flow/gds.py
 FINAL_TIMING_INPUTS = $(PNR_DIR)/final.odb $(PNR_DIR)/reports/clone_groups.txt $(SDC_FILES) flow/settings.tcl \
   flow/scenes.tcl flow/final_timing.tcl flow/clock_report.tcl
 
+# GNU make runs a recipe line that holds $(MAKE) even under -n (also with -j or other flags), so such a
+# line starts with $(dry_run_stop): in a dry run the line is printed and its shell exits before anything runs.
+dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
+dry_run_stop = $(if $(dry_run),exit 0;)
+
 # A stage runs again only when the sha256 of its inputs and settings differs from the one kept in
 # its stamp, so a netlist or database rewritten with the same content does not start the next stage.
 # $(1) stage, $(2) input files, $(3) files the stage writes, $(4) command
-# A dry run still executes a line that holds $(MAKE), so the line checks for -n itself and writes no stamp.
+# A stage whose command holds $(MAKE) is run in a dry run: its first two lines stop there, and the last
+# only tells whether the stage would run, and writes no stamp.
 define run_stage
-@mkdir -p $(STAMP_DIR) $(LOG_DIR)
-@for input in $(2); do \
+@$(dry_run_stop) mkdir -p $(STAMP_DIR) $(LOG_DIR)
+@$(dry_run_stop) for input in $(2); do \
   [ -f "$$input" ] || { echo "$(1): input $$input is missing"; exit 1; }; \
 done
 @hash=$$( { sha256sum $(2); echo "$(TOP) $(SCQAM_CHANNELS) $(FLOW_HOME)"; } | sha256sum | cut -d' ' -f1 ); \
 stamp=$(STAMP_DIR)/$(1).sha256; \
 if [ "$$hash" = "$$(cat $$stamp 2>/dev/null)" ] && ls $(3) > /dev/null 2>&1; then \
   echo "$(1): inputs unchanged, kept"; \
-elif [ -n "$(findstring n,$(firstword -$(MAKEFLAGS)))" ]; then \
+elif [ -n "$(dry_run)" ]; then \
   echo "$(1): dry run, the stage would run and its stamp is left as it was"; \
 else \
   rm -f $$stamp; \
@@ -262,7 +268,7 @@ check-own-selftest: require-pnr
 # the routed layout's own checks: floorplan and scan targets, Vt share, predistorter depth, transport
 # spacing, scan shift, reset, clock tree
 own-checks: final
-	@status=0; \
+	@$(dry_run_stop) status=0; \
 	$(PYTHON) checks/floorplan_check.py --settings flow/settings.tcl --floorplan $(PNR_DIR)/floorplan.def \
 	  --placed $(PNR_DIR)/final.def --chains $(PNR_DIR)/scan_chains.txt || status=1; \
 	$(PYTHON) checks/vt_share.py $(PNR_DIR)/final.def || status=1; \
@@ -279,7 +285,7 @@ own-checks: final
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/aquarius_duc
 SIGNOFF_ECO_OUT ?= $(BUILD_DIR)/signoff/aquarius_duc_eco
 signoff: final views eco-views
-	@status=0; mkdir -p $(BUILD_DIR)/signoff; \
+	@$(dry_run_stop) status=0; mkdir -p $(BUILD_DIR)/signoff; \
 	signoff run signoff/aquarius_duc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 	  > $(BUILD_DIR)/signoff/aquarius_duc.log 2>&1 || status=1; \
 	signoff run signoff/aquarius_duc_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) \
@@ -385,7 +391,7 @@ eco-views: eco-final
 
 # the own checks on the ECO layout, with the release's floorplan as the reference
 eco-own-checks: eco-final
-	@status=0; \
+	@$(dry_run_stop) status=0; \
 	$(PYTHON) checks/floorplan_check.py --settings flow/settings.tcl --floorplan $(PNR_DIR)/floorplan.def \
 	  --placed $(ECO_PNR_DIR)/final.def --chains $(ECO_PNR_DIR)/scan_chains.txt --no-spares-unused || status=1; \
 	$(PYTHON) checks/vt_share.py $(ECO_PNR_DIR)/final.def || status=1; \
