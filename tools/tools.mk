@@ -114,3 +114,6 @@ endif
 
 # four-state simulation of a bench: $(SIM_RUN) TOP -f FILELIST
 SIM_RUN = $(SIM) sim -nospecify --threads 4 --top
+
+# repair's warnings about constant outputs in a stage log: $(TIE_WARNING_CHECK) STAGE LOG
+TIE_WARNING_CHECK = $(PYTHON) tools/tie_warnings.py
