@@ -27,12 +27,13 @@ SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) $(wildcard tools/synth.tcl tools/tools.
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
   flow/scan_swap.tcl
 PLACE_INPUTS = $(PNR_DIR)/floorplan.odb $(SDC_FILES) flow/settings.tcl flow/place.tcl flow/transport_place.tcl \
-  flow/scan_stitch.tcl flow/spares.tcl
+  flow/scan_stitch.tcl flow/spares.tcl flow/tie_check.tcl
 TRIAL_ROUTE_INPUTS = $(PNR_DIR)/floorplan.odb flow/settings.tcl flow/trial_route.tcl
 PICTURE_INPUTS = $(PNR_DIR)/place.def flow/settings.tcl flow/picture.tcl
-CLONE_INPUTS = $(PNR_DIR)/place.odb $(SDC_FILE) flow/settings.tcl flow/clone.tcl flow/scan_stitch.tcl
-CTS_INPUTS = $(PNR_DIR)/clone.odb $(SDC_FILES) flow/settings.tcl flow/scenes.tcl flow/cts.tcl flow/clock_report.tcl
-ROUTE_INPUTS = $(PNR_DIR)/cts.odb $(SDC_FILES) flow/settings.tcl flow/scenes.tcl flow/route.tcl
+CLONE_INPUTS = $(PNR_DIR)/place.odb $(SDC_FILE) flow/settings.tcl flow/clone.tcl flow/scan_stitch.tcl flow/tie_check.tcl
+CTS_INPUTS = $(PNR_DIR)/clone.odb $(SDC_FILES) flow/settings.tcl flow/scenes.tcl flow/cts.tcl flow/clock_report.tcl \
+  flow/tie_check.tcl
+ROUTE_INPUTS = $(PNR_DIR)/cts.odb $(SDC_FILES) flow/settings.tcl flow/scenes.tcl flow/route.tcl flow/tie_check.tcl
 GDS_INPUTS = $(PNR_DIR)/final.def flow/gds.py
 FINAL_TIMING_INPUTS = $(PNR_DIR)/final.odb $(PNR_DIR)/reports/clone_groups.txt $(SDC_FILES) flow/settings.tcl \
   flow/scenes.tcl flow/final_timing.tcl flow/clock_report.tcl
@@ -66,6 +67,11 @@ else \
   echo $$hash > $$stamp; \
 fi
 endef
+
+# repair warns about constant outputs that it may not split; every such warning of a stage must be about
+# spare ties, and count no more than the spare tie outputs that drive pins (the stage's own tie line)
+check_tie_warnings = $(if $(TIE_WARNING_CHECK),$(TIE_WARNING_CHECK) $(1) $(LOG_DIR)/$(1).log,\
+  echo "$(1): tools/tools.mk defines no TIE_WARNING_CHECK and the tie warnings are not checked"; exit 1)
 
 .PHONY: all synth floorplan place trial_route picture doc-picture check-floorplan check-floorplan-selftest ci-flow \
   equivalence-ci clone cts route gds final_timing final final-picture check-clones equivalence-clone equivalence-final \
@@ -102,6 +108,7 @@ floorplan: synth require-pnr
 place: floorplan
 	$(call run_stage,place,$(PLACE_INPUTS),$(PNR_DIR)/place.odb $(PNR_DIR)/place.def $(PNR_DIR)/place.v $(PNR_DIR)/scan_chains.txt,$(PNR) -exit flow/place.tcl)
 	@grep -h -E '^place:|^scan stitch:|^worst slack|^tns|^Design area' $(LOG_DIR)/place.log
+	@$(call check_tie_warnings,place)
 
 trial_route: floorplan
 	$(call run_stage,trial_route,$(TRIAL_ROUTE_INPUTS),$(PNR_DIR)/trial_route.odb,$(PNR) -exit flow/trial_route.tcl)
@@ -140,14 +147,17 @@ clone: place
 	$(call run_stage,clone,$(CLONE_INPUTS),$(PNR_DIR)/clone.odb $(PNR_DIR)/clone.def $(PNR_DIR)/clone.v \
 	  $(PNR_DIR)/clone_copies.v $(PNR_DIR)/clone_stitched.v $(PNR_DIR)/scan_chains.txt,$(PNR) -exit flow/clone.tcl)
 	@grep -h -E '^clone:|^worst slack|^tns' $(LOG_DIR)/clone.log
+	@$(call check_tie_warnings,clone)
 
 cts: clone
 	$(call run_stage,cts,$(CTS_INPUTS),$(PNR_DIR)/cts.odb $(PNR_DIR)/cts.def,$(PNR) -exit flow/cts.tcl)
 	@grep -h -E '^cts:|^clock |^worst slack|^tns' $(LOG_DIR)/cts.log
+	@$(call check_tie_warnings,cts)
 
 route: cts
 	$(call run_stage,route,$(ROUTE_INPUTS),$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v,$(PNR) -exit flow/route.tcl)
 	@grep -h -E '^route:' $(LOG_DIR)/route.log
+	@$(call check_tie_warnings,route)
 
 gds: route
 	$(call run_stage,gds,$(GDS_INPUTS),$(PNR_DIR)/final.gds,$(PYTHON) flow/gds.py $(PNR_DIR)/final.def $(PNR_DIR)/final.gds)

@@ -218,6 +218,8 @@ detailed_placement
 check_placement
 global_connect
 estimate_parasitics -placement
+set tie_check_stage clone
+source [file join [file dirname [info script]] tie_check.tcl]
 
 # each group's copies with their fanout and slack after cloning
 file mkdir $pnr_dir/reports

@@ -247,6 +247,8 @@ detailed_placement
 check_placement
 global_connect
 estimate_parasitics -placement
+set tie_check_stage cts
+source [file join [file dirname [info script]] tie_check.tcl]
 
 # scan_en carries a buffer tree of its own in both modes
 set scan_en_pins [llength [[$block findNet scan_en] getITerms]]

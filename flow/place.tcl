@@ -114,6 +114,8 @@ check_placement
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
+set tie_check_stage place
+source [file join [file dirname [info script]] tie_check.tcl]
 puts "place: repair and legalization [expr {[clock seconds] - $start}] s"
 
 # reports

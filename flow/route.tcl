@@ -31,6 +31,8 @@ detailed_placement
 global_route -end_incremental
 check_placement
 global_connect
+set tie_check_stage route
+source [file join [file dirname [info script]] tie_check.tcl]
 estimate_parasitics -global_routing
 puts "route: repair on global routes [expr {[clock seconds] - $start}] s"
 with_output_to_variable text { report_worst_slack -max -digits 1 }
