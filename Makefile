@@ -275,6 +275,14 @@ check-own-selftest: require-pnr
 	PNR="$(PNR)" $(PYTHON) tests/cases/clock_tree/run_cases.py || status=1; \
 	exit $$status
 
+# the tie check of the stages and the check of their warnings, each on its committed bad inputs
+.PHONY: check-tie-selftest
+check-tie-selftest: require-pnr
+	@status=0; \
+	PNR="$(PNR)" $(PYTHON) tests/cases/tie_check/run_cases.py || status=1; \
+	$(or $(TIE_WARNING_SELFTEST),false) || status=1; \
+	exit $$status
+
 # the routed layout's own checks: floorplan and scan targets, Vt share, predistorter depth, transport
 # spacing, scan shift, reset, clock tree
 own-checks: final

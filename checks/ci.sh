@@ -98,6 +98,7 @@ own_check_cases() {
   "$PYTHON" tests/cases/pd_latency/run_cases.py || status=1
   "$PYTHON" tests/cases/transport_spacing/run_cases.py || status=1
   "$PYTHON" tests/cases/abstract_compare/run_cases.py || status=1
+  make --no-print-directory check-tie-selftest || status=1
   return $status
 }
 
@@ -110,6 +111,7 @@ step equivalence after_flow make equivalence-ci
 step early-checks after_flow early_checks
 step own-checks after_flow own_checks
 step own-check-cases own_check_cases
+step dry-run bash tests/dry_run.sh
 
 echo "ci: $((SECONDS - start)) s, logs in $LOG_DIR"
 echo "$passed passed, $failed failed"
