@@ -38,9 +38,9 @@ GDS_INPUTS = $(PNR_DIR)/final.def flow/gds.py
 FINAL_TIMING_INPUTS = $(PNR_DIR)/final.odb $(PNR_DIR)/reports/clone_groups.txt $(SDC_FILES) flow/settings.tcl \
   flow/scenes.tcl flow/final_timing.tcl flow/clock_report.tcl
 
-# GNU make runs a recipe line that holds $(MAKE) even under -n (also with -j or other flags), so such a
-# line starts with $(dry_run_stop): in a dry run the line is printed and its shell exits before anything runs.
-dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
+# GNU make runs a recipe line that holds $(MAKE) even under -n, -t or -q (also with -j or other flags), so
+# such a line starts with $(dry_run_stop): in a dry run the line is printed and its shell exits before anything runs.
+dry_run = $(strip $(foreach flag,n t q,$(findstring $(flag),$(firstword -$(MAKEFLAGS)))))
 dry_run_stop = $(if $(dry_run),exit 0;)
 
 # A stage runs again only when the sha256 of its inputs and settings differs from the one kept in

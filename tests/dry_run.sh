@@ -58,11 +58,13 @@ fi
 checked=0
 failed=0
 for target in $targets; do
-  for flags in "-n" "-n -j4" "--dry-run --no-print-directory"; do
+  for flags in "-n" "-n -j4" "--dry-run --no-print-directory" "-t" "-q"; do
     : > "$calls"
     log=$work/make.log
     (cd "$tree" && PATH=$stub_path PYTHON_EXE=python3 NUM_THREADS=1 make $flags "$target" > "$log" 2>&1)
     status=$?
+    # a question run ends with 1 where a target is out of date
+    [ "$flags" = "-q" ] && [ "$status" -eq 1 ] && status=0
     written=$(find "$tree" -newer "$marker" | sed "s|^$tree/||" | head -n 5 | tr '\n' ' ')
     checked=$((checked + 1))
     if [ -s "$calls" ] || [ -n "$written" ] || [ "$status" -ne 0 ]; then
