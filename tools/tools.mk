@@ -117,3 +117,4 @@ SIM_RUN = $(SIM) sim -nospecify --threads 4 --top
 
 # repair's warnings about constant outputs in a stage log: $(TIE_WARNING_CHECK) STAGE LOG
 TIE_WARNING_CHECK = $(PYTHON) tools/tie_warnings.py
+TIE_WARNING_SELFTEST = $(PYTHON) tools/tie_warnings_cases.py
