@@ -28,7 +28,23 @@ synthesize -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
 report_checks -path_count 20 > $out_dir/paths.txt
-write_netlist $out_dir/$top.v
+# a derivative's netlist is the core's under the derivative's name (NETLIST_MODULE)
+set module $top
+if {[info exists ::env(NETLIST_MODULE)] && $::env(NETLIST_MODULE) ne ""} {
+  set module $::env(NETLIST_MODULE)
+}
+write_netlist $out_dir/$module.v
+if {$module ne $top} {
+  set stream [open $out_dir/$module.v]
+  set text [read $stream]
+  close $stream
+  if {[regsub -line "^module $top\\(" $text "module $module\(" text] != 1} {
+    error "synth: no module $top in $out_dir/$module.v to rename"
+  }
+  set stream [open $out_dir/$module.v w]
+  puts -nonewline $stream $text
+  close $stream
+}
 
 # cell counts by master and threshold voltage
 set by_master [dict create]

@@ -9,7 +9,9 @@ SIM ?= poppy
 EQUIV ?= eqcheck
 
 TOP ?= aquarius_duc
-SCQAM_CHANNELS ?= 2
+SCQAM_CHANNELS ?= $(if $(filter aquarius_duc4,$(TOP)),4,2)
+# gatesyn reads the core; a derivative's netlist takes its own name after synthesis
+CORE_TOP ?= aquarius_duc
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 BUILD_DIR ?= build
 
@@ -30,8 +32,8 @@ SYNTH_DIR = $(BUILD_DIR)/synth
 define SYNTH_RECIPE
 rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/counts.txt
 mkdir -p $(SYNTH_DIR)
-SYNTH_LIBS="$(strip $(SYNTH_LIBS))" $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(TOP) $(SCQAM_CHANNELS) $(RTL_FILES) \
-  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+SYNTH_LIBS="$(strip $(SYNTH_LIBS))" NETLIST_MODULE=$(TOP) $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(CORE_TOP) \
+  $(SCQAM_CHANNELS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 grep -E 'FLOW-04[02]' $(SYNTH_DIR)/synth.log
 head -n 7 $(SYNTH_DIR)/counts.txt
 endef
@@ -47,11 +49,12 @@ EQCHECK_WALL_S ?= 3600
 define EQUIVALENCE_RECIPE
 rm -rf $(EQUIVALENCE_DIR)
 mkdir -p $(EQUIVALENCE_DIR)/in
-$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) -G SCQAM_CHANNELS=$(SCQAM_CHANNELS) \
+$(SYNTH) ref --top $(CORE_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) -G SCQAM_CHANNELS=$(SCQAM_CHANNELS) \
   $(addprefix --remove-port ,$(EQCHECK_REMOVED_PORTS)) --findings $(EQUIVALENCE_DIR)/in/ref.found \
   -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES) > $(EQUIVALENCE_DIR)/ref.log 2>&1 || { tail -n 20 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
-perl -0pe 'for my $$port (qw($(EQCHECK_REMOVED_PORTS))) { \
-    s{^(module\s+$(TOP)\s*\()(.*?)(\);)}{my ($$head, $$list, $$tail) = ($$1, $$2, $$3); \
+perl -0pe 's{^module\s+$(TOP)\b}{module $(CORE_TOP)}m or die "no module $(TOP)\n"; \
+  for my $$port (qw($(EQCHECK_REMOVED_PORTS))) { \
+    s{^(module\s+$(CORE_TOP)\s*\()(.*?)(\);)}{my ($$head, $$list, $$tail) = ($$1, $$2, $$3); \
       $$list =~ s/\s*\b\Q$$port\E\b\s*,|,?\s*\b\Q$$port\E\b//; "$$head$$list$$tail"}mse \
       or die "no header\n"; \
     s{^(\s*)output(\s[^;]*\b\Q$$port\E;)}{$$1wire$$2}m or die "no output $$port\n"; }' \
@@ -60,8 +63,8 @@ cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
 { echo "input_paths:"; \
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-  echo "verilog_design1_top: '$(TOP)'"; \
-  echo "verilog_design2_top: '$(TOP)'"; \
+  echo "verilog_design1_top: '$(CORE_TOP)'"; \
+  echo "verilog_design2_top: '$(CORE_TOP)'"; \
   echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(strip $(SYNTH_LIBS)),'$(lib)'))]"; \
   echo "mode: replace"; \
   echo "golden_x: free"; \
