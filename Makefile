@@ -3,10 +3,26 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_THREADS ?= 8
-BUILD_DIR ?= build
-TOP ?= aquarius_duc
-SCQAM_CHANNELS ?= 2
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+# configurations: the two-channel block in build/, and the four-channel derivative, whose layout is the
+# core synthesized at four channels under the derivative's name, in its own build folder
+TOP ?= aquarius_duc
+CORE_TOP = aquarius_duc
+ifeq ($(TOP),aquarius_duc4)
+BUILD_DIR ?= build/aquarius_duc4
+SCQAM_CHANNELS ?= 4
+PIN_FILE = flow/pins_aquarius_duc4.tcl
+# added core length, (8464 - 7778) sites of 0.054 um, by which the east edge and its pins move
+EAST_SHIFT = 37.044
+else ifeq ($(TOP),aquarius_duc)
+BUILD_DIR ?= build
+SCQAM_CHANNELS ?= 2
+PIN_FILE = flow/pins.tcl
+EAST_SHIFT = 0
+else
+$(error TOP=$(TOP) is not a configuration: aquarius_duc or aquarius_duc4)
+endif
 
 # tool commands and the synthesis recipe
 -include tools/tools.mk
@@ -15,26 +31,30 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 OPENROAD ?= openroad
 
 NETLIST ?= $(BUILD_DIR)/synth/$(TOP).v
-SDC_FILE ?= constraints/$(TOP).func.sdc
+SDC_FILE ?= constraints/$(CORE_TOP).func.sdc
 PNR_DIR ?= $(BUILD_DIR)/pnr
 LOG_DIR = $(PNR_DIR)/logs
 STAMP_DIR = $(BUILD_DIR)/stamps
 
-export FLOW_HOME NUM_THREADS NETLIST SDC_FILE PNR_DIR
+# the flow settings, with the derivative's own outline and places on top
+SETTINGS_FILES = flow/settings.tcl $(wildcard flow/settings_$(TOP).tcl)
+SETTINGS_ARGS = $(addprefix --settings ,$(SETTINGS_FILES))
+
+export FLOW_HOME NUM_THREADS NETLIST SDC_FILE PNR_DIR TOP
 
 SDC_FILES = $(wildcard constraints/*.sdc)
 SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) $(wildcard tools/synth.tcl tools/tools.mk)
-FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) $(SETTINGS_FILES) flow/floorplan.tcl $(PIN_FILE) flow/pdn.tcl \
   flow/scan_swap.tcl
-PLACE_INPUTS = $(PNR_DIR)/floorplan.odb $(SDC_FILES) flow/settings.tcl flow/place.tcl flow/transport_place.tcl \
+PLACE_INPUTS = $(PNR_DIR)/floorplan.odb $(SDC_FILES) $(SETTINGS_FILES) flow/place.tcl flow/transport_place.tcl \
   flow/scan_stitch.tcl flow/spares.tcl
-TRIAL_ROUTE_INPUTS = $(PNR_DIR)/floorplan.odb flow/settings.tcl flow/trial_route.tcl
-PICTURE_INPUTS = $(PNR_DIR)/place.def flow/settings.tcl flow/picture.tcl
-CLONE_INPUTS = $(PNR_DIR)/place.odb $(SDC_FILE) flow/settings.tcl flow/clone.tcl flow/scan_stitch.tcl
-CTS_INPUTS = $(PNR_DIR)/clone.odb $(SDC_FILES) flow/settings.tcl flow/scenes.tcl flow/cts.tcl flow/clock_report.tcl
-ROUTE_INPUTS = $(PNR_DIR)/cts.odb $(SDC_FILES) flow/settings.tcl flow/scenes.tcl flow/route.tcl
+TRIAL_ROUTE_INPUTS = $(PNR_DIR)/floorplan.odb $(SETTINGS_FILES) flow/trial_route.tcl
+PICTURE_INPUTS = $(PNR_DIR)/place.def $(SETTINGS_FILES) flow/picture.tcl
+CLONE_INPUTS = $(PNR_DIR)/place.odb $(SDC_FILE) $(SETTINGS_FILES) flow/clone.tcl flow/scan_stitch.tcl
+CTS_INPUTS = $(PNR_DIR)/clone.odb $(SDC_FILES) $(SETTINGS_FILES) flow/scenes.tcl flow/cts.tcl flow/clock_report.tcl
+ROUTE_INPUTS = $(PNR_DIR)/cts.odb $(SDC_FILES) $(SETTINGS_FILES) flow/scenes.tcl flow/route.tcl
 GDS_INPUTS = $(PNR_DIR)/final.def flow/gds.py
-FINAL_TIMING_INPUTS = $(PNR_DIR)/final.odb $(PNR_DIR)/reports/clone_groups.txt $(SDC_FILES) flow/settings.tcl \
+FINAL_TIMING_INPUTS = $(PNR_DIR)/final.odb $(PNR_DIR)/reports/clone_groups.txt $(SDC_FILES) $(SETTINGS_FILES) \
   flow/scenes.tcl flow/final_timing.tcl flow/clock_report.tcl
 
 # A stage runs again only when the sha256 of its inputs and settings differs from the one kept in
@@ -110,8 +130,8 @@ doc-picture: final-picture
 	convert $(PNR_DIR)/final.png -resize 1600x -colors 32 doc/layout.png
 
 check-floorplan: place
-	$(PYTHON) checks/floorplan_check.py --settings flow/settings.tcl --floorplan $(PNR_DIR)/floorplan.def \
-	  --placed $(PNR_DIR)/place.def --chains $(PNR_DIR)/scan_chains.txt
+	$(PYTHON) checks/floorplan_check.py $(SETTINGS_ARGS) --floorplan $(PNR_DIR)/floorplan.def \
+	  --placed $(PNR_DIR)/place.def --chains $(PNR_DIR)/scan_chains.txt --pin-table $(ABSTRACT_REFERENCE)
 
 check-floorplan-selftest:
 	$(PYTHON) tests/cases/floorplan_check/run_cases.py
@@ -154,7 +174,7 @@ final_timing: route
 final: gds final_timing final-picture check-clones equivalence-final
 
 final-picture: route
-	$(call run_stage,final_picture,$(PNR_DIR)/final.def flow/settings.tcl flow/picture.tcl,$(PNR_DIR)/final.png,\
+	$(call run_stage,final_picture,$(PNR_DIR)/final.def $(SETTINGS_FILES) flow/picture.tcl,$(PNR_DIR)/final.png,\
 	  LAYOUT_DEF=$(PNR_DIR)/final.def LAYOUT_PNG=$(PNR_DIR)/final.png LAYOUT_WIRES="M5 M6 M7" QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl)
 
 # the copies against the placed netlist, cell by cell and pin by pin
@@ -198,15 +218,18 @@ views-recipe: require-pnr
 	@$(MAKE) --no-print-directory check-abstract
 
 # the pin places of the floorplan, made from release 1.1's pin table
+ABSTRACT_REFERENCE ?= runs/release_1_1_abstract.txt
 .PHONY: pin-places
 pin-places:
-	$(PYTHON) flow/pin_places.py $(ABSTRACT_REFERENCE) > flow/pins.tcl
+	$(PYTHON) flow/pin_places.py $(if $(filter-out 0,$(EAST_SHIFT)),--east-shift $(EAST_SHIFT)) $(ABSTRACT_REFERENCE) \
+	  > $(PIN_FILE)
 
-# the abstract against release 1.1's: the same size, pins, directions and pin shapes
-ABSTRACT_REFERENCE ?= runs/release_1_1_abstract.txt
+# the abstract against release 1.1's: the same size, pins, directions and pin shapes, for the derivative
+# with the east edge moved by the added length
 .PHONY: check-abstract
 check-abstract:
-	$(PYTHON) checks/abstract_compare.py --reference $(ABSTRACT_REFERENCE) $(VIEWS_DIR)/$(TOP).lef
+	$(PYTHON) checks/abstract_compare.py --reference $(ABSTRACT_REFERENCE) \
+	  $(if $(filter-out 0,$(EAST_SHIFT)),--east-shift $(EAST_SHIFT)) $(VIEWS_DIR)/$(TOP).lef
 
 # the hand-off constraints timed in each mode at SS and FF from the views and the kit's Liberty alone,
 # without a warning or error and within 1 ps of the routed slacks
@@ -263,8 +286,8 @@ check-own-selftest: require-pnr
 # spacing, scan shift, reset, clock tree
 own-checks: final
 	@status=0; \
-	$(PYTHON) checks/floorplan_check.py --settings flow/settings.tcl --floorplan $(PNR_DIR)/floorplan.def \
-	  --placed $(PNR_DIR)/final.def --chains $(PNR_DIR)/scan_chains.txt || status=1; \
+	$(PYTHON) checks/floorplan_check.py $(SETTINGS_ARGS) --floorplan $(PNR_DIR)/floorplan.def \
+	  --placed $(PNR_DIR)/final.def --chains $(PNR_DIR)/scan_chains.txt --pin-table $(ABSTRACT_REFERENCE) || status=1; \
 	$(PYTHON) checks/vt_share.py $(PNR_DIR)/final.def || status=1; \
 	$(PYTHON) checks/pd_latency.py $(PNR_DIR)/final.v || status=1; \
 	$(PYTHON) checks/transport_spacing.py $(PNR_DIR)/final.def || status=1; \

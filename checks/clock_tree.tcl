@@ -68,7 +68,7 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  set spef_dir [setting_from_env CHECK_DIR build/checks]
+  set spef_dir [setting_from_env CHECK_DIR $build_dir/checks]
   file mkdir $spef_dir
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

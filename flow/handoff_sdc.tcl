@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 
-set views_dir [setting_from_env VIEWS_DIR build/views]
+set views_dir [setting_from_env VIEWS_DIR $build_dir/views]
 file mkdir $views_dir
 
 # the routed session of the final timing, so that the port budgets count from the register that the

@@ -11,7 +11,7 @@ set corner [setting_from_env HANDOFF_CORNER ss]
 if {$mode ni {func shift} || $corner ni {ss ff}} {
   fail_now "mode $mode or corner $corner unknown"
 }
-set views_dir [setting_from_env VIEWS_DIR build/views]
+set views_dir [setting_from_env VIEWS_DIR $build_dir/views]
 set handoff_sdc [setting_from_env HANDOFF_SDC $views_dir/$design.$mode.sdc]
 
 # slacks of the routed session, with the project's constraints

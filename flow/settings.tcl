@@ -5,11 +5,12 @@ proc setting_from_env {name default} {
   return $default
 }
 
-# design and files
-set design aquarius_duc
-set netlist [setting_from_env NETLIST build/synth/aquarius_duc.v]
+# design and files; the derivative aquarius_duc4 is built in its own folder, from the core's constraints
+set design [setting_from_env TOP aquarius_duc]
+set build_dir [expr {$design eq "aquarius_duc" ? "build" : "build/$design"}]
+set netlist [setting_from_env NETLIST $build_dir/synth/$design.v]
 set sdc_file [setting_from_env SDC_FILE constraints/aquarius_duc.func.sdc]
-set pnr_dir [setting_from_env PNR_DIR build/pnr]
+set pnr_dir [setting_from_env PNR_DIR $build_dir/pnr]
 set thread_count [setting_from_env NUM_THREADS 8]
 
 # kit
@@ -69,6 +70,9 @@ set macro_halo 2.0
 # the predistorter takes the strip east of the capture srams
 set scqam_sram_west 0.30
 set capture_sram_east 0.90
+
+# pin places, generated from release 1.1's pin table
+set pin_script pins.tcl
 
 # packer density that sizes the pin channels of the capture srams
 set channel_density 0.45
@@ -156,3 +160,9 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 25
 set sram_clock_gate ICGx5_ASAP7_75t_L
 set hold_margin 5
+
+# the derivative's own outline and places
+set configuration_settings [file join [file dirname [info script]] settings_$design.tcl]
+if {[file exists $configuration_settings]} {
+  source $configuration_settings
+}

@@ -3,7 +3,7 @@ set_thread_count $thread_count
 
 # one corner a session, so that each timing view carries its own corner's delays
 set corner [setting_from_env VIEW_CORNER SS]
-set views_dir [setting_from_env VIEWS_DIR build/views]
+set views_dir [setting_from_env VIEWS_DIR $build_dir/views]
 file mkdir $views_dir
 
 read_db $pnr_dir/final.odb
