@@ -186,6 +186,9 @@ if {[llength $scqam_srams] != 2} {
   error "floorplan: expected two fakeram7_128x64 instances, found [llength $scqam_srams]"
 }
 set scqam_x [expr {$core_llx + [to_dbu [expr {$scqam_sram_west * $core_width}]]}]
+if {[info exists scqam_sram_west_um]} {
+  set scqam_x [expr {$core_llx + [to_dbu $scqam_sram_west_um]}]
+}
 set scqam_height [[[lindex $scqam_srams 0] getMaster] getHeight]
 place_sram [lindex $scqam_srams 0] $scqam_x [expr {$core_ury - $scqam_height}] MX
 place_sram [lindex $scqam_srams 1] $scqam_x $core_lly R0
@@ -255,7 +258,11 @@ foreach {west east} $capture_srams {
 }
 
 # from the east: ram3 with its pins west, channel, ram2 mirrored, then ram1 against its back
-set x [expr {$core_llx + [snap_to_sites [expr {$capture_sram_east * $core_width}]] - $capture_width}]
+set capture_east [expr {$capture_sram_east * $core_width}]
+if {[info exists capture_sram_east_gap_um]} {
+  set capture_east [expr {$core_width - $capture_sram_east_gap_um}]
+}
+set x [expr {$core_llx + [snap_to_sites $capture_east] - $capture_width}]
 set orients {MY R0 MY R0}
 for {set index 3} {$index >= 0} {incr index -1} {
   place_sram [lindex $capture_srams $index] $x $core_lly [lindex $orients $index] 0
@@ -288,7 +295,7 @@ foreach inst $macros {
 }
 
 # pins where releases 1.0 and 1.1 have them, so that the abstract stays the same
-source [file join [file dirname [info script]] pins.tcl]
+source [file join [file dirname [info script]] $pin_script]
 
 # taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -75,6 +75,7 @@ if {[llength $channels] == 0} {
 }
 
 expr {srand($place_seed)}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_width [expr {[$core xMax] - [$core xMin]}]
 set core_height [expr {[$core yMax] - [$core yMin]}]
@@ -82,6 +83,14 @@ dict for {name unit} $unit_of {
   set band [dict get $unit_bands $unit]
   if {$band eq "channels"} {
     lassign [lindex $channels [expr {int(rand() * [llength $channels])}]] low high
+  } elseif {[lindex $band 0] eq "west_um"} {
+    lassign $band - west east
+    set low [expr {[$core xMin] + int($west * $dbu)}]
+    set high [expr {[$core xMin] + int($east * $dbu)}]
+  } elseif {[lindex $band 0] eq "east_um"} {
+    lassign $band - west east
+    set low [expr {[$core xMax] - int($west * $dbu)}]
+    set high [expr {[$core xMax] - int($east * $dbu)}]
   } else {
     lassign $band west east
     set low [expr {[$core xMin] + int($west * $core_width)}]
