@@ -229,11 +229,16 @@ def check_outline(check, settings, design, macros, sites, pitches):
     width, height = core[2] - core[0], core[3] - core[1]
     target = 1 / float(settings["core_aspect"])
     ratio = width / height
-    raised = core_rows(design, sites) == least_rows(macros, sites, pitches)
+    rows = core_rows(design, sites)
+    raised = rows == least_rows(macros, sites, pitches)
     shape_passed = abs(ratio / target - 1) <= ASPECT_TOLERANCE or raised and ratio < target
-    check.report("outline", width > height and shape_passed,
-                 "core %.2f x %.2f um, %.2f:1 with the long edges %s, target %.0f:1 east-west%s"
-                 % (width / design["dbu"], height / design["dbu"], ratio,
+    # a frozen outline also fixes the row count
+    frozen = settings.get("frozen_core_rows", "")
+    rows_passed = not frozen or rows == int(frozen)
+    check.report("outline", width > height and shape_passed and rows_passed,
+                 "core %.2f x %.2f um in %d rows%s, %.2f:1 with the long edges %s, target %.2f:1 east-west%s"
+                 % (width / design["dbu"], height / design["dbu"], rows,
+                    " (frozen at %s)" % frozen if frozen else "", ratio,
                     "east-west" if width > height else "north-south", target,
                     ", or less at the least height for the capture srams" if raised else ""))
 
@@ -298,6 +303,55 @@ def check_pins(check, settings, design):
     check.report("pin sides", not problems,
                  "; ".join(problems) if problems else "%d west, %d east, none north or south"
                  % (len(sides["west"]), len(sides["east"])))
+
+
+def read_pin_table(path):
+    lines = [line.split() for line in open(path) if line.strip() and not line.startswith("#")]
+    if not lines or lines[0][0] != "SIZE":
+        raise ValueError("%s does not start with SIZE" % path)
+    width = float(lines[0][1])
+    pins = {}
+    for words in lines[1:]:
+        if words[2] in ("POWER", "GROUND"):
+            continue
+        if len(words) != 8:
+            raise ValueError("pin %s of %s has other than one shape" % (words[0], path))
+        x1, y1, x2, y2 = (float(value) for value in words[4:8])
+        side = "west" if x2 < width / 2 else "east"
+        inset = (x1 + x2) / 2 if side == "west" else width - (x1 + x2) / 2
+        pins[words[0]] = (side, inset, (y1 + y2) / 2, words[3])
+    if not pins:
+        raise ValueError("no signal pin in %s" % path)
+    return pins
+
+
+def check_pin_places(check, design, table_path):
+    # every signal pin at the height and on the edge that the table gives, the same distance inside it
+    table = read_pin_table(table_path)
+    dbu = design["dbu"]
+    x1, _, x2, _ = design["die"]
+    found = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    problems = []
+    for name in sorted(set(table) - set(found)):
+        problems.append("%s missing" % name)
+    for name in sorted(set(found) - set(table)):
+        problems.append("%s not in the table" % name)
+    for name in sorted(set(table) & set(found)):
+        side, inset, height, layer = table[name]
+        pin = found[name]
+        if pin["location"] is None:
+            problems.append("%s unplaced" % name)
+            continue
+        x, y = pin["location"]
+        want_x = x1 + round(inset * dbu) if side == "west" else x2 - round(inset * dbu)
+        if abs(x - want_x) > 1 or abs(y - round(height * dbu)) > 1 or layer not in pin["layers"]:
+            problems.append("%s at (%.3f %.3f) on %s, not (%.3f %.3f) on %s" % (
+                name, x / dbu, y / dbu, " ".join(pin["layers"]) or "no layer", want_x / dbu, height, layer))
+    west = sum(1 for side, _, _, _ in table.values() if side == "west")
+    check.report("pin places", not problems,
+                 "%d faults: %s" % (len(problems), listed(problems)) if problems else
+                 "%d west and %d east pins at the heights and on the layers of %s, on their edges"
+                 % (west, len(table) - west, os.path.basename(table_path)))
 
 
 def check_macros(check, settings, design, macros, sites):
@@ -672,7 +726,10 @@ def check_layers(check, settings, design):
 
 def main():
     parser = argparse.ArgumentParser(description="Holds the layout and the flow settings to the floorplan and scan targets.")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="flow settings; a later file overrides an earlier one")
+    parser.add_argument("--pin-table", help="pin table of the abstract (checks/abstract_compare.py --table) whose "
+                        "pin heights and edges the layout must keep")
     parser.add_argument("--floorplan", required=True, help="DEF written at the end of the floorplan")
     parser.add_argument("--placed", required=True, help="DEF written at the end of placement")
     parser.add_argument("--chains", required=True, help="chain, position, instance per line")
@@ -688,7 +745,9 @@ def main():
 
     check = Check()
     try:
-        settings = read_settings(arguments.settings)
+        settings = {}
+        for path in arguments.settings:
+            settings.update(read_settings(path))
         macros, sites, pitches = read_lefs(lefs)
         floorplan = read_def(arguments.floorplan)
         placed = read_def(arguments.placed)
@@ -706,6 +765,8 @@ def main():
         ("spare cells", lambda: check_spares(check, settings, placed, macros, arguments.chains, arguments.spares_unused)),
         ("routing layers", lambda: check_layers(check, settings, placed)),
     ]
+    if arguments.pin_table:
+        steps.append(("pin places", lambda: check_pin_places(check, placed, arguments.pin_table)))
     for item, step in steps:
         try:
             step()

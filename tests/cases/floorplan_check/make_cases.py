@@ -23,11 +23,12 @@ CHANNEL = 9000
 TURNED = {"W", "E", "FW", "FE"}
 
 settings = read_settings(os.path.join(ROOT, "flow", "settings.tcl"))
+derivative = dict(settings)
+derivative.update(read_settings(os.path.join(ROOT, "flow", "settings_aquarius_duc4.tcl")))
+PIN_TABLE = os.path.join(ROOT, "runs", "release_1_1_abstract.txt")
 platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
 cells, _, _ = read_lefs([os.path.join(platform, "lef", "asap7sc7p5t_28_L_1x_220121a.lef")])
 kinds = spare_kinds(settings)
-columns, rows_of_groups = int(settings["spare_columns"]), int(settings["spare_rows"])
-groups = columns * rows_of_groups
 
 # the cells of one group in the order they are laid out, two lines of cells about the group's point
 group_cells = [(kind, index, master) for kind, master, count in kinds for index in range(count)]
@@ -37,21 +38,31 @@ for slot, (_, _, master) in enumerate(group_cells):
     line_width[slot % 2] += round(cells[master]["size"][0] * DBU)
 group_width, group_height = max(line_width), 2 * ROW_HEIGHT
 
-# core at 52% and 5:1 for six macros, the flops and the spare groups, raised to the least height that
-# holds a capture sram and one M4 pitch
-core_area = (MACRO_AREA + FLOPS * FLOP_AREA + groups * group_area) / 0.52
-outline_rows = round(math.sqrt(core_area * 0.2) / 0.27)
 least_rows = math.ceil((84.0 + 0.048) / 0.27)
-sites = round(core_area / (outline_rows * 0.27) / 0.054)
 
-flops = ["u_reset_sync.rst_meta_n"] + ["u_pd.stage[%d]" % index for index in range(1, FLOPS)]
+
+# core at 52% and the settings' aspect for six macros, the flops and the spare groups, raised to the
+# least height that holds a capture sram and one M4 pitch
+def outline(values, flop_count):
+    columns, rows_of_groups = int(values["spare_columns"]), int(values["spare_rows"])
+    core_area = (MACRO_AREA + flop_count * FLOP_AREA + columns * rows_of_groups * group_area) / 0.52
+    outline_rows = round(math.sqrt(core_area * float(values["core_aspect"])) / 0.27)
+    sites = round(core_area / (outline_rows * 0.27) / 0.054)
+    return {"columns": columns, "rows_of_groups": rows_of_groups, "outline_rows": outline_rows, "sites": sites,
+            "flops": flop_count}
+
+
+# the derivative's 88 groups bring 176 spare flops, so 40 others keep the twelve chains even
+BASE = outline(settings, FLOPS)
+DERIVATIVE = outline(derivative, 40)
+
 
 
 def escape(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
 
-def spare_points(core, blocked):
+def spare_points(core, blocked, columns, rows_of_groups):
     def free(x, y):
         box = (x - group_width // 2, y - group_height // 2, x + group_width // 2, y + group_height // 2)
         if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
@@ -62,7 +73,7 @@ def spare_points(core, blocked):
     points = []
     pitch_x, pitch_y = (core[2] - core[0]) / columns, (core[3] - core[1]) / rows_of_groups
     steps = sorted((abs(dx) + abs(dy), dx, dy) for dx in range(-60, 61) for dy in range(-60, 61))
-    for index in range(groups):
+    for index in range(columns * rows_of_groups):
         grid_x = int(core[0] + (index % columns + 0.5) * pitch_x)
         grid_y = int(core[1] + (index // columns + 0.5) * pitch_y)
         for _, dx, dy in steps:
@@ -74,8 +85,25 @@ def spare_points(core, blocked):
     return points
 
 
-def write(name, moved_pin=None, orients=None, extra_rows=0):
-    rows = max(outline_rows, least_rows) + extra_rows
+def table_pins(die_right, raised=()):
+    # every signal pin of release 1.1's table, on its edge at its height, the named ones a track higher
+    lines = [line.split() for line in open(PIN_TABLE) if line.strip() and not line.startswith("#")]
+    width = round(float(lines[0][1]) * DBU)
+    pins = []
+    for words in lines[1:]:
+        if words[2] in ("POWER", "GROUND"):
+            continue
+        x = round((float(words[4]) + float(words[6])) / 2 * DBU)
+        y = round((float(words[5]) + float(words[7])) / 2 * DBU)
+        pins.append((words[0], x if x < width // 2 else die_right - (width - x), y + (96 if words[0] in raised else 0)))
+    return pins
+
+
+def write(name, moved_pin=None, orients=None, extra_rows=0, layout=BASE, all_pins=False, raised_pins=()):
+    sites, columns, rows_of_groups = layout["sites"], layout["columns"], layout["rows_of_groups"]
+    flops = ["u_reset_sync.rst_meta_n"] + ["u_pd.stage[%d]" % index for index in range(1, layout["flops"])]
+    groups = columns * rows_of_groups
+    rows = max(layout["outline_rows"], least_rows) + extra_rows
     core_top = MARGIN + rows * ROW_HEIGHT
     core_right = MARGIN + sites * SITE_WIDTH
     die_top = core_top + MARGIN
@@ -102,11 +130,13 @@ def write(name, moved_pin=None, orients=None, extra_rows=0):
 
     # registers between the sc-qam and capture srams, then east of the capture srams
     east_start = capture_x[3] + CAPTURE_WIDTH + 6000
-    places = [(30000 + 4000 * index, flop_y) for index in range(FLOPS // 2)]
-    places += [(east_start + 3000 * index, flop_y) for index in range(FLOPS - FLOPS // 2)]
+    step = min(4000, 68000 // (len(flops) // 2))
+    places = [(30000 + step * index, flop_y) for index in range(len(flops) // 2)]
+    places += [(east_start + 3000 * index, flop_y) for index in range(len(flops) - len(flops) // 2)]
 
     spares = []
-    for group, (x, y) in enumerate(spare_points((MARGIN, MARGIN, core_right, core_top), blocked)):
+    for group, (x, y) in enumerate(spare_points((MARGIN, MARGIN, core_right, core_top), blocked, columns,
+                                                rows_of_groups)):
         line_x = [x - group_width // 2] * 2
         for slot, (kind, index, master) in enumerate(group_cells):
             line = slot % 2
@@ -133,11 +163,14 @@ def write(name, moved_pin=None, orients=None, extra_rows=0):
 
     pins = [(pin, 0, die_top - 4000 - 1500 * index) for index, pin in enumerate(west)]
     pins += [(pin, die_right, die_top - 20000 - 2000 * index) for index, pin in enumerate(east)]
+    if all_pins:
+        pins = table_pins(die_right, raised_pins)
     lines.append("PINS %d ;" % len(pins))
     for pin, x, y in pins:
         if pin == moved_pin:
             x, y = die_right // 2, die_top
-        direction = "OUTPUT" if pin.startswith(("scan_out", "dac_data")) else "INPUT"
+        direction = "OUTPUT" if pin.startswith(("scan_out", "dac_data", "in_ready", "rsp_valid", "rsp_data")) \
+            else "INPUT"
         lines.append("    - %s + NET %s + DIRECTION %s + USE SIGNAL\n      + PORT\n        + LAYER M4 ( -42 -12 ) ( 42 12 )\n"
                      "        + PLACED ( %d %d ) N ;" % (pin, pin, direction, x, y))
     lines.append("END PINS")
@@ -181,8 +214,11 @@ write("bad_north_pin.def", moved_pin="in_valid")
 write("bad_turned_sram.def", orients=["FW", "N", "FN", "N"])
 write("bad_pins_away.def", orients=["N", "FN", "FN", "N"])
 write("bad_tall_core.def", extra_rows=20)
-with open(os.path.join(HERE, "chains.txt"), "w") as chains:
-    chains.write("# written by make_cases.py\n# chain position instance\n")
-    for chain in range(CHAINS):
-        for position, flop in enumerate(scan_flops[chain::CHAINS]):
-            chains.write("%d %d %s\n" % (chain, position, flop))
+derivative_flops = write("duc4_good.def", layout=DERIVATIVE, all_pins=True)
+write("duc4_bad_pin_height.def", layout=DERIVATIVE, all_pins=True, raised_pins=("in_data[3]",))
+for name, flops_of_chains in (("chains.txt", scan_flops), ("duc4_chains.txt", derivative_flops)):
+    with open(os.path.join(HERE, name), "w") as chains:
+        chains.write("# written by make_cases.py\n# chain position instance\n")
+        for chain in range(CHAINS):
+            for position, flop in enumerate(flops_of_chains[chain::CHAINS]):
+                chains.write("%d %d %s\n" % (chain, position, flop))

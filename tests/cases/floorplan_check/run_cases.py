@@ -153,11 +153,27 @@ CASES = [
       "from its centre"], []),
 ]
 
+# the four-channel derivative: its settings on top of the base's, every pin held to release 1.1's table
+DERIVATIVE = ["--settings", os.path.join(ROOT, "flow", "settings_aquarius_duc4.tcl"),
+              "--pin-table", os.path.join(ROOT, "runs", "release_1_1_abstract.txt")]
+CASES += [
+    ("derivative good", "duc4_good.def", None, DERIVATIVE, [], []),
+    ("derivative pin at another height", "duc4_bad_pin_height.def", None, DERIVATIVE,
+     ["FAIL pin places: 1 faults: in_data[3] at (0.042 71.580) on M4, not (0.042 71.484) on M4"], []),
+    ("derivative under the base's settings", "duc4_good.def", None,
+     ["--pin-table", os.path.join(ROOT, "runs", "release_1_1_abstract.txt")],
+     ["FAIL utilization: 29.7% of the core at the floorplan (cells, taps and macros) at the least height for the "
+      "capture srams, 47.7% of the outline of its width, target 52% +- 1 points",
+      "FAIL spare cells: groups 80, 81, 82, 83 and 4 more beyond the 80 of the grid; 40 registers at most 16.3 um "
+      "from a spare group (u_pd.stage[36], group 63), mean 13.2 um, reach 30.0 um; widest group 80, a cell 2.0 um "
+      "from its centre"], []),
+]
+
 passed = failed = 0
 with tempfile.TemporaryDirectory() as work:
     for name, source, edit, options, expected, also_failing in CASES:
         case = os.path.join(HERE, source)
-        chains = os.path.join(HERE, "chains.txt")
+        chains = os.path.join(HERE, "duc4_chains.txt" if source.startswith("duc4_") else "chains.txt")
         if edit:
             text, chain_text = edit(open(case).read(), open(chains).read())
             case, chains = os.path.join(work, "case.def"), os.path.join(work, "chains.txt")
@@ -170,7 +186,7 @@ with tempfile.TemporaryDirectory() as work:
         lines = result.stdout.splitlines()
         others = [line for line in lines if line not in expected]
         failing = any(line.startswith("FAIL") for line in expected)
-        good = (result.returncode == int(failing) and len(lines) == ITEMS
+        good = (result.returncode == int(failing) and len(lines) == ITEMS + ("--pin-table" in options)
                 and all(line in lines for line in expected)
                 and all(line.startswith("PASS") or line.split(":")[0][5:] in also_failing for line in others))
         print("%s %s: exit %d" % ("ok" if good else "not ok", name, result.returncode))
