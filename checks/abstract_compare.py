@@ -51,11 +51,56 @@ def table(size, pins):
     return lines
 
 
+def lengthen(reference, shift, margin):
+    # the reference table of a longer outline: the east edge and what stands on it move east by the
+    # shift, shapes that span the width grow by it, and upright straps that span the height keep
+    # their first place and pitch and fill the core of the longer outline
+    width, height = (float(value) for value in reference[0].split()[1:3])
+    new_width = width + shift
+    lines = ['SIZE %.3f %.3f' % (new_width, height)]
+    for line in reference[1:]:
+        words = line.split()
+        shapes = [(words[index], *(float(value) for value in words[index + 1:index + 5]))
+                  for index in range(3, len(words), 5)]
+        straps = {}
+        for layer, x1, y1, x2, y2 in shapes:
+            if y1 == 0 and y2 == height and x2 - x1 < width / 2:
+                straps.setdefault(layer, set()).add((x1, x2))
+        moved = []
+        for layer, x1, y1, x2, y2 in shapes:
+            if layer in straps:
+                continue
+            if x1 > width / 2:
+                x1, x2 = x1 + shift, x2 + shift
+            elif x2 > width / 2:
+                x2 += shift
+            moved.append((layer, x1, y1, x2, y2))
+        for layer, places in straps.items():
+            places = sorted(places)
+            if len(places) < 2:
+                raise SystemExit(f'abstract compare: pin {words[0]} has fewer than two straps on {layer}')
+            (first, first_end), pitch = places[0], places[1][0] - places[0][0]
+            pattern = [(y1, y2) for shape_layer, x1, y1, x2, y2 in shapes
+                       if shape_layer == layer and (x1, x2) == (first, first_end)]
+            step = 0
+            while first + step * pitch + (first_end - first) <= new_width - margin + 1e-6:
+                x1 = first + step * pitch
+                moved += [(layer, x1, y1, x1 + first_end - first, y2) for y1, y2 in pattern]
+                step += 1
+        shape_words = sorted('%s %.3f %.3f %.3f %.3f' % shape for shape in moved)
+        lines.append(' '.join(words[:3] + shape_words))
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('lef')
     parser.add_argument('--reference', help='pin table to compare with')
     parser.add_argument('--table', action='store_true', help='print the pin table of the LEF')
+    parser.add_argument('--east-shift', type=float, default=0.0,
+                        help='um by which a longer outline moves the east edge beyond the reference')
+    parser.add_argument('--core-margin', type=float, default=1.08,
+                        help='um between the die and the core, inside which the supply straps stand')
     arguments = parser.parse_args()
 
     size, pins = read_lef(arguments.lef)
@@ -66,6 +111,8 @@ def main():
     if not arguments.reference:
         raise SystemExit('abstract compare: give --reference or --table')
     reference = [line.rstrip('\n') for line in open(arguments.reference) if line.strip() and not line.startswith('#')]
+    if arguments.east_shift:
+        reference = lengthen(reference, arguments.east_shift, arguments.core_margin)
     failed = False
     if current[0] != reference[0]:
         print(f'FAIL abstract: {current[0]} against {reference[0]}')
@@ -83,8 +130,9 @@ def main():
             print(f'FAIL abstract: pin {name} differs: {found[name]} against {wanted[name]}')
             failed = True
     if not failed:
+        shifted = f', the east edge {arguments.east_shift:.3f} um further east' if arguments.east_shift else ''
         print(f'PASS abstract: {current[0]}, {len(found)} pins with the same direction, use, layers and shapes '
-              f'as the reference')
+              f'as the reference{shifted}')
     return 1 if failed else 0
 
 
