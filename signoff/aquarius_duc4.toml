@@ -38,3 +38,9 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 registers = ["u_core.u_comp.*", "u_core.u_mixer.*", "u_core.u_pd.*"]
 reason = "synthesis folds the constant coefficient bits of the composite interpolator and joins equal partial-product bits of the mixer and predistorter multipliers, so their registers no longer match one for one; the equivalence checker proves each netlist of the flow equal to the RTL"
 
+
+# outline frozen for the derivative: 312 rows of 8,464 sites at 52.0% starting utilization,
+# die 459.216 x 86.400 um
+[[goal]]
+figure = "die_area_um2"
+max = 39676.2624
