@@ -810,6 +810,118 @@ table hold the report lines, the diagnosis and the figures before and after.
      - release 1.3: SIGNOFF PASS, 29 passed; release 1.4: SIGNOFF PASS, 30
        passed, with the power goal, the record, ``[frozen]`` and the ECO's
        goals; own checks passed, 13 of 13 hand mutants caught (Sign-off)
+   * - d1
+     - 2026-12-21
+     - 5c3f63a with the configurations uncommitted; four channels, SC-QAM SRAMs
+       at 151.3 um
+     - synthesis to clock tree
+     - -41.8
+     - -41.8
+     - +5.2
+     - 815
+     - --
+     - 21,369
+     - 90,893
+     - trial route crowded west of the SC-QAM SRAMs; rst_n at the first clock
+       tree -41.8 ps (Four-channel derivative)
+   * - d2
+     - 2026-12-21
+     - netlist of d1, SRAMs at 163.0 um
+     - placement
+     - +14.3
+     - 0
+     - --
+     - 130
+     - --
+     - 20,823
+     - 90,175
+     - SRAM place trial
+   * - d3
+     - 2026-12-21
+     - netlist of d1, SRAMs at 170.0 um
+     - placement
+     - +11.4
+     - 0
+     - --
+     - 107
+     - --
+     - 20,811
+     - 90,470
+     - SRAM place taken
+   * - d4
+     - 2026-12-21
+     - netlist of d1, SRAMs at 178.0 um
+     - placement
+     - +8.7
+     - 0
+     - --
+     - 86
+     - --
+     - 20,804
+     - 90,306
+     - SRAM place trial
+   * - d5
+     - 2026-12-21
+     - netlist of d1, SRAMs at 151.3 um, placement density 0.60
+     - placement
+     - +14.6
+     - 0
+     - --
+     - 693
+     - --
+     - 20,832
+     - 90,398
+     - density alone leaves the crowding
+   * - d6
+     - 2026-12-21
+     - flow of e1490b9 (a comment apart), SRAMs at 170.0 um
+     - synthesis to GDS, equivalence
+     - +30.0
+     - 0
+     - +6.8
+     - 29
+     - 0
+     - 21,452
+     - 95,270
+     - rst_n -15.1 ps at the clock tree, +30.0 ps routed
+   * - d7
+     - 2026-12-21
+     - placement of d3, clock tree of BUFx12, BUFx16f and BUFx24
+     - routing
+     - +14.3
+     - 0
+     - +6.2
+     - 27
+     - 0
+     - 21,403
+     - 95,350
+     - mean register arrival 370.7 ps at the tree against 421.6; not taken
+   * - d8
+     - 2026-12-21
+     - c36f0c2, ``make own-checks`` and ``make views`` with
+       ``TOP=aquarius_duc4``
+     - synthesis to views, own checks
+     - +30.0
+     - 0
+     - +6.8
+     - 29
+     - 0
+     - 21,452
+     - 95,270
+     - d6 byte for byte; abstract passed with the east edge 37.044 um further
+       east; scan shift and reset checks fail on the bench's module name
+   * - u1
+     - 2026-12-21
+     - two channels, flow of e1490b9 uncommitted, ``make final``
+     - synthesis to GDS, equivalence
+     - +17.8
+     - 0
+     - +6.6
+     - 68
+     - 0
+     - 19,755
+     - 84,714
+     - the two-channel block from the folded source; rst_n +44.3 ps
 
 Records
 -------
@@ -850,6 +962,9 @@ Records
 * Release 1.4: runs m1 to m4, f6, s9, f7, f8 and f9, the change, the spares used, the
   touched paths before and after, the GDS layers that differ and what
   failed on the way.
+* Four-channel derivative: runs d1 to d8 and u1, the place of the SC-QAM
+  SRAMs, ``rst_n`` at the clock tree, the routed layout against the two
+  channels, and what failed or was not checked.
 
 ``doc/layout.png`` is the routed picture of release 1.4 (f6).
 ``runs/release_1_3_spares.png`` shows release 1.3's spare groups (green) west

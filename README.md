@@ -267,6 +267,18 @@ eco-final`, `make eco-views`, `make eco-hand-mutants`. The reference model
 regenerates the test vectors with `python3 model/scenarios.py`.
 `eco/README.rst` says how the ECO is built and how the next one is written.
 
+The flow has two configurations. `make <target>` builds the two-channel
+block in `build/` as before. `make <target> TOP=aquarius_duc4` builds the
+four-channel derivative in `build/aquarius_duc4`, from the core synthesized
+at four SC-QAM channels under the derivative's name, with its own outline
+(`flow/settings_aquarius_duc4.tcl`, specification, Floorplan, Four-channel
+derivative) and its hand-off views in `build/aquarius_duc4/views`. Its
+layout routes with no violation and meets setup at SS (+30.0 ps) and hold
+at FF (+6.8 ps) in the flow's own timing (run d8,
+`runs/derivative_layout.rst`). It has not been through the sign-off
+command beyond its design and early checks, and its scan shift and reset
+checks fail until their benches reach the derivative's module name.
+
 ## Repository
 
 | Path | Contents |
@@ -280,6 +292,6 @@ regenerates the test vectors with `python3 model/scenarios.py`.
 | `flow/` | floorplan, grid, spares, scan, placement, clone, clock tree, routing, GDS, view, size-table, ECO and record scripts |
 | `checks/` | the project's own checks and the CI script |
 | `eco/` | release 1.4's RTL and bench patches, its layout patch of spares and its hand mutants |
-| `signoff/` | sign-off configuration and locked limits |
+| `signoff/` | sign-off configurations (two channels, release 1.4's ECO, the four-channel derivative) and locked limits |
 | `runs/` | runs table and run records |
 | `tools/` | tool-specific make include, synthesis scripts, versions |
