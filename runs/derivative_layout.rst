@@ -210,6 +210,12 @@ FF with +6.6 ps, with no router violation. Release 1.3 gave +23.0 and
 and the revision fields of ``BUILD``, and synthesizes to 73,310 cells
 against 73,450, so the placement and repair differ from release 1.3's.
 
+The flow of commit 5c3f63a, before the configurations were added, was run
+with ``make final`` on the same source in a scratch copy. Its synthesized
+netlist, placed and routed DEF, routed netlist and timing report equal
+u1's byte for byte. Its GDS differs only in the date fields of the library
+and structure headers: of 14,850,884 records, none other differs.
+
 What failed or was not checked
 ------------------------------
 
@@ -225,6 +231,14 @@ What failed or was not checked
   outputs. The failure stays listed until the benches reach both
   configurations. The RTL half of the reset check ran the RTL at its
   default of two channels, so it says nothing of four.
+- ``make check-floorplan``, and with it ``make ci-flow``, fails its scan
+  chain item once a build has gone past placement, in both configurations
+  and at commit 5c3f63a alike: the clone stage rewrites ``scan_chains.txt``
+  with the register copies, while the check reads the placed DEF
+  (``16569 flops listed, 16569 distinct, 16366 scan flops in the layout``
+  in u1). CI builds only to placement and does not meet it, and
+  ``make own-checks`` reads the routed DEF, on which the item passes. It
+  was left as it is.
 - Static IR drop was not measured. The flow has no drop analysis, and the
   sign-off's ``ir`` check has not been run on the derivative.
 - The route stage's global route ended with 29 tracks of overflow, and
