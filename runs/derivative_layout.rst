@@ -18,13 +18,11 @@ SC-QAM SRAMs and the trial route
 Run d1 placed the two 128x64 SRAMs at the base's share of the SC-QAM
 engine's band, 151.3 um from the core's west edge. Placement met timing
 with ideal clocks, but the trial global route at placement overflowed by
-four times the base's 206 tracks, on the horizontal layers::
-
-    [INFO GRT-9038] Overflow: 815 tracks on 802 gcell edges, 0 edges short of tracks.
-    M2              741943        155451           20.95%             2 /  0 / 136
-    M4              867226        327427           37.76%             2 /  0 / 390
-    M6              619563        275755           44.51%             2 /  0 / 285
-    [INFO GRT-9011] Tightest area (153.9, 27.4) (156.2, 29.6) um: 105% of what detailed routing can fill; 0.4% of the die is above 100%.
+815 tracks on 802 gcell edges, four times the base's 206. All of it lay on
+the horizontal layers: 136 tracks on M2, 390 on M4 and 285 on M6, whose
+usage rose to 37.8% and 44.5% (base 33.6% and 40.6%). The tightest area,
+at (153.9, 27.4) um, needed 105% of what detailed routing can fill (the
+router's lines are in Tools, Log excerpts).
 
 Of the 683 congested gcell edges in its report, 377 lie between 140 and
 160 um and 198 between 120 and 140 um, that is against the SRAMs' west
@@ -220,9 +218,10 @@ What failed or was not checked
 ------------------------------
 
 - The scan shift and reset checks of ``make own-checks TOP=aquarius_duc4``
-  fail, because their benches instantiate ``aquarius_duc`` by name::
+  fail, because their benches instantiate ``aquarius_duc`` by name and the
+  simulator finds no such module in the derivative's netlist (Tools, Log
+  excerpts)::
 
-      /work/wt/phys/checks/scan_shift_tb.sv:18: error: no module, interface, program or primitive is named aquarius_duc
       FAIL scan shift: simulator exit 1, 0 of 12 chains passed, log build/aquarius_duc4/checks/scan_shift/sim.log
       FAIL reset xprop: aquarius_duc4.v, simulator exit 1, 0 of 4 outputs passed, log build/aquarius_duc4/checks/reset_xprop/sim.log
 
