@@ -26,9 +26,8 @@ router's lines are in Tools, Log excerpts).
 
 Of the 683 congested gcell edges in its report, 377 lie between 140 and
 160 um and 198 between 120 and 140 um, that is against the SRAMs' west
-face. The
-SRAMs block M1 to M4, so between them only the gap in the middle and M6
-over them carry east-west wires. In the placed picture the CIC lanes
+face. The SRAMs block M1 to M4, so between them only the gap in the middle
+and M6 over them carry east-west wires. In the placed picture the CIC lanes
 (``u_scqam.g_lane[*].u_cic``, mean x 110 and 130 um) and the half-band
 filters (122 um) lay west of the SRAMs, and the engine's 908 um2 of growth
 went there with them. The cure is to move the pair east, towards the end of
