@@ -810,7 +810,6 @@ table hold the report lines, the diagnosis and the figures before and after.
      - release 1.3: SIGNOFF PASS, 29 passed; release 1.4: SIGNOFF PASS, 30
        passed, with the power goal, the record, ``[frozen]`` and the ECO's
        goals; own checks passed, 13 of 13 hand mutants caught (Sign-off)
-<<<<<<< HEAD
    * - y1
      - 2026-12-21
      - 1a42add, ``make route``
@@ -825,7 +824,6 @@ table hold the report lines, the diagnosis and the figures before and after.
      - the stages' tie check and the check of their tie warnings passed
        in all four stages: 160 spare ties, 80 driving pins, no own tie
        shared; timing after routing not run (Tie warnings)
-=======
    * - d1
      - 2026-12-21
      - 5c3f63a with the configurations uncommitted; four channels, SC-QAM SRAMs
@@ -938,7 +936,6 @@ table hold the report lines, the diagnosis and the figures before and after.
      - 19,755
      - 84,714
      - the two-channel block from the folded source; rst_n +44.3 ps
->>>>>>> phys
 
 Records
 -------
@@ -979,16 +976,13 @@ Records
 * Release 1.4: runs m1 to m4, f6, s9, f7, f8 and f9, the change, the spares used, the
   touched paths before and after, the GDS layers that differ and what
   failed on the way.
-<<<<<<< HEAD
 * Dry runs: what ``make -n``, ``-t`` and ``-q`` started before the guard,
   the lines changed, and the check of every target with stub commands.
 * Tie warnings: run y1 and f9's databases, the check of the spare ties and
   of the repair warnings about them, and its failing cases.
-=======
 * Four-channel derivative: runs d1 to d8 and u1, the place of the SC-QAM
   SRAMs, ``rst_n`` at the clock tree, the routed layout against the two
   channels, and what failed or was not checked.
->>>>>>> phys
 
 ``doc/layout.png`` is the routed picture of release 1.4 (f6).
 ``runs/release_1_3_spares.png`` shows release 1.3's spare groups (green) west
