@@ -16,7 +16,11 @@ module reset_xprop_tb;
   logic [11:0] scan_out;
   logic [13:0] dac_data;
 
-  aquarius_duc dut (
+  // the top's module name comes from the script, which reaches both configurations
+`ifndef DUT_TOP
+`define DUT_TOP aquarius_duc
+`endif
+  `DUT_TOP dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (1'b0),

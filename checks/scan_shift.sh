@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: checks/scan_shift.sh [NETLIST [CHAINS]]
 # SIM_RUN is the four-state simulator command that takes the bench's top and then its sources.
+# DUT_TOP names the netlist's top module (aquarius_duc, or aquarius_duc4 for the four-channel derivative).
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -14,6 +15,7 @@ else
 fi
 chains=${2:-$pnr_dir/scan_chains.txt}
 work=${CHECK_DIR:-$root/build/checks}/scan_shift
+dut_top=${DUT_TOP:-aquarius_duc}
 
 fail() {
   echo "FAIL $*"
@@ -24,6 +26,7 @@ fail() {
 for file in "$netlist" "$chains"; do
   [ -f "$file" ] || fail "inputs: $file is missing"
 done
+grep -q "^module $dut_top\b" "$netlist" || fail "inputs: $netlist has no module $dut_top"
 netlist=$(realpath "$netlist")
 rm -rf "$work"
 mkdir -p "$work"
@@ -92,6 +95,7 @@ coverage=$?
 "$root/checks/kit_cells.sh" "$work/cells" || exit 1
 
 cat "$work/cells/cells.f" - > "$work/files.f" <<EOF
++define+DUT_TOP=$dut_top
 $root/tb/models/fakeram7_128x64.sv
 $root/tb/models/fakeram_256x128.sv
 $netlist
@@ -109,5 +113,5 @@ if [ "$status" -ne 0 ] || [ "$passed" -ne 12 ] || [ "$summary" -ne 1 ]; then
   echo "FAIL scan shift: simulator exit $status, $passed of 12 chains passed, log $work/sim.log"
   exit 1
 fi
-echo "PASS scan shift: $(basename "$netlist"), 12 chains, log $work/sim.log"
+echo "PASS scan shift: $(basename "$netlist"), 12 chains, top $dut_top, log $work/sim.log"
 exit "$coverage"

@@ -15,7 +15,11 @@ module scan_shift_tb;
   logic [31:0] rsp_data;
   logic [13:0] dac_data;
 
-  aquarius_duc dut (
+  // the top's module name comes from the script, which reaches both configurations
+`ifndef DUT_TOP
+`define DUT_TOP aquarius_duc
+`endif
+  `DUT_TOP dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (1'b0),
