@@ -8,6 +8,11 @@ module aquarius_duc_tb;
   localparam int LAST_TAKE_EDGE = 2;
   localparam int LAT_SEARCH = 3;
   localparam int REPORT_LIMIT = 12;
+`ifdef FOUR_CHANNELS
+  localparam int SCQAM_CHANNELS = 4;
+`else
+  localparam int SCQAM_CHANNELS = 2;
+`endif
 
   bit          clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -24,7 +29,12 @@ module aquarius_duc_tb;
   logic [13:0] dac_data;
   logic [11:0] fb_data = '0;
 
+  // the derivative with four sc-qam channels has its own top, with the same ports
+`ifdef FOUR_CHANNELS
+  aquarius_duc4 dut (
+`else
   aquarius_duc dut (
+`endif
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (in_valid),
@@ -183,10 +193,13 @@ module aquarius_duc_tb;
     int    a, b, c, d;
     int    last_cycle = -1;
     int    first = seg_length.size();
+    int    channels = -1;
 
     open_case(set_name[set_index], "stim", fd, path);
     while ($fgets(line, fd) > 0) begin
       line_number++;
+      // the model states the channel count that it made the set for
+      if ($sscanf(line, "# SCQAM_CHANNELS %d", a) == 1) channels = a;
       if (skip_line(line)) continue;
       keyword = first_token(line);
       case (keyword)
@@ -288,6 +301,9 @@ module aquarius_duc_tb;
     end
     $fclose(fd);
     if (seg_length.size() == first) bench_fail({path, ": no segment"});
+    if (channels != SCQAM_CHANNELS)
+      bench_fail($sformatf("%s: made for %0d SC-QAM channels, the design under test has %0d", path, channels,
+                           SCQAM_CHANNELS));
   endtask
 
   // segment numbers count from the set's first segment
@@ -572,6 +588,7 @@ module aquarius_duc_tb;
     int        words = 0;
     int        dac_mismatches = 0;
     int        fig_matches = 0;
+    int        fig_words = 0;
     bit        in_fig;
     bit        stalled = 1'b0;
     logic [31:0] stalled_data;
@@ -644,6 +661,7 @@ module aquarius_duc_tb;
         in_data = word_data[word_index];
         word_index++;
         words++;
+        if (in_fig) fig_words++;
       end else begin
         drive_idle();
       end
@@ -696,6 +714,8 @@ module aquarius_duc_tb;
     // figure
     if (s == fig_seg) begin
       real share = real'(fig_matches) / real'(fig_end - fig_start);
+      $display("stream load %0.4f words per cycle, %0d words in the %0d cycles of the window",
+               real'(fig_words) / real'(fig_end - fig_start), fig_words, fig_end - fig_start);
       $display("FIGURE dac_samples_per_cycle %0.6f", share);
       if (fig_matches != fig_end - fig_start)
         report($sformatf("dac_samples_per_cycle %0.6f, %0d of %0d cycles wrong", share,
