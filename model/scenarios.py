@@ -77,6 +77,12 @@ def per_channel(S, table):
     return [(ch, table[ch]) for ch in channel_ids(S)]
 
 
+def later_pairs(S):
+    # SC-QAM channels from 2 up, in pairs that replay the parts written for channels 0 and 1; an odd last
+    # channel is paired with channel 0
+    return [(ch, ch + 1 if ch + 1 < S else 0) for ch in range(2, S, 2)]
+
+
 def mixer_lane(S, ch):
     return (S + ch - 8 if is_ofdma(ch) else ch) // 3
 
@@ -91,8 +97,8 @@ def random_taps(rng, keys, main=(14000, 0), spread=900):
 
 
 class Builder:
-    def __init__(self, reset_cycles, fb_delay=0, seed=0):
-        self.S = SCQAM_CHANNELS
+    def __init__(self, reset_cycles, fb_delay=0, seed=0, channels=None):
+        self.S = channels or SCQAM_CHANNELS
         self.reset_cycles = reset_cycles
         self.fb_delay = fb_delay
         self.seed = seed
@@ -449,8 +455,8 @@ def start_channels(case, channels, after, rates=None, offsets=None):
     return starts, t
 
 
-def run_workload():
-    case = Builder(reset_cycles=10, seed=101)
+def run_workload(channels=None):
+    case = Builder(reset_cycles=10, seed=101, channels=channels)
     rng = case.rng
     t = 3
     for ch in range(case.S):
@@ -475,6 +481,11 @@ def run_workload():
     return [case.finish(case.last_config + 160)]
 
 
+def run_idle_channels():
+    # the two-channel block's workload, with the SC-QAM channels from 2 up never started
+    return run_workload(channels=2)
+
+
 def run_latency():
     last = SCQAM_CHANNELS - 1
     cases = [
@@ -484,13 +495,15 @@ def run_latency():
         ('ofdma0', 8, 0, 17, {0}),
         ('ofdma1', 9, 0, 23, {5}),
     ]
+    # channels between 1 and the last in a wider build
+    cases += [(f'scqam{ch}_rate{ch % 3}', ch, ch % 3, 9 + ch, None) for ch in range(2, last)]
     builders = []
     for index, (label, ch, rate, reset_cycles, offsets) in enumerate(cases):
         case = Builder(reset_cycles=reset_cycles, seed=200 + index)
         t = 3
         if not is_ofdma(ch):
             t = case.load_taps(ch, random_taps(case.rng, range(6), main=(15000, -2000)), t)
-        ta, _ = case.frame_setting(ch, fcw_for(20.0 + 37.0 * index), 0x8000, after=t)
+        ta, _ = case.frame_setting(ch, fcw_for(20.0 + 37.0 * (index % 5)), 0x8000, after=t)
         ta, start = case.ctrl(ch, 1, rate, ta + 6, offsets)
         plan = case.plans[ch][-1]
         rng = random.Random(300 + index)
@@ -677,8 +690,54 @@ def run_config():
         case.write(channel_address(8, REG_FCW), [value ^ 0xFFFFFFFF], after=case.parser_hi)
         case.read(fcw9, 1, after=case.parser_hi)
     expect_reads(case, 'FCW of channel 9 kept', {fcw9: kept}, last=True)
-    length = max(case.parser_hi + 60, slot + 240 * 6 + SCQAM_LATENCY + 200)
+    # a wider build repeats the rules of channel 1 on every other SC-QAM channel, the idle one included
+    # each muted channel is restarted, so that no drop of its words falls near a later DROP_COUNT access
+    last_slot = slot
+    if wider_rule_channels(S):
+        case.ctrl(1, 1, 0, case.parser_hi + 6)
+    for ch in wider_rule_channels(S):
+        last_slot = channel_rules(case, ch, case.last_config + 6)
+    length = max(case.parser_hi + 60, last_slot + 240 * 6 + SCQAM_LATENCY + 200)
     return [case.finish(length)]
+
+
+def wider_rule_channels(S):
+    return [0] + list(range(2, S)) if S > 2 else []
+
+
+def channel_rules(case, ch, after):
+    # taps committed and read back, a run, a refused rate change and a burst that overflows the FIFO, as for
+    # channel 1 in the config set
+    taps = random_taps(case.rng, (0, 1, 2, 3))
+    case.write_taps(taps, after)
+    case.commit(ch, case.tap_port_hi)
+    case.read(ADDR_ACTIVE_TAP + 32 * ch, 4, after=case.swap_hi + 6)
+    ta, start = case.ctrl(ch, 1, 0, case.tap_port_hi)
+    case.frame_setting(ch, fcw_for(30.0 + 40.0 * ch), 0x3800, after=ta + 6)
+    case.refused_ctrl(ch, 1, 1, start + 300)
+    case.read(channel_address(ch, REG_CTRL), 1, after=case.last_config + 12)
+    case.read(ADDR_FLAGS, 1, after=case.parser_hi)
+    case.write(ADDR_FLAGS, [1 << model.FLAG_RATE_REFUSED], after=case.parser_hi)
+
+    slot = first_slot(ch, 0, case.parser_hi + 20)
+    burst = [case.free_config(slot + 3)]
+    for _ in range(5):
+        burst.append(case.free_config(burst[-1] + 1))
+    plan = case.plans[ch][-1]
+    rng = random.Random(777 + ch)
+    for n, cycle in enumerate(burst, 1):
+        case.place(cycle, ch, with_number(qam_word(rng, ignored_bits=True), slot_number(ch, 0, slot + 240 * n)))
+    for n in range(1, 5):
+        plan['skip'].add(slot + 240 * n)
+    case.read(ADDR_DROP_COUNT, 1, after=burst[-1] + 9)
+    case.write(ADDR_DROP_COUNT, [0], after=case.parser_hi)
+    case.read(channel_address(ch, REG_STATUS), 1, after=case.parser_hi)
+    case.ctrl(ch, 1, 0, case.parser_hi + 6)
+    rate_read = channel_address(ch, REG_CTRL)
+    case.checks.append((f'channel {ch} overflow', lambda result: result.control.channels[ch].overflows == [burst[4]]))
+    expect_reads(case, f'channel {ch} rules', {rate_read: [1], channel_address(ch, REG_STATUS): [2],
+                                               ADDR_ACTIVE_TAP + 32 * ch: [tap_word(taps[0])]}, last=True)
+    return slot
 
 
 def run_taps():
@@ -798,11 +857,83 @@ def run_taps():
     case.checks.append(('channel 0 uses the committed bank', uses_bank))
     expect_reads(case, 'commit while a full bank is refused', expected, last=True)
     length = max(case.parser_hi + 80, swap1 + 3 * 960 + SCQAM_LATENCY)
-    return [case.finish(length)]
+    builders = [case.finish(length)]
+    if SCQAM_CHANNELS > 2:
+        builders.append(taps_rotation(11, 602))
+    return builders
 
 
-def run_channels():
-    case = Builder(reset_cycles=10, seed=701)
+def read_active_banks(case, channels, after=0):
+    for ch in channels:
+        case.read(ADDR_ACTIVE_TAP + 32 * ch, 16, after=max(after, case.parser_hi, case.tap_port_hi))
+        case.read(ADDR_ACTIVE_TAP + 32 * ch + 16, 8, after=max(case.parser_hi, case.tap_port_hi))
+
+
+def taps_rotation(reset_cycles, seed):
+    # a full bank for every channel while disabled and again, in reverse order, while running, so that the
+    # S + 1 banks move through every channel's place; every active bank is read whole after each round
+    case = Builder(reset_cycles=reset_cycles, seed=seed)
+    rng = case.rng
+    S = case.S
+    channels = list(range(S))
+    first = {ch: random_taps(rng, range(24), main=(11000 - 2500 * ch, 2000 * ch), spread=1200) for ch in channels}
+    t = 3
+    for ch in channels:
+        t = case.load_taps(ch, first[ch], t)
+    read_active_banks(case, channels)
+    t = max(case.parser_hi, case.tap_port_hi)
+    for ch in channels:
+        ta, _ = case.frame_setting(ch, fcw_for(19.0 + 41.0 * ch), 0x3000, after=t)
+        t = ta + 6
+    rates = {ch: ch % 3 for ch in channels}
+    starts, t = start_channels(case, channels, t, rates=rates)
+
+    # the slow channel's commit waits for its boundary, and a tap write meanwhile is refused
+    second = {ch: random_taps(rng, range(24), main=(-9000 + 3000 * ch, 4000), spread=1000) for ch in channels}
+    slow = next(ch for ch in reversed(channels) if rates[ch] == 2)
+    swaps = {}
+    t = max(starts.values()) + 300
+    for ch in reversed(channels):
+        t = case.write_taps(second[ch], max(t, case.tap_port_hi))
+        if ch == slow:
+            ta, swaps[ch] = case.commit(ch, case.tap_port_hi, offsets=range(500, 700))
+            case.read(ADDR_TAP_COMMIT, 1, after=ta + 60)
+            case.send(OP_WRITE, ADDR_TAP, [tap_word((1, 2)), tap_word((3, 4))], after=case.tap_port_hi)
+            case.tap_port_hi = case.parser_hi
+            case.read(ADDR_FLAGS, 1, after=case.parser_hi + 6)
+            case.write(ADDR_FLAGS, [1 << model.FLAG_TAP_BUSY], after=case.parser_hi)
+            if case.last_config + 60 > swaps[ch]:
+                raise BuildError('commit window too short')
+            t = swaps[ch] + 12
+        else:
+            ta, swaps[ch] = case.commit(ch, case.tap_port_hi)
+            t = case.swap_hi + 6
+    read_active_banks(case, channels, max(swaps.values()) + 12)
+    case.read(ADDR_FLAGS, 1, after=max(case.parser_hi, case.tap_port_hi))
+
+    expected = {ADDR_FLAGS: [1 << model.FLAG_TAP_BUSY, 0], ADDR_TAP_COMMIT: [1]}
+    for ch in channels:
+        expected.update({ADDR_ACTIVE_TAP + 32 * ch + k: [tap_word(first[ch][k]), tap_word(second[ch][k])]
+                         for k in range(24)})
+
+    def uses_banks(result):
+        for ch in channels:
+            run = result.control.channels[ch].runs[-1]
+            bank = tuple(second[ch][k] for k in range(24))
+            used = [taps for slot, taps in zip(run.slots, run.taps) if slot >= swaps[ch]]
+            if not used or any(taps != bank for taps in used):
+                return False
+        return True
+
+    case.checks.append(('every channel uses its committed bank', uses_banks))
+    expect_reads(case, 'every active bank after each round', expected)
+    length = max(case.parser_hi + 80, max(swaps.values()) + 3 * 960 + SCQAM_LATENCY)
+    return case.finish(length)
+
+
+def channels_segment(reset_cycles, seed, first, second):
+    # channel `first` at 5.12 and `second` at 2.56 Msym/s, the other SC-QAM channels at rate ch % 3
+    case = Builder(reset_cycles=reset_cycles, seed=seed)
     S = case.S
     rng = case.rng
     t = 3
@@ -812,17 +943,19 @@ def run_channels():
     for ch, mhz in per_channel(S, frequencies):
         ta, _ = case.frame_setting(ch, fcw_for(mhz), 0x3400, after=t)
         t = ta + 6
-    starts, t = start_channels(case, channel_ids(S), t, rates={ch: ch % 3 for ch in range(S)})
+    rates = {ch: ch % 3 for ch in range(S)}
+    rates.update({first: 0, second: 1})
+    starts, t = start_channels(case, channel_ids(S), t, rates=rates)
     case.ignored_bits = True
 
     # gain and frequency changes at the frame boundary
     t = max(starts.values()) + 400
-    case.frame_setting(0, gain=0x2000, after=t, offsets=(0,))
+    case.frame_setting(first, gain=0x2000, after=t, offsets=(0,))
     case.frame_setting(S - 1, fcw=fcw_for(140.0), after=case.last_config + 6, offsets=(2,))
     case.frame_setting(8, gain=0x4800, after=case.last_config + 6)
 
     # rate change refused on a running channel
-    case.refused_ctrl(1, 1, 2, case.last_config + 6)
+    case.refused_ctrl(second, 1, 2, case.last_config + 6)
     case.read(ADDR_FLAGS, 1, after=case.last_config + 12)
     case.write(ADDR_FLAGS, [0x3F], after=case.parser_hi)
 
@@ -833,10 +966,10 @@ def run_channels():
     underflow = gap
     case.read(channel_address(9, REG_STATUS), 1, after=underflow + 40)
 
-    # full-scale burst on channel 0 up to its stop
-    plan0 = case.plans[0][-1]
+    # full-scale burst on the first channel up to its stop
+    plan0 = case.plans[first][-1]
     burst_from = case.last_config + 100
-    rng0 = random.Random(733)
+    rng0 = random.Random(733 + 100 * first)
     full_scale = (0x800 | 0x7FF << 16, 0x7FF | 0x800 << 16)
 
     def burst(n):
@@ -846,16 +979,16 @@ def run_channels():
 
     plan0['data'] = burst
 
-    # disable channel 0 at the boundary, words to it are dropped, restart cleared at rate 1
-    ta, stop0 = case.ctrl(0, 0, 0, burst_from + 240 * 6, offsets={0})
+    # disable the first channel at the boundary, words to it are dropped, restart cleared at rate 1
+    ta, stop0 = case.ctrl(first, 0, 0, burst_from + 240 * 6, offsets={0})
     t = stop0 + 240
     for k in range(3):
-        case.place(case.free_config(t + 40 * k) + 1, 0, 0x00200020)
-    ta, start0 = case.ctrl(0, 1, 1, stop0 + 400)
+        case.place(case.free_config(t + 40 * k) + 1, first, 0x00200020)
+    ta, start0 = case.ctrl(first, 1, 1, stop0 + 400)
 
-    # disable channel 1 one cycle late for the boundary, restart at rate 2
-    ta, stop1 = case.ctrl(1, 0, 1, ta + 6, offsets={479})
-    ta, slow1 = case.ctrl(1, 1, 2, stop1 + 30)
+    # disable the second one cycle late for the boundary, restart at rate 2
+    ta, stop1 = case.ctrl(second, 0, 1, ta + 6, offsets={479})
+    ta, slow1 = case.ctrl(second, 1, 2, stop1 + 30)
 
     # restart OFDMA 9 to clear the mute, with the old run fed again up to the restart
     ta, start9 = case.ctrl(9, 1, 0, ta + 6)
@@ -863,16 +996,23 @@ def run_channels():
         plan9['skip'].add(slot)
     case.read(channel_address(9, REG_STATUS), 1, after=start9 + 30)
 
-    # channel 1 from rate 2 to rate 0
-    ta, stop1 = case.ctrl(1, 0, 2, max(case.last_config + 6, slow1 + 960))
-    ta, start1 = case.ctrl(1, 1, 0, stop1 + 30)
+    # the second from rate 2 to rate 0
+    ta, stop1 = case.ctrl(second, 0, 2, max(case.last_config + 6, slow1 + 960))
+    ta, start1 = case.ctrl(second, 1, 0, stop1 + 30)
 
     # restart OFDMA 8 while it runs
     ta, _ = case.ctrl(8, 1, 0, ta + 40)
     case.read(ADDR_DROP_COUNT, 1, after=case.parser_hi + 30)
     case.read(ADDR_FLAGS, 1, after=case.parser_hi)
     end = max(start0, start1, start9) + 1500
-    return [case.finish(end)]
+    return case.finish(end)
+
+
+def run_channels():
+    builders = [channels_segment(10, 701, 0, 1)]
+    for index, (first, second) in enumerate(later_pairs(SCQAM_CHANNELS), 1):
+        builders.append(channels_segment(10 + index, 701 + index, first, second))
+    return builders
 
 
 def run_capture():
@@ -880,13 +1020,17 @@ def run_capture():
     case = Builder(reset_cycles=10, fb_delay=delay, seed=801)
     rng = case.rng
     t = 3
-    for ch in (0, 1):
+    for ch in range(case.S):
         t = case.load_taps(ch, random_taps(rng, (0, 1, 2, 3)), t)
-    for ch, mhz, gain in ((0, 28.0, 0x4000), (1, 121.0, 0x4400), (8, 64.0, 0x3000)):
+    settings = {0: (28.0, 0x4000), 1: (121.0, 0x4400), 2: (47.0, 0x3800), 3: (166.0, 0x3400), 4: (85.0, 0x3000),
+                5: (193.0, 0x2C00), 8: (64.0, 0x3000)}
+    channels = list(range(case.S)) + [8]
+    for ch in channels:
+        mhz, gain = settings[ch]
         ta, _ = case.frame_setting(ch, fcw_for(mhz), gain, after=t)
         t = ta + 6
     case.read(ADDR_CAP_STATUS, 1, after=t)
-    starts, t = start_channels(case, (0, 1, 8), case.parser_hi)
+    starts, t = start_channels(case, channels, case.parser_hi)
     ta, arm_cycle, end = case.arm(delay, max(starts.values()) + 300, offsets={0})
 
     # an arm while the capture runs is ignored, and its offset is staged for the next one
@@ -975,7 +1119,10 @@ def run_predistorter():
 
 def run_early_start():
     builders = []
-    cases = (('early_ofdma0', 8, 0, 9), ('early_scqam0_rate2', 0, 2, 13))
+    cases = [('early_ofdma0', 8, 0, 9), ('early_scqam0_rate2', 0, 2, 13)]
+    # a wider build starts each other SC-QAM channel early too
+    wider = [ch for ch in range(1, SCQAM_CHANNELS) if SCQAM_CHANNELS > 2]
+    cases += [(f'early_scqam{ch}_rate{(ch + 1) % 3}', ch, (ch + 1) % 3, 12 + ch) for ch in wider]
     for index, (label, ch, rate, reset_cycles) in enumerate(cases):
         case = Builder(reset_cycles=reset_cycles, seed=1101 + index)
         t = 3
@@ -1218,27 +1365,28 @@ def mute_at(case, ch, slot):
     plan['number'] = lambda n, s, c=ch, r=rate: (slot_number(c, r, s) - (s == slot)) % 16
 
 
-def run_restart_fed():
-    case = Builder(reset_cycles=10, seed=1401)
-    rates = {0: 0, 1: 1, 8: 0, 9: 0}
+def fed_segment(reset_cycles, seed, first, second):
+    # the first SC-QAM channel running at 5.12 and the second muted at 2.56 Msym/s, each restarted
+    case = Builder(reset_cycles=reset_cycles, seed=seed)
+    rates = {first: 0, second: 1, 8: 0, 9: 0}
     t = 3
     for ch in range(case.S):
         t = case.load_taps(ch, random_taps(case.rng, (0, 1, 2, 3), main=(14000, 1000)), t)
-    for ch, mhz in ((0, 21.0), (1, 73.0), (8, 133.0), (9, 181.0)):
+    for ch, mhz in ((first, 21.0), (second, 73.0), (8, 133.0), (9, 181.0)):
         ta, _ = case.frame_setting(ch, fcw_for(mhz), 0x3800, after=t)
         t = ta + 6
-    starts, t = start_channels(case, (0, 1, 8, 9), t, rates=rates)
+    starts, t = start_channels(case, (first, second, 8, 9), t, rates=rates)
 
-    # channels 1 and 9 muted, every word still sent on its due cycle
+    # the second channel and channel 9 muted, every word still sent on its due cycle
     t = max(starts.values()) + 300
-    for ch in (1, 9):
+    for ch in (second, 9):
         mute_at(case, ch, first_slot(ch, rates[ch], t))
-    muted = {ch: first_slot(ch, rates[ch], t) for ch in (1, 9)}
+    muted = {ch: first_slot(ch, rates[ch], t) for ch in (second, 9)}
 
     # restarts with old-run slots after the execution, 8 at te + 1 and te + 7 as in the review case
     t = max(muted.values()) + 200
     restarts = {}
-    for ch, k in ((8, 7), (0, 5), (9, 4), (1, 6)):
+    for ch, k in ((8, 7), (first, 5), (9, 4), (second, 6)):
         ta, start = case.ctrl(ch, 1, rates[ch], t, offsets={execution_offset(ch, rates[ch], k)})
         restarts[ch] = (ta + 3, start)
         label = f"restart_{'ofdma' if is_ofdma(ch) else 'scqam'}{ch % 8}"
@@ -1248,7 +1396,7 @@ def run_restart_fed():
         case.latency_windows.append((label, latency_of(ch), begin, begin + window, ch, start))
         case.read(channel_address(ch, REG_STATUS), 1, after=start + 2 * period(ch, rates[ch]))
         t = max(case.parser_hi, start + 120)
-    for ch in (0, 1, 8, 9):
+    for ch in (first, second, 8, 9):
         case.read(channel_address(ch, REG_STATUS), 1, after=case.parser_hi)
     case.read(ADDR_DROP_COUNT, 1, after=case.parser_hi)
 
@@ -1264,21 +1412,23 @@ def run_restart_fed():
 
     case.checks.append(('every restarted run reads at its start', runs_fed_through))
     case.checks.append(('status clear after each restart', lambda result: all(
-        read_values(result, channel_address(ch, REG_STATUS)) == [0, 0] for ch in (0, 1, 8, 9))))
+        read_values(result, channel_address(ch, REG_STATUS)) == [0, 0] for ch in (first, second, 8, 9))))
     last = max(start for _, start in restarts.values())
-    builders = [case.finish(max(case.parser_hi + 60, last + 1000))]
+    return case.finish(max(case.parser_hi + 60, last + 1000))
 
-    # segment 1: runs that have not read restarted, each with a word for a slot that passed before the
-    # execution accepted just after it, which the old run's last slot drops as late
-    case = Builder(reset_cycles=12, seed=1402)
-    rng = random.Random(1412)
-    t = case.load_taps(0, random_taps(case.rng, (0, 1, 2, 3), main=(14000, 1000)), 3)
-    for ch, mhz in ((0, 51.0), (8, 97.0)):
+
+def late_word_segment(reset_cycles, seed, scqam):
+    # runs that have not read restarted, each with a word for a slot that passed before the execution
+    # accepted just after it, which the old run's last slot drops as late
+    case = Builder(reset_cycles=reset_cycles, seed=seed)
+    rng = random.Random(seed + 10)
+    t = case.load_taps(scqam, random_taps(case.rng, (0, 1, 2, 3), main=(14000, 1000)), 3)
+    for ch, mhz in ((scqam, 51.0), (8, 97.0)):
         ta, _ = case.frame_setting(ch, fcw_for(mhz), 0x4000, after=t)
         t = ta + 6
-    starts, t = start_channels(case, (0, 8), t)
+    starts, t = start_channels(case, (scqam, 8), t)
     late = {}
-    for ch, k in ((8, 7), (0, 5)):
+    for ch, k in ((8, 7), (scqam, 5)):
         ta, start = case.ctrl(ch, 1, 0, max(starts.values()) + 60, offsets={execution_offset(ch, 0, k)})
         te = ta + 3
         old = case.plans[ch][-2]
@@ -1286,11 +1436,11 @@ def run_restart_fed():
         passed = first_slot(ch, 0, te - period(ch, 0))
         case.place(te + 1, ch, with_number(data_word(ch, rng), slot_number(ch, 0, passed)))
         late[ch] = start
-        label = f"late_word_{'ofdma0' if is_ofdma(ch) else 'scqam0'}"
+        label = f"late_word_{'ofdma' if is_ofdma(ch) else 'scqam'}{ch % 8}"
         window = 240 if is_ofdma(ch) else 480
         begin = start - 2 + latency_of(ch)
         case.latency_windows.append((label, latency_of(ch), begin, begin + window, ch, start))
-    for ch in (0, 8):
+    for ch in (scqam, 8):
         case.read(channel_address(ch, REG_STATUS), 1, after=max(late.values()) + 60)
 
     def read_at_start(result):
@@ -1298,7 +1448,14 @@ def run_restart_fed():
         return all(runs[ch].first_read == start and not runs[ch].underflows for ch, start in late.items())
 
     case.checks.append(('late words dropped before the start', read_at_start))
-    builders.append(case.finish(max(late.values()) + 700))
+    return case.finish(max(late.values()) + 700)
+
+
+def run_restart_fed():
+    builders = [fed_segment(10, 1401, 0, 1), late_word_segment(12, 1402, 0)]
+    for index, (first, second) in enumerate(later_pairs(SCQAM_CHANNELS)):
+        builders.append(fed_segment(13 + 2 * index, 1403 + 2 * index, first, second))
+        builders.append(late_word_segment(14 + 2 * index, 1404 + 2 * index, first))
     return builders
 
 
@@ -1345,20 +1502,7 @@ def run_restart_edges():
     builders.append(case.finish(t + 300))
 
     # segment 1: SC-QAM channel 0 at 5.12 and channel 1 at 1.28 Msym/s
-    case = Builder(reset_cycles=11, seed=1502)
-    t = 3
-    for ch in (0, 1):
-        t = case.load_taps(ch, random_taps(case.rng, (0, 1, 2, 3), main=(15000, -800)), t)
-    for ch, mhz in ((0, 36.0), (1, 148.0)):
-        ta, _ = case.frame_setting(ch, fcw_for(mhz), 0x4400, after=t)
-        t = ta + 6
-    starts, t = start_channels(case, (0, 1), t, rates={0: 0, 1: 2})
-    restarts0, t = restart_phases(case, 0, 0, max(starts.values()) + 300, 'scqam0_rate0', measured=(2,))
-    restarts1, t = restart_phases(case, 1, 2, t, 'scqam1_rate2', measured=(2,))
-    hold0 = phases_hold(case, 0, restarts0)
-    hold1 = phases_hold(case, 1, restarts1)
-    case.checks.append(('sc-qam slots at te, te + 1 and te + 2', lambda result: hold0(result) and hold1(result)))
-    builders.append(case.finish(t + 600))
+    builders.append(scqam_edges_segment(11, 1502, 0, 1))
 
     # segment 2: words around the execution of a restart of OFDMA channel 8. The old run's slots after the
     # execution carry no words, so that these outcomes do not depend on how the restart window reads.
@@ -1499,7 +1643,28 @@ def run_restart_edges():
                         result.control.channels[8].runs[0].underflows == [start]
                         and read_values(result, status) == [1]))
     builders.append(case.finish(start + 200))
+
+    # later SC-QAM channels as in segment 1
+    for index, pair in enumerate(later_pairs(SCQAM_CHANNELS)):
+        builders.append(scqam_edges_segment(14 + index, 1506 + index, *pair))
     return builders
+
+
+def scqam_edges_segment(reset_cycles, seed, first, second):
+    case = Builder(reset_cycles=reset_cycles, seed=seed)
+    t = 3
+    for ch in (first, second):
+        t = case.load_taps(ch, random_taps(case.rng, (0, 1, 2, 3), main=(15000, -800)), t)
+    for ch, mhz in ((first, 36.0), (second, 148.0)):
+        ta, _ = case.frame_setting(ch, fcw_for(mhz), 0x4400, after=t)
+        t = ta + 6
+    starts, t = start_channels(case, (first, second), t, rates={first: 0, second: 2})
+    restarts0, t = restart_phases(case, first, 0, max(starts.values()) + 300, f'scqam{first}_rate0', measured=(2,))
+    restarts1, t = restart_phases(case, second, 2, t, f'scqam{second}_rate2', measured=(2,))
+    hold0 = phases_hold(case, first, restarts0)
+    hold1 = phases_hold(case, second, restarts1)
+    case.checks.append(('sc-qam slots at te, te + 1 and te + 2', lambda result: hold0(result) and hold1(result)))
+    return case.finish(t + 600)
 
 
 def run_cut_dropped():
@@ -1701,7 +1866,7 @@ def run_read_credit():
     case.read(ADDR_FLAGS, 2, after=case.parser_hi)
 
     expected = {ADDR_FLAGS: [0, 1, 1, 0], ADDR_DROP_COUNT: [0, 4, 4, 4], ADDR_ID: [model.ID_VALUE] * 2,
-                gain8: [registers[gain8]] * 3}
+                gain8: [registers[gain8]] * (queue.count((gain8, 1)) + 1)}
     expect_reads(case, 'answers past the credit', expected)
     drops = ['configuration FIFO full', 'packet data outside a packet', 'configuration FIFO full',
              'configuration FIFO full']
@@ -2024,17 +2189,26 @@ def window_segment(index, seed, rates, aheads, length):
 
 
 def run_early_window():
+    builders = window_segments(0, 0, 1)
+    for index, pair in enumerate(later_pairs(SCQAM_CHANNELS), 1):
+        builders += window_segments(6 * index, *pair)
+    return builders
+
+
+def window_segments(base, first, second):
+    # segments for SC-QAM channels `first` and `second`, numbered from `base`
+    m = {0: first, 1: second, 8: 8, 9: 9}
     builders = []
 
     # segments 0 to 2: every channel fed at one edge of its window, the word for slot T accepted at T - D P or
     # at T - 2, each channel at the edge that keeps its words off the other channels' cycles
     edges = (
-        ({0: 0, 1: 0, 8: 0, 9: 0}, {0: 2, 1: 960, 8: 48, 9: 2}, 3800),
-        ({0: 1, 1: 1, 8: 0, 9: 0}, {0: 1920, 1: 2, 8: 2, 9: 48}, 5400),
-        ({0: 2, 1: 2}, {0: 2, 1: 3840}, 9200),
+        ({m[0]: 0, m[1]: 0, 8: 0, 9: 0}, {m[0]: 2, m[1]: 960, 8: 48, 9: 2}, 3800),
+        ({m[0]: 1, m[1]: 1, 8: 0, 9: 0}, {m[0]: 1920, m[1]: 2, 8: 2, 9: 48}, 5400),
+        ({m[0]: 2, m[1]: 2}, {m[0]: 2, m[1]: 3840}, 9200),
     )
     for index, (rates, aheads, length) in enumerate(edges):
-        case, sent = window_segment(index, 1601 + index, rates, aheads, length)
+        case, sent = window_segment(base + index, 1601 + base + index, rates, aheads, length)
         for ch, rate in rates.items():
             P = period(ch, rate)
             probe = sent[ch][2]
@@ -2052,14 +2226,15 @@ def run_early_window():
 
     # segment 3: one cycle beyond the early edge the stream meets a full FIFO in the cycle of a read and
     # overflows, and a lone OFDMA word two cycles beyond it is late at the slot eight periods before its own
-    rates = {0: 0, 1: 1, 8: 0, 9: 0}
-    case, sent = window_segment(3, 1604, {0: 0, 1: 1, 8: 0}, {0: 961, 1: 1921, 8: 49}, 5200)
+    rates = {m[0]: 0, m[1]: 1, 8: 0, 9: 0}
+    case, sent = window_segment(base + 3, 1604 + base, {m[0]: 0, m[1]: 1, 8: 0}, {m[0]: 961, m[1]: 1921, 8: 49},
+                                5200)
     ta, start9 = case.ctrl(9, 1, 0, case.last_config + 6, offsets=set(range(6)))
     lone = first_slot(9, 0, start9 + 60)
     while lone - 50 in case.words:
         lone += 6
     send_ahead(case, 9, 50, 5200, 0, only={lone})
-    overflows = {ch: sent[ch][0] - 1 for ch in (0, 1, 8)}
+    overflows = {ch: sent[ch][0] - 1 for ch in (m[0], m[1], 8)}
     for ch in rates:
         case.read(channel_address(ch, REG_STATUS), 1, after=5000)
 
@@ -2076,22 +2251,22 @@ def run_early_window():
     builders.append(case.finish(5200))
 
     # segment 4: the same for SC-QAM at 1.28 Msym/s
-    case, sent = window_segment(4, 1605, {0: 2}, {0: 3841}, 9000)
-    case.read(channel_address(0, REG_STATUS), 1, after=8800)
-    case.checks.append(('overflow at 1.28 Msym/s', lambda result, cycle=sent[0][0] - 1:
-                        result.control.channels[0].overflows == [cycle]
-                        and result.control.channels[0].runs[0].first_read == cycle + 1))
+    case, sent = window_segment(base + 4, 1605 + base, {m[0]: 2}, {m[0]: 3841}, 9000)
+    case.read(channel_address(m[0], REG_STATUS), 1, after=8800)
+    case.checks.append(('overflow at 1.28 Msym/s', lambda result, c=m[0], cycle=sent[m[0]][0] - 1:
+                        result.control.channels[c].overflows == [cycle]
+                        and result.control.channels[c].runs[0].first_read == cycle + 1))
     builders.append(case.finish(9000))
 
     # segment 5: a word one cycle after its due cycle misses its slot, which finds the FIFO empty and mutes
-    case, sent = window_segment(5, 1606, {1: 0, 8: 0}, {1: 2, 8: 2}, 1400)
+    case, sent = window_segment(base + 5, 1606 + base, {m[1]: 0, 8: 0}, {m[1]: 2, 8: 2}, 1400)
     late = {}
-    for ch in (1, 8):
+    for ch in (m[1], 8):
         slot = sent[ch][2]
         cycle = case.placed[(ch, slot)]
         case.words[cycle + 1] = case.words.pop(cycle)
         late[ch] = slot
-    for ch in (1, 8):
+    for ch in (m[1], 8):
         case.read(channel_address(ch, REG_STATUS), 1, after=1200)
     case.checks.append(('late words', lambda result: all(result.control.channels[ch].runs[0].underflows == [slot]
                                                          for ch, slot in late.items())))
@@ -2113,7 +2288,7 @@ def read_values_all(result, register):
 # clip count
 
 CLIP_DC_WORD = 0x00001FFF
-CLIP_TRAFFIC_MHZ = {0: 31.0, 1: 77.5, 8: 142.0, 9: 181.0}
+CLIP_TRAFFIC_MHZ = {0: 31.0, 1: 77.5, 2: 57.5, 3: 103.0, 4: 122.5, 5: 163.0, 8: 142.0, 9: 181.0}
 
 
 def clip_reads(result):
@@ -2817,7 +2992,8 @@ def run_clip_flag():
     case = Builder(reset_cycles=9, seed=1908)
     read(tq=5, value=0)
     t = case.parser_hi + 3
-    settings = ((0, 0x12345672, 0x3CFE), (1, 0x0ACE0E0A, 0x7A02))
+    settings = ((0, 0x12345672, 0x3CFE), (1, 0x0ACE0E0A, 0x7A02), (2, 0x5A5A0E16, 0x1C3A), (3, 0x2468ACEA, 0x6E76),
+                (4, 0x13579ADE, 0x0E0E), (5, 0x7EDCBA92, 0x54AA))[:SCQAM_CHANNELS]
     for ch, fcw, gain in settings:
         ta, _ = case.frame_setting(ch, fcw, gain, after=t)
         ta = case.find_ta(ta + 6, lambda ta: True)
@@ -2915,6 +3091,11 @@ RUNS = {
     'clip_flag': run_clip_flag,
 }
 
+# sets of a build with more than two SC-QAM channels only
+WIDER_RUNS = {
+    'idle_channels': run_idle_channels,
+}
+
 
 # checks on the model results
 
@@ -2971,7 +3152,7 @@ def write_lines(path, lines):
 
 
 def generate(name, directory, verbose=True):
-    builders = RUNS[name]()
+    builders = {**RUNS, **WIDER_RUNS}[name]()
     closing = builders[-1].closing_read(ADDR_CLIP_COUNT)
     segments = [case.segment(index) for index, case in enumerate(builders)]
     results = []
@@ -2993,7 +3174,7 @@ def generate(name, directory, verbose=True):
     final = results[-1].control.responses[-1]
     if not isinstance(final, model.ClipRead):
         raise BuildError(f'{name}: the closing read at {closing} is not the last response')
-    extra = POST_CHECKS.get(name)
+    extra = post_checks(SCQAM_CHANNELS).get(name)
     if extra is not None:
         extra(builders, results)
     base = os.path.join(directory, name)
@@ -3101,48 +3282,48 @@ def mutes(underflow=(), overflow=()):
     return check
 
 
-def check_scqam_rules(builders, results):
-    channels = range(SCQAM_CHANNELS)
-    mutes(underflow=channels, overflow=channels)(builders, results)
-
-
-POST_CHECKS = {
-    'capture': check_capture,
-    'predistorter': check_predistorter,
-    'channels': mutes(underflow=[9]),
-    'config': mutes(overflow=[1]),
-    'overflow': mutes(underflow=[8], overflow=[8, 9]),
-    'workload': mutes(),
-    'latency': mutes(),
-    'reset': mutes(),
-    'taps': mutes(),
-    'backpressure': mutes(),
-    'early_start': mutes(underflow=[8]),
-    'packet_cut': mutes(),
-    'cut_dropped': mutes(),
-    'read_credit': mutes(),
-    'cut_full': mutes(),
-    'reset_edge': mutes(),
-    'release_hold': mutes(),
-    'restart_fed': mutes(underflow=[1, 9]),
-    'restart_edges': mutes(underflow=[8], overflow=[8]),
-    'early_window': mutes(underflow=[1, 8, 9], overflow=[0, 1, 8]),
-    'scqam_rules': check_scqam_rules,
-    'reset_answer': mutes(),
-}
+def post_checks(S):
+    firsts = [first for first, _ in later_pairs(S)]
+    seconds = [second for _, second in later_pairs(S)]
+    return {
+        'capture': check_capture,
+        'predistorter': check_predistorter,
+        'channels': mutes(underflow=[9]),
+        'config': mutes(overflow=[1] + wider_rule_channels(S)),
+        'overflow': mutes(underflow=[8], overflow=[8, 9]),
+        'workload': mutes(),
+        'idle_channels': mutes(),
+        'latency': mutes(),
+        'reset': mutes(),
+        'taps': mutes(),
+        'backpressure': mutes(),
+        'early_start': mutes(underflow=[8]),
+        'packet_cut': mutes(),
+        'cut_dropped': mutes(),
+        'read_credit': mutes(),
+        'cut_full': mutes(),
+        'reset_edge': mutes(),
+        'release_hold': mutes(),
+        'restart_fed': mutes(underflow=[1, 9] + seconds),
+        'restart_edges': mutes(underflow=[8], overflow=[8]),
+        'early_window': mutes(underflow=[1, 8, 9] + seconds, overflow=[0, 1, 8] + firsts + seconds),
+        'scqam_rules': mutes(underflow=range(S), overflow=range(S)),
+        'reset_answer': mutes(),
+    }
 
 
 def main():
     global SCQAM_CHANNELS
     parser = argparse.ArgumentParser(description='write the test vectors of every bench run')
-    parser.add_argument('--run', action='append', choices=sorted(RUNS), help='only this run (repeatable)')
+    parser.add_argument('--run', action='append', choices=sorted({**RUNS, **WIDER_RUNS}),
+                        help='only this run (repeatable)')
     parser.add_argument('--out', default=CASES, help='output directory')
     parser.add_argument('--channels', type=int, choices=range(2, 7),
                         help=f'SC-QAM channel count of another build (the committed vectors use {SCQAM_CHANNELS})')
     args = parser.parse_args()
     if args.channels is not None:
         SCQAM_CHANNELS = args.channels
-    names = args.run or list(RUNS)
+    names = args.run or list(RUNS) + (list(WIDER_RUNS) if SCQAM_CHANNELS > 2 else [])
     os.makedirs(args.out, exist_ok=True)
     total = 0
     started = time.time()

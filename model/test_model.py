@@ -535,12 +535,59 @@ def test_vectors():
             check(f'vectors {name}{suffix}', written == lines)
 
 
+# sets of the four-channel derivative in which every SC-QAM channel must carry data
+CHANNEL_SETS = ('workload', 'latency', 'reset', 'config', 'taps', 'channels', 'capture', 'backpressure',
+                'predistorter', 'early_start', 'restart_fed', 'restart_edges', 'early_window', 'scqam_rules',
+                'clip_workload', 'clip_meet', 'clip_reset', 'clip_flag')
+
+
+def read_file_lines(path):
+    with open(path) as handle:
+        first = handle.readline().rstrip('\n')
+        return first, [line.strip() for line in handle if line.strip() and not line.startswith('#')]
+
+
+def test_vectors_duc4():
+    directory = os.path.join(scenarios.CASES, 'duc4')
+    S = 4
+    for name in list(scenarios.RUNS) + list(scenarios.WIDER_RUNS):
+        stim = os.path.join(directory, name + '.stim')
+        if not os.path.exists(stim):
+            check(f'duc4 vectors {name} present', False)
+            continue
+        segments, results = model.simulate_file(stim)
+        check(f'duc4 vectors {name} made for {S} channels', model.read_stim(stim)[1] == S)
+        expected = (('.dac', model.format_dac(segments, results)), ('.rsp', model.format_rsp(segments, results)))
+        for suffix, lines in expected:
+            first, written = read_file_lines(stim[:-5] + suffix)
+            check(f'duc4 vectors {name}{suffix} header', first == scenarios.HEADER)
+            check(f'duc4 vectors {name}{suffix}', written == lines)
+        reading = {ch for result in results for ch, channel in result.control.channels.items()
+                   if any(run.first_read is not None for run in channel.runs)}
+        if name in CHANNEL_SETS:
+            check(f'duc4 {name} reads every SC-QAM channel', set(range(S)) <= reading, f'{sorted(reading)}')
+        if name == 'latency':
+            labels = {window[0] for segment in segments for window in segment.latencies}
+            wanted = {f'scqam{ch}' for ch in range(S)} | {'ofdma0', 'ofdma1'}
+            found = {label.split('_')[0] for label in labels}
+            check('duc4 latency windows on all six channels', wanted <= found, f'{sorted(found)}')
+        if name == 'idle_channels':
+            check('duc4 idle_channels leaves channels 2 and 3 idle', not reading & {2, 3}, f'{sorted(reading)}')
+            _, two = read_file_lines(os.path.join(scenarios.CASES, 'workload.dac'))
+            _, four = read_file_lines(stim[:-5] + '.dac')
+            check('duc4 idle_channels gives the DAC samples of the two-channel workload', two == four)
+        if name == 'taps':
+            committed = {ch for result in results for ch, channel in result.control.channels.items()
+                         if channel.last_swap is not None}
+            check('duc4 taps commits a bank to every SC-QAM channel', set(range(S)) <= committed, f'{sorted(committed)}')
+
+
 def main():
     tests = [test_arithmetic, test_tables, test_unit_tap, test_cic_range, test_frequency_plan, test_latency,
              test_period_numbers, test_restart, test_packets, test_reset_words, test_reset_answers, test_rejects,
              test_clip_count, test_clip_flag]
     if '--quick' not in sys.argv:
-        tests += [test_revision_reads, test_vectors]
+        tests += [test_revision_reads, test_vectors, test_vectors_duc4]
     for test in tests:
         before = len(failures)
         test()
