@@ -61,14 +61,14 @@
    "+test=latency,clip_saturate +case_dir=tests/cases/duc4",
    "+test=reset,reset_edge,release_hold,reset_answer,clip_reset +case_dir=tests/cases/duc4",
    "+test=config,cut_dropped,cut_full +case_dir=tests/cases/duc4",
-   "+test=taps +case_dir=tests/cases/duc4",
    "+test=channels,restart_fed,restart_edges +case_dir=tests/cases/duc4",
    "+test=capture,clip_meet +case_dir=tests/cases/duc4",
-   "+test=backpressure,read_credit +case_dir=tests/cases/duc4",
+   "+test=taps,backpressure,read_credit +case_dir=tests/cases/duc4",
    "+test=predistorter,clip_workload +case_dir=tests/cases/duc4",
    "+test=early_start,early_window +case_dir=tests/cases/duc4",
    "+test=overflow,scqam_rules +case_dir=tests/cases/duc4",
-   "+test=packet_cut,clip_flag +case_dir=tests/cases/duc4"
+   "+test=packet_cut,clip_flag +case_dir=tests/cases/duc4",
+   "+test=idle_channels +case_dir=tests/cases/duc4"
   ],
   "defines": {
    "FOUR_CHANNELS": "1"
