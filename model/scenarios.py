@@ -2183,9 +2183,37 @@ def window_segment(index, seed, rates, aheads, length):
     sent = {}
     for ch, rate in rates.items():
         ta, _ = case.ctrl(ch, 1, rate, t, offsets=set(range(6)) if is_ofdma(ch) else None)
-        sent[ch] = send_ahead(case, ch, aheads[ch], length, ta + 4)
+        if isinstance(aheads[ch], int):
+            sent[ch] = send_ahead(case, ch, aheads[ch], length, ta + 4)
+        else:
+            sent[ch] = send_stepped(case, ch, aheads[ch], length, ta + 4)
         t = ta + 6
     return case, sent
+
+
+def send_stepped(case, ch, aheads, until, first_cycle):
+    # the run's words at distances from their slots taken in turn from aheads, each moved later past a cycle
+    # that holds a word, so that the FIFO passes through every fill level with and without a read
+    plan = case.plans[ch][-1]
+    rng = random.Random(case.seed * 1000 + ch * 37 + plan['index'])
+    P = period(ch, plan['rate'])
+    sent = []
+    previous = first_cycle - 1
+    for n, slot in enumerate(range(plan['start'], until, P)):
+        plan['skip'].add(slot)
+        word = with_number(data_word(ch, rng), slot_number(ch, plan['rate'], slot))
+        cycle = max(slot - aheads[n % len(aheads)], previous + 1)
+        while cycle in case.words:
+            cycle += 1
+        if cycle > slot - 2 and not sent:
+            continue
+        if cycle > slot - 2:
+            raise BuildError(f'no cycle in the window of channel {ch} slot {slot}')
+        case.place(cycle, ch, word)
+        case.placed[(ch, slot)] = cycle
+        sent.append(slot)
+        previous = cycle
+    return sent
 
 
 def run_early_window():
@@ -2271,6 +2299,25 @@ def window_segments(base, first, second):
     case.checks.append(('late words', lambda result: all(result.control.channels[ch].runs[0].underflows == [slot]
                                                          for ch, slot in late.items())))
     builders.append(case.finish(1400))
+    if base == 0:
+        return builders
+
+    # segments 6 and 7 of a wider build: every distance in the window, in steps, on both OFDMA channels, and the
+    # SC-QAM words one period and a cycle ahead, so that each FIFO takes a word in the cycle of a read that
+    # leaves it empty
+    sawtooth = tuple(range(2, 48, 5))
+    stepped = (({8: 0, 9: 0}, {8: sawtooth, 9: sawtooth[3:] + sawtooth[:3]}, 2600),
+               ({m[0]: 0, m[1]: 1}, {m[0]: (241,), m[1]: (481, 2, 481, 960)}, 7400))
+    for index, (rates, aheads, length) in enumerate(stepped, 6):
+        case, sent = window_segment(base + index, 1601 + base + index, rates, aheads, length)
+        for ch in rates:
+            case.read(channel_address(ch, REG_STATUS), 1, after=length - 200)
+            case.checks.append((f'channel {ch} reads from its first word', lambda result, c=ch, first=sent[ch][0]:
+                                result.control.channels[c].runs[0].first_read == first
+                                and not result.control.channels[c].runs[0].underflows))
+        case.checks.append(('no mute at stepped distances', lambda result, count=len(rates):
+                            read_values_all(result, REG_STATUS) == [0] * count))
+        builders.append(case.finish(length))
     return builders
 
 
