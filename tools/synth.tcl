@@ -11,7 +11,13 @@ foreach lib $env(SYNTH_LIBS) {
 # DFFHQx4, the falling-edge flops and the set/reset flop have no scan twin; scan flops are swapped in after the floorplan
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*}
 
-read_rtl -top $top -parameter SCQAM_CHANNELS=$channels $rtl_files
+set parameters [list -parameter SCQAM_CHANNELS=$channels]
+if {[info exists env(SYNTH_PARAMETERS)]} {
+  foreach parameter $env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $parameter
+  }
+}
+read_rtl -top $top {*}$parameters $rtl_files
 
 # registers keep their names and polarity for the equivalence and gate-level checks
 set_reset_inputs rst_n

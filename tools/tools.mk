@@ -13,6 +13,11 @@ SCQAM_CHANNELS ?= 2
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 BUILD_DIR ?= build
 
+# parameters of the top other than the channel count, NAME=VALUE each; the reference of the equivalence
+# check takes REF_PARAMETERS, so that a netlist can be held to RTL whose top lacks them
+TOP_PARAMETERS ?=
+REF_PARAMETERS ?= $(TOP_PARAMETERS)
+
 # slow corner, LVT and SLVT; the SRAM views go last because the first file sets the units
 ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_LIBS = $(foreach vt,LVT SLVT,\
@@ -30,7 +35,8 @@ SYNTH_DIR = $(BUILD_DIR)/synth
 define SYNTH_RECIPE
 rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/counts.txt
 mkdir -p $(SYNTH_DIR)
-SYNTH_LIBS="$(strip $(SYNTH_LIBS))" $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(TOP) $(SCQAM_CHANNELS) $(RTL_FILES) \
+SYNTH_LIBS="$(strip $(SYNTH_LIBS))" SYNTH_PARAMETERS="$(strip $(TOP_PARAMETERS))" \
+  $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(TOP) $(SCQAM_CHANNELS) $(RTL_FILES) \
   > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 grep -E 'FLOW-04[02]' $(SYNTH_DIR)/synth.log
 head -n 7 $(SYNTH_DIR)/counts.txt
@@ -38,18 +44,22 @@ endef
 
 # equivalence of a netlist with the RTL, in functional mode
 # The checker refuses paths through the build link and inputs in its own folder, so it runs in the real
-# folder with its inputs in in/. Scan outputs are taken off both sides because the RTL ties them low.
+# folder with its inputs in in/. Scan outputs are taken off both sides because the RTL ties them low,
+# and scan_en is held at 0. A netlist before scan stitching ties them low too, so with
+# EQUIVALENCE_ALL_PORTS=1 it is compared at every output with scan_en free.
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 EQUIVALENCE_DIR = $(BUILD_DIR)/eqcheck
-EQCHECK_REMOVED_PORTS = scan_out
+EQCHECK_REMOVED_PORTS = $(if $(EQUIVALENCE_ALL_PORTS),,scan_out)
+EQCHECK_CONSTANTS = $(if $(EQUIVALENCE_ALL_PORTS),,scan_en: 0)
 EQCHECK_WALL_S ?= 3600
 
 define EQUIVALENCE_RECIPE
 rm -rf $(EQUIVALENCE_DIR)
 mkdir -p $(EQUIVALENCE_DIR)/in
 $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) -G SCQAM_CHANNELS=$(SCQAM_CHANNELS) \
-  $(addprefix --remove-port ,$(EQCHECK_REMOVED_PORTS)) --findings $(EQUIVALENCE_DIR)/in/ref.found \
-  -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES) > $(EQUIVALENCE_DIR)/ref.log 2>&1 || { tail -n 20 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
+  $(addprefix -G ,$(REF_PARAMETERS)) $(addprefix --remove-port ,$(EQCHECK_REMOVED_PORTS)) \
+  --findings $(EQUIVALENCE_DIR)/in/ref.found -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES) \
+  > $(EQUIVALENCE_DIR)/ref.log 2>&1 || { tail -n 20 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
 perl -0pe 'for my $$port (qw($(EQCHECK_REMOVED_PORTS))) { \
     s{^(module\s+$(TOP)\s*\()(.*?)(\);)}{my ($$head, $$list, $$tail) = ($$1, $$2, $$3); \
       $$list =~ s/\s*\b\Q$$port\E\b\s*,|,?\s*\b\Q$$port\E\b//; "$$head$$list$$tail"}mse \
@@ -67,7 +77,7 @@ cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
   echo "golden_x: free"; \
   echo "coarse_cells: true"; \
   echo "clock: ['clk']"; \
-  echo "constants: {scan_en: 0}"; \
+  $(if $(strip $(EQCHECK_CONSTANTS)),echo "constants: {$(EQCHECK_CONSTANTS)}";) \
   echo "hints: ['in/stages']"; \
   echo "threads: 8"; \
   echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
