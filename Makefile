@@ -305,6 +305,24 @@ ECO_INPUTS = $(PNR_DIR)/final.odb $(PNR_DIR)/scan_chains.txt $(SPARE_PATCH) $(SD
 .PHONY: eco-src eco-synth eco eco-gds eco-final-timing eco-picture eco-region-picture eco-paths \
   eco-paths-before eco-final eco-equivalence eco-views eco-own-checks eco-layers
 
+# release 2.0 folds release 1.4's patches into the source: the folded RTL, synthesized at release 1.4's
+# revisions, is held to release 1.4's patched RTL at every output with scan_en free. The release's sources
+# and patches come from its commit. FOLD_PARAMETERS="ALL_LAYER_REVISION=1 METAL_REVISION=1" must fail.
+FOLD_RELEASE = 185d0a3
+FOLD_PATCHES = eco/01_clip_flag_rtl.patch eco/02_clip_flag_bench.patch
+FOLD_PARAMETERS ?= ALL_LAYER_REVISION=0 METAL_REVISION=1
+FOLD_DIR = $(BUILD_DIR)/fold_proof
+.PHONY: fold-proof
+fold-proof: require-synth require-equivalence
+	rm -rf $(FOLD_DIR) && mkdir -p $(FOLD_DIR)/release_1_4
+	git archive $(FOLD_RELEASE) rtl model design.json | tar -x -C $(FOLD_DIR)/release_1_4
+	for patch in $(FOLD_PATCHES); do \
+	  git show $(FOLD_RELEASE):$$patch | patch -d $(FOLD_DIR)/release_1_4 -p1 --no-backup-if-mismatch || exit 1; \
+	done
+	$(MAKE) --no-print-directory synth-recipe BUILD_DIR=$(FOLD_DIR)/fold TOP_PARAMETERS="$(FOLD_PARAMETERS)"
+	$(MAKE) --no-print-directory equivalence-recipe BUILD_DIR=$(FOLD_DIR)/fold EQUIVALENCE_DIR=$(FOLD_DIR)/equivalence \
+	  RTL_FILES="$$(ls $(FOLD_DIR)/release_1_4/rtl/*.sv | sort | tr '\n' ' ')" REF_PARAMETERS= EQUIVALENCE_ALL_PORTS=1
+
 # vector sets are made again in the copy, one process per set
 eco-src:
 	@[ -n "$(ECO_PATCHES)" ] || { echo "eco-src: there is no patch in eco/, so there is no ECO to build"; exit 1; }
