@@ -320,8 +320,8 @@ fold-proof: require-synth require-equivalence
 	  git show $(FOLD_RELEASE):$$patch | patch -d $(FOLD_DIR)/release_1_4 -p1 --no-backup-if-mismatch || exit 1; \
 	done
 	$(MAKE) --no-print-directory synth-recipe BUILD_DIR=$(FOLD_DIR)/fold TOP_PARAMETERS="$(FOLD_PARAMETERS)"
-	$(MAKE) --no-print-directory equivalence-recipe BUILD_DIR=$(FOLD_DIR)/fold EQUIVALENCE_DIR=$(FOLD_DIR)/equivalence \
-	  RTL_FILES="$$(ls $(FOLD_DIR)/release_1_4/rtl/*.sv | sort | tr '\n' ' ')" REF_PARAMETERS= EQUIVALENCE_ALL_PORTS=1
+	$(MAKE) --no-print-directory equivalence-recipe BUILD_DIR=$(FOLD_DIR)/fold NETLIST=$(FOLD_DIR)/fold/synth/$(TOP).v \
+	  EQUIVALENCE_DIR=$(FOLD_DIR)/equivalence RTL_FILES="$$(ls $(FOLD_DIR)/release_1_4/rtl/*.sv | sort | tr '\n' ' ')" REF_PARAMETERS= EQUIVALENCE_ALL_PORTS=1
 
 # vector sets are made again in the copy, one process per set
 eco-src:
