@@ -290,20 +290,30 @@ signoff: final views eco-views
 	$(MAKE) --no-print-directory eco-hand-mutants || status=1; \
 	exit $$status
 
-# ECO on the routed database of the tree: the patches in eco/ applied to a copy of the sources, the
-# copy synthesized with the same script, and the hand-written spare patch connected in the routed
-# database by wires alone; eco/README.rst says how the next ECO is made
-ECO_DIR = $(BUILD_DIR)/eco
+# metal-only ECO on the routed database in PNR_DIR: the patches in eco/ applied to a copy of the sources,
+# the copy synthesized with the same script, and the hand-written spare patch connected in the routed
+# database by wires alone. The ECO is built beside the layout it starts from (build/eco for build/pnr);
+# eco/README.rst says how one is written.
+ECO_DIR = $(patsubst %/,%,$(dir $(PNR_DIR)))/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PNR_DIR = $(ECO_DIR)/pnr
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SOURCES = $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.f tb/models/*.sv model/*.py)) design.json
+ECO_DESIGN = $(firstword $(wildcard designs/$(TOP).json) design.json)
+ECO_SOURCES = $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.f tb/models/*.sv model/*.py)) $(ECO_DESIGN)
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 SPARE_PATCH = eco/spare_patch.txt
 ECO_INPUTS = $(PNR_DIR)/final.odb $(PNR_DIR)/scan_chains.txt $(SPARE_PATCH) $(SDC_FILES) \
   flow/settings.tcl flow/scenes.tcl flow/spare_eco.tcl
-.PHONY: eco-src eco-synth eco eco-gds eco-final-timing eco-picture eco-region-picture eco-paths \
-  eco-paths-before eco-final eco-equivalence eco-views eco-own-checks eco-layers
+.PHONY: require-eco-patches require-spare-patch eco-src eco-synth eco eco-gds eco-final-timing eco-picture \
+  eco-region-picture eco-paths eco-paths-before eco-final eco-equivalence eco-views eco-own-checks eco-layers
+
+require-eco-patches:
+	@[ -n "$(ECO_PATCHES)" ] || { echo "eco/ holds no RTL patch (eco/*.patch), so there is no ECO to build;" \
+	  "eco/README.rst says how one is written"; exit 1; }
+
+require-spare-patch: require-eco-patches
+	@[ -f $(SPARE_PATCH) ] || { echo "eco/ holds no spare patch ($(SPARE_PATCH)), so the routed database" \
+	  "cannot be changed; eco/README.rst says how one is written"; exit 1; }
 
 # release 2.0 folds release 1.4's patches into the source: the folded RTL, synthesized at release 1.4's
 # revisions, is held to release 1.4's patched RTL at every output with scan_en free. The release's sources
@@ -324,22 +334,21 @@ fold-proof: require-synth require-equivalence
 	  EQUIVALENCE_DIR=$(FOLD_DIR)/equivalence RTL_FILES="$$(ls $(FOLD_DIR)/release_1_4/rtl/*.sv | sort | tr '\n' ' ')" REF_PARAMETERS= EQUIVALENCE_ALL_PORTS=1
 
 # vector sets are made again in the copy, one process per set
-eco-src:
-	@[ -n "$(ECO_PATCHES)" ] || { echo "eco-src: there is no patch in eco/, so there is no ECO to build"; exit 1; }
+eco-src: require-eco-patches
 	$(call run_stage,eco_src,$(ECO_SOURCES) $(ECO_PATCHES) flow/eco_design.py,$(ECO_DIR)/design.json,\
 	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests && cp -r --parents $(ECO_SOURCES) $(ECO_SRC) \
 	  && cp -r tests/cases $(ECO_SRC)/tests/cases \
 	  && for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done \
-	  && sets=$$($(PYTHON) flow/eco_design.py --sets $(ECO_SRC)/design.json) && pids= \
+	  && sets=$$($(PYTHON) flow/eco_design.py --sets $(ECO_SRC)/$(ECO_DESIGN)) && pids= \
 	  && for set in $$sets; do (cd $(ECO_SRC) && $(PYTHON) model/scenarios.py --run $$set) & pids="$$pids $$!"; done \
 	  && for pid in $$pids; do wait $$pid || exit 1; done \
-	  && $(PYTHON) flow/eco_design.py $(ECO_SRC)/design.json $(ECO_DIR)/design.json)
+	  && $(PYTHON) flow/eco_design.py --root $(ECO_SRC) $(ECO_SRC)/$(ECO_DESIGN) $(ECO_DIR)/design.json)
 
 eco-synth: eco-src require-synth
 	$(call run_stage,eco_synth,$(ECO_RTL_FILES) $(SDC_FILES) $(wildcard tools/synth.tcl tools/tools.mk),\
 	  $(ECO_DIR)/synth/$(TOP).v,$(MAKE) --no-print-directory synth-recipe BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)")
 
-eco: route require-pnr
+eco: require-spare-patch route require-pnr
 	$(call run_stage,eco,$(ECO_INPUTS),$(ECO_PNR_DIR)/final.odb $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v \
 	  $(ECO_PNR_DIR)/eco_edited.v $(ECO_PNR_DIR)/eco_change.tcl $(ECO_PNR_DIR)/scan_chains.txt,\
 	  mkdir -p $(ECO_PNR_DIR) && cp $(PNR_DIR)/scan_chains.txt $(ECO_PNR_DIR)/scan_chains.txt \
@@ -386,7 +395,7 @@ eco-paths-before: eco final_timing
 	@tail -n 1 $(ECO_PNR_DIR)/reports/eco_paths_before.txt
 
 # the GDS layers whose shapes differ between the release and the ECO: the masks that the ECO makes again
-eco-layers: gds eco-gds
+eco-layers: require-spare-patch gds eco-gds
 	$(PYTHON) flow/gds_layers.py $(PNR_DIR)/final.gds $(ECO_PNR_DIR)/final.gds > $(ECO_PNR_DIR)/reports/gds_layers.txt
 	@cat $(ECO_PNR_DIR)/reports/gds_layers.txt
 

@@ -74,11 +74,6 @@ function_checks() {
   signoff_verdict signoff/aquarius_duc.toml build/signoff-ci "PARTIAL|OPEN" --only lock,design,bench,coverage,mutants
 }
 
-# the ECO's patched copy: its vector sets made again by the patched model, and its bench on the patched RTL
-eco_function_checks() {
-  make eco-src && signoff_verdict signoff/aquarius_duc_eco.toml build/signoff-eco-ci "PARTIAL|OPEN" --only lock,design,bench
-}
-
 early_checks() {
   signoff_verdict signoff/aquarius_duc.toml build/signoff-early "PARTIAL" --early build/pnr/place.def
 }
@@ -104,7 +99,7 @@ own_check_cases() {
 start=$SECONDS
 
 step function-checks function_checks
-step eco-function-checks eco_function_checks
+step fold-proof make fold-proof
 step flow make ci-flow && flow_passed=true
 step equivalence after_flow make equivalence-ci
 step early-checks after_flow early_checks

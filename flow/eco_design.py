@@ -11,6 +11,7 @@ def main():
     parser.add_argument('source', help='design.json of the patched copy')
     parser.add_argument('out', nargs='?')
     parser.add_argument('--sets', action='store_true', help='print the vector sets that the bench runs play')
+    parser.add_argument('--root', help='root of the patched copy, by default the folder of the description')
     arguments = parser.parse_args()
 
     if arguments.sets:
@@ -24,7 +25,7 @@ def main():
         print(' '.join(names))
         return
 
-    copy = os.path.relpath(os.path.dirname(os.path.abspath(arguments.source)))
+    copy = os.path.relpath(arguments.root or os.path.dirname(os.path.abspath(arguments.source)))
     with open(arguments.source) as stream:
         design = json.load(stream)
 
