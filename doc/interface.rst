@@ -6,6 +6,11 @@ stream, the DAC and feedback ports and the scan ports. Every output comes from
 a register and every input lands in a register. Cycle numbers refer to the
 schedule in the specification (Aquarius-DUC specification, Schedule).
 
+``S`` is the build's SC-QAM channel count, 2 in ``aquarius_duc`` and 4 in
+``aquarius_duc4``. The rules below hold for every ``S`` from 2 to 6, and
+the values that depend on it are listed in the specification
+(Aquarius-DUC specification, Channel count).
+
 Ports
 -----
 
@@ -46,8 +51,8 @@ Ports
      - in
      - 4
      - west
-     - 0 to 5 SC-QAM channel, 8 and 9 OFDMA channel, 14 packet header, 15
-       packet data
+     - 0 to ``S-1`` SC-QAM channel, 8 and 9 OFDMA channel, 14 packet
+       header, 15 packet data
    * - ``rsp_valid``
      - out
      - 1
@@ -104,7 +109,7 @@ Stream words
    * - Tag
      - Word
      - Fields
-   * - 0 to 5
+   * - 0 to ``S-1``
      - SC-QAM symbol
      - I ``[11:0]``, Q ``[27:16]``, period number ``{[31:30], [15:14]}``,
        bits 13:12 and 29:28 ignored
@@ -119,11 +124,11 @@ Stream words
      - register value
 
 A data word goes into its channel's FIFO and is read at the slot that its
-period number names (Aquarius-DUC specification, Schedule). It is dropped, and
-``DROP_COUNT`` counts it, when the tag is 6, 7 or 10 to 13, when the channel
-is not in the build (tag ``c >= S``), when the channel is disabled or muted,
-or when its FIFO is full. A word that finds the FIFO of an enabled channel
-full also sets the channel's overflow status and mutes it.
+period number names (Aquarius-DUC specification, Schedule). It is dropped,
+and ``DROP_COUNT`` counts it, when the tag is ``S`` to 7 or 10 to 13, when
+the channel is disabled or muted, or when its FIFO is full. A word that finds
+the FIFO of an enabled channel full also sets the channel's overflow status
+and mutes it.
 
 The word for read slot ``T`` must be accepted in a cycle from ``T - D P`` to
 ``T - 2``, where ``P`` is the channel's period and ``D`` the depth of its FIFO:
@@ -235,9 +240,9 @@ so firmware bounds its wait for answers.
 Register map
 ------------
 
-Addresses are word addresses. ``S`` is the build's SC-QAM channel count.
-Unmapped addresses read as 0 and set ``BAD_ADDR``. Writes to them and to
-read-only registers are ignored and set ``BAD_ADDR``.
+Addresses are word addresses. Unmapped addresses read as 0 and set
+``BAD_ADDR``. Writes to them and to read-only registers are ignored and set
+``BAD_ADDR``.
 
 .. list-table::
    :header-rows: 1
@@ -253,13 +258,14 @@ read-only registers are ignored and set ``BAD_ADDR``.
    * - ``0x0001``
      - ``BUILD``
      - R
-     - ``[2:0]`` ``S``, ``[11:8]`` metal revision (release 1.4)
+     - ``[2:0]`` ``S``, ``[7:4]`` all-layer revision, ``[11:8]`` metal
+       revision
    * - ``0x0002``
      - ``FLAGS``
      - R, write 1 to clear
      - ``[0]`` ``PKT_DROP``, ``[1]`` ``TAP_ODD``, ``[2]`` ``TAP_BUSY``,
        ``[3]`` ``CAP_READ``, ``[4]`` ``RATE_REFUSED``, ``[5]`` ``BAD_ADDR``,
-       ``[6]`` ``CLIP`` (release 1.4)
+       ``[6]`` ``CLIP``
    * - ``0x0003``
      - ``DROP_COUNT``
      - R, any write clears
@@ -267,7 +273,8 @@ read-only registers are ignored and set ``BAD_ADDR``.
    * - ``0x0004``
      - ``TAP_COMMIT``
      - W, R
-     - write: ``[2:0]`` channel. read: ``[0]`` commit pending
+     - write: ``[2:0]`` SC-QAM channel, 0 to ``S-1``. read: ``[0]`` commit
+       pending
    * - ``0x0010`` to ``0x0015``
      - ``PD_COEF``
      - R/W
@@ -315,7 +322,8 @@ read-only registers are ignored and set ``BAD_ADDR``.
    * - ``0x1400 + 32c + k``
      - ``ACTIVE_TAP``
      - R
-     - tap ``k`` (0 to 23) of channel ``c``'s active bank
+     - tap ``k`` (0 to 23) of channel ``c``'s active bank, ``c`` 0 to
+       ``S-1``
    * - ``0x8000 + i``
      - ``CAP_DAC``
      - R
@@ -329,9 +337,31 @@ The channel registers exist for ``k`` = 0 to ``S-1`` (SC-QAM) and ``k`` = 8
 and 9 (OFDMA). Reads of ``CTRL``, ``FCW``, ``GAIN`` and ``PD_COEF`` return
 the staged values. A rate code of 3 is refused like a rate change.
 
-``BUILD[11:8]`` is the metal revision. It reads 1 in release 1.4, which
-changes release 1.3's layout in metal only, and 0 in every earlier release.
-The other bits of ``BUILD`` above bit 2 read as 0.
+``BUILD`` tells the build and the masks it was made with:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 2:0
+     - SC-QAM channel count
+     - ``S``
+   * - 7:4
+     - all-layer revision
+     - 1 from release 2.0, 0 before; raised by a release that makes every
+       mask again
+   * - 11:8
+     - metal revision
+     - 0 on a full-mask build; raised by each metal-only ECO on it
+   * - 3, 31:12
+     - reserved
+     - 0
+
+``BUILD`` reads ``0x012`` in ``aquarius_duc`` and ``0x014`` in
+``aquarius_duc4`` of release 2.0. Releases 1.0 to 1.3 read ``0x002``, and
+release 1.4, the metal-only ECO on release 1.3, reads ``0x102``.
 
 Channel control
 ~~~~~~~~~~~~~~~
@@ -446,12 +476,12 @@ the releases apart clears ``BAD_ADDR``, reads ``0x0017`` alone and then
 Clip flag
 ~~~~~~~~~
 
-From release 1.4, ``CLIP`` (bit 6 of ``FLAGS``) is set by every clipped
-sample in the cycle in which the sample enters ``CLIP_COUNT``, which is
-``d + 4`` for the sample of DAC cycle ``d``. It is cleared by a write of
-``FLAGS`` with bit 6 set, like the other flags, and it does not depend on
-the count or its saturation. Reads and writes act on the flag as it stands
-in one cycle, with the cycles defined for ``CLIP_COUNT``:
+``CLIP`` (bit 6 of ``FLAGS``) is set by every clipped sample in the cycle
+in which the sample enters ``CLIP_COUNT``, which is ``d + 4`` for the sample
+of DAC cycle ``d``. It is cleared by a write of ``FLAGS`` with bit 6 set,
+like the other flags, and it does not depend on the count or its
+saturation. Reads and writes act on the flag as it stands in one cycle, with
+the cycles defined for ``CLIP_COUNT``:
 
 - The ``FLAGS`` word read in cycle ``tq`` has ``CLIP`` set when a clipped
   sample of a DAC cycle up to ``tq - 4`` came after the last clear. A sample
@@ -465,7 +495,9 @@ in one cycle, with the cycles defined for ``CLIP_COUNT``:
 - ``CLIP`` is clear from edge 3 after ``rst_n`` is sampled low, and the first
   clipped sample after count 0 sets it again.
 
-Releases 1.0 to 1.3 read bit 6 of ``FLAGS`` as 0 and ignore a write to it.
+Release 1.4 added the flag by a metal-only ECO, and release 2.0 has it in
+the RTL. Releases 1.0 to 1.3 read bit 6 of ``FLAGS`` as 0 and ignore a write
+to it.
 
 Where requests meet
 -------------------

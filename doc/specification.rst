@@ -55,9 +55,9 @@ read time and start time in the design is a fixed function of ``s``, the
 channel index and the symbol rate. Each unit keeps its own copy of the
 counter, started by the same reset.
 
-The build has ``S = SCQAM_CHANNELS`` SC-QAM channels (2 to 6, built with
-2) and two OFDMA channels. SC-QAM channel ``c`` uses stream tag ``c``, and
-OFDMA channel ``o`` uses tag ``8 + o``.
+The build has ``S = SCQAM_CHANNELS`` SC-QAM channels, ``c`` from 0 to
+``S - 1``, and two OFDMA channels, ``o`` 0 and 1. Every quantity that depends
+on ``S`` is listed in Channel count.
 
 .. list-table:: Read slots and due cycles
    :header-rows: 1
@@ -89,11 +89,11 @@ Every data word carries the number of the read period it is meant for,
 run. A word is read at the slot whose number equals its ``PN`` if it is
 accepted at or before that slot's due cycle. A word accepted earlier waits in
 its FIFO, so its DAC timing depends only on the schedule and its number. The
-due cycles of all channels differ from each other, so an upstream modulator
-can send every word on its due cycle. The modulator keeps every enabled
-channel fed continuously, with zero symbols or samples between bursts. At the
-peak (six SC-QAM channels at 5.12 Msym/s and both OFDMA channels) the stream
-carries 0.36 data words per cycle.
+due cycles of all channels differ from each other for every ``S``, since
+the SC-QAM due cycles fall at ``s mod 6`` of 1 or 4 and the OFDMA ones at 2
+or 5. An upstream modulator can therefore send every word on its due cycle.
+The modulator keeps every enabled channel fed continuously, with zero
+symbols or samples between bursts.
 
 At each read slot of a run the channel reads the head word of its FIFO if
 that word's ``PN`` equals the slot's number. Otherwise the slot gives a zero,
@@ -190,6 +190,86 @@ states it.
 A write that changes the rate of an enabled channel is refused whole and
 flagged. The rate can therefore change only while the channel is disabled,
 and the next enable starts it from a cleared state.
+
+Channel count
+~~~~~~~~~~~~~
+
+``S`` may be 2 to 6. ``aquarius_duc`` is built with ``S = 2`` and the
+derivative ``aquarius_duc4`` with ``S = 4``, from the same RTL. Of the
+block's function, only the quantities below depend on ``S``. Every other
+rule of function in this specification and in the interface description
+holds for every ``S`` and every channel index, the latencies included. Size
+and floorplan differ between the builds and are given in their own
+sections.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - ``S = 2``
+     - ``S = 4``
+   * - SC-QAM stream tags
+     - Aquarius-DUC interface, Stream words
+     - 0, 1
+     - 0 to 3
+   * - channel register blocks ``k``
+     - Aquarius-DUC interface, Register map
+     - 0, 1, 8, 9
+     - 0 to 3, 8, 9
+   * - ``ACTIVE_TAP`` addresses
+     - Aquarius-DUC interface, Register map
+     - ``0x1400`` to ``0x1437``
+     - ``0x1400`` to ``0x1477``
+   * - channels that ``TAP_COMMIT`` accepts
+     - Aquarius-DUC interface, Register map
+     - 0, 1
+     - 0 to 3
+   * - ``BUILD`` in release 2.0
+     - Aquarius-DUC interface, Register map
+     - ``0x012``
+     - ``0x014``
+   * - SC-QAM read slots, ``s mod P``
+     - Schedule
+     - 0, 39
+     - 0, 39, 78, 117
+   * - pre-equalizer windows, ``s mod 240``
+     - Pre-equalizer slot table
+     - 0 to 77
+     - 0 to 155
+   * - input FIFOs
+     - ``S`` of 4 words, 2 of 8 words
+     - 2 and 2
+     - 4 and 2
+   * - tap banks of 12 words
+     - ``S + 1``
+     - 3
+     - 5
+   * - history RAM words
+     - 13 a channel
+     - 26
+     - 52
+   * - CIC integrator lanes
+     - ``ceil(S/3)``
+     - 1
+     - 2
+   * - mixer slots
+     - ``S + 2``, slot ``c`` for SC-QAM channel ``c`` and ``S + o`` for
+       OFDMA channel ``o``
+     - 0 to 3
+     - 0 to 5
+   * - mixer lanes of three slots
+     - ``ceil((S + 2)/3)``
+     - 2
+     - 2
+   * - data words per cycle, every channel at its highest rate
+     - ``S/240 + 1/3``
+     - 0.342
+     - 0.350
+
+The memories are sized for ``S = 6``: the tap RAM takes a bank in 16 of its
+128 words and the history RAM a channel in 16, so seven banks and six
+channels fit.
 
 Formats and arithmetic
 ----------------------
@@ -515,13 +595,13 @@ Units
    * - SC-QAM engine
      - ``u_scqam``
      - pre-equalizer with one complex MAC, tap and history SRAMs, shaper with
-       one complex-by-real MAC, CIC combs and ``ceil(S/3)`` integrator lanes
+       one complex-by-real MAC, CIC combs and integrator lanes
    * - OFDMA interpolator
      - ``u_ofdma``
      - two half-band filters, one pair of multipliers each
    * - Mixer and combiner
      - ``u_mixer``
-     - ``ceil((S+2)/3)`` lanes of three channel slots, each with NCO phase
+     - lanes of three channel slots, each with NCO phase
        registers, a quarter-wave table and one gain and complex multiplier;
        the combiner
    * - Composite interpolator
@@ -711,10 +791,10 @@ and hold buffers, and 19.5% to the cell area, of which the scan flops take
 Channel slots
 ~~~~~~~~~~~~~
 
-Mixer slot ``q`` is ``c`` for SC-QAM channel ``c`` and ``S + o`` for OFDMA
-channel ``o``. Slot ``q`` is served by lane ``q div 3`` in cycle ``q mod 3``
-of each frame. CIC lane ``l`` serves SC-QAM channels ``3l`` to ``3l+2`` in
-the same cycles. Slots do not depend on which channels are enabled.
+Mixer slot ``q`` (Channel count) is served by lane ``q div 3`` in cycle
+``q mod 3`` of each frame. CIC lane ``l`` serves its SC-QAM channels in the
+same cycles, channel ``3l + p`` in cycle ``p``. Slots do not depend on which
+channels are enabled.
 
 Pre-equalizer slot table
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -744,10 +824,9 @@ configuration slots are therefore at ``s mod 240`` = 36, 75, 114, 153, 192,
 231 and 237 for every build, the last one closing the gap across the block
 boundary.
 
-The tap RAM holds ``S + 1`` banks of 12 words. Word ``j`` of a bank holds
-taps ``2j`` (bits 31:0) and ``2j+1`` (bits 63:32), each with I in the low
-half. The history RAM holds 13 words a channel (a circle of 26 symbols, two
-24-bit symbols a word). Symbol ``n`` goes to position ``n mod 26``: an even
+Word ``j`` of a tap bank holds taps ``2j`` (bits 31:0) and ``2j+1`` (bits 63:32), each with I in the low
+half. A channel's history words hold a circle of 26 symbols, two 24-bit
+symbols a word. Symbol ``n`` goes to position ``n mod 26``: an even
 ``n`` writes the word with a zero partner (both halves are dead), an odd
 ``n`` writes it with ``x(n-1)``, kept in a register per channel. The MAC
 reads position ``(n - k) mod 26`` and masks terms with ``k > n``.
@@ -1112,3 +1191,12 @@ Release 1.4 is such an ECO on release 1.3. It adds ``CLIP`` in bit 6 of
 interface) with 10 spares of groups 22, 23 and 24: a spare register for the
 flag, three NOR2, an inverter, an OA22 and an AO22 for its set, clear and
 read, and a NAND2, a NOR2 and an AO22 for the revision bit.
+
+Release 2.0 folds release 1.4's change into the RTL, so ``CLIP`` is a bit of
+the source and ``BUILD`` carries both revisions (Aquarius-DUC interface,
+Register map). They are parameters of the top, ``ALL_LAYER_REVISION`` (1)
+and ``METAL_REVISION`` (0). A release that makes every mask again raises the
+first and sets the second to 0, and the RTL patch of a metal-only ECO raises
+the second. Built with the revisions of release 1.4 (0 and 1), the folded
+RTL is proved equal to release 1.4's patched RTL at every output (run
+record Fold of release 1.4 into release 2.0).
