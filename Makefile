@@ -448,28 +448,44 @@ check-transport-spacing-selftest:
 check-abstract-selftest:
 	$(PYTHON) tests/cases/abstract_compare/run_cases.py
 
-# hand mutants of the ECO's new logic: each patch in eco/mutants is applied to a copy of the patched sources,
-# whose bench the ECO's sign-off configuration runs. A mutant counts as caught only when the verdict is a
-# failure and bench runs of report.json fail with BENCH FAIL, so a copy that does not build is not a catch.
-ECO_MUTANT_DIR = $(BUILD_DIR)/eco_mutants
-ECO_MUTANTS = $(sort $(wildcard eco/mutants/*.patch))
-.PHONY: eco-hand-mutants
-eco-hand-mutants: eco-src
-	@[ -n "$(ECO_MUTANTS)" ] || { echo "eco-hand-mutants: there is no mutant in eco/mutants"; exit 1; }
-	@missed=0; \
-	for mutant in $(ECO_MUTANTS); do \
-	  name=$$(basename $$mutant .patch); \
-	  dir=$(ECO_MUTANT_DIR)/$$name; \
-	  rm -rf $$dir && mkdir -p $$dir && cp -r $(ECO_SRC) $$dir/src \
-	    && patch -d $$dir/src -p1 --no-backup-if-mismatch < $$mutant > $$dir/patch.log 2>&1 \
-	    && $(PYTHON) flow/eco_design.py $$dir/src/design.json $$dir/design.json \
-	    || { echo "ERROR  $$name: the mutant copy could not be made, see $$dir"; missed=$$((missed + 1)); continue; }; \
-	  signoff run signoff/aquarius_duc_eco.toml -D eco_dir=$$dir --only bench --out $$dir/signoff \
-	    > $$dir/signoff.log 2>&1; \
-	  verdict=$$(tail -n 1 $$dir/signoff.log | cut -d' ' -f1-2); \
-	  failing=$$($(PYTHON) -c 'import json, sys; items = json.load(open(sys.argv[1]))["checks"]["bench"]["items"]; \
+# hand mutants of the CLIP flag and the BUILD fields: each patch in tests/mutants is applied to a copy of the
+# tree, and the sign-off runs that copy's bench from the copy's root. The unpatched copy must pass first.
+# A mutant counts as caught only when the verdict is a failure and bench runs of report.json fail with
+# BENCH FAIL, so a copy that does not build is not a catch.
+HAND_MUTANT_DIR = $(BUILD_DIR)/hand_mutants
+HAND_MUTANTS = $(sort $(wildcard tests/mutants/*.patch))
+HAND_MUTANT_CONFIG ?= signoff/$(TOP).toml
+HAND_MUTANT_SOURCES = rtl tb model tests/cases design.json designs signoff doc/specification.rst
+.PHONY: hand-mutants
+hand-mutants:
+	@[ -n "$(HAND_MUTANTS)" ] || { echo "hand-mutants: there is no mutant in tests/mutants"; exit 1; }
+	@bench_failures() { \
+	  $(PYTHON) -c 'import json, sys; items = json.load(open(sys.argv[1]))["checks"]["bench"]["items"]; \
 	    print(" ".join(i["name"][4:] for i in items if i["name"].startswith("run/") and i["status"] == "fail" \
-	    and i["text"].startswith("BENCH FAIL")))' $$dir/signoff/report.json 2>/dev/null); \
+	    and i["text"].startswith("BENCH FAIL")))' $$1/signoff/report.json 2>/dev/null; \
+	}; \
+	run_bench() { \
+	  root=$$(realpath $$1); \
+	  (cd $$root/src && signoff run $(HAND_MUTANT_CONFIG) --only bench --out $$root/signoff) > $$root/signoff.log 2>&1; \
+	  tail -n 1 $$root/signoff.log | cut -d' ' -f1-2; \
+	}; \
+	dir=$(HAND_MUTANT_DIR)/unpatched; \
+	rm -rf $$dir && mkdir -p $$dir/src && cp -r --parents $(HAND_MUTANT_SOURCES) $$dir/src || exit 1; \
+	verdict=$$(run_bench $$dir); \
+	if [ "$$verdict" != "SIGNOFF PARTIAL" ] || grep -q '^FAIL' $$dir/signoff.log; then \
+	  echo "hand-mutants: the unpatched copy does not pass its bench ($${verdict:-no verdict}), see $$dir/signoff.log"; \
+	  exit 1; \
+	fi; \
+	echo "unpatched copy: bench passed"; \
+	missed=0; \
+	for mutant in $(HAND_MUTANTS); do \
+	  name=$$(basename $$mutant .patch); \
+	  dir=$(HAND_MUTANT_DIR)/$$name; \
+	  rm -rf $$dir && mkdir -p $$dir && cp -r $(HAND_MUTANT_DIR)/unpatched/src $$dir/src \
+	    && patch -d $$dir/src -p1 --no-backup-if-mismatch < $$mutant > $$dir/patch.log 2>&1 \
+	    || { echo "ERROR  $$name: the mutant copy could not be made, see $$dir"; missed=$$((missed + 1)); continue; }; \
+	  verdict=$$(run_bench $$dir); \
+	  failing=$$(bench_failures $$dir); \
 	  if [ "$$verdict" = "SIGNOFF FAIL" ] && [ -n "$$failing" ]; then \
 	    echo "caught $$name: $$verdict, failing runs $$failing"; \
 	  else \
@@ -477,5 +493,5 @@ eco-hand-mutants: eco-src
 	    missed=$$((missed + 1)); \
 	  fi; \
 	done; \
-	echo "eco-hand-mutants: $$missed of $(words $(ECO_MUTANTS)) mutants not caught"; \
+	echo "hand-mutants: $$missed of $(words $(HAND_MUTANTS)) mutants not caught"; \
 	[ $$missed -eq 0 ]
