@@ -810,6 +810,116 @@ table hold the report lines, the diagnosis and the figures before and after.
      - release 1.3: SIGNOFF PASS, 29 passed; release 1.4: SIGNOFF PASS, 30
        passed, with the power goal, the record, ``[frozen]`` and the ECO's
        goals; own checks passed, 13 of 13 hand mutants caught (Sign-off)
+   * - u1
+     - 2026-12-21
+     - fresh clone of c41d400, ``make fold-proof``
+     - synthesis at release 1.4's revisions, equivalence
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 73,615 synth.
+     - proved equal to release 1.4's patched RTL at every output, ``scan_en``
+       free, 25.2 s (Fold of release 1.4 into release 2.0)
+   * - u2
+     - 2026-12-21
+     - release 1.4's patched RTL (185d0a3 and its patches), synthesized
+     - synthesis, equivalence
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 73,615 synth.
+     - proved equal to the folded RTL at revisions 0 and 1, 38.3 s
+   * - u3
+     - 2026-12-21
+     - both RTLs as references
+     - equivalence, refused
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - the checker refuses a reference as the candidate (exit 3)
+   * - u4
+     - 2026-12-21
+     - u1's netlist and reference, registers paired
+     - equivalence, no answer
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 73,615 synth.
+     - no answer, 32,066 registers without a partner
+   * - u5
+     - 2026-12-21
+     - folded RTL at revisions 1 and 1 (``BUILD`` ``0x112``)
+     - equivalence, failed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 73,103 synth.
+     - bad input: no answer after 1,073.5 s, no trace; the target fails
+   * - u6
+     - 2026-12-21
+     - u5 with the reset named
+     - equivalence, failed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 73,103 synth.
+     - no answer, search budget used up at 1,247 s
+   * - u7
+     - 2026-12-21
+     - files of 9b44ca7 before their commit, ``make hand-mutants``
+     - bench of 20 mutant copies
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 20 of 20 hand mutants caught, unpatched copy passed
+   * - u8
+     - 2026-12-21
+     - ``make hand-mutants`` on two patches that are not mutants
+     - bench, failed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - both reported as not caught (comment, syntax error)
+   * - u9
+     - 2026-12-21
+     - beff1a0's RTL at four channels, five vector sets of four channels
+     - RTL bench in the simulator
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - BENCH PASS on all five, ``BUILD`` ``0x014``; two sets not made by
+       the model
 
 Records
 -------
@@ -850,6 +960,9 @@ Records
 * Release 1.4: runs m1 to m4, f6, s9, f7, f8 and f9, the change, the spares used, the
   touched paths before and after, the GDS layers that differ and what
   failed on the way.
+* Fold of release 1.4 into release 2.0: runs u1 to u9, the proof of the
+  folded RTL against release 1.4's patched RTL, its failing case, the hand
+  mutants on the folded tree and the interface at four channels.
 
 ``doc/layout.png`` is the routed picture of release 1.4 (f6).
 ``runs/release_1_3_spares.png`` shows release 1.3's spare groups (green) west
