@@ -315,9 +315,10 @@ require-spare-patch: require-eco-patches
 	@[ -f $(SPARE_PATCH) ] || { echo "eco/ holds no spare patch ($(SPARE_PATCH)), so the routed database" \
 	  "cannot be changed; eco/README.rst says how one is written"; exit 1; }
 
-# release 2.0 folds release 1.4's patches into the source: the folded RTL, synthesized at release 1.4's
-# revisions, is held to release 1.4's patched RTL at every output with scan_en free. The release's sources
-# and patches come from its commit. FOLD_PARAMETERS="ALL_LAYER_REVISION=1 METAL_REVISION=1" must fail.
+# release 2.0 folds release 1.4's patches into the source: the folded two-channel RTL, synthesized at
+# release 1.4's revisions, is held to release 1.4's patched RTL at every output with scan_en free. The
+# release's sources and patches come from its commit. FOLD_PARAMETERS="ALL_LAYER_REVISION=1 METAL_REVISION=1"
+# must fail.
 FOLD_RELEASE = 185d0a3
 FOLD_PATCHES = eco/01_clip_flag_rtl.patch eco/02_clip_flag_bench.patch
 FOLD_PARAMETERS ?= ALL_LAYER_REVISION=0 METAL_REVISION=1
@@ -329,9 +330,11 @@ fold-proof: require-synth require-equivalence
 	for patch in $(FOLD_PATCHES); do \
 	  git show $(FOLD_RELEASE):$$patch | patch -d $(FOLD_DIR)/release_1_4 -p1 --no-backup-if-mismatch || exit 1; \
 	done
-	$(MAKE) --no-print-directory synth-recipe BUILD_DIR=$(FOLD_DIR)/fold TOP_PARAMETERS="$(FOLD_PARAMETERS)"
-	$(MAKE) --no-print-directory equivalence-recipe BUILD_DIR=$(FOLD_DIR)/fold NETLIST=$(FOLD_DIR)/fold/synth/$(TOP).v \
-	  EQUIVALENCE_DIR=$(FOLD_DIR)/equivalence RTL_FILES="$$(ls $(FOLD_DIR)/release_1_4/rtl/*.sv | sort | tr '\n' ' ')" REF_PARAMETERS= EQUIVALENCE_ALL_PORTS=1
+	$(MAKE) --no-print-directory synth-recipe TOP=aquarius_duc SCQAM_CHANNELS=2 BUILD_DIR=$(FOLD_DIR)/fold \
+	  TOP_PARAMETERS="$(FOLD_PARAMETERS)"
+	$(MAKE) --no-print-directory equivalence-recipe TOP=aquarius_duc SCQAM_CHANNELS=2 BUILD_DIR=$(FOLD_DIR)/fold \
+	  NETLIST=$(FOLD_DIR)/fold/synth/aquarius_duc.v EQUIVALENCE_DIR=$(FOLD_DIR)/equivalence \
+	  RTL_FILES="$$(ls $(FOLD_DIR)/release_1_4/rtl/*.sv | sort | tr '\n' ' ')" REF_PARAMETERS= EQUIVALENCE_ALL_PORTS=1
 
 # vector sets are made again in the copy, one process per set
 eco-src: require-eco-patches
