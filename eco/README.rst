@@ -2,9 +2,10 @@ Metal-only ECO
 ==============
 
 A metal-only ECO changes a routed database by wires and vias alone. The
-spare cells that the floorplan places (specification, Floorplan, Spare
-cells) take the new logic, and every cell, fill included, stays where it
-is. This folder holds the patches of the next ECO and holds none now.
+spare cells that the floorplan places (Aquarius-DUC specification,
+Floorplan, Spare cells) take the new logic, and every cell, fill included,
+stays where it is. This folder holds the patches of the next ECO and holds
+none now.
 
 Release 1.4 was the first metal-only ECO, on release 1.3's routed database.
 Release 2.0 folds its change into the source, so its RTL and bench patches,
