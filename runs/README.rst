@@ -920,6 +920,18 @@ table hold the report lines, the diagnosis and the figures before and after.
      - --
      - BENCH PASS on all five, ``BUILD`` ``0x014``; two sets not made by
        the model
+   * - u10
+     - 2026-12-21
+     - fresh clone of 09d5107, ``make fold-proof`` at revisions 1 and 1
+     - synthesis, equivalence, failed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 73,103 synth.
+     - bad input through the target: no answer after 819 s, make exit 2
 
 Records
 -------
@@ -960,7 +972,7 @@ Records
 * Release 1.4: runs m1 to m4, f6, s9, f7, f8 and f9, the change, the spares used, the
   touched paths before and after, the GDS layers that differ and what
   failed on the way.
-* Fold of release 1.4 into release 2.0: runs u1 to u9, the proof of the
+* Fold of release 1.4 into release 2.0: runs u1 to u10, the proof of the
   folded RTL against release 1.4's patched RTL, its failing case, the hand
   mutants on the folded tree and the interface at four channels.
 

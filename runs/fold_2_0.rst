@@ -84,11 +84,19 @@ Runs
      - as u1, with ``rst_n`` named as the reset, held 4 cycles
      - no answer, search budget used up
      - 1,247 s
+   * - u10
+     - as u5
+     - ``make fold-proof FOLD_PARAMETERS="ALL_LAYER_REVISION=1
+       METAL_REVISION=1"`` on a fresh clone of 09d5107
+     - no answer, the target fails (make exit 2)
+     - 819 s for the target
 
 Before the target was written, the pair of u1 also passed under the
 recipe's defaults (``scan_out`` removed, ``scan_en`` held at 0), with 48
 outputs and 842 compare points in 21.0 s, and with ``scan_en`` free in
-20.7 s. The checker's verdict lines of u1 and of the failing runs are kept
+20.7 s. The target passed again on a fresh clone of 09d5107 (36.4 s) and,
+with ``TOP=aquarius_duc4`` on the command line, on the files of 83637e0
+(38.0 s). The checker's verdict lines of u1 and of the failing runs are kept
 with the tools (Tools, Log excerpts). Only a pass of the checker counts, and
 the target fails on every other result.
 
@@ -98,8 +106,8 @@ What failed
 The bad input of u5 builds the folded RTL at the all-layer revision 1 and
 the metal revision 1, so ``BUILD`` reads ``0x112`` where release 1.4 reads
 ``0x102``. The proof failed, and ``make fold-proof
-FOLD_PARAMETERS="ALL_LAYER_REVISION=1 METAL_REVISION=1"`` ends with an
-error. It failed without a counterexample, though. The checker found no
+FOLD_PARAMETERS="ALL_LAYER_REVISION=1 METAL_REVISION=1"`` ended with an
+error (u10). It failed without a counterexample, though. The checker found no
 relation between the registers of the two designs and no trace that reaches
 the read of ``BUILD``, with 1,954 registers of the reference left unknown,
 and it asked for the reset to be named. Run u6 named it and used up its
