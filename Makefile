@@ -337,38 +337,68 @@ signoff: final views eco-views
 	$(MAKE) --no-print-directory eco-hand-mutants || status=1; \
 	exit $$status
 
-# ECO on the routed database of the tree: the patches in eco/ applied to a copy of the sources, the
-# copy synthesized with the same script, and the hand-written spare patch connected in the routed
-# database by wires alone; eco/README.rst says how the next ECO is made
-ECO_DIR = $(BUILD_DIR)/eco
+# metal-only ECO on the routed database in PNR_DIR: the patches in eco/ applied to a copy of the sources,
+# the copy synthesized with the same script, and the hand-written spare patch connected in the routed
+# database by wires alone. The ECO is built beside the layout it starts from (build/eco for build/pnr);
+# eco/README.rst says how one is written.
+ECO_DIR = $(patsubst %/,%,$(dir $(PNR_DIR)))/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PNR_DIR = $(ECO_DIR)/pnr
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SOURCES = $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.f tb/models/*.sv model/*.py)) design.json
+ECO_DESIGN = $(firstword $(wildcard designs/$(TOP).json) design.json)
+ECO_SOURCES = $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.f tb/models/*.sv model/*.py)) $(ECO_DESIGN)
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 SPARE_PATCH = eco/spare_patch.txt
 ECO_INPUTS = $(PNR_DIR)/final.odb $(PNR_DIR)/scan_chains.txt $(SPARE_PATCH) $(SDC_FILES) \
   flow/settings.tcl flow/scenes.tcl flow/spare_eco.tcl
-.PHONY: eco-src eco-synth eco eco-gds eco-final-timing eco-picture eco-region-picture eco-paths \
-  eco-paths-before eco-final eco-equivalence eco-views eco-own-checks eco-layers
+.PHONY: require-eco-patches require-spare-patch eco-src eco-synth eco eco-gds eco-final-timing eco-picture \
+  eco-region-picture eco-paths eco-paths-before eco-final eco-equivalence eco-views eco-own-checks eco-layers
+
+require-eco-patches:
+	@[ -n "$(ECO_PATCHES)" ] || { echo "eco/ holds no RTL patch (eco/*.patch), so there is no ECO to build;" \
+	  "eco/README.rst says how one is written"; exit 1; }
+
+require-spare-patch: require-eco-patches
+	@[ -f $(SPARE_PATCH) ] || { echo "eco/ holds no spare patch ($(SPARE_PATCH)), so the routed database" \
+	  "cannot be changed; eco/README.rst says how one is written"; exit 1; }
+
+# release 2.0 folds release 1.4's patches into the source: the folded two-channel RTL, synthesized at
+# release 1.4's revisions, is held to release 1.4's patched RTL at every output with scan_en free. The
+# release's sources and patches come from its commit. FOLD_PARAMETERS="ALL_LAYER_REVISION=1 METAL_REVISION=1"
+# must fail.
+FOLD_RELEASE = 185d0a3
+FOLD_PATCHES = eco/01_clip_flag_rtl.patch eco/02_clip_flag_bench.patch
+FOLD_PARAMETERS ?= ALL_LAYER_REVISION=0 METAL_REVISION=1
+FOLD_DIR = $(BUILD_DIR)/fold_proof
+.PHONY: fold-proof
+fold-proof: require-synth require-equivalence
+	rm -rf $(FOLD_DIR) && mkdir -p $(FOLD_DIR)/release_1_4
+	git archive $(FOLD_RELEASE) rtl model design.json | tar -x -C $(FOLD_DIR)/release_1_4
+	for patch in $(FOLD_PATCHES); do \
+	  git show $(FOLD_RELEASE):$$patch | patch -d $(FOLD_DIR)/release_1_4 -p1 --no-backup-if-mismatch || exit 1; \
+	done
+	$(MAKE) --no-print-directory synth-recipe TOP=aquarius_duc SCQAM_CHANNELS=2 BUILD_DIR=$(FOLD_DIR)/fold \
+	  TOP_PARAMETERS="$(FOLD_PARAMETERS)"
+	$(MAKE) --no-print-directory equivalence-recipe TOP=aquarius_duc SCQAM_CHANNELS=2 BUILD_DIR=$(FOLD_DIR)/fold \
+	  NETLIST=$(FOLD_DIR)/fold/synth/aquarius_duc.v EQUIVALENCE_DIR=$(FOLD_DIR)/equivalence \
+	  RTL_FILES="$$(ls $(FOLD_DIR)/release_1_4/rtl/*.sv | sort | tr '\n' ' ')" REF_PARAMETERS= EQUIVALENCE_ALL_PORTS=1
 
 # vector sets are made again in the copy, one process per set
-eco-src:
-	@[ -n "$(ECO_PATCHES)" ] || { echo "eco-src: there is no patch in eco/, so there is no ECO to build"; exit 1; }
+eco-src: require-eco-patches
 	$(call run_stage,eco_src,$(ECO_SOURCES) $(ECO_PATCHES) flow/eco_design.py,$(ECO_DIR)/design.json,\
 	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests && cp -r --parents $(ECO_SOURCES) $(ECO_SRC) \
 	  && cp -r tests/cases $(ECO_SRC)/tests/cases \
 	  && for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done \
-	  && sets=$$($(PYTHON) flow/eco_design.py --sets $(ECO_SRC)/design.json) && pids= \
+	  && sets=$$($(PYTHON) flow/eco_design.py --sets $(ECO_SRC)/$(ECO_DESIGN)) && pids= \
 	  && for set in $$sets; do (cd $(ECO_SRC) && $(PYTHON) model/scenarios.py --run $$set) & pids="$$pids $$!"; done \
 	  && for pid in $$pids; do wait $$pid || exit 1; done \
-	  && $(PYTHON) flow/eco_design.py $(ECO_SRC)/design.json $(ECO_DIR)/design.json)
+	  && $(PYTHON) flow/eco_design.py --root $(ECO_SRC) $(ECO_SRC)/$(ECO_DESIGN) $(ECO_DIR)/design.json)
 
 eco-synth: eco-src require-synth
 	$(call run_stage,eco_synth,$(ECO_RTL_FILES) $(SDC_FILES) $(wildcard tools/synth.tcl tools/tools.mk),\
 	  $(ECO_DIR)/synth/$(TOP).v,$(MAKE) --no-print-directory synth-recipe BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)")
 
-eco: route require-pnr
+eco: require-spare-patch route require-pnr
 	$(call run_stage,eco,$(ECO_INPUTS),$(ECO_PNR_DIR)/final.odb $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v \
 	  $(ECO_PNR_DIR)/eco_edited.v $(ECO_PNR_DIR)/eco_change.tcl $(ECO_PNR_DIR)/scan_chains.txt,\
 	  mkdir -p $(ECO_PNR_DIR) && cp $(PNR_DIR)/scan_chains.txt $(ECO_PNR_DIR)/scan_chains.txt \
@@ -415,7 +445,7 @@ eco-paths-before: eco final_timing
 	@tail -n 1 $(ECO_PNR_DIR)/reports/eco_paths_before.txt
 
 # the GDS layers whose shapes differ between the release and the ECO: the masks that the ECO makes again
-eco-layers: gds eco-gds
+eco-layers: require-spare-patch gds eco-gds
 	$(PYTHON) flow/gds_layers.py $(PNR_DIR)/final.gds $(ECO_PNR_DIR)/final.gds > $(ECO_PNR_DIR)/reports/gds_layers.txt
 	@cat $(ECO_PNR_DIR)/reports/gds_layers.txt
 
@@ -468,28 +498,44 @@ check-transport-spacing-selftest:
 check-abstract-selftest:
 	$(PYTHON) tests/cases/abstract_compare/run_cases.py
 
-# hand mutants of the ECO's new logic: each patch in eco/mutants is applied to a copy of the patched sources,
-# whose bench the ECO's sign-off configuration runs. A mutant counts as caught only when the verdict is a
-# failure and bench runs of report.json fail with BENCH FAIL, so a copy that does not build is not a catch.
-ECO_MUTANT_DIR = $(BUILD_DIR)/eco_mutants
-ECO_MUTANTS = $(sort $(wildcard eco/mutants/*.patch))
-.PHONY: eco-hand-mutants
-eco-hand-mutants: eco-src
-	@[ -n "$(ECO_MUTANTS)" ] || { echo "eco-hand-mutants: there is no mutant in eco/mutants"; exit 1; }
-	@missed=0; \
-	for mutant in $(ECO_MUTANTS); do \
-	  name=$$(basename $$mutant .patch); \
-	  dir=$(ECO_MUTANT_DIR)/$$name; \
-	  rm -rf $$dir && mkdir -p $$dir && cp -r $(ECO_SRC) $$dir/src \
-	    && patch -d $$dir/src -p1 --no-backup-if-mismatch < $$mutant > $$dir/patch.log 2>&1 \
-	    && $(PYTHON) flow/eco_design.py $$dir/src/design.json $$dir/design.json \
-	    || { echo "ERROR  $$name: the mutant copy could not be made, see $$dir"; missed=$$((missed + 1)); continue; }; \
-	  signoff run signoff/aquarius_duc_eco.toml -D eco_dir=$$dir --only bench --out $$dir/signoff \
-	    > $$dir/signoff.log 2>&1; \
-	  verdict=$$(tail -n 1 $$dir/signoff.log | cut -d' ' -f1-2); \
-	  failing=$$($(PYTHON) -c 'import json, sys; items = json.load(open(sys.argv[1]))["checks"]["bench"]["items"]; \
+# hand mutants of the CLIP flag and the BUILD fields: each patch in tests/mutants is applied to a copy of the
+# tree, and the sign-off runs that copy's bench from the copy's root. The unpatched copy must pass first.
+# A mutant counts as caught only when the verdict is a failure and bench runs of report.json fail with
+# BENCH FAIL, so a copy that does not build is not a catch.
+HAND_MUTANT_DIR = $(BUILD_DIR)/hand_mutants
+HAND_MUTANTS = $(sort $(wildcard tests/mutants/*.patch))
+HAND_MUTANT_CONFIG ?= signoff/$(TOP).toml
+HAND_MUTANT_SOURCES = rtl tb model tests/cases design.json designs signoff doc/specification.rst
+.PHONY: hand-mutants
+hand-mutants:
+	@[ -n "$(HAND_MUTANTS)" ] || { echo "hand-mutants: there is no mutant in tests/mutants"; exit 1; }
+	@bench_failures() { \
+	  $(PYTHON) -c 'import json, sys; items = json.load(open(sys.argv[1]))["checks"]["bench"]["items"]; \
 	    print(" ".join(i["name"][4:] for i in items if i["name"].startswith("run/") and i["status"] == "fail" \
-	    and i["text"].startswith("BENCH FAIL")))' $$dir/signoff/report.json 2>/dev/null); \
+	    and i["text"].startswith("BENCH FAIL")))' $$1/signoff/report.json 2>/dev/null; \
+	}; \
+	run_bench() { \
+	  root=$$(realpath $$1); \
+	  (cd $$root/src && signoff run $(HAND_MUTANT_CONFIG) --only bench --out $$root/signoff) > $$root/signoff.log 2>&1; \
+	  tail -n 1 $$root/signoff.log | cut -d' ' -f1-2; \
+	}; \
+	dir=$(HAND_MUTANT_DIR)/unpatched; \
+	rm -rf $$dir && mkdir -p $$dir/src && cp -r --parents $(HAND_MUTANT_SOURCES) $$dir/src || exit 1; \
+	verdict=$$(run_bench $$dir); \
+	if [ "$$verdict" != "SIGNOFF PARTIAL" ] || grep -q '^FAIL' $$dir/signoff.log; then \
+	  echo "hand-mutants: the unpatched copy does not pass its bench ($${verdict:-no verdict}), see $$dir/signoff.log"; \
+	  exit 1; \
+	fi; \
+	echo "unpatched copy: bench passed"; \
+	missed=0; \
+	for mutant in $(HAND_MUTANTS); do \
+	  name=$$(basename $$mutant .patch); \
+	  dir=$(HAND_MUTANT_DIR)/$$name; \
+	  rm -rf $$dir && mkdir -p $$dir && cp -r $(HAND_MUTANT_DIR)/unpatched/src $$dir/src \
+	    && patch -d $$dir/src -p1 --no-backup-if-mismatch < $$mutant > $$dir/patch.log 2>&1 \
+	    || { echo "ERROR  $$name: the mutant copy could not be made, see $$dir"; missed=$$((missed + 1)); continue; }; \
+	  verdict=$$(run_bench $$dir); \
+	  failing=$$(bench_failures $$dir); \
 	  if [ "$$verdict" = "SIGNOFF FAIL" ] && [ -n "$$failing" ]; then \
 	    echo "caught $$name: $$verdict, failing runs $$failing"; \
 	  else \
@@ -497,5 +543,5 @@ eco-hand-mutants: eco-src
 	    missed=$$((missed + 1)); \
 	  fi; \
 	done; \
-	echo "eco-hand-mutants: $$missed of $(words $(ECO_MUTANTS)) mutants not caught"; \
+	echo "hand-mutants: $$missed of $(words $(HAND_MUTANTS)) mutants not caught"; \
 	[ $$missed -eq 0 ]
