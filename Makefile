@@ -30,9 +30,10 @@ endif
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 OPENROAD ?= openroad
 
-NETLIST ?= $(BUILD_DIR)/synth/$(TOP).v
-SDC_FILE ?= constraints/$(CORE_TOP).func.sdc
-PNR_DIR ?= $(BUILD_DIR)/pnr
+# set here and not taken from the environment, since a make of one configuration exports them to the make of the other
+NETLIST = $(BUILD_DIR)/synth/$(TOP).v
+SDC_FILE = constraints/$(CORE_TOP).func.sdc
+PNR_DIR = $(BUILD_DIR)/pnr
 LOG_DIR = $(PNR_DIR)/logs
 STAMP_DIR = $(BUILD_DIR)/stamps
 
@@ -270,14 +271,14 @@ CHECK_NETLIST = $(firstword $(wildcard $(PNR_DIR)/final.v) $(PNR_DIR)/place.v)
 
 # scan shift through the twelve chains of the routed netlist, else the placed one
 check-scan-shift:
-	CHECK_DIR=$(CHECK_DIR) SIM_RUN="$(SIM_RUN)" checks/scan_shift.sh $(CHECK_NETLIST) $(PNR_DIR)/scan_chains.txt
+	DUT_TOP=$(TOP) CHECK_DIR=$(CHECK_DIR) SIM_RUN="$(SIM_RUN)" checks/scan_shift.sh $(CHECK_NETLIST) $(PNR_DIR)/scan_chains.txt
 
 # outputs known from the reset on, in the synthesized netlist and in the RTL
 XPROP_RTL_DIR ?= rtl
 check-reset-xprop:
 	@status=0; \
-	CHECK_DIR=$(CHECK_DIR) SIM_RUN="$(SIM_RUN)" checks/reset_xprop.sh $(SYNTH_DIR)/$(TOP).v || status=1; \
-	CHECK_DIR=$(CHECK_DIR) SIM_RUN="$(SIM_RUN)" checks/reset_xprop.sh --rtl $(XPROP_RTL_DIR) || status=1; \
+	DUT_TOP=$(TOP) CHECK_DIR=$(CHECK_DIR) SIM_RUN="$(SIM_RUN)" checks/reset_xprop.sh $(SYNTH_DIR)/$(TOP).v || status=1; \
+	DUT_TOP=$(TOP) CHECK_DIR=$(CHECK_DIR) SIM_RUN="$(SIM_RUN)" checks/reset_xprop.sh --rtl $(XPROP_RTL_DIR) || status=1; \
 	exit $$status
 
 # clock arrival at the registers and SRAMs of the routed layout, else of the clock tree, at both corners
@@ -320,22 +321,45 @@ own-checks: final
 	$(MAKE) --no-print-directory check-clock-tree || status=1; \
 	exit $$status
 
-# the sign-off command and the own checks on release 1.3, the layout of the tree, and on release 1.4, its
-# ECO; the two sign-off runs go one after the other, since together they need more memory than the
-# build machine's 47 GB (the second was killed in run f7)
-SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/aquarius_duc
-SIGNOFF_ECO_OUT ?= $(BUILD_DIR)/signoff/aquarius_duc_eco
-signoff: final views eco-views
-	@$(dry_run_stop) status=0; mkdir -p $(BUILD_DIR)/signoff; \
-	signoff run signoff/aquarius_duc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
-	  > $(BUILD_DIR)/signoff/aquarius_duc.log 2>&1 || status=1; \
-	signoff run signoff/aquarius_duc_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) \
-	  > $(BUILD_DIR)/signoff/aquarius_duc_eco.log 2>&1 || status=1; \
-	cat $(BUILD_DIR)/signoff/aquarius_duc.log $(BUILD_DIR)/signoff/aquarius_duc_eco.log; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-hand-mutants || status=1; \
+# both configurations from the RTL to GDS and views, one after the other, then the sign-off command on each,
+# one at a time, since two runs side by side need more than the build machine's 47 GB (run f7); then the
+# own checks of both layouts and of their bad inputs, the hand mutants, the derivative's power with two
+# channels idle, and the proof of release 1.4's fold
+CONFIGURATIONS = aquarius_duc aquarius_duc4
+SIGNOFF_DIR = build/signoff
+signoff:
+	@$(dry_run_stop) status=0; mkdir -p $(SIGNOFF_DIR); \
+	for top in $(CONFIGURATIONS); do \
+	  $(MAKE) --no-print-directory views TOP=$$top || exit 1; \
+	done; \
+	for top in $(CONFIGURATIONS); do \
+	  signoff run signoff/$$top.toml --out $(SIGNOFF_DIR)/$$top $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/$$top.log 2>&1 || status=1; \
+	  cat $(SIGNOFF_DIR)/$$top.log; \
+	done; \
+	for top in $(CONFIGURATIONS); do \
+	  $(MAKE) --no-print-directory own-checks TOP=$$top || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-own-selftest || status=1; \
+	$(MAKE) --no-print-directory hand-mutants || status=1; \
+	$(MAKE) --no-print-directory idle-power || status=1; \
+	$(MAKE) --no-print-directory fold-proof || status=1; \
 	exit $$status
+
+# the derivative on the two-channel workload, with SC-QAM channels 2 and 3 never started, against the
+# two-channel block's sign-off run on the same traffic: the sign-off's own power step, corner and
+# activity method, with the idle run as the workload
+IDLE_POWER_RUN = +test=idle_channels +case_dir=tests/cases/duc4
+IDLE_POWER_OUT = $(SIGNOFF_DIR)/aquarius_duc4_idle
+IDLE_POWER_MAX_EXCESS = 3
+.PHONY: idle-power
+idle-power:
+	@$(dry_run_stop) [ -f $(SIGNOFF_DIR)/aquarius_duc/report.json ] \
+	  || { echo "idle power: no sign-off run of aquarius_duc in $(SIGNOFF_DIR) to compare with"; exit 1; }; \
+	signoff run signoff/aquarius_duc4.toml --only power -D "power_workload=$(IDLE_POWER_RUN)" \
+	  --out $(IDLE_POWER_OUT) > $(IDLE_POWER_OUT).log 2>&1 || { tail -n 5 $(IDLE_POWER_OUT).log; exit 1; }; \
+	$(PYTHON) flow/power_breakdown.py $(IDLE_POWER_OUT) --compare $(SIGNOFF_DIR)/aquarius_duc \
+	  --max-excess $(IDLE_POWER_MAX_EXCESS) > $(SIGNOFF_DIR)/idle_power.txt; status=$$?; \
+	tail -n 1 $(SIGNOFF_DIR)/idle_power.txt; exit $$status
 
 # metal-only ECO on the routed database in PNR_DIR: the patches in eco/ applied to a copy of the sources,
 # the copy synthesized with the same script, and the hand-written spare patch connected in the routed

@@ -9,23 +9,20 @@ export NUM_THREADS=${NUM_THREADS:-4}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 mkdir -p "$LOG_DIR"
 
-passed=0
-failed=0
-flow_passed=false
+RESULTS=$LOG_DIR/results.txt
+: > "$RESULTS"
 
-# $1 step name, then the command; its output goes to the step's log
+# $1 step name, then the command; its output goes to the step's log and its verdict to the results
 step() {
   local name=$1
   shift
   local log=$LOG_DIR/$name.log
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s, $log)"
+    echo "PASS $name ($((SECONDS - start)) s, $log)" | tee -a "$RESULTS"
     return 0
   fi
-  failed=$((failed + 1))
-  echo "FAIL $name ($((SECONDS - start)) s, $log)"
+  echo "FAIL $name ($((SECONDS - start)) s, $log)" | tee -a "$RESULTS"
   return 1
 }
 
@@ -61,29 +58,17 @@ sys.exit(1 if missed or not report["checks"] else 0)
 EOF
 }
 
-# a step that needs the flow's layout fails when the flow did not finish, so that nothing older is judged
-after_flow() {
-  if [ "$flow_passed" != true ]; then
-    echo "not run: the flow step failed, so there is no placed layout of this checkout"
-    return 1
-  fi
-  "$@"
-}
-
-function_checks() {
-  signoff_verdict signoff/aquarius_duc.toml build/signoff-ci "PARTIAL|OPEN" --only lock,design,bench,coverage,mutants
-}
-
-early_checks() {
-  signoff_verdict signoff/aquarius_duc.toml build/signoff-early "PARTIAL" --early build/pnr/place.def
+build_dir() {
+  if [ "$1" = aquarius_duc ]; then echo build; else echo "build/$1"; fi
 }
 
 own_checks() {
-  local status=0
-  "$PYTHON" checks/vt_share.py build/pnr/place.def || status=1
-  "$PYTHON" checks/pd_latency.py build/synth/aquarius_duc.v || status=1
-  "$PYTHON" checks/pd_latency.py build/pnr/place.def || status=1
-  "$PYTHON" checks/transport_spacing.py build/pnr/place.def || status=1
+  local top=$1 build status=0
+  build=$(build_dir "$top")
+  "$PYTHON" checks/vt_share.py "$build/pnr/place.def" || status=1
+  "$PYTHON" checks/pd_latency.py "$build/synth/$top.v" || status=1
+  "$PYTHON" checks/pd_latency.py "$build/pnr/place.def" || status=1
+  "$PYTHON" checks/transport_spacing.py "$build/pnr/place.def" || status=1
   return $status
 }
 
@@ -97,17 +82,39 @@ own_check_cases() {
   return $status
 }
 
+# one configuration: its function checks, then the flow through placement and what needs the placed
+# layout, which is not judged when the flow did not finish, so that nothing older is judged
+configuration() {
+  local top=$1 build
+  build=$(build_dir "$top")
+  step "$top-function-checks" signoff_verdict "signoff/$top.toml" "build/signoff-ci-$top" "PARTIAL|OPEN" \
+    --only lock,design,bench,coverage,mutants
+  if step "$top-flow" make --no-print-directory ci-flow TOP="$top"; then
+    step "$top-equivalence" make --no-print-directory equivalence-ci TOP="$top"
+    step "$top-early-checks" signoff_verdict "signoff/$top.toml" "build/signoff-early-$top" "PARTIAL" \
+      --early "$build/pnr/place.def"
+    step "$top-own-checks" own_checks "$top"
+  else
+    for name in equivalence early-checks own-checks; do
+      echo "FAIL $top-$name (not run: the flow step failed, so there is no placed layout of this checkout)" \
+        | tee -a "$RESULTS"
+    done
+  fi
+}
+
 start=$SECONDS
 
-step function-checks function_checks
-step fold-proof make fold-proof
-step flow make ci-flow && flow_passed=true
-step equivalence after_flow make equivalence-ci
-step early-checks after_flow early_checks
-step own-checks after_flow own_checks
+# the two configurations side by side, each flow on NUM_THREADS threads
+configuration aquarius_duc &
+two_channels=$!
+configuration aquarius_duc4 &
+four_channels=$!
+wait $two_channels $four_channels
 step own-check-cases own_check_cases
 step dry-run bash tests/dry_run.sh
 
+passed=$(grep -c '^PASS' "$RESULTS")
+failed=$(grep -c '^FAIL' "$RESULTS")
 echo "ci: $((SECONDS - start)) s, logs in $LOG_DIR"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]

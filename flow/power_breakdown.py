@@ -64,9 +64,11 @@ def main():
     parser.add_argument('--idle', type=float, default=0.01,
                         help='output toggle share under which a register counts as holding')
     parser.add_argument('--compare', help='an earlier run to compare with')
+    parser.add_argument('--max-excess', type=float,
+                        help='with --compare, fail when this run takes more than this percentage over the earlier one')
     arguments = parser.parse_args()
     if arguments.compare:
-        return compare(arguments.compare, arguments.run, arguments.registers)
+        return compare(arguments.compare, arguments.run, arguments.registers, arguments.max_excess)
 
     report = json.load(open(f'{arguments.run}/report.json'))
     figures = report['figures']
@@ -210,7 +212,7 @@ def kinds_and_registers(run):
     return report['figures'], kinds, registers
 
 
-def compare(before_run, after_run, rows):
+def compare(before_run, after_run, rows, max_excess=None):
     before_figures, before_kinds, before_registers = kinds_and_registers(before_run)
     after_figures, after_kinds, after_registers = kinds_and_registers(after_run)
     print('Sign-off groups (mW): before, after, change')
@@ -231,11 +233,18 @@ def compare(before_run, after_run, rows):
     print(f'Registers and macros with the largest change, first {rows} (mW): before, after, change')
     print()
     names = set(before_registers) | set(after_registers)
-    ranked = sorted(names, key=lambda name: after_registers[name] - before_registers[name])
+    ranked = sorted(names, key=lambda name: -abs(after_registers[name] - before_registers[name]))
     for name in ranked[:rows]:
         print(f'- ``{name}``: {before_registers[name] * 1e3:.3f}, {after_registers[name] * 1e3:.3f}, '
               f'{(after_registers[name] - before_registers[name]) * 1e3:+.3f}')
-    return 0
+    if max_excess is None:
+        return 0
+    excess = 100.0 * (after_figures['power_mw'] / before_figures['power_mw'] - 1.0)
+    verdict = 'PASS' if excess <= max_excess else 'FAIL'
+    print()
+    print(f'{verdict} power excess {excess:+.2f}% ({after_figures["power_mw"]:.3f} against '
+          f'{before_figures["power_mw"]:.3f} mW, at most {max_excess:+.2f}%)')
+    return 0 if verdict == 'PASS' else 1
 
 
 if __name__ == '__main__':

@@ -44,3 +44,11 @@ reason = "synthesis folds the constant coefficient bits of the composite interpo
 [[goal]]
 figure = "die_area_um2"
 max = 39676.2624
+
+# the run whose activity gives power; the idle-channel comparison (make idle-power) plays the two-channel
+# workload on the derivative instead
+[vars]
+power_workload = "+test=workload +case_dir=tests/cases/duc4"
+
+[power]
+workload = "$power_workload"
