@@ -1150,8 +1150,10 @@ base's margin of 1.08 um on every side.
 
 The derivative departs from the 5:1 outline. The strip's height is set by
 the gap between its neighbours and by the capture SRAMs, and 52% fixes the
-area, so the length, and with it the ratio, takes the growth. A 5:1 outline
-at 52% would need 326 rows, which the gap does not allow.
+area, so the length, and with it the ratio, takes the growth. A 5:1 core
+at 52%, sized by the floorplan's own rule from the same netlist, would be
+325 rows (87.75 um) by 8,126 sites (438.80 um), 3.51 um higher than the
+gap allows. The ratio is taken on the core, as the base's 4.99:1 is.
 
 Every west and east pin keeps release 1.0's height, layer and order, on
 the same edge and the same distance inside it, and the north and south

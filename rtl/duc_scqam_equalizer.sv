@@ -322,7 +322,7 @@ module duc_scqam_equalizer #(
       tap_ram_we <= 1'b1;
       tap_ram_addr <= sweep_address;
     end else if (read_running) begin
-      tap_ram_ce <= 1'b1;
+      tap_ram_ce <= job_active;
       tap_ram_we <= 1'b0;
       tap_ram_addr <= {job_bank, read_index[4:1]};
     end else if (access_start) begin
@@ -345,6 +345,8 @@ module duc_scqam_equalizer #(
 
   // history RAM port
   // an even symbol is written low with a zero upper half, an odd one high beside its partner
+  // Records of a channel that is not running touch neither RAM and give a zero symbol. Their data never
+  // reaches the DAC, since a run starts from a count of zero and the CIC passes only running channels.
   always_ff @(posedge clk) begin
     if (reset) begin
       history_ram_ce <= 1'b0;
@@ -355,11 +357,11 @@ module duc_scqam_equalizer #(
       history_ram_we <= 1'b1;
       history_ram_addr <= sweep_address;
     end else if (sq_valid) begin
-      history_ram_ce <= 1'b1;
-      history_ram_we <= 1'b1;
+      history_ram_ce <= sq_active;
+      history_ram_we <= sq_active;
       history_ram_addr <= {sq_channel, symbol_position[4:1]};
     end else if (read_running) begin
-      history_ram_ce <= 1'b1;
+      history_ram_ce <= job_active;
       history_ram_we <= 1'b0;
       history_ram_addr <= {job_channel, read_position[4:1]};
     end else begin
@@ -371,7 +373,7 @@ module duc_scqam_equalizer #(
   always_ff @(posedge port_clk) begin
     if (reset || sweeping) begin
       history_ram_wdata <= '0;
-    end else if (sq_valid) begin
+    end else if (sq_valid && sq_active) begin
       if (symbol_position[0]) begin
         history_ram_wdata <= {16'd0, sq_data, record_partner};
       end else begin
@@ -402,7 +404,7 @@ module duc_scqam_equalizer #(
       read_last <= {read_last[1:0], read_index == 5'(TAPS - 1)};
       read_tap_high <= {read_tap_high[1:0], read_index[0]};
       read_history_high <= {read_history_high[1:0], read_position[0]};
-      read_masked <= {read_masked[1:0], read_index > job_count};
+      read_masked <= {read_masked[1:0], read_index > job_count || !job_active};
     end
   end
 
