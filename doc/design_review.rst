@@ -50,6 +50,21 @@ when it was read, so the reading came after the patch, not before it. The
 reader proved the patched cones against the patched RTL with a SAT solver
 of its own and timed the trial.
 
+D1 to D4 and the watch item W1 come from a reading of release 2.0's plan
+(the fold of release 1.4 and the four-channel derivative) before its design
+work, by a reader who worked its cases through the plan and the project's
+documents. The plan's fixes went into the specification, the Makefile and
+the sign-off configurations.
+
+R63 to R65 are findings of the review of releases 1.3 and 1.4, fixed or
+traced for release 2.0.
+
+R66 to R68 come from a reading of the folded interface description and of
+the derivative's floorplan and outline derivation (specification,
+Floorplan, Four-channel derivative), by a reader with no part in them. The
+derivative's first trial layouts (runs d1 to d8) had been made when it was
+read, so the reading came after them and before release 2.0's release run.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 8 30 24
@@ -645,6 +660,117 @@ from ``ta + 24`` to ``ta + 12``. R11 came from the trial route itself.
      - note
      - Stated in the integration notes.
      - documents only
+
+   * - D1
+     - The fold's proof could not be run as planned. ``BUILD`` is one word
+       of the read multiplexer, so an exception for ``BUILD[7:4]`` would
+       waive bits 7:4 of every answer word, ``FLAGS[6]`` among them, and
+       with the all-layer field at 1 the folded RTL reads 0x012 against
+       release 1.4's 0x102.
+     - major
+     - Both revisions are parameters of the top. The folded RTL at two
+       channels, all-layer revision 0 and metal revision 1 is proved equal to
+       release 1.4's patched RTL with no exception and no output removed.
+     - ``make fold-proof``, runs u1 (equivalent) and u5, u10 (all-layer
+       revision 1: not proved, the target fails), run record ``fold_2_0``
+   * - D2
+     - The release 1.1 bench and sets left the lock on an argument from the
+       fold, which changes sets but not the bench.
+     - minor
+     - The bench leaves the lock because it must reach the four-channel
+       design. One bench source serves both configurations (a define picks
+       the top), and each configuration has its own sets. The fold changed
+       5 of the 26 two-channel sets (those that read ``BUILD``) and added
+       ``clip_flag``, not 18 as the plan estimated.
+     - bench, gate-level and coverage runs of both configurations in the
+       sign-off, run record ``bench_duc4``
+   * - D3
+     - The releases table's rebuild commands fail the lock check on every
+       older commit, since the lock now also holds the derivative's limits
+       file, which those commits lack.
+     - minor
+     - The README says how an older release is judged: against the limits of
+       its own commit, with the derivative's limits file copied in beside
+       them.
+     - lock check on a checkout of release 1.4's commit 185d0a3: fails
+       without the file (1 of 2 locked files missing), passes with it
+   * - D4
+     - Nothing locked held the derivative's outline, so a die stretched to
+       480 um would pass every locked check.
+     - minor
+     - The locked limits bound ``die_area_um2`` at 40,000 from the start; the
+       exact die, 39,676.2624 um2, is a goal in the derivative's sign-off
+       configuration from its outline freeze. The specification states why
+       the 5:1 ratio cannot hold.
+     - sign-off ``goals``; the floorplan check (312 rows, pin places and
+       heights against release 1.1's pin table) with its bad-input cases
+   * - W1
+     - Watch item: the ``rst_n`` path, held by a maximum delay that ignores
+       clock latency, had 19.3 ps at 420 um and loses slack one for one with
+       insertion delay.
+     - watch
+     - Measured at the derivative's first clock tree: -41.8 ps with the
+       SC-QAM SRAMs at the base's share of the strip, -15.1 ps with them at
+       170 um, and +30.0 ps after routing.
+     - runs d1, d3 and d8, run record ``derivative_layout``; sign-off
+       ``slack``
+   * - R63
+     - A dry run of ``make signoff`` started both sign-off runs (run f8's
+       first start). GNU make runs a recipe line that names ``$(MAKE)``
+       under ``-n``, ``-t`` and ``-q``.
+     - minor
+     - Such lines begin with a guard that ends them in a dry run.
+       ``tests/dry_run.sh`` runs every target under ``-n``, ``-n -j4``,
+       ``--dry-run``, ``-t`` and ``-q`` with stub commands and fails on any
+       call or written file.
+     - run record ``dry_run`` (176 of 295 calls failed on the old Makefile,
+       none of 320 now); CI step ``dry-run``
+   * - R64
+     - Repair warns about the spare tie cells in every stage, so a warning
+       about a tie of the design's own logic would not stand out.
+     - minor
+     - Each stage checks its database (no own tie drives more than one pin,
+       no more spare ties than the floorplan made) and its log (every such
+       warning names a spare tie and counts no more than the spare ties that
+       drive pins).
+     - run record ``tie_warnings``, ``make check-tie-selftest`` in CI
+   * - R65
+     - Release 1.3 had 176 hold buffers on the coefficient chain's transport
+       stages, where release 1.2 had none.
+     - note
+     - Traced: the 160 spare registers, as extra sinks, change the upper
+       levels of the clock tree, and stages 2 and 3 of the chain land on
+       branches that share only the tree's top, with 41 ps of skew. Placement
+       and step length are unchanged by the spares. Hanging the spare clocks
+       on leaf nets after the tree cut the buffers to 12 but broke the SRAM
+       clock slew limit (64.1 ps against 60), so the flow is unchanged.
+     - run record ``release_2_0``, Hold buffers
+   * - R66
+     - Nothing held the derivative's power with idle channels. A channel
+       that is not running still gets a record at each read slot, and each
+       record started 24 tap reads, a history write and 24 history reads.
+     - minor
+     - The idle-channel power is an own check of ``make signoff`` (``make
+       idle-power``, at most 3% over the two-channel block). Records of a
+       channel that is not running no longer touch the SC-QAM RAMs.
+     - ``make idle-power``, run record ``release_2_0``, Idle channels
+   * - R67
+     - The derivative's specification said a 5:1 outline at 52% would need
+       326 rows; the floorplan's own sizing gives 325.
+     - note
+     - Stated as 325 rows (87.75 um) by 8,126 sites, with the ratio taken on
+       the core.
+     - documents only
+   * - R68
+     - The plan's figures were for a shorter core (448 um, die 38,900 um2).
+       At 457.056 um the clip chain's longest step is 96.1 um, close to the
+       100 um rule, and the die is 323.7 um2 under the locked 40,000.
+     - note
+     - The specification gives the measured outline. A later growth of the
+       west end must keep the clip chain's steps under 100 um, since its
+       stage count is visible at the interface.
+     - ``checks/transport_spacing.py`` and the die-area goal on every
+       derivative layout
 
 One proposal was not adopted: that the project drop its own clock skew and
 insertion-delay measurement in favour of the sign-off command's figures.
