@@ -61,6 +61,46 @@ netlist and parasitics are new. A spare register of release 1.3 now holds
 ``CLIP``, so scan patterns made for release 1.3 capture different data and
 must be made again for release 1.4.
 
+Release 2.0 rebuilds the block from one source in two configurations,
+which can sit in one library. ``aquarius_duc`` is the two-channel block in
+release 1.0's outline and pins, with release 1.4's function folded in, so
+every mask is new. ``aquarius_duc4`` carries four SC-QAM channels, and every
+hand-off view names it ``aquarius_duc4`` (GDS top cell, LEF macro, Liberty
+cell, netlist module). ``make views TOP=aquarius_duc4`` builds its views
+into ``build/aquarius_duc4/views``. For the chip the derivative has the
+same two edges in a longer slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``aquarius_duc``
+     - ``aquarius_duc4``
+   * - die
+     - 422.172 x 86.400 um
+     - 459.216 x 86.400 um
+   * - west pins
+     - release 1.0's places
+     - the same places
+   * - east pins
+     - release 1.0's places
+     - release 1.0's heights and order, 37.044 um further east
+   * - north and south edges
+     - no pins
+     - no pins
+   * - ``BUILD``
+     - 0x012
+     - 0x014
+
+Both have the same ports, registers, latencies and supply pair. On its own
+workload at TT, with all four SC-QAM channels at 5.12 Msym/s and both OFDMA
+channels, the derivative takes more power than the two-channel block on its
+workload, and with SC-QAM channels 2 and 3 left idle it takes more than the
+two-channel block on the same traffic (README, targets table and open
+items, with the runs). The scan chains of the derivative are longer (12
+chains of its own length), so scan patterns are made for each
+configuration.
+
 ASAP7 has one set of extraction rules, so one SPEF serves the SS, TT and FF
 corners. The timing models are written from the functional hand-off
 constraints without the input driving cells, which the chip's own drivers
@@ -276,8 +316,11 @@ the predistorter clipped since it was last written. Firmware reads it over a
 known stretch of traffic, clears it with any write, and backs the channel
 gains off while it grows. From release 1.4, ``CLIP`` in ``FLAGS`` is set
 with the same samples, so the ``FLAGS`` read that firmware already makes
-shows clipping, and ``BUILD[11:8]`` reads 1, which tells release 1.4 from
-1.3. A capture is armed through ``CAP_CTRL`` with
+shows clipping. ``BUILD`` tells the layouts apart (Aquarius-DUC interface,
+``BUILD``): 0x002 in releases 1.0 to 1.3, 0x102 in release 1.4 (metal
+revision 1), and from release 2.0 the channel count with the all-layer
+revision 1, 0x012 for ``aquarius_duc`` and 0x014 for ``aquarius_duc4``. A
+capture is armed through ``CAP_CTRL`` with
 ``FB_OFFSET`` equal to the loop delay from ``dac_data`` to ``fb_data``.
 Capture memory reads are valid once ``CAP_STATUS`` shows done.
 
