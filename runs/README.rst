@@ -924,7 +924,7 @@ table hold the report lines, the diagnosis and the figures before and after.
      - 95,270
      - d6 byte for byte; abstract passed with the east edge 37.044 um further
        east; scan shift and reset checks fail on the bench's module name
-   * - b1
+   * - b2
      - 2026-12-21
      - two channels, flow of e1490b9 uncommitted, ``make final``
      - synthesis to GDS, equivalence
@@ -1102,7 +1102,7 @@ Records
   the lines changed, and the check of every target with stub commands.
 * Tie warnings: run y1 and f9's databases, the check of the spare ties and
   of the repair warnings about them, and its failing cases.
-* Four-channel derivative: runs d1 to d8 and b1, the place of the SC-QAM
+* Four-channel derivative: runs d1 to d8 and b2, the place of the SC-QAM
   SRAMs, ``rst_n`` at the clock tree, the routed layout against the two
   channels, and what failed or was not checked.
 * Fold of release 1.4 into release 2.0: runs u1 to u10, the proof of the

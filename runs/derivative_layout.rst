@@ -8,7 +8,7 @@ outline is derived in the specification (Floorplan, Four-channel
 derivative): 312 rows of 8,464 sites, a core of 457.056 x 84.240 um and a
 die of 459.216 x 86.400 um (39,676.3 um2), with every pin at release 1.0's
 height and the east pins 37.044 um further east. Runs d1 to d8 built it, and
-run b1 rebuilt the two-channel block from the same source with the same
+run b2 rebuilt the two-channel block from the same source with the same
 Makefile. Run d8 is the record run, on the committed flow, and it gave run
 d6's placed and routed DEF and routed netlist byte for byte.
 
@@ -73,7 +73,7 @@ placement density lowered from 0.65 to 0.60:
 A lower density spread the cells but left the wires where they were. The
 flow takes 170.0 um, which halves the base's overflow and keeps more setup
 slack than 178.0 um. The route stage's own global route of run d6 then
-reported 29 tracks of overflow (the base's run b1: 68), and the detailed
+reported 29 tracks of overflow (the base's run b2: 68), and the detailed
 router left no violation.
 
 Reset input at the clock tree
@@ -99,7 +99,7 @@ The reference arrival was 447.2 ps. With the SRAMs at 170.0 um (run d6)
 the tree gave 424.8 ps and -15.1 ps, and the worst setup on global-route
 wires was -20.7 ps.
 On extracted wires the arrival falls to 380.4 ps and the path meets with
-+30.0 ps, which is then the worst setup path of the layout (base b1:
++30.0 ps, which is then the worst setup path of the layout (base b2:
 +44.3 ps at 366.1 ps). The figure at the clock tree is thus no guide to
 the routed one, and the margin rests on the extracted tree.
 
@@ -114,13 +114,13 @@ Routed layout
 -------------
 
 Run d8 (``make own-checks TOP=aquarius_duc4`` and ``make views
-TOP=aquarius_duc4``), against the two-channel rebuild b1:
+TOP=aquarius_duc4``), against the two-channel rebuild b2:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Two channels (b1)
+     - Two channels (b2)
      - Four channels (d8)
    * - core
      - 420.012 x 84.240 um
@@ -200,7 +200,7 @@ and ``--only lock,design`` passed the design check's 14 items.
 The two-channel block
 ---------------------
 
-Run b1 rebuilt the two-channel block with ``make final`` after the
+Run b2 rebuilt the two-channel block with ``make final`` after the
 configurations were added. It meets setup at SS with +17.8 ps and hold at
 FF with +6.6 ps, with no router violation. Release 1.3 gave +23.0 and
 +6.2 ps on its own RTL. The source now folds release 1.4's ``CLIP`` flag
@@ -210,7 +210,7 @@ against 73,450, so the placement and repair differ from release 1.3's.
 The flow of commit 5c3f63a, before the configurations were added, was run
 with ``make final`` on the same source in a scratch copy. Its synthesized
 netlist, placed and routed DEF, routed netlist and timing report equal
-b1's byte for byte. Its GDS differs only in the date fields of the library
+b2's byte for byte. Its GDS differs only in the date fields of the library
 and structure headers: of 14,850,884 records, none other differs.
 
 What failed or was not checked
@@ -234,13 +234,13 @@ What failed or was not checked
   and at commit 5c3f63a alike: the clone stage rewrites ``scan_chains.txt``
   with the register copies, while the check reads the placed DEF
   (``16569 flops listed, 16569 distinct, 16366 scan flops in the layout``
-  in b1). CI builds only to placement and does not meet it, and
+  in b2). CI builds only to placement and does not meet it, and
   ``make own-checks`` reads the routed DEF, on which the item passes. It
   was left as it is.
 - Static IR drop was not measured. The flow has no drop analysis, and the
   sign-off's ``ir`` check has not been run on the derivative.
 - The route stage's global route ended with 29 tracks of overflow, and
-  detailed routing ran on it. The base's flow does the same (68 in b1).
+  detailed routing ran on it. The base's flow does the same (68 in b2).
 - The clip transport chain's longest step is 96.1 um, 3.9 um under the
   limit of one stage per 100 um. Its stage count is fixed by the RTL.
 - The derivative's 5.43:1 core departs from the requirements' 5:1
