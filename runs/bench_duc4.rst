@@ -190,6 +190,112 @@ proved by the sign-off:
   data word with ``pair_valid`` set follows an even tap in the same packet,
   so it is always a tap.
 
+Survivors of the general draw
+-----------------------------
+
+The four survivors of the general draw were applied by hand, each to a copy
+of the RTL, and the twelve bench runs of the derivative were played on each
+copy with the committed four-channel sets. Every copy passed 15 of 15. For
+mutants 4, 5 and 14 a control fault on the same logic was played the same
+way, to show that the sets drive that logic and that the bench sees a change
+there. Each control failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 20
+
+   * - Mutant
+     - Change played
+     - Bench
+   * - 1
+     - ``last_u_i`` and ``last_u_q`` of the comb keep their value in reset
+     - 15 of 15
+   * - 4
+     - bit 9 of ``rounded`` at 1 in ``rounded < BOTTOM``, lane 1, I branch
+     - 15 of 15
+   * - 4, control
+     - bit 15 of ``rounded`` at 1 in the same comparison
+     - 12 of 15
+   * - 5
+     - ``word_done`` of the feedback stream on every active sample
+     - 15 of 15
+   * - 5, control
+     - ``word_done`` of the feedback stream on ``sample_index[2:0] == 6``
+     - 13 of 15
+   * - 14
+     - bit 34 of ``comp_c`` inverted when ``frame_phase`` is not 2
+     - 15 of 15
+   * - 14, control
+     - bit 34 of ``comp_c`` inverted on the load from ``carried``
+     - 0 of 12
+
+The controls failed in these runs::
+
+    4:  fail run/test=predistorter,clip_workload,case_dir=duc4: ... run cycle 1267: dac_data 3dc8 expected 3dc2
+    5:  fail run/test=capture,clip_meet,case_dir=duc4: ... run cycle 6621: response 58 is ffd6ffdd, expected ffe1ffd6
+    14: fail run/test=workload,case_dir=duc4: ... run cycle 0: dac_data 3ffc expected 0000
+
+No set was added or changed. None of the four changes reaches a port, so no
+set can make them fail. They stay listed as survivors, for these reasons.
+
+- 1: ``last_u`` of a channel is read only when ``clear_u`` is low. The
+  shaper's ``u_valid``, ``u_start`` and its job are reset, so the first
+  sample of a channel after reset is ``u[0]`` of the first symbol of a run,
+  which has ``u_start`` set and ``u_phase`` 0, and the comb takes a prior
+  value of zero for it. Every later read of ``last_u`` in that run finds a
+  value written in the run. Records of a channel that is not running do read
+  the old value, but their ``d1``, ``d2`` and ``d3`` are cleared again at the
+  next start, and the CIC passes only running channels. Mutant 30 of the
+  same draw, which breaks ``clear_u``, is caught.
+- 4: ``BOTTOM`` is -32768, a multiple of 1024. A value below it with bit 9
+  clear lies at least 513 below it, so setting the bit leaves it below. A
+  value at or above it stays at or above it. All 2^20 values of ``rounded``
+  were compared, and the mutated comparison equals the original for every
+  one. The sets already drive the case: lane 1 rounds channels 3, 8 and 9,
+  and channels 8 and 9 reach ``rounded`` values down to -87,307 in
+  ``clip_workload`` and below -32,768 in ``predistorter``, ``clip_flag`` and
+  ``clip_meet``. The same fault on bit 15 changes the comparison for every
+  value from -65,536 to -32,769, and it fails three runs.
+- 5: with ``word_done`` on every sample, each word of the feedback memory is
+  written eight times while it is packed. The last write of each address
+  comes at the eighth sample, as before, and holds the whole word. A read is
+  refused while a stream is busy, since ``read_access`` needs ``busy_now``
+  low and an active stream keeps it high, so no read meets a partial word.
+  A reset stops the stream and the sweep clears the memories. The
+  ``capture`` set reads back feedback words 0 to 15, 1016 to 1031 and 2032
+  to 2047 and the model checks that they pair with the DAC words.
+- 14: the flip acts on the hold path only. The bit turns at the edges that
+  end frame phases 0 and 1 and is back when ``carried`` is loaded. The
+  composite interpolator runs its own frame phase from the same reset, and
+  loads its delay line at phase 0 from the input register, which then holds
+  ``comp_c`` of phase 2, where the bit is right. The size of the sums does
+  not matter. The only other case is a reset whose first cycle follows frame
+  phase 0. One delay-line entry then carries the flip into the frames after
+  reset. It leaves the line within seven frames and the pipeline behind it
+  soon after, while the predistorter holds ``dac_data`` and ``clip`` at zero
+  for 256 cycles after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (so4-func-2)
+     - After
+   * - bench items
+     - 15 of 15
+     - 15 of 15
+   * - mutants caught, all
+     - 26 of 30
+     - 26 of 30
+   * - mutants caught, control
+     - 19 of 20
+     - 19 of 20
+
+The after column is the sign-off with ``--only design,bench,coverage,mutants``
+on the tree of this section, which draws the same mutants. The full model
+test passed with no failure, and the two-channel block passed its design
+and bench checks, 15 of 15 items, on the same tree.
+
 What failed on the way
 ----------------------
 
