@@ -49,14 +49,19 @@ set_input_delay {*}$outside -min 0 [get_ports {fb_data[*]}]
 set_output_delay {*}$outside -max 325 [get_ports {dac_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {dac_data[*]}]
 
-# reset and scan
-set control_inputs [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 370 $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
+# scan
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 370 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 370 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-# rst_n is asynchronous and reaches only the reset synchronizer, so a bound of one period replaces its setup check
+# rst_n is asynchronous and reaches only the reset synchronizer, so a bound of one period replaces its
+# setup check. Its input delay counts from the clock source: counted from the tree's mean arrival, as a
+# port budget is, the bound lost slack one for one with insertion delay and failed on the longer tree
+# of the four-channel derivative.
+set_input_delay -clock clk -max 370 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_max_delay 813.8 -ignore_clock_latency -from [get_ports rst_n]
 # the synchronizer takes rst_n at any time, so rst_n has no hold check
 set_false_path -hold -from [get_ports rst_n]

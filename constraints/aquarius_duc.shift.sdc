@@ -41,7 +41,11 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# rst_n is asynchronous and reaches only the reset synchronizer, so a bound of one period replaces its setup check
+# rst_n is asynchronous and reaches only the reset synchronizer, so a bound of one period replaces its
+# setup check, with its input delay counted from the clock source as in the functional mode; these
+# replace the delays given to every input above
+set_input_delay -clock clk -max 2000 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n]
 # the synchronizer takes rst_n at any time, so rst_n has no hold check
 set_false_path -hold -from [get_ports rst_n]

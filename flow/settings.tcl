@@ -161,6 +161,10 @@ set clock_max_skew 25
 set sram_clock_gate ICGx5_ASAP7_75t_L
 set hold_margin 5
 
+# repair after global routing; the slew margin covers nets that case analysis holds, such as scan_en,
+# whose slew the flow's own checks do not see in either mode
+set route_slew_margin 0
+
 # the derivative's own outline and places
 set configuration_settings [file join [file dirname [info script]] settings_$design.tcl]
 if {[file exists $configuration_settings]} {

@@ -28,3 +28,7 @@ set unit_bands {
 
 # the spare grid keeps about the base's pitch of 21.0 x 21.06 um
 set spare_columns 22
+
+# the scan_en tree left 29 shaper register pins at 375 ps of slew at SS against 320 ps (release
+# record, run s10), which case analysis hides from the flow's own checks
+set route_slew_margin 20
