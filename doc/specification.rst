@@ -1276,6 +1276,20 @@ charges the clock pin on every edge whatever the chip enable does, so the
 power figures of these macros rest on that model. The channel-restart
 pulses stay on the free clock, because they clear in every cycle.
 
+A channel that is not running still has a record at each of its read
+slots, which keeps the schedule of the engine fixed. From release 2.0 such a
+record reads and writes neither the tap nor the history RAM, and the
+equalizer gives it a zero symbol. Its data never reached the DAC, since a
+run starts from a count of zero in the equalizer, shaper and comb and the
+CIC passes only running channels. The rest of the engine still clocks its
+slot, so idle channels of the four-channel derivative cost power (README,
+targets table).
+
+Release 2.0's four-channel derivative, run on the two-channel workload with
+SC-QAM channels 2 and 3 never started, takes at most 3% more than
+``aquarius_duc`` on the same traffic, by the sign-off's power step with the
+same activity method and corner (``make idle-power``).
+
 Full scan uses twelve chains balanced within 5%, stitched by location after
 global placement, each from ``scan_in[i]`` to ``scan_out[i]`` on the west
 edge. The scan ports are declared in the RTL with the outputs tied low.
@@ -1304,6 +1318,10 @@ Timing targets
      - 370 ps in and out
    * - ``dac_data``, ``fb_data``
      - 325 ps
+   * - ``rst_n``
+     - asynchronous: the wire to the synchronizer within one period less 370
+       ps, counted from the clock source without clock latency, and no hold
+       check
    * - hold
      - met at every corner in both modes
    * - SLVT share
