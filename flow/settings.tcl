@@ -165,6 +165,9 @@ set hold_margin 5
 # whose slew the flow's own checks do not see in either mode
 set route_slew_margin 0
 
+# the repair after global routing sees the scan_en tree with scan_en free when this is set
+set repair_scan_en_free 0
+
 # the derivative's own outline and places
 set configuration_settings [file join [file dirname [info script]] settings_$design.tcl]
 if {[file exists $configuration_settings]} {
