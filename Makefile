@@ -390,19 +390,23 @@ require-spare-patch: require-eco-patches
 # release 1.4's revisions, is held to release 1.4's patched RTL at every output with scan_en free. The
 # release's sources and patches come from its commit. FOLD_PARAMETERS="ALL_LAYER_REVISION=1 METAL_REVISION=1"
 # must fail.
+# The folded RTL is taken from the commit of the fold, since the tree's RTL has changed since at the SC-QAM
+# RAM pins (records of channels that are not running), which the proof sees at the macros' pins.
+FOLD_COMMIT = beff1a0
 FOLD_RELEASE = 185d0a3
 FOLD_PATCHES = eco/01_clip_flag_rtl.patch eco/02_clip_flag_bench.patch
 FOLD_PARAMETERS ?= ALL_LAYER_REVISION=0 METAL_REVISION=1
 FOLD_DIR = $(BUILD_DIR)/fold_proof
 .PHONY: fold-proof
 fold-proof: require-synth require-equivalence
-	rm -rf $(FOLD_DIR) && mkdir -p $(FOLD_DIR)/release_1_4
+	rm -rf $(FOLD_DIR) && mkdir -p $(FOLD_DIR)/release_1_4 $(FOLD_DIR)/fold_source
+	git archive $(FOLD_COMMIT) rtl | tar -x -C $(FOLD_DIR)/fold_source
 	git archive $(FOLD_RELEASE) rtl model design.json | tar -x -C $(FOLD_DIR)/release_1_4
 	for patch in $(FOLD_PATCHES); do \
 	  git show $(FOLD_RELEASE):$$patch | patch -d $(FOLD_DIR)/release_1_4 -p1 --no-backup-if-mismatch || exit 1; \
 	done
 	$(MAKE) --no-print-directory synth-recipe TOP=aquarius_duc SCQAM_CHANNELS=2 BUILD_DIR=$(FOLD_DIR)/fold \
-	  TOP_PARAMETERS="$(FOLD_PARAMETERS)"
+	  TOP_PARAMETERS="$(FOLD_PARAMETERS)" RTL_FILES="$$(ls $(FOLD_DIR)/fold_source/rtl/*.sv | sort | tr '\n' ' ')"
 	$(MAKE) --no-print-directory equivalence-recipe TOP=aquarius_duc SCQAM_CHANNELS=2 BUILD_DIR=$(FOLD_DIR)/fold \
 	  NETLIST=$(FOLD_DIR)/fold/synth/aquarius_duc.v EQUIVALENCE_DIR=$(FOLD_DIR)/equivalence \
 	  RTL_FILES="$$(ls $(FOLD_DIR)/release_1_4/rtl/*.sv | sort | tr '\n' ' ')" REF_PARAMETERS= EQUIVALENCE_ALL_PORTS=1
