@@ -1058,6 +1058,112 @@ table hold the report lines, the diagnosis and the figures before and after.
      - --
      - 73,103 synth.
      - bad input through the target: no answer after 819 s, make exit 2
+   * - t2
+     - 2026-12-21
+     - phys branch (d8's layout), sign-off without the bench groups
+     - sign-off of the routed derivative, 21 of 34 checks
+     - +30.0
+     - 0
+     - +6.8
+     - --
+     - 0
+     - 21,452
+     - 95,270
+     - 20 passed; ``rtl`` passed with the RTL's names under ``u_core``;
+       ``ir`` could not run (no four-channel vector sets in that checkout)
+   * - t3
+     - 2026-12-21
+     - the same, ``--only power`` on ``idle_channels``
+     - power of the derivative, channels 2 and 3 idle
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 71.31 mW against release 1.3's 65.40 mW on the same traffic
+       (+9.0%); the SC-QAM RAMs 1.35 mW of the excess (Idle channels)
+   * - s10
+     - 2026-12-21
+     - be6ad3c, ``make signoff SIGNOFF_ARGS=--record``, stopped after the two
+       sign-off runs
+     - sign-off of both configurations
+     - +17.4 / -0.3
+     - 0 / -0.3
+     - +6.5 / +4.1
+     - 15 / 156
+     - 0 / 0
+     - 19,738 / 21,614
+     - 84,626 / 96,921
+     - ``aquarius_duc`` SIGNOFF PASS (28 passed); ``aquarius_duc4``
+       SIGNOFF FAIL: ``slack`` (``rst_n``, -0.3 ps) and ``electrical``
+       (29 ``SE`` pins at 375 ps of slew against 320 ps) (Release 2.0)
+   * - s11
+     - 2026-12-21
+     - 6649f76's flow in a separate build (``rst_n`` from the clock source,
+       route margin 20%), ``--record``
+     - sign-off of the derivative
+     - +23.1
+     - 0
+     - +4.9
+     - 127
+     - 0
+     - 21,506
+     - 96,507
+     - SIGNOFF FAIL: ``electrical`` (103 ``SE`` pins up to 453 ps); 73.48
+       mW (Release 2.0)
+   * - t4
+     - 2026-12-21
+     - as s11 with the first synchronizer stage placed at the ``rst_n`` pin
+     - flow to routing
+     - -2.0
+     - -2.0
+     - +7.1
+     - --
+     - 0
+     - --
+     - --
+     - the wire of ``rst_n`` shrank to 14.5 ps, but the tree came out 16 ps
+       slower at the reference pin (412 ps); not kept (Release 2.0)
+   * - s13
+     - 2026-12-21
+     - 13e5fc4, the derivative, ``--record``
+     - sign-off of the derivative
+     - +23.8
+     - 0
+     - +4.9
+     - 127
+     - 0
+     - 21,557
+     - 96,907
+     - SIGNOFF PASS, 27 passed; 73.57 mW (Release 2.0)
+   * - f10
+     - 2026-12-21
+     - fresh clone of 6909ef3, ``make signoff SIGNOFF_ARGS=--release``
+     - both configurations from the RTL to GDS, views and sign-off (84 min)
+     - +19.2 / +23.8
+     - 0 / 0
+     - +6.5 / +4.9
+     - 17 / 127
+     - 0 / 0
+     - 19,739 / 21,557
+     - 84,613 / 96,907
+     - SIGNOFF PASS for both (29 passed each, records 16 of 16); own checks
+       and 20 hand mutants passed; idle-channel power +6.4% (at most 3%) and
+       the fold proof on the tree's RTL failed (Release 2.0)
+   * - u11
+     - 2026-12-21
+     - 8a76be8, ``make fold-proof`` with the folded RTL of beff1a0
+     - synthesis, equivalence
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 73,615 synth.
+     - equivalent to release 1.4's patched RTL (33 s) (Release 2.0)
 
 Records
 -------
@@ -1109,7 +1215,17 @@ Records
   folded RTL against release 1.4's patched RTL, its failing case, the hand
   mutants on the folded tree and the interface at four channels.
 
-``doc/layout.png`` is the routed picture of release 1.4 (f6).
+* Bench of the derivative: the vector sets at four channels, the stream
+  load, the latencies of six channels, coverage, mutants and the four
+  survivors.
+* Release 2.0: runs t2 to t4, s10, s11, s13 and f10, the derivative's first
+  sign-off and its fixes, the two-channel layout against release 1.3, the
+  hold buffers of the transport chains, the idle-channel power and the
+  release run.
+
+``doc/layout.png`` is the routed picture of release 2.0's ``aquarius_duc``
+(f10), and ``runs/release_2_0_duc4.png`` that of ``aquarius_duc4`` (s13 and
+f10, the same layout).
 ``runs/release_1_3_spares.png`` shows release 1.3's spare groups (green) west
 of the predistorter, and ``runs/release_1_4_spares.png`` the 10 spares that
 release 1.4 uses. ``runs/eco_clip_count.png`` shows the region of x1's new

@@ -216,6 +216,12 @@ and structure headers: of 14,850,884 records, none other differs.
 What failed or was not checked
 ------------------------------
 
+The items below are those of runs d1 to d8. Release 2.0's record (run
+record ``release_2_0``) gives what came after: the benches of the scan
+shift and reset checks reach both configurations by the top's name, the
+derivative's first sign-off (s10) failed on ``rst_n`` and on the slew of
+the ``scan_en`` tree, and the fixed layout passed (s13, f10).
+
 - The scan shift and reset checks of ``make own-checks TOP=aquarius_duc4``
   fail, because their benches instantiate ``aquarius_duc`` by name and the
   simulator finds no such module in the derivative's netlist (Tools, Log

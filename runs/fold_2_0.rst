@@ -257,3 +257,21 @@ check (``answers past the credit: reads of 0x0182 give [20939, 20939], not
 channels. The latencies at four channels were not measured apart. They rest
 on the ``channels`` set, whose DAC samples matched the model for every
 cycle with channels 2 and 3 running.
+
+The proof after later changes
+-----------------------------
+
+``make fold-proof`` first took the folded RTL from the tree. In the release
+run f10 it failed at the history RAM's write enable, because the tree's
+equalizer had changed since the fold (0d60e45: records of a channel that is
+not running no longer read or write the SC-QAM RAMs), and the proof
+compares the macros at their pins::
+
+    [eqcheck] Found difference for PO: u_scqam.u_hist_ram.u_macro.we_in (index 0)
+    [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+
+The target now takes the folded RTL from the fold's commit beff1a0, as it
+takes release 1.4's from 185d0a3. Run u11 (8a76be8) proved it equal again
+in 33 s, on a netlist of 73,615 cells. The later change keeps every port
+as it was, which the bench of both configurations shows; it is not proved
+against release 1.4.
