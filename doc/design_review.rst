@@ -753,7 +753,9 @@ from ``ta + 24`` to ``ta + 12``. R11 came from the trial route itself.
      - The idle-channel power is an own check of ``make signoff`` (``make
        idle-power``, at most 3% over the two-channel block). Records of a
        channel that is not running no longer touch the SC-QAM RAMs.
-     - ``make idle-power``, run record ``release_2_0``, Idle channels
+     - ``make idle-power``, run record ``release_2_0``, Idle channels: +9.0%
+       before the fix (run t3) and +6.4% after it (release run f10), so the
+       bound is still missed and listed as open
    * - R67
      - The derivative's specification said a 5:1 outline at 52% would need
        326 rows; the floorplan's own sizing gives 325.
