@@ -261,7 +261,7 @@ included), the equivalence of the placed netlist with the RTL, the early
 sign-off on the placed DEF, and the project's SLVT, predistorter and
 transport spacing checks; then the bad-input cases of those checks, of the
 floorplan, abstract and tie checks, and the dry-run check of every make
-target. Through `.ci/run` on a fresh clone of commit 6909ef3 with an empty HOME it passed 12 of 12 steps in 702 s of `make ci` (704 s in all), with the release run f10 building beside it.
+target. Through `.ci/run` on a fresh clone of commit db109f9 with an empty HOME it passed 12 of 12 steps in 567 s of `make ci` (569 s in all) with nothing else on the machine, and on a fresh clone of 6909ef3 in 702 s (704 s in all) with the release run f10 building beside it.
 
 `make signoff` builds both configurations from the RTL to GDS and their
 hand-off views, one after the other, runs the sign-off command on
