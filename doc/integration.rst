@@ -51,8 +51,8 @@ new, while the pins, the outline and the function stay those of release
 longer by 13 or 14 flops each. The spares cost about 0.6 mW on the workload
 at TT, most of it in the clock tree (run record ``release_1_3``).
 
-Release 1.4 is a metal-only ECO of release 1.3: ``make eco-views`` builds
-its views into ``build/eco/views``. Every cell and the fill stay as they
+Release 1.4 is a metal-only ECO of release 1.3: at its commit, ``make
+eco-views`` builds its views into ``build/eco/views``. Every cell and the fill stay as they
 were, so the base layers are release 1.3's, and only the masks of M1 to M7
 and V1 to V6 are made again (run record ``release_1_4``, GDS layers). The
 pins, the abstract, M8, M9, V7 and V8 do not change. The function gains
