@@ -63,6 +63,7 @@ module aquarius_duc #(
   // settings
   logic [NCH-1:0][31:0] ch_fcw;
   logic [NCH-1:0][15:0] ch_gain;
+  logic                 settings_written;
   logic [5:0][17:0]     pd_coef;
   logic                 pd_apply_toggle;
   logic                 pd_coef_load;
@@ -127,7 +128,8 @@ module aquarius_duc #(
     .channel_status (channel_status),
     .ctrl_enable    (ctrl_enable),
     .ctrl_rate      (ctrl_rate),
-    .ctrl_restart   (ctrl_restart)
+    .ctrl_restart   (ctrl_restart),
+    .settings_written (settings_written)
   );
 
   duc_config #(
@@ -146,6 +148,7 @@ module aquarius_duc #(
     .ctrl_enable     (ctrl_enable),
     .ctrl_rate       (ctrl_rate),
     .ctrl_restart    (ctrl_restart),
+    .settings_written (settings_written),
     .rsp_valid       (rsp_valid),
     .rsp_ready       (rsp_ready),
     .rsp_data        (rsp_data),
@@ -227,6 +230,7 @@ module aquarius_duc #(
     .ofd_start  (ofd_start),
     .ch_fcw     (ch_fcw),
     .ch_gain    (ch_gain),
+    .settings_written (settings_written),
     .comp_c     (comp_c)
   );
 

@@ -15,6 +15,7 @@ module duc_config #(
   output logic [SCQAM_CHANNELS+1:0]             ctrl_enable,
   output logic [SCQAM_CHANNELS-1:0][1:0]        ctrl_rate,
   output logic [SCQAM_CHANNELS+1:0]             ctrl_restart,
+  output logic                                  settings_written,
 
   output logic                                  rsp_valid,
   input  logic                                  rsp_ready,
@@ -583,6 +584,13 @@ module duc_config #(
     .test_enable (scan_en),
     .gated_clk   (settings_clk)
   );
+
+  // high in each cycle that may show a setting changed by the cycle before: ctrl_enable, ctrl_rate,
+  // ctrl_restart, ch_fcw and ch_gain change only at an edge of this enable. Units that copy the
+  // settings clock their copies only while a change can still be on its way.
+  always_ff @(posedge clk) begin
+    settings_written <= reset_local | write_strobe;
+  end
 
   always_ff @(posedge settings_clk) begin
     if (reset_local) begin

@@ -29,10 +29,12 @@ module duc_input #(
   output logic [SCQAM_CHANNELS+1:0][1:0]  channel_status,
   input  logic [SCQAM_CHANNELS+1:0]       ctrl_enable,
   input  logic [SCQAM_CHANNELS-1:0][1:0]  ctrl_rate,
-  input  logic [SCQAM_CHANNELS+1:0]       ctrl_restart
+  input  logic [SCQAM_CHANNELS+1:0]       ctrl_restart,
+  input  logic                            settings_written
 );
 
   localparam int S = SCQAM_CHANNELS;
+  localparam int SETTING_DELAY = 8;
 
   logic reset_local;
 
@@ -174,14 +176,32 @@ module duc_input #(
   logic [1:0][1:0]          of_record_rate;
   logic [1:0][27:0]         of_record_data;
 
+  // the channels' setting lines move only while a changed setting can still be on its way: from the
+  // cycle that shows it (settings_written) through SETTING_DELAY + 1 more cycles, since a restart
+  // pulse changes its input twice
+  logic [3:0] settle;
+  logic       settings_moving;
+
+  always_ff @(posedge clk) begin
+    if (reset_local || settings_written) begin
+      settle <= 4'(SETTING_DELAY + 1);
+    end else if (settle != 4'd0) begin
+      settle <= settle - 4'd1;
+    end
+  end
+
+  assign settings_moving = reset_local | settings_written | (settle != 4'd0);
+
   for (genvar c = 0; c < S; c++) begin : g_scqam
     duc_input_channel #(
-      .WIDTH (24),
-      .DEPTH (4)
+      .WIDTH         (24),
+      .DEPTH         (4),
+      .SETTING_DELAY (SETTING_DELAY)
     ) u_channel (
       .clk           (clk),
       .scan_en       (scan_en),
       .reset         (reset_local),
+      .settings_moving (settings_moving),
       .slot          (sq_slot[c]),
       .number        (sq_number),
       .enable        (ctrl_enable[c]),
@@ -202,13 +222,15 @@ module duc_input #(
 
   for (genvar o = 0; o < 2; o++) begin : g_ofdma
     duc_input_channel #(
-      .WIDTH    (28),
-      .DEPTH    (8),
-      .HAS_RATE (1'b0)
+      .WIDTH         (28),
+      .DEPTH         (8),
+      .SETTING_DELAY (SETTING_DELAY),
+      .HAS_RATE      (1'b0)
     ) u_channel (
       .clk           (clk),
       .scan_en       (scan_en),
       .reset         (reset_local),
+      .settings_moving (settings_moving),
       .slot          ({3{of_slot[o]}}),
       .number        (of_number),
       .enable        (ctrl_enable[S+o]),

@@ -7,6 +7,7 @@ module duc_input_channel #(
   input  logic             clk,
   input  logic             scan_en,
   input  logic             reset,
+  input  logic             settings_moving,
 
   input  logic [2:0]       slot,
   input  logic [2:0][3:0]  number,
@@ -28,10 +29,21 @@ module duc_input_channel #(
 );
 
   // settings as they were at the configuration outputs eight cycles earlier
+  // the lines are clocked only while a changed setting can still move along them (settings_moving);
+  // in any other cycle every stage already equals the one before it and the input
+  logic line_clk;
+
+  clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (reset | settings_moving),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
   logic [SETTING_DELAY-1:0] enable_line;
   logic [SETTING_DELAY-1:0] restart_line;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge line_clk) begin
     if (reset) begin
       enable_line <= '0;
       restart_line <= '0;
@@ -60,15 +72,19 @@ module duc_input_channel #(
   if (HAS_RATE) begin : g_rate
     logic [SETTING_DELAY-1:0][1:0] rate_line;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge line_clk) begin
       if (reset) begin
         rate_line <= '0;
-        run_rate <= '0;
       end else begin
         rate_line <= {rate_line[SETTING_DELAY-2:0], rate};
-        if (start_now) begin
-          run_rate <= delayed_rate;
-        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        run_rate <= '0;
+      end else if (start_now) begin
+        run_rate <= delayed_rate;
       end
     end
 

@@ -12,6 +12,7 @@ module duc_mixer #(
   input  logic [1:0]                                   ofd_start,
   input  logic [SCQAM_CHANNELS+1:0][31:0]              ch_fcw,
   input  logic [SCQAM_CHANNELS+1:0][15:0]              ch_gain,
+  input  logic                                         settings_written,
   output logic [35:0]                                  comp_c
 );
 
@@ -49,6 +50,7 @@ module duc_mixer #(
     .frame_phase (frame_phase),
     .ch_fcw      (ch_fcw),
     .ch_gain     (ch_gain),
+    .settings_written (settings_written),
     .frame_fcw   (frame_fcw),
     .frame_gain  (frame_gain)
   );

@@ -7,6 +7,7 @@ module duc_mixer_settings #(
   input  logic [1:0]               frame_phase,
   input  logic [CHANNELS-1:0][31:0] ch_fcw,
   input  logic [CHANNELS-1:0][15:0] ch_gain,
+  input  logic                     settings_written,
   output logic [CHANNELS-1:0][31:0] frame_fcw,
   output logic [CHANNELS-1:0][15:0] frame_gain
 );
@@ -15,13 +16,39 @@ module duc_mixer_settings #(
   // register they are sampled in phase 2 of frame F - 3 and shifted once a frame, so the last
   // stage holds them through cycles 3F to 3F + 2. No reset, since u_config's reset values flush
   // the line within 12 cycles.
+  //
+  // FCW and GAIN change only in a cycle that settings_written marks. The transport register is
+  // clocked in those cycles only, and the stages until the change has reached the last one: the
+  // first phase 2 from two cycles after the mark loads stage 0, at most four cycles after it, and
+  // stage 2 follows six cycles later, ten cycles after the mark. In any other cycle every register
+  // already holds what it would load.
   localparam int STAGES = 3;
+  localparam int SETTLE = 11;
+
+  logic transport_clk;
+
+  clock_gate u_transport_gate (
+    .clk         (clk),
+    .enable      (reset | settings_written),
+    .test_enable (scan_en),
+    .gated_clk   (transport_clk)
+  );
 
   logic [CHANNELS-1:0][47:0] transport;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge transport_clk) begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
       transport[channel] <= {ch_gain[channel], ch_fcw[channel]};
+    end
+  end
+
+  logic [3:0] settle;
+
+  always_ff @(posedge clk) begin
+    if (reset || settings_written) begin
+      settle <= 4'(SETTLE);
+    end else if (settle != 4'd0) begin
+      settle <= settle - 4'd1;
     end
   end
 
@@ -29,7 +56,7 @@ module duc_mixer_settings #(
 
   clock_gate u_frame_gate (
     .clk         (clk),
-    .enable      (reset | (frame_phase == 2'd2)),
+    .enable      (reset | (frame_phase == 2'd2 && settle != 4'd0)),
     .test_enable (scan_en),
     .gated_clk   (frame_clk)
   );

@@ -189,6 +189,7 @@ module duc_scqam #(
     .S (S)
   ) u_comb (
     .clk          (clk),
+    .scan_en      (scan_en),
     .reset        (local_reset),
     .u_valid      (u_valid),
     .u_data       (u_data),

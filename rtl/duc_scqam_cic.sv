@@ -32,6 +32,7 @@ module duc_scqam_cic #(
   logic        slot_next_running [3];
   logic        slot_clear [3];
   logic [1:0]  slot_rate [3];
+  logic        slot_release [3];
 
   // d3 buffers and release times per channel slot
   for (genvar slot = 0; slot < 3; slot++) begin : g_slot
@@ -115,6 +116,7 @@ module duc_scqam_cic #(
       assign slot_next_running[slot] = slot_first[slot] ? buffer_active : running;
       assign slot_clear[slot] = slot_first[slot] && buffer_active && buffer_start;
       assign slot_rate[slot] = buffer_rate;
+      assign slot_release[slot] = release_here;
     end else begin : g_empty
       assign slot_z[slot] = '0;
       assign slot_first[slot] = 1'b0;
@@ -122,6 +124,7 @@ module duc_scqam_cic #(
       assign slot_next_running[slot] = 1'b0;
       assign slot_clear[slot] = 1'b0;
       assign slot_rate[slot] = '0;
+      assign slot_release[slot] = 1'b0;
     end
   end
 
@@ -150,13 +153,41 @@ module duc_scqam_cic #(
     endcase
   end
 
+  // lane clock gate
+  logic lane_enable;
+  logic lane_clk;
+
+  assign lane_enable = reset || slot_running[0] || slot_running[1] || slot_running[2];
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (lane_enable),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  // the release stage is clocked while the lane runs and in every release: with no slot running,
+  // only a release can change it, and the integrators take it only while the lane runs, which
+  // starts in the cycle after a release
+  logic release_enable;
+  logic release_clk;
+
+  assign release_enable = lane_enable || slot_release[0] || slot_release[1] || slot_release[2];
+
+  clock_gate u_release_gate (
+    .clk         (clk),
+    .enable      (release_enable),
+    .test_enable (scan_en),
+    .gated_clk   (release_clk)
+  );
+
   logic signed [18:0] z_i;
   logic signed [18:0] z_q;
   logic               z_clear;
   logic               z_active;
   logic [1:0]         z_rate;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge release_clk) begin
     if (reset) begin
       z_i <= '0;
       z_q <= '0;
@@ -171,19 +202,6 @@ module duc_scqam_cic #(
       z_rate <= select_rate;
     end
   end
-
-  // lane clock gate
-  logic lane_enable;
-  logic lane_clk;
-
-  assign lane_enable = reset || slot_running[0] || slot_running[1] || slot_running[2];
-
-  clock_gate u_gate (
-    .clk         (clk),
-    .enable      (lane_enable),
-    .test_enable (scan_en),
-    .gated_clk   (lane_clk)
-  );
 
   // tags beside the integrators
   logic [2:0]      stage_clear;
@@ -254,7 +272,18 @@ module duc_scqam_cic #(
   duc_round #(.WI(34), .SHIFT(12), .WO(16)) u_round_i (.value(scaled_i), .result(rounded_i));
   duc_round #(.WI(34), .SHIFT(12), .WO(16)) u_round_q (.value(scaled_q), .result(rounded_q));
 
-  always_ff @(posedge clk) begin
+  // the outputs are clocked while the lane's last stage is active and in the cycle after, which
+  // returns them to zero; a start comes with an active stage
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (reset | stage_active[2] | lane_active),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (reset) begin
       lane_w <= '0;
       lane_active <= 1'b0;

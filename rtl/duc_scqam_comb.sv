@@ -2,6 +2,7 @@ module duc_scqam_comb #(
   parameter int S = 4
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset,
 
   input  logic        u_valid,
@@ -114,27 +115,44 @@ module duc_scqam_comb #(
     d3_q <= 19'(d2_q) - 19'(prior_d2_q);
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int channel = 0; channel < S; channel++) begin
+  // the history of a channel is written by values of its runs only: a value outside a run
+  // (u_active low) is never used, since a run clears all three priors at its start. Each channel's
+  // history is clocked only in the cycles that write it.
+  for (genvar channel = 0; channel < S; channel++) begin : g_history
+    logic write_u;
+    logic write_d1;
+    logic write_d2;
+    logic history_clk;
+
+    assign write_u = u_valid && u_active && u_channel == 3'(channel);
+    assign write_d1 = stage_valid[0] && stage_active[0] && stage_channel[0] == 3'(channel);
+    assign write_d2 = stage_valid[1] && stage_active[1] && stage_channel[1] == 3'(channel);
+
+    clock_gate u_history_gate (
+      .clk         (clk),
+      .enable      (reset | write_u | write_d1 | write_d2),
+      .test_enable (scan_en),
+      .gated_clk   (history_clk)
+    );
+
+    always_ff @(posedge history_clk) begin
+      if (reset) begin
         last_u_i[channel] <= '0;
         last_u_q[channel] <= '0;
         last_d1_i[channel] <= '0;
         last_d1_q[channel] <= '0;
         last_d2_i[channel] <= '0;
         last_d2_q[channel] <= '0;
-      end
-    end else begin
-      for (int channel = 0; channel < S; channel++) begin
-        if (u_valid && u_channel == 3'(channel)) begin
+      end else begin
+        if (write_u) begin
           last_u_i[channel] <= u_i;
           last_u_q[channel] <= u_q;
         end
-        if (stage_valid[0] && stage_channel[0] == 3'(channel)) begin
+        if (write_d1) begin
           last_d1_i[channel] <= d1_i;
           last_d1_q[channel] <= d1_q;
         end
-        if (stage_valid[1] && stage_channel[1] == 3'(channel)) begin
+        if (write_d2) begin
           last_d2_i[channel] <= d2_i;
           last_d2_q[channel] <= d2_q;
         end

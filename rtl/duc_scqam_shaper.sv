@@ -108,13 +108,20 @@ module duc_scqam_shaper #(
 
   // symbol lines y(n) to y(n-7)
   // the line in use turns once per product and is back in place after 32
+  // a symbol outside a run (y_active low) neither enters the line nor turns it, and its job computes
+  // nothing: its outputs are never used, since the CIC gives zero for them, and a run's first
+  // symbols take zeros for y(n-j) before the run by the symbol count, not from the line
   logic [S-1:0][7:0][31:0] line;
 
   for (genvar channel = 0; channel < S; channel++) begin : g_line
     logic line_enable;
     logic line_clk;
+    logic line_write;
+    logic line_turn;
 
-    assign line_enable = reset | (y_valid && y_channel == 3'(channel)) | (op_running && job_channel == 3'(channel));
+    assign line_write = y_valid && y_active && y_channel == 3'(channel);
+    assign line_turn = op_running && job_active && job_channel == 3'(channel);
+    assign line_enable = reset | line_write | line_turn;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -128,9 +135,9 @@ module duc_scqam_shaper #(
     always_ff @(posedge line_clk) begin
       if (reset) begin
         symbols <= '0;
-      end else if (y_valid && y_channel == 3'(channel)) begin
+      end else if (line_write) begin
         symbols <= {symbols[6:0], y_data};
-      end else if (op_running && job_channel == 3'(channel)) begin
+      end else if (line_turn) begin
         symbols <= {symbols[6:0], symbols[7]};
       end
     end
@@ -158,7 +165,17 @@ module duc_scqam_shaper #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // operands hold outside the products of a job in a run
+  logic operand_clk;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (op_running && job_active),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     sample_i <= (5'(op_delay) > job_count) ? 16'sd0 : line_tail[15:0];
     sample_q <= (5'(op_delay) > job_count) ? 16'sd0 : line_tail[31:16];
     coefficient_i <= coefficient_of({op_delay, op_phase});
@@ -192,7 +209,7 @@ module duc_scqam_shaper #(
   logic [1:0]         sum_phase;
 
   always_ff @(posedge clk) begin
-    if (op_live[2]) begin
+    if (op_live[2] && job_active) begin
       sum_i <= (op_first[2] ? 35'sd0 : sum_i) + 35'(product_i);
       sum_q <= (op_first[2] ? 35'sd0 : sum_q) + 35'(product_q);
     end
@@ -226,7 +243,7 @@ module duc_scqam_shaper #(
   end
 
   always_ff @(posedge clk) begin
-    if (sum_done) begin
+    if (sum_done && job_active) begin
       u_data <= {rounded_q, rounded_i};
     end
   end
