@@ -49,6 +49,8 @@ module duc_mixer_lane (
 
   // input registers, outside the lane gate
   // each multiplier has its own operand registers here and below, which halves their load
+  // a slot outside a run (an idle channel or a slot without one) keeps the operands of the slot
+  // before it, so that the multipliers see no change; its result is zero at mixed_i
   logic signed [15:0] input_i;
   logic signed [15:0] input_q;
   logic               input_active;
@@ -56,13 +58,24 @@ module duc_mixer_lane (
   logic [31:0]        input_fcw;
   logic [15:0]        input_gain_i;
   logic [15:0]        input_gain_q;
+  logic               operand_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (reset | selected_active),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     input_i <= selected_w[15:0];
     input_q <= selected_w[31:16];
-    input_fcw <= selected_fcw;
     input_gain_i <= selected_gain;
     input_gain_q <= selected_gain;
+  end
+
+  always_ff @(posedge clk) begin
+    input_fcw <= selected_fcw;
     if (reset) begin
       input_active <= 1'b0;
       input_start <= 1'b0;
@@ -128,16 +141,30 @@ module duc_mixer_lane (
 
   // quadrant and table indexes from theta = phase[31:22]
   // the quadrant's signs are applied after the multipliers, which then see a positive table value
+  // a slot outside a run keeps the indexes and signs of the slot before it, as the operands do
   logic [7:0] cos_index;
   logic [7:0] sin_index;
   logic [4:0] cos_negative;
   logic [4:0] sin_negative;
+  logic       angle_clk;
 
-  always_ff @(posedge lane_clk) begin
+  clock_gate u_angle_gate (
+    .clk         (clk),
+    .enable      (reset | input_active),
+    .test_enable (scan_en),
+    .gated_clk   (angle_clk)
+  );
+
+  always_ff @(posedge angle_clk) begin
     cos_index <= phase[29:22] ^ {8{~phase[30]}};
     sin_index <= phase[29:22] ^ {8{phase[30]}};
-    cos_negative <= {cos_negative[3:0], phase[31] ^ phase[30]};
-    sin_negative <= {sin_negative[3:0], phase[31]};
+    cos_negative[0] <= phase[31] ^ phase[30];
+    sin_negative[0] <= phase[31];
+  end
+
+  always_ff @(posedge lane_clk) begin
+    cos_negative[4:1] <= cos_negative[3:0];
+    sin_negative[4:1] <= sin_negative[3:0];
   end
 
   // quarter-wave tables
