@@ -1230,9 +1230,18 @@ are:
    * - ``u_mixer.g_lane[i].u_lane.u_lane_gate``
      - mixer lane ``i``
      - reset, a channel of the lane in a run and the lane's tail after it
+   * - ``u_mixer.g_lane[i].u_lane.u_operand_gate`` (release 2.0)
+     - the lane's sample and GAIN operand registers
+     - reset, a slot in a run
+   * - ``u_mixer.g_lane[i].u_lane.u_angle_gate`` (release 2.0)
+     - the lane's table indexes and first quadrant signs
+     - reset, a slot in a run one stage later
+   * - ``u_mixer.u_settings.u_transport_gate`` (release 2.0)
+     - transport register of FCW and GAIN
+     - reset, the cycle that shows a changed setting
    * - ``u_mixer.u_settings.u_frame_gate``
      - frame delay line of FCW and GAIN
-     - reset, frame phase 2
+     - reset, frame phase 2 within 11 cycles of a changed setting
    * - ``u_ofdma.g_channel[i].u_halfband.u_filter_gate``
      - half-band filter of OFDMA channel ``i``
      - reset, a sample arriving and the filter's tail after it
@@ -1242,6 +1251,12 @@ are:
    * - ``u_scqam.g_lane[i].u_cic.u_gate``
      - CIC integrators of SC-QAM lane ``i``
      - reset, a channel slot of the lane running
+   * - ``u_scqam.g_lane[i].u_cic.u_release_gate`` (release 2.0)
+     - the lane's release stage
+     - reset, a channel slot of the lane running, a release
+   * - ``u_scqam.g_lane[i].u_cic.u_output_gate`` (release 2.0)
+     - the lane's output registers
+     - reset, the last integrator stage active and the cycle after
    * - ``u_scqam.g_lane[i].u_cic.g_slot[j].g_channel.u_buffer_gate`` (release 1.2)
      - symbol buffer of one channel slot
      - reset, a comb output for that channel
@@ -1257,7 +1272,18 @@ are:
      - reset, sweep, a symbol, a tap access and its read return
    * - ``u_scqam.u_shaper.g_line[i].u_gate`` (release 1.2)
      - symbol line of channel ``i``
-     - reset, a symbol of the channel, the channel's 32 products
+     - reset, a symbol of a run of the channel and its 32 products (from
+       release 2.0 only symbols of a run)
+   * - ``u_scqam.u_shaper.u_operand_gate`` (release 2.0)
+     - the shaper's sample and coefficient operands
+     - the 32 products of a symbol of a run
+   * - ``u_scqam.u_comb.g_history[i].u_history_gate`` (release 2.0)
+     - comb history of channel ``i``
+     - reset, a write of ``u``, ``d1`` or ``d2`` of a run of the channel
+   * - ``u_input.g_scqam[i].u_channel.u_line_gate``,
+       ``u_input.g_ofdma[i].u_channel.u_line_gate`` (release 2.0)
+     - the channel's setting lines (enable, restart, rate)
+     - reset, the cycle that shows a changed setting and the nine after it
    * - ``u_fifo.u_storage_gate`` in each FIFO (release 1.2)
      - FIFO storage: configuration, response and the input channels
      - a push, a pop, and reset where the entries have a reset value
@@ -1277,13 +1303,31 @@ power figures of these macros rest on that model. The channel-restart
 pulses stay on the free clock, because they clear in every cycle.
 
 A channel that is not running still has a record at each of its read
-slots, which keeps the schedule of the engine fixed. From release 2.0 such a
-record reads and writes neither the tap nor the history RAM, and the
-equalizer gives it a zero symbol. Its data never reached the DAC, since a
-run starts from a count of zero in the equalizer, shaper and comb and the
-CIC passes only running channels. The rest of the engine still clocks its
-slot, so idle channels of the four-channel derivative cost power (README,
-targets table).
+slots, which keeps the schedule of the engine fixed. Its data never reach
+the DAC, since a run starts from a count of zero in the equalizer, shaper
+and comb and the CIC passes only running channels, so from release 2.0 the
+engine computes nothing for it:
+
+- The record reads and writes neither the tap nor the history RAM, and the
+  equalizer gives it a zero symbol.
+- The shaper neither shifts the symbol into the channel's line nor turns the
+  line, and its operands and sums hold for the job.
+- The comb does not write the channel's history.
+- The CIC lane's integrators, release stage and outputs are clocked only
+  while a slot of the lane runs.
+- A mixer slot outside a run keeps the operands, table indexes and quadrant
+  signs of the slot before it, so the multipliers see no change. The slot's
+  result is zero as before.
+
+The symbol's tags still pass through the shaper, comb and CIC buffers,
+since the first symbol outside a run is what stops the CIC slot.
+
+``u_config`` marks each cycle that shows a changed channel setting
+(``settings_written``, the settings clock's enable one cycle later). The
+input channels' setting lines and the mixer's FCW and GAIN transport and
+frame delay line are clocked only while such a change can still move along
+them. In every other cycle each of their registers already holds what it
+would load.
 
 Release 2.0's four-channel derivative, run on the two-channel workload with
 SC-QAM channels 2 and 3 never started, takes at most 3% more than
