@@ -177,8 +177,8 @@ module duc_input #(
   logic [1:0][27:0]         of_record_data;
 
   // the channels' setting lines move only while a changed setting can still be on its way: from the
-  // cycle that shows it (settings_written) through SETTING_DELAY + 1 more cycles, since a restart
-  // pulse changes its input twice
+  // cycle that shows it (settings_written) through SETTING_DELAY + 1 more cycles, one more than the
+  // second change of a restart pulse needs to reach the last stage
   logic [3:0] settle;
   logic       settings_moving;
 

@@ -17,11 +17,11 @@ module duc_mixer_settings #(
   // stage holds them through cycles 3F to 3F + 2. No reset, since u_config's reset values flush
   // the line within 12 cycles.
   //
-  // FCW and GAIN change only in a cycle that settings_written marks. The transport register is
+  // A new FCW or GAIN shows first in a cycle that settings_written marks. The transport register is
   // clocked in those cycles only, and the stages until the change has reached the last one: the
-  // first phase 2 from two cycles after the mark loads stage 0, at most four cycles after it, and
-  // stage 2 follows six cycles later, ten cycles after the mark. In any other cycle every register
-  // already holds what it would load.
+  // first phase 2 from one cycle after the mark loads stage 0, at most three cycles after it, and
+  // stage 2 follows six cycles later, nine cycles after the mark, two before the count ends. In any
+  // other cycle every register already holds what it would load.
   localparam int STAGES = 3;
   localparam int SETTLE = 11;
 
