@@ -959,6 +959,11 @@ def channels_segment(reset_cycles, seed, first, second):
     case.read(ADDR_FLAGS, 1, after=case.last_config + 12)
     case.write(ADDR_FLAGS, [0x3F], after=case.parser_hi)
 
+    # gain changes with no other write for 24 cycles after them, the latest and the earliest in the frame
+    # (the OFDMA due cycles leave no third)
+    for offset, gain in ((2, 0x2400), (0, 0x2800), (2, 0x2C00)):
+        case.frame_setting(first, gain=gain, after=case.last_config + 24, offsets=(offset,))
+
     # underflow on OFDMA 9, words after it are dropped
     plan9 = case.plans[9][-1]
     gap = first_slot(9, 0, case.last_config + 30)
