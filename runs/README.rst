@@ -1222,6 +1222,8 @@ Records
   sign-off and its fixes, the two-channel layout against release 1.3, the
   hold buffers of the transport chains, the idle-channel power and the
   release run.
+* Survivors after the idle-channel gates: runs mt1 to mt27, each new
+  survivor played by hand with its control, and why none reaches a port.
 
 ``doc/layout.png`` is the routed picture of release 2.0's ``aquarius_duc``
 (f10), and ``runs/release_2_0_duc4.png`` that of ``aquarius_duc4`` (s13 and
