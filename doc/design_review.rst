@@ -752,10 +752,13 @@ from ``ta + 24`` to ``ta + 12``. R11 came from the trial route itself.
      - minor
      - The idle-channel power is an own check of ``make signoff`` (``make
        idle-power``, at most 3% over the two-channel block). Records of a
-       channel that is not running no longer touch the SC-QAM RAMs.
-     - ``make idle-power``, run record ``release_2_0``, Idle channels: +9.0%
-       before the fix (run t3) and +6.4% after it (release run f10), so the
-       bound is still missed and listed as open
+       channel that is not running no longer touch the SC-QAM RAMs, the
+       engine computes nothing for them, settings copies are clocked only
+       while a setting changes, and mixer slots outside a run hold their
+       operands.
+     - ``make idle-power``, run record ``idle_power``: +9.0% before the
+       fixes (run t3), +6.4% after the first (f10), +3.26% after the second
+       (i1) and +1.02% after the third (i2)
    * - R67
      - The derivative's specification said a 5:1 outline at 52% would need
        326 rows; the floorplan's own sizing gives 325.

@@ -1164,6 +1164,59 @@ table hold the report lines, the diagnosis and the figures before and after.
      - --
      - 73,615 synth.
      - equivalent to release 1.4's patched RTL (33 s) (Release 2.0)
+   * - i1
+     - 2026-12-21
+     - 2f38432, ``make route gds`` for both (seven threads), ``--only power``
+       on ``workload`` and on the derivative's ``idle_channels``
+     - routed, power
+     - +21.7 / +8.8 (global route)
+     - 0 / 0
+     - +6.8 / +7.1 (global route)
+     - --
+     - 0 / 0
+     - --
+     - 83,597 / 94,506
+     - 64.11 mW and 66.20 mW idle: +3.26%, at most 3% (Idle-channel power)
+   * - i2
+     - 2026-12-21
+     - d573dd8, the same with four threads
+     - routed, power
+     - +15.4 / +11.1 (global route)
+     - 0 / 0
+     - +7.4 / +7.1 (global route)
+     - --
+     - 0 / 0
+     - --
+     - 86,380 / 95,750
+     - 63.26 mW and 63.90 mW idle: +1.02% (Idle-channel power)
+   * - h2
+     - 2026-12-21
+     - d573dd8 with eight new hand mutants, ``make hand-mutants``
+     - bench
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 26 of 28 caught; a frame delay line stopped early survived (set
+       ``channels`` extended) and one mutant was equivalent (replaced)
+       (Idle-channel power)
+   * - mt26, mt27
+     - 2026-12-21
+     - d573dd8, ``--only design,bench,coverage,mutants`` on each configuration
+     - bench, coverage, mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 28 of 30 and 17 of 20 caught on ``aquarius_duc``, 26 of 30 and 16 of
+       20 on ``aquarius_duc4``; no survivor reaches a port (Mutants of the
+       idle-channel change)
 
 Records
 -------
@@ -1222,6 +1275,9 @@ Records
   sign-off and its fixes, the two-channel layout against release 1.3, the
   hold buffers of the transport chains, the idle-channel power and the
   release run.
+* Idle-channel power: runs t3, f10, i1, i2 and h2, the three changes with
+  the excess after each, where the excess was and the hand mutants of the
+  new enables.
 * Survivors after the idle-channel gates: runs mt1 to mt27, each new
   survivor played by hand with its control, and why none reaches a port.
 
