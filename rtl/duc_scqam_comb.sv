@@ -57,12 +57,13 @@ module duc_scqam_comb #(
   end
 
   // previous u, d1 and d2 of each channel, zero at the start of a run
-  logic signed [15:0] last_u_i [S];
-  logic signed [15:0] last_u_q [S];
-  logic signed [16:0] last_d1_i [S];
-  logic signed [16:0] last_d1_q [S];
-  logic signed [17:0] last_d2_i [S];
-  logic signed [17:0] last_d2_q [S];
+  // packed, since each channel's history is written on a clock of its own
+  logic [S-1:0][15:0] last_u_i;
+  logic [S-1:0][15:0] last_u_q;
+  logic [S-1:0][16:0] last_d1_i;
+  logic [S-1:0][16:0] last_d1_q;
+  logic [S-1:0][17:0] last_d2_i;
+  logic [S-1:0][17:0] last_d2_q;
 
   logic signed [15:0] u_i;
   logic signed [15:0] u_q;
