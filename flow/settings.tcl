@@ -163,10 +163,11 @@ set hold_margin 5
 
 # repair after global routing; the slew margin covers nets that case analysis holds, such as scan_en,
 # whose slew the flow's own checks do not see in either mode
-set route_slew_margin 0
+set route_slew_margin 20
 
-# the repair after global routing sees the scan_en tree with scan_en free when this is set
-set repair_scan_en_free 0
+# the repair after global routing sees the scan_en tree with scan_en free; without it the tree left
+# 29 pins over the slew limit on the derivative (run s10) and 71 on the two-channel block (run s14)
+set repair_scan_en_free 1
 
 # the derivative's own outline and places
 set configuration_settings [file join [file dirname [info script]] settings_$design.tcl]

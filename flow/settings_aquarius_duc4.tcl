@@ -29,8 +29,3 @@ set unit_bands {
 # the spare grid keeps about the base's pitch of 21.0 x 21.06 um
 set spare_columns 22
 
-# the scan_en tree left 29 shaper register pins at 375 ps of slew at SS against 320 ps (release
-# record, run s10), and 103 pins up to 453 ps with the margin alone (run s11), since case analysis
-# hides the tree's slew from the repair
-set route_slew_margin 20
-set repair_scan_en_free 1
