@@ -1203,6 +1203,21 @@ table hold the report lines, the diagnosis and the figures before and after.
      - 26 of 28 caught; a frame delay line stopped early survived (set
        ``channels`` extended) and one mutant was equivalent (replaced)
        (Idle-channel power)
+   * - s14
+     - 2026-12-21
+     - fresh clone of d573dd8, ``make signoff SIGNOFF_ARGS=--record``
+     - both configurations to views; sign-off of ``aquarius_duc``, stopped
+     - --
+     - --
+     - --
+     - --
+     - 0 / 0
+     - --
+     - --
+     - ``rtl`` could not read the RTL (the comb history had become a memory
+       with a write port on each channel's clock) and ``electrical`` failed
+       on 71 ``scan_en`` pins over the slew limit; the run was stopped and
+       both were fixed (b106c27, e36dce7)
    * - mt26, mt27
      - 2026-12-21
      - d573dd8, ``--only design,bench,coverage,mutants`` on each configuration
