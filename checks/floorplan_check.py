@@ -13,6 +13,8 @@ LINK_DEPTH = 8
 TURNED = {"W", "E", "FW", "FE"}
 CAPTURE_SRAM = "fakeram_256x128"
 REGISTER = re.compile(r"^(SDF|DFF)")
+# repair also takes clock inverters for data nets
+BUFFER = re.compile(r"^(BUF|INV|HB|CKINVDC)")
 SPARE = re.compile(r"^spare_g(\d+)_([a-z0-9]+)_(\d+)$")
 LISTED = 4
 
@@ -411,7 +413,7 @@ def buffered_nets(design, macros, net_of, start, depth):
         for net in frontier:
             for component, pin in design["nets"].get(net, []):
                 master = design["components"].get(component, {}).get("master", "")
-                if re.match(r"^(BUF|INV|HB)", master) and macros[master]["pins"][pin]["direction"] == "INPUT":
+                if BUFFER.match(master) and macros[master]["pins"][pin]["direction"] == "INPUT":
                     for out_pin, data in macros[master]["pins"].items():
                         if data["direction"] == "OUTPUT" and (component, out_pin) in net_of:
                             following.add(net_of[(component, out_pin)])
@@ -502,7 +504,7 @@ def fed_from(design, macros, net_of, net, source):
         component, _ = drivers[0]
         master = design["components"][component]["master"]
         inputs = [pin for pin, data in macros[master]["pins"].items() if data["direction"] == "INPUT"]
-        if not re.match(r"^(BUF|INV|HB)", master) or len(inputs) != 1:
+        if not BUFFER.match(master) or len(inputs) != 1:
             return False
         net = net_of.get((component, inputs[0]))
     return False

@@ -85,6 +85,28 @@ def both(*edits):
     return edit
 
 
+def through_cells(net_name, masters):
+    # the cells are put in series on the net, between its driver and its loads, beside its driver
+    def edit(text, chains):
+        head, nets, tail = read_nets(text)
+        net = next(net for net in nets if net[0] == net_name)
+        driver = net[1][0]
+        place = re.search(r"^    - %s \S+ \+ PLACED \( (\d+) (\d+) \)" % re.escape(driver[0]), text, re.M)
+        loads, net[1] = net[1][1:], [driver]
+        for index, master in enumerate(masters):
+            name = "%s_cell_%d" % (net_name, index)
+            text_line = "    - %s %s + PLACED ( %s %s ) N ;" % (name, master, place.group(1), place.group(2))
+            head = head.replace("\nEND COMPONENTS", "\n%s\nEND COMPONENTS" % text_line, 1)
+            head = re.sub(r"^COMPONENTS (\d+) ;", lambda m: "COMPONENTS %d ;" % (int(m.group(1)) + 1), head,
+                          count=1, flags=re.M)
+            net[1].append((name, "A"))
+            net = ["%s_%d" % (net_name, index), [(name, "Y")]]
+            nets.append(net)
+        net[1] += loads
+        return write_nets(head, nets, tail), chains
+    return edit
+
+
 def shift_groups(columns, offset):
     def edit(text, chains):
         def shifted(match):
@@ -144,6 +166,12 @@ CASES = [
       + FIGURES,
       "FAIL scan chains: lengths 15 to 16 differ by more than 5%; 191 flops listed, 191 distinct, 192 scan flops in "
       "the layout; 1 links of the chains are not wired as listed"], []),
+    # repair may put clock inverters on a scan link; the link holds through them, not through a gate
+    ("scan link through two clock inverters", "good.def",
+     through_cells("chain_0_link_1", ["CKINVDCx5p33_ASAP7_75t_L", "CKINVDCx5p33_ASAP7_75t_L"]), [], [], []),
+    ("scan link through a clock inverter and a nand", "good.def",
+     through_cells("chain_0_link_1", ["CKINVDCx5p33_ASAP7_75t_L", "NAND2xp5_ASAP7_75t_L"]), [],
+     ["FAIL scan chains: 1 links of the chains are not wired as listed"], []),
     ("spare cells of another master or unplaced", "good.def",
      both(replace(r"^(    - spare_g16_nand_0) NAND2x1_", r"\1 NAND2x2_"),
           replace(r"^(    - spare_g15_inv_1 \S+) \+ PLACED \( \d+ \d+ \) \S+", r"\1 + UNPLACED")), [],
