@@ -118,6 +118,8 @@ set seed_net_limit 40
 # transport chains that cross the strip, placed at even steps between their ends after global
 # placement: the bit count, then the registers in order from the source to the first register that
 # uses the value, with %b standing for the bit of a word
+# a chain's even step is kept within this many microns, 7 under the specification's 100, for legalization
+set transport_step_target 93.0
 set transport_chains {
   {1 u_pd.clip u_config.clip_transport[0] u_config.clip_transport[1] u_config.clip_transport[2]
     u_config.clip_count[0]}

@@ -7,6 +7,7 @@ foreach inst [$block getInsts] {
 }
 
 set moved 0
+set pulled 0
 foreach chain $transport_chains {
   set bits [lindex $chain 0]
   set stages [lrange $chain 1 end]
@@ -22,6 +23,15 @@ foreach chain $transport_chains {
     lassign [[lindex $insts 0] getLocation] head_x head_y
     lassign [[lindex $insts end] getLocation] sink_x sink_y
     set steps [expr {[llength $insts] - 1}]
+
+    # a head farther out than the step target allows is pulled toward the sink, since legalization may
+    # push a stage several microns further, off a macro that its even place falls on (run s15)
+    set reach [expr {int($transport_step_target * 1000) * $steps}]
+    if {abs($head_x - $sink_x) > $reach} {
+      set head_x [expr {$head_x > $sink_x ? $sink_x + $reach : $sink_x - $reach}]
+      [lindex $insts 0] setLocation $head_x $head_y
+      incr pulled
+    }
     for {set index 1} {$index < $steps} {incr index} {
       set inst [lindex $insts $index]
       if {[$inst isFixed]} {
@@ -36,4 +46,4 @@ foreach chain $transport_chains {
   puts [format "transport place: %s, %d bits, %d stages, last bit's step %.1f um" \
     [lindex $stages 0] $bits [expr {$steps - 1}] $step]
 }
-puts "transport place: $moved registers placed"
+puts "transport place: $moved registers placed, $pulled heads pulled toward their sinks"
