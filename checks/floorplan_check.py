@@ -665,10 +665,12 @@ def check_spares(check, settings, design, macros, chains_path, unused):
             problems.append("group %s has %d cells unplaced" % (key, len(names) - len(placed)))
         if not placed:
             continue
-        x = sum(point[0] for point in placed) / len(placed)
-        y = sum(point[1] for point in placed) / len(placed)
+        # exactly rounded sums and spreads rounded to 1 nm, so that tied groups resolve by their key alone on
+        # every Python (3.12 changed the rounding of sum())
+        x = math.fsum(point[0] for point in placed) / len(placed)
+        y = math.fsum(point[1] for point in placed) / len(placed)
         centres[key] = (x, y)
-        spread = max(abs(px - x) + abs(py - y) for px, py in placed)
+        spread = round(max(abs(px - x) + abs(py - y) for px, py in placed), 3)
         widest = max(widest, (spread, key))
 
     # distance of every register to the nearest group
@@ -683,7 +685,7 @@ def check_spares(check, settings, design, macros, chains_path, unused):
         if not centres:
             break
         x, y = centre(component, macros[component["master"]], dbu)
-        distances.append(min((abs(x - gx) + abs(y - gy), key, name) for key, (gx, gy) in centres.items()))
+        distances.append(min((round(abs(x - gx) + abs(y - gy), 3), key, name) for key, (gx, gy) in centres.items()))
     if unplaced:
         problems.append("%d registers unplaced" % unplaced)
     figures = None
@@ -696,7 +698,7 @@ def check_spares(check, settings, design, macros, chains_path, unused):
             problems.append("%d registers farther than %.1f um from a spare group" % (beyond, reach))
         figures = ("%d registers at most %.1f um from a spare group (%s, group %s), mean %.1f um, reach %.1f um; "
                    "widest group %s, a cell %.1f um from its centre"
-                   % (len(distances), worst, worst_name, worst_group, sum(d for d, _, _ in distances) / len(distances),
+                   % (len(distances), worst, worst_name, worst_group, math.fsum(d for d, _, _ in distances) / len(distances),
                       reach, widest[1], widest[0]))
 
     summary = ("%d groups of %d cells on the %s x %s grid, %s, %d flops on the chains"

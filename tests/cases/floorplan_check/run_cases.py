@@ -193,7 +193,7 @@ CASES += [
      ["FAIL utilization: 29.7% of the core at the floorplan (cells, taps and macros) at the least height for the "
       "capture srams, 47.7% of the outline of its width, target 52% +- 1 points",
       "FAIL spare cells: groups 80, 81, 82, 83 and 4 more beyond the 80 of the grid; 40 registers at most 16.3 um "
-      "from a spare group (u_pd.stage[36], group 63), mean 13.2 um, reach 30.0 um; widest group 80, a cell 2.0 um "
+      "from a spare group (u_pd.stage[36], group 63), mean 13.2 um, reach 30.0 um; widest group 87, a cell 2.0 um "
       "from its centre"], []),
 ]
 
