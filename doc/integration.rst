@@ -93,12 +93,14 @@ same two edges in a longer slot:
      - 0x014
 
 Both have the same ports, registers, latencies and supply pair. On the
-workload at TT the two-channel block takes 65.4 mW. The derivative takes
-73.6 mW on its own workload, with all four SC-QAM channels at 5.12 Msym/s
-and both OFDMA channels, and 69.6 mW on the two-channel workload with
-SC-QAM channels 2 and 3 left idle, 6.4% more than the two-channel block on
-the same traffic, where the specification allows 3% (README, targets table
-and open items, with the runs). The scan chains of the derivative are longer (12
+workload at TT the two-channel block takes 63.0 mW. The derivative takes
+70.3 mW on its own workload, with all four SC-QAM channels at 5.12 Msym/s
+and both OFDMA channels, and 63.47 mW on the two-channel workload with
+SC-QAM channels 2 and 3 left idle, 0.72% more than the two-channel block on
+the same traffic, where the specification allows 3% (README, targets table,
+with the runs). A channel that is not running costs little, so a chip that
+starts fewer SC-QAM channels than the derivative carries saves most of
+their power without any setting. The scan chains of the derivative are longer (12
 chains of its own length), so scan patterns are made for each
 configuration.
 

@@ -879,7 +879,9 @@ Cycles are given for the data of frame ``F`` or read slot ``tr``.
 Coefficient words, selects, the coefficient load strobe and the clip flag
 travel through at least one register stage per 100 um along the strip, and
 the flow places the stages of each such chain at even steps between its
-ends. Control that crosses the strip never travels as a
+ends. Where the even step would exceed 93 um, the chain's head is first
+moved toward its sink, since legalization can push a stage several microns
+off a macro's halo. Control that crosses the strip never travels as a
 decoded select.
 
 Capture
@@ -1202,7 +1204,9 @@ trial global route at placement overflowed by 815 tracks (run d1). At
 170.0 um it overflowed by 107 (run d3).
 
 The transport chains keep their stage counts. At a length of 457 um the
-longest steps stay under the specification's 100 um. The spare groups keep
+longest steps stay under the specification's 100 um. The clip flag's chain
+spans about 383 um from the east edge to ``u_config``, so its head is moved
+about 11 um west to give even steps of 93 um. The spare groups keep
 the base's grid of about 21.0 x 21.06 um with 22 columns and 4 rows (88
 groups, a pitch of 20.78 x 21.06 um), so every register stays within 30 um
 of a group.

@@ -1218,6 +1218,127 @@ table hold the report lines, the diagnosis and the figures before and after.
        with a write port on each channel's clock) and ``electrical`` failed
        on 71 ``scan_en`` pins over the slew limit; the run was stopped and
        both were fixed (b106c27, e36dce7)
+   * - s15
+     - 2026-12-21
+     - fresh clone of e36dce7, ``make signoff SIGNOFF_ARGS=--record``
+     - both configurations to views, sign-off, own checks, hand mutants,
+       idle-channel power, fold proof
+     - +17.4 / +19.5
+     - 0 / 0
+     - +6.7 / +5.6
+     - --
+     - 0 / 0
+     - 19,800 / 21,559
+     - 85,520 / 96,136
+     - SIGNOFF PASS for both (28 passed each, record written), 63.02 and
+       71.14 mW, hand mutants 28 of 28; the derivative's floorplan check
+       failed on a scan link through a clock inverter (fixed in 31b3105)
+       (Idle-channel power)
+   * - f11
+     - 2026-12-21
+     - fresh clone of b036ece, ``make signoff SIGNOFF_ARGS=--release``
+     - stopped in the two-channel sign-off
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - stopped when s15's floorplan check failed, so that the release run
+       would carry the fixed check
+   * - f12
+     - 2026-12-21
+     - fresh clone of 31b3105, ``make signoff SIGNOFF_ARGS=--release``
+     - stopped in the two-channel sign-off
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - stopped when CI on the same commit failed the transport spacing at
+       placement (clip chain 101.9 um on the derivative), fixed in 223b672
+   * - f13
+     - 2026-12-21
+     - fresh clone of 223b672, ``make signoff SIGNOFF_ARGS="--release --record"``
+     - cut off
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - cut off when its machine was shut down; nothing kept
+   * - f14
+     - 2026-12-21
+     - fresh clone of 223b672, ``make signoff SIGNOFF_ARGS="--release --record"``
+     - both configurations to views; sign-off refused, stopped
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 85,520 / 94,918
+     - ``SIGNOFF ERROR: CI and releases compare figures with the record;
+       write it in a run of your own``, so the record and the release were
+       run apart (s16, f15)
+   * - ci1
+     - 2026-12-21
+     - fresh clone of 223b672, ``.ci/run`` with an empty HOME and a bare PATH
+     - CI, 4 of 12 passed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - the floorplan check's cases failed 8 of 18 under Python 3.13 on the
+       widest spare group that their figures name; the check sums exactly
+       from 094d412 (Release run after the idle-channel change)
+   * - ci2
+     - 2026-12-21
+     - fresh clone of 094d412, ``.ci/run`` with an empty HOME and a bare PATH
+     - CI, 12 of 12 passed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 951 s of ``make ci`` (953 s in all), beside s16
+   * - s16
+     - 2026-12-21
+     - fresh clone of 094d412, ``make signoff SIGNOFF_ARGS=--record``
+     - both configurations to views, sign-off, own checks, hand mutants,
+       idle-channel power, fold proof (161 min, beside ci2 and f15)
+     - +17.4 / +22.8
+     - 0 / 0
+     - +6.7 / +6.4
+     - --
+     - 0 / 0
+     - 19,800 / 21,406
+     - 85,520 / 94,918
+     - SIGNOFF PASS for both (28 passed each, record written, commit
+       8e3771f), 63.02 and 70.30 mW, hand mutants 28 of 28, idle-channel
+       power +0.72% (Release 2.0, Release run after the idle-channel change)
+   * - f15
+     - 2026-12-21
+     - fresh clone of 8e3771f, ``make signoff SIGNOFF_ARGS=--release``
+     - running at this commit
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 19,800 / 21,406
+     - 85,520 / 94,918
+     - not ended at this commit
    * - mt26, mt27
      - 2026-12-21
      - d573dd8, ``--only design,bench,coverage,mutants`` on each configuration
@@ -1297,8 +1418,9 @@ Records
   survivor played by hand with its control, and why none reaches a port.
 
 ``doc/layout.png`` is the routed picture of release 2.0's ``aquarius_duc``
-(f10), and ``runs/release_2_0_duc4.png`` that of ``aquarius_duc4`` (s13 and
-f10, the same layout).
+(s16, the layout of s15 and f15), and ``runs/release_2_0_duc4.png`` that of
+``aquarius_duc4`` (s16, the layout of f15), both made by ``convert
+final.png -resize 1600x -colors 32`` as ``make doc-picture`` does.
 ``runs/release_1_3_spares.png`` shows release 1.3's spare groups (green) west
 of the predistorter, and ``runs/release_1_4_spares.png`` the 10 spares that
 release 1.4 uses. ``runs/eco_clip_count.png`` shows the region of x1's new

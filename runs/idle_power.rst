@@ -38,6 +38,16 @@ missed after the first two and met after the third.
      - 63.26
      - 63.90
      - +1.02%
+   * - s15
+     - the record layouts of release 2.0 (e36dce7)
+     - 63.02
+     - 64.21
+     - +1.89%
+   * - s16
+     - the record layouts of release 2.0 (094d412, design as 223b672)
+     - 63.02
+     - 63.47
+     - +0.72%
 
 Runs i1 and i2 routed both configurations with ``make route gds`` (seven
 threads each in i1, four in i2) and ran ``signoff run ... --only power`` on
@@ -47,6 +57,19 @@ each, the derivative with ``-D "power_workload=+test=idle_channels
 
     i1: FAIL power excess +3.26% (66.199 against 64.109 mW, at most +3.00%)
     i2: PASS power excess +1.02% (63.902 against 63.256 mW, at most +3.00%)
+    s15: PASS power excess +1.89% (64.211 against 63.017 mW, at most +3.00%)
+    s16: PASS power excess +0.72% (63.471 against 63.017 mW, at most +3.00%)
+
+The layouts of i1 and i2 were made with seven and four threads and the
+default route settings of the two-channel block. The record layouts of s15
+(eight threads, the route repair with ``scan_en`` freed on both, the comb
+history packed) give +1.89%: the same RTL function on other placements and
+trees moves the excess by about 0.9 points. The derivative's layout of
+223b672, whose transport placement moves the clip flag's chain head 11.5 um
+west, gives +0.72% in s16 on the same RTL (the two-channel layout is
+unchanged): its clock tree takes 8.20 mW on the derivative's own workload
+against 8.89 in s15, and the figure moves by 1.2 points between layouts of
+the same function. The release run f15 repeats s16's layouts.
 
 Where the excess was
 --------------------
@@ -183,6 +206,33 @@ The mutant draw of the sign-off changed with the RTL. On d573dd8 it caught
 28 of 30 and 17 of 20 on ``aquarius_duc`` and 26 of 30 and 16 of 20 on the
 derivative, over both bars (85% and 70%). The survivors are judged in
 ``runs/mutants_2_0.rst``.
+
+The first record run of the change (s14, d573dd8) was stopped after the
+two-channel sign-off, which failed twice:
+
+- ``rtl`` could not read the RTL. Each channel's comb history, written on a
+  clock of its own, had made the unpacked history arrays one memory with a
+  write port on each clock, which the sign-off's RTL reading could not map
+  to registers (``these cells are in no Liberty file and no [[macro]]:
+  $mem_v2``). The same memory kept the mutant step's prover from modelling
+  the design, so no survivor of the d573dd8 draw was tried for equivalence.
+  The arrays are packed from b106c27, and the netlist is unchanged in
+  function.
+- ``electrical`` found 71 ``scan_en`` pins over the slew limit at SS
+  (``u_ofdma.g_channel[0].u_halfband.u_mult_q.low_product[21]/SE 0.4404 ns
+  (at most 0.32)``), as on the derivative in run s10. The route-stage
+  repair now frees ``scan_en`` and keeps 20% of each slew limit in hand on
+  both configurations (e36dce7), not on the derivative alone.
+
+The record run s15 on a fresh clone of e36dce7 then passed both
+configurations (``SIGNOFF PASS``, 28 passed each with the record written).
+Its draw, with the prover able to model the design, caught 30 of 30 and 19
+of 20 on ``aquarius_duc`` (two proved equivalent, one proved equivalent and
+one set aside in control) and left only the control survivor 99, the reset
+value of the capture arm countdown. On the derivative it caught 27 of 30
+and 19 of 20 and left survivors 3, 4 and 14 of the general draw and 101 of
+the control draw, the four faults that ``runs/bench_duc4.rst`` and
+``runs/mutants_2_0.rst`` judge.
 
 Not checked
 -----------

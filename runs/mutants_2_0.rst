@@ -339,3 +339,17 @@ Not checked
   simulated.
 - The hand-applied copies were made by a script in the build folder and are
   not kept in the tree.
+
+Draw of the release commit
+--------------------------
+
+The comb's history arrays were packed after this record (b106c27), which
+removed the memory that kept the mutant step's prover from modelling the
+design. The record run s15 (fresh clone of e36dce7) and the release run
+draw again, and the prover now settles some points. On ``aquarius_duc`` the
+draw caught 30 of 30 (two more proved equivalent) and 19 of 20 in control
+(one proved equivalent, one set aside), and the only survivor is 99, the
+reset value of the capture arm countdown judged above. On the derivative it
+caught 27 of 30 (one proved equivalent) and 19 of 20 (two proved
+equivalent, one set aside), and the survivors are 3, 4, 14 and 101, the
+four faults of the earlier draw. No new survivor came from the later draw.

@@ -607,6 +607,69 @@ synthesized netlist and the RTL of each configuration, and the clock tree
 at SS and FF, with their bad-input cases (scan shift 5 of 5, reset 2 of 2,
 clock tree 5 of 5).
 
+Release run after the idle-channel change
+-----------------------------------------
+
+The derivative missed the idle-channel power bound in f10. Two more
+changes to the RTL followed (run record ``idle_power``), and they moved
+both layouts, so both configurations were recorded and released again.
+
+- s14 (d573dd8, ``--record``) was stopped after the two-channel sign-off:
+  ``rtl`` could not read the comb history, which the new per-channel gates
+  had made a memory, and ``electrical`` found 71 ``scan_en`` pins over the
+  slew limit. The history arrays were packed (b106c27), and the route
+  repair frees ``scan_en`` on both configurations (e36dce7).
+- s15 (e36dce7, ``--record``) passed both sign-offs and the idle-channel
+  power (+1.89%), and its figures are in ``runs/signoff.csv`` at b036ece.
+  The derivative's floorplan check failed on one scan link, which the
+  route repair had passed through a ``CKINVDCx20`` clock inverter that the
+  check did not follow as a buffer. The check follows clock inverters from
+  31b3105, with a case that fails without the fix.
+- f11 (b036ece) and f12 (31b3105) were stopped, f11 for the check above
+  and f12 when CI on its commit failed the transport spacing of the
+  derivative's placement::
+
+      FAIL transport spacing: u_pd.clip, 1 bits, 3 stages over 383.5 um, longest step 101.9 um (u_pd.clip to u_config.clip_transport[0]), limit 100 um, longest with y added 115.7 um
+
+  The clip flag stood at the east edge (x 455.8 um), so the first stage's
+  even place, 359.9 um, fell on the halo of capture SRAM 1, and
+  legalization pushed it west to 353.9 um. The routed layout had passed
+  with 96.1 um, since the clock tree stage moved the flag 8 um west. From
+  223b672 the transport placement pulls a chain's head toward its sink
+  when the even step would exceed 93 um. The derivative's clip flag moves
+  11.5 um west and its chain has 93.0 um steps at placement. The two-channel
+  block, whose steps are 84.6 um, places exactly as before.
+- f13, a fresh clone of 223b672 run with ``--release --record``, was cut
+  off when its machine was shut down, and nothing of it is kept.
+- f14, the same on a new machine, built both configurations and was
+  stopped at the sign-off, which refuses the two options together::
+
+      SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+  The record and the release are runs of their own from then on: s16
+  writes the record, and f15 judges against it.
+- CI on 223b672 through ``.ci/run`` with a bare PATH (the system's Python
+  3.13) failed the floorplan check's cases: their figures name the widest
+  spare group, and under Python 3.13, whose ``sum()`` rounds otherwise,
+  another of the groups tied at 2.0 um came out widest. From 094d412 the
+  check sums exactly and rounds spreads to 1 nm, so that a tie resolves by
+  the group's number on every Python; one case's figure changed from group
+  80 to 87. CI then passed 12 of 12 in 951 s of ``make ci`` (953 s in all)
+  beside s16.
+- s16, a fresh clone of 094d412 with ``--record``, passed both sign-offs
+  (``SIGNOFF PASS``, 28 passed each, the record written), the own checks
+  on both layouts with their bad inputs, the 28 hand mutants and the fold
+  proof, and the idle-channel power::
+
+      PASS power excess +0.72% (63.471 against 63.017 mW, at most +3.00%)
+
+  It took 161 minutes, beside CI and, from its derivative sign-off on,
+  beside f15. Its two-channel figures equal s15's; the derivative's layout
+  of 223b672 has 94,918 cells (96,136 in s15), 70.30 mW (71.14), setup
+  +22.8 ps (+19.5) and hold +6.4 ps (+5.6). Its record is commit 8e3771f.
+- f15, a fresh clone of 8e3771f with ``--release``, had not ended at this
+  commit.
+
 What failed and what was not checked
 ------------------------------------
 
@@ -620,12 +683,14 @@ What failed and what was not checked
   machine to the derivative's s13. f10's record check passed against s10's
   figures.
 - The derivative's idle-channel power missed its bound of 3% (+6.4% in
-  f10) after one fix; it is an open item.
-- The derivative's general mutant draw stands at 26 of 30, the bar; its
-  four survivors are in run record ``bench_duc4``.
-- The route stage's repair with ``scan_en`` freed runs on the derivative
-  only. The two-channel block passes the slew limit without it, and
-  applying it there was not tried.
+  f10) after one fix. Two more changes met it (Release run after the
+  idle-channel change).
+- The derivative's general mutant draw stood at 26 of 30, the bar, in
+  f10; its four survivors are in run record ``bench_duc4``. After the
+  idle-channel change it catches 27 of 30 (run record ``mutants_2_0``).
+- The route stage's repair with ``scan_en`` freed ran on the derivative
+  only in f10. After the idle-channel change the two-channel block needed
+  it too (s14), and it runs on both from e36dce7.
 - The hold-buffer trace ran on release 1.3's databases. Release 2.0's
   layouts have no hold buffer on the transport chains, so the trace was not
   repeated; the change to the clock stage that it suggests was not made.

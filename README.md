@@ -18,26 +18,29 @@ um core, wires on M5 to M7), with the two 128x64 SRAMs of the SC-QAM engine
 left of centre and the four upright 256x128 capture SRAMs at right. The
 derivative's strip is in `runs/release_2_0_duc4.png`.
 
-**Status: Release 2.0. `aquarius_duc` is signed off. `aquarius_duc4` passes
-the sign-off but is not signed off, because it misses the idle-channel
-power bound (open item below).** The release run f10, `make signoff
-SIGNOFF_ARGS=--release` on a fresh clone of commit 6909ef3, built both
+**Status: Release 2.0, both configurations pass the sign-off in the record
+run; the release run is under way.** The record run s16, `make signoff
+SIGNOFF_ARGS=--record` on a fresh clone of commit 094d412, built both
 configurations from the RTL to GDS and their views, one after the other, and
-judged them one at a time in 84 minutes: `SIGNOFF PASS aquarius_duc: 29
-passed` (the power goal at 65.40 mW and the record included) and `SIGNOFF
-PASS aquarius_duc4: 29 passed` (the die-area goal and the record included).
-The own checks passed on both layouts and the 20 hand mutants of `CLIP` and
-`BUILD` were all caught. Two steps of the run failed: the derivative with
-SC-QAM channels 2 and 3 idle took 69.60 mW against the two-channel block's
-65.40 mW on the same traffic, 6.4% more where at most 3% is allowed, and
-the fold proof, which took the tree's RTL, saw the later change of the
-SC-QAM RAM accesses; taken from the fold's commit it passed again (run u11,
-commit 8a76be8). Release 2.0 folds release 1.4's `CLIP` flag and metal
+judged them one at a time: `SIGNOFF PASS aquarius_duc: 28 passed` (the power
+goal at 63.02 mW included) and `SIGNOFF PASS aquarius_duc4: 28 passed` (the
+die-area goal included), and wrote the record (commit 8e3771f). The own
+checks passed on both layouts, the 28 hand mutants were all caught, the fold
+proof passed, and the derivative with SC-QAM channels 2 and 3 idle took
+63.47 mW on the two-channel workload, 0.72% over the two-channel block where
+at most 3% is allowed. The release run f15 (`--release` on a fresh clone of
+8e3771f) had not ended at this commit, so no release run has yet judged
+these layouts under the release bars; the last one to end, f10, judged the
+layouts of 6909ef3 (`runs/release_2_0.rst`). The design files are those of
+commit 223b672. Release 2.0 folds release 1.4's `CLIP` flag and metal
 revision into the source, and `BUILD` reads the channel count, an
 all-layer revision (1) and the metal revision (0). The derivative keeps
 the base's 312 rows and grows to 457.1 um of core at 52% starting
 utilization, with release 1.0's pins on the same two edges
-(`runs/release_2_0.rst`, `runs/derivative_layout.rst`).
+(`runs/release_2_0.rst`, `runs/derivative_layout.rst`). Idle channels cost
+little because the engine computes nothing for a channel outside a run and
+the settings copies are clocked only while a setting changes
+(`runs/idle_power.rst`).
 
 ## Releases
 
@@ -52,8 +55,8 @@ its command from the project's root.
 | 1.2 | 22ed37e | e6868ae | SIGNOFF PASS, 29 passed with the power goal and the record, under the release bars (run f5) | `git checkout 22ed37e && make signoff SIGNOFF_ARGS=--release` |
 | 1.3 | 185d0a3 (design as b611cb1) | 5672396 | SIGNOFF PASS, 29 passed with the power goal and the record, under the release bars (run f9; before in f7) | `git checkout 185d0a3 && make signoff SIGNOFF_ARGS=--release` (release 1.3 in `build/pnr`) |
 | 1.4 | 185d0a3 (design as b611cb1) | 5672396 | SIGNOFF PASS, 30 passed with the power goal, the record and the `[frozen]` table, under the release bars, configuration `aquarius_duc_eco` (run f9) | the same command (release 1.4 in `build/eco`) |
-| 2.0 `aquarius_duc` | 8a76be8 (design as 6909ef3) | 6909ef3 | SIGNOFF PASS, 29 passed with the power goal and the record, under the release bars (run f10) | `git checkout 8a76be8 && make signoff SIGNOFF_ARGS=--release` (in `build/`) |
-| 2.0 `aquarius_duc4` | 8a76be8 (design as 6909ef3) | 6909ef3 | SIGNOFF PASS, 29 passed with the die-area goal and the record, under the release bars (run f10); not signed off: idle-channel power +6.4%, at most 3% (`signoff/pending`) | the same command (in `build/aquarius_duc4`) |
+| 2.0 `aquarius_duc` | 8e3771f (design as 223b672) | 8e3771f | SIGNOFF PASS, 28 passed with the power goal (record run s16); release run f15 not ended at this commit | `git checkout 8e3771f && make signoff SIGNOFF_ARGS=--release` (in `build/`) |
+| 2.0 `aquarius_duc4` | 8e3771f (design as 223b672) | 8e3771f | SIGNOFF PASS, 28 passed with the die-area goal, and the idle-channel power within its bound (record run s16); release run f15 not ended at this commit | the same command (in `build/aquarius_duc4`) |
 
 An older release is judged against the limits of its own commit. The
 project's locked limits now also hold the derivative's
@@ -74,8 +77,10 @@ arrays). Release 1.3 keeps release 1.2's RTL, and release 1.4's RTL change
 was a patch applied to a copy. Release 2.0 folds it into the source
 (beff1a0, proved equal to release 1.4's patched RTL at release 1.4's
 revisions, `runs/fold_2_0.rst`), adds the revision fields of `BUILD` and
-the derivative's top, and stops the SC-QAM RAM accesses of channels that
-are not running (0d60e45). The die of `aquarius_duc` is 422.172 x 86.400
+the derivative's top, stops the SC-QAM RAM accesses of channels that are
+not running (0d60e45), clocks the settings copies only while a setting
+changes and lets the SC-QAM engine and the mixer compute nothing for a
+channel outside a run (2f38432, d573dd8, b106c27). The die of `aquarius_duc` is 422.172 x 86.400
 um and its core 420.012 x 84.240 um in every release, and the LEF abstracts
 of all its releases have the same size, pins and pin shapes. The
 derivative's die is 459.216 x 86.400 um, with the same pins and the east
@@ -86,48 +91,48 @@ ones 37.044 um further east.
 Figures come from the runs named, recorded in `runs/`. "1.4" is release
 1.4's layout, from its record run s9 and the release run f9 (commit
 185d0a3). "2.0" gives both configurations of release 2.0 from the release
-run f10 (commit 6909ef3), whose figures equal those of their record runs
-(s10 for `aquarius_duc`, s11 for `aquarius_duc4`).
+record run s16 (commit 094d412, design as 223b672). The two-channel layout is the same as
+that of the earlier record run s15.
 
 | Target | Required | 1.4 | 2.0 `aquarius_duc` | 2.0 `aquarius_duc4` | Run |
 |---|---|---|---|---|---|
-| DAC output and answers bit-exact against the model | every cycle | 12 of 12 bench runs (27 vector sets) on the patched RTL, its synthesized netlist and the ECO netlist | 12 of 12 bench runs (27 vector sets) on the RTL, the synthesized and the routed netlist | 12 of 12 bench runs (28 vector sets made at four channels, `idle_channels` among them) on the same three | f10: bench and gatesim (24 of 24 each) |
-| Workload throughput (`dac_samples_per_cycle`) | 1.0 | 1.0 | 1.0 | 1.0, all six channels at their top rates, 0.350 words per cycle | f10 |
+| DAC output and answers bit-exact against the model | every cycle | 12 of 12 bench runs (27 vector sets) on the patched RTL, its synthesized netlist and the ECO netlist | 12 of 12 bench runs (27 vector sets) on the RTL, the synthesized and the routed netlist | 12 of 12 bench runs (28 vector sets made at four channels, `idle_channels` among them) on the same three | s16: bench and gatesim (24 of 24 each) |
+| Workload throughput (`dac_samples_per_cycle`) | 1.0 | 1.0 | 1.0 | 1.0, all six channels at their top rates, 0.350 words per cycle | s16 |
 | SC-QAM latency, due cycle to DAC | equal to the model (138) | 138 | 138 | 138 on each of the four channels | bench |
 | OFDMA latency, due cycle to DAC | equal to the model (59) | 59 | 59 | 59 on both | bench |
-| Predistorter, input register to DAC port register | at most 12 cycles | 12 | 12 | 12 | `checks/pd_latency.py`, f10 |
-| Power, workload run at TT | at most 67.7 mW for `aquarius_duc` (goal of release 1.2); reported for the derivative | 65.4 mW | 65.40 mW | 73.57 mW on its own workload | f10 (`goals`) |
-| Power with SC-QAM channels 2 and 3 idle, two-channel workload at TT | at most 3% over `aquarius_duc` on the same traffic | -- | -- | **missed**: 69.60 mW against 65.40 mW, +6.4% (+9.0% before the RAM fix) | `make idle-power`, f10 |
-| Setup at SS, `func`, 813.8 ps | met | +23.0 ps | +19.2 ps | +23.8 ps | f10 |
-| Setup at SS, `shift`, 5 ns | met | +2,596.6 ps | +2,648.9 ps | +2,643.8 ps | f10 |
-| Hold at FF, both modes | met | +6.2 ps | +6.5 ps | +4.9 ps | f10 |
-| Port budgets and register-to-port skew | sign-off bars | met, 11.3 ps | met, 7.8 ps | met, 13.2 ps | f10 |
-| Clock skew and insertion, SRAM pins included | SRAM pins within 5% of the period (40.7 ps) | SRAM pins +5.4 to +9.0 ps at SS | register skew 26.5 ps; SRAM pins +9.6 to +24.8 ps at SS | register skew 39.9 ps; SRAM pins -4.4 to +15.4 ps at SS | `checks/clock_tree.tcl`, f10 |
-| Transport stages of crossing chains | a stage per 100 um along the strip | 87.4, 85.5, 64.6 um | 90.2, 88.2, 66.6 um | 97.0, 92.3, 67.5 um | `checks/transport_spacing.py`, f10 |
-| Spare cells | groups of the specification's kinds within about 30 um of every register, 1 to 2% of the cell area | 80 groups; 10 spares in use | 80 groups, 1,360 cells; every register within 21.3 um | 88 groups on a 22 x 4 grid, 1,496 cells; every register within 21.3 um | floorplan check, f10 |
-| SLVT share | at most 28% | 9.16% | 10.61% | 9.14% | `checks/vt_share.py`, f10 |
-| Static IR drop | at most 3% per rail | 1.05% | 0.88% | 0.96% | f10 |
-| Signal layers | M1 to M7, M8 and M9 supply | signals on M2 to M7 | the same | the same | floorplan check, f10 |
-| Outline and abstract | `aquarius_duc`: 5:1, die at most 36,476 um2, release 1.0's pins; `aquarius_duc4`: 312 rows at 52%, die at most 40,000 um2 (locked) and 39,676.26 um2 (goal), release 1.0's pins with the east ones moved | 420.0 x 84.2 um core, abstract equal to release 1.1's | the same | 457.1 x 84.2 um core (5.43:1, specification, Floorplan), abstract equal to release 1.1's with the east edge 37.044 um further east | floorplan check, `goals`, `make check-abstract`, f10 |
-| Scan | 12 chains within 5%, all flops | 1,379 to 1,380, shift simulated | 1,376 to 1,377, shift simulated | 1,593 to 1,594, shift simulated | `checks/scan_shift.sh`, f10 |
-| Reset outputs | known from edge 3 | known and as specified | the same | the same, RTL at four channels included | `checks/reset_xprop.sh`, f10 |
-| Router and DRC violations | none | 0 and 0 | 0 and 0 | 0 and 0 | f10 |
-| Equivalence of the netlists | proved | ECO netlist = patched RTL resynthesized (`equiv`) and = patched RTL (`rtl`) | routed = synthesized (`equiv`) and = RTL (`rtl`) | the same, against the four-channel RTL | f10 |
-| Line and branch coverage | 90% | 99.84% and 99.18% | 99.84% and 99.18% | 99.84% and 99.18% | f10 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20, and 13 of 13 hand mutants | 30 of 30 / 19 of 20, and 20 of 20 hand mutants of `CLIP` and `BUILD` | 26 of 30 / 19 of 20 (survivors in `runs/bench_duc4.rst`) | f10 |
-| Cells | about 50,000 (first estimate, not a target) | 73,615 synthesized; 85,074 placed | 73,264 synthesized; 84,613 placed | 81,470 synthesized; 96,907 placed | f10 |
+| Predistorter, input register to DAC port register | at most 12 cycles | 12 | 12 | 12 | `checks/pd_latency.py`, s16 |
+| Power, workload run at TT | at most 67.7 mW for `aquarius_duc` (goal of release 1.2); reported for the derivative | 65.4 mW | 63.02 mW | 70.30 mW on its own workload | s16 (`goals`) |
+| Power with SC-QAM channels 2 and 3 idle, two-channel workload at TT | at most 3% over `aquarius_duc` on the same traffic | -- | -- | 63.47 mW against 63.02 mW, +0.72% (+9.0% before the first change, run t3) | `make idle-power`, s16 |
+| Setup at SS, `func`, 813.8 ps | met | +23.0 ps | +17.4 ps | +22.8 ps | s16 |
+| Setup at SS, `shift`, 5 ns | met | +2,596.6 ps | +2,633.0 ps | +2,587.9 ps | s16 |
+| Hold at FF, both modes | met | +6.2 ps | +6.7 ps | +6.4 ps | s16 |
+| Port budgets and register-to-port skew | sign-off bars | met, 11.3 ps | met, 9.1 ps | met, 13.7 ps | s16 |
+| Clock skew and insertion, SRAM pins included | SRAM pins within 5% of the period (40.7 ps) | SRAM pins +5.4 to +9.0 ps at SS | register skew 36.9 ps; SRAM pins +5.5 to +15.4 ps at SS | register skew 30.7 ps; SRAM pins +2.2 to +9.3 ps at SS | `checks/clock_tree.tcl`, s16 |
+| Transport stages of crossing chains | a stage per 100 um along the strip | 87.4, 85.5, 64.6 um | 86.4, 77.3, 73.2 um | 93.0, 79.5, 68.8 um | `checks/transport_spacing.py`, s16 |
+| Spare cells | groups of the specification's kinds within about 30 um of every register, 1 to 2% of the cell area | 80 groups; 10 spares in use | 80 groups, 1,360 cells; every register within 20.9 um | 88 groups on a 22 x 4 grid, 1,496 cells; every register within 21.2 um | floorplan check, s16 |
+| SLVT share | at most 28% | 9.16% | 9.85% | 9.20% | `checks/vt_share.py`, s16 |
+| Static IR drop | at most 3% per rail | 1.05% | 1.19% | 0.93% | s16 |
+| Signal layers | M1 to M7, M8 and M9 supply | signals on M2 to M7 | the same | the same | floorplan check, s16 |
+| Outline and abstract | `aquarius_duc`: 5:1, die at most 36,476 um2, release 1.0's pins; `aquarius_duc4`: 312 rows at 52%, die at most 40,000 um2 (locked) and 39,676.26 um2 (goal), release 1.0's pins with the east ones moved | 420.0 x 84.2 um core, abstract equal to release 1.1's | the same | 457.1 x 84.2 um core (5.43:1, specification, Floorplan), abstract equal to release 1.1's with the east edge 37.044 um further east | floorplan check, `goals`, `make check-abstract`, s16 |
+| Scan | 12 chains within 5%, all flops | 1,379 to 1,380, shift simulated | 1,379 to 1,380, shift simulated | 1,593 to 1,594, shift simulated | `checks/scan_shift.sh`, s16 |
+| Reset outputs | known from edge 3 | known and as specified | the same | the same, RTL at four channels included | `checks/reset_xprop.sh`, s16 |
+| Router and DRC violations | none | 0 and 0 | 0 and 0 | 0 and 0 | s16 |
+| Equivalence of the netlists | proved | ECO netlist = patched RTL resynthesized (`equiv`) and = patched RTL (`rtl`) | routed = synthesized (`equiv`) and = RTL (`rtl`) | the same, against the four-channel RTL | s16 |
+| Line and branch coverage | 90% | 99.84% and 99.18% | 99.84% and 99.19% | 99.84% and 99.19% | s16 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20, and 13 of 13 hand mutants | 30 of 30 / 19 of 20, and 28 of 28 hand mutants of `CLIP`, `BUILD` and the idle-channel enables | 27 of 30 / 19 of 20 (survivors in `runs/bench_duc4.rst` and `runs/mutants_2_0.rst`) | s16 |
+| Cells | about 50,000 (first estimate, not a target) | 73,615 synthesized; 85,074 placed | 74,297 synthesized; 85,520 placed | 81,282 synthesized; 94,918 placed | s16 |
 
 Power by group (mW) on each configuration's workload run at TT, from the
 sign-off's power step (`flow/power_breakdown.py`).
 
-| Group | 1.4 (s9) | 2.0 `aquarius_duc` (f10) | 2.0 `aquarius_duc4` (f10) |
+| Group | 1.4 (s9) | 2.0 `aquarius_duc` (s16) | 2.0 `aquarius_duc4` (s16) |
 |---|---|---|---|
-| total (`power_mw`) | 65.40 | 65.40 | 73.57 |
-| clock tree | 7.75 | 7.65 | 8.83 |
-| registers | 23.81 | 24.04 | 26.64 |
-| logic | 17.20 | 17.09 | 20.21 |
+| total (`power_mw`) | 65.40 | 63.02 | 70.30 |
+| clock tree | 7.75 | 7.37 | 8.20 |
+| registers | 23.81 | 22.35 | 24.78 |
+| logic | 17.20 | 16.68 | 19.42 |
 | SRAMs (with the fixed 14.40 of the specification) | 16.65 | 16.62 | 17.89 |
-| internal / switching / leakage | 32.24 / 17.80 / 0.96 | 32.08 / 17.95 / 0.97 | 37.63 / 20.55 / 0.99 |
+| internal / switching / leakage | 32.24 / 17.80 / 0.96 | 30.42 / 17.23 / 0.96 | 35.06 / 19.86 / 0.98 |
 
 The planned size is the size measured at two SC-QAM channels. It is 47%
 above the first estimate of about 50,000 cells, which was low: every channel
@@ -167,24 +172,17 @@ derivative's length and power, and what firmware reads in `BUILD`.
 
 ## Open items and limits
 
-`aquarius_duc4` is not signed off. With SC-QAM channels 2 and 3 idle it
-takes 69.60 mW on the two-channel workload against `aquarius_duc`'s 65.40
-mW, +6.4% where the bound is 3% (run f10, `signoff/pending`). One fix was
-made: records of a channel that is not running no longer read or write the
-SC-QAM RAMs (from +9.0% in run t3). The rest comes from the engine's
-time-shared stages (mixer lanes, comb, CIC and shaper), which clock and
-compute every slot whether its channel runs or not, and from the two added
-slots' state on the free clock. Gating them needs the idle state carried
-along every stage, which was not attempted in this release, so the bound
-has had one attempt, not three (`runs/release_2_0.rst`, Idle channels).
+Nothing is open. The idle-channel power bound of the derivative was missed
+after the first change (+6.4%, release run f10) and the second (+3.26%,
+run i1) and met after the third (`runs/idle_power.rst`).
 
 These limits stand:
 
-- The derivative's general mutant draw catches 26 of 30, the bar. The four
-  survivors change only state that never reaches a port: one of them
-  (mutant 4, a rounding comparison) was checked on all 2^20 values, the
-  other three rest on reading the RTL and on bench runs with controls that
-  fail (`runs/bench_duc4.rst`).
+- The derivative's mutant draw leaves four survivors (27 of 30 and 19 of
+  20 caught), which change only state that never reaches a port: one of
+  them (a rounding comparison) was checked on all 2^20 values, the other
+  three rest on reading the RTL and on bench runs with controls that fail
+  (`runs/bench_duc4.rst`, `runs/mutants_2_0.rst`).
 - The fold's proof fails on a bad input (all-layer revision 1) only by
   giving no answer, not a counterexample: the two designs differ in a
   register read that lies more than 260 cycles after reset
@@ -195,16 +193,22 @@ These limits stand:
   R65). Release 2.0's layouts have none there, but the tree still leaves
   the skew between neighbouring stage gates to chance. Tapping those gates
   by arrival, as the SRAM gates are, was not tried.
-- The derivative's clip chain has a longest step of 97.0 um,
-  close to the rule of 100 um, and its stage count is fixed by the
-  interface: a longer west end must keep it under the rule.
+- The derivative's clip chain has a longest step of 93.0 um (record run
+  s16), under the rule of 100 um only because the transport placement moves
+  the chain's head toward its sink when an even step would exceed 93 um;
+  its stage count is fixed by the interface, so a longer west end must keep
+  it under the rule.
 - `rst_n` is timed as an asynchronous input, its input delay counted from
   the clock source (design review W1). Counted from the tree's mean
   arrival, as port budgets are, its bound failed on the derivative's
   longer tree (record run s10).
-- The derivative's route-stage repair keeps 20% of each slew limit in hand,
-  because the `scan_en` tree, which case analysis hides from the flow's
-  checks, broke the slew limit at 29 pins in run s10.
+- The route-stage repair frees `scan_en` and keeps 20% of each slew limit
+  in hand, because the `scan_en` tree, which case analysis hides from the
+  flow's checks, broke the slew limit at 29 pins of the derivative in run
+  s10 and at 71 pins of the two-channel block in run s14.
+- The route repair takes clock inverters for some data nets, one of them on
+  a scan link of the derivative; the floorplan check follows them since
+  run s15.
 - The tie check reads only the one example name that each of the router's
   warnings gives; the stages' database check covers the rest, but an own
   tie with one load and a long wire is caught only if it pushes a
@@ -216,8 +220,14 @@ These limits stand:
 - 5.24 mW of release 1.2's saving rests on the 128x64 SRAM's Liberty, which
   charges the clock pin on every edge whatever the chip enable does
   (`runs/power_recovery.rst`).
-- The mixer's settings transport, the configuration parser's registers and
-  the equalizer's tap request data stay on the free clock.
+- The configuration parser's registers and the equalizer's tap request
+  data stay on the free clock. Of the idle-channel power, the derivative's
+  greater length still costs about 0.2 mW of repair buffers on the input
+  word's lines (`runs/idle_power.rst`).
+- The idle-channel changes were shown to keep the function by the benches
+  and the hand mutants, not by a proof of the RTL before against the RTL
+  after, since the held registers differ from the old ones in cycles that
+  no output uses.
 - The sign-off leaves some things unjudged, as its notes say: DRC ran on a
   sample of windows and does not judge the markers of 14 stock rules; LVS
   traces metal and vias only and takes the SRAMs as black boxes; SRAM timing,
@@ -228,7 +238,8 @@ These limits stand:
   activity for power comes from a run without cell delays, so glitch power
   is left out.
 - Mutant 99 of `aquarius_duc` (the reset value of the capture arm
-  countdown) survives: no port can show it (`runs/config_cases.rst`).
+  countdown) survives: no port can show it (`runs/config_cases.rst`,
+  `runs/mutants_2_0.rst`).
 - The clock-gate check (every gate must close in a run and never pass an
   edge with its enable and `scan_en` low) runs in the RTL bench only.
 - Only the chains listed in the flow's settings (the clip flag, the
@@ -261,14 +272,21 @@ included), the equivalence of the placed netlist with the RTL, the early
 sign-off on the placed DEF, and the project's SLVT, predistorter and
 transport spacing checks; then the bad-input cases of those checks, of the
 floorplan, abstract and tie checks, and the dry-run check of every make
-target. Through `.ci/run` on a fresh clone of commit db109f9 with an empty HOME it passed 12 of 12 steps in 567 s of `make ci` (569 s in all) with nothing else on the machine, and on a fresh clone of 6909ef3 in 702 s (704 s in all) with the release run f10 building beside it.
+target. Through `.ci/run` on a fresh clone of commit 094d412 with an empty HOME and
+a bare PATH (so that the system's Python 3.13 ran the checks) it passed 12
+of 12 steps in 951 s of `make ci` (953 s in all), with the record run s16
+building beside it. On 223b672 the same call failed the floorplan check's
+cases, whose figures named another of the groups tied at the widest spread
+under Python 3.13; the check sums exactly from 094d412. On an earlier
+machine a fresh clone of 223b672 passed 12 of 12 in 417 s (419 s in all).
 
 `make signoff` builds both configurations from the RTL to GDS and their
 hand-off views, one after the other, runs the sign-off command on
 `signoff/aquarius_duc.toml` and then on `signoff/aquarius_duc4.toml` (two
 runs side by side ran out of memory in run f7), the own checks on both
 layouts and on their bad inputs, the hand mutants of `CLIP` and `BUILD`
-(`tests/mutants`), the derivative's idle-channel power (`make idle-power`)
+and of the idle-channel enables (`tests/mutants`), the derivative's
+idle-channel power (`make idle-power`)
 and the proof of release 1.4's fold (`make fold-proof`, which takes release
 1.4's sources from commit 185d0a3 of the repository's history). `make
 signoff SIGNOFF_ARGS=--release` applies the release bars. `make <target>`
@@ -291,7 +309,7 @@ either configuration.
 | `model/` | bit-exact, cycle-timed reference model and the scenario builder |
 | `tb/` | self-checking testbench of both configurations and simulation models of the macros and the clock gate |
 | `tests/cases/` | test vectors (`duc4/` for the derivative) and the own checks' bad-input cases |
-| `tests/mutants/` | hand mutants of `CLIP` and `BUILD` |
+| `tests/mutants/` | hand mutants of `CLIP`, `BUILD` and the idle-channel enables |
 | `designs/` | the derivative's design description |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, grid, spares, scan, placement, clone, clock tree, routing, GDS, view, size-table, ECO and record scripts, and the derivative's settings |
