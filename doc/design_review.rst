@@ -758,7 +758,8 @@ from ``ta + 24`` to ``ta + 12``. R11 came from the trial route itself.
        operands.
      - ``make idle-power``, run record ``idle_power``: +9.0% before the
        fixes (run t3), +6.4% after the first (f10), +3.26% after the second
-       (i1) and +1.02% after the third (i2)
+       (i1) and +1.02% after the third (i2); on the record layouts +1.89%
+       (s15) and +0.72% (s16, the release layouts)
    * - R67
      - The derivative's specification said a 5:1 outline at 52% would need
        326 rows; the floorplan's own sizing gives 325.
@@ -773,7 +774,11 @@ from ``ta + 24`` to ``ta + 12``. R11 came from the trial route itself.
      - note
      - The specification gives the measured outline. A later growth of the
        west end must keep the clip chain's steps under 100 um, since its
-       stage count is visible at the interface.
+       stage count is visible at the interface. The step reached 101.9 um at
+       placement once (CI on 31b3105), when legalization pushed a stage off
+       a capture SRAM's halo; the transport placement now moves a chain's
+       head toward its sink when an even step would exceed 93 um, and the
+       routed step is 93.0 um (s16).
      - ``checks/transport_spacing.py`` and the die-area goal on every
        derivative layout
 

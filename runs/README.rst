@@ -1330,15 +1330,19 @@ table hold the report lines, the diagnosis and the figures before and after.
    * - f15
      - 2026-12-21
      - fresh clone of 8e3771f, ``make signoff SIGNOFF_ARGS=--release``
-     - running at this commit
+     - both configurations from the RTL to GDS, views, sign-off under the
+       release bars, own checks, hand mutants, idle-channel power, fold proof
+       (145 min, the first 55 beside s16)
+     - +17.4 / +22.8
+     - 0 / 0
+     - +6.7 / +6.4
      - --
-     - --
-     - --
-     - --
-     - --
+     - 0 / 0
      - 19,800 / 21,406
      - 85,520 / 94,918
-     - not ended at this commit
+     - SIGNOFF PASS for both under the release bars (29 passed each,
+       records 16 of 16); own checks, 28 hand mutants and the fold proof
+       passed; idle-channel power +0.72% (Release 2.0)
    * - mt26, mt27
      - 2026-12-21
      - d573dd8, ``--only design,bench,coverage,mutants`` on each configuration

@@ -353,3 +353,6 @@ reset value of the capture arm countdown judged above. On the derivative it
 caught 27 of 30 (one proved equivalent) and 19 of 20 (two proved
 equivalent, one set aside), and the survivors are 3, 4, 14 and 101, the
 four faults of the earlier draw. No new survivor came from the later draw.
+The record run s16 (fresh clone of 094d412) caught the same counts on both
+configurations and left the same survivors: 99 on ``aquarius_duc``, and 3,
+4, 14 and 101 on the derivative.

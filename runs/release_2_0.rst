@@ -667,8 +667,19 @@ both layouts, so both configurations were recorded and released again.
   beside f15. Its two-channel figures equal s15's; the derivative's layout
   of 223b672 has 94,918 cells (96,136 in s15), 70.30 mW (71.14), setup
   +22.8 ps (+19.5) and hold +6.4 ps (+5.6). Its record is commit 8e3771f.
-- f15, a fresh clone of 8e3771f with ``--release``, had not ended at this
-  commit.
+- f15, a fresh clone of 8e3771f with ``--release``, built both
+  configurations again to the same layouts as s16 and judged them under the
+  release bars::
+
+      SIGNOFF PASS aquarius_duc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+      SIGNOFF PASS aquarius_duc4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+      PASS power excess +0.72% (63.471 against 63.017 mW, at most +3.00%)
+
+  The records passed 16 of 16 on each, the own checks passed on both
+  layouts with their bad inputs (scan shift 5 of 5, reset 2 of 2, clock
+  tree 5 of 5), the 28 hand mutants were caught and the fold proof passed.
+  It took 145 minutes (``make`` exit 0 after 8,710 s), the first 55 beside
+  s16.
 
 What failed and what was not checked
 ------------------------------------

@@ -18,21 +18,19 @@ um core, wires on M5 to M7), with the two 128x64 SRAMs of the SC-QAM engine
 left of centre and the four upright 256x128 capture SRAMs at right. The
 derivative's strip is in `runs/release_2_0_duc4.png`.
 
-**Status: Release 2.0, both configurations pass the sign-off in the record
-run; the release run is under way.** The record run s16, `make signoff
-SIGNOFF_ARGS=--record` on a fresh clone of commit 094d412, built both
-configurations from the RTL to GDS and their views, one after the other, and
-judged them one at a time: `SIGNOFF PASS aquarius_duc: 28 passed` (the power
-goal at 63.02 mW included) and `SIGNOFF PASS aquarius_duc4: 28 passed` (the
-die-area goal included), and wrote the record (commit 8e3771f). The own
-checks passed on both layouts, the 28 hand mutants were all caught, the fold
-proof passed, and the derivative with SC-QAM channels 2 and 3 idle took
-63.47 mW on the two-channel workload, 0.72% over the two-channel block where
-at most 3% is allowed. The release run f15 (`--release` on a fresh clone of
-8e3771f) had not ended at this commit, so no release run has yet judged
-these layouts under the release bars; the last one to end, f10, judged the
-layouts of 6909ef3 (`runs/release_2_0.rst`). The design files are those of
-commit 223b672. Release 2.0 folds release 1.4's `CLIP` flag and metal
+**Status: Release 2.0, both configurations signed off.** The release run
+f15, `make signoff SIGNOFF_ARGS=--release` on a fresh clone of commit
+8e3771f, built both configurations from the RTL to GDS and their views, one
+after the other, and judged them one at a time in 145 minutes (the first
+55 beside the record run s16): `SIGNOFF PASS aquarius_duc: 29 passed` (the
+power goal at 63.02 mW and the record included) and `SIGNOFF PASS aquarius_duc4: 29 passed` (the
+die-area goal and the record included). The own checks passed on both
+layouts, the 28 hand mutants were all caught, the fold proof passed, and
+the derivative with SC-QAM channels 2 and 3 idle took 63.47 mW on the
+two-channel workload, +0.72% over the two-channel block where at most
+3% is allowed. The design files are those of commit 223b672; the two
+commits after it up to 8e3771f change only the floorplan check's rounding of its figures
+and write the record. Release 2.0 folds release 1.4's `CLIP` flag and metal
 revision into the source, and `BUILD` reads the channel count, an
 all-layer revision (1) and the metal revision (0). The derivative keeps
 the base's 312 rows and grows to 457.1 um of core at 52% starting
@@ -55,8 +53,8 @@ its command from the project's root.
 | 1.2 | 22ed37e | e6868ae | SIGNOFF PASS, 29 passed with the power goal and the record, under the release bars (run f5) | `git checkout 22ed37e && make signoff SIGNOFF_ARGS=--release` |
 | 1.3 | 185d0a3 (design as b611cb1) | 5672396 | SIGNOFF PASS, 29 passed with the power goal and the record, under the release bars (run f9; before in f7) | `git checkout 185d0a3 && make signoff SIGNOFF_ARGS=--release` (release 1.3 in `build/pnr`) |
 | 1.4 | 185d0a3 (design as b611cb1) | 5672396 | SIGNOFF PASS, 30 passed with the power goal, the record and the `[frozen]` table, under the release bars, configuration `aquarius_duc_eco` (run f9) | the same command (release 1.4 in `build/eco`) |
-| 2.0 `aquarius_duc` | 8e3771f (design as 223b672) | 8e3771f | SIGNOFF PASS, 28 passed with the power goal (record run s16); release run f15 not ended at this commit | `git checkout 8e3771f && make signoff SIGNOFF_ARGS=--release` (in `build/`) |
-| 2.0 `aquarius_duc4` | 8e3771f (design as 223b672) | 8e3771f | SIGNOFF PASS, 28 passed with the die-area goal, and the idle-channel power within its bound (record run s16); release run f15 not ended at this commit | the same command (in `build/aquarius_duc4`) |
+| 2.0 `aquarius_duc` | 8e3771f (design as 223b672) | 8e3771f | SIGNOFF PASS, 29 passed with the power goal and the record, under the release bars (run f15) | `git checkout 8e3771f && make signoff SIGNOFF_ARGS=--release` (in `build/`) |
+| 2.0 `aquarius_duc4` | 8e3771f (design as 223b672) | 8e3771f | SIGNOFF PASS, 29 passed with the die-area goal and the record, under the release bars, and the idle-channel power within its bound (run f15) | the same command (in `build/aquarius_duc4`) |
 
 An older release is judged against the limits of its own commit. The
 project's locked limits now also hold the derivative's
@@ -91,36 +89,37 @@ ones 37.044 um further east.
 Figures come from the runs named, recorded in `runs/`. "1.4" is release
 1.4's layout, from its record run s9 and the release run f9 (commit
 185d0a3). "2.0" gives both configurations of release 2.0 from the release
-record run s16 (commit 094d412, design as 223b672). The two-channel layout is the same as
+run f15 (commit 8e3771f), whose layouts are those of the record run s16
+(commit 094d412, design as 223b672). The two-channel layout is the same as
 that of the earlier record run s15.
 
 | Target | Required | 1.4 | 2.0 `aquarius_duc` | 2.0 `aquarius_duc4` | Run |
 |---|---|---|---|---|---|
-| DAC output and answers bit-exact against the model | every cycle | 12 of 12 bench runs (27 vector sets) on the patched RTL, its synthesized netlist and the ECO netlist | 12 of 12 bench runs (27 vector sets) on the RTL, the synthesized and the routed netlist | 12 of 12 bench runs (28 vector sets made at four channels, `idle_channels` among them) on the same three | s16: bench and gatesim (24 of 24 each) |
-| Workload throughput (`dac_samples_per_cycle`) | 1.0 | 1.0 | 1.0 | 1.0, all six channels at their top rates, 0.350 words per cycle | s16 |
+| DAC output and answers bit-exact against the model | every cycle | 12 of 12 bench runs (27 vector sets) on the patched RTL, its synthesized netlist and the ECO netlist | 12 of 12 bench runs (27 vector sets) on the RTL, the synthesized and the routed netlist | 12 of 12 bench runs (28 vector sets made at four channels, `idle_channels` among them) on the same three | f15: bench and gatesim (24 of 24 each) |
+| Workload throughput (`dac_samples_per_cycle`) | 1.0 | 1.0 | 1.0 | 1.0, all six channels at their top rates, 0.350 words per cycle | f15 |
 | SC-QAM latency, due cycle to DAC | equal to the model (138) | 138 | 138 | 138 on each of the four channels | bench |
 | OFDMA latency, due cycle to DAC | equal to the model (59) | 59 | 59 | 59 on both | bench |
-| Predistorter, input register to DAC port register | at most 12 cycles | 12 | 12 | 12 | `checks/pd_latency.py`, s16 |
-| Power, workload run at TT | at most 67.7 mW for `aquarius_duc` (goal of release 1.2); reported for the derivative | 65.4 mW | 63.02 mW | 70.30 mW on its own workload | s16 (`goals`) |
-| Power with SC-QAM channels 2 and 3 idle, two-channel workload at TT | at most 3% over `aquarius_duc` on the same traffic | -- | -- | 63.47 mW against 63.02 mW, +0.72% (+9.0% before the first change, run t3) | `make idle-power`, s16 |
-| Setup at SS, `func`, 813.8 ps | met | +23.0 ps | +17.4 ps | +22.8 ps | s16 |
-| Setup at SS, `shift`, 5 ns | met | +2,596.6 ps | +2,633.0 ps | +2,587.9 ps | s16 |
-| Hold at FF, both modes | met | +6.2 ps | +6.7 ps | +6.4 ps | s16 |
-| Port budgets and register-to-port skew | sign-off bars | met, 11.3 ps | met, 9.1 ps | met, 13.7 ps | s16 |
-| Clock skew and insertion, SRAM pins included | SRAM pins within 5% of the period (40.7 ps) | SRAM pins +5.4 to +9.0 ps at SS | register skew 36.9 ps; SRAM pins +5.5 to +15.4 ps at SS | register skew 30.7 ps; SRAM pins +2.2 to +9.3 ps at SS | `checks/clock_tree.tcl`, s16 |
-| Transport stages of crossing chains | a stage per 100 um along the strip | 87.4, 85.5, 64.6 um | 86.4, 77.3, 73.2 um | 93.0, 79.5, 68.8 um | `checks/transport_spacing.py`, s16 |
-| Spare cells | groups of the specification's kinds within about 30 um of every register, 1 to 2% of the cell area | 80 groups; 10 spares in use | 80 groups, 1,360 cells; every register within 20.9 um | 88 groups on a 22 x 4 grid, 1,496 cells; every register within 21.2 um | floorplan check, s16 |
-| SLVT share | at most 28% | 9.16% | 9.85% | 9.20% | `checks/vt_share.py`, s16 |
-| Static IR drop | at most 3% per rail | 1.05% | 1.19% | 0.93% | s16 |
-| Signal layers | M1 to M7, M8 and M9 supply | signals on M2 to M7 | the same | the same | floorplan check, s16 |
-| Outline and abstract | `aquarius_duc`: 5:1, die at most 36,476 um2, release 1.0's pins; `aquarius_duc4`: 312 rows at 52%, die at most 40,000 um2 (locked) and 39,676.26 um2 (goal), release 1.0's pins with the east ones moved | 420.0 x 84.2 um core, abstract equal to release 1.1's | the same | 457.1 x 84.2 um core (5.43:1, specification, Floorplan), abstract equal to release 1.1's with the east edge 37.044 um further east | floorplan check, `goals`, `make check-abstract`, s16 |
-| Scan | 12 chains within 5%, all flops | 1,379 to 1,380, shift simulated | 1,379 to 1,380, shift simulated | 1,593 to 1,594, shift simulated | `checks/scan_shift.sh`, s16 |
-| Reset outputs | known from edge 3 | known and as specified | the same | the same, RTL at four channels included | `checks/reset_xprop.sh`, s16 |
-| Router and DRC violations | none | 0 and 0 | 0 and 0 | 0 and 0 | s16 |
-| Equivalence of the netlists | proved | ECO netlist = patched RTL resynthesized (`equiv`) and = patched RTL (`rtl`) | routed = synthesized (`equiv`) and = RTL (`rtl`) | the same, against the four-channel RTL | s16 |
-| Line and branch coverage | 90% | 99.84% and 99.18% | 99.84% and 99.19% | 99.84% and 99.19% | s16 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20, and 13 of 13 hand mutants | 30 of 30 / 19 of 20, and 28 of 28 hand mutants of `CLIP`, `BUILD` and the idle-channel enables | 27 of 30 / 19 of 20 (survivors in `runs/bench_duc4.rst` and `runs/mutants_2_0.rst`) | s16 |
-| Cells | about 50,000 (first estimate, not a target) | 73,615 synthesized; 85,074 placed | 74,297 synthesized; 85,520 placed | 81,282 synthesized; 94,918 placed | s16 |
+| Predistorter, input register to DAC port register | at most 12 cycles | 12 | 12 | 12 | `checks/pd_latency.py`, f15 |
+| Power, workload run at TT | at most 67.7 mW for `aquarius_duc` (goal of release 1.2); reported for the derivative | 65.4 mW | 63.02 mW | 70.30 mW on its own workload | f15 (`goals`) |
+| Power with SC-QAM channels 2 and 3 idle, two-channel workload at TT | at most 3% over `aquarius_duc` on the same traffic | -- | -- | 63.47 mW against 63.02 mW, +0.72% (+9.0% before the first change, run t3) | `make idle-power`, f15 |
+| Setup at SS, `func`, 813.8 ps | met | +23.0 ps | +17.4 ps | +22.8 ps | f15 |
+| Setup at SS, `shift`, 5 ns | met | +2,596.6 ps | +2,633.0 ps | +2,587.9 ps | f15 |
+| Hold at FF, both modes | met | +6.2 ps | +6.7 ps | +6.4 ps | f15 |
+| Port budgets and register-to-port skew | sign-off bars | met, 11.3 ps | met, 9.1 ps | met, 13.7 ps | f15 |
+| Clock skew and insertion, SRAM pins included | SRAM pins within 5% of the period (40.7 ps) | SRAM pins +5.4 to +9.0 ps at SS | register skew 36.9 ps; SRAM pins +5.5 to +15.4 ps at SS | register skew 30.7 ps; SRAM pins +2.2 to +9.3 ps at SS | `checks/clock_tree.tcl`, f15 |
+| Transport stages of crossing chains | a stage per 100 um along the strip | 87.4, 85.5, 64.6 um | 86.4, 77.3, 73.2 um | 93.0, 79.5, 68.8 um | `checks/transport_spacing.py`, f15 |
+| Spare cells | groups of the specification's kinds within about 30 um of every register, 1 to 2% of the cell area | 80 groups; 10 spares in use | 80 groups, 1,360 cells; every register within 20.9 um | 88 groups on a 22 x 4 grid, 1,496 cells; every register within 21.2 um | floorplan check, f15 |
+| SLVT share | at most 28% | 9.16% | 9.85% | 9.20% | `checks/vt_share.py`, f15 |
+| Static IR drop | at most 3% per rail | 1.05% | 1.19% | 0.93% | f15 |
+| Signal layers | M1 to M7, M8 and M9 supply | signals on M2 to M7 | the same | the same | floorplan check, f15 |
+| Outline and abstract | `aquarius_duc`: 5:1, die at most 36,476 um2, release 1.0's pins; `aquarius_duc4`: 312 rows at 52%, die at most 40,000 um2 (locked) and 39,676.26 um2 (goal), release 1.0's pins with the east ones moved | 420.0 x 84.2 um core, abstract equal to release 1.1's | the same | 457.1 x 84.2 um core (5.43:1, specification, Floorplan), abstract equal to release 1.1's with the east edge 37.044 um further east | floorplan check, `goals`, `make check-abstract`, f15 |
+| Scan | 12 chains within 5%, all flops | 1,379 to 1,380, shift simulated | 1,379 to 1,380, shift simulated | 1,593 to 1,594, shift simulated | `checks/scan_shift.sh`, f15 |
+| Reset outputs | known from edge 3 | known and as specified | the same | the same, RTL at four channels included | `checks/reset_xprop.sh`, f15 |
+| Router and DRC violations | none | 0 and 0 | 0 and 0 | 0 and 0 | f15 |
+| Equivalence of the netlists | proved | ECO netlist = patched RTL resynthesized (`equiv`) and = patched RTL (`rtl`) | routed = synthesized (`equiv`) and = RTL (`rtl`) | the same, against the four-channel RTL | f15 |
+| Line and branch coverage | 90% | 99.84% and 99.18% | 99.84% and 99.19% | 99.84% and 99.19% | f15 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20, and 13 of 13 hand mutants | 30 of 30 / 19 of 20, and 28 of 28 hand mutants of `CLIP`, `BUILD` and the idle-channel enables | 27 of 30 / 19 of 20 (survivors in `runs/bench_duc4.rst` and `runs/mutants_2_0.rst`) | f15 |
+| Cells | about 50,000 (first estimate, not a target) | 73,615 synthesized; 85,074 placed | 74,297 synthesized; 85,520 placed | 81,282 synthesized; 94,918 placed | f15 |
 
 Power by group (mW) on each configuration's workload run at TT, from the
 sign-off's power step (`flow/power_breakdown.py`).
