@@ -1312,6 +1312,19 @@ table hold the report lines, the diagnosis and the figures before and after.
      - --
      - --
      - 951 s of ``make ci`` (953 s in all), beside s16
+   * - ci3
+     - 2026-12-21
+     - fresh clone of c3774a9, ``.ci/run`` with an empty HOME and a bare PATH
+     - CI, 12 of 12 passed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 858 s of ``make ci`` (860 s in all), alone on the machine, with the
+       record of s16
    * - s16
      - 2026-12-21
      - fresh clone of 094d412, ``make signoff SIGNOFF_ARGS=--record``

@@ -271,10 +271,11 @@ included), the equivalence of the placed netlist with the RTL, the early
 sign-off on the placed DEF, and the project's SLVT, predistorter and
 transport spacing checks; then the bad-input cases of those checks, of the
 floorplan, abstract and tie checks, and the dry-run check of every make
-target. Through `.ci/run` on a fresh clone of commit 094d412 with an empty HOME and
+target. Through `.ci/run` on a fresh clone of commit c3774a9 with an empty HOME and
 a bare PATH (so that the system's Python 3.13 ran the checks) it passed 12
-of 12 steps in 951 s of `make ci` (953 s in all), with the record run s16
-building beside it. On 223b672 the same call failed the floorplan check's
+of 12 steps in 858 s of `make ci` (860 s in all) with nothing else on the
+machine (run ci3), and on 094d412 in 951 s (953 s in all) with the record
+run s16 building beside it (ci2). On 223b672 the same call failed the floorplan check's
 cases, whose figures named another of the groups tied at the widest spread
 under Python 3.13; the check sums exactly from 094d412. On an earlier
 machine a fresh clone of 223b672 passed 12 of 12 in 417 s (419 s in all).
