@@ -61,7 +61,7 @@
    "+test=reset,reset_edge,release_hold,reset_answer,clip_reset",
    "+test=config,cut_dropped,cut_full",
    "+test=taps",
-   "+test=channels,restart_fed,restart_edges",
+   "+test=channels,restart_fed,restart_edges,stop_enable",
    "+test=capture,clip_meet",
    "+test=backpressure,read_credit",
    "+test=predistorter,clip_workload",

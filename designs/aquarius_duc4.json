@@ -61,7 +61,7 @@
    "+test=latency,clip_saturate +case_dir=tests/cases/duc4",
    "+test=reset,reset_edge,release_hold,reset_answer,clip_reset +case_dir=tests/cases/duc4",
    "+test=config,cut_dropped,cut_full +case_dir=tests/cases/duc4",
-   "+test=channels,restart_fed,restart_edges +case_dir=tests/cases/duc4",
+   "+test=channels,restart_fed,restart_edges,stop_enable +case_dir=tests/cases/duc4",
    "+test=capture,clip_meet +case_dir=tests/cases/duc4",
    "+test=taps,backpressure,read_credit +case_dir=tests/cases/duc4",
    "+test=predistorter,clip_workload +case_dir=tests/cases/duc4",

@@ -423,6 +423,7 @@ class ChannelState:
         self.overflows = []
         self.restart_edge = None
         self.stop_window = None
+        self.stop_at = None
         self.pending = None
         self.run = None
         self.runs = []
@@ -697,6 +698,17 @@ class Control:
                 return 'underflow'
         return 'wait' if run.first_read is None else 'underflow'
 
+    def restart_drop(self, channel, t):
+        # the words that wait for a restart are numbered at the rate of its enable
+        muted = channel.muted and t >= channel.mute_from
+        head = channel.fifo[0] if channel.fifo and channel.fifo[0][0] <= t - 2 else None
+        if muted or head is None:
+            return
+        distance = (head[2] - slot_number(channel.channel, channel.rate, t)) % PERIOD_NUMBERS
+        if distance == 0 or distance > EARLY_LIMIT:
+            channel.fifo.popleft()
+            self.note(t, f'channel {channel.channel} drops word {head[2]} before its restart')
+
     def read_slot(self, channel, t):
         run = channel.run
         ch = channel.channel
@@ -704,15 +716,12 @@ class Control:
         restarting = channel.pending is not None and channel.pending[0] == 'start' and t < channel.pending[1]
         muted = channel.muted and t >= channel.mute_from
         number = slot_number(ch, run.rate, t)
-        head = channel.fifo[0] if channel.fifo and channel.fifo[0][0] <= t - 2 else None
 
         # a running channel that waits for its restart drops a head word numbered for this slot or late
         if restarting:
-            distance = None if head is None else (head[2] - number) % PERIOD_NUMBERS
-            if not muted and distance is not None and (distance == 0 or distance > EARLY_LIMIT):
-                channel.fifo.popleft()
-                self.note(t, f'channel {ch} drops word {head[2]} before its restart')
+            self.restart_drop(channel, t)
         elif not muted:
+            head = channel.fifo[0] if channel.fifo and channel.fifo[0][0] <= t - 2 else None
             outcome = self.slot_outcome(run, head, number)
             if outcome == 'read':
                 value = channel.fifo.popleft()[1]
@@ -936,8 +945,12 @@ class Control:
             self.set_flag(FLAG_RATE_REFUSED, lo, hi, t, self.order)
             self.note(t, f'channel {ch} rate refused')
             return
+        stop_before = None
         if channel.pending is not None:
-            raise ScenarioError(f'{description} comes before the boundary of the previous CTRL write')
+            if not (enable and channel.pending[0] == 'stop'):
+                raise ScenarioError(f'{description} comes before the boundary of the previous CTRL write')
+            stop_before = channel.pending[1]
+            channel.stop_window = (channel.stop_window[0], t - 1)
         ta = entry.ta
         channel.enable = enable
         channel.rate = rate
@@ -950,11 +963,16 @@ class Control:
             channel.accepting = True
             boundary = ctrl_boundary(ch, rate, ta)
             channel.pending = ('start', boundary)
+            # an enable before the end slot of a stop makes that stop a restart, and a start at or before
+            # the end slot takes the old run's place there
+            if stop_before is not None and boundary <= stop_before:
+                channel.stop_at = None
             self.schedule(boundary, 0, lambda when: self.start_run(channel, rate, when))
             self.note(t, f'channel {ch} start at {boundary} rate {rate}')
         elif channel.run is not None:
             boundary = ctrl_boundary(ch, channel.run.rate, ta)
             channel.pending = ('stop', boundary)
+            channel.stop_at = boundary
             channel.stop_window = (t - 1, boundary + 2)
             for w in (t - 1,):
                 if w in self.segment.words and self.segment.words[w][0] == ch:
@@ -977,6 +995,18 @@ class Control:
         channel.pending = None
 
     def stop_run(self, channel, t):
+        if channel.stop_at != t:
+            return
+        channel.stop_at = None
+
+        # with an enable executed since the stop, the end slot keeps the fifo for the new run
+        if channel.pending is not None and channel.pending[0] == 'start':
+            self.restart_drop(channel, t)
+            channel.run.end = t
+            channel.runs.append(channel.run)
+            channel.run = None
+            self.note(t, f'channel {channel.channel} run ends before its restart')
+            return
         channel.run.end = t
         channel.runs.append(channel.run)
         channel.run = None

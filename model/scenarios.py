@@ -1464,6 +1464,76 @@ def run_restart_fed():
     return builders
 
 
+def enable_before_end(case, ch, rate, end, leads):
+    # a CTRL write with the enable bit set, executed te = end - lead, while the stop that ends the running
+    # plan at its end slot is still pending
+    ta = case.find_ta(case.last_config + 5, lambda ta: end - (ta + 3) in leads)
+    case.setting(channel_address(ch, REG_CTRL), [1 | rate << 1], ta)
+    start = ctrl_boundary(ch, rate, ta)
+    old = case.plans[ch][-1]
+    old['end'] = min(old['end'], start)
+
+    # words of the old run due after the enable are not sent, and the blackout of the stop ends at te - 1
+    old['skip'].update(slot for slot in range(old['start'], old['end'], period(ch, old['rate']))
+                       if slot - 2 > ta + 2)
+    case.blackouts[ch][-1] = (case.blackouts[ch][-1][0], ta + 2)
+    case.plans[ch].append({'start': start, 'rate': rate, 'end': None, 'data': None, 'skip': set(),
+                           'cycle': None, 'number': None, 'index': len(case.plans[ch])})
+    case.ctrl_pending[ch] = start
+    case.staged[ch] = (1, rate)
+    case.last_rate[ch] = rate
+    return ta, start
+
+
+def stop_enable_segment(reset_cycles, seed, ch, old_rate, new_rate, leads, early, label):
+    # a running channel is stopped and enabled again before the stop's end slot, and the new run's first
+    # words are accepted in the cycles right after the enable executes, ahead of that end slot
+    case = Builder(reset_cycles=reset_cycles, seed=seed)
+    t = 3
+    if not is_ofdma(ch):
+        t = case.load_taps(ch, random_taps(case.rng, (0, 1, 2, 3), main=(14000, 1000)), t)
+    ta, _ = case.frame_setting(ch, fcw_for(37.0 + 11.0 * seed % 140), 0x4400, after=t)
+    _, first = case.ctrl(ch, 1, old_rate, ta + 6)
+    P = period(ch, old_rate)
+    stop_offsets = None if is_ofdma(ch) else set(range(60, P - 9))
+    ta, end = case.ctrl(ch, 0, old_rate, first + 6 * P, offsets=stop_offsets)
+    ta, start = enable_before_end(case, ch, new_rate, end, leads)
+    te = ta + 3
+    plan = case.plans[ch][-1]
+    plan['cycle'] = lambda n, slot, te=te: te + 1 + n if n < early else slot - 2
+
+    window = 240 if is_ofdma(ch) else {0: 480, 1: 720, 2: 1200}[new_rate]
+    begin = start - 2 + latency_of(ch)
+    case.latency_windows.append((label, latency_of(ch), begin, begin + window, ch, start))
+    new_period = period(ch, new_rate)
+    case.read(channel_address(ch, REG_STATUS), 1, after=start + (early + 1) * new_period)
+    case.read(ADDR_DROP_COUNT, 1, after=case.parser_hi)
+
+    def read_from_start(result, ch=ch, start=start, end=min(end, start)):
+        runs = result.control.channels[ch].runs
+        old, new = runs[-2], runs[-1]
+        return old.end == end and new.start == start and new.first_read == start and not new.underflows
+
+    case.checks.append((f'{label} reads the words kept by the enable', read_from_start))
+    case.checks.append((f'{label} status and drops', lambda result, ch=ch: read_values(
+        result, channel_address(ch, REG_STATUS)) == [0] and read_values(result, ADDR_DROP_COUNT) == [0]))
+    return case.finish(max(begin + window + 20, case.parser_hi + 60))
+
+
+def run_stop_enable():
+    last = SCQAM_CHANNELS - 1
+    return [
+        # the enable reaches the channel's setting line after the end slot
+        stop_enable_segment(10, 1451, 0, 0, 0, range(1, 9), 3, 'stop_enable_scqam0'),
+        stop_enable_segment(11, 1452, 9, 0, 0, range(1, 9), 4, 'stop_enable_ofdma1'),
+        # a rate change that the stopped channel takes, coarser and finer than the old run's rate
+        stop_enable_segment(12, 1453, 0, 0, 1, range(40, 120), 3, 'stop_enable_scqam0_rate1'),
+        stop_enable_segment(13, 1454, last, 1, 0, range(200, 400), 2, f'stop_enable_scqam{last}_rate0'),
+        # an enable that meets the end slot itself restarts the run there
+        stop_enable_segment(14, 1455, last, 2, 2, range(20, 200), 2, f'stop_enable_scqam{last}_rate2'),
+    ]
+
+
 def restart_phases(case, ch, rate, t, labels, measured=(0, 1, 2)):
     # restarts with a slot of the old run at te, te + 1 and te + 2, the stream fed on every due cycle
     P = period(ch, rate)
@@ -3133,6 +3203,7 @@ RUNS = {
     'release_hold': run_release_hold,
     'restart_fed': run_restart_fed,
     'restart_edges': run_restart_edges,
+    'stop_enable': run_stop_enable,
     'early_window': run_early_window,
     'scqam_rules': run_scqam_rules,
     'reset_answer': run_reset_answer,
@@ -3358,6 +3429,7 @@ def post_checks(S):
         'release_hold': mutes(),
         'restart_fed': mutes(underflow=[1, 9] + seconds),
         'restart_edges': mutes(underflow=[8], overflow=[8]),
+        'stop_enable': mutes(),
         'early_window': mutes(underflow=[1, 8, 9] + seconds, overflow=[0, 1, 8] + firsts + seconds),
         'scqam_rules': mutes(underflow=range(S), overflow=range(S)),
         'reset_answer': mutes(),

@@ -134,6 +134,12 @@ module duc_input_channel #(
   assign run_distance = head_number - rate_number[run_rate];
   assign start_distance = head_number - rate_number[delayed_rate];
 
+  // words waiting for a restart are numbered at the rate of the enable, which differs from the running
+  // rate only when the enable follows a stop that changed the rate before its end slot
+  logic [3:0] window_distance;
+
+  assign window_distance = head_number - rate_number[rate];
+
   // slot decisions
   logic       pending_now;
   logic       run_slot;
@@ -187,14 +193,16 @@ module duc_input_channel #(
     // one that is late, without output or flag. A stream fed through the restart then meets the start
     // slot with that slot's own word at the head.
     window_slot = run_slot && restart_waiting && !start_now && !muted;
-    discard = window_slot && !fifo_empty && (run_distance == 4'd0 || run_distance[3]);
+    discard = window_slot && !fifo_empty && (window_distance == 4'd0 || window_distance[3]);
 
     read_now = slot_live && head_match;
     fifo_pop = read_now || discard;
     underflow = slot_live && (head_late || (started && !head_match));
     record_data = read_now ? fifo_head[WIDTH-1:0] : '0;
 
-    fifo_flush = restart || end_now;
+    // An enable executed before the end slot of a stop has already emptied the fifo, and the words after
+    // it belong to the new run, so that end slot leaves them in place.
+    fifo_flush = restart || (end_now && !enable);
     fifo_push = push_valid && (enable || running) && !muted && !fifo_full;
     overflow = push_valid && (enable || running) && !muted && fifo_full;
     push_drop = push_valid && !fifo_push;

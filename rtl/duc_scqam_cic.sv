@@ -48,6 +48,7 @@ module duc_scqam_cic #(
       logic             buffer_start;
       logic [1:0]       buffer_rate;
       logic             running;
+      logic [1:0]       running_rate;
       logic [3:0]       distance;
       logic             aligned;
       logic             release_here;
@@ -102,11 +103,16 @@ module duc_scqam_cic #(
         endcase
       end
 
+      // The output keeps the rate of the symbol that it integrates until the next symbol's first release.
+      // A start that changes the rate of a running channel writes its symbol into the buffer while the
+      // old run's output is still leaving the integrators.
       always_ff @(posedge clk) begin
         if (reset) begin
           running <= 1'b0;
+          running_rate <= '0;
         end else if (release_here && release_phase == 2'd0) begin
           running <= buffer_active;
+          running_rate <= buffer_rate;
         end
       end
 
@@ -115,7 +121,7 @@ module duc_scqam_cic #(
       assign slot_running[slot] = running;
       assign slot_next_running[slot] = slot_first[slot] ? buffer_active : running;
       assign slot_clear[slot] = slot_first[slot] && buffer_active && buffer_start;
-      assign slot_rate[slot] = buffer_rate;
+      assign slot_rate[slot] = slot_first[slot] ? buffer_rate : running_rate;
       assign slot_release[slot] = release_here;
     end else begin : g_empty
       assign slot_z[slot] = '0;
