@@ -6,8 +6,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
-# shift mode: scan flops take their scan input and every clock gate is held open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its change from the port to every SE and TE pin is timed; the
+# functional paths are then timed at the shift period as well, which they meet with ease
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

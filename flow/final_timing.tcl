@@ -45,6 +45,36 @@ foreach {scene side} {func_ss max shift_ss max func_ff min shift_ff min func_ss 
     -fields {slew cap fanout} > $pnr_dir/reports/final_${scene}_${check}.rpt
 }
 close $stream
+
+# scan_en in the shift mode, from its port to the SE pins of the scan flops and the TE pins of the
+# clock gates: setup at SS and hold at FF, for the integration notes
+set stream [open $pnr_dir/reports/scan_en_timing.txt w]
+foreach {scene side} {shift_ss max shift_ff min} {
+  set ends [find_timing_paths -from [get_ports scan_en] -scenes $scene -path_delay $side \
+    -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e6]
+  if {[llength $ends] == 0} {
+    error "final timing: no $side paths from scan_en in $scene"
+  }
+  set pins [dict create]
+  set worst 1e9
+  set latest -1e9
+  set earliest 1e9
+  foreach path_end $ends {
+    set pin [get_full_name [get_property $path_end endpoint]]
+    dict incr pins [lindex [split $pin /] end]
+    set worst [expr {min($worst, [get_property $path_end slack])}]
+    set arrival [get_property $path_end arrival]
+    set latest [expr {max($latest, $arrival)}]
+    set earliest [expr {min($earliest, $arrival)}]
+  }
+  set check [expr {$side eq "max" ? "setup" : "hold"}]
+  puts $stream [format "scan_en: %-8s %-5s endpoints %d (%s) arrival %.1f to %.1f ps worst slack %.1f ps" \
+    $scene $check [llength $ends] [join [lmap {name count} [dict get $pins] {list $name $count}] {, }] \
+    $earliest $latest $worst]
+  report_checks -from [get_ports scan_en] -scenes $scene -path_delay $side -format full_clock_expanded \
+    -fields {slew cap fanout} > $pnr_dir/reports/scan_en_${scene}_${check}.rpt
+}
+close $stream
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $pnr_dir/reports/final_limits.rpt
 report_clock_latency -digits 1
 report_clock_skew -setup -digits 1

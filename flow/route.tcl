@@ -25,21 +25,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 if {$repair_scan_en_free} {
-  # case analysis holds scan_en, so the timer gives its tree no slew and the repair would not see it;
-  # it is freed in both modes for the repair and held again before timing repair
-  foreach mode {func shift} {
-    set_mode $mode
-    unset_case_analysis [get_ports scan_en]
-  }
+  # the functional mode holds scan_en, so the timer gives its tree no slew there and the repair would
+  # not see it; it is freed for the repair and held again before timing repair
   set_mode func
+  unset_case_analysis [get_ports scan_en]
 }
 repair_design -case_ports -slew_margin $route_slew_margin
 if {$repair_scan_en_free} {
-  foreach {mode value} {func 0 shift 1} {
-    set_mode $mode
-    set_case_analysis $value [get_ports scan_en]
-  }
-  set_mode func
+  set_case_analysis 0 [get_ports scan_en]
 }
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -163,8 +163,8 @@ set clock_max_skew 25
 set sram_clock_gate ICGx5_ASAP7_75t_L
 set hold_margin 5
 
-# repair after global routing; the slew margin covers nets that case analysis holds, such as scan_en,
-# whose slew the flow's own checks do not see in either mode
+# repair after global routing; the slew margin covers nets that case analysis holds in the functional
+# mode, such as scan_en
 set route_slew_margin 20
 
 # the repair after global routing sees the scan_en tree with scan_en free; without it the tree left
