@@ -117,8 +117,8 @@ Hand-off constraints
 The routed session reads the project's constraints and writes them out again
 for each mode, with every object and value resolved. The files hold SDC
 commands only, so a timer reads them without any script of the project. They
-carry the clock with its uncertainty and propagated latency, the ``scan_en``
-case of the mode, the cell and net derates with the wider ones of the six SRAM
+carry the clock with its uncertainty and propagated latency, ``scan_en`` held
+at 0 in the functional mode and free in the shift mode, the cell and net derates with the wider ones of the six SRAM
 macros, the port delays, and the ``rst_n`` exceptions (a maximum delay of one
 period without clock latency, and no hold check).
 
@@ -267,6 +267,42 @@ with the port budgets of the specification measured from the clock arrival
 at a register near the mean arrival of all registers (Views, Hand-off
 constraints). In scan shift the same pin runs at
 200 MHz with ``scan_en`` high.
+
+``scan_en`` is timed in the shift mode from its port, with the 2.0 ns input
+delay of that mode, to the SE pins of the scan flops and the SE (test
+enable) pins of the clock gates. The tester changes it between shift and
+capture, and the change must reach every one of these pins within the shift
+period. The table gives the routed figures of release 2.1, from the final
+timing reports of the layouts that the record run s17 signs off. The delay
+counts from the port to the pin, with the input driving cell of the
+constraints, and the slacks are those of the shift mode.
+
+.. list-table:: ``scan_en`` in the shift mode, run s17
+   :header-rows: 1
+
+   * - Configuration
+     - Pins
+     - Latest at SS (ps)
+     - Setup slack at SS (ps)
+     - Earliest at FF (ps)
+     - Hold slack at FF (ps)
+   * - ``aquarius_duc``
+     - 16,609
+     - 623.5
+     - 2,249.5
+     - 62.1
+     - 19.8
+   * - ``aquarius_duc4``
+     - 19,194
+     - 693.5
+     - 2,190.8
+     - 76.9
+     - 30.2
+
+The chip must bring a change of ``scan_en`` to the block's port no later
+than 2.0 ns after the clock arrival at the reference register of the port
+budgets, and no earlier than that arrival, which is the minimum input delay
+of 0 in the shift constraints.
 
 ``rst_n`` is asynchronous and synchronized inside. Hold it low for at least
 three clock cycles. ``in_ready`` rises 260 cycles after the release and the

@@ -175,7 +175,8 @@ after any loss.
    * - 23:16
      - length: data words of a write, or words to return for a read
    * - 15:0
-     - first word address; the address increments by one for each word
+     - first word address; the address increments by one for each word and
+       wraps from ``0xFFFF`` to ``0x0000``
 
 A write carries 1 to 16 data words. A read returns ``min(length, 16)``
 words, one per address, in address order, on the response stream. Responses
@@ -273,8 +274,8 @@ Addresses are word addresses. Unmapped addresses read as 0 and set
    * - ``0x0004``
      - ``TAP_COMMIT``
      - W, R
-     - write: ``[2:0]`` SC-QAM channel, 0 to ``S-1``. read: ``[0]`` commit
-       pending
+     - write: ``[2:0]`` SC-QAM channel, 0 to ``S-1``, bits 31:3 ignored.
+       read: ``[0]`` commit pending
    * - ``0x0010`` to ``0x0015``
      - ``PD_COEF``
      - R/W
@@ -293,7 +294,7 @@ Addresses are word addresses. Unmapped addresses read as 0 and set
    * - ``0x0020``
      - ``CAP_CTRL``
      - W, R
-     - ``[0]`` arm (write 1), ``[25:16]`` ``FB_OFFSET``
+     - ``[0]`` arm (write 1, reads 0), ``[25:16]`` ``FB_OFFSET``
    * - ``0x0021``
      - ``CAP_STATUS``
      - R
@@ -302,7 +303,8 @@ Addresses are word addresses. Unmapped addresses read as 0 and set
    * - ``0x0100 + 16k``
      - ``CTRL``
      - R/W
-     - ``[0]`` enable, ``[2:1]`` rate code (SC-QAM only)
+     - ``[0]`` enable, ``[2:1]`` rate code (SC-QAM only, ignored and read as
+       0 in an OFDMA channel)
    * - ``0x0101 + 16k``
      - ``FCW``
      - R/W
@@ -336,6 +338,11 @@ Addresses are word addresses. Unmapped addresses read as 0 and set
 The channel registers exist for ``k`` = 0 to ``S-1`` (SC-QAM) and ``k`` = 8
 and 9 (OFDMA). Reads of ``CTRL``, ``FCW``, ``GAIN`` and ``PD_COEF`` return
 the staged values. A rate code of 3 is refused like a rate change.
+
+A ``PD_APPLY`` write while an apply is pending copies the staged set again.
+If its boundary is that of the pending apply, the new copy replaces the
+pending one. If its boundary is the next one, the pending set still applies
+at its own boundary, and the new one 120 cycles later.
 
 ``BUILD`` tells the build and the masks it was made with:
 
@@ -405,14 +412,26 @@ word for ``Tb`` at the head of the FIFO. A modulator that cannot tell ``te``
 its words for slots it knows to follow ``Tb``. Words lost before ``te`` then
 leave the first slots of the run at zero, and every later word is read at its
 own slot. A channel started from disabled reads nothing before ``Tb``, so a
-word numbered for an earlier slot is late at ``Tb`` and mutes the new run. A
-``CTRL`` write with the enable bit
-clear ends the run at ``Tb``. The channel takes words until then, and the FIFO
-is emptied at ``Tb``. A disabled channel still has read slots, at the rate of
-its staged ``CTRL`` value. They carry no data, but a tap commit waits for
-them. A write that changes the rate while
-the channel is enabled, or gives rate code 3, is refused whole and sets
-``RATE_REFUSED``.
+word numbered for an earlier slot is late at ``Tb`` and mutes the new run.
+
+A ``CTRL`` write with the enable bit clear ends the run at ``Tb``. The channel
+takes words until then, and the FIFO is emptied at ``Tb``. A word accepted at
+``Tb - 1`` is written in ``Tb`` and survives the emptying. It stays in the
+FIFO, uncounted and never read, until the next enable empties it. A ``CTRL``
+write with the enable bit set that executes before the end slot of a stop
+restarts the channel as it would a running one. The old run then ends at the
+stop's end slot or at the new start slot, whichever comes first, and the
+FIFO is not emptied at that end slot. The head words that the old run's
+slots drop before the start are compared with slot numbers at the new run's
+rate, so every word that the enable keeps is read at its own slot.
+
+A disabled channel still has read slots, at the rate of its last ``CTRL``
+write that was not refused, from that write's ``te + 9`` on. They carry no
+data, but a tap commit waits for them. A write that changes the rate while
+the staged enable bit is set, or gives rate code 3, is refused whole and sets
+``RATE_REFUSED``. A rate change written between an enable and its start slot
+is therefore refused, and one written between a stop and its end slot is
+taken.
 
 Tap banks
 ~~~~~~~~~
@@ -499,6 +518,63 @@ Release 1.4 added the flag by a metal-only ECO, and release 2.0 has it in
 the RTL. Releases 1.0 to 1.3 read bit 6 of ``FLAGS`` as 0 and ignore a write
 to it.
 
+Event timing
+~~~~~~~~~~~~
+
+The other registers that show events are read like ``CLIP_COUNT``, as they
+stand in the cycle ``tq`` in which the answer word is read (Clip count). The
+table gives the words that show each event. ``ta`` is the cycle in which the
+stream word concerned is accepted, ``te`` the execution cycle of the
+configuration word concerned, and ``T`` a read slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register or bit
+     - Event
+     - Shown in the word read at
+   * - ``DROP_COUNT``, ``PKT_DROP``
+     - drop of a word accepted at ``ta`` (each word of a dropped packet at
+       its own ``ta``), or a write cut by a header accepted at ``ta``
+     - ``tq >= ta + 3``
+   * - ``DROP_COUNT``, ``FLAGS`` bits 0 to 5
+     - clear executed at ``te``. It removes the drops of words accepted up to
+       ``te - 3``, and a drop of a word accepted at ``te - 2`` counts after it
+     - ``tq >= te + 1``
+   * - ``TAP_ODD``, ``TAP_BUSY``, ``RATE_REFUSED``, ``BAD_ADDR``
+     - set by a header or data word executed at ``te``
+     - ``tq >= te + 1``
+   * - ``BAD_ADDR``, ``CAP_READ``
+     - set by an answer word read at ``tq0``
+     - ``tq >= tq0 + 1``
+   * - ``STATUS`` bit 0
+     - underflow at read slot ``T``
+     - ``tq >= T + 1``
+   * - ``STATUS`` bit 1
+     - overflow of a word accepted at ``ta``
+     - ``tq >= ta + 2``
+   * - ``STATUS``, both bits
+     - clear by an enable executed at ``te``
+     - ``tq >= te + 2``
+   * - ``TAP_COMMIT`` pending
+     - commit executed at ``te`` and taken at read slot ``Tb``
+     - 1 for ``te + 1 <= tq <= Tb + 3``
+   * - ``PD_APPLY`` pending
+     - apply executed at ``te`` with boundary ``Tb``
+     - 1 for ``te + 1 <= tq <= Tb - 1``
+   * - ``CAP_STATUS`` busy
+     - arm executed at ``te``
+     - 1 for ``te + 1 <= tq <= Tlast + 2``
+   * - ``CAP_STATUS`` done
+     - end of the capture
+     - 1 for ``Tlast + 3 <= tq <= te``, with ``te`` of the next arm
+
+``Tlast = Tarm + FB_OFFSET + 4095`` is the cycle in which ``fb_data`` carries
+the last feedback sample (Aquarius-DUC specification, Capture). Its word is
+written at the edge that ends ``Tlast + 2``. An arm executed at
+``Tlast + 2`` or earlier is ignored, and one executed from ``Tlast + 3`` on
+starts a capture.
+
 Where requests meet
 -------------------
 
@@ -509,21 +585,28 @@ Where requests meet
      - Outcome
    * - tap RAM accessed by firmware while the MAC reads it
      - firmware reads and writes use one reserved cycle in each 39-cycle
-       window, so they never meet a MAC read; a firmware access waits at most
-       39 cycles
+       window, so they never meet a MAC read. A firmware access waits at most
+       39 cycles for its reserved cycle. The fixed pipeline of a tap access
+       comes on top, so a one-word tap read that finds room is offered on
+       ``rsp_valid`` 10 to 48 cycles after its ``te``, against 4 for a plain
+       read, and reaches the RAM 5 to 43 cycles after ``te``
    * - tap write while a commit is pending
      - refused, ``TAP_BUSY``
    * - commit while a commit is pending
-     - refused, ``TAP_BUSY``
+     - refused, ``TAP_BUSY``, or ``BAD_ADDR`` alone for a channel not in the
+       build
    * - lone odd tap, or a tap ``2j`` that ends its packet
-     - refused, ``TAP_ODD``; the other taps of the packet are written
+     - refused, ``TAP_ODD`` alone, also while a commit is pending; the other
+       taps of the packet are written
    * - read of ``TAP`` or ``ACTIVE_TAP`` before a commit lands
      - returns the bank's contents at the cycle of the read; the order between
        a read and a swap in the same slot is free
    * - read of capture memory while a capture is armed or running
      - returns zeros, sets ``CAP_READ``
    * - arm while a capture is armed or running
-     - ignored; ``FB_OFFSET`` is still written
+     - ignored. ``FB_OFFSET`` is still written but only read back, because
+       the running capture keeps the offset of its own arm, and every arm
+       takes the offset given in its own write
    * - ``rsp_ready`` held low
      - the response FIFO fills, reads wait, configuration words queue and
        later packets that do not fit are dropped with ``PKT_DROP``; data
@@ -544,9 +627,12 @@ Where requests meet
        so the channel is not muted
    * - head word numbered for its slot, or late, at a slot of the old run
        from ``te + 2`` until ``Tb``
-     - dropped without output or status
+     - dropped without output or status, and not counted in ``DROP_COUNT``
    * - overflow between the execution of an enable and its start slot
      - overflow status set, the start slot and every later slot read zero
+   * - word accepted at ``Tb - 1`` that finds the FIFO full in the end slot
+       ``Tb`` of a stop
+     - dropped and counted, overflow status set until the next enable
    * - packet data word outside a packet (also the first words after a reset
        in mid-packet)
      - dropped and counted, ``PKT_DROP``
@@ -559,7 +645,7 @@ Where requests meet
      - dropped whole, ``PKT_DROP``
    * - read packet of more than 16 words
      - answered with 16 words
-   * - ``CTRL`` rate change on an enabled channel
+   * - ``CTRL`` rate change while the staged enable bit is set
      - refused whole, ``RATE_REFUSED``
    * - write to ``FLAGS`` and a new flag event in the same cycle
      - the new event wins
@@ -578,7 +664,10 @@ Where requests meet
    * - clipped sample while ``CLIP_COUNT`` is ``0xFFFF``
      - the count stays at ``0xFFFF`` until a write clears it
    * - two settings of one channel written before the same boundary
-     - both apply together at that boundary
+     - both apply together at that boundary. Of two values of one register
+       the later applies, so an enable followed by a stop starts no run,
+       though the enable still empties the FIFO and clears the status in its
+       ``te + 1``
 
 Reset
 -----

@@ -187,9 +187,10 @@ a setting at its own boundary.
 With an idle parser ``te + 9`` is ``ta + 12``, which is how the testbench
 states it.
 
-A write that changes the rate of an enabled channel is refused whole and
-flagged. The rate can therefore change only while the channel is disabled,
-and the next enable starts it from a cleared state.
+A write that changes the rate while the channel's staged enable bit is set
+is refused whole and flagged (Aquarius-DUC interface, Channel control). The
+rate can therefore change only while that bit is clear, and the next enable
+starts the channel from a cleared state.
 
 Channel count
 ~~~~~~~~~~~~~
@@ -363,9 +364,10 @@ below 0.01 dB up to 51.2 MHz and rejection above 65 dB from 153.6 MHz.
 Mixer and NCO
 ~~~~~~~~~~~~~
 
-Each channel ``k`` has a 32-bit phase ``phi[F]``: ``phi = 0`` in the first
-frame of a run and ``phi[F+1] = phi[F] + FCW(F)`` modulo ``2^32``, where
-``FCW(F)`` is the value in effect for frame ``F``. The channel frequency is
+Each channel ``k`` has a 32-bit phase ``phi[F]``: ``phi = 0`` in the frame
+of the run's first mixer input (``v[0]`` or ``o[0]``, Latency) and
+``phi[F+1] = phi[F] + FCW(F)`` modulo ``2^32``, where ``FCW(F)`` is the value
+in effect for frame ``F``. The channel frequency is
 ``FCW / 2^32 * 409.6 MHz``.
 
 The angle is ``theta = phi[31:22]``, with quadrant ``qd = theta[9:8]`` and
@@ -397,7 +399,10 @@ NCO output is:
 - ``a = Q(GAIN wI, 14, 16)``, ``b = Q(GAIN wQ, 14, 16)``
 - ``mI = Q(a cos - b sin, 15, 16)``, ``mQ = Q(a sin + b cos, 15, 16)``
 
-A channel outside a run contributes ``m = 0``.
+A channel outside a run contributes ``m = 0``. For a run that ends at read
+slot ``Tend`` this holds from the frame that the end slot's record would
+reach, ``Tend / 3 + 32`` for SC-QAM and ``(Tend - 1) / 3 + 6`` for OFDMA.
+The tail of the channel's filters after that frame is not sent.
 
 Combiner
 ~~~~~~~~
@@ -535,14 +540,13 @@ samples the new level of ``rst_n`` (edge 0).
 Reset returns every register to its reset value: all channels disabled,
 ``FCW`` 0, ``GAIN`` 1.0, predistorter coefficients 0, no capture, flags and
 counters clear, tap banks as after power-up (channel ``c`` on bank ``c``, the
-spare on bank ``S``). Every clock gate is open while the internal reset is
-asserted. Words offered while ``in_ready`` is low are not accepted, so no
-word is accepted at edge 3 or later, while the input logic is in reset. A word
-accepted at edge 2 or earlier that is still in flight at edge 3 is cleared
-with the rest of the state. The answer word at the head of the response FIFO
-is taken at edge 3 if ``rsp_ready`` is high, and every answer word behind it
-is cleared there. The parser leaves reset waiting for a header, so the rest
-of a packet cut by the reset is dropped.
+spare on bank ``S``). Words offered while ``in_ready`` is low are not
+accepted, so no word is accepted at edge 3 or later, while the input logic is
+in reset. A word accepted at edge 2 or earlier that is still in flight at
+edge 3 is cleared with the rest of the state. The answer word at the head of
+the response FIFO is taken at edge 3 if ``rsp_ready`` is high, and every
+answer word behind it is cleared there. The parser leaves reset waiting for
+a header, so the rest of a packet cut by the reset is dropped.
 ``dac_data`` stays zero from edge 3 until count 0, however short the reset,
 because the DAC port register is held at zero through the memory sweep.
 
