@@ -25,8 +25,8 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
-modes = ["func"]
-reason = "the chip's reset controller asserts and releases rst_n asynchronously; reset_sync takes it"
+modes = ["func", "shift"]
+reason = "the chip's reset controller asserts and releases rst_n asynchronously; reset_sync takes it, in the shift mode too, where scan_en is free and the first stage's D input is timed"
 
 [[inserted]]
 hold = { scan_en = 0 }
