@@ -65,6 +65,10 @@ Floorplan, Four-channel derivative), by a reader with no part in them. The
 derivative's first trial layouts (runs d1 to d8) had been made when it was
 read, so the reading came after them and before release 2.0's release run.
 
+R69 to R71 come from a reading of release 2.0's interface description,
+specification, RTL and constraints against each other. Each case of R69 was
+run on release 2.0's RTL before the fix (run w4).
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 8 30 24
@@ -781,6 +785,46 @@ from ``ta + 24`` to ``ta + 12``. R11 came from the trial route itself.
        routed step is 93.0 um (s16).
      - ``checks/transport_spacing.py`` and the die-area goal on every
        derivative layout
+   * - R69
+     - A ``CTRL`` stop followed by an enable that executes before the stop's
+       end slot lost the new run's first words: the end slot emptied the
+       FIFO again after the enable had emptied it, and with a rate change
+       the restart window dropped the new run's head as late, judged at the
+       old run's rate. An enable with a finer rate that starts before that
+       end slot also scaled the last frames of the old run at the new rate.
+     - major
+     - The end slot leaves the FIFO alone while the staged enable bit is
+       set, the restart window numbers head words at the staged rate, and the
+       CIC keeps the rate of the symbol that it integrates until the next
+       symbol's first release. Channel control states the outcome.
+     - vector set ``stop_enable`` (five segments, both channel types, rate
+       changes both ways) in the run ``channels,restart_fed,restart_edges,stop_enable``
+       at two and four channels: fails on release 2.0's RTL (w4), passes
+       after the fix (w6); run record ``release_2_1``
+   * - R70
+     - ``scan_en`` was held by case analysis in both modes, so neither its
+       input delay nor its arrival at the SE pins of the scan flops and the
+       clock gates was timed, and the integration notes gave no figure for
+       it.
+     - minor
+     - The shift constraints leave ``scan_en`` free, so it is timed with the
+       scan and functional paths at 5 ns, and the flow repairs it there. The
+       integration notes give its delay and slacks.
+     - sign-off ``slack`` in the shift mode, and
+       ``reports/scan_en_timing.txt`` of each routed layout (s18, f16)
+   * - R71
+     - Seventeen points of the interface description and specification were
+       open or disagreed: the frames of ``phi = 0`` and of ``m = 0`` after
+       an end slot, the staged enable bit in the rate rule, the rate of a
+       disabled channel's slots, a word written in a stop's end slot, drop
+       counts, register bits that are ignored, ``PD_APPLY`` and arms that
+       meet, flags of refused writes, the tap-access pipeline and the timing
+       of register events. The sentence on clock gates in reset was false.
+     - note
+     - Each point is stated where a reader looks, and the event timing has
+       its own table (interface, Event timing).
+     - RTL reading and short simulations of the RTL (run record
+       ``release_2_1``, Documents)
 
 One proposal was not adopted: that the project drop its own clock skew and
 insertion-delay measurement in favour of the sign-off command's figures.

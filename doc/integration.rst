@@ -273,11 +273,12 @@ delay of that mode, to the SE pins of the scan flops and the SE (test
 enable) pins of the clock gates. The tester changes it between shift and
 capture, and the change must reach every one of these pins within the shift
 period. The table gives the routed figures of release 2.1, from the final
-timing reports of the layouts that the record run s17 signs off. The delay
+timing reports of the layouts that the record run s18 and the release run
+f16 sign off. The delay
 counts from the port to the pin, with the input driving cell of the
 constraints, and the slacks are those of the shift mode.
 
-.. list-table:: ``scan_en`` in the shift mode, run s17
+.. list-table:: ``scan_en`` in the shift mode, runs s18 and f16
    :header-rows: 1
 
    * - Configuration

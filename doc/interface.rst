@@ -419,11 +419,11 @@ takes words until then, and the FIFO is emptied at ``Tb``. A word accepted at
 ``Tb - 1`` is written in ``Tb`` and survives the emptying. It stays in the
 FIFO, uncounted and never read, until the next enable empties it. A ``CTRL``
 write with the enable bit set that executes before the end slot of a stop
-restarts the channel as it would a running one. The old run then ends at the
-stop's end slot or at the new start slot, whichever comes first, and the
-FIFO is not emptied at that end slot. The head words that the old run's
-slots drop before the start are compared with slot numbers at the new run's
-rate, so every word that the enable keeps is read at its own slot.
+restarts the channel as a running one: the old run ends at that end slot or
+at the new start slot, whichever comes first, the FIFO is not emptied at the
+end slot, and every word that the enable keeps is read at its own slot. The
+head words that the old run's slots drop before the start are judged by
+slot numbers at the new run's rate.
 
 A disabled channel still has read slots, at the rate of its last ``CTRL``
 write that was not refused, from that write's ``te + 9`` on. They carry no
@@ -647,6 +647,10 @@ Where requests meet
      - answered with 16 words
    * - ``CTRL`` rate change while the staged enable bit is set
      - refused whole, ``RATE_REFUSED``
+   * - ``CTRL`` enable executed after a stop and before the stop's end slot
+     - a restart of a running channel: the old run ends at the earlier of the
+       end slot and the new start slot, and the FIFO keeps the words that the
+       enable takes (Channel control)
    * - write to ``FLAGS`` and a new flag event in the same cycle
      - the new event wins
    * - write to ``CLIP_COUNT`` executed at ``te`` and a clipped sample of DAC

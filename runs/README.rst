@@ -1370,6 +1370,133 @@ table hold the report lines, the diagnosis and the figures before and after.
      - 28 of 30 and 17 of 20 caught on ``aquarius_duc``, 26 of 30 and 16 of
        20 on ``aquarius_duc4``; no survivor reaches a port (Mutants of the
        idle-channel change)
+   * - w4
+     - 2026-12-22
+     - release 2.0's RTL (0a60c59) with the vector set ``stop_enable``,
+       ``--only bench`` on each configuration
+     - bench
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - fails on both in ``stop_enable`` segment 0, ``dac_data 0000 expected
+       3fff`` (Release 2.1)
+   * - w5
+     - 2026-12-22
+     - channel input mended alone, ``--only bench`` on each configuration
+     - bench
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - fails on both in segment 3 (rate 1 to 0, start before the end slot),
+       ``dac_data 3eef expected 3eeb``; the CIC's rate at a restart mended
+       next (Release 2.1)
+   * - w6
+     - 2026-12-22
+     - 38962e0, ``--only bench`` on each configuration
+     - bench
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 15 of 15 on both (Release 2.1)
+   * - mt28
+     - 2026-12-22
+     - 38962e0, ``--only lock,design,bench,coverage,mutants`` on
+       ``aquarius_duc``
+     - bench, coverage, mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 5 passed; coverage 99.84% and 99.19%, survivor 99 as before
+   * - mt29
+     - 2026-12-22
+     - three hand mutants of the mend on the RTL of 38962e0, ``--only bench``
+       on ``aquarius_duc``
+     - bench
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - each caught by its own ``stop_enable`` segment (0, 2 and 3)
+       (Release 2.1)
+   * - s17
+     - 2026-12-22
+     - bfd9d26 in the working checkout, ``make signoff SIGNOFF_ARGS=--record``,
+       layouts built there at 3cd6a16
+     - two-channel sign-off, stopped
+     - +26.6
+     - 0
+     - +6.6
+     - --
+     - 0
+     - 19,701
+     - 84,285
+     - ``crossings`` failed: with ``scan_en`` free, ``rst_n`` reaches the
+       synchronizer in the shift mode, which its entry did not name;
+       listed for both modes in a14be52 (Release 2.1)
+   * - s18
+     - 2026-12-22
+     - a14be52 in the same checkout, ``make signoff SIGNOFF_ARGS=--record``,
+       the layouts of s17 kept
+     - sign-off of both, own checks, hand mutants, idle-channel power, fold
+       proof (68 min)
+     - +26.6 / +18.6
+     - 0 / 0
+     - +6.6 / +6.3
+     - --
+     - 0 / 0
+     - 19,701 / 21,627
+     - 84,285 / 97,751
+     - SIGNOFF PASS for both (28 passed each, record written, commit
+       4129db8), 62.24 and 70.65 mW, 28 hand mutants caught, idle-channel
+       power +2.43% (Release 2.1)
+   * - ci4
+     - 2026-12-22
+     - fresh clone of a14be52, ``.ci/run`` with an empty HOME and a bare PATH
+     - CI, 12 of 12 passed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 523 s of ``make ci`` (524 s in all), beside s18
+   * - f16
+     - 2026-12-22
+     - fresh clone of 4129db8, ``make signoff SIGNOFF_ARGS=--release``
+     - both configurations from the RTL to GDS, views, sign-off under the
+       release bars, own checks, hand mutants, idle-channel power, fold proof
+       (76 min)
+     - +26.6 / +18.6
+     - 0 / 0
+     - +6.6 / +6.3
+     - --
+     - 0 / 0
+     - 19,701 / 21,627
+     - 84,285 / 97,751
+     - SIGNOFF PASS for both under the release bars (29 passed each,
+       records 16 of 16); own checks, 31 hand mutants and the fold proof
+       passed; idle-channel power +2.43%; routed DEFs equal to s18's
+       (Release 2.1)
 
 Records
 -------
@@ -1433,10 +1560,14 @@ Records
   new enables.
 * Survivors after the idle-channel gates: runs mt1 to mt27, each new
   survivor played by hand with its control, and why none reaches a port.
+* Release 2.1: runs w4 to w6, mt28, mt29, s17, s18 and f16, the stop and
+  enable that meet, the CIC's rate at a restart that changes it,
+  ``scan_en`` in the shift mode, the documents' event timing and what was
+  not checked.
 
-``doc/layout.png`` is the routed picture of release 2.0's ``aquarius_duc``
-(s16, the layout of s15 and f15), and ``runs/release_2_0_duc4.png`` that of
-``aquarius_duc4`` (s16, the layout of f15), both made by ``convert
+``doc/layout.png`` is the routed picture of release 2.1's ``aquarius_duc``
+(s18), and ``runs/release_2_1_duc4.png`` that of ``aquarius_duc4`` (s18),
+both made by ``convert
 final.png -resize 1600x -colors 32`` as ``make doc-picture`` does.
 ``runs/release_1_3_spares.png`` shows release 1.3's spare groups (green) west
 of the predistorter, and ``runs/release_1_4_spares.png`` the 10 spares that

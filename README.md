@@ -13,27 +13,34 @@ with the same two edges.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed strip of release 2.0's `aquarius_duc` (420 x 84
+The picture shows the routed strip of release 2.1's `aquarius_duc` (420 x 84
 um core, wires on M5 to M7), with the two 128x64 SRAMs of the SC-QAM engine
 left of centre and the four upright 256x128 capture SRAMs at right. The
-derivative's strip is in `runs/release_2_0_duc4.png`.
+derivative's strip is in `runs/release_2_1_duc4.png`.
 
-**Status: Release 2.0, both configurations signed off.** The release run
-f15, `make signoff SIGNOFF_ARGS=--release` on a fresh clone of commit
-8e3771f, built both configurations from the RTL to GDS and their views, one
-after the other, and judged them one at a time in 145 minutes (the first
-55 beside the record run s16): `SIGNOFF PASS aquarius_duc: 29 passed` (the
-power goal at 63.02 mW and the record included) and `SIGNOFF PASS aquarius_duc4: 29 passed` (the
-die-area goal and the record included). The own checks passed on both
-layouts, the 28 hand mutants were all caught, the fold proof passed, and
-the derivative with SC-QAM channels 2 and 3 idle took 63.47 mW on the
-two-channel workload, +0.72% over the two-channel block where at most
-3% is allowed. The design files are those of commit 223b672; the two
-commits after it up to 8e3771f change only the floorplan check's rounding of its figures
-and write the record. Release 2.0 folds release 1.4's `CLIP` flag and metal
-revision into the source, and `BUILD` reads the channel count, an
-all-layer revision (1) and the metal revision (0). The derivative keeps
-the base's 312 rows and grows to 457.1 um of core at 52% starting
+**Status: Release 2.1, both configurations signed off.** The release run
+f16, `make signoff SIGNOFF_ARGS=--release` on a fresh clone of commit
+4129db8, built both configurations from the RTL to GDS and their views, one
+after the other, and judged them one at a time in 76 minutes: `SIGNOFF PASS aquarius_duc:
+29 passed` (the power goal at 62.24 mW and the record included) and `SIGNOFF
+PASS aquarius_duc4: 29 passed` (the die-area goal and the record included).
+The own checks passed on both layouts, the 31 hand mutants were all caught,
+the fold proof passed, and the derivative with SC-QAM channels 2 and 3 idle
+took 63.75 mW on the two-channel workload, +2.43% over the two-channel
+block where at most 3% is allowed. The record is that of run s18 (commit
+4129db8).
+
+Release 2.1 mends two faults of release 2.0. A `CTRL` enable executed before
+the end slot of an earlier stop lost the new run's first words, because the
+end slot emptied the FIFO again (38962e0, with the CIC's rate at a restart
+that changes it); the vector set `stop_enable` fails on release 2.0's RTL and
+passes now. `scan_en` was held by case analysis in both modes and timed in
+neither; the shift mode now leaves it free, so its path from the port to
+every SE pin is timed at 5 ns (3cd6a16), and the integration notes give its
+figures (`runs/release_2_1.rst`). Release 2.0 folded release 1.4's `CLIP`
+flag and metal revision into the source, and `BUILD` reads the channel
+count, an all-layer revision (1) and the metal revision (0). The derivative
+keeps the base's 312 rows and grows to 457.1 um of core at 52% starting
 utilization, with release 1.0's pins on the same two edges
 (`runs/release_2_0.rst`, `runs/derivative_layout.rst`). Idle channels cost
 little because the engine computes nothing for a channel outside a run and
@@ -55,6 +62,8 @@ its command from the project's root.
 | 1.4 | 185d0a3 (design as b611cb1) | 5672396 | SIGNOFF PASS, 30 passed with the power goal, the record and the `[frozen]` table, under the release bars, configuration `aquarius_duc_eco` (run f9) | the same command (release 1.4 in `build/eco`) |
 | 2.0 `aquarius_duc` | 8e3771f (design as 223b672) | 8e3771f | SIGNOFF PASS, 29 passed with the power goal and the record, under the release bars (run f15) | `git checkout 8e3771f && make signoff SIGNOFF_ARGS=--release` (in `build/`) |
 | 2.0 `aquarius_duc4` | 8e3771f (design as 223b672) | 8e3771f | SIGNOFF PASS, 29 passed with the die-area goal and the record, under the release bars, and the idle-channel power within its bound (run f15) | the same command (in `build/aquarius_duc4`) |
+| 2.1 `aquarius_duc` | 4129db8 (design as a14be52) | 4129db8 | SIGNOFF PASS, 29 passed with the power goal and the record, under the release bars (run f16) | `git checkout 4129db8 && make signoff SIGNOFF_ARGS=--release` (in `build/`) |
+| 2.1 `aquarius_duc4` | 4129db8 (design as a14be52) | 4129db8 | SIGNOFF PASS, 29 passed with the die-area goal and the record, under the release bars, and the idle-channel power within its bound (run f16) | the same command (in `build/aquarius_duc4`) |
 
 An older release is judged against the limits of its own commit. The
 project's locked limits now also hold the derivative's
@@ -78,7 +87,9 @@ revisions, `runs/fold_2_0.rst`), adds the revision fields of `BUILD` and
 the derivative's top, stops the SC-QAM RAM accesses of channels that are
 not running (0d60e45), clocks the settings copies only while a setting
 changes and lets the SC-QAM engine and the mixer compute nothing for a
-channel outside a run (2f38432, d573dd8, b106c27). The die of `aquarius_duc` is 422.172 x 86.400
+channel outside a run (2f38432, d573dd8, b106c27). Release 2.1 mends the
+channel input and the CIC for an enable that meets a pending stop (38962e0).
+The die of `aquarius_duc` is 422.172 x 86.400
 um and its core 420.012 x 84.240 um in every release, and the LEF abstracts
 of all its releases have the same size, pins and pin shapes. The
 derivative's die is 459.216 x 86.400 um, with the same pins and the east
@@ -88,50 +99,50 @@ ones 37.044 um further east.
 
 Figures come from the runs named, recorded in `runs/`. "1.4" is release
 1.4's layout, from its record run s9 and the release run f9 (commit
-185d0a3). "2.0" gives both configurations of release 2.0 from the release
-run f15 (commit 8e3771f), whose layouts are those of the record run s16
-(commit 094d412, design as 223b672). The two-channel layout is the same as
-that of the earlier record run s15.
+185d0a3). "2.1" gives both configurations of release 2.1 from the release
+run f16 (commit 4129db8), whose layouts are those of the record run s18
+(commit a14be52, layouts built at 3cd6a16). Release 2.0's figures are in
+`runs/release_2_0.rst`.
 
-| Target | Required | 1.4 | 2.0 `aquarius_duc` | 2.0 `aquarius_duc4` | Run |
+| Target | Required | 1.4 | 2.1 `aquarius_duc` | 2.1 `aquarius_duc4` | Run |
 |---|---|---|---|---|---|
-| DAC output and answers bit-exact against the model | every cycle | 12 of 12 bench runs (27 vector sets) on the patched RTL, its synthesized netlist and the ECO netlist | 12 of 12 bench runs (27 vector sets) on the RTL, the synthesized and the routed netlist | 12 of 12 bench runs (28 vector sets made at four channels, `idle_channels` among them) on the same three | f15: bench and gatesim (24 of 24 each) |
-| Workload throughput (`dac_samples_per_cycle`) | 1.0 | 1.0 | 1.0 | 1.0, all six channels at their top rates, 0.350 words per cycle | f15 |
+| DAC output and answers bit-exact against the model | every cycle | 12 of 12 bench runs (27 vector sets) on the patched RTL, its synthesized netlist and the ECO netlist | 12 of 12 bench runs (28 vector sets, `stop_enable` among them) on the RTL, the synthesized and the routed netlist | 12 of 12 bench runs (29 vector sets made at four channels, `idle_channels` and `stop_enable` among them) on the same three | f16: bench and gatesim |
+| Workload throughput (`dac_samples_per_cycle`) | 1.0 | 1.0 | 1.0 | 1.0, all six channels at their top rates, 0.350 words per cycle | f16 |
 | SC-QAM latency, due cycle to DAC | equal to the model (138) | 138 | 138 | 138 on each of the four channels | bench |
 | OFDMA latency, due cycle to DAC | equal to the model (59) | 59 | 59 | 59 on both | bench |
-| Predistorter, input register to DAC port register | at most 12 cycles | 12 | 12 | 12 | `checks/pd_latency.py`, f15 |
-| Power, workload run at TT | at most 67.7 mW for `aquarius_duc` (goal of release 1.2); reported for the derivative | 65.4 mW | 63.02 mW | 70.30 mW on its own workload | f15 (`goals`) |
-| Power with SC-QAM channels 2 and 3 idle, two-channel workload at TT | at most 3% over `aquarius_duc` on the same traffic | -- | -- | 63.47 mW against 63.02 mW, +0.72% (+9.0% before the first change, run t3) | `make idle-power`, f15 |
-| Setup at SS, `func`, 813.8 ps | met | +23.0 ps | +17.4 ps | +22.8 ps | f15 |
-| Setup at SS, `shift`, 5 ns | met | +2,596.6 ps | +2,633.0 ps | +2,587.9 ps | f15 |
-| Hold at FF, both modes | met | +6.2 ps | +6.7 ps | +6.4 ps | f15 |
-| Port budgets and register-to-port skew | sign-off bars | met, 11.3 ps | met, 9.1 ps | met, 13.7 ps | f15 |
-| Clock skew and insertion, SRAM pins included | SRAM pins within 5% of the period (40.7 ps) | SRAM pins +5.4 to +9.0 ps at SS | register skew 36.9 ps; SRAM pins +5.5 to +15.4 ps at SS | register skew 30.7 ps; SRAM pins +2.2 to +9.3 ps at SS | `checks/clock_tree.tcl`, f15 |
-| Transport stages of crossing chains | a stage per 100 um along the strip | 87.4, 85.5, 64.6 um | 86.4, 77.3, 73.2 um | 93.0, 79.5, 68.8 um | `checks/transport_spacing.py`, f15 |
-| Spare cells | groups of the specification's kinds within about 30 um of every register, 1 to 2% of the cell area | 80 groups; 10 spares in use | 80 groups, 1,360 cells; every register within 20.9 um | 88 groups on a 22 x 4 grid, 1,496 cells; every register within 21.2 um | floorplan check, f15 |
-| SLVT share | at most 28% | 9.16% | 9.85% | 9.20% | `checks/vt_share.py`, f15 |
-| Static IR drop | at most 3% per rail | 1.05% | 1.19% | 0.93% | f15 |
-| Signal layers | M1 to M7, M8 and M9 supply | signals on M2 to M7 | the same | the same | floorplan check, f15 |
-| Outline and abstract | `aquarius_duc`: 5:1, die at most 36,476 um2, release 1.0's pins; `aquarius_duc4`: 312 rows at 52%, die at most 40,000 um2 (locked) and 39,676.26 um2 (goal), release 1.0's pins with the east ones moved | 420.0 x 84.2 um core, abstract equal to release 1.1's | the same | 457.1 x 84.2 um core (5.43:1, specification, Floorplan), abstract equal to release 1.1's with the east edge 37.044 um further east | floorplan check, `goals`, `make check-abstract`, f15 |
-| Scan | 12 chains within 5%, all flops | 1,379 to 1,380, shift simulated | 1,379 to 1,380, shift simulated | 1,593 to 1,594, shift simulated | `checks/scan_shift.sh`, f15 |
-| Reset outputs | known from edge 3 | known and as specified | the same | the same, RTL at four channels included | `checks/reset_xprop.sh`, f15 |
-| Router and DRC violations | none | 0 and 0 | 0 and 0 | 0 and 0 | f15 |
-| Equivalence of the netlists | proved | ECO netlist = patched RTL resynthesized (`equiv`) and = patched RTL (`rtl`) | routed = synthesized (`equiv`) and = RTL (`rtl`) | the same, against the four-channel RTL | f15 |
-| Line and branch coverage | 90% | 99.84% and 99.18% | 99.84% and 99.19% | 99.84% and 99.19% | f15 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20, and 13 of 13 hand mutants | 30 of 30 / 19 of 20, and 28 of 28 hand mutants of `CLIP`, `BUILD` and the idle-channel enables | 27 of 30 / 19 of 20 (survivors in `runs/bench_duc4.rst` and `runs/mutants_2_0.rst`) | f15 |
-| Cells | about 50,000 (first estimate, not a target) | 73,615 synthesized; 85,074 placed | 74,297 synthesized; 85,520 placed | 81,282 synthesized; 94,918 placed | f15 |
+| Predistorter, input register to DAC port register | at most 12 cycles | 12 | 12 | 12 | `checks/pd_latency.py`, f16 |
+| Power, workload run at TT | at most 67.7 mW for `aquarius_duc` (goal of release 1.2); reported for the derivative | 65.4 mW | 62.24 mW | 70.65 mW on its own workload | f16 (`goals`) |
+| Power with SC-QAM channels 2 and 3 idle, two-channel workload at TT | at most 3% over `aquarius_duc` on the same traffic | -- | -- | 63.75 mW against 62.24 mW, +2.43% (+9.0% before release 2.0's first change, run t3) | `make idle-power`, f16 |
+| Setup at SS, `func`, 813.8 ps | met | +23.0 ps | +26.6 ps | +18.6 ps | f16 |
+| Setup at SS, `shift`, 5 ns, `scan_en` timed from its port | met | +2,596.6 ps (`scan_en` held) | +2,247.0 ps, from `scan_en` | +2,185.8 ps, from `scan_en` | f16 |
+| Hold at FF, both modes | met | +6.2 ps | +6.6 ps | +6.3 ps | f16 |
+| Port budgets and register-to-port skew | sign-off bars | met, 11.3 ps | met, 9.3 ps | met, 9.4 ps | f16 |
+| Clock skew and insertion, SRAM pins included | SRAM pins within 5% of the period (40.7 ps) | SRAM pins +5.4 to +9.0 ps at SS | register skew 27.8 ps; SRAM pins +6.1 to +14.3 ps at SS | register skew 35.2 ps; SRAM pins +3.1 to +8.0 ps at SS | `checks/clock_tree.tcl`, f16 |
+| Transport stages of crossing chains | a stage per 100 um along the strip | 87.4, 85.5, 64.6 um | 84.2, 86.2, 66.9 um | 95.0, 82.3, 71.0 um | `checks/transport_spacing.py`, f16 |
+| Spare cells | groups of the specification's kinds within about 30 um of every register, 1 to 2% of the cell area | 80 groups; 10 spares in use | 80 groups, 1,360 cells; every register within 21.0 um | 88 groups on a 22 x 4 grid, 1,496 cells; every register within 21.3 um | floorplan check, f16 |
+| SLVT share | at most 28% | 9.16% | 10.03% | 8.93% | `checks/vt_share.py`, f16 |
+| Static IR drop | at most 3% per rail | 1.05% | 1.04% | 0.93% | f16 |
+| Signal layers | M1 to M7, M8 and M9 supply | signals on M2 to M7 | the same | the same | floorplan check, f16 |
+| Outline and abstract | `aquarius_duc`: 5:1, die at most 36,476 um2, release 1.0's pins; `aquarius_duc4`: 312 rows at 52%, die at most 40,000 um2 (locked) and 39,676.26 um2 (goal), release 1.0's pins with the east ones moved | 420.0 x 84.2 um core, abstract equal to release 1.1's | the same | 457.1 x 84.2 um core (5.43:1, specification, Floorplan), abstract equal to release 1.1's with the east edge 37.044 um further east | floorplan check, `goals`, `make check-abstract`, f16 |
+| Scan | 12 chains within 5%, all flops | 1,379 to 1,380, shift simulated | 1,380 to 1,381, shift simulated | 1,594 to 1,595, shift simulated | `checks/scan_shift.sh`, f16 |
+| Reset outputs | known from edge 3 | known and as specified | the same | the same, RTL at four channels included | `checks/reset_xprop.sh`, f16 |
+| Router and DRC violations | none | 0 and 0 | 0 and 0 | 0 and 0 | f16 |
+| Equivalence of the netlists | proved | ECO netlist = patched RTL resynthesized (`equiv`) and = patched RTL (`rtl`) | routed = synthesized (`equiv`) and = RTL (`rtl`) | the same, against the four-channel RTL | f16 |
+| Line and branch coverage | 90% | 99.84% and 99.18% | 99.84% and 99.19% | 99.84% and 99.19% | f16 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20, and 13 of 13 hand mutants | 30 of 30 / 19 of 20, and 31 of 31 hand mutants of `CLIP`, `BUILD`, the idle-channel enables and the stop and enable mend | 27 of 30 / 19 of 20 (survivors in `runs/bench_duc4.rst` and `runs/mutants_2_0.rst`) | f16 |
+| Cells | about 50,000 (first estimate, not a target) | 73,615 synthesized; 85,074 placed | 73,120 synthesized; 84,285 placed | 81,285 synthesized; 97,751 placed | f16 |
 
 Power by group (mW) on each configuration's workload run at TT, from the
 sign-off's power step (`flow/power_breakdown.py`).
 
-| Group | 1.4 (s9) | 2.0 `aquarius_duc` (s16) | 2.0 `aquarius_duc4` (s16) |
+| Group | 1.4 (s9) | 2.1 `aquarius_duc` (s18) | 2.1 `aquarius_duc4` (s18) |
 |---|---|---|---|
-| total (`power_mw`) | 65.40 | 63.02 | 70.30 |
-| clock tree | 7.75 | 7.37 | 8.20 |
-| registers | 23.81 | 22.35 | 24.78 |
-| logic | 17.20 | 16.68 | 19.42 |
+| total (`power_mw`) | 65.40 | 62.24 | 70.65 |
+| clock tree | 7.75 | 7.07 | 8.13 |
+| registers | 23.81 | 22.31 | 24.68 |
+| logic | 17.20 | 16.24 | 19.95 |
 | SRAMs (with the fixed 14.40 of the specification) | 16.65 | 16.62 | 17.89 |
-| internal / switching / leakage | 32.24 / 17.80 / 0.96 | 30.42 / 17.23 / 0.96 | 35.06 / 19.86 / 0.98 |
+| internal / switching / leakage | 32.24 / 17.80 / 0.96 | 30.02 / 16.85 / 0.97 | 35.26 / 20.00 / 0.98 |
 
 The planned size is the size measured at two SC-QAM channels. It is 47%
 above the first estimate of about 50,000 cells, which was low: every channel
@@ -192,8 +203,8 @@ These limits stand:
   R65). Release 2.0's layouts have none there, but the tree still leaves
   the skew between neighbouring stage gates to chance. Tapping those gates
   by arrival, as the SRAM gates are, was not tried.
-- The derivative's clip chain has a longest step of 93.0 um (record run
-  s16), under the rule of 100 um only because the transport placement moves
+- The derivative's clip chain has a longest step of 95.0 um (record run
+  s18; 93.0 um in release 2.0), under the rule of 100 um only because the transport placement moves
   the chain's head toward its sink when an even step would exceed 93 um;
   its stage count is fixed by the interface, so a longer west end must keep
   it under the rule.
@@ -201,10 +212,18 @@ These limits stand:
   the clock source (design review W1). Counted from the tree's mean
   arrival, as port budgets are, its bound failed on the derivative's
   longer tree (record run s10).
-- The route-stage repair frees `scan_en` and keeps 20% of each slew limit
-  in hand, because the `scan_en` tree, which case analysis hides from the
-  flow's checks, broke the slew limit at 29 pins of the derivative in run
-  s10 and at 71 pins of the two-channel block in run s14.
+- The route-stage repair frees `scan_en` in the functional mode and keeps
+  20% of each slew limit in hand, because the `scan_en` tree, which case
+  analysis hid from the flow's checks in both modes before release 2.1,
+  broke the slew limit at 29 pins of the derivative in run s10 and at 71
+  pins of the two-channel block in run s14. The shift mode times it from
+  release 2.1 on.
+- The interface's event timing table was measured in short simulations of
+  the RTL outside the bench, on the two-channel build, and one of its rows
+  was read from the RTL alone; the model refuses several of the cases that
+  the interface now states (a word in a stop's end slot, two `CTRL` writes
+  before one boundary other than a stop and an enable, `PD_APPLY` writes
+  that meet), so no vector set covers them (`runs/release_2_1.rst`).
 - The route repair takes clock inverters for some data nets, one of them on
   a scan link of the derivative; the floorplan check follows them since
   run s15.
@@ -271,21 +290,17 @@ included), the equivalence of the placed netlist with the RTL, the early
 sign-off on the placed DEF, and the project's SLVT, predistorter and
 transport spacing checks; then the bad-input cases of those checks, of the
 floorplan, abstract and tie checks, and the dry-run check of every make
-target. Through `.ci/run` on a fresh clone of commit c3774a9 with an empty HOME and
-a bare PATH (so that the system's Python 3.13 ran the checks) it passed 12
-of 12 steps in 858 s of `make ci` (860 s in all) with nothing else on the
-machine (run ci3), and on 094d412 in 951 s (953 s in all) with the record
-run s16 building beside it (ci2). On 223b672 the same call failed the floorplan check's
-cases, whose figures named another of the groups tied at the widest spread
-under Python 3.13; the check sums exactly from 094d412. On an earlier
-machine a fresh clone of 223b672 passed 12 of 12 in 417 s (419 s in all).
+target. Through `.ci/run` on a fresh clone of commit a14be52 (release
+2.1's design) with an empty HOME and a bare PATH (so that the system's
+Python 3.13 ran the checks) it passed 12 of 12 steps in 523 s of `make ci`
+(524 s in all) beside the record run s18 (run ci4).
 
 `make signoff` builds both configurations from the RTL to GDS and their
 hand-off views, one after the other, runs the sign-off command on
 `signoff/aquarius_duc.toml` and then on `signoff/aquarius_duc4.toml` (two
 runs side by side ran out of memory in run f7), the own checks on both
 layouts and on their bad inputs, the hand mutants of `CLIP` and `BUILD`
-and of the idle-channel enables (`tests/mutants`), the derivative's
+of the idle-channel enables and of the stop and enable mend (`tests/mutants`), the derivative's
 idle-channel power (`make idle-power`)
 and the proof of release 1.4's fold (`make fold-proof`, which takes release
 1.4's sources from commit 185d0a3 of the repository's history). `make
