@@ -1497,6 +1497,19 @@ table hold the report lines, the diagnosis and the figures before and after.
        records 16 of 16); own checks, 31 hand mutants and the fold proof
        passed; idle-channel power +2.43%; routed DEFs equal to s18's
        (Release 2.1)
+   * - ci5
+     - 2026-12-22
+     - fresh clone of f17c2fd, ``.ci/run`` with an empty HOME and a bare PATH
+     - CI, 12 of 12 passed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 477 s of ``make ci`` (479 s in all), alone on the machine, with the
+       record of s18
 
 Records
 -------

@@ -290,10 +290,12 @@ included), the equivalence of the placed netlist with the RTL, the early
 sign-off on the placed DEF, and the project's SLVT, predistorter and
 transport spacing checks; then the bad-input cases of those checks, of the
 floorplan, abstract and tie checks, and the dry-run check of every make
-target. Through `.ci/run` on a fresh clone of commit a14be52 (release
-2.1's design) with an empty HOME and a bare PATH (so that the system's
-Python 3.13 ran the checks) it passed 12 of 12 steps in 523 s of `make ci`
-(524 s in all) beside the record run s18 (run ci4).
+target. Through `.ci/run` on a fresh clone of commit f17c2fd (release 2.1's
+documents, its design and record) with an empty HOME and a bare PATH (so
+that the system's Python 3.13 ran the checks) it passed 12 of 12 steps in
+477 s of `make ci` (479 s in all) with nothing else on the machine (run
+ci5), and on a14be52 in 523 s (524 s in all) beside the record run s18
+(ci4).
 
 `make signoff` builds both configurations from the RTL to GDS and their
 hand-off views, one after the other, runs the sign-off command on
