@@ -89,8 +89,8 @@ same two edges in a longer slot:
      - no pins
      - no pins
    * - ``BUILD``
-     - 0x012
-     - 0x014
+     - 0x022
+     - 0x024
 
 Both have the same ports, registers, latencies and supply pair. On the
 workload at TT the two-channel block takes 63.0 mW. The derivative takes
@@ -359,7 +359,8 @@ with the same samples, so the ``FLAGS`` read that firmware already makes
 shows clipping. ``BUILD`` tells the layouts apart (Aquarius-DUC interface,
 ``BUILD``): 0x002 in releases 1.0 to 1.3, 0x102 in release 1.4 (metal
 revision 1), and from release 2.0 the channel count with the all-layer
-revision 1, 0x012 for ``aquarius_duc`` and 0x014 for ``aquarius_duc4``. A
+revision, 0x012 for ``aquarius_duc`` and 0x014 for ``aquarius_duc4`` in
+release 2.0, 0x022 and 0x024 in release 2.1. A
 capture is armed through ``CAP_CTRL`` with
 ``FB_OFFSET`` equal to the loop delay from ``dac_data`` to ``fb_data``.
 Capture memory reads are valid once ``CAP_STATUS`` shows done.

@@ -357,8 +357,8 @@ at its own boundary, and the new one 120 cycles later.
      - ``S``
    * - 7:4
      - all-layer revision
-     - 1 from release 2.0, 0 before; raised by a release that makes every
-       mask again
+     - 0 before release 2.0, 1 in release 2.0, 2 in release 2.1; raised by
+       a release that makes every mask again
    * - 11:8
      - metal revision
      - 0 on a full-mask build; raised by each metal-only ECO on it
@@ -366,8 +366,9 @@ at its own boundary, and the new one 120 cycles later.
      - reserved
      - 0
 
-``BUILD`` reads ``0x012`` in ``aquarius_duc`` and ``0x014`` in
-``aquarius_duc4`` of release 2.0. Releases 1.0 to 1.3 read ``0x002``, and
+``BUILD`` reads ``0x022`` in ``aquarius_duc`` and ``0x024`` in
+``aquarius_duc4`` of release 2.1, and ``0x012`` and ``0x014`` in release
+2.0. Releases 1.0 to 1.3 read ``0x002``, and
 release 1.4, the metal-only ECO on release 1.3, reads ``0x102``.
 
 Channel control

@@ -226,10 +226,10 @@ sections.
      - Aquarius-DUC interface, Register map
      - 0, 1
      - 0 to 3
-   * - ``BUILD`` in release 2.0
+   * - ``BUILD`` in release 2.1
      - Aquarius-DUC interface, Register map
-     - ``0x012``
-     - ``0x014``
+     - ``0x022``
+     - ``0x024``
    * - SC-QAM read slots, ``s mod P``
      - Schedule
      - 0, 39
@@ -1430,7 +1430,8 @@ read, and a NAND2, a NOR2 and an AO22 for the revision bit.
 
 Release 2.0 folds release 1.4's change into the RTL, so ``CLIP`` is a bit of
 the source and ``BUILD`` carries both revisions (Aquarius-DUC interface,
-Register map). They are parameters of the top, ``ALL_LAYER_REVISION`` (1)
+Register map). They are parameters of the top, ``ALL_LAYER_REVISION`` (2
+from release 2.1)
 and ``METAL_REVISION`` (0). A release that makes every mask again raises the
 first and sets the second to 0, and the RTL patch of a metal-only ECO raises
 the second. Built with the revisions of release 1.4 (0 and 1), the folded

@@ -1,5 +1,5 @@
 module aquarius_duc4 #(
-  parameter int ALL_LAYER_REVISION = 1,
+  parameter int ALL_LAYER_REVISION = 2,
   parameter int METAL_REVISION = 0
 ) (
   input  logic        clk,

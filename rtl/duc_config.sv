@@ -1,6 +1,6 @@
 module duc_config #(
   parameter int SCQAM_CHANNELS = 4,
-  parameter int ALL_LAYER_REVISION = 1,
+  parameter int ALL_LAYER_REVISION = 2,
   parameter int METAL_REVISION = 0
 ) (
   input  logic                                  clk,

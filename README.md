@@ -39,7 +39,8 @@ neither; the shift mode now leaves it free, so its path from the port to
 every SE pin is timed at 5 ns (3cd6a16), and the integration notes give its
 figures (`runs/release_2_1.rst`). Release 2.0 folded release 1.4's `CLIP`
 flag and metal revision into the source, and `BUILD` reads the channel
-count, an all-layer revision (1) and the metal revision (0). The derivative
+count, an all-layer revision (2 from release 2.1, 1 in release 2.0) and the
+metal revision (0). The derivative
 keeps the base's 312 rows and grows to 457.1 um of core at 52% starting
 utilization, with release 1.0's pins on the same two edges
 (`runs/release_2_0.rst`, `runs/derivative_layout.rst`). Idle channels cost
