@@ -9,7 +9,9 @@ import sys
 UTILIZATION_TOLERANCE = 0.01
 ASPECT_TOLERANCE = 0.02
 SYNC_TRACE_DEPTH = 4
-LINK_DEPTH = 8
+# the shift mode's hold repair buffers a scan input against the clock's insertion at FF (about 250 ps),
+# which took up to 10 buffers on one link, so a link is followed through up to 24
+LINK_DEPTH = 24
 TURNED = {"W", "E", "FW", "FE"}
 CAPTURE_SRAM = "fakeram_256x128"
 REGISTER = re.compile(r"^(SDF|DFF)")

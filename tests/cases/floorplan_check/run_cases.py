@@ -169,6 +169,9 @@ CASES = [
     # repair may put clock inverters on a scan link; the link holds through them, not through a gate
     ("scan link through two clock inverters", "good.def",
      through_cells("chain_0_link_1", ["CKINVDCx5p33_ASAP7_75t_L", "CKINVDCx5p33_ASAP7_75t_L"]), [], [], []),
+    # the shift mode's hold repair can put a long string of buffers on a scan input's link
+    ("scan link through twelve hold buffers", "good.def",
+     through_cells("chain_0_link_1", ["BUFx2_ASAP7_75t_L"] * 12), [], [], []),
     ("scan link through a clock inverter and a nand", "good.def",
      through_cells("chain_0_link_1", ["CKINVDCx5p33_ASAP7_75t_L", "NAND2xp5_ASAP7_75t_L"]), [],
      ["FAIL scan chains: 1 links of the chains are not wired as listed"], []),
