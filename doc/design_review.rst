@@ -811,7 +811,7 @@ from ``ta + 24`` to ``ta + 12``. R11 came from the trial route itself.
        scan and functional paths at 5 ns, and the flow repairs it there. The
        integration notes give its delay and slacks.
      - sign-off ``slack`` in the shift mode, and
-       ``reports/scan_en_timing.txt`` of each routed layout (s18, f16)
+       ``reports/scan_en_timing.txt`` of each routed layout (f17)
    * - R71
      - Seventeen points of the interface description and specification were
        open or disagreed: the frames of ``phi = 0`` and of ``m = 0`` after

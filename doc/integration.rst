@@ -273,12 +273,11 @@ delay of that mode, to the SE pins of the scan flops and the SE (test
 enable) pins of the clock gates. The tester changes it between shift and
 capture, and the change must reach every one of these pins within the shift
 period. The table gives the routed figures of release 2.1, from the final
-timing reports of the layouts that the record run s18 and the release run
-f16 sign off. The delay
+timing reports of the layouts that the release run f17 signs off. The delay
 counts from the port to the pin, with the input driving cell of the
 constraints, and the slacks are those of the shift mode.
 
-.. list-table:: ``scan_en`` in the shift mode, runs s18 and f16
+.. list-table:: ``scan_en`` in the shift mode, run f17
    :header-rows: 1
 
    * - Configuration
@@ -288,17 +287,17 @@ constraints, and the slacks are those of the shift mode.
      - Earliest at FF (ps)
      - Hold slack at FF (ps)
    * - ``aquarius_duc``
-     - 16,609
-     - 623.5
-     - 2,249.5
-     - 62.1
-     - 19.8
+     - 16,605
+     - 952.9
+     - 1,911.3
+     - 81.4
+     - 37.3
    * - ``aquarius_duc4``
-     - 19,194
-     - 693.5
-     - 2,190.8
-     - 76.9
-     - 30.2
+     - 19,172
+     - 951.2
+     - 1,925.4
+     - 77.5
+     - 24.7
 
 The chip must bring a change of ``scan_en`` to the block's port no later
 than 2.0 ns after the clock arrival at the reference register of the port

@@ -1495,8 +1495,9 @@ table hold the report lines, the diagnosis and the figures before and after.
      - 84,285 / 97,751
      - SIGNOFF PASS for both under the release bars (29 passed each,
        records 16 of 16); own checks, 31 hand mutants and the fold proof
-       passed; idle-channel power +2.43%; routed DEFs equal to s18's
-       (Release 2.1)
+       passed; idle-channel power +2.43%; routed DEFs equal to s18's;
+       superseded by f17, since 4129db8 kept release 2.0's all-layer
+       revision (Release 2.1)
    * - ci5
      - 2026-12-22
      - fresh clone of f17c2fd, ``.ci/run`` with an empty HOME and a bare PATH
@@ -1510,6 +1511,52 @@ table hold the report lines, the diagnosis and the figures before and after.
      - --
      - 477 s of ``make ci`` (479 s in all), alone on the machine, with the
        record of s18
+   * - w7
+     - 2026-12-22
+     - all-layer revision 2 with its vectors (3c785d6), ``--only bench`` on
+       each configuration
+     - bench
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 15 of 15 on both (Release 2.1)
+   * - f17
+     - 2026-12-22
+     - fresh clone of 3c785d6, ``make signoff SIGNOFF_ARGS=--release``
+     - both configurations from the RTL to GDS, views, sign-off under the
+       release bars, own checks, hand mutants, idle-channel power, fold proof
+       (68 min)
+     - +23.5 / +30.2
+     - 0 / 0
+     - +6.9 / +5.6
+     - --
+     - 0 / 0
+     - 19,711 / 21,505
+     - 84,439 / 95,200
+     - SIGNOFF PASS for both under the release bars (29 passed each,
+       records 16 of 16 against s18); idle-channel power +1.88%, fold proof
+       passed; the floorplan check failed 6 and 3 scan links through more
+       than 8 hold buffers, and 2 of 31 hand mutants had become equivalent
+       (Release 2.1)
+   * - f17b
+     - 2026-12-22
+     - f17's clone at 70f020a, own checks of both configurations, their bad
+       inputs and the hand mutants, on f17's layouts
+     - own checks, hand mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - own checks passed on both layouts (scan links wired as listed,
+       1,380 to 1,381 and 1,592 to 1,593 flops a chain) with their bad
+       inputs, 31 of 31 hand mutants caught (15 min) (Release 2.1)
 
 Records
 -------
@@ -1573,13 +1620,14 @@ Records
   new enables.
 * Survivors after the idle-channel gates: runs mt1 to mt27, each new
   survivor played by hand with its control, and why none reaches a port.
-* Release 2.1: runs w4 to w6, mt28, mt29, s17, s18 and f16, the stop and
+* Release 2.1: runs w4 to w7, mt28, mt29, s17, s18, f16, f17 and f17b, the
+  all-layer revision, the stop and
   enable that meet, the CIC's rate at a restart that changes it,
   ``scan_en`` in the shift mode, the documents' event timing and what was
   not checked.
 
 ``doc/layout.png`` is the routed picture of release 2.1's ``aquarius_duc``
-(s18), and ``runs/release_2_1_duc4.png`` that of ``aquarius_duc4`` (s18),
+(f17), and ``runs/release_2_1_duc4.png`` that of ``aquarius_duc4`` (f17),
 both made by ``convert
 final.png -resize 1600x -colors 32`` as ``make doc-picture`` does.
 ``runs/release_1_3_spares.png`` shows release 1.3's spare groups (green) west

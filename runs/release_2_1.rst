@@ -4,8 +4,8 @@ Release 2.1: a stop and an enable that meet, and scan_en in the shift mode
 Release 2.1 mends two faults of release 2.0, one in the RTL and one in the
 constraints, and lays out both configurations again from the RTL. This
 record holds the bench runs w4 to w6 that found and closed the first, the
-layouts, the record runs s17 and s18, the release run f16, and how the
-documents' event timing was established.
+layouts, the record runs s17 and s18, the release runs f16 and f17, the
+all-layer revision, and how the documents' event timing was established.
 
 A stop followed by an enable before the stop's end slot
 -------------------------------------------------------
@@ -226,6 +226,60 @@ the three new hand mutants were caught by the run that plays
 ``stop_enable`` and no other, and the fold proof passed. It took 76
 minutes (``make`` exit 0 after 4,543 s), alone on the machine.
 
+All-layer revision and the release run f17
+------------------------------------------
+
+The specification raises the all-layer revision in ``BUILD`` with every
+release that makes every mask again, and f16 had signed off release 2.1's
+layouts with release 2.0's revision (``BUILD`` 0x012 and 0x014). The
+revision is 2 from 3c785d6 (``BUILD`` 0x022 and 0x024), with the model's
+revision and the answer vectors that read ``BUILD`` made again (bench 15 of
+15 on both configurations, run w7). f16's release of 4129db8 is superseded.
+
+The release run f17 was ``make signoff SIGNOFF_ARGS=--release`` on a fresh
+clone of 3c785d6, judged against s18's record::
+
+    SIGNOFF PASS aquarius_duc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aquarius_duc4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS power excess +1.88% (63.480 against 62.306 mW, at most +3.00%)
+
+Both records passed 16 of 16: the revision change moved the layouts, but
+every main figure stayed within 2% of s18's (setup +23.5 against +26.6 ps
+and +30.2 against +18.6 ps, power 62.31 against 62.24 mW and 70.34 against
+70.65 mW). The fold proof passed. Two of the run's own steps failed, and
+``make`` ended with an error after 68 minutes::
+
+    FAIL scan chains: 6 links of the chains are not wired as listed
+    FAIL scan chains: 3 links of the chains are not wired as listed
+    MISSED revision_into_channels: SIGNOFF PARTIAL, no bench run failed with BENCH FAIL
+    MISSED revision_into_reserved: SIGNOFF PARTIAL, no bench run failed with BENCH FAIL
+
+Every failing link ran from a ``scan_in`` port to its chain's first flop.
+With ``scan_en`` free, the shift mode's hold repair buffers these inputs
+against the clock's insertion at FF, and f17's layouts carry 8 to 10
+``BUFx2`` hold buffers on them, where f16's carried 4 to 7. The floorplan
+check followed a link through 8 buffers at most, so it reported wired links
+as broken. It follows 24 from df2e06e, with a case of twelve hold buffers
+that fails at the old depth and passes now.
+
+The two hand mutants leaked the all-layer revision into ``BUILD``, by OR into
+the channel count and by its bit 0 into reserved bit 3. At revision 2 on the
+two-channel build, ``2 | 2`` is 2 and bit 0 of 2 is 0, so neither changed
+anything: both had become equivalent to the design. From 70f020a they leak it
+by XOR and as a nonzero flag, and each fails four bench runs on ``BUILD``.
+
+Run f17b took f17's clone to 70f020a, where no stage of the layout changes,
+and ran the steps that had failed on f17's layouts: the own checks of both
+configurations and of their bad inputs, and the hand mutants, in 15
+minutes::
+
+    PASS scan chains: 12 chains of 1380 to 1381 flops, wired as listed, none ending on 1 synchronizer first stages
+    PASS scan chains: 12 chains of 1592 to 1593 flops, wired as listed, none ending on 1 synchronizer first stages
+    hand-mutants: 0 of 31 mutants not caught
+
+Every other own check passed as in f17, with the bad-input cases (scan
+shift 5 of 5, reset 2 of 2, clock tree 5 of 5).
+
 Documents
 ---------
 
@@ -249,7 +303,14 @@ What failed and what was not checked
   was not kept.
 - The event timing table rests on simulations outside the bench, and on
   one RTL reading, as stated above.
-- The cause of the two-channel block's 1,177 fewer synthesized cells was
-  not traced.
-- The idle-channel excess is within its bound with less room than in
-  release 2.0 (+2.43% against 3%).
+- The cause of the two-channel block's 1,177 fewer synthesized cells in
+  s18 was not traced.
+- f16 released 4129db8 with release 2.0's all-layer revision, against the
+  specification's rule; f17 replaces it.
+- f17's floorplan check and two hand mutants failed; f17b ran those steps
+  again on f17's layouts after the check's depth and the mutants were
+  mended, without a new build from a fresh clone.
+- f17's layouts are judged against s18's record, which was written before
+  the revision change; no record was written for them.
+- The idle-channel excess was +2.43% in s18 and f16 and +1.88% in f17,
+  against +0.72% in release 2.0 and a bound of 3%.

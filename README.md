@@ -19,16 +19,21 @@ left of centre and the four upright 256x128 capture SRAMs at right. The
 derivative's strip is in `runs/release_2_1_duc4.png`.
 
 **Status: Release 2.1, both configurations signed off.** The release run
-f16, `make signoff SIGNOFF_ARGS=--release` on a fresh clone of commit
-4129db8, built both configurations from the RTL to GDS and their views, one
-after the other, and judged them one at a time in 76 minutes: `SIGNOFF PASS aquarius_duc:
-29 passed` (the power goal at 62.24 mW and the record included) and `SIGNOFF
-PASS aquarius_duc4: 29 passed` (the die-area goal and the record included).
-The own checks passed on both layouts, the 31 hand mutants were all caught,
-the fold proof passed, and the derivative with SC-QAM channels 2 and 3 idle
-took 63.75 mW on the two-channel workload, +2.43% over the two-channel
-block where at most 3% is allowed. The record is that of run s18 (commit
-4129db8).
+f17, `make signoff SIGNOFF_ARGS=--release` on a fresh clone of commit
+3c785d6, built both configurations from the RTL to GDS and their views, one
+after the other, and judged them one at a time in 68 minutes: `SIGNOFF PASS
+aquarius_duc: 29 passed` (the power goal at 62.31 mW and the record
+included) and `SIGNOFF PASS aquarius_duc4: 29 passed` (the die-area goal and
+the record included). The derivative with SC-QAM channels 2 and 3 idle took
+63.48 mW on the two-channel workload, +1.88% over the two-channel block where
+at most 3% is allowed, and the fold proof passed. Two of the run's own steps
+failed and were mended without touching the design: the floorplan check
+followed a scan link through 8 buffers where the shift mode's hold repair
+had put up to 10 (df2e06e), and two hand mutants of `BUILD` had become
+equivalent at the new revision (70f020a). On f17's layouts at 70f020a the
+own checks then passed on both configurations and all 31 hand mutants were
+caught (run f17b). The record is that of run s18 (commit 4129db8), and both
+records passed 16 of 16.
 
 Release 2.1 mends two faults of release 2.0. A `CTRL` enable executed before
 the end slot of an earlier stop lost the new run's first words, because the
@@ -37,7 +42,8 @@ that changes it); the vector set `stop_enable` fails on release 2.0's RTL and
 passes now. `scan_en` was held by case analysis in both modes and timed in
 neither; the shift mode now leaves it free, so its path from the port to
 every SE pin is timed at 5 ns (3cd6a16), and the integration notes give its
-figures (`runs/release_2_1.rst`). Release 2.0 folded release 1.4's `CLIP`
+figures (`runs/release_2_1.rst`). As a release that makes every mask again,
+it raises the all-layer revision in `BUILD` to 2 (3c785d6). Release 2.0 folded release 1.4's `CLIP`
 flag and metal revision into the source, and `BUILD` reads the channel
 count, an all-layer revision (2 from release 2.1, 1 in release 2.0) and the
 metal revision (0). The derivative
@@ -63,8 +69,8 @@ its command from the project's root.
 | 1.4 | 185d0a3 (design as b611cb1) | 5672396 | SIGNOFF PASS, 30 passed with the power goal, the record and the `[frozen]` table, under the release bars, configuration `aquarius_duc_eco` (run f9) | the same command (release 1.4 in `build/eco`) |
 | 2.0 `aquarius_duc` | 8e3771f (design as 223b672) | 8e3771f | SIGNOFF PASS, 29 passed with the power goal and the record, under the release bars (run f15) | `git checkout 8e3771f && make signoff SIGNOFF_ARGS=--release` (in `build/`) |
 | 2.0 `aquarius_duc4` | 8e3771f (design as 223b672) | 8e3771f | SIGNOFF PASS, 29 passed with the die-area goal and the record, under the release bars, and the idle-channel power within its bound (run f15) | the same command (in `build/aquarius_duc4`) |
-| 2.1 `aquarius_duc` | 4129db8 (design as a14be52) | 4129db8 | SIGNOFF PASS, 29 passed with the power goal and the record, under the release bars (run f16) | `git checkout 4129db8 && make signoff SIGNOFF_ARGS=--release` (in `build/`) |
-| 2.1 `aquarius_duc4` | 4129db8 (design as a14be52) | 4129db8 | SIGNOFF PASS, 29 passed with the die-area goal and the record, under the release bars, and the idle-channel power within its bound (run f16) | the same command (in `build/aquarius_duc4`) |
+| 2.1 `aquarius_duc` | 70f020a (design as 3c785d6) | 4129db8 | SIGNOFF PASS, 29 passed with the power goal and the record, under the release bars (run f17; own checks and hand mutants in f17b) | `git checkout 70f020a && make signoff SIGNOFF_ARGS=--release` (in `build/`) |
+| 2.1 `aquarius_duc4` | 70f020a (design as 3c785d6) | 4129db8 | SIGNOFF PASS, 29 passed with the die-area goal and the record, under the release bars, and the idle-channel power within its bound (run f17) | the same command (in `build/aquarius_duc4`) |
 
 An older release is judged against the limits of its own commit. The
 project's locked limits now also hold the derivative's
@@ -89,7 +95,8 @@ the derivative's top, stops the SC-QAM RAM accesses of channels that are
 not running (0d60e45), clocks the settings copies only while a setting
 changes and lets the SC-QAM engine and the mixer compute nothing for a
 channel outside a run (2f38432, d573dd8, b106c27). Release 2.1 mends the
-channel input and the CIC for an enable that meets a pending stop (38962e0).
+channel input and the CIC for an enable that meets a pending stop (38962e0)
+and raises the all-layer revision (3c785d6).
 The die of `aquarius_duc` is 422.172 x 86.400
 um and its core 420.012 x 84.240 um in every release, and the LEF abstracts
 of all its releases have the same size, pins and pin shapes. The
@@ -101,49 +108,50 @@ ones 37.044 um further east.
 Figures come from the runs named, recorded in `runs/`. "1.4" is release
 1.4's layout, from its record run s9 and the release run f9 (commit
 185d0a3). "2.1" gives both configurations of release 2.1 from the release
-run f16 (commit 4129db8), whose layouts are those of the record run s18
-(commit a14be52, layouts built at 3cd6a16). Release 2.0's figures are in
-`runs/release_2_0.rst`.
+run f17 (commit 3c785d6) and, for the own checks and hand mutants, f17b
+(70f020a, on f17's layouts). Its record is that of run s18 (commit
+4129db8), whose layouts came before the revision change and lie within the
+record's 2% of f17's. Release 2.0's figures are in `runs/release_2_0.rst`.
 
 | Target | Required | 1.4 | 2.1 `aquarius_duc` | 2.1 `aquarius_duc4` | Run |
 |---|---|---|---|---|---|
-| DAC output and answers bit-exact against the model | every cycle | 12 of 12 bench runs (27 vector sets) on the patched RTL, its synthesized netlist and the ECO netlist | 12 of 12 bench runs (28 vector sets, `stop_enable` among them) on the RTL, the synthesized and the routed netlist | 12 of 12 bench runs (29 vector sets made at four channels, `idle_channels` and `stop_enable` among them) on the same three | f16: bench and gatesim |
-| Workload throughput (`dac_samples_per_cycle`) | 1.0 | 1.0 | 1.0 | 1.0, all six channels at their top rates, 0.350 words per cycle | f16 |
+| DAC output and answers bit-exact against the model | every cycle | 12 of 12 bench runs (27 vector sets) on the patched RTL, its synthesized netlist and the ECO netlist | 12 of 12 bench runs (28 vector sets, `stop_enable` among them) on the RTL, the synthesized and the routed netlist | 12 of 12 bench runs (29 vector sets made at four channels, `idle_channels` and `stop_enable` among them) on the same three | f17: bench and gatesim |
+| Workload throughput (`dac_samples_per_cycle`) | 1.0 | 1.0 | 1.0 | 1.0, all six channels at their top rates, 0.350 words per cycle | f17 |
 | SC-QAM latency, due cycle to DAC | equal to the model (138) | 138 | 138 | 138 on each of the four channels | bench |
 | OFDMA latency, due cycle to DAC | equal to the model (59) | 59 | 59 | 59 on both | bench |
-| Predistorter, input register to DAC port register | at most 12 cycles | 12 | 12 | 12 | `checks/pd_latency.py`, f16 |
-| Power, workload run at TT | at most 67.7 mW for `aquarius_duc` (goal of release 1.2); reported for the derivative | 65.4 mW | 62.24 mW | 70.65 mW on its own workload | f16 (`goals`) |
-| Power with SC-QAM channels 2 and 3 idle, two-channel workload at TT | at most 3% over `aquarius_duc` on the same traffic | -- | -- | 63.75 mW against 62.24 mW, +2.43% (+9.0% before release 2.0's first change, run t3) | `make idle-power`, f16 |
-| Setup at SS, `func`, 813.8 ps | met | +23.0 ps | +26.6 ps | +18.6 ps | f16 |
-| Setup at SS, `shift`, 5 ns, `scan_en` timed from its port | met | +2,596.6 ps (`scan_en` held) | +2,247.0 ps, from `scan_en` | +2,185.8 ps, from `scan_en` | f16 |
-| Hold at FF, both modes | met | +6.2 ps | +6.6 ps | +6.3 ps | f16 |
-| Port budgets and register-to-port skew | sign-off bars | met, 11.3 ps | met, 9.3 ps | met, 9.4 ps | f16 |
-| Clock skew and insertion, SRAM pins included | SRAM pins within 5% of the period (40.7 ps) | SRAM pins +5.4 to +9.0 ps at SS | register skew 27.8 ps; SRAM pins +6.1 to +14.3 ps at SS | register skew 35.2 ps; SRAM pins +3.1 to +8.0 ps at SS | `checks/clock_tree.tcl`, f16 |
-| Transport stages of crossing chains | a stage per 100 um along the strip | 87.4, 85.5, 64.6 um | 84.2, 86.2, 66.9 um | 95.0, 82.3, 71.0 um | `checks/transport_spacing.py`, f16 |
-| Spare cells | groups of the specification's kinds within about 30 um of every register, 1 to 2% of the cell area | 80 groups; 10 spares in use | 80 groups, 1,360 cells; every register within 21.0 um | 88 groups on a 22 x 4 grid, 1,496 cells; every register within 21.3 um | floorplan check, f16 |
-| SLVT share | at most 28% | 9.16% | 10.03% | 8.93% | `checks/vt_share.py`, f16 |
-| Static IR drop | at most 3% per rail | 1.05% | 1.04% | 0.93% | f16 |
-| Signal layers | M1 to M7, M8 and M9 supply | signals on M2 to M7 | the same | the same | floorplan check, f16 |
-| Outline and abstract | `aquarius_duc`: 5:1, die at most 36,476 um2, release 1.0's pins; `aquarius_duc4`: 312 rows at 52%, die at most 40,000 um2 (locked) and 39,676.26 um2 (goal), release 1.0's pins with the east ones moved | 420.0 x 84.2 um core, abstract equal to release 1.1's | the same | 457.1 x 84.2 um core (5.43:1, specification, Floorplan), abstract equal to release 1.1's with the east edge 37.044 um further east | floorplan check, `goals`, `make check-abstract`, f16 |
-| Scan | 12 chains within 5%, all flops | 1,379 to 1,380, shift simulated | 1,380 to 1,381, shift simulated | 1,594 to 1,595, shift simulated | `checks/scan_shift.sh`, f16 |
-| Reset outputs | known from edge 3 | known and as specified | the same | the same, RTL at four channels included | `checks/reset_xprop.sh`, f16 |
-| Router and DRC violations | none | 0 and 0 | 0 and 0 | 0 and 0 | f16 |
-| Equivalence of the netlists | proved | ECO netlist = patched RTL resynthesized (`equiv`) and = patched RTL (`rtl`) | routed = synthesized (`equiv`) and = RTL (`rtl`) | the same, against the four-channel RTL | f16 |
-| Line and branch coverage | 90% | 99.84% and 99.18% | 99.84% and 99.19% | 99.84% and 99.19% | f16 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20, and 13 of 13 hand mutants | 30 of 30 / 19 of 20, and 31 of 31 hand mutants of `CLIP`, `BUILD`, the idle-channel enables and the stop and enable mend | 27 of 30 / 19 of 20 (survivors in `runs/bench_duc4.rst` and `runs/mutants_2_0.rst`) | f16 |
-| Cells | about 50,000 (first estimate, not a target) | 73,615 synthesized; 85,074 placed | 73,120 synthesized; 84,285 placed | 81,285 synthesized; 97,751 placed | f16 |
+| Predistorter, input register to DAC port register | at most 12 cycles | 12 | 12 | 12 | `checks/pd_latency.py`, f17b |
+| Power, workload run at TT | at most 67.7 mW for `aquarius_duc` (goal of release 1.2); reported for the derivative | 65.4 mW | 62.31 mW | 70.34 mW on its own workload | f17 (`goals`) |
+| Power with SC-QAM channels 2 and 3 idle, two-channel workload at TT | at most 3% over `aquarius_duc` on the same traffic | -- | -- | 63.48 mW against 62.31 mW, +1.88% (+9.0% before release 2.0's first change, run t3) | `make idle-power`, f17 |
+| Setup at SS, `func`, 813.8 ps | met | +23.0 ps | +23.5 ps | +30.2 ps | f17 |
+| Setup at SS, `shift`, 5 ns, `scan_en` timed from its port | met | +2,596.6 ps (`scan_en` held) | +1,922.4 ps, from `scan_en` | +1,925.5 ps, from `scan_en` | f17 |
+| Hold at FF, both modes | met | +6.2 ps | +6.9 ps | +5.6 ps | f17 |
+| Port budgets and register-to-port skew | sign-off bars | met, 11.3 ps | met, 10.0 ps | met, 10.1 ps | f17 |
+| Clock skew and insertion, SRAM pins included | SRAM pins within 5% of the period (40.7 ps) | SRAM pins +5.4 to +9.0 ps at SS | register skew 36.5 ps; SRAM pins +1.0 to +13.4 ps at SS | register skew 35.8 ps; SRAM pins -0.5 to +10.3 ps at SS | `checks/clock_tree.tcl`, f17b |
+| Transport stages of crossing chains | a stage per 100 um along the strip | 87.4, 85.5, 64.6 um | 89.3, 86.3, 68.8 um | 95.4, 84.9, 67.7 um | `checks/transport_spacing.py`, f17b |
+| Spare cells | groups of the specification's kinds within about 30 um of every register, 1 to 2% of the cell area | 80 groups; 10 spares in use | 80 groups, 1,360 cells; every register within 21.2 um | 88 groups on a 22 x 4 grid, 1,496 cells; every register within 21.5 um | floorplan check, f17b |
+| SLVT share | at most 28% | 9.16% | 9.31% | 9.45% | `checks/vt_share.py`, f17b |
+| Static IR drop | at most 3% per rail | 1.05% | 0.80% | 0.91% | f17 |
+| Signal layers | M1 to M7, M8 and M9 supply | signals on M2 to M7 | the same | the same | floorplan check, f17b |
+| Outline and abstract | `aquarius_duc`: 5:1, die at most 36,476 um2, release 1.0's pins; `aquarius_duc4`: 312 rows at 52%, die at most 40,000 um2 (locked) and 39,676.26 um2 (goal), release 1.0's pins with the east ones moved | 420.0 x 84.2 um core, abstract equal to release 1.1's | the same | 457.1 x 84.2 um core (5.43:1, specification, Floorplan), abstract equal to release 1.1's with the east edge 37.044 um further east | floorplan check, `goals`, `make check-abstract`, f17 and f17b |
+| Scan | 12 chains within 5%, all flops | 1,379 to 1,380, shift simulated | 1,380 to 1,381, shift simulated | 1,592 to 1,593, shift simulated | `checks/scan_shift.sh`, f17b |
+| Reset outputs | known from edge 3 | known and as specified | the same | the same, RTL at four channels included | `checks/reset_xprop.sh`, f17b |
+| Router and DRC violations | none | 0 and 0 | 0 and 0 | 0 and 0 | f17 |
+| Equivalence of the netlists | proved | ECO netlist = patched RTL resynthesized (`equiv`) and = patched RTL (`rtl`) | routed = synthesized (`equiv`) and = RTL (`rtl`) | the same, against the four-channel RTL | f17 |
+| Line and branch coverage | 90% | 99.84% and 99.18% | 99.84% and 99.19% | 99.84% and 99.19% | f17 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20, and 13 of 13 hand mutants | 30 of 30 / 19 of 20, and 31 of 31 hand mutants of `CLIP`, `BUILD`, the idle-channel enables and the stop and enable mend (f17b) | 27 of 30 / 19 of 20 (survivors in `runs/bench_duc4.rst` and `runs/mutants_2_0.rst`) | f17, f17b |
+| Cells | about 50,000 (first estimate, not a target) | 73,615 synthesized; 85,074 placed | 73,175 synthesized; 84,439 placed | 81,434 synthesized; 95,200 placed | f17 |
 
 Power by group (mW) on each configuration's workload run at TT, from the
 sign-off's power step (`flow/power_breakdown.py`).
 
-| Group | 1.4 (s9) | 2.1 `aquarius_duc` (s18) | 2.1 `aquarius_duc4` (s18) |
+| Group | 1.4 (s9) | 2.1 `aquarius_duc` (f17) | 2.1 `aquarius_duc4` (f17) |
 |---|---|---|---|
-| total (`power_mw`) | 65.40 | 62.24 | 70.65 |
-| clock tree | 7.75 | 7.07 | 8.13 |
-| registers | 23.81 | 22.31 | 24.68 |
-| logic | 17.20 | 16.24 | 19.95 |
+| total (`power_mw`) | 65.40 | 62.31 | 70.34 |
+| clock tree | 7.75 | 7.37 | 8.12 |
+| registers | 23.81 | 22.18 | 24.79 |
+| logic | 17.20 | 16.14 | 19.54 |
 | SRAMs (with the fixed 14.40 of the specification) | 16.65 | 16.62 | 17.89 |
-| internal / switching / leakage | 32.24 / 17.80 / 0.96 | 30.02 / 16.85 / 0.97 | 35.26 / 20.00 / 0.98 |
+| internal / switching / leakage | 32.24 / 17.80 / 0.96 | 30.20 / 16.74 / 0.96 | 35.14 / 19.81 / 0.98 |
 
 The planned size is the size measured at two SC-QAM channels. It is 47%
 above the first estimate of about 50,000 cells, which was low: every channel
@@ -204,8 +212,8 @@ These limits stand:
   R65). Release 2.0's layouts have none there, but the tree still leaves
   the skew between neighbouring stage gates to chance. Tapping those gates
   by arrival, as the SRAM gates are, was not tried.
-- The derivative's clip chain has a longest step of 95.0 um (record run
-  s18; 93.0 um in release 2.0), under the rule of 100 um only because the transport placement moves
+- The derivative's clip chain has a longest step of 95.4 um (release run
+  f17; 93.0 um in release 2.0), under the rule of 100 um only because the transport placement moves
   the chain's head toward its sink when an even step would exceed 93 um;
   its stage count is fixed by the interface, so a longer west end must keep
   it under the rule.
@@ -219,6 +227,12 @@ These limits stand:
   broke the slew limit at 29 pins of the derivative in run s10 and at 71
   pins of the two-channel block in run s14. The shift mode times it from
   release 2.1 on.
+- Release 2.1's release run f17 passed both sign-offs, and its floorplan
+  check and two hand mutants failed for causes outside the design (a search
+  depth of the check, and two mutants that the revision change had made
+  equivalent). After the mends, those steps passed on f17's layouts in run
+  f17b; the whole `make signoff` was not run again from a fresh clone of
+  the final commit.
 - The interface's event timing table was measured in short simulations of
   the RTL outside the bench, on the two-channel build, and one of its rows
   was read from the RTL alone; the model refuses several of the cases that
