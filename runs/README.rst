@@ -1556,7 +1556,19 @@ table hold the report lines, the diagnosis and the figures before and after.
      - --
      - own checks passed on both layouts (scan links wired as listed,
        1,380 to 1,381 and 1,592 to 1,593 flops a chain) with their bad
-       inputs, 31 of 31 hand mutants caught (15 min) (Release 2.1)
+       inputs, 31 of 31 hand mutants caught (about 14 min) (Release 2.1)
+   * - ci6
+     - 2026-12-22
+     - fresh clone of ac4d43c, ``.ci/run`` with an empty HOME and a bare PATH
+     - CI, 12 of 12 passed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 541 s of ``make ci`` (542 s in all), alone on the machine
 
 Records
 -------

@@ -270,7 +270,7 @@ by XOR and as a nonzero flag, and each fails four bench runs on ``BUILD``.
 
 Run f17b took f17's clone to 70f020a, where no stage of the layout changes,
 and ran the steps that had failed on f17's layouts: the own checks of both
-configurations and of their bad inputs, and the hand mutants, in 15
+configurations and of their bad inputs, and the hand mutants, in about 14
 minutes::
 
     PASS scan chains: 12 chains of 1380 to 1381 flops, wired as listed, none ending on 1 synchronizer first stages

@@ -305,12 +305,12 @@ included), the equivalence of the placed netlist with the RTL, the early
 sign-off on the placed DEF, and the project's SLVT, predistorter and
 transport spacing checks; then the bad-input cases of those checks, of the
 floorplan, abstract and tie checks, and the dry-run check of every make
-target. Through `.ci/run` on a fresh clone of commit f17c2fd (release 2.1's
-documents, its design and record) with an empty HOME and a bare PATH (so
-that the system's Python 3.13 ran the checks) it passed 12 of 12 steps in
-477 s of `make ci` (479 s in all) with nothing else on the machine (run
-ci5), and on a14be52 in 523 s (524 s in all) beside the record run s18
-(ci4).
+target. Through `.ci/run` on a fresh clone of commit ac4d43c (release 2.1's
+documents, its design at all-layer revision 2 and its record) with an empty
+HOME and a bare PATH (so that the system's Python 3.13 ran the checks) it
+passed 12 of 12 steps in 541 s of `make ci` (542 s in all) with nothing else
+on the machine (run ci6). Before the revision change it passed on f17c2fd
+in 477 s (ci5) and on a14be52 in 523 s beside the record run s18 (ci4).
 
 `make signoff` builds both configurations from the RTL to GDS and their
 hand-off views, one after the other, runs the sign-off command on
